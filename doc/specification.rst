@@ -1,0 +1,447 @@
+=======================
+Pingo-DIL specification
+=======================
+
+Pingo-DIL is a soft-decision lane deskew and deinterleaver for a 1.6T intensity-modulated optical DSP receiver. It sits between eight PAM4 lane equalizers and the inner Hamming(128,120) soft decoders. The block finds each lane's alignment marker, aligns the lane to it, deskews the eight lanes, undoes the transmitter's convolutional interleave and hands soft codewords to four decoder ports. The chip carries four copies. Each copy takes a share of every lane's symbols and has its own marker pattern.
+
+We build it in ASAP7 for a 1.0 GHz core clock, in two levels: eight copies of one hardened lane partition in a row along the south edge, and a top that holds the memories, the crossbar and the register interface. The ports and registers are specified in the interface document.
+
+Levels
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 7 12 57
+
+   * - Level
+     - Module
+     - Copies
+     - Planned cells
+     - Contents
+   * - partition
+     - ``lane_partition``
+     - 8
+     - 24,000
+     - ingress register, marker correlator, lock control, word aligner, marker removal, asynchronous FIFO, configuration copy, lane clock monitor, lane clock mux
+   * - top
+     - ``pingo_dil``
+     - 1
+     - 18,000 own cells
+     - write stage and deskew, read scheduler, 8 banks of 2 SRAMs, crossbar, decoder port registers, AHB-Lite register file, configuration sweep, core and fabric clock muxes
+
+The cell counts are planning figures and will be replaced by the first synthesis.
+
+The partition has one sizing parameter, ``OFFSETS_PER_CYCLE`` (N, 8 to 32, default 32), the number of marker offsets that the correlator tests per lane cycle. It is set once from the first synthesis and never overridden at an instance, so the hardened partition is exactly its RTL. No other parameter of ``lane_partition`` is overridden either.
+
+The memories are the platform's ``fakeregfile_128x64`` macros. Each is a two-port memory (write port on ``wclk``, read port on ``rclk``) of 128 words of 64 bits, 8.36 x 33.6 um, with its pins on the left edge in M4. The platform's Verilog model has the wrong ports, so we keep our own model with exactly the LEF pins. Every macro sits behind the wrapper ``sram_128x64``. A bank is two macros side by side. Macro 0 holds symbols 0 to 15 of a word (bits 63:0) and macro 1 holds symbols 16 to 31 (bits 127:64), so a bank holds 128 words of 128 bits. The write mask is tied to all ones.
+
+The macro's timing view is typical only (218 ps clock to output, 50 ps setup and 50 ps hold on every input). Every figure below that rests on it is marked as an estimate.
+
+Symbols, words and frames
+=========================
+
+A symbol is 4 bits. Bits [1:0] are the two hard bits and bits [3:2] the reliability. A word is 32 symbols (128 bits) with symbol s in bits [4s+3:4s]. Symbol 0 is the earliest in the lane's stream, so word t holds stream symbols 32t to 32t+31. Only cycles with ``lane_valid`` high carry a word, and every count of words in this document counts valid words only.
+
+Each lane carries frames. A frame is a 64-symbol marker followed by F data words (32F symbols), so a frame is F+2 words long.
+
+* The marker carries 128 hard bits, one pattern per block copy, programmed in MARKER0 to MARKER3. Marker symbol j has the hard bits MARKER[2j+1:2j] of the 128-bit pattern, so MARKER0 (pattern bits 31:0) covers marker symbols 0 to 15. The reliability bits of marker symbols are ignored.
+* F = (FRAME_LEN + 1) x 128 with FRAME_LEN from 0 to 8,191, so F runs from 128 to 1,048,576 words. The default FRAME_LEN of 127 gives F = 16,384. Because F is a multiple of 128, a frame's word index maps onto the 128 bank addresses without a seam.
+* The marker may start at any stream symbol m. Its offset is o = m mod 32. The next marker starts at m + 32(F+2).
+* Aligned data word k of a frame (k = 0 to F-1) holds stream symbols m+64+32k to m+64+32k+31 in order, so aligned symbol 0 is stream symbol m+64+32k.
+* A codeword is 64 symbols, 128 code bits with their reliability, 256 bits in all. It is exactly one decoder port beat.
+
+At the default frame length a marker period is 16,386 words, or 19.7 us at 830.08 MHz. At F = 1,024 it is 1.24 us.
+
+Lane partition
+==============
+
+The partition runs in its lane clock from the south edge up to the FIFO, and in the core clock from the FIFO to its north edge.
+
+Ingress
+-------
+
+``lane_valid`` and ``lane_data`` are registered at the south edge. Nothing is accepted while the lane domain is in reset or the lane is not enabled.
+
+Marker correlator
+-----------------
+
+The correlator holds a window of three valid words (96 symbols). For each tested offset o it counts the hard-bit mismatches between window symbols o to o+63 and the marker (0 to 128) in a pipelined adder tree, and flags a match when the count is at most THRESHOLD.
+
+With N offsets a cycle, the 32 offsets form ceil(32/N) groups of N, group g holding offsets gN to gN+N-1. In HUNT the tested group advances by one every F+2 valid words. Each group therefore watches one whole marker period, and every symbol position of the stream is tested once as a marker start. Lock takes at most ceil(32/N) marker periods, which is one at N = 32 and four at N = 8.
+
+The correlator sets the partition's size. At N = 32 it compares 32 x 128 = 4,096 hard bits a cycle, and each offset's 128-input mismatch count takes about 120 full adders, about 3,800 in all.
+
+Lock control
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - State
+     - Event
+     - Next state
+   * - any
+     - lane not enabled
+     - DISABLED
+   * - DISABLED
+     - lane enabled
+     - HUNT
+   * - HUNT
+     - first match (lowest offset wins when several match at one window position)
+     - LOCKED, at once
+   * - LOCKED
+     - marker found at the expected position
+     - LOCKED, miss count cleared
+   * - LOCKED
+     - first or second miss in a row
+     - LOCKED
+   * - LOCKED
+     - third miss in a row
+     - HUNT
+
+In LOCKED only the expected position is checked. It is m + 32(F+2) after the last marker, at the same offset. On the first and second miss the lane keeps its framing and treats the expected position as the marker anyway.
+
+Aligner and marker removal
+--------------------------
+
+The aligner rotates the two-word window to the locked offset in two stages of symbol multiplexers. Marker removal then drops the two marker words and tags data word 0 of the frame as start of frame (``sof``). Only words produced while LOCKED go to the FIFO. The first is the ``sof`` word of the frame whose marker caused the lock.
+
+Asynchronous FIFO
+-----------------
+
+The FIFO has 8 entries of 129 bits (``sof`` and the word). Its pointers are Gray coded and cross through two-flop synchronizers. The core side pops whenever the FIFO is not empty and presents ``word_valid``, ``word_sof`` and ``word_data`` from registers.
+
+The FIFO never back-pressures the lane. It cannot overflow as long as the lane's valid-word rate stays at or below the core clock rate. At line rate the lane fills at most 0.83 words per core cycle, and the full-rate case, with the lane clocks at the core frequency, is the limit.
+
+Configuration copy
+------------------
+
+Each partition keeps its own copy of the configuration, written by the top's configuration sweep (see Configuration sweep). The lane domain captures the marker, threshold and frame length when the synchronized effective enable rises, and holds them while the lane is enabled.
+
+Lane clock monitor
+------------------
+
+A toggle register in the lane domain is synchronized into the core clock. When it has not changed for 16 core cycles, the lane clock is absent. The partition then reports ``sts_clock_present`` low and holds the lane domain in reset (see Resets) until the toggle moves again. The toggle is reset only by the ``lane_rst_n`` pin's synchronizer, never by the monitor, so it keeps running while the monitor holds the rest of the lane in reset.
+
+Top
+===
+
+Write stage and deskew
+----------------------
+
+Each lane's ``word_valid``, ``word_sof`` and ``word_data`` are registered at the partition's north edge and written into bank b = lane b.
+
+The top is either ALIGNING or RUNNING. It enters ALIGNING after a core reset, when any lane's reset is seen in the core domain (a lane not enabled or a lane clock absent counts as the same), when any lane's ``sts_locked`` falls, and on any deskew error. In ALIGNING:
+
+* Every lane discards its words until its next ``sof``.
+* A lane with a ``sof`` becomes started, with frame word index 0 at that word, and counts its valid words from there.
+* If a started lane's index reaches 48 (its 49th word) while not all eight lanes are started, that lane drops its start silently, with no error, and waits for its next ``sof``.
+* When the eighth lane starts, the top enters RUNNING. All eight frame starts then lie within 48 words of the earliest.
+
+The 48-word window is 1,536 symbols, 57.8 ns at 830.08 MHz. The silent drop keeps every lane on the same frame even at the shortest frame length, where two frame starts of one lane are only 130 words apart.
+
+A lane's write address is its frame word index modulo 128. The index runs on across frames without a restart, since F is a multiple of 128 and the marker words never reach the top. Writing by frame index is what deskews the lanes, because equal indices of all eight lanes land at the same address.
+
+Deinterleave and read scheduling
+--------------------------------
+
+The transmitter delays lane i by i x J words, with J = 8. Row R is therefore lane i's word R + 8i for every i. In RUNNING the read scheduler counts rows from R = 0 and issues row R once every lane i has written its word with index R + 8i, in a cycle after that write. Issuing row R reads bank i at address (R + 8i) mod 128, all eight banks in the same cycle. At most one row is issued per core cycle, so each bank is read at most once a cycle and reads never conflict.
+
+A lane's words with index below 8i belong to rows before the start and are never read.
+
+Bank capacity
+-------------
+
+A lane's unread count is the number of its written words with index at or above R + 8i, where R is the next row to issue. The deepest bank is lane 0's when lane 0 also starts first. Its words wait for the skew and for lane 7's words, which are read 7 x J words further on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Contribution
+     - Words
+   * - skew window between the earliest and the latest frame start
+     - 48
+   * - deinterleave delay of lane 7 against lane 0, 7 x J
+     - 56
+   * - FIFO of 8 entries, write stage and scheduler, as a difference between lanes
+     - about 12
+   * - worst-case unread count
+     - 116
+   * - deskew error limit
+     - 120
+   * - bank depth
+     - 128
+
+In RUNNING, a write that would take a lane's unread count above 120 sets that lane's sticky DESKEW_ERROR bit and returns the top to ALIGNING, for all lanes. The 8 words between the limit and the bank depth keep every write clear of the address that the scheduler reads.
+
+We rely on the lanes carrying the same symbol rate on average, as they do when all lanes come from one transmitter. A lasting rate difference between two lanes moves their skew by one word every 1/d words for a relative rate difference d (every 5,000 words at 200 ppm). It ends in a deskew error and a realignment when the unread count reaches the limit.
+
+Read pipeline, crossbar and decoder ports
+-----------------------------------------
+
+A read passes the bank address register, the macro read (edge 1), the SRAM read register (edge 2), and the crossbar and decoder port register (edge 3). Bank address to port is 3 cycles, within the specification's 4. The crossbar is exactly one cycle from the SRAM read register to the port register.
+
+The crossbar takes 8 inputs of 128 bits to 8 half-ports of 128 bits. Each half-port has a registered 3-bit select and an 8:1 one-hot AND-OR select per bit. For row R, half h of decoder port p (h = 0 is ``decP_data[127:0]``, h = 1 is ``decP_data[255:128]``) takes the word of bank (2p + h + R) mod 8. Every codeword thus mixes two lanes, and every lane feeds every port in turn.
+
+All four ports carry the same row in the same cycle. ``decP_valid`` is high for exactly one cycle per row on all four ports. There is no back-pressure.
+
+Throughput
+==========
+
+Eight lanes of 32 symbols at 830.08 MHz carry 212.5 Gsymbol/s. The top takes 256 symbols per 1.0 GHz core cycle, so it is 83.0% used at line rate. A row is 8 words of 32 symbols, which is 256 symbols or four codewords.
+
+The two marker words of each frame carry no data, so with F data words a frame the ports carry:
+
+* 4 x 0.83008 x F/(F+2) codewords per core cycle at line rate, 3.314 at F = 1,024
+* 4 x F/(F+2) codewords per core cycle with the lane clocks at the core frequency, 3.992 at F = 1,024
+
+The testbench measures both at F = 1,024 over whole frames in steady state, counting four codewords per delivered row. The workload run (line rate with a +/-100 ppm spread of the lane clocks, also the activity for power) prints ``FIGURE codewords_per_cycle`` and the full-rate run prints ``FIGURE peak_codewords_per_cycle``. The specification's limits are at least 3.30 and at least 3.96.
+
+Configuration sweep
+===================
+
+The register file lives in the fabric clock. A core-clock counter in the top sends the configuration to every partition over a narrow write bus (``cfg_valid``, ``cfg_addr``, ``cfg_data``), addresses 0 to 7 in order, one word per core cycle, continuously. The data are sampled from the fabric registers as a synchronous 2:1 crossing. Address 6 carries LANE_ENABLE[i] to partition i. A sweep takes 8 core cycles. The bus encoding is in the interface document.
+
+Each partition applies the stable-sweep rule to its copy:
+
+* Its stable flag is set at an address-7 word that ends a sweep in which addresses 0 to 6 arrived in order, none of them changed its stored value, and the partition's core side was out of reset for the whole sweep.
+* The flag is cleared by reset and by any word that changes a stored value.
+* The effective enable is the lane's enable bit and the stable flag together, reported as ``sts_enabled``.
+
+So a lane never captures a half-written configuration, also after a core reset. Any change of a value that reaches a lane restarts it. The enable drops for at least one sweep, and then the lane hunts with the new values. Writing a register with its current value changes nothing. A change of another lane's enable bit does not disturb this lane, but the top returns to ALIGNING whenever a lane's enable or lock falls.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 10 26 28
+
+   * - Clock
+     - Port
+     - Period
+     - Source
+     - Role
+   * - ``core_clk``
+     - ``core_clk``
+     - 1.000 ns
+     - core PLL
+     - top data path, SRAMs, FIFO read sides, partition core sides
+   * - ``fab_clk``
+     - ``fab_clk``
+     - 2.000 ns
+     - ``core_clk`` divided by two at the chip clock generator, rising edges aligned with ``core_clk``
+     - AHB-Lite and register file
+   * - ``lane_clk0`` to ``lane_clk7``
+     - ``lane_clk0`` to ``lane_clk7`` (``lane_clk`` in the partition)
+     - 1.2045 ns
+     - each lane's clock recovery, 830.08 MHz +/-100 ppm, asynchronous to every other clock
+     - partition from the ingress register to the FIFO write side
+   * - ``scan_clk``
+     - ``scan_clk``
+     - 10.0 ns
+     - tester
+     - shift only
+
+There are two modes. In ``func``, ``scan_mode`` and ``scan_en`` are 0. In ``shift``, both are 1 and only ``scan_clk`` is defined. Every clock root has a clock mux (wrapper ``clock_mux``) that selects ``scan_clk`` when ``scan_mode`` is 1. The top has one for ``core_clk`` and one for ``fab_clk``, and each partition has one for its lane clock. The partition's ``core_clk`` pin is fed from the top's muxed core clock. In shift, ten roots (core, fabric and eight lanes) run from ``scan_clk``.
+
+``fab_clk`` and ``core_clk`` are timed both ways as synchronous clocks. Every lane to core crossing goes through one of these:
+
+* the FIFO, with Gray pointers and data qualified by the synchronized pointer
+* the quasi-static configuration, captured in the lane domain on a synchronized enable
+* single-bit status synchronizers (lock state, lane clock toggle, reset)
+
+These crossings are bounded with ``set_max_delay``, never with clock groups.
+
+Resets
+======
+
+``core_rst_n`` and ``laneI_rst_n`` are asynchronous active-low pins. Each pair of a reset pin and a clock domain has its own ``reset_sync``. It holds two flops with asynchronous reset (DFFASRHQNx1 type, kept out of the scan chains) that assert at once and release after two edges, followed by two plain flops. The logic uses the last flop, so a running domain sees both edges of the reset synchronized. The latencies that this gives at the ports are in the interface document. A reset that arrives while the clock is stopped is held in the asynchronous flops and acts as soon as the clock returns. Every other register uses a synchronous reset, because ASAP7 has no scan flop with an asynchronous reset.
+
+``fab_rst_n`` (HRESETn) is released on a ``fab_clk`` edge, as AMBA requires, and is used directly as the fabric domain's synchronous reset. It is timed as an input on ``fab_clk``, so the first AHB transfer after it rises is captured.
+
+What a reset of one domain alone does:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n``
+     - The top's core logic returns to ALIGNING with ``decP_valid`` low, the row counter and ROW_COUNT at 0, and the sweep restarting at address 0. Every partition's core side, every FIFO on both sides and every partition's configuration copy are reset. The copies lose their stable flag, so every lane's enable drops and every lane hunts again after its first stable sweep. The fabric registers keep their values.
+   * - ``laneI_rst_n``
+     - Lane I's lane domain returns to HUNT (DISABLED when not enabled), and lane I's FIFO is reset on both sides. The core domain forces lane I's ``sts_locked`` to 0 as soon as it sees the reset, so the top returns to ALIGNING. The other lanes keep their lock.
+   * - ``fab_rst_n``
+     - The AHB slave and every register return to their reset values. LANE_ENABLE becomes 0, so the next sweep disables every lane and traffic stops. The core logic is not reset.
+   * - lane I clock absent
+     - Acts as a reset of lane I's lane domain and of lane I's FIFO on both sides, held until the clock is present again. The lane then restarts in HUNT with both FIFO pointers at zero.
+
+Both FIFO sides are reset by either reset (lane, core or clock absent). A side in reset neither writes nor reads. After reset a side transfers only when it is out of reset, sees the other side's ready flag (synchronized) high, and has seen it low since its own reset began. Reads therefore restart only with both pointers at zero, and a Gray pointer never jumps.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+* the lane input, while the lane domain is in reset (pin or clock absent)
+* the configuration bus, while the partition's core side is in reset
+* the partition's word output and the decoder ports, which stay invalid while the core domain is in reset
+* the AHB slave, which takes no transfer while ``fab_rst_n`` is low
+
+A reset pulse must last at least 8 cycles of the slowest running clock among the domains that it resets. That is 9.64 ns for ``core_rst_n`` and ``laneI_rst_n`` with the lanes at line rate, and 16 ns for ``fab_rst_n``. The FIFO's handshake needs this time to see the other side's ready flag low.
+
+The first access after each reset must work:
+
+* An AHB transfer whose address phase is the first ``fab_clk`` cycle after ``fab_rst_n`` rises is taken.
+* A valid lane word in the first lane cycle after the lane domain leaves reset is accepted, if the lane is enabled.
+* After a core reset the sweep starts in the first core cycle out of reset, and each FIFO restarts with both pointers at zero once both of its sides are out of reset.
+
+Floorplan
+=========
+
+The first numbers below come from planning and will be replaced by the first synthesis.
+
+Partition
+---------
+
+A partition holds 24,000 cells at about 0.145 um2 each. The figure is high for ASAP7 because the correlator's XOR cells and full adders (see Marker correlator) and the 2,100 scan flops take 2,100 um2 alone. That is 3,480 um2 of cells, or 6,000 um2 at 58% utilization. Twice as tall as wide gives 55 x 110 um (6,050 um2).
+
+The partition's pins are on two edges. The south edge carries the lane clock, reset, valid and 128 data pins (131 pins, one per 0.42 um). The north edge carries the core clock and reset, the word output (130), the configuration bus (37), the status (8) and scan (35), 212 pins at one per 0.26 um. Both fit easily on the 0.048 um M5 track pitch.
+
+Die
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - um
+   * - west margin
+     - 6
+   * - eight partitions of 55
+     - 440
+   * - seven channels of 12
+     - 84
+   * - east margin
+     - 6
+   * - die width
+     - 536
+   * - die height, a 3:1 outline
+     - 179
+   * - partition inset from the south edge
+     - 2
+   * - top band above the partitions (179 - 2 - 110)
+     - 67
+
+The channels are at the specification's limit of 12 um. The partition pitch is 67 um.
+
+Bank I's two macros stand in the band directly above partition I, flush with its north edge. The west macro is mirrored (MY), so both pin edges face the column centre, where the bank's write, address and read registers sit. Above the macros a strip of 33.4 um, about 31 um of it clear of the macro halo, holds the crossbar and the decoder port registers under their pins. The AHB slave and register file sit at the west end of the band, next to their pins.
+
+The top's own cells need little area. At the partition's density its 18,000 cells take about 2,600 um2 in a band of 35,900 um2, of which the 16 macros take 4,500 um2. The band is limited by wiring, not by area.
+
+Crossbar cut and the M6/M7 plan
+-------------------------------
+
+Every bank's 128-bit read bus runs the width of the band to reach all eight half-port selects, so the vertical cut at the die centre is crossed by 8 x 128 = 1,024 crossbar wires. Configuration and status to the east half add about 70 (the configuration bus and the status of four lanes), so the cut carries about 1,100 wires.
+
+The macros block M1 to M4 over their 33.6 um, so the horizontal tracks across the cut are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Layer and span
+     - Pitch
+     - Tracks
+   * - M2 in the 31 um strip, 6 signal tracks per 0.27 um row
+     - 0.036 um
+     - 689
+   * - M4 in the 31 um strip
+     - 0.048 um
+     - 646
+   * - M6 over the 67 um band
+     - 0.064 um
+     - 1,046
+   * - total, before the router's derating
+     -
+     - 2,381
+
+The cut uses 46% of these tracks, and 65% of M4 and M6 alone. M6 in the band is kept free of supply straps for this reason, and the configuration goes as a narrow write bus instead of parallel wires. A trial global route of the top proves the band before RTL freeze. If the band stays above 80% of its tracks, the macros are turned R90, which halves the blocked height.
+
+Partitions route on M1 to M6. The top routes up to M7, and every third M7 track is left to the chip's DSP-to-host buses. The floorplan script places this as a routing blockage that the top's supply straps respect too. The die is 536 um wide, so M7 has 8,375 tracks (pitch 0.064 um), of which 2,791 are reserved.
+
+Clock trees
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 20 20
+
+   * - Tree
+     - Insertion budget
+     - Skew
+     - Specification's limit
+   * - ``core_clk``
+     - trunk to a partition pin at most 350 ps, the partition's own core tree at most 150 ps, 500 ps at every sink
+     - 100 ps
+     - insertion under 600 ps
+   * - ``lane_clkI``
+     - at most 350 ps, aiming at 200 ps
+     - 80 ps
+     - insertion under 350 ps
+   * - ``fab_clk``
+     - matched to the core tree at the fabric-facing core registers within 30 ps
+     -
+     -
+
+``core_clk`` enters at the middle of the north edge. A balanced trunk feeds the top's registers, the SRAM clock pins and the eight partition ``core_clk`` pins. The split leaves 100 ps of margin to the limit. The SRAM clock pins are taken off the tree before clock tree synthesis and joined to the register tree afterwards, tapped early enough that the macro inputs meet hold at FF with the 10% macro derate. The tap is measured after the tree is built (an estimate until then, resting on the typical-only macro view).
+
+``lane_clkI`` enters at partition I's south edge. ``fab_clk`` enters on the west edge beside the AHB pins. Its insertion is matched to the core tree's because the 2:1 paths are timed both ways.
+
+Clock gates are ICG cells behind the wrapper ``clock_gate``, on register groups with a clear enable (FIFO entries, bank write registers, port registers). Their test enable is ``scan_en``.
+
+Scan
+====
+
+Flops are swapped to SDFH scan flops after the floorplan and stitched by location after global placement.
+
+* A partition has 16 chains of at most 250 flops. At the planned 2,100 flops they hold about 132 each, so the limit allows the partition to grow to 4,000 flops.
+* A chip chain runs through at most 50 top flops of one column and then one partition chain, so it holds at most 300 flops, the specification's limit.
+* The 128 chains through the partitions (8 columns of 16) carry up to 6,400 top flops. The write, SRAM read and port registers alone are 3,092 flops. The top flops beyond that (register file, scheduler) get 8 chains of their own, of at most 300 flops.
+* The block has 136 chains. A full load takes 300 shifts, 3.0 us at 100 MHz.
+* A DLLx1 lockup latch stands wherever a chain passes from one clock tree to another. The latches at a partition's ``scan_in`` and ``scan_out`` sit inside the partition, where its tree is known.
+* No chain ends on a synchronizer's first stage. The asynchronous flops of ``reset_sync`` are not in any chain.
+* ``scan_en`` has its own buffer tree.
+
+The partition's timing views are written from one constraint file that defines ``lane_clk``, ``core_clk`` and ``scan_clk`` with the clock muxes live, so the top sees the scan pins' arcs in shift as well. Flat timing across the hierarchy is run in both modes.
+
+Power grid and IR drop
+======================
+
+The specification limits static IR drop to 3% per rail. The drops of the two levels add, so we share the limit as 1.0% inside a partition and 2.0% at the top, 7 mV and 14 mV of the 0.7 V nominal supply. Each SRAM is taken at 2.5 mW (40 mW for the 16, about 3.6 mA each).
+
+* The partition grid has M1 and M2 rails as the platform draws them and M5 and M6 straps. The M6 straps are the partition's supply pins.
+* The top grid has M5 and M7 straps in the band, joined by stacked vias where they overlap since M6 there carries no straps. M7 straps continue over the partitions on the free M7 tracks.
+* The chip feeds the block from above on the M7 straps at a 20 um pitch, which are the declared sources of the top's analysis.
+
+The reservation of every third M7 track limits the M7 straps to the minimum width of 0.032 um. The next width the layer allows is 0.16 um, which with its 0.072 um spacing would cover a reserved track. An M7 strap is therefore one or more minimum-width wires on the two free tracks between reserved ones.
+
+The partition's analysis places its sources only where the top's M7 straps cross its M6 straps, at the real pitch and offset, and keeps the 1.0% limit. The partition pitch of 67 um is not a multiple of 20 um, so the straps cross each column at a different offset, and a 55 um wide column gets two or three straps of each net. The one hardened partition is therefore analysed with the source pattern of each of the eight columns.
+
+Timing and area budgets
+=======================
+
+* Setup is met at SS (0.63 V, 100 C) with 5% OCV on cells and nets and 10% on the SRAMs, whose view is typical only. The uncertainties are 30 ps on core, 35 ps on lane and 60 ps on fabric for setup, and 10 ps on every clock for hold. The port budgets are in the interface document.
+* Hold is met in both modes at SS, TT and FF.
+* Placed timing must be within 5% of the period before routing starts.
+* SLVT is at most 35% of cells at each level. Synthesis uses LVT and RVT, and repair may add SLVT within that share.
+* Hold-fix buffers and delay cells stay under 10% of standard-cell area at each level.
+
+The largest users of hold cells are expected to be:
+
+* the SRAM inputs, 1,280 pins (16 macros with 80 timed inputs each, the write mask being tied), met by the early SRAM clock tap (an estimate, on the typical-only macro view)
+* the 1,032 lane inputs and the AHB inputs, which need one to four buffers each because the budget counts from the mean clock arrival, about 1% of a partition's area, with the ingress registers kept within 10 ps of their mean
+* chains that cross trees, met by lockup latches
+
+Along the read path the macro's 218 ps clock to output, 240 ps with the derate, leaves about 700 ps to the SRAM read register (an estimate on the typical-only view). The crossbar cycle carries an 8:1 select and a wire of up to about 470 um across the band, and its figure waits for the first placement.
