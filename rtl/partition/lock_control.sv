@@ -1,0 +1,99 @@
+// Marker lock: hunt over the offset groups, then follow the expected marker.
+module lock_control #(
+  parameter  int OFFSETS    = 32,
+  localparam int GROUPS     = (32 + OFFSETS - 1) / OFFSETS,
+  localparam int GROUP_BITS = (GROUPS > 1) ? $clog2(GROUPS) : 1,
+  localparam int INDEX_BITS = $clog2(OFFSETS)
+) (
+  input  logic                  clk,
+  input  logic                  run,
+  input  logic [13:0]           frame_blocks,
+  input  logic                  window_valid,
+  input  logic                  match_valid,
+  input  logic [OFFSETS-1:0]    match,
+  input  logic [GROUP_BITS-1:0] match_group,
+  output logic [GROUP_BITS-1:0] group,
+  output logic                  locked,
+  output logic [4:0]            offset
+);
+
+  logic [INDEX_BITS-1:0] first_index;
+  logic                  found;
+  logic [4:0]            found_offset;
+  logic [INDEX_BITS-1:0] locked_index;
+  logic                  marker_due;
+  logic [1:0]            misses;
+
+  // LOWEST MATCHING OFFSET
+  always_comb begin
+    first_index = '0;
+    for (int unit = OFFSETS - 1; unit >= 0; unit--) begin
+      if (match[unit]) begin
+        first_index = INDEX_BITS'(unit);
+      end
+    end
+  end
+
+  assign found = |match;
+  assign found_offset = 5'(int'(match_group) * OFFSETS + int'(first_index));
+  assign locked_index = INDEX_BITS'(int'(offset) - int'(group) * OFFSETS);
+
+  // EXPECTED MARKER WINDOW
+  frame_counter u_window_count (
+    .clk          (clk),
+    .restart      (!locked),
+    .step         (match_valid),
+    .frame_blocks (frame_blocks),
+    .count        (),
+    .last         (marker_due)
+  );
+
+  // LOCK STATE
+  always_ff @(posedge clk) begin
+    if (!run) begin
+      locked <= 1'b0;
+    end else if (!locked) begin
+      if (match_valid && found) begin
+        locked <= 1'b1;
+        offset <= found_offset;
+        misses <= 2'd0;
+      end
+    end else if (match_valid && marker_due) begin
+      if (match[locked_index]) begin
+        misses <= 2'd0;
+      end else if (misses == 2'd2) begin
+        locked <= 1'b0;
+      end else begin
+        misses <= misses + 2'd1;
+      end
+    end
+  end
+
+  // OFFSET GROUP IN HUNT
+  if (GROUPS > 1) begin : g_hunt
+    logic hunt_due;
+
+    frame_counter u_hunt_count (
+      .clk          (clk),
+      .restart      (!run || locked),
+      .step         (window_valid),
+      .frame_blocks (frame_blocks),
+      .count        (),
+      .last         (hunt_due)
+    );
+
+    // A lock keeps the group its window was tested with.
+    always_ff @(posedge clk) begin
+      if (!run) begin
+        group <= '0;
+      end else if (!locked && match_valid && found) begin
+        group <= match_group;
+      end else if (!locked && window_valid && hunt_due) begin
+        group <= (group == GROUP_BITS'(GROUPS - 1)) ? '0 : group + 1'b1;
+      end
+    end
+  end else begin : g_single
+    assign group = '0;
+  end
+
+endmodule

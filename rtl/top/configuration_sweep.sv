@@ -1,0 +1,62 @@
+// Continuous sweep of the fabric configuration into every lane partition.
+module configuration_sweep (
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic [7:0]     lane_enable,
+  input  logic [7:0]     threshold,
+  input  logic [12:0]    frame_length,
+  input  logic [3:0][31:0] marker,
+  output logic           cfg_valid,
+  output logic [2:0]     cfg_address,     // address bit 3 is always 0
+  output logic [31:1]    cfg_data_shared,
+  output logic [7:0]     cfg_data_lane     // bit 0 of each partition's word
+);
+
+  localparam logic [2:0] ENABLE_ADDRESS = 3'd6;
+
+  logic [2:0]  sweep_address;
+  logic [31:0] sweep_word;
+
+  // ADDRESS COUNTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_address <= '0;
+    end
+    else begin
+      sweep_address <= sweep_address + 3'd1;
+    end
+  end
+
+  // WORD SELECT
+  // Fabric registers are sampled directly, on a 2:1 synchronous path.
+  always_comb begin
+    case (sweep_address)
+      3'd0: sweep_word = marker[0];
+      3'd1: sweep_word = marker[1];
+      3'd2: sweep_word = marker[2];
+      3'd3: sweep_word = marker[3];
+      3'd4: sweep_word = {24'd0, threshold};
+      3'd5: sweep_word = {19'd0, frame_length};
+      default: sweep_word = '0;
+    endcase
+  end
+
+  // BUS REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_valid <= 1'b0;
+    end
+    else begin
+      cfg_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cfg_address <= sweep_address;
+    cfg_data_shared <= sweep_word[31:1];
+    for (int lane = 0; lane < 8; lane++) begin
+      cfg_data_lane[lane] <= (sweep_address == ENABLE_ADDRESS) ? lane_enable[lane] : sweep_word[0];
+    end
+  end
+
+endmodule

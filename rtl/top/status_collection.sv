@@ -1,0 +1,53 @@
+// Core-domain status for the register file: lock losses, deskew errors and delivered rows.
+module status_collection (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [7:0]  sts_locked,
+  input  logic [7:0]  deskew_error,
+  input  logic        row_delivered,
+  output logic [7:0]  lock_fall,
+  output logic [7:0]  lock_loss_flag,
+  output logic [7:0]  deskew_error_flag,
+  output logic [31:0] row_count
+);
+
+  logic [7:0] locked_previous;
+  logic [7:0] lock_fall_previous;
+  logic [7:0] deskew_error_previous;
+
+  assign lock_fall = locked_previous & ~sts_locked;
+
+  // EVENT FLAGS
+  // Each flag stays high for exactly two core cycles, so the fabric clock,
+  // at half the rate and edge aligned, samples every event exactly once.
+  // Two events of one lane are at least two cycles apart.
+  // The lock flags have no core reset, because the fall of sts_locked that a
+  // core reset causes must be counted as well.
+  always_ff @(posedge clk) begin
+    locked_previous <= sts_locked;
+    lock_fall_previous <= lock_fall;
+    lock_loss_flag <= lock_fall | lock_fall_previous;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      deskew_error_previous <= '0;
+      deskew_error_flag <= '0;
+    end
+    else begin
+      deskew_error_previous <= deskew_error;
+      deskew_error_flag <= deskew_error | deskew_error_previous;
+    end
+  end
+
+  // ROW COUNT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_count <= '0;
+    end
+    else if (row_delivered) begin
+      row_count <= row_count + 32'd1;
+    end
+  end
+
+endmodule
