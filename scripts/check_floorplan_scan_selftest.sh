@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+lef=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}/lef
+cases=tests/cases/floorplan_scan
+out=${1:-build/scan/selftest}
+mkdir -p "$out"
+failures=0
+
+# Runs one case and wants its exit code and a line of its output.
+expect() {
+  local name=$1 code=$2 pattern=$3
+  shift 3
+  python3 scripts/check_floorplan_scan.py --lef "$lef/asap7_tech_1x_201209.lef" \
+    --lef "$lef/asap7sc7p5t_28_R_1x_220121a.lef" "$@" > "$out/$name.log" 2>&1
+  local status=$?
+  if [ "$status" -eq "$code" ] && grep -Eq "$pattern" "$out/$name.log"; then
+    echo "selftest: $name gave exit $status and '$pattern', as expected"
+  else
+    echo "selftest: $name gave exit $status, expected $code and '$pattern'; see $out/$name.log"
+    failures=$((failures + 1))
+  fi
+}
+
+partition=(--level lane_partition --settings "$cases/partition_settings.tcl")
+
+# GOOD INPUT
+expect good 0 "^PASS" "${partition[@]}" --def "$cases/partition.def" --chains "$cases/partition_chains.rpt"
+
+# MISSED TARGETS
+expect pin_side 1 "^MISS  pin sides.*lane_valid on north" \
+  "${partition[@]}" --def "$cases/pin_side.def" --chains "$cases/partition_chains.rpt"
+expect first_stage 1 "^MISS  chains traced.*ends on the synchronizer first stage" \
+  "${partition[@]}" --def "$cases/first_stage.def" --chains "$cases/first_stage_chains.rpt"
+expect chain_301 2 "^MISS  reported chains.*chain 128 holds 301 flops" \
+  --level pingo_dil --settings "$cases/top_settings.tcl" --def "$cases/top.def" \
+  --chains "$cases/chain_301.rpt" --partition-chains "$cases/partition_chains.rpt"
+
+# INPUTS THAT CANNOT BE READ
+expect unreadable_report 2 "^FAIL  the check cannot run: .*cannot read 'chain 2" \
+  "${partition[@]}" --def "$cases/partition.def" --chains "$cases/unreadable_chains.rpt"
+expect cut_def 2 "^FAIL  the check cannot run: .*no END DESIGN" \
+  "${partition[@]}" --def "$cases/cut.def" --chains "$cases/partition_chains.rpt"
+expect missing_settings 2 "^FAIL  the check cannot run: cannot read" \
+  --level lane_partition --settings "$cases/absent.tcl" --def "$cases/partition.def" --chains "$cases/partition_chains.rpt"
+
+if [ "$failures" -ne 0 ]; then
+  echo "selftest: $failures cases did not behave"
+  exit 1
+fi
+echo "selftest: every case behaved"
