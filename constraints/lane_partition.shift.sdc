@@ -1,0 +1,53 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+# In shift the top's core clock mux passes scan_clk to our core_clk pin, so
+# both trees run from the one clock.
+create_clock -name scan_clk -period 10000 [get_ports {scan_clk core_clk}]
+
+set_clock_uncertainty -setup 60 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+# MODE
+# Scan shift: the lane clock mux passes scan_clk, the scan flops take SI and
+# the clock gates are held open.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# The lane clock is idle while the chains shift.
+set_case_analysis 0 [get_ports lane_clk]
+
+# PORT DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# SCAN CHAINS
+# A quarter of the shift period on each side of the partition.
+set outside [at_mean_arrival scan_clk]
+set_input_delay {*}$outside -max 2500 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 2500 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# FUNCTIONAL PORTS
+# The top holds them while it shifts. They keep the scan ports' budget, so
+# that no register input is left without one.
+set held_inputs [get_ports {lane_valid lane_data[*] cfg_valid cfg_addr[*] cfg_data[*]}]
+set_input_delay {*}$outside -max 2500 $held_inputs
+set_input_delay {*}$outside -min 0 $held_inputs
+
+set held_outputs [get_ports {word_valid word_sof word_data[*] sts_*}]
+set_output_delay {*}$outside -max 2500 $held_outputs
+set_output_delay {*}$outside -min 0 $held_outputs
+
+# RESETS
+# The reset pins stay asynchronous in shift and reach only the reset
+# synchronizers, which stand outside the chains. Bounded as in func.
+set_max_delay -ignore_clock_latency 500 -from [get_ports {core_rst_n lane_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n lane_rst_n}]
