@@ -25,7 +25,31 @@ set file [open $reports/check_setup.rpt]
 set text [read $file]
 close $file
 if {[regexp {There (?:is|are) (\d+) unconstrained endpoint} $text -> count]} {
-  lappend faults "$count unconstrained endpoints (check_setup.rpt)"
+  # The timer lists endpoints that only a set_max_delay bounds, such as the
+  # scan inputs in functional mode. Those with a timed path stand; the rest
+  # are faults.
+  set open_endpoints {}
+  foreach line [split $text "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning*" $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      set pin [get_ports -quiet $name]
+    }
+    if {![llength $pin]} {
+      lappend faults "unconstrained endpoint not found in the design: $name"
+      continue
+    }
+    if {![llength [find_timing_paths -to $pin -path_delay max -group_path_count 1]]} {
+      lappend open_endpoints $name
+    }
+  }
+  if {[llength $open_endpoints]} {
+    lappend faults "[llength $open_endpoints] unconstrained endpoints (check_setup.rpt), first: [lindex $open_endpoints 0]"
+  }
+  puts "check_setup listed $count endpoints, [expr {$count - [llength $open_endpoints]}] of them bounded by an exception"
 }
 
 # MACROS
