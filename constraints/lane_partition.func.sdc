@@ -92,6 +92,17 @@ set_max_delay -ignore_clock_latency 500 -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
 set_max_delay -ignore_clock_latency 500 -to [get_ports scan_out*]
 
+# The lockup latches at the head of the lane tree's chains sit on the core
+# tree and reach lane flops only through SI pins, which scan_en = 0
+# deselects. These paths carry no data in functional mode, so they are
+# bounded like the other crossings rather than timed between unrelated
+# clocks. The latches exist from the scan stitch on.
+set scan_lockups [get_cells -quiet scan_lockup_*]
+if {[llength $scan_lockups]} {
+    set_max_delay -ignore_clock_latency 1000 -from $scan_lockups -to [get_clocks lane_clk]
+    set_false_path -hold -from $scan_lockups -to [get_clocks lane_clk]
+}
+
 # CROSSINGS
 # Every path between lane_clk and core_clk ends at a synchronizer's first
 # stage, at a register qualified by one, or at a reset synchronizer. Each

@@ -6,16 +6,26 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # OUTLINE
-# The core holds the synthesized cells at the planned utilization, in an
-# outline twice as tall as wide.
+# The core holds the placed cells at the planned utilization, in an outline
+# twice as tall as wide. Each flop is counted at the area of the scan flop
+# that replaces it after the floorplan. Port buffers and placement repair
+# added 6% to the swapped area in the first placed run, so that share is
+# planned in as well.
 set utilization 0.58
 set aspect 2.0
+set repair_growth 1.06
 
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set scan_name [regsub {^DFFHQNx(\d)_} [$master getName] {SDFHx\1_}]
+  set scan_master [[ord::get_db] findMaster $scan_name]
+  if {$scan_master ne "NULL"} {
+    set master $scan_master
+  }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
 }
+set cell_area [expr {$cell_area * $repair_growth}]
 set core_area [expr {$cell_area / $utilization}]
 
 # The width is a whole number of sites and of the vertical layers' pitches,
@@ -54,7 +64,7 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 # TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 
-puts [format "floorplan: synthesized cells %.1f um2, die %.3f x %.3f um" \
+puts [format "floorplan: planned cells %.1f um2, die %.3f x %.3f um" \
   [expr {$cell_area / $dbu / $dbu}] [expr {double($width) / $dbu}] [expr {double($height) / $dbu}]]
 report_stage floorplan
 write_db $build/floorplan.odb
