@@ -89,14 +89,16 @@ module pingo_dil (
   logic [31:1]       cfg_data_shared;
   logic [7:0]        cfg_data_lane;
 
-  logic [7:0]        stage_valid;
-  logic [7:0]        stage_sof;
-  logic [7:0][127:0] stage_data;
   logic [7:0]        write_enable;
   logic [7:0][6:0]   write_address;
+  logic [7:0][127:0] write_data;
   logic [7:0][127:0] read_word;
 
   logic              running;
+  logic              restart;
+  logic [7:0]        start_held;
+  logic [7:0]        lane_fault;
+  logic [7:0]        over_limit;
   logic [7:0]        lane_ready;
   logic [7:0]        deskew_error;
   logic              issue;
@@ -108,7 +110,6 @@ module pingo_dil (
   logic [3:0]        port_valid;
   logic [3:0][255:0] port_data;
 
-  logic [7:0]        lock_fall;
   logic [7:0]        lock_loss_flag;
   logic [7:0]        deskew_error_flag;
   logic [31:0]       row_count;
@@ -338,17 +339,32 @@ module pingo_dil (
   // verilator lint_on PINCONNECTEMPTY
 
   // BANK COLUMNS
+  // Each column keeps its lane's frame start, write address and unread
+  // count, so that only registered flags cross the band to the centre.
   for (genvar lane = 0; lane < 8; lane++) begin : column
-    bank_write_stage u_write_stage (
-      .clk         (core_clock),
-      .rst_n       (core_reset_n),
-      .scan_en     (scan_en),
-      .word_valid  (word_valid[lane]),
-      .word_sof    (word_sof[lane]),
-      .word_data   (word_data[lane]),
-      .stage_valid (stage_valid[lane]),
-      .stage_sof   (stage_sof[lane]),
-      .stage_data  (stage_data[lane])
+    bank_write_stage #(
+      .LANE (lane)
+    ) u_write_stage (
+      .clk               (core_clock),
+      .rst_n             (core_reset_n),
+      .scan_en           (scan_en),
+      .word_valid        (word_valid[lane]),
+      .word_sof          (word_sof[lane]),
+      .word_data         (word_data[lane]),
+      .sts_locked        (sts_locked[lane]),
+      .sts_enabled       (sts_enabled[lane]),
+      .sts_clock_present (sts_clock_present[lane]),
+      .running           (running),
+      .restart           (restart),
+      .issue             (issue),
+      .start_held        (start_held[lane]),
+      .lane_fault        (lane_fault[lane]),
+      .over_limit        (over_limit[lane]),
+      .lane_ready        (lane_ready[lane]),
+      .deskew_error      (deskew_error[lane]),
+      .write_enable      (write_enable[lane]),
+      .write_address     (write_address[lane]),
+      .write_data        (write_data[lane])
     );
 
     // Row R reads bank i at address R + 8i
@@ -358,7 +374,7 @@ module pingo_dil (
       .scan_en        (scan_en),
       .write_enable   (write_enable[lane]),
       .write_address  (write_address[lane]),
-      .write_data     (stage_data[lane]),
+      .write_data     (write_data[lane]),
       .read_enable    (issue),
       .read_address   ({row[6:3] + 4'(lane), row[2:0]}),
       .capture_enable (macro_valid),
@@ -368,24 +384,20 @@ module pingo_dil (
 
   // FRAME START AND READS
   frame_start_control u_frame_start (
-    .clk           (core_clock),
-    .rst_n         (core_reset_n),
-    .word_valid    (stage_valid),
-    .word_sof      (stage_sof),
-    .lane_up       (sts_enabled & sts_clock_present),
-    .lock_fall     (lock_fall),
-    .issue         (issue),
-    .running       (running),
-    .lane_ready    (lane_ready),
-    .write_enable  (write_enable),
-    .write_address (write_address),
-    .deskew_error  (deskew_error)
+    .clk        (core_clock),
+    .rst_n      (core_reset_n),
+    .start_held (start_held),
+    .lane_fault (lane_fault),
+    .over_limit (over_limit),
+    .running    (running),
+    .restart    (restart)
   );
 
   read_scheduler u_read_scheduler (
     .clk         (core_clock),
     .rst_n       (core_reset_n),
     .running     (running),
+    .restart     (restart),
     .lane_ready  (lane_ready),
     .issue       (issue),
     .row         (row),
@@ -430,7 +442,6 @@ module pingo_dil (
     .sts_locked        (sts_locked),
     .deskew_error      (deskew_error),
     .row_delivered     (read_valid),
-    .lock_fall         (lock_fall),
     .lock_loss_flag    (lock_loss_flag),
     .deskew_error_flag (deskew_error_flag),
     .row_count         (row_count)

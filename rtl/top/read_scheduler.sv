@@ -3,8 +3,9 @@ module read_scheduler (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       running,
+  input  logic       restart,
   input  logic [7:0] lane_ready,
-  output logic       issue,
+  output logic       issue,               // row issued this cycle
   output logic [6:0] row,                 // next row to issue
   output logic       macro_valid,         // a row is being read from the macros
   output logic [2:0] macro_row,
@@ -14,7 +15,17 @@ module read_scheduler (
   logic       address_valid;
   logic [2:0] address_row;
 
-  assign issue = running & (&lane_ready);
+  // ROW ISSUE
+  // A register, so that the ready flags and the banks are each one trip
+  // across the band away from it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue <= 1'b0;
+    end
+    else begin
+      issue <= running & ~restart & (&lane_ready);
+    end
+  end
 
   // ROW COUNTER
   always_ff @(posedge clk) begin

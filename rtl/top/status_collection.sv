@@ -5,13 +5,13 @@ module status_collection (
   input  logic [7:0]  sts_locked,
   input  logic [7:0]  deskew_error,
   input  logic        row_delivered,
-  output logic [7:0]  lock_fall,
   output logic [7:0]  lock_loss_flag,
   output logic [7:0]  deskew_error_flag,
   output logic [31:0] row_count
 );
 
   logic [7:0] locked_previous;
+  logic [7:0] lock_fall;
   logic [7:0] lock_fall_previous;
   logic [7:0] deskew_error_previous;
 
