@@ -53,8 +53,8 @@ Tests named ``+test=...`` are runs of the top-level testbench.
    * - R8
      - The crossbar cut at the die centre (1,024 wires and about 220 configuration and status wires) met about 1,600 usable horizontal tracks, because the macros block M1 to M4 over 33.6 um of the band. That filled 77% of the three layers and 113% of M4 and M6.
      - high
-     - M6 in the band is kept free of supply straps and the configuration goes on a narrow write bus of about 40 wires. A trial global route of the top proves the band before RTL freeze, and the macros are turned R90 if it stays above 80%.
-     - the flow's trial global route of the top, with its congestion map, before RTL freeze
+     - M6 in the band carries only thin supply rungs and the configuration goes on a narrow write bus of about 40 wires. A trial global route of the top proves the band before RTL freeze, and the macros are turned R90 if it stays above 80%. The first trial route, with the macros upright, filled the busiest line across the band to 108%, so the macros now stand turned R90 and stacked in pairs, and the same route reaches 80% with no part of the die above capacity.
+     - the flow's trial global route of the top (band report and congestion map), and the floorplan and scan check's macro rule
    * - R9
      - Lane inputs need 13 to 59 ps of hold delay counted from the mean clock arrival. Clock placement cannot give it, so all 1,032 lane inputs and the AHB inputs fail hold without buffers.
      - medium

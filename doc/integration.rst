@@ -92,6 +92,11 @@ Pin sides
 
 Partition I spans x = 6 + 67I to 61 + 67I um from the block's west edge, so lane I's pins lie within that span.
 
+Floorplan
+=========
+
+The eight partitions stand in a row along the south edge, and the band above them holds the top's logic and its 16 register files. The two register files of a bank stand above their partition turned R90 and stacked, with their pin edges facing each other across a gap that holds the bank's registers. Upright, the files blocked M1 to M4 over 33.6 um of the band, and the trial global route of the top filled the busiest line across the band to 108% of its horizontal tracks, with 0.4% of the block above the router's capacity. Turned, a pair blocks 16.7 um, the same line reached 80%, and no part of the block was above capacity. The turn changes neither the block's pins nor its M7 reservation.
+
 Routing layers and the M7 reservation
 =====================================
 

@@ -336,7 +336,7 @@ Die
 
 The channels are at the specification's limit of 12 um. The partition pitch is 67 um.
 
-Bank I's two macros stand in the band directly above partition I, flush with its north edge. The west macro is mirrored (MY), so both pin edges face the column centre, where the bank's write, address and read registers sit. Above the macros a strip of 33.4 um, about 31 um of it clear of the macro halo, holds the crossbar and the decoder port registers under their pins. The AHB slave and register file sit at the west end of the band, next to their pins.
+Bank I's two macros stand in the band above partition I, turned a quarter and stacked, centred on the column. The macro with symbols 0 to 15 stands on the partition's north edge with its pin edge facing north (R270). The macro with symbols 16 to 31 stands above it with its pin edge facing south (R90). The gap between the two pin edges is 24 rows (6.48 um) and holds the bank's write, address and read registers and the lane's frame-start logic. These are about 300 scan flops of 0.36 um2, which fill the gap to about 60% once two rows are kept clear along each pin edge. The rows also keep 2 um clear of the macro ends. Each macro is moved by less than a track pitch so that its pins lie on the M5 tracks, from which they are reached. Above the pair, the rest of the band holds the crossbar and the decoder port registers under their pins. The AHB slave and register file sit at the west end of the band, next to their pins.
 
 The top's own cells need little area. At the partition's density its 18,000 cells take about 2,600 um2 in a band of 35,900 um2, of which the 16 macros take 4,500 um2. The band is limited by wiring, not by area.
 
@@ -367,7 +367,28 @@ The macros block M1 to M4 over their 33.6 um, so the horizontal tracks across th
      -
      - 2,381
 
-The cut uses 46% of these tracks, and 65% of M4 and M6 alone. M6 in the band is kept free of supply straps for this reason, and the configuration goes as a narrow write bus instead of parallel wires. A trial global route of the top proves the band before RTL freeze. If the band stays above 80% of its tracks, the macros are turned R90, which halves the blocked height.
+The cut uses 46% of these tracks, and 65% of M4 and M6 alone. For this reason M6 in the band carries only the supply wires that cannot go elsewhere, and the configuration goes as a narrow write bus instead of parallel wires. The M6 supply wires are thin rungs that join the M5 and M7 straps, about 3% of the tracks, and two straps of each net across each turned macro, whose own supply stripes run north to south.
+
+The plan was to prove the band with a trial global route of the top and to turn the macros R90 if the band stayed above 80% of its tracks. Upright, the macros filled the busiest line across the band beyond its tracks. Turned and stacked, a pair blocks M1 to M4 over 16.7 um of the band instead of 33.6 um, so the macros stand turned. The trial route counts the wires that cross a north-south line through the band every 10 um, against the free horizontal tracks of M2, M4 and M6 on that line:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Trial global route
+     - Busiest line
+     - Die above capacity
+     - Edges over capacity
+   * - macros upright, side by side
+     - 108% (x = 235 um)
+     - 0.4%
+     - 370
+   * - macros turned R90, stacked in pairs
+     - 80% (x = 265 um)
+     - 0.0%
+     - 12
+
+Edges over capacity counts the global router's cell edges that need more tracks than their derated capacity. The derating keeps a quarter of each layer for detailed routing.
 
 Partitions route on M1 to M6. The top routes up to M7, and every third M7 track is left to the chip's DSP-to-host buses. The floorplan script places this as a routing blockage that the top's supply straps respect too. The die is 536 um wide, so M7 has 8,375 tracks (pitch 0.064 um), of which 2,791 are reserved.
 

@@ -15,6 +15,7 @@ TOP_ASPECT = 3.0
 TOP_ASPECT_TOLERANCE = 0.15
 CHANNEL_MAX_UM = 12.0
 SOUTH_MARGIN_MAX_UM = 6.0
+KEEP_OUT_UM = 0.5
 COLUMN_FLOPS_MAX = 50
 CHIP_CHAIN_MAX = 300
 PARTITION_CHAIN_MAX = 250
@@ -291,7 +292,7 @@ def read_component(statement, design, path):
 def read_pin(statement, design, path):
     if statement[0] != "-" or len(statement) < 2:
         raise CheckError(f"{path}: cannot read the pin '{' '.join(statement[:6])}'")
-    pin = {"net": None, "direction": "", "layer": None, "x": None, "y": None, "status": "UNPLACED"}
+    pin = {"net": None, "direction": "", "use": "SIGNAL", "layer": None, "x": None, "y": None, "status": "UNPLACED"}
     index = 2
     while index < len(statement):
         word = statement[index]
@@ -299,6 +300,8 @@ def read_pin(statement, design, path):
             pin["net"] = statement[index + 1]
         elif word == "DIRECTION":
             pin["direction"] = statement[index + 1]
+        elif word == "USE":
+            pin["use"] = statement[index + 1]
         elif word == "LAYER" and pin["layer"] is None:
             pin["layer"] = statement[index + 1]
         elif word in ("PLACED", "FIXED", "COVER") and statement[index + 1] == "(":
@@ -336,12 +339,12 @@ def read_blockage(statement, design, path):
     found = False
     while index < len(statement):
         if statement[index] == "RECT":
-            values = [number(word, path, "a blockage") for word in statement[index + 1:index + 7] if word not in "()"]
+            values = [number(word, path, "a blockage") for word in statement[index + 1:index + 9] if word not in "()"]
             if len(values) != 4:
                 raise CheckError(f"{path}: cannot read a blockage rectangle")
             design["blockages"].append((kind, layer, values))
             found = True
-            index += 7
+            index += 9
         elif statement[index] == "POLYGON":
             raise CheckError(f"{path}: polygon blockages are not read")
         else:
@@ -654,7 +657,40 @@ def top_pin_rule(name, columns, die):
     return None, None, ""
 
 
-def check_top_floorplan(design, macros, results):
+# DEF orientations as maps of a direction (x, y) in the macro's own frame.
+ORIENTATIONS = {
+    "N": lambda x, y: (x, y), "W": lambda x, y: (-y, x), "S": lambda x, y: (-x, -y), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x),
+}
+QUARTER_TURNS = ("W", "E", "FW", "FE")
+SIDES = {"west": (-1, 0), "east": (1, 0), "south": (0, -1), "north": (0, 1)}
+
+
+def facing(side, orient):
+    turned = ORIENTATIONS[orient](*SIDES[side])
+    return next(name for name, vector in SIDES.items() if vector == turned)
+
+
+def placed_box(component, outline):
+    width, height = outline["width"], outline["height"]
+    if component["orient"] in QUARTER_TURNS:
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def row_boxes(design, sites):
+    boxes = []
+    for site, x, y, count_x, count_y, step_x in design["rows"]:
+        if site not in sites:
+            raise CheckError(f"no LEF for the site {site}")
+        width, height = sites[site]
+        boxes.append((x, y, x + max(count_x - 1, 0) * step_x + width, y + count_y * height))
+    if not boxes:
+        raise CheckError("the DEF has no rows")
+    return boxes
+
+
+def check_top_floorplan(design, sites, macros, results):
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     aspect = width / height
@@ -697,46 +733,69 @@ def check_top_floorplan(design, macros, results):
         columns.append({"name": box[4], "x": (low, high), "partition_x": (box[0], box[2]), "top": box[3]})
 
     # SRAMS
+    # The register files lie turned a quarter and stacked in pairs above
+    # their partition, the lower one's pin edge facing north and the upper
+    # one's facing south, so that both face the bank's registers between them.
     sram_outline = macros.get(SRAM)
     if sram_outline is None:
         raise CheckError(f"no LEF for {SRAM}")
     pin_x = [rect[1] for pin in sram_outline["pins"].values() if pin["use"] == "SIGNAL" for rect in pin["rects"]]
-    pins_west = sum(pin_x) / len(pin_x) < sram_outline["width"] / 2
+    if not pin_x:
+        raise CheckError(f"the LEF of {SRAM} has no signal pins")
+    pin_side = "west" if sum(pin_x) / len(pin_x) < sram_outline["width"] / 2 else "east"
     by_column = [[] for _ in columns]
-    halo_missing = []
+    placed = []
     for name, component in srams:
         if component["x"] is None:
             raise CheckError(f"macro {name} is not placed")
-        centre = component["x"] + sram_outline["width"] / 2
-        index = next(k for k, column in enumerate(columns) if column["x"][0] <= centre <= column["x"][1])
-        by_column[index].append((component["x"], name, component))
-        if component["halo"] is None or max(component["halo"]) <= 0:
-            halo_missing.append(name)
+        box = placed_box(component, sram_outline)
+        centre = (box[0] + box[2]) / 2
+        index = next((k for k, column in enumerate(columns) if column["x"][0] <= centre <= column["x"][1]), None)
+        if index is None:
+            raise CheckError(f"macro {name} lies outside the die")
+        by_column[index].append((box, name, component))
+        placed.append((name, box))
     results.judge(len(srams) == 2 * PARTITION_COUNT and all(len(group) == 2 for group in by_column),
                   f"{len(srams)} SRAM macros, two above each partition")
-    results.judge(not halo_missing, "every SRAM macro has a halo" + (f" ({len(halo_missing)} without, {halo_missing[0]})" if halo_missing else ""))
+
     wrong = []
     for index, group in enumerate(by_column):
         column = columns[index]
-        centre = (column["partition_x"][0] + column["partition_x"][1]) / 2
-        for position, (x, name, component) in enumerate(sorted(group, key=lambda item: item[0])):
-            if component["orient"] not in ("N", "FN"):
-                wrong.append(f"{name} {component['orient']}")
+        group = sorted(group, key=lambda item: item[0][1])
+        for position, (box, name, component) in enumerate(group):
+            if component["orient"] not in QUARTER_TURNS:
+                wrong.append(f"{name} {component['orient']} is not turned a quarter")
                 continue
-            # FN is LEF's MY: the pin edge moves to the other side.
-            faces_west = pins_west != (component["orient"] == "FN")
-            middle = x + sram_outline["width"] / 2
-            if position == 0 and (component["orient"] != "FN" or faces_west or middle > centre):
-                wrong.append(f"{name} west of column {index} not MY with its pins to the centre")
-            if position == 1 and (not faces_west or middle < centre):
-                wrong.append(f"{name} east of column {index} has its pins away from the centre")
-            if component["y"] < column["top"] - 1e-3:
+            faces = facing(pin_side, component["orient"])
+            wanted = "north" if position == 0 else "south"
+            if len(group) == 2 and faces != wanted:
+                wrong.append(f"{name} {'below' if position == 0 else 'above'} in column {index} has its pins {faces}, not {wanted}")
+            if box[0] < column["partition_x"][0] - 1e-3 or box[2] > column["partition_x"][1] + 1e-3:
+                wrong.append(f"{name} reaches beyond partition {index}")
+            if box[1] < column["top"] - 1e-3:
                 wrong.append(f"{name} overlaps partition {index}")
-    results.judge(not wrong, "macro orientation: west macro MY, pin edges facing the column centre" + (f" ({'; '.join(wrong[:3])})" if wrong else ""))
+        if len(group) == 2:
+            lower, upper = group[0][0], group[1][0]
+            if upper[1] < lower[3] - 1e-3 or min(lower[2], upper[2]) - max(lower[0], upper[0]) <= 0:
+                wrong.append(f"column {index}: its macros are not stacked")
+    results.judge(not wrong, "macro orientation: turned R90 and stacked in pairs, pin edges facing each other" + (f" ({'; '.join(wrong[:3])})" if wrong else ""))
+
+    # Rows are cut around each macro by the keep-out, so no cell stands there.
+    near = []
+    for name, box in placed:
+        grown = (box[0] - KEEP_OUT_UM, box[1] - KEEP_OUT_UM, box[2] + KEEP_OUT_UM, box[3] + KEEP_OUT_UM)
+        for row in row_boxes(design, sites):
+            if row[0] < grown[2] - 1e-3 and row[2] > grown[0] + 1e-3 and row[1] < grown[3] - 1e-3 and row[3] > grown[1] + 1e-3:
+                near.append(name)
+                break
+    results.judge(not near, f"no row within {KEEP_OUT_UM} um of an SRAM macro" + (f" ({len(near)} with rows, {near[0]})" if near else ""))
 
     # PINS
+    # The supply pins are the M7 straps over the whole block.
     wrong = []
     for name, pin in sorted(design["pins"].items()):
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
         side, span, where = top_pin_rule(name, columns, die)
         if side is None:
             wrong.append(f"{name} has no rule")
@@ -972,7 +1031,7 @@ def main():
         if arguments.level == PARTITION:
             check_partition_floorplan(design, sites, macros, results)
         else:
-            check_top_floorplan(design, macros, results)
+            check_top_floorplan(design, sites, macros, results)
             check_track_blockage(design, results, layers)
         check_routing(design, settings, arguments.level, results, layers)
         check_scan(arguments.level, netlist, report, results, partition_report)

@@ -24,15 +24,21 @@ expect() {
 }
 
 partition=(--level lane_partition --settings "$cases/partition_settings.tcl")
+top=(--lef "$lef/fakeregfile_128x64.lef" --lef "$cases/lane_partition.lef" --level pingo_dil
+  --settings "$cases/top_settings.tcl" --chains "$cases/top_chains.rpt" --partition-chains "$cases/partition_chains.rpt")
 
 # GOOD INPUT
 expect good 0 "^PASS" "${partition[@]}" --def "$cases/partition.def" --chains "$cases/partition_chains.rpt"
+expect top_good 0 "^PASS" "${top[@]}" --def "$cases/top_turned.def"
 
 # MISSED TARGETS
 expect pin_side 1 "^MISS  pin sides.*lane_valid on north" \
   "${partition[@]}" --def "$cases/pin_side.def" --chains "$cases/partition_chains.rpt"
 expect first_stage 1 "^MISS  chains traced.*ends on the synchronizer first stage" \
   "${partition[@]}" --def "$cases/first_stage.def" --chains "$cases/first_stage_chains.rpt"
+expect upright_macros 1 "^MISS  macro orientation.*is not turned a quarter" "${top[@]}" --def "$cases/top_upright.def"
+expect pins_away 1 "^MISS  macro orientation.*has its pins south, not north" "${top[@]}" --def "$cases/top_pins_away.def"
+expect keep_out 1 "^MISS  no row within" "${top[@]}" --def "$cases/top_keep_out.def"
 expect chain_301 2 "^MISS  reported chains.*chain 128 holds 301 flops" \
   --level pingo_dil --settings "$cases/top_settings.tcl" --def "$cases/top.def" \
   --chains "$cases/chain_301.rpt" --partition-chains "$cases/partition_chains.rpt"

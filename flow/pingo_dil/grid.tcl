@@ -48,11 +48,16 @@ add_pdn_connect -layers {M6 M7} -cut_pitch 0.078
 
 # BLOCKS
 # The partitions' M6 pins meet our M7 straps, with the V6 cuts 46 nm apart
-# as the rule deck wants. The register files' M4 stripes meet our M5.
+# as the rule deck wants. The register files lie turned, so their M4
+# stripes run north to south beside our M5: each file gets two M6 straps of
+# each net across it, which the M5 and M7 straps cross, at the cost of about
+# 20 of the 130 M6 tracks over its 8.36 um.
 define_pdn_grid -name partitions -macro -cells lane_partition -grid_over_boundary
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 define_pdn_grid -name memories -macro -cells fakeregfile_128x64
-add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_stripe -grid memories -layer M6 -width 0.16 -spacing 0.16 -pitch 4.18 -offset 1.0
+add_pdn_connect -grid memories -layers {M4 M6}
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
