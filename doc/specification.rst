@@ -443,10 +443,12 @@ Power grid and IR drop
 The specification limits static IR drop to 3% per rail. The drops of the two levels add, so we share the limit as 1.0% inside a partition and 2.0% at the top, 7 mV and 14 mV of the 0.7 V nominal supply. Each SRAM is taken at 2.5 mW (40 mW for the 16, about 3.6 mA each).
 
 * The partition grid has M1 and M2 rails as the platform draws them and M5 and M6 straps. The M6 straps are the partition's supply pins.
-* The top grid has M5 and M7 straps in the band, joined by stacked vias where they overlap since M6 there carries no straps. M7 straps continue over the partitions on the free M7 tracks.
+* The top grid has M1 and M2 rails, M5 straps of 0.12 um with each net every 5.4 um, and M7 straps over the whole die. M5 and M7 both run north to south, so M6 rungs join them. A VDD and a VSS rung of 0.16 um, 0.16 um apart, repeat every 10.8 um. In the band they take about 3% of the M6 tracks, which the crossbar needs most.
+* The register files lie turned, so their own M4 supply stripes run north to south beside the M5 straps. Each register file gets two M6 straps of each net across it, which the M5 and M7 straps cross. They take about 20 of the 130 M6 tracks over the file's 8.36 um.
+* The partitions' M6 supply pins meet the M7 straps directly, with the V6 cuts 46 nm apart as the rule deck wants.
 * The chip feeds the block from above on the M7 straps at a 20 um pitch, which are the declared sources of the top's analysis.
 
-The reservation of every third M7 track limits the M7 straps to the minimum width of 0.032 um. The next width the layer allows is 0.16 um, which with its 0.072 um spacing would cover a reserved track. An M7 strap is therefore one or more minimum-width wires on the two free tracks between reserved ones.
+The reservation of every third M7 track limits the M7 straps to the minimum width of 0.032 um. The next width the layer allows is 0.16 um, which with its 0.072 um spacing would cover a reserved track. An M7 strap is therefore a bundle of eight minimum-width wires on the free track pairs of four neighbouring groups of three tracks. The straps of one net repeat every 104 reserved tracks (19.968 um), with VSS half way between two VDD straps.
 
 The partition's analysis places its sources only where the top's M7 straps cross its M6 straps, at the real pitch and offset, and keeps the 1.0% limit. The partition pitch of 67 um is not a multiple of 20 um, so the straps cross each column at a different offset, and a 55 um wide column gets two or three straps of each net. The one hardened partition is therefore analysed with the source pattern of each of the eight columns.
 

@@ -60,10 +60,16 @@ dict for {lane inst} $columns {
     dict lappend north $lane "scan_in\[$chain\]" "scan_out\[$chain\]"
   }
 }
+
+# A half port's 128 data pins spread over its column in bit order. Left to
+# the pin placer they crowd one end of the column, and the half port's
+# registers and selects crowd the band under them.
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[regexp {^dec(\d+)_data\[(\d+)\]$} $name -> port bit]} {
-    dict lappend north [expr {2 * $port + $bit / 128}] $name
+    lassign [span [dict get $columns [expr {2 * $port + $bit / 128}]]] west east
+    set x [expr {$west + ($east - $west) * (1 + $bit % 128) / 129.0}]
+    place_pin -pin_name $name -layer M5 -force_to_die_boundary -location [list $x $die_height]
   } elseif {[regexp {^dec(\d+)_valid$} $name -> port]} {
     dict lappend north [expr {2 * $port}] $name
   }

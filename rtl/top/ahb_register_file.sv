@@ -145,11 +145,14 @@ module ahb_register_file (
     end
   end
 
+  // The read data are taken at every edge, and only the data phase of a
+  // read looks at them. Qualifying them with the transfer put HSEL, HTRANS
+  // and HREADY, which come late, ahead of the whole read select.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ahb_hrdata <= '0;
     end
-    else if (transfer & ~ahb_hwrite) begin
+    else begin
       ahb_hrdata <= read_word;
     end
   end

@@ -1,21 +1,27 @@
 // Continuous sweep of the fabric configuration into every lane partition.
 module configuration_sweep (
-  input  logic           clk,
-  input  logic           rst_n,
-  input  logic [7:0]     lane_enable,
-  input  logic [7:0]     threshold,
-  input  logic [12:0]    frame_length,
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [7:0]       lane_enable,
+  input  logic [7:0]       threshold,
+  input  logic [12:0]      frame_length,
   input  logic [3:0][31:0] marker,
-  output logic           cfg_valid,
-  output logic [2:0]     cfg_address,     // address bit 3 is always 0
-  output logic [31:1]    cfg_data_shared,
-  output logic [7:0]     cfg_data_lane     // bit 0 of each partition's word
+  output logic [1:0]       cfg_valid,       // one bus for each half of the die
+  output logic [1:0][2:0]  cfg_address,     // address bit 3 is always 0
+  output logic [1:0][31:1] cfg_data_shared,
+  output logic [7:0]       cfg_data_lane    // bit 0 of each partition's word
 );
 
   localparam logic [2:0] ENABLE_ADDRESS = 3'd6;
+  localparam int HALVES = 2;
+  localparam int LANES = 8;
 
   logic [2:0]  sweep_address;
   logic [31:0] sweep_word;
+  logic        bus_valid;
+  logic [2:0]  bus_address;
+  logic [31:1] bus_data_shared;
+  logic [7:0]  bus_data_lane;
 
   // ADDRESS COUNTER
   always_ff @(posedge clk) begin
@@ -44,19 +50,41 @@ module configuration_sweep (
   // BUS REGISTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cfg_valid <= 1'b0;
+      bus_valid <= 1'b0;
     end
     else begin
-      cfg_valid <= 1'b1;
+      bus_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    cfg_address <= sweep_address;
-    cfg_data_shared <= sweep_word[31:1];
-    for (int lane = 0; lane < 8; lane++) begin
-      cfg_data_lane[lane] <= (sweep_address == ENABLE_ADDRESS) ? lane_enable[lane] : sweep_word[0];
+    bus_address <= sweep_address;
+    bus_data_shared <= sweep_word[31:1];
+    for (int lane = 0; lane < LANES; lane++) begin
+      bus_data_lane[lane] <= (sweep_address == ENABLE_ADDRESS) ? lane_enable[lane] : sweep_word[0];
     end
+  end
+
+  // HALF STAGES
+  // The bus registers sit beside the fabric registers at the west end, too
+  // far from the east partitions for one cycle. Each half of the die gets a
+  // copy of the bus one cycle later, which delays every word alike and
+  // keeps the sweep's order.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_valid <= '0;
+    end
+    else begin
+      cfg_valid <= {HALVES{bus_valid}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int half = 0; half < HALVES; half++) begin
+      cfg_address[half] <= bus_address;
+      cfg_data_shared[half] <= bus_data_shared;
+    end
+    cfg_data_lane <= bus_data_lane;
   end
 
 endmodule

@@ -84,9 +84,9 @@ module pingo_dil (
   logic [7:0]        sts_clock_present;
   logic [7:0]        sts_enabled;
 
-  logic              cfg_valid;
-  logic [2:0]        cfg_address;
-  logic [31:1]       cfg_data_shared;
+  logic [1:0]        cfg_valid;
+  logic [1:0][2:0]   cfg_address;
+  logic [1:0][31:1]  cfg_data_shared;
   logic [7:0]        cfg_data_lane;
 
   logic [7:0]        write_enable;
@@ -110,6 +110,10 @@ module pingo_dil (
   logic [3:0]        port_valid;
   logic [3:0][255:0] port_data;
 
+  logic [7:0]        lane_locked;
+  logic [7:0][4:0]   lane_offset;
+  logic [7:0]        lane_clock_present;
+  logic [7:0]        lane_enabled;
   logic [7:0]        lock_loss_flag;
   logic [7:0]        deskew_error_flag;
   logic [31:0]       row_count;
@@ -154,9 +158,9 @@ module pingo_dil (
     .word_valid        (word_valid[0]),
     .word_sof          (word_sof[0]),
     .word_data         (word_data[0]),
-    .cfg_valid         (cfg_valid),
-    .cfg_addr          ({1'b0, cfg_address}),
-    .cfg_data          ({cfg_data_shared, cfg_data_lane[0]}),
+    .cfg_valid         (cfg_valid[0]),
+    .cfg_addr          ({1'b0, cfg_address[0]}),
+    .cfg_data          ({cfg_data_shared[0], cfg_data_lane[0]}),
     .sts_locked        (sts_locked[0]),
     .sts_offset        (sts_offset[0]),
     .sts_clock_present (sts_clock_present[0]),
@@ -178,9 +182,9 @@ module pingo_dil (
     .word_valid        (word_valid[1]),
     .word_sof          (word_sof[1]),
     .word_data         (word_data[1]),
-    .cfg_valid         (cfg_valid),
-    .cfg_addr          ({1'b0, cfg_address}),
-    .cfg_data          ({cfg_data_shared, cfg_data_lane[1]}),
+    .cfg_valid         (cfg_valid[0]),
+    .cfg_addr          ({1'b0, cfg_address[0]}),
+    .cfg_data          ({cfg_data_shared[0], cfg_data_lane[1]}),
     .sts_locked        (sts_locked[1]),
     .sts_offset        (sts_offset[1]),
     .sts_clock_present (sts_clock_present[1]),
@@ -202,9 +206,9 @@ module pingo_dil (
     .word_valid        (word_valid[2]),
     .word_sof          (word_sof[2]),
     .word_data         (word_data[2]),
-    .cfg_valid         (cfg_valid),
-    .cfg_addr          ({1'b0, cfg_address}),
-    .cfg_data          ({cfg_data_shared, cfg_data_lane[2]}),
+    .cfg_valid         (cfg_valid[0]),
+    .cfg_addr          ({1'b0, cfg_address[0]}),
+    .cfg_data          ({cfg_data_shared[0], cfg_data_lane[2]}),
     .sts_locked        (sts_locked[2]),
     .sts_offset        (sts_offset[2]),
     .sts_clock_present (sts_clock_present[2]),
@@ -226,9 +230,9 @@ module pingo_dil (
     .word_valid        (word_valid[3]),
     .word_sof          (word_sof[3]),
     .word_data         (word_data[3]),
-    .cfg_valid         (cfg_valid),
-    .cfg_addr          ({1'b0, cfg_address}),
-    .cfg_data          ({cfg_data_shared, cfg_data_lane[3]}),
+    .cfg_valid         (cfg_valid[0]),
+    .cfg_addr          ({1'b0, cfg_address[0]}),
+    .cfg_data          ({cfg_data_shared[0], cfg_data_lane[3]}),
     .sts_locked        (sts_locked[3]),
     .sts_offset        (sts_offset[3]),
     .sts_clock_present (sts_clock_present[3]),
@@ -250,9 +254,9 @@ module pingo_dil (
     .word_valid        (word_valid[4]),
     .word_sof          (word_sof[4]),
     .word_data         (word_data[4]),
-    .cfg_valid         (cfg_valid),
-    .cfg_addr          ({1'b0, cfg_address}),
-    .cfg_data          ({cfg_data_shared, cfg_data_lane[4]}),
+    .cfg_valid         (cfg_valid[1]),
+    .cfg_addr          ({1'b0, cfg_address[1]}),
+    .cfg_data          ({cfg_data_shared[1], cfg_data_lane[4]}),
     .sts_locked        (sts_locked[4]),
     .sts_offset        (sts_offset[4]),
     .sts_clock_present (sts_clock_present[4]),
@@ -274,9 +278,9 @@ module pingo_dil (
     .word_valid        (word_valid[5]),
     .word_sof          (word_sof[5]),
     .word_data         (word_data[5]),
-    .cfg_valid         (cfg_valid),
-    .cfg_addr          ({1'b0, cfg_address}),
-    .cfg_data          ({cfg_data_shared, cfg_data_lane[5]}),
+    .cfg_valid         (cfg_valid[1]),
+    .cfg_addr          ({1'b0, cfg_address[1]}),
+    .cfg_data          ({cfg_data_shared[1], cfg_data_lane[5]}),
     .sts_locked        (sts_locked[5]),
     .sts_offset        (sts_offset[5]),
     .sts_clock_present (sts_clock_present[5]),
@@ -298,9 +302,9 @@ module pingo_dil (
     .word_valid        (word_valid[6]),
     .word_sof          (word_sof[6]),
     .word_data         (word_data[6]),
-    .cfg_valid         (cfg_valid),
-    .cfg_addr          ({1'b0, cfg_address}),
-    .cfg_data          ({cfg_data_shared, cfg_data_lane[6]}),
+    .cfg_valid         (cfg_valid[1]),
+    .cfg_addr          ({1'b0, cfg_address[1]}),
+    .cfg_data          ({cfg_data_shared[1], cfg_data_lane[6]}),
     .sts_locked        (sts_locked[6]),
     .sts_offset        (sts_offset[6]),
     .sts_clock_present (sts_clock_present[6]),
@@ -322,9 +326,9 @@ module pingo_dil (
     .word_valid        (word_valid[7]),
     .word_sof          (word_sof[7]),
     .word_data         (word_data[7]),
-    .cfg_valid         (cfg_valid),
-    .cfg_addr          ({1'b0, cfg_address}),
-    .cfg_data          ({cfg_data_shared, cfg_data_lane[7]}),
+    .cfg_valid         (cfg_valid[1]),
+    .cfg_addr          ({1'b0, cfg_address[1]}),
+    .cfg_data          ({cfg_data_shared[1], cfg_data_lane[7]}),
     .sts_locked        (sts_locked[7]),
     .sts_offset        (sts_offset[7]),
     .sts_clock_present (sts_clock_present[7]),
@@ -437,14 +441,21 @@ module pingo_dil (
 
   // STATUS AND CONFIGURATION
   status_collection u_status (
-    .clk               (core_clock),
-    .rst_n             (core_reset_n),
-    .sts_locked        (sts_locked),
-    .deskew_error      (deskew_error),
-    .row_delivered     (read_valid),
-    .lock_loss_flag    (lock_loss_flag),
-    .deskew_error_flag (deskew_error_flag),
-    .row_count         (row_count)
+    .clk                (core_clock),
+    .rst_n              (core_reset_n),
+    .sts_locked         (sts_locked),
+    .sts_offset         (sts_offset),
+    .sts_clock_present  (sts_clock_present),
+    .sts_enabled        (sts_enabled),
+    .deskew_error       (deskew_error),
+    .row_delivered      (read_valid),
+    .lane_locked        (lane_locked),
+    .lane_offset        (lane_offset),
+    .lane_clock_present (lane_clock_present),
+    .lane_enabled       (lane_enabled),
+    .lock_loss_flag     (lock_loss_flag),
+    .deskew_error_flag  (deskew_error_flag),
+    .row_count          (row_count)
   );
 
   configuration_sweep u_sweep (
@@ -472,10 +483,10 @@ module pingo_dil (
     .ahb_hwdata          (ahb_hwdata),
     .ahb_hready          (ahb_hready),
     .ahb_hrdata          (ahb_hrdata),
-    .lane_locked         (sts_locked),
-    .lane_clock_present  (sts_clock_present),
-    .lane_enabled        (sts_enabled),
-    .lane_offset         (sts_offset),
+    .lane_locked         (lane_locked),
+    .lane_clock_present  (lane_clock_present),
+    .lane_enabled        (lane_enabled),
+    .lane_offset         (lane_offset),
     .lock_loss_flag      (lock_loss_flag),
     .deskew_error_flag   (deskew_error_flag),
     .running             (running),

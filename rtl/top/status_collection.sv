@@ -1,21 +1,38 @@
-// Core-domain status for the register file: lock losses, deskew errors and delivered rows.
+// Core-domain status for the register file: lane status, lock losses, deskew errors and delivered rows.
 module status_collection (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic [7:0]  sts_locked,
-  input  logic [7:0]  deskew_error,
-  input  logic        row_delivered,
-  output logic [7:0]  lock_loss_flag,
-  output logic [7:0]  deskew_error_flag,
-  output logic [31:0] row_count
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic [7:0]      sts_locked,
+  input  logic [7:0][4:0] sts_offset,
+  input  logic [7:0]      sts_clock_present,
+  input  logic [7:0]      sts_enabled,
+  input  logic [7:0]      deskew_error,
+  input  logic            row_delivered,
+  output logic [7:0]      lane_locked,
+  output logic [7:0][4:0] lane_offset,
+  output logic [7:0]      lane_clock_present,
+  output logic [7:0]      lane_enabled,
+  output logic [7:0]      lock_loss_flag,
+  output logic [7:0]      deskew_error_flag,
+  output logic [31:0]     row_count
 );
 
-  logic [7:0] locked_previous;
   logic [7:0] lock_fall;
   logic [7:0] lock_fall_previous;
   logic [7:0] deskew_error_previous;
 
-  assign lock_fall = locked_previous & ~sts_locked;
+  // LANE STATUS
+  // The partitions' status crosses the band in a core cycle of its own,
+  // ahead of the 2:1 path into the fabric clock, so a status read is one
+  // core cycle older.
+  always_ff @(posedge clk) begin
+    lane_locked <= sts_locked;
+    lane_offset <= sts_offset;
+    lane_clock_present <= sts_clock_present;
+    lane_enabled <= sts_enabled;
+  end
+
+  assign lock_fall = lane_locked & ~sts_locked;
 
   // EVENT FLAGS
   // Each flag stays high for exactly two core cycles, so the fabric clock,
@@ -24,7 +41,6 @@ module status_collection (
   // The lock flags have no core reset, because the fall of sts_locked that a
   // core reset causes must be counted as well.
   always_ff @(posedge clk) begin
-    locked_previous <= sts_locked;
     lock_fall_previous <= lock_fall;
     lock_loss_flag <= lock_fall | lock_fall_previous;
   end
