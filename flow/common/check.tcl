@@ -29,9 +29,14 @@ if {[regexp {There (?:is|are) (\d+) unconstrained endpoint} $text -> count]} {
   # scan inputs in functional mode. Those with a timed path stand; the rest
   # are faults.
   set open_endpoints {}
+  set listing 0
   foreach line [split $text "\n"] {
+    if {[regexp {unconstrained endpoint} $line]} {
+      set listing 1
+      continue
+    }
     set name [string trim $line]
-    if {$name eq "" || [string match "Warning*" $name]} {
+    if {!$listing || $name eq "" || ![string match " *" $line]} {
       continue
     }
     set pin [get_pins -quiet $name]

@@ -10,6 +10,7 @@ module lane_status (
 );
 
   logic locked_seen;
+  logic lock_armed;
   logic locked_now;
 
   sync_bit u_locked_sync (
@@ -19,8 +20,19 @@ module lane_status (
     .q     (locked_seen)
   );
 
+  // A lane clock that stops leaves the lock register and its synchronizer
+  // set until the returning clock resets the lane. The lock only counts once
+  // it has been seen low since the lane came up, so no stale lock is reported.
+  always_ff @(posedge core_clk) begin
+    if (!lane_up) begin
+      lock_armed <= 1'b0;
+    end else if (!locked_seen) begin
+      lock_armed <= 1'b1;
+    end
+  end
+
   // The offset is steady while the lane is locked, so the synchronized lock qualifies it.
-  assign locked_now = lane_up & locked_seen;
+  assign locked_now = lane_up & lock_armed & locked_seen;
 
   always_ff @(posedge core_clk) begin
     sts_locked <= locked_now;
