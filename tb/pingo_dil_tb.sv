@@ -1,0 +1,1423 @@
+`timescale 1ns / 1ps
+
+module pingo_dil_tb;
+
+  import pingo_dil_model_pkg::*;
+
+  localparam real LANE_PERIOD_NS = 1.2045;
+  localparam real SCAN_PERIOD_NS = 10.0;
+
+  // Time from a configuration write or core reset release until every
+  // enabled lane hunts (two sweeps, stable flag, lane synchronizers), and
+  // from a lane reset or clock return until the lane hunts.
+  localparam real ENABLE_MARGIN_NS = 40.0;
+  localparam real LANE_MARGIN_NS = 15.0;
+  localparam real CLOCK_MARGIN_NS = 30.0;
+
+  // From the last marker word at the lane pins to LOCK_STATUS read over AHB
+  localparam real LOCK_LATENCY_NS = 40.0;
+
+  // CLOCKS, RESETS AND PORTS
+  real           core_period;
+  logic          core_clk;
+  logic          fab_clk;
+  logic          scan_clk;
+  logic          core_rst_n;
+  logic          fab_rst_n;
+  logic [7:0]    lane_rst_n;
+  wire  [7:0]    lane_clk;
+  wire  [7:0]    lane_valid;
+  wire  [127:0]  lane_data [LANES];
+  wire  [3:0]    dec_valid;
+  wire  [1023:0] dec_data;
+  logic          scan_mode;
+  logic          scan_en;
+  logic [135:0]  scan_in;
+  wire  [135:0]  scan_out;
+  wire           ahb_hsel;
+  wire  [11:0]   ahb_haddr;
+  wire  [1:0]    ahb_htrans;
+  wire           ahb_hwrite;
+  wire  [2:0]    ahb_hsize;
+  wire  [2:0]    ahb_hburst;
+  wire  [3:0]    ahb_hprot;
+  wire  [31:0]   ahb_hwdata;
+  wire           ahb_hready;
+  wire           ahb_hreadyout;
+  wire           ahb_hresp;
+  wire  [31:0]   ahb_hrdata;
+
+  initial begin
+    core_period = 1.0;
+    if ($value$plusargs("period_ns=%f", core_period)) begin
+      if (core_period <= 0.0) core_period = 1.0;
+    end
+    core_clk = 1'b0;
+    fab_clk = 1'b0;
+    scan_clk = 1'b0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    lane_rst_n = '0;
+  end
+
+  // The fabric clock toggles on every core rising edge, so its rising
+  // edges fall on core rising edges.
+  initial begin
+    #(core_period / 2.0);
+    forever begin
+      core_clk = 1'b1;
+      fab_clk = ~fab_clk;
+      #(core_period / 2.0);
+      core_clk = 1'b0;
+      #(core_period / 2.0);
+    end
+  end
+
+  initial begin
+    forever begin
+      #(SCAN_PERIOD_NS / 2.0);
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  // DESIGN
+  pingo_dil dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .fab_clk       (fab_clk),
+    .fab_rst_n     (fab_rst_n),
+    .lane_clk0     (lane_clk[0]),
+    .lane0_rst_n   (lane_rst_n[0]),
+    .lane0_valid   (lane_valid[0]),
+    .lane0_data    (lane_data[0]),
+    .lane_clk1     (lane_clk[1]),
+    .lane1_rst_n   (lane_rst_n[1]),
+    .lane1_valid   (lane_valid[1]),
+    .lane1_data    (lane_data[1]),
+    .lane_clk2     (lane_clk[2]),
+    .lane2_rst_n   (lane_rst_n[2]),
+    .lane2_valid   (lane_valid[2]),
+    .lane2_data    (lane_data[2]),
+    .lane_clk3     (lane_clk[3]),
+    .lane3_rst_n   (lane_rst_n[3]),
+    .lane3_valid   (lane_valid[3]),
+    .lane3_data    (lane_data[3]),
+    .lane_clk4     (lane_clk[4]),
+    .lane4_rst_n   (lane_rst_n[4]),
+    .lane4_valid   (lane_valid[4]),
+    .lane4_data    (lane_data[4]),
+    .lane_clk5     (lane_clk[5]),
+    .lane5_rst_n   (lane_rst_n[5]),
+    .lane5_valid   (lane_valid[5]),
+    .lane5_data    (lane_data[5]),
+    .lane_clk6     (lane_clk[6]),
+    .lane6_rst_n   (lane_rst_n[6]),
+    .lane6_valid   (lane_valid[6]),
+    .lane6_data    (lane_data[6]),
+    .lane_clk7     (lane_clk[7]),
+    .lane7_rst_n   (lane_rst_n[7]),
+    .lane7_valid   (lane_valid[7]),
+    .lane7_data    (lane_data[7]),
+    .dec0_valid    (dec_valid[0]),
+    .dec0_data     (dec_data[255:0]),
+    .dec1_valid    (dec_valid[1]),
+    .dec1_data     (dec_data[511:256]),
+    .dec2_valid    (dec_valid[2]),
+    .dec2_data     (dec_data[767:512]),
+    .dec3_valid    (dec_valid[3]),
+    .dec3_data     (dec_data[1023:768]),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .scan_clk      (scan_clk),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // LANES, PORTS AND BUS
+  for (genvar i = 0; i < LANES; i++) begin : g_lane
+    lane_source u_source (
+      .lane       (i),
+      .lane_clk   (lane_clk[i]),
+      .lane_valid (lane_valid[i]),
+      .lane_data  (lane_data[i])
+    );
+  end
+
+  codeword_checker u_checker (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .dec_valid  (dec_valid),
+    .dec_data   (dec_data)
+  );
+
+  ahb_master u_ahb (
+    .core_clk      (core_clk),
+    .fab_clk       (fab_clk),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata)
+  );
+
+  // EXPECTED STATE
+  string        test_name;
+  int           seed;
+  logic [127:0] marker;
+  int           threshold_value;
+  int           frame_len_value;
+  logic [7:0]   enable_mask;
+  logic [7:0]   expected_deskew;
+  int           loss_low [LANES];
+  int           loss_high [LANES];
+  int           skew [LANES];
+  int           offset [LANES];
+  bit           read_sees_write;
+  bit           strict_collision;
+
+  function automatic real random_real(real low, real high);
+    return low + (high - low) * real'($urandom_range(1_000_000, 0)) / 1_000_000.0;
+  endfunction
+
+  function automatic int max_int(int a, int b);
+    return (a > b) ? a : b;
+  endfunction
+
+  function automatic int frame_words_of(int frame_len);
+    return (frame_len + 1) * 128;
+  endfunction
+
+  // LANE SET-UP
+  function automatic void random_lanes(int spread);
+    for (int i = 0; i < LANES; i++) begin
+      skew[i] = $urandom_range(spread, 0);
+      offset[i] = $urandom_range(31, 0);
+    end
+  endfunction
+
+  function automatic void plan_lanes(real period, int base_words, bit random_phase);
+    for (int i = 0; i < LANES; i++) begin
+      lane_period[i] = period * (1.0 + random_real(-100.0e-6, 100.0e-6));
+      lane_phase[i] = random_phase ? random_real(0.0, lane_period[i]) : 0.0;
+      lane_preamble[i] = 32 * (base_words + skew[i]) + offset[i];
+      lane_stop[i] = 1'b0;
+      lane_keep_time[i] = 1'b0;
+      lane_insert[i] = 0;
+      lane_drop[i] = 0;
+      lane_pause[i] = 0;
+      lane_gap_period[i] = 0;
+      prefix_length[i] = 0;
+      prefix_symbol[i] = 4'h0;
+    end
+  endfunction
+
+  function automatic void start_stream(int words);
+    clear_records();
+    clear_checker();
+    u_checker.core_period = core_period;
+    set_frames(0, words, marker);
+    clocks_go = 1'b1;
+  endfunction
+
+  // The next frame that no source has begun, for schedule changes
+  function automatic int next_free_frame();
+    int latest;
+    latest = 0;
+    for (int i = 0; i < LANES; i++) latest = max_int(latest, last_marker_frame[i]);
+    return latest + 2;
+  endfunction
+
+  // RESETS
+  task automatic release_lane_resets(real spread_ns);
+    for (int i = 0; i < LANES; i++) begin
+      automatic int lane = i;
+      automatic real delay = random_real(0.0, spread_ns);
+      fork
+        begin
+          #(delay);
+          lane_rst_n[lane] = 1'b1;
+        end
+      join_none
+    end
+    #(spread_ns + 0.1);
+  endtask
+
+  task automatic reset_all();
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    lane_rst_n = '0;
+    #(30.0);
+    check_rows = 1'b1;
+    fork
+      release_lane_resets(3.0);
+      begin
+        #(random_real(0.0, 3.0));
+        core_rst_n = 1'b1;
+      end
+    join
+    u_ahb.drive_point();
+    fab_rst_n = 1'b1;
+    u_ahb.monitor_on = 1'b1;
+    enable_mask = 8'h00;
+    expected_deskew = 8'h00;
+    for (int i = 0; i < LANES; i++) begin
+      loss_low[i] = 0;
+      loss_high[i] = 0;
+    end
+  endtask
+
+  // CONFIGURATION
+  task automatic configure(logic [127:0] pattern, int threshold, int frame_len);
+    u_ahb.clear();
+    for (int w = 0; w < 4; w++) u_ahb.add_write(REG_MARKER0 + 12'(4 * w), pattern[32*w +: 32]);
+    u_ahb.add_write(REG_THRESHOLD, 32'(threshold));
+    u_ahb.add_write(REG_FRAME_LEN, 32'(frame_len));
+    u_ahb.run();
+    u_ahb.clear();
+    threshold_value = threshold;
+    frame_len_value = frame_len;
+  endtask
+
+  // A drop of an enable bit is a falling lock for a locked lane
+  task automatic set_enable(logic [7:0] mask, output real done);
+    for (int i = 0; i < LANES; i++) begin
+      if (enable_mask[i] && !mask[i]) begin
+        loss_low[i]++;
+        loss_high[i]++;
+      end
+    end
+    u_ahb.write(REG_LANE_ENABLE, 32'(mask));
+    done = $realtime;
+    enable_mask = mask;
+  endtask
+
+  // ALIGNMENT CHECKS
+  task automatic wait_start(int previous, real timeout_ns, string what);
+    real deadline;
+    deadline = $realtime + timeout_ns;
+    while (starts == previous && $realtime < deadline) @(negedge core_clk);
+    if (starts == previous) fail($sformatf("%s: no new alignment within %0.0f ns", what, timeout_ns));
+  endtask
+
+  task automatic wait_rows(longint count, real timeout_ns, string what);
+    longint target;
+    real deadline;
+    target = rows_total + count;
+    deadline = $realtime + timeout_ns;
+    while (rows_total < target && $realtime < deadline) @(negedge core_clk);
+    if (rows_total < target) fail($sformatf("%s: %0d rows expected within %0.0f ns", what, count, timeout_ns));
+  endtask
+
+  // Lanes in relock must lock on their first marker that starts after the
+  // event plus the margin (one marker period at 32 offsets); the others
+  // start on their first start of frame after the event.
+  function automatic void check_start(real event_ns, logic [7:0] relock, real margin_ns, string what);
+    int low;
+    int high;
+    low = 0;
+    high = 0;
+    for (int i = 0; i < LANES; i++) begin
+      if (relock[i]) begin
+        low = max_int(low, first_marker_after(i, event_ns));
+        high = max_int(high, first_marker_after(i, event_ns + margin_ns));
+      end else begin
+        low = max_int(low, first_sof_after(i, event_ns - 20.0));
+        high = max_int(high, first_sof_after(i, event_ns + margin_ns));
+      end
+    end
+    if (start_frame < low || start_frame > high) begin
+      fail($sformatf("%s: rows start at frame %0d, expected frame %0d to %0d", what, start_frame, low, high));
+    end
+  endfunction
+
+  // STATUS CHECKS
+  task automatic check_status(string what, logic [7:0] lock, logic [7:0] clock, bit running, logic [7:0] enabled);
+    logic [31:0] value;
+    int          loss;
+    int          expected_offset;
+    u_ahb.clear();
+    u_ahb.add_read(REG_LOCK_STATUS);
+    u_ahb.add_read(REG_CLOCK_STATUS);
+    u_ahb.add_read(REG_ALIGN_STATUS);
+    u_ahb.add_read(REG_DESKEW_ERROR);
+    for (int i = 0; i < LANES; i++) u_ahb.add_read(REG_LANE_STATUS0 + 12'(4 * i));
+    u_ahb.run();
+    if (u_ahb.result[0] !== {24'h0, lock}) fail($sformatf("%s: LOCK_STATUS 0x%08h, expected 0x%02h", what, u_ahb.result[0], lock));
+    if (u_ahb.result[1] !== {24'h0, clock}) fail($sformatf("%s: CLOCK_STATUS 0x%08h, expected 0x%02h", what, u_ahb.result[1], clock));
+    if (u_ahb.result[2] !== {31'h0, running}) fail($sformatf("%s: ALIGN_STATUS 0x%08h, expected %0d", what, u_ahb.result[2], running));
+    if (u_ahb.result[3] !== {24'h0, expected_deskew}) begin
+      fail($sformatf("%s: DESKEW_ERROR 0x%08h, expected 0x%02h", what, u_ahb.result[3], expected_deskew));
+    end
+    for (int i = 0; i < LANES; i++) begin
+      value = u_ahb.result[4+i];
+      expected_offset = (lock[i] && last_marker_frame[i] >= 0) ? marker_offset[i][last_marker_frame[i]] : 0;
+      loss = int'(value[23:16]);
+      if (value[4:0] !== 5'(expected_offset) || value[8] !== lock[i] || value[9] !== clock[i] || value[10] !== enabled[i]
+          || value[7:5] !== 3'h0 || value[15:11] !== 5'h0 || value[31:24] !== 8'h0) begin
+        fail($sformatf("%s: LANE_STATUS%0d 0x%08h, expected offset %0d locked %0d clock %0d enabled %0d", what, i, value,
+                       expected_offset, lock[i], clock[i], enabled[i]));
+      end
+      if (loss < loss_low[i] || loss > loss_high[i]) begin
+        fail($sformatf("%s: lane %0d lock-loss count %0d, expected %0d to %0d", what, i, loss, loss_low[i], loss_high[i]));
+      end else begin
+        loss_low[i] = loss;
+        loss_high[i] = loss;
+      end
+    end
+    u_ahb.clear();
+  endtask
+
+  task automatic check_running(string what);
+    check_status(what, 8'hFF, 8'hFF, 1'b1, 8'hFF);
+  endtask
+
+  task automatic check_row_count(string what);
+    longint      first_count;
+    longint      last_count;
+    logic [31:0] value;
+    first_count = rows_since_core_reset;
+    u_ahb.read(REG_ROW_COUNT, value);
+    last_count = rows_since_core_reset;
+    if (longint'(value) + 8 < (first_count & 64'hFFFF_FFFF) || longint'(value) > (last_count & 64'hFFFF_FFFF) + 8) begin
+      fail($sformatf("%s: ROW_COUNT %0d while %0d to %0d rows were seen since the core reset", what, value, first_count, last_count));
+    end
+  endtask
+
+  // LOCK WATCH
+  // Reads LOCK_STATUS back to back and keeps every sample, so that lock
+  // times can be judged once the markers have been sent.
+  real        watch_time [$];
+  logic [7:0] watch_value [$];
+
+  task automatic watch_start();
+    watch_time.delete();
+    watch_value.delete();
+  endtask
+
+  task automatic watch_chunk();
+    u_ahb.clear();
+    for (int k = 0; k < 16; k++) u_ahb.add_read(REG_LOCK_STATUS);
+    u_ahb.run();
+    for (int k = 0; k < 16; k++) begin
+      watch_time.push_back(u_ahb.command_end[k]);
+      watch_value.push_back(u_ahb.result[k][7:0]);
+    end
+    u_ahb.clear();
+  endtask
+
+  task automatic watch_for(real duration_ns);
+    real finish;
+    finish = $realtime + duration_ns;
+    while ($realtime < finish) watch_chunk();
+  endtask
+
+  function automatic bit marker_judged(int lane, int frame);
+    return frame < MAX_FRAMES && marker_end_time[lane][frame] >= 0.0
+           && $realtime > marker_end_time[lane][frame] + LOCK_LATENCY_NS;
+  endfunction
+
+  task automatic watch_until_marker(int lane, int frame, real timeout_ns);
+    real deadline;
+    deadline = $realtime + timeout_ns;
+    while ($realtime < deadline && !marker_judged(lane, frame)) watch_chunk();
+  endtask
+
+  // Until every lane's first marker after the time has been judged
+  task automatic watch_until_after(logic [7:0] lanes, real after_ns, real timeout_ns);
+    real deadline;
+    bit  done;
+    deadline = $realtime + timeout_ns;
+    do begin
+      watch_chunk();
+      done = 1'b1;
+      for (int i = 0; i < LANES; i++) begin
+        if (lanes[i] && !marker_judged(i, first_marker_after(i, after_ns))) done = 1'b0;
+      end
+    end while (!done && $realtime < deadline);
+  endtask
+
+  // First sample at or after from_ns with the lane locked, or -1
+  function automatic real lock_seen(int lane, real from_ns);
+    foreach (watch_time[k]) begin
+      if (watch_time[k] >= from_ns && watch_value[k][lane] === 1'b1) return watch_time[k];
+    end
+    return -1.0;
+  endfunction
+
+  // Lock must follow the end of the early frame's marker and come within
+  // the latency of the end of the late frame's marker.
+  function automatic void check_lock_window(int lane, real from_ns, int early, int late, string what);
+    real seen;
+    real earliest;
+    real latest;
+    seen = lock_seen(lane, from_ns);
+    if (early >= MAX_FRAMES || late >= MAX_FRAMES || marker_end_time[lane][early] < 0.0
+        || marker_end_time[lane][late] < 0.0) begin
+      fail($sformatf("%s: lane %0d markers of frames %0d to %0d were not all sent", what, lane, early, late));
+      return;
+    end
+    earliest = marker_end_time[lane][early];
+    latest = marker_end_time[lane][late] + LOCK_LATENCY_NS;
+    if (seen < 0.0 || seen > latest) begin
+      fail($sformatf("%s: lane %0d not locked by %0.1f ns (marker of frame %0d ended %0.1f ns), first seen %0.1f ns",
+                     what, lane, latest, late, marker_end_time[lane][late], seen));
+    end else if (seen < earliest) begin
+      fail($sformatf("%s: lane %0d locked at %0.1f ns, before its marker of frame %0d ended at %0.1f ns", what, lane,
+                     seen, early, earliest));
+    end
+  endfunction
+
+  // THROUGHPUT
+  task automatic test_throughput(bit full_rate);
+    real    enabled_at;
+    int     first;
+    real    cycles;
+    longint rows;
+    real    value;
+    real    slowest;
+    real    expected;
+    string  name;
+    name = full_rate ? "peak_codewords_per_cycle" : "codewords_per_cycle";
+    random_lanes(40);
+    plan_lanes(full_rate ? core_period : LANE_PERIOD_NS, 90, 1'b1);
+    start_stream(1024);
+    reset_all();
+    configure(marker, 8, 7);
+    restart_allowed = 1;
+    set_enable(8'hFF, enabled_at);
+    wait_start(0, 3000.0, "first alignment");
+    check_start(enabled_at, 8'hFF, ENABLE_MARGIN_NS, "first alignment");
+    steady = 1'b1;
+    first = start_frame + 1;
+    while (frame_row_time[first + 2] < 0.0 && $realtime < 9000.0) @(negedge core_clk);
+    if (frame_row_time[first + 2] < 0.0 || frame_row_time[first] < 0.0) begin
+      fail("throughput: rows of three whole frames never arrived");
+      return;
+    end
+    rows = frame_row_count[first + 2] - frame_row_count[first];
+    cycles = (frame_row_time[first + 2] - frame_row_time[first]) / core_period;
+    value = 4.0 * real'(rows) / cycles;
+    $display("FIGURE %s %0.4f", name, value);
+    if (rows != frame_first[first + 2] - frame_first[first]) begin
+      fail($sformatf("throughput: %0d rows over two frames, expected %0d", rows, frame_first[first + 2] - frame_first[first]));
+    end
+    slowest = 0.0;
+    for (int i = 0; i < LANES; i++) if (lane_period[i] > slowest) slowest = lane_period[i];
+    expected = 4.0 * 1024.0 / 1026.0 * core_period / slowest;
+    $display("NOTE arrival limit %0.4f codewords per cycle", expected);
+    if (value < 0.995 * expected) fail($sformatf("throughput %0.4f below the lane arrival limit %0.4f", value, expected));
+    check_running("steady traffic");
+    check_row_count("steady traffic");
+  endtask
+
+  // COMMON START FOR DIRECTED RUNS
+  task automatic bring_up(int spread, int frame_len, int gap_period);
+    real enabled_at;
+    random_lanes(spread);
+    plan_lanes(LANE_PERIOD_NS, 40, 1'b1);
+    for (int i = 0; i < LANES; i++) lane_gap_period[i] = gap_period;
+    start_stream(frame_words_of(frame_len));
+    reset_all();
+    configure(marker, 8, frame_len);
+    restart_allowed = 1;
+    set_enable(8'hFF, enabled_at);
+    wait_start(0, 3.0 * real'(frame_words_of(frame_len) + 2) * LANE_PERIOD_NS + 200.0, "first alignment");
+    check_start(enabled_at, 8'hFF, ENABLE_MARGIN_NS, "first alignment");
+    steady = 1'b1;
+    wait_rows(100, 1000.0, "first alignment");
+  endtask
+
+  // CORE RESET
+  task automatic test_core_reset();
+    real released;
+    bit  at_edge;
+    bring_up(30, 0, 16);
+    check_running("before core reset");
+    for (int n = 0; n < 3; n++) begin
+      #(random_real(40.0, 160.0));
+      steady = 1'b0;
+      restart_allowed = 1;
+      #(random_real(0.0, core_period));
+      core_rst_n = 1'b0;
+      #(random_real(12.0, 25.0));
+      at_edge = (n == 1);
+      if (at_edge) @(posedge core_clk);
+      else #(random_real(0.0, core_period));
+      core_rst_n = 1'b1;
+      released = $realtime;
+
+      // Access in the first fabric cycle after the release
+      u_ahb.drive_point();
+      u_ahb.clear();
+      u_ahb.add_write(REG_THRESHOLD, 32'(threshold_value));
+      u_ahb.add_read(REG_ROW_COUNT);
+      u_ahb.add_read(REG_ALIGN_STATUS);
+      u_ahb.add_read(REG_LOCK_STATUS);
+      u_ahb.add_read(REG_THRESHOLD);
+      u_ahb.run(1'b1);
+      if (u_ahb.result[1] !== 32'h0) fail($sformatf("core reset %0d: ROW_COUNT 0x%08h after the reset", n, u_ahb.result[1]));
+      if (u_ahb.result[2] !== 32'h0) fail($sformatf("core reset %0d: ALIGN_STATUS 0x%08h after the reset", n, u_ahb.result[2]));
+      if (u_ahb.result[3] !== 32'h0) fail($sformatf("core reset %0d: LOCK_STATUS 0x%08h after the reset", n, u_ahb.result[3]));
+      if (u_ahb.result[4] !== 32'(threshold_value)) fail($sformatf("core reset %0d: THRESHOLD 0x%08h", n, u_ahb.result[4]));
+      u_ahb.clear();
+
+      // The counter may or may not see the reset as a falling lock
+      for (int i = 0; i < LANES; i++) loss_high[i]++;
+      wait_start(starts, 600.0, $sformatf("core reset %0d", n));
+      check_start(released, 8'hFF, ENABLE_MARGIN_NS, $sformatf("core reset %0d", n));
+      steady = 1'b1;
+      wait_rows(150, 1000.0, $sformatf("core reset %0d", n));
+      check_running($sformatf("after core reset %0d", n));
+      check_row_count($sformatf("after core reset %0d", n));
+    end
+  endtask
+
+  // FABRIC RESET
+  task automatic test_fabric_reset();
+    real         reset_at;
+    real         enabled_at;
+    logic [31:0] value;
+    bring_up(30, 0, 0);
+    check_running("before fabric reset");
+    #(random_real(20.0, 100.0));
+    steady = 1'b0;
+    u_ahb.drive_point();
+    fab_rst_n = 1'b0;
+    reset_at = $realtime;
+
+    // Transfers while the reset is held are not taken
+    u_ahb.clear();
+    u_ahb.add_write(REG_THRESHOLD, 32'h33);
+    u_ahb.add_write(REG_LANE_ENABLE, 32'h5A);
+    u_ahb.add_write(REG_MARKER0 + 12'h4, 32'hDEAD_BEEF);
+    for (int k = 0; k < 30; k++) u_ahb.add_idle();
+    u_ahb.add_write(REG_FRAME_LEN, 32'h3);
+    u_ahb.run();
+    u_ahb.clear();
+    u_ahb.monitor_on = 1'b0;
+
+    // First transfer in the first cycle after the release
+    u_ahb.drive_point();
+    fab_rst_n = 1'b1;
+    u_ahb.monitor_on = 1'b1;
+    u_ahb.clear();
+    u_ahb.add_write(REG_MARKER0, marker[31:0]);
+    u_ahb.add_read(REG_THRESHOLD);
+    u_ahb.add_read(REG_MARKER0);
+    u_ahb.add_read(REG_LANE_ENABLE);
+    u_ahb.add_read(REG_FRAME_LEN);
+    u_ahb.add_read(REG_MARKER0 + 12'h4);
+    u_ahb.add_read(REG_ID);
+    u_ahb.run(1'b1);
+    if (u_ahb.result[1] !== 32'd8) fail($sformatf("fabric reset: THRESHOLD 0x%08h, expected reset value 8", u_ahb.result[1]));
+    if (u_ahb.result[2] !== marker[31:0]) begin
+      fail($sformatf("fabric reset: write in the first cycle after reset lost, MARKER0 0x%08h", u_ahb.result[2]));
+    end
+    if (u_ahb.result[3] !== 32'h0) fail($sformatf("fabric reset: LANE_ENABLE 0x%08h, expected 0", u_ahb.result[3]));
+    if (u_ahb.result[4] !== 32'd127) fail($sformatf("fabric reset: FRAME_LEN 0x%08h, expected 127", u_ahb.result[4]));
+    if (u_ahb.result[5] !== 32'h0) fail($sformatf("fabric reset: MARKER1 0x%08h, expected 0", u_ahb.result[5]));
+    if (u_ahb.result[6] !== ID_VALUE) fail($sformatf("fabric reset: ID 0x%08h", u_ahb.result[6]));
+    u_ahb.clear();
+    u_ahb.check_read(REG_MARKER0 + 12'h8, 32'h0, 32'hFFFF_FFFF, "fabric reset");
+    u_ahb.check_read(REG_MARKER0 + 12'hC, 32'h0, 32'hFFFF_FFFF, "fabric reset");
+
+    // Traffic stops and the counters start again from zero
+    enable_mask = 8'h00;
+    for (int i = 0; i < LANES; i++) begin
+      loss_low[i] = 0;
+      loss_high[i] = 0;
+    end
+    #(100.0);
+    if (last_row_time > reset_at + 80.0) fail($sformatf("fabric reset: rows still delivered at %0.1f ns", last_row_time));
+    check_status("after fabric reset", 8'h00, 8'hFF, 1'b0, 8'h00);
+    check_row_count("after fabric reset");
+
+    configure(marker, 8, 0);
+    restart_allowed = 1;
+    set_enable(8'hFF, enabled_at);
+    wait_start(starts, 600.0, "after fabric reset");
+    check_start(enabled_at, 8'hFF, ENABLE_MARGIN_NS, "after fabric reset");
+    steady = 1'b1;
+    wait_rows(150, 1000.0, "after fabric reset");
+    check_running("after fabric reset");
+  endtask
+
+  // LANE RESET
+  task automatic test_lane_reset();
+    int  order [LANES];
+    int  lane;
+    int  expected_frame;
+    real asserted;
+    real released;
+    bring_up(30, 0, 0);
+    check_running("before lane resets");
+    for (int i = 0; i < LANES; i++) order[i] = i;
+    order.shuffle();
+    for (int n = 0; n < 4; n++) begin
+      lane = order[n];
+      #(random_real(30.0, 120.0));
+      steady = 1'b0;
+      restart_allowed = 1;
+      if (n < 3) begin
+        #(random_real(0.0, 1.3));
+        lane_rst_n[lane] = 1'b0;
+        asserted = $realtime;
+        #(random_real(12.0, 25.0));
+        #(random_real(0.0, 1.3));
+        lane_rst_n[lane] = 1'b1;
+        released = $realtime;
+      end else begin
+        // The reset ends four lane edges before the word that holds the
+        // marker start, so that marker needs the first word accepted.
+        lane_rst_n[lane] = 1'b0;
+        asserted = $realtime;
+        #(70.0);
+        do @(negedge lane_clk[lane]); while (next_marker_pops[lane] != 4);
+        expected_frame = next_marker_frame[lane];
+        #(lane_period[lane] * random_real(0.1, 0.4));
+        lane_rst_n[lane] = 1'b1;
+        released = $realtime;
+      end
+      loss_low[lane]++;
+      loss_high[lane]++;
+      wait_start(starts, 600.0, $sformatf("lane %0d reset", lane));
+      if (n < 3) begin
+        check_start(released, 8'(1 << lane), LANE_MARGIN_NS, $sformatf("lane %0d reset", lane));
+      end else if (start_frame != expected_frame) begin
+        fail($sformatf("lane %0d reset: rows start at frame %0d, expected %0d (marker in the first word after reset)",
+                       lane, start_frame, expected_frame));
+      end
+      steady = 1'b1;
+      wait_rows(100, 1000.0, $sformatf("lane %0d reset", lane));
+      check_running($sformatf("after lane %0d reset", lane));
+    end
+    check_row_count("after lane resets");
+  endtask
+
+  // LANE CLOCK STOP
+  task automatic test_lane_clock();
+    real stopped_at;
+    real restarted_at;
+    int  old_offset;
+    int  early;
+    int  late;
+    bring_up(16, 0, 0);
+    check_running("before clock stops");
+
+    // A short stop is not a clock loss
+    max_row_gap = 25;
+    lane_stop[4] = 1'b1;
+    #(5.0);
+    lane_stop[4] = 1'b0;
+    wait_rows(200, 1000.0, "short stop of lane 4");
+    check_running("after short stop of lane 4");
+    max_row_gap = 12;
+
+    // Stop, reset while stopped, restart
+    steady = 1'b0;
+    restart_allowed = 1;
+    lane_keep_time[2] = 1'b1;
+    lane_stop[2] = 1'b1;
+    loss_low[2]++;
+    loss_high[2]++;
+    #(40.0);
+    check_status("lane 2 clock stopped", 8'hFB, 8'hFB, 1'b0, 8'hFF);
+    lane_rst_n[2] = 1'b0;
+    #(20.0);
+    lane_rst_n[2] = 1'b1;
+    #(random_real(5.0, 15.0));
+    check_status("lane 2 reset while stopped", 8'hFB, 8'hFB, 1'b0, 8'hFF);
+    lane_stop[2] = 1'b0;
+    restarted_at = $realtime;
+    wait_start(starts, 700.0, "lane 2 clock return");
+    check_start(restarted_at, 8'h04, CLOCK_MARGIN_NS, "lane 2 clock return");
+    steady = 1'b1;
+    wait_rows(100, 1000.0, "lane 2 clock return");
+    check_running("after lane 2 clock return");
+
+    // Stop and return with the stream moved by 20 words and 5 symbols;
+    // nothing may show as locked before a new marker
+    steady = 1'b0;
+    restart_allowed = 1;
+    old_offset = marker_offset[6][last_marker_frame[6]];
+    lane_keep_time[6] = 1'b1;
+    lane_stop[6] = 1'b1;
+    stopped_at = $realtime;
+    loss_low[6]++;
+    loss_high[6]++;
+    watch_start();
+    watch_for(30.0);
+    lane_drop[6] = 20 * 32 + 5;
+    watch_for(30.0);
+    lane_stop[6] = 1'b0;
+    restarted_at = $realtime;
+    watch_until_after(8'h40, restarted_at + CLOCK_MARGIN_NS, 400.0);
+    early = first_marker_after(6, restarted_at);
+    late = first_marker_after(6, restarted_at + CLOCK_MARGIN_NS);
+    foreach (watch_time[k]) begin
+      if (watch_time[k] >= stopped_at + 30.0 && watch_time[k] < marker_end_time[6][early] && watch_value[k][6] === 1'b1) begin
+        fail($sformatf("lane 6 shows lock at %0.1f ns, before its first marker after the clock returned ended (%0.1f ns)",
+                       watch_time[k], marker_end_time[6][early]));
+        break;
+      end
+    end
+    check_lock_window(6, stopped_at + 30.0, early, late, "lane 6 clock return");
+    if ((old_offset - marker_offset[6][late] + 32) % 32 != 5) begin
+      fail($sformatf("lane 6 stream offset %0d after the move, %0d before", marker_offset[6][late], old_offset));
+    end
+    wait_start(starts, 700.0, "lane 6 clock return");
+    check_start(restarted_at, 8'h40, CLOCK_MARGIN_NS, "lane 6 clock return");
+    steady = 1'b1;
+    wait_rows(100, 1000.0, "lane 6 clock return");
+    check_running("after lane 6 clock return");
+  endtask
+
+  // LOCK
+  task automatic test_lock();
+    real enabled_at;
+    real disabled_at;
+    real judged_from;
+    int  early;
+    int  late;
+    int  first;
+    real period;
+    bit  reported;
+    random_lanes(10);
+    for (int i = 0; i < LANES; i++) offset[i] = 4 * i;
+    plan_lanes(LANE_PERIOD_NS, 40, 1'b1);
+    start_stream(128);
+    reset_all();
+    configure(marker, 8, 0);
+    period = 130.0 * LANE_PERIOD_NS;
+
+    // All 32 offsets over four rounds; lane 6 meets offset 27 in the last
+    for (int round = 0; round < 4; round++) begin
+      if (round > 0) begin
+        set_enable(8'h00, disabled_at);
+        #(20.0);
+        for (int i = 0; i < LANES; i++) lane_insert[i] = 1;
+        #(5.0);
+      end
+      restart_allowed = 1;
+      steady = 1'b0;
+      set_enable(8'hFF, enabled_at);
+      watch_start();
+      watch_until_after(8'hFF, enabled_at + ENABLE_MARGIN_NS, 2.0 * period);
+      for (int i = 0; i < LANES; i++) begin
+        early = first_marker_after(i, enabled_at);
+        late = first_marker_after(i, enabled_at + ENABLE_MARGIN_NS);
+        if (marker_offset[i][late] != 4 * i + round) begin
+          fail($sformatf("lock round %0d: lane %0d marker offset %0d in the stream", round, i, marker_offset[i][late]));
+        end
+        check_lock_window(i, enabled_at, early, late, $sformatf("lock round %0d", round));
+      end
+      wait_start(starts, 2.0 * period, $sformatf("lock round %0d", round));
+      check_start(enabled_at, 8'hFF, ENABLE_MARGIN_NS, $sformatf("lock round %0d", round));
+      steady = 1'b1;
+      wait_rows(60, 500.0, $sformatf("lock round %0d", round));
+      check_running($sformatf("lock round %0d", round));
+    end
+
+    // Threshold: 10 errors lock at THRESHOLD 10, 11 do not
+    steady = 1'b0;
+    set_enable(8'h00, disabled_at);
+    configure(marker, 10, 0);
+    first = next_free_frame();
+    for (int f = first; f < first + 14; f++) begin
+      set_marker_errors(2, f, 10);
+      if (f < first + 3) set_marker_errors(4, f, 11);
+    end
+    for (int i = 0; i < LANES; i++) while (marker_time[i][first - 1] < 0.0) @(negedge core_clk);
+    #(5.0);
+    restart_allowed = 1;
+    set_enable(8'hFF, enabled_at);
+    watch_start();
+    watch_until_marker(4, first + 3, 5.0 * period);
+    for (int i = 0; i < LANES; i++) begin
+      if (first_marker_after(i, enabled_at + ENABLE_MARGIN_NS) != first) fail($sformatf("threshold: lane %0d set-up timing", i));
+    end
+    check_lock_window(2, enabled_at, first, first, "threshold, 10 errors");
+    check_lock_window(4, enabled_at, first + 3, first + 3, "threshold, 11 errors then clean");
+    wait_start(starts, 2.0 * period, "threshold");
+    if (start_frame != first + 3) fail($sformatf("threshold: rows start at frame %0d, expected %0d", start_frame, first + 3));
+    steady = 1'b1;
+    wait_rows(60, 500.0, "threshold");
+    check_running("threshold");
+
+    // Two missed markers keep lock and data; the third drops lock
+    first = next_free_frame();
+    set_marker_errors(5, first, 11);
+    set_marker_errors(5, first + 1, 11);
+    for (int f = first + 3; f < first + 6; f++) set_marker_errors(5, f, 11);
+    watch_start();
+    fork
+      watch_until_marker(5, first + 6, 10.0 * period);
+      begin
+        while (marker_end_time[5][first + 3] < 0.0) @(negedge core_clk);
+        steady = 1'b0;
+        restart_allowed = 1;
+      end
+    join
+    loss_low[5]++;
+    loss_high[5]++;
+    judged_from = marker_end_time[5][first + 5] + LOCK_LATENCY_NS;
+    reported = 1'b0;
+    foreach (watch_time[k]) begin
+      if (!reported && watch_time[k] < marker_end_time[5][first + 5] && watch_value[k][5] !== 1'b1) begin
+        fail($sformatf("missed markers: lane 5 unlocked at %0.1f ns, before the third miss", watch_time[k]));
+        reported = 1'b1;
+      end
+      if (!reported && watch_time[k] > judged_from && watch_time[k] < marker_end_time[5][first + 6]
+          && watch_value[k][5] === 1'b1) begin
+        fail($sformatf("missed markers: lane 5 still locked at %0.1f ns, after the third miss ended at %0.1f ns",
+                       watch_time[k], marker_end_time[5][first + 5]));
+        reported = 1'b1;
+      end
+    end
+    check_lock_window(5, judged_from, first + 6, first + 6, "relock after three misses");
+    wait_start(starts, 2.0 * period, "relock after three misses");
+    if (start_frame != first + 6) begin
+      fail($sformatf("relock after three misses: rows start at frame %0d, expected %0d", start_frame, first + 6));
+    end
+    steady = 1'b1;
+    wait_rows(60, 500.0, "relock after three misses");
+    check_running("relock after three misses");
+
+    // Lowest matching offset wins: a constant marker preceded by eight
+    // marker symbols matches at offsets 19 to 27; lane 3 alone
+    steady = 1'b0;
+    set_enable(8'h00, disabled_at);
+    #(20.0);
+    lane_insert[3] = (27 - marker_offset[3][last_marker_frame[3]] + 32) % 32;
+    prefix_length[3] = 8;
+    prefix_symbol[3] = 4'h5;
+    first = next_free_frame();
+    set_frames(first, 128, {64{2'b01}});
+    configure({64{2'b01}}, 1, 0);
+    for (int i = 0; i < LANES; i++) while (marker_time[i][first - 1] < 0.0) @(negedge core_clk);
+    set_enable(8'h08, enabled_at);
+    watch_start();
+    watch_until_after(8'h08, enabled_at + ENABLE_MARGIN_NS, 2.0 * period);
+    early = first_marker_after(3, enabled_at);
+    late = first_marker_after(3, enabled_at + ENABLE_MARGIN_NS);
+    if (marker_offset[3][late] != 27) fail($sformatf("lowest offset: lane 3 marker at offset %0d", marker_offset[3][late]));
+    check_lock_window(3, enabled_at, early, late, "lowest offset");
+    u_ahb.check_read(REG_LANE_STATUS0 + 12'h00C, 32'h0000_0713, 32'h0000_071F, "lowest offset, lane 3 offset 19 of 19 to 27");
+  endtask
+
+  // SKEW
+  // Pauses one lane until the deskew error shows, then the others for the
+  // same number of words, which gives back the skew of before.
+  task automatic deskew_event(int paused, logic [7:0] expected, string what);
+    logic [31:0] value;
+    real         deadline;
+    steady = 1'b0;
+    restart_allowed = 1;
+    lane_pause[paused] = 200;
+    deadline = $realtime + 200.0 * LANE_PERIOD_NS;
+    value = 0;
+    while (value == 0 && $realtime < deadline) u_ahb.read(REG_DESKEW_ERROR, value);
+    for (int i = 0; i < LANES; i++) if (i != paused) lane_pause[i] = 200;
+    if (value == 0) begin
+      fail($sformatf("%s: no deskew error while lane %0d was paused", what, paused));
+      return;
+    end
+    if (value !== {24'h0, expected}) fail($sformatf("%s: DESKEW_ERROR 0x%08h, expected 0x%02h", what, value, expected));
+    u_ahb.check_read(REG_ALIGN_STATUS, 32'h0, 32'hFFFF_FFFF, what);
+    u_ahb.write(REG_DESKEW_ERROR, 32'(expected));
+    u_ahb.check_read(REG_DESKEW_ERROR, 32'h0, 32'hFFFF_FFFF, {what, ", after write one to clear"});
+    expected_deskew = 8'h00;
+  endtask
+
+  task automatic test_skew();
+    real enabled_at;
+    real disabled_at;
+    int  first;
+    for (int i = 0; i < LANES; i++) begin
+      skew[i] = (47 * i + 3) / 7;
+      offset[i] = $urandom_range(31, 0);
+    end
+    plan_lanes(LANE_PERIOD_NS, 40, 1'b1);
+
+    // Lane 0 late in its cycle and lane 7 early, so that 47 words at the
+    // pins cannot look like 48 at the write stage
+    lane_phase[0] = 0.9 * lane_period[0];
+    lane_phase[7] = 0.1 * lane_period[7];
+    start_stream(128);
+    reset_all();
+    configure(marker, 8, 0);
+    restart_allowed = 1;
+    set_enable(8'hFF, enabled_at);
+    wait_start(0, 700.0, "skew 47 words");
+    check_start(enabled_at, 8'hFF, ENABLE_MARGIN_NS, "skew 47 words");
+    steady = 1'b1;
+    wait_rows(300, 1000.0, "skew 47 words");
+    check_running("skew 47 words");
+
+    // Beyond the window no frame starts
+    steady = 1'b0;
+    set_enable(8'h00, disabled_at);
+    #(20.0);
+    lane_insert[7] = 13 * 32;
+    #(10.0);
+    set_enable(8'hFF, enabled_at);
+    #(4.0 * 130.0 * LANE_PERIOD_NS);
+    check_status("skew 60 words", 8'hFF, 8'hFF, 1'b0, 8'hFF);
+    if (last_row_time > enabled_at) fail("skew 60 words: rows were delivered");
+    set_enable(8'h00, disabled_at);
+    #(20.0);
+    lane_drop[7] = 13 * 32;
+
+    // Deskew errors at 258-word frames, so that no pause brings two lanes
+    // within the window of different frames
+    first = next_free_frame();
+    set_frames(first, 256, marker);
+    configure(marker, 8, 1);
+    for (int i = 0; i < LANES; i++) while (marker_time[i][first - 1] < 0.0) @(negedge core_clk);
+    #(5.0);
+    restart_allowed = 1;
+    set_enable(8'hFF, enabled_at);
+    wait_start(starts, 1000.0, "frames of 256 words");
+    check_start(enabled_at, 8'hFF, ENABLE_MARGIN_NS, "frames of 256 words");
+    steady = 1'b1;
+    wait_rows(200, 1000.0, "frames of 256 words");
+    check_running("frames of 256 words");
+
+    // Skew plus lead is smallest on lane 0, then on lane 1
+    deskew_event(7, 8'h01, "lane 7 paused");
+    wait_start(starts, 1500.0, "recovery after lane 7 pause");
+    steady = 1'b1;
+    wait_rows(200, 1000.0, "recovery after lane 7 pause");
+    check_running("recovery after lane 7 pause");
+    deskew_event(0, 8'h02, "lane 0 paused");
+    wait_start(starts, 1500.0, "recovery after lane 0 pause");
+    steady = 1'b1;
+    wait_rows(200, 1000.0, "recovery after lane 0 pause");
+    check_running("recovery after lane 0 pause");
+  endtask
+
+  // REGISTERS
+  function automatic logic [31:0] register_mask(logic [11:0] address);
+    case (address)
+      REG_THRESHOLD: return 32'h0000_00FF;
+      REG_FRAME_LEN: return 32'h0000_1FFF;
+      REG_LANE_ENABLE: return 32'h0000_00FF;
+      default: return 32'hFFFF_FFFF;
+    endcase
+  endfunction
+
+  task automatic random_sequence(int count);
+    logic [11:0] addresses [6];
+    logic [31:0] model [6];
+    logic [31:0] old_value [6];
+    int          target [$];
+    logic [31:0] expected [$];
+    int          pick;
+    bit          previous_write;
+    int          previous_pick;
+    logic [31:0] data;
+    addresses = '{REG_THRESHOLD, REG_FRAME_LEN, REG_MARKER0, REG_MARKER0 + 12'h4, REG_MARKER0 + 12'h8, REG_MARKER0 + 12'hC};
+    for (int r = 0; r < 6; r++) begin
+      u_ahb.read(addresses[r], model[r]);
+    end
+    u_ahb.clear();
+    previous_write = 1'b0;
+    previous_pick = -1;
+    for (int n = 0; n < count; n++) begin
+      pick = $urandom_range(5, 0);
+      if ($urandom_range(1, 0) == 1) begin
+        data = $urandom();
+        old_value[pick] = model[pick];
+        model[pick] = data & register_mask(addresses[pick]);
+        u_ahb.add_write(addresses[pick] | 12'($urandom_range(3, 0)), data);
+        target.push_back(-1);
+        expected.push_back(32'h0);
+        previous_write = 1'b1;
+      end else begin
+        u_ahb.add_read(addresses[pick]);
+        target.push_back(pick);
+        if (previous_write && previous_pick == pick && !read_sees_write) expected.push_back(old_value[pick]);
+        else expected.push_back(model[pick]);
+        previous_write = 1'b0;
+      end
+      previous_pick = pick;
+    end
+    u_ahb.run();
+    for (int n = 0; n < count; n++) begin
+      if (target[n] >= 0 && u_ahb.result[n] !== expected[n]) begin
+        fail($sformatf("random transfers: transfer %0d read 0x%08h from 0x%03h, expected 0x%08h", n, u_ahb.result[n],
+                       addresses[target[n]], expected[n]));
+      end
+    end
+    u_ahb.clear();
+  endtask
+
+  task automatic check_reset_values(string what);
+    logic [11:0] unmapped [8];
+    u_ahb.check_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF, what);
+    u_ahb.check_read(REG_LANE_ENABLE, 32'h0, 32'hFFFF_FFFF, what);
+    u_ahb.check_read(REG_THRESHOLD, 32'd8, 32'hFFFF_FFFF, what);
+    u_ahb.check_read(REG_FRAME_LEN, 32'd127, 32'hFFFF_FFFF, what);
+    for (int w = 0; w < 4; w++) u_ahb.check_read(REG_MARKER0 + 12'(4 * w), 32'h0, 32'hFFFF_FFFF, what);
+    u_ahb.check_read(REG_ROW_COUNT, 32'h0, 32'hFFFF_FFFF, what);
+    check_status(what, 8'h00, 8'hFF, 1'b0, 8'h00);
+    unmapped = '{12'h030, 12'h034, 12'h038, 12'h03C, 12'h064, 12'h080, 12'h400, 12'hFFC};
+    foreach (unmapped[k]) u_ahb.check_read(unmapped[k], 32'h0, 32'hFFFF_FFFF, {what, ", unmapped"});
+  endtask
+
+  // A deskew error set while W1C writes and reads alternate; with read data
+  // taken at the end of the address phase every set is seen by some read,
+  // also one that meets a W1C in its cycle.
+  task automatic w1c_event(int number);
+    logic [31:0] value;
+    bit          seen;
+    steady = 1'b0;
+    restart_allowed = 1;
+    lane_pause[7] = 100;
+    seen = 1'b0;
+    for (int chunk = 0; chunk < 8 && !seen; chunk++) begin
+      u_ahb.clear();
+      for (int k = 0; k < 4; k++) begin
+        u_ahb.add_write(REG_DESKEW_ERROR, 32'h01);
+        u_ahb.add_read(REG_DESKEW_ERROR);
+      end
+      u_ahb.run();
+      for (int k = 0; k < 4; k++) begin
+        value = u_ahb.result[2*k+1];
+        if (value[31:1] !== 31'h0) fail($sformatf("W1C event %0d: DESKEW_ERROR 0x%08h", number, value));
+        if (value[0] === 1'b1) seen = 1'b1;
+      end
+    end
+    for (int i = 0; i < 7; i++) lane_pause[i] = 100;
+    u_ahb.clear();
+    u_ahb.check_read(REG_ALIGN_STATUS, 32'h0, 32'hFFFF_FFFF, $sformatf("W1C event %0d", number));
+    if (!seen && strict_collision) begin
+      fail($sformatf("W1C event %0d: the deskew error was never read as set; a W1C cleared it in its set cycle", number));
+    end else if (!seen) begin
+      $display("NOTE W1C event %0d: deskew error not seen (read data follows writes, so a set may go unseen)", number);
+    end
+    u_ahb.write(REG_DESKEW_ERROR, 32'hFF);
+    u_ahb.check_read(REG_DESKEW_ERROR, 32'h0, 32'hFFFF_FFFF, $sformatf("W1C event %0d, cleared", number));
+    wait_start(starts, 1500.0, $sformatf("W1C event %0d", number));
+    steady = 1'b1;
+    wait_rows(100, 1000.0, $sformatf("W1C event %0d", number));
+  endtask
+
+  task automatic test_registers();
+    real         enabled_at;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [11:0] read_only [12];
+    for (int i = 0; i < LANES; i++) begin
+      skew[i] = (47 * i + 3) / 7;
+      offset[i] = $urandom_range(31, 0);
+    end
+    plan_lanes(LANE_PERIOD_NS, 40, 1'b1);
+    start_stream(256);
+    reset_all();
+    #(60.0);
+    check_reset_values("reset values");
+
+    // Read-write fields
+    for (int r = 0; r < 6; r++) begin
+      logic [11:0] address;
+      address = (r == 0) ? REG_THRESHOLD : (r == 1) ? REG_FRAME_LEN : REG_MARKER0 + 12'(4 * (r - 2));
+      for (int n = 0; n < 3; n++) begin
+        data = $urandom();
+        u_ahb.write(address, data);
+        u_ahb.check_read(address, data & register_mask(address), 32'hFFFF_FFFF, "read-write field");
+      end
+    end
+    u_ahb.write(REG_LANE_ENABLE, 32'hFFFF_FF5A);
+    u_ahb.check_read(REG_LANE_ENABLE, 32'h5A, 32'hFFFF_FFFF, "LANE_ENABLE");
+    u_ahb.write(REG_LANE_ENABLE, 32'h0);
+    u_ahb.check_read(REG_LANE_ENABLE, 32'h0, 32'hFFFF_FFFF, "LANE_ENABLE");
+
+    // Address bits 1:0 are ignored
+    u_ahb.write(REG_THRESHOLD | 12'h3, 32'h6C);
+    u_ahb.check_read(REG_THRESHOLD | 12'h1, 32'h6C, 32'hFFFF_FFFF, "THRESHOLD through address bits 1:0");
+
+    // Transfers that are not taken, then a sequential one that is
+    u_ahb.clear();
+    u_ahb.add_raw(1'b1, REG_THRESHOLD, 32'hA1, 1'b0, 2'b10, 1'b1);
+    u_ahb.add_idle();
+    u_ahb.add_raw(1'b1, REG_THRESHOLD, 32'hA2, 1'b1, 2'b00, 1'b1);
+    u_ahb.add_idle();
+    u_ahb.add_raw(1'b1, REG_THRESHOLD, 32'hA3, 1'b1, 2'b01, 1'b1);
+    u_ahb.add_idle();
+    u_ahb.add_raw(1'b1, REG_THRESHOLD, 32'hA4, 1'b1, 2'b10, 1'b0);
+    u_ahb.add_idle();
+    u_ahb.add_read(REG_THRESHOLD);
+    u_ahb.add_raw(1'b1, REG_FRAME_LEN, 32'h55, 1'b1, 2'b11, 1'b1);
+    u_ahb.add_idle();
+    u_ahb.add_read(REG_FRAME_LEN);
+    u_ahb.run();
+    if (u_ahb.result[8] !== 32'h6C) fail($sformatf("transfers without select, IDLE, BUSY or HREADY low changed THRESHOLD to 0x%08h", u_ahb.result[8]));
+    if (u_ahb.result[11] !== 32'h55) fail($sformatf("SEQ write not taken, FRAME_LEN 0x%08h", u_ahb.result[11]));
+    u_ahb.clear();
+
+    // Read-only and unmapped writes are ignored
+    read_only = '{REG_ID, REG_LOCK_STATUS, REG_CLOCK_STATUS, REG_ALIGN_STATUS, REG_LANE_STATUS0, REG_LANE_STATUS0 + 12'h1C,
+                  REG_ROW_COUNT, 12'h030, 12'h03C, 12'h064, 12'h100, 12'hFFC};
+    foreach (read_only[k]) u_ahb.write(read_only[k], 32'hFFFF_FFFF);
+    u_ahb.write(REG_DESKEW_ERROR, 32'hFFFF_FFFF);
+    u_ahb.check_read(REG_THRESHOLD, 32'h6C, 32'hFFFF_FFFF, "after writes to read-only and unmapped addresses");
+    u_ahb.check_read(REG_FRAME_LEN, 32'h55, 32'hFFFF_FFFF, "after writes to read-only and unmapped addresses");
+    u_ahb.check_read(REG_LANE_ENABLE, 32'h0, 32'hFFFF_FFFF, "after writes to read-only and unmapped addresses");
+    check_status("after writes to read-only addresses", 8'h00, 8'hFF, 1'b0, 8'h00);
+    for (int k = 7; k < 12; k++) u_ahb.check_read(read_only[k], 32'h0, 32'hFFFF_FFFF, "unmapped after write");
+    u_ahb.check_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after write");
+    u_ahb.check_read(REG_ROW_COUNT, 32'h0, 32'hFFFF_FFFF, "ROW_COUNT after write");
+
+    // A read right after a write to the same address may return either
+    // word; which one decides how the W1C event below is judged.
+    u_ahb.clear();
+    u_ahb.add_write(REG_THRESHOLD, 32'h3E);
+    u_ahb.add_read(REG_THRESHOLD);
+    u_ahb.run();
+    value = u_ahb.result[1];
+    u_ahb.clear();
+    if (value === 32'h3E) read_sees_write = 1'b1;
+    else if (value === 32'h6C) read_sees_write = 1'b0;
+    else fail($sformatf("read after write of THRESHOLD gave 0x%08h, neither the old nor the new word", value));
+    strict_collision = !read_sees_write;
+    $display("NOTE read in the data phase after a write to the same register returns the %s word",
+             read_sees_write ? "new" : "old");
+    for (int n = 0; n < 3; n++) random_sequence(24);
+
+    // Traffic, then deskew errors under W1C writes
+    configure(marker, 8, 1);
+    restart_allowed = 1;
+    set_enable(8'hFF, enabled_at);
+    wait_start(0, 1000.0, "registers run");
+    check_start(enabled_at, 8'hFF, ENABLE_MARGIN_NS, "registers run");
+    steady = 1'b1;
+    wait_rows(100, 1000.0, "registers run");
+    check_running("registers run");
+    for (int n = 0; n < 4; n++) w1c_event(n);
+    check_running("after W1C events");
+  endtask
+
+  // FRAMES OF 128 WORDS
+  // Lane 0 is reset so that its frame start has passed when alignment
+  // restarts; it relocks on its next marker and all lanes must start on
+  // that frame.
+  task automatic lane0_restart(int slot, output int expected_frame);
+    int reference;
+    reference = last_marker_frame[0];
+    while (sof_time[0][reference] < 0.0 || sof_time[0][reference] + real'(slot) * lane_period[0] < $realtime) begin
+      reference++;
+      while (sof_time[0][reference] < 0.0) @(negedge core_clk);
+    end
+    #(sof_time[0][reference] + real'(slot) * lane_period[0] - $realtime);
+    steady = 1'b0;
+    restart_allowed = 1;
+    lane_rst_n[0] = 1'b0;
+    loss_low[0]++;
+    loss_high[0]++;
+    #(12.0);
+    lane_rst_n[0] = 1'b1;
+    expected_frame = reference + 1;
+  endtask
+
+  task automatic test_frame128();
+    real enabled_at;
+    real disabled_at;
+    int  expected_frame;
+    int  slots [3];
+    int  found;
+    skew[0] = 0;
+    for (int i = 1; i < LANES; i++) skew[i] = 40;
+    for (int i = 0; i < LANES; i++) offset[i] = $urandom_range(31, 0);
+    plan_lanes(LANE_PERIOD_NS, 40, 1'b1);
+    start_stream(128);
+    reset_all();
+    configure(marker, 8, 0);
+    restart_allowed = 1;
+    set_enable(8'hFF, enabled_at);
+    wait_start(0, 700.0, "lanes 1 to 7 40 words late");
+    check_start(enabled_at, 8'hFF, ENABLE_MARGIN_NS, "lanes 1 to 7 40 words late");
+    steady = 1'b1;
+    wait_rows(100, 1000.0, "lanes 1 to 7 40 words late");
+    check_running("lanes 1 to 7 40 words late");
+    slots = '{20, 25, 100};
+    foreach (slots[k]) begin
+      lane0_restart(slots[k], expected_frame);
+      wait_start(starts, 700.0, $sformatf("restart at slot %0d", slots[k]));
+      if (start_frame != expected_frame) begin
+        fail($sformatf("restart at slot %0d: rows start at frame %0d, expected %0d", slots[k], start_frame, expected_frame));
+      end
+      steady = 1'b1;
+      wait_rows(100, 1000.0, $sformatf("restart at slot %0d", slots[k]));
+      check_running($sformatf("after restart at slot %0d", slots[k]));
+    end
+
+    // Lanes 1 to 7 48 words late: a start is allowed only on one frame,
+    // and no deskew error may follow
+    steady = 1'b0;
+    set_enable(8'h00, disabled_at);
+    #(20.0);
+    for (int i = 1; i < LANES; i++) lane_insert[i] = 8 * 32;
+    #(10.0);
+    found = starts;
+    restart_allowed = 1;
+    set_enable(8'hFF, enabled_at);
+    #(3.0 * 130.0 * LANE_PERIOD_NS);
+    slots = '{17, 20, 23};
+    foreach (slots[k]) begin
+      lane0_restart(slots[k], expected_frame);
+      #(3.0 * 130.0 * LANE_PERIOD_NS);
+      u_ahb.check_read(REG_DESKEW_ERROR, 32'h0, 32'hFFFF_FFFF, $sformatf("48 words, restart at slot %0d", slots[k]));
+    end
+    $display("NOTE lanes 48 words apart: %0d starts, all on a single frame", starts - found);
+  endtask
+
+  // CONFIGURATION CHANGES
+  task automatic test_config();
+    real          written_at;
+    real          released_at;
+    real          enabled_at;
+    logic [127:0] next_marker;
+    int           first;
+    bring_up(8, 0, 0);
+    check_running("before configuration changes");
+
+    // Threshold change while the lanes run restarts every lane
+    steady = 1'b0;
+    restart_allowed = 1;
+    u_ahb.write(REG_THRESHOLD, 32'd12);
+    written_at = $realtime;
+    threshold_value = 12;
+    for (int i = 0; i < LANES; i++) begin
+      loss_low[i]++;
+      loss_high[i]++;
+    end
+    wait_start(starts, 700.0, "threshold change");
+    check_start(written_at, 8'hFF, ENABLE_MARGIN_NS, "threshold change");
+    steady = 1'b1;
+    wait_rows(100, 1000.0, "threshold change");
+    check_running("after threshold change");
+
+    // After a core reset each lane must take a whole sweep
+    for (int n = 0; n < 3; n++) begin
+      #(random_real(20.0, 80.0));
+      steady = 1'b0;
+      restart_allowed = 1;
+      core_rst_n = 1'b0;
+      #(random_real(12.0, 20.0));
+      if (n == 0) @(posedge core_clk);
+      else #(random_real(0.0, core_period));
+      core_rst_n = 1'b1;
+      released_at = $realtime;
+      for (int i = 0; i < LANES; i++) loss_high[i]++;
+      wait_start(starts, 700.0, $sformatf("sweep after core reset %0d", n));
+      check_start(released_at, 8'hFF, ENABLE_MARGIN_NS, $sformatf("sweep after core reset %0d", n));
+      steady = 1'b1;
+      wait_rows(100, 1000.0, $sformatf("sweep after core reset %0d", n));
+      check_running($sformatf("after core reset %0d", n));
+    end
+
+    // Another lane's enable bit leaves the others locked
+    steady = 1'b0;
+    set_enable(8'hDF, written_at);
+    #(100.0);
+    check_status("lane 5 disabled", 8'hDF, 8'hFF, 1'b0, 8'hDF);
+    restart_allowed = 1;
+    set_enable(8'hFF, enabled_at);
+    wait_start(starts, 700.0, "lane 5 enabled again");
+    check_start(enabled_at, 8'h20, ENABLE_MARGIN_NS, "lane 5 enabled again");
+    steady = 1'b1;
+    wait_rows(100, 1000.0, "lane 5 enabled again");
+    check_running("lane 5 enabled again");
+
+    // Frame length and marker change together with the transmitter
+    next_marker = {$urandom(), $urandom(), $urandom(), $urandom()};
+    first = next_free_frame();
+    set_frames(first, 256, next_marker);
+    for (int i = 0; i < LANES; i++) while (marker_time[i][first - 1] < 0.0) @(negedge core_clk);
+    #(5.0);
+    steady = 1'b0;
+    restart_allowed = 1;
+    marker = next_marker;
+    for (int i = 0; i < LANES; i++) begin
+      loss_low[i]++;
+      loss_high[i]++;
+    end
+    configure(marker, 12, 1);
+    wait_start(starts, 1000.0, "new frame length and marker");
+    if (start_frame != first) fail($sformatf("new frame length and marker: rows start at frame %0d, expected %0d", start_frame, first));
+    steady = 1'b1;
+    wait_rows(300, 1000.0, "new frame length and marker");
+    check_running("new frame length and marker");
+    check_row_count("configuration run");
+  endtask
+
+  // Main entry
+  initial begin : main
+    real watchdog_ns;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($urandom(seed));
+    stream_key = {$urandom(), $urandom()};
+    marker = {$urandom(), $urandom(), $urandom(), $urandom()};
+    errors = 0;
+    clear_records();
+    clear_checker();
+    $display("NOTE test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
+    case (test_name)
+      "workload": test_throughput(1'b0);
+      "fullrate": test_throughput(1'b1);
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "lane_reset": test_lane_reset();
+      "lane_clock": test_lane_clock();
+      "lock": test_lock();
+      "skew": test_skew();
+      "registers": test_registers();
+      "frame128": test_frame128();
+      "config": test_config();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  task automatic finish_run();
+    $display("NOTE %0d rows checked, %0d alignments", rows_total, starts);
+    $display("FIGURE cycles %0d", longint'($realtime / core_period));
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL with %0d errors", errors);
+    $finish;
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #(20000.0);
+    $display("ERROR watchdog: the run did not finish within 20000 ns");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
