@@ -20,3 +20,61 @@ lane_partition-targets: lane_partition-place
 	  --settings flow/lane_partition/floorplan.tcl --chains build/lane_partition/reports/scan_chains.rpt
 
 .PHONY: lane_partition-targets
+
+# LAYOUT PICTURE
+# The README's picture of the top, from its latest DEF. doc/layout.png is
+# committed and made by this target.
+PICTURE_DEF = $(lastword $(wildcard build/pingo_dil/placed.def build/pingo_dil/final.def))
+
+picture:
+	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef build/lane_partition/views/lane_partition.lef" \
+	  PICTURE_DEF=$(PICTURE_DEF) PICTURE_RESOLUTION=0.5 PICTURE_OUT=doc/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -no_init -exit flow/common/picture.tcl
+
+.PHONY: picture
+
+# PARTITION BENCH
+# The partition alone at eight offsets a cycle, outside the sign-off bench.
+# A run passes when its last line, past Verilator's closing lines that start
+# with a dash, is BENCH PASS.
+PARTITION_BENCH_DIR = build/partition_bench
+PARTITION_BENCH_RTL = $(filter-out rtl/common/sram_128x64.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/partition/*.sv)
+PARTITION_BENCH_TB = tb/pingo_dil_model_pkg.sv tb/lane_source.sv tb/lane_partition_tb.sv
+PARTITION_BENCH_RUNS = "+offset=27 +seed=1" "+offset=8 +frame_len=1 +gap=5 +marker_errors=8 +seed=2" "+offset=31 +gap=3 +seed=3"
+STDCELL_SEQUENTIAL = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+partition-bench:
+	mkdir -p $(PARTITION_BENCH_DIR)
+	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module lane_partition_tb --Mdir $(PARTITION_BENCH_DIR)/obj -o lane_partition_tb \
+	  -v $(STDCELL_SEQUENTIAL) $(PARTITION_BENCH_RTL) $(PARTITION_BENCH_TB) > $(PARTITION_BENCH_DIR)/build.log 2>&1 \
+	  || { tail -n 20 $(PARTITION_BENCH_DIR)/build.log; exit 1; }
+	@status=0; number=0; \
+	for arguments in $(PARTITION_BENCH_RUNS); do \
+	  number=$$((number + 1)); log=$(PARTITION_BENCH_DIR)/run$$number.log; \
+	  $(PARTITION_BENCH_DIR)/obj/lane_partition_tb $$arguments > $$log 2>&1; code=$$?; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+	    echo "PASS $$arguments"; \
+	  else \
+	    echo "FAIL $$arguments (exit $$code, $$log):"; grep -E '^(ERROR|BENCH)' $$log | head -n 10; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+.PHONY: partition-bench
+
+# FOUR-STATE CHECK
+# The top in four states, with no control output unknown once every reset
+# has acted. The selftest puts in a status unit whose row counter has lost
+# its reset, and must fail on the ROW_COUNT read.
+FOUR_STATE_DIR = build/four_state
+
+four-state:
+	tools/four_state.sh $(FOUR_STATE_DIR)/run
+
+four-state-selftest:
+	! tools/four_state.sh $(FOUR_STATE_DIR)/selftest rtl/top/status_collection.sv=tests/cases/four_state/status_collection.sv
+	grep -q "ahb_hrdata x* at address 0x060" $(FOUR_STATE_DIR)/selftest/simulation.log
+
+.PHONY: four-state four-state-selftest

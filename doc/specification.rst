@@ -294,7 +294,7 @@ The first access after each reset must work:
 
 * An AHB transfer whose address phase is the first ``fab_clk`` cycle after ``fab_rst_n`` rises is taken.
 * A valid lane word in the first lane cycle after the lane domain leaves reset is accepted, if the lane is enabled.
-* After a core reset the sweep starts in the first core cycle out of reset, and each FIFO restarts with both pointers at zero once both of its sides are out of reset.
+* After a core reset the sweep starts in the first core cycle out of reset and reaches the partitions two core cycles later, through the sweep register and the bus stage of its half of the die. Each FIFO restarts with both pointers at zero once both of its sides are out of reset.
 
 Floorplan
 =========
@@ -387,6 +387,10 @@ The plan was to prove the band with a trial global route of the top and to turn 
      - 80% (x = 265 um)
      - 0.0%
      - 12
+   * - the same, with each half port's pins spread over its column and its registers above it
+     - 69% (x = 255 um)
+     - 0.0%
+     - 19
 
 Edges over capacity counts the global router's cell edges that need more tracks than their derated capacity. The derating keeps a quarter of each layer for detailed routing.
 
