@@ -35,18 +35,19 @@ RTL_pingo_dil = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.
 CLOCKS_lane_partition = core_clk lane_clk scan_clk
 
 # The top reads the partition as a block through its views, so the top's
-# first run builds the partition through placement and writes them.
+# first run builds the partition to its finished layout and writes them.
 VIEW_DIR = $(BUILD_ROOT)/lane_partition/views
-VIEW_SOURCE = $(BUILD_ROOT)/lane_partition/placed.odb
+VIEW_SOURCE = $(BUILD_ROOT)/lane_partition/finished.odb
 VIEW_LIBERTY = $(foreach corner,ss tt ff,$(VIEW_DIR)/lane_partition_$(corner).lib)
 VIEWS = $(VIEW_DIR)/lane_partition.lef $(VIEW_LIBERTY)
+VIEW_SPEF = $(foreach corner,ss tt ff,$(VIEW_DIR)/lane_partition_$(corner).spef)
 VIEWS_pingo_dil = $(VIEWS)
 SYNTH_LIBERTY_lane_partition = $(call liberty,SS)
 SYNTH_LIBERTY_pingo_dil = $(call liberty,SS) $(VIEW_DIR)/lane_partition_ss.lib
 
 # A stage reads the database of the stage before it and writes its own.
 SCAN_STAGES = $(if $(filter 1,$(SCAN)),,swapped stitched)
-STAGES_lane_partition = $(filter-out $(SCAN_STAGES),floorplan pins grid swapped global stitched placed)
+STAGES_lane_partition = $(filter-out $(SCAN_STAGES),floorplan pins grid swapped global stitched placed cts routed finished)
 STAGES_pingo_dil = $(filter-out $(SCAN_STAGES),floorplan macros pins grid swapped global stitched placed routed)
 inputs = synth $(wordlist 2,$(words $(1)),x $(1))
 stage_pairs = $(join $(STAGES_$(1)),$(addprefix :,$(call inputs,$(STAGES_$(1)))))
@@ -59,6 +60,13 @@ COMMON_TCL = flow/common/open.tcl flow/common/report.tcl
 READS_floorplan = flow/common/geometry.tcl
 READS_swapped = flow/common/scan_swap.tcl
 READS_stitched = flow/common/scan_stitch.tcl
+
+# From the clock tree on, the partition is timed in both modes at the slow
+# and fast corners.
+SCENE_TCL = flow/common/scenes.tcl flow/common/scene_report.tcl constraints/lane_partition.shift.sdc
+READS_lane_partition_cts = $(SCENE_TCL)
+READS_lane_partition_routed = $(SCENE_TCL)
+READS_lane_partition_finished = $(SCENE_TCL)
 
 # CONTENT STAMPS
 # A stamp holds the sums of a step's inputs and is rewritten only when one
@@ -78,7 +86,7 @@ SHELL = bash
 
 # Environment of a layout session.
 session = LEVEL=$(1) STAGE=$(2) STAGE_IN=$(3) BUILD_DIR=$(BUILD_ROOT)/$(1) \
-  SDC=constraints/$(1).func.sdc LIBERTY="$(call liberty,$(or $(4),SS))" \
+  SDC=constraints/$(1).func.sdc LIBERTY="$(call liberty,$(or $(4),SS))" LIBERTY_FAST="$(call liberty,FF)" \
   VIEW_DIR=$(VIEW_DIR) CORNER=$(or $(4),SS)
 
 # SYNTHESIS
@@ -99,7 +107,7 @@ endef
 
 # LAYOUT STAGES
 define stage_rules
-$(BUILD_ROOT)/$(1)/stamps/$(2): $(call input_file,$(1),$(3)) $(call script,$(1),$(2)) $(READS_$(2)) $(COMMON_TCL) \
+$(BUILD_ROOT)/$(1)/stamps/$(2): $(call input_file,$(1),$(3)) $(call script,$(1),$(2)) $(READS_$(2)) $(READS_$(1)_$(2)) $(COMMON_TCL) \
   constraints/$(1).func.sdc $(VIEWS_$(1)) FORCE
 	$$(stamp)
 
@@ -123,17 +131,31 @@ pingo_dil-grt: pingo_dil-routed
 $(BUILD_ROOT)/lane_partition/stamps/view_%: $(VIEW_SOURCE) flow/lane_partition/views.tcl $(COMMON_TCL) constraints/lane_partition.func.sdc FORCE
 	$(stamp)
 
-$(VIEW_DIR)/lane_partition_%.lib: $(BUILD_ROOT)/lane_partition/stamps/view_%
+$(VIEW_DIR)/lane_partition_%.lib $(VIEW_DIR)/lane_partition_%.spef: $(BUILD_ROOT)/lane_partition/stamps/view_%
 	@mkdir -p $(VIEW_DIR) $(BUILD_ROOT)/lane_partition/logs
 	$(call session,lane_partition,views,$(VIEW_SOURCE),$(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$*)))) VIEW=$* \
 	  $(PNR) flow/lane_partition/views.tcl 2>&1 | tee $(BUILD_ROOT)/lane_partition/logs/view_$*.log
 
-$(VIEW_DIR)/lane_partition.lef: $(BUILD_ROOT)/lane_partition/stamps/view_lef
+$(VIEW_DIR)/lane_partition.lef $(VIEW_DIR)/lane_partition.v &: $(BUILD_ROOT)/lane_partition/stamps/view_lef
 	@mkdir -p $(VIEW_DIR) $(BUILD_ROOT)/lane_partition/logs
 	$(call session,lane_partition,views,$(VIEW_SOURCE)) VIEW=lef \
 	  $(PNR) flow/lane_partition/views.tcl 2>&1 | tee $(BUILD_ROOT)/lane_partition/logs/view_lef.log
 
-views: $(VIEWS)
+views: $(VIEWS) $(VIEW_DIR)/lane_partition.v $(VIEW_SPEF)
+
+# GDS
+# The finished DEF with the cells' own layouts, by the platform's layer map.
+CELL_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS = $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD_ROOT)/lane_partition/stamps/gds: $(BUILD_ROOT)/lane_partition/finished.odb flow/common/gds_merge.py FORCE
+	$(stamp)
+
+$(BUILD_ROOT)/lane_partition/final.gds: $(BUILD_ROOT)/lane_partition/stamps/gds
+	python3 flow/common/gds_merge.py --def $(BUILD_ROOT)/lane_partition/final.def --top lane_partition \
+	  --platform $(PLATFORM_DIR) --lef $(CELL_LEF) --gds $(CELL_GDS) --out $@ 2>&1 | tee $(BUILD_ROOT)/lane_partition/logs/gds.log
+
+lane_partition-gds: $(BUILD_ROOT)/lane_partition/final.gds
 
 # CHECKS
 # Unconstrained endpoints, constraints that match nothing, illegal macros
@@ -176,4 +198,4 @@ equivalence: $(EQUIVALENCE_DIR)/equivalent
 ci-flow: lane_partition-check equivalence
 
 .PHONY: $(foreach level,lane_partition pingo_dil,$(level)-synth $(level)-check $(addprefix $(level)-,$(STAGES_$(level)))) \
-  lane_partition-place pingo_dil-place pingo_dil-grt views equivalence ci-flow FORCE
+  lane_partition-place pingo_dil-place pingo_dil-grt views lane_partition-gds equivalence ci-flow FORCE

@@ -1,0 +1,37 @@
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+set reports $build/reports
+set platform $::env(PLATFORM_DIR)
+
+# LIBRARIES
+# The slow and fast views of every cell are read once each, and each scene
+# times with its own corner's views. The register file's typical view
+# serves both.
+set slow_liberty $::env(LIBERTY)
+set fast_liberty $::env(LIBERTY_FAST)
+foreach library [lsort -unique [concat $slow_liberty $fast_liberty]] {
+  read_liberty $library
+}
+
+# DESIGN
+read_db $::env(STAGE_IN)
+
+# MODES AND CORNERS
+# Setup binds at the slow corner and hold at the fast one, in both modes.
+set modes {func shift}
+proc read_modes {} {
+  foreach mode $::modes {
+    read_sdc -mode $mode [string map [list .func. .$mode.] $::env(SDC)]
+  }
+}
+read_modes
+foreach mode $modes {
+  define_scene ${mode}_slow -mode $mode -liberty $slow_liberty
+  define_scene ${mode}_fast -mode $mode -liberty $fast_liberty
+}
+set_mode func
+
+source $platform/setRC.tcl
+foreach pattern $::env(DONT_USE) {
+  set_dont_use [get_lib_cells $pattern]
+}
