@@ -23,7 +23,7 @@ model = ["models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "lane_partition"
 lef = "build/lane_partition/views/lane_partition.lef"
-gds = "build/lane_partition/views/lane_partition.gds"
+gds = "build/lane_partition/final.gds"
 lib = { slow = "build/lane_partition/views/lane_partition_ss.lib", typical = "build/lane_partition/views/lane_partition_tt.lib", fast = "build/lane_partition/views/lane_partition_ff.lib" }
 
 # PORT BUDGETS
