@@ -9,11 +9,9 @@ module lane_source (
 
   import pingo_dil_model_pkg::*;
 
-  localparam int BUFFER_SYMBOLS = 1536;
   localparam int FILL_SYMBOLS = 320;
 
-  logic [4*BUFFER_SYMBOLS-1:0] pending;
-  int           pending_count;
+  logic [3:0]   pending [$];
   int           preamble_left;
   longint       sent;
   int           frame;
@@ -31,12 +29,7 @@ module lane_source (
 
   // SYMBOL BUFFER
   function automatic void append_symbols(logic [127:0] word, int count);
-    logic [4*BUFFER_SYMBOLS-1:0] chunk;
-    chunk = '0;
-    chunk[127:0] = (count == 32) ? word : word & ((128'd1 << (4 * count)) - 128'd1);
-    pending = pending | (chunk << (4 * pending_count));
-    pending_count += count;
-    if (pending_count > BUFFER_SYMBOLS) fail($sformatf("lane %0d source buffer overflow", lane));
+    for (int s = 0; s < count; s++) pending.push_back(word[4*s +: 4]);
   endfunction
 
   function automatic void shift_positions(longint delta);
@@ -45,31 +38,32 @@ module lane_source (
   endfunction
 
   function automatic void prepend_random(int count);
-    logic [4*BUFFER_SYMBOLS-1:0] chunk;
-    chunk = '0;
-    chunk[127:0] = random_word() & ((128'd1 << (4 * count)) - 128'd1);
-    pending = (pending << (4 * count)) | chunk;
-    pending_count += count;
+    logic [127:0] word;
+    word = random_word();
+    for (int s = 0; s < count; s++) pending.push_front(word[4*s +: 4]);
     shift_positions(longint'(count));
-    if (pending_count > BUFFER_SYMBOLS) fail($sformatf("lane %0d source buffer overflow", lane));
   endfunction
 
   function automatic void append_unit();
     logic [127:0] word;
     int errors_here;
+    int placement;
+    int last;
     if (frame >= MAX_FRAMES) begin
       fail($sformatf("lane %0d ran past %0d frames", lane, MAX_FRAMES));
       frame = 0;
     end
     if (unit == 0) begin
       // Marker-like prefix, guarded by one symbol of inverted hard bits
-      if (prefix_length[lane] > 0 && prefix_length[lane] < pending_count) begin
-        for (int s = 0; s < prefix_length[lane]; s++) pending[4*(pending_count-1-s) +: 4] = prefix_symbol[lane];
-        pending[4*(pending_count-1-prefix_length[lane]) +: 4] = prefix_symbol[lane] ^ 4'b0011;
+      last = pending.size() - 1;
+      if (prefix_length[lane] > 0 && prefix_length[lane] < pending.size()) begin
+        for (int s = 0; s < prefix_length[lane]; s++) pending[last-s] = prefix_symbol[lane];
+        pending[last-prefix_length[lane]] = prefix_symbol[lane] ^ 4'b0011;
       end
       errors_here = marker_errors.exists(lane * MAX_FRAMES + frame) ? marker_errors[lane * MAX_FRAMES + frame] : 0;
-      flips = error_mask(errors_here);
-      marker_position.push_back(sent + longint'(pending_count));
+      placement = marker_placement.exists(lane * MAX_FRAMES + frame) ? marker_placement[lane * MAX_FRAMES + frame] : -1;
+      flips = error_mask(errors_here, placement);
+      marker_position.push_back(sent + longint'(pending.size()));
       marker_frame.push_back(frame);
       marker_started.push_back(1'b0);
       word = marker_word(frame_marker[frame], 0, flips);
@@ -77,7 +71,7 @@ module lane_source (
       word = marker_word(frame_marker[frame], 1, flips);
     end else begin
       if (unit == 2) begin
-        sof_position.push_back(sent + longint'(pending_count));
+        sof_position.push_back(sent + longint'(pending.size()));
         sof_frame.push_back(frame);
       end
       word = data_word(lane, frame_first[frame] + longint'(unit - 2), frame);
@@ -88,11 +82,13 @@ module lane_source (
       unit = 0;
       frame++;
     end
+    source_frame[lane] = frame;
+    source_unit[lane] = unit;
   endfunction
 
   function automatic void fill();
     int count;
-    while (pending_count < FILL_SYMBOLS) begin
+    while (pending.size() < FILL_SYMBOLS) begin
       if (preamble_left > 0) begin
         count = (preamble_left < 32) ? preamble_left : 32;
         append_symbols(random_word(), count);
@@ -141,24 +137,19 @@ module lane_source (
   function automatic logic [127:0] pop_word();
     logic [127:0] word;
     fill();
-    word = pending[127:0];
-    pending = pending >> 128;
-    pending_count -= 32;
+    for (int s = 0; s < 32; s++) word[4*s +: 4] = pending.pop_front();
     sent += 32;
     retire(1'b0);
     return word;
   endfunction
 
   function automatic void drop_symbols(int count);
-    int step;
     while (count > 0) begin
       fill();
-      step = (count < 32) ? count : 32;
-      pending = pending >> (4 * step);
-      pending_count -= step;
-      shift_positions(-longint'(step));
+      void'(pending.pop_front());
+      shift_positions(-1);
       retire(1'b1);
-      count -= step;
+      count--;
     end
   endfunction
 
@@ -204,8 +195,7 @@ module lane_source (
     lane_clk = 1'b0;
     lane_valid = 1'b0;
     lane_data = '0;
-    pending = '0;
-    pending_count = 0;
+    pending.delete();
     sent = 0;
     frame = 0;
     unit = 0;

@@ -109,13 +109,27 @@ package pingo_dil_model_pkg;
     return pack_symbols(hard, reliability);
   endfunction
 
-  function automatic logic [127:0] error_mask(int count);
+  // Placement -1 spreads the errors over the marker, 0 to 3 puts them in
+  // one quarter (32 hard bits, one partial count), 4 to 7 on the lowest
+  // bits of quarter placement - 4.
+  function automatic logic [127:0] error_mask(int count, int placement = -1);
     logic [127:0] mask;
     int bit_index;
+    int quarter;
     mask = '0;
-    for (int n = 0; n < count; n++) begin
-      do bit_index = $urandom_range(127, 0); while (mask[bit_index]);
-      mask[bit_index] = 1'b1;
+    quarter = placement % 4;
+    if (placement >= 4) begin
+      for (int n = 0; n < count && n < 32; n++) mask[32*quarter + n] = 1'b1;
+    end else if (placement >= 0) begin
+      for (int n = 0; n < count && n < 32; n++) begin
+        do bit_index = 32 * quarter + $urandom_range(31, 0); while (mask[bit_index]);
+        mask[bit_index] = 1'b1;
+      end
+    end else begin
+      for (int n = 0; n < count; n++) begin
+        do bit_index = $urandom_range(127, 0); while (mask[bit_index]);
+        mask[bit_index] = 1'b1;
+      end
     end
     return mask;
   endfunction
@@ -127,13 +141,17 @@ package pingo_dil_model_pkg;
   longint       frame_first [MAX_FRAMES];
   logic [127:0] frame_marker [MAX_FRAMES];
 
+  function automatic void number_frames();
+    frame_first[0] = 0;
+    for (int f = 1; f < MAX_FRAMES; f++) frame_first[f] = frame_first[f-1] + longint'(frame_words[f-1]);
+  endfunction
+
   function automatic void set_frames(int from, int words, logic [127:0] marker);
     for (int f = from; f < MAX_FRAMES; f++) begin
       frame_words[f] = words;
       frame_marker[f] = marker;
     end
-    frame_first[0] = 0;
-    for (int f = 1; f < MAX_FRAMES; f++) frame_first[f] = frame_first[f-1] + longint'(frame_words[f-1]);
+    number_frames();
   endfunction
 
   function automatic int frame_of(longint number);
@@ -164,9 +182,44 @@ package pingo_dil_model_pkg;
   int         prefix_length [LANES];
   logic [3:0] prefix_symbol [LANES];
   int         marker_errors [int];
+  int         marker_placement [int];
+  int         source_frame [LANES] = '{default: 0};
+  int         source_unit [LANES] = '{default: 0};
 
-  function automatic void set_marker_errors(int lane, int frame, int count);
+  function automatic void set_marker_errors(int lane, int frame, int count, int placement = -1);
     marker_errors[lane * MAX_FRAMES + frame] = count;
+    marker_placement[lane * MAX_FRAMES + frame] = placement;
+  endfunction
+
+  // The first frame that no source has begun to build
+  function automatic int next_unbegun_frame();
+    int latest;
+    latest = 0;
+    for (int i = 0; i < LANES; i++) begin
+      if (source_unit[i] == 0 && source_frame[i] > latest) latest = source_frame[i];
+      if (source_unit[i] > 0 && source_frame[i] + 1 > latest) latest = source_frame[i] + 1;
+    end
+    return latest;
+  endfunction
+
+  // Ends the frame that the sources are building at least the given number
+  // of words after the furthest of them, on every lane at the same word, so
+  // that the lanes keep their skew. Words already built keep their numbers,
+  // and the data words stay a multiple of the interleave step, as the row
+  // check needs.
+  function automatic void cut_frame(int more_words);
+    int frame;
+    int words;
+    frame = next_unbegun_frame() - 1;
+    if (frame < 0) return;
+    words = 0;
+    for (int i = 0; i < LANES; i++) if (source_frame[i] == frame && source_unit[i] > words) words = source_unit[i];
+    words = words + more_words - 2;
+    words = INTERLEAVE * ((words + INTERLEAVE - 1) / INTERLEAVE);
+    if (words < frame_words[frame]) begin
+      frame_words[frame] = words;
+      number_frames();
+    end
   endfunction
 
   // LANE RECORDS

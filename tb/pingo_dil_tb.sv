@@ -713,7 +713,79 @@ module pingo_dil_tb;
       wait_rows(100, 1000.0, $sformatf("lane %0d reset", lane));
       check_running($sformatf("after lane %0d reset", lane));
     end
+
+    // All lanes at once, each released so that its marker starts in the
+    // fourth word after the release, which is sampled in reset and must be
+    // lost, then in the fifth, which is the first accepted
+    for (int pass = 0; pass < 2; pass++) begin
+      first_word_pass(pass);
+    end
     check_row_count("after lane resets");
+  endtask
+
+  // Each armed lane leaves reset a fraction of a lane period after the
+  // falling edge at which its next marker starts the given number of words
+  // ahead; the frame that must lock is that marker's or the next one's.
+  int release_pops [LANES] = '{default: 0};
+  int release_later [LANES] = '{default: 0};
+  int release_frame [LANES] = '{default: -1};
+
+  for (genvar i = 0; i < LANES; i++) begin : g_release
+    always @(negedge lane_clk[i]) begin
+      if (release_pops[i] > 0 && next_marker_pops[i] == release_pops[i]) begin
+        release_pops[i] = 0;
+        release_frame[i] = next_marker_frame[i] + release_later[i];
+        #(lane_period[i] * random_real(0.1, 0.4));
+        lane_rst_n[i] = 1'b1;
+      end
+    end
+  end
+
+  task automatic first_word_pass(int pass);
+    int    previous;
+    int    expected_frame;
+    real   asserted;
+    real   deadline;
+    bit    judged;
+    string what;
+    what = (pass == 0) ? "marker in the fourth word after lane reset" : "marker in the fifth word after lane reset";
+    #(random_real(30.0, 60.0));
+    steady = 1'b0;
+    restart_allowed = 1;
+    previous = starts;
+    lane_rst_n = 8'h00;
+    asserted = $realtime;
+    for (int i = 0; i < LANES; i++) begin
+      loss_low[i]++;
+      loss_high[i]++;
+      release_frame[i] = -1;
+    end
+    #(12.0);
+    for (int i = 0; i < LANES; i++) begin
+      release_later[i] = 1 - pass;
+      release_pops[i] = 3 + pass;
+    end
+    watch_start();
+    deadline = $realtime + 3.0 * 130.0 * LANE_PERIOD_NS;
+    do begin
+      watch_chunk();
+      judged = (lane_rst_n === 8'hFF);
+      for (int i = 0; i < LANES; i++) if (release_frame[i] < 0 || !marker_judged(i, release_frame[i])) judged = 1'b0;
+    end while (!judged && $realtime < deadline);
+    if (!judged) begin
+      fail($sformatf("%s: lanes not released or markers not sent by %0.1f ns", what, deadline));
+      return;
+    end
+    expected_frame = 0;
+    for (int i = 0; i < LANES; i++) begin
+      check_lock_window(i, asserted + 10.0, release_frame[i], release_frame[i], what);
+      expected_frame = max_int(expected_frame, release_frame[i]);
+    end
+    wait_start(previous, 600.0, what);
+    if (start_frame != expected_frame) fail($sformatf("%s: rows start at frame %0d, expected %0d", what, start_frame, expected_frame));
+    steady = 1'b1;
+    wait_rows(100, 1000.0, what);
+    check_running(what);
   endtask
 
   // LANE CLOCK STOP
@@ -804,6 +876,9 @@ module pingo_dil_tb;
     int  first;
     real period;
     bit  reported;
+    int  marker_offsets [LANES];
+    int  prefix_lengths [LANES];
+    int  previous;
     random_lanes(10);
     for (int i = 0; i < LANES; i++) offset[i] = 4 * i;
     plan_lanes(LANE_PERIOD_NS, 40, 1'b1);
@@ -866,38 +941,44 @@ module pingo_dil_tb;
     wait_rows(60, 500.0, "threshold");
     check_running("threshold");
 
-    // Two missed markers keep lock and data; the third drops lock
+    // Two missed markers keep lock and data; the third drops lock, on
+    // every lane at once
     first = next_free_frame();
-    set_marker_errors(5, first, 11);
-    set_marker_errors(5, first + 1, 11);
-    for (int f = first + 3; f < first + 6; f++) set_marker_errors(5, f, 11);
+    for (int i = 0; i < LANES; i++) begin
+      set_marker_errors(i, first, 11);
+      set_marker_errors(i, first + 1, 11);
+      for (int f = first + 3; f < first + 6; f++) set_marker_errors(i, f, 11);
+    end
+    previous = starts;
     watch_start();
     fork
-      watch_until_marker(5, first + 6, 10.0 * period);
+      watch_until_frame(8'hFF, first + 6, 10.0 * period);
       begin
-        while (marker_end_time[5][first + 3] < 0.0) @(negedge core_clk);
+        while (!any_marker_ended(first + 3)) @(negedge core_clk);
         steady = 1'b0;
         restart_allowed = 1;
       end
     join
-    loss_low[5]++;
-    loss_high[5]++;
-    judged_from = marker_end_time[5][first + 5] + LOCK_LATENCY_NS;
-    reported = 1'b0;
-    foreach (watch_time[k]) begin
-      if (!reported && watch_time[k] < marker_end_time[5][first + 5] && watch_value[k][5] !== 1'b1) begin
-        fail($sformatf("missed markers: lane 5 unlocked at %0.1f ns, before the third miss", watch_time[k]));
-        reported = 1'b1;
+    for (int i = 0; i < LANES; i++) begin
+      loss_low[i]++;
+      loss_high[i]++;
+      judged_from = marker_end_time[i][first + 5] + LOCK_LATENCY_NS;
+      reported = 1'b0;
+      foreach (watch_time[k]) begin
+        if (!reported && watch_time[k] < marker_end_time[i][first + 5] && watch_value[k][i] !== 1'b1) begin
+          fail($sformatf("missed markers: lane %0d unlocked at %0.1f ns, before the third miss", i, watch_time[k]));
+          reported = 1'b1;
+        end
+        if (!reported && watch_time[k] > judged_from && watch_time[k] < marker_end_time[i][first + 6]
+            && watch_value[k][i] === 1'b1) begin
+          fail($sformatf("missed markers: lane %0d still locked at %0.1f ns, after the third miss ended at %0.1f ns",
+                         i, watch_time[k], marker_end_time[i][first + 5]));
+          reported = 1'b1;
+        end
       end
-      if (!reported && watch_time[k] > judged_from && watch_time[k] < marker_end_time[5][first + 6]
-          && watch_value[k][5] === 1'b1) begin
-        fail($sformatf("missed markers: lane 5 still locked at %0.1f ns, after the third miss ended at %0.1f ns",
-                       watch_time[k], marker_end_time[5][first + 5]));
-        reported = 1'b1;
-      end
+      check_lock_window(i, judged_from, first + 6, first + 6, $sformatf("lane %0d relock after three misses", i));
     end
-    check_lock_window(5, judged_from, first + 6, first + 6, "relock after three misses");
-    wait_start(starts, 2.0 * period, "relock after three misses");
+    wait_start(previous, 2.0 * period, "relock after three misses");
     if (start_frame != first + 6) begin
       fail($sformatf("relock after three misses: rows start at frame %0d, expected %0d", start_frame, first + 6));
     end
@@ -905,32 +986,171 @@ module pingo_dil_tb;
     wait_rows(60, 500.0, "relock after three misses");
     check_running("relock after three misses");
 
-    // Lowest matching offset wins: a constant marker preceded by eight
-    // marker symbols matches at offsets 19 to 27; lane 3 alone
+    // Lowest matching offset wins: a constant marker preceded by marker
+    // symbols matches at every offset from the start of those symbols to
+    // the marker's own. Lanes 0 to 6 first, then lane 7 alone, so that the
+    // top never aligns words that start early by design.
     steady = 1'b0;
     set_enable(8'h00, disabled_at);
     #(20.0);
-    lane_insert[3] = (27 - marker_offset[3][last_marker_frame[3]] + 32) % 32;
-    prefix_length[3] = 8;
-    prefix_symbol[3] = 4'h5;
+    marker_offsets = '{5, 31, 12, 27, 20, 30, 17, 26};
+    prefix_lengths = '{5, 1, 3, 8, 16, 7, 2, 12};
+    for (int i = 0; i < LANES; i++) begin
+      lane_insert[i] = (marker_offsets[i] - marker_offset[i][last_marker_frame[i]] + 32) % 32;
+      prefix_length[i] = prefix_lengths[i];
+      prefix_symbol[i] = 4'h5;
+    end
     first = next_free_frame();
     set_frames(first, 128, {64{2'b01}});
     configure({64{2'b01}}, 1, 0);
     for (int i = 0; i < LANES; i++) while (marker_time[i][first - 1] < 0.0) @(negedge core_clk);
-    set_enable(8'h08, enabled_at);
+    for (int group = 0; group < 2; group++) begin
+      logic [7:0] lanes;
+      lanes = (group == 0) ? 8'h7F : 8'h80;
+      set_enable(lanes, enabled_at);
+      watch_start();
+      watch_until_after(lanes, enabled_at + ENABLE_MARGIN_NS, 2.0 * period);
+      for (int i = 0; i < LANES; i++) begin
+        if (lanes[i]) begin
+          early = first_marker_after(i, enabled_at);
+          late = first_marker_after(i, enabled_at + ENABLE_MARGIN_NS);
+          if (marker_offset[i][late] != marker_offsets[i]) begin
+            fail($sformatf("lowest offset: lane %0d marker at offset %0d", i, marker_offset[i][late]));
+          end
+          check_lock_window(i, enabled_at, early, late, $sformatf("lowest offset, lane %0d", i));
+          u_ahb.check_read(REG_LANE_STATUS0 + 12'(4 * i), 32'h0000_0700 | 32'(marker_offsets[i] - prefix_lengths[i]),
+                           32'h0000_071F, $sformatf("lowest offset, lane %0d offset %0d of %0d to %0d", i,
+                           marker_offsets[i] - prefix_lengths[i], marker_offsets[i] - prefix_lengths[i], marker_offsets[i]));
+        end
+      end
+    end
+  endtask
+
+  function automatic bit any_marker_ended(int frame);
+    for (int i = 0; i < LANES; i++) if (marker_end_time[i][frame] >= 0.0) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Until the given frame's marker has been judged on every listed lane
+  task automatic watch_until_frame(logic [7:0] lanes, int frame, real timeout_ns);
+    real deadline;
+    bit  done;
+    deadline = $realtime + timeout_ns;
+    do begin
+      watch_chunk();
+      done = 1'b1;
+      for (int i = 0; i < LANES; i++) if (lanes[i] && !marker_judged(i, frame)) done = 1'b0;
+    end while (!done && $realtime < deadline);
+  endtask
+
+  // EVERY OFFSET
+  // Each lane locks once at every one of the 32 offsets with a clean marker
+  // at THRESHOLD 0, then at half of them with exactly THRESHOLD errors (1,
+  // 3, 7 or 15) packed into the lowest bits of one quarter of the marker.
+  // While the lanes hunt, frames are 8 words long and every marker carries
+  // THRESHOLD + 1 errors, so each is a marker that must not lock. The frame
+  // that a lane locks on ends 30 words after the lanes are disabled, and
+  // the words before that point stay numbered as in the long frame.
+  localparam int HUNT_WORDS = 8;
+  localparam int CUT_WORDS = 30;
+  localparam int HUNT_FRAMES = 40;
+  localparam int CLEAN_ROUNDS = 32;
+  localparam int PACKED_ROUNDS = 16;
+
+  function automatic int hunt_placement(int index);
+    int placements [9];
+    placements = '{4, 5, 6, 7, -1, 0, 1, 2, 3};
+    return placements[index % 9];
+  endfunction
+
+  task automatic offset_round(int round, int threshold);
+    int    previous;
+    real   disabled_at;
+    real   enabled_at;
+    real   deadline;
+    int    hunt;
+    int    lock_frame;
+    int    expected_offset;
+    bit    judged;
+    string what;
+    what = $sformatf("offset round %0d, THRESHOLD %0d", round, threshold);
+    steady = 1'b0;
+    if (round > 0) begin
+      set_enable(8'h00, disabled_at);
+      cut_frame(CUT_WORDS);
+      #(20.0);
+      for (int i = 0; i < LANES; i++) lane_insert[i] = 1;
+      #(5.0);
+    end else begin
+      cut_frame(CUT_WORDS);
+    end
+    if (threshold != threshold_value) begin
+      u_ahb.write(REG_THRESHOLD, 32'(threshold));
+      threshold_value = threshold;
+    end
+    hunt = next_unbegun_frame();
+    set_frames(hunt, HUNT_WORDS, marker);
+    for (int f = hunt; f < hunt + HUNT_FRAMES; f++) begin
+      for (int i = 0; i < LANES; i++) set_marker_errors(i, f, threshold + 1, hunt_placement(f + i));
+    end
+    restart_allowed = 1;
+    previous = starts;
+    set_enable(8'hFF, enabled_at);
     watch_start();
-    watch_until_after(8'h08, enabled_at + ENABLE_MARGIN_NS, 2.0 * period);
-    early = first_marker_after(3, enabled_at);
-    late = first_marker_after(3, enabled_at + ENABLE_MARGIN_NS);
-    if (marker_offset[3][late] != 27) fail($sformatf("lowest offset: lane 3 marker at offset %0d", marker_offset[3][late]));
-    check_lock_window(3, enabled_at, early, late, "lowest offset");
-    u_ahb.check_read(REG_LANE_STATUS0 + 12'h00C, 32'h0000_0713, 32'h0000_071F, "lowest offset, lane 3 offset 19 of 19 to 27");
+    watch_for(ENABLE_MARGIN_NS + 30.0);
+
+    // The next frame to be built is the one to lock on
+    lock_frame = next_unbegun_frame();
+    if (lock_frame >= hunt + HUNT_FRAMES) begin
+      fail($sformatf("%s: hunting frames ran out before frame %0d", what, lock_frame));
+      return;
+    end
+    set_frames(lock_frame, frame_words_of(1), marker);
+    for (int i = 0; i < LANES; i++) set_marker_errors(i, lock_frame, threshold, 4 + (round + i) % 4);
+    deadline = $realtime + 500.0;
+    do begin
+      watch_chunk();
+      judged = 1'b1;
+      for (int i = 0; i < LANES; i++) if (!marker_judged(i, lock_frame)) judged = 1'b0;
+    end while (!judged && $realtime < deadline);
+    for (int i = 0; i < LANES; i++) begin
+      expected_offset = (4 * i + round) % 32;
+      if (marker_offset[i][lock_frame] != expected_offset) begin
+        fail($sformatf("%s: lane %0d marker offset %0d in the stream, planned %0d", what, i, marker_offset[i][lock_frame],
+                       expected_offset));
+      end
+      if (first_marker_after(i, enabled_at + ENABLE_MARGIN_NS) >= lock_frame) begin
+        fail($sformatf("%s: lane %0d met no marker with THRESHOLD + 1 errors while hunting", what, i));
+      end
+      check_lock_window(i, enabled_at, lock_frame, lock_frame, what);
+    end
+    wait_start(previous, 500.0, what);
+    if (start_frame != lock_frame) fail($sformatf("%s: rows start at frame %0d, expected %0d", what, start_frame, lock_frame));
+    steady = 1'b1;
+    wait_rows(20, 300.0, what);
+    check_running(what);
+  endtask
+
+  task automatic test_offsets();
+    int packed_thresholds [4];
+    packed_thresholds = '{1, 3, 7, 15};
+    random_lanes(10);
+    for (int i = 0; i < LANES; i++) offset[i] = 4 * i;
+    plan_lanes(LANE_PERIOD_NS, 40, 1'b1);
+    start_stream(frame_words_of(1));
+    reset_all();
+    configure(marker, 0, 1);
+    for (int round = 0; round < CLEAN_ROUNDS; round++) offset_round(round, 0);
+    for (int round = CLEAN_ROUNDS; round < CLEAN_ROUNDS + PACKED_ROUNDS; round++) begin
+      offset_round(round, packed_thresholds[round % 4]);
+    end
+    check_row_count("every offset");
   endtask
 
   // SKEW
   // Pauses one lane until the deskew error shows, then the others for the
   // same number of words, which gives back the skew of before.
-  task automatic deskew_event(int paused, logic [7:0] expected, string what);
+  task automatic deskew_event(int paused, logic [7:0] expected, string what, output real seen_at);
     logic [31:0] value;
     real         deadline;
     steady = 1'b0;
@@ -939,6 +1159,7 @@ module pingo_dil_tb;
     deadline = $realtime + 200.0 * LANE_PERIOD_NS;
     value = 0;
     while (value == 0 && $realtime < deadline) u_ahb.read(REG_DESKEW_ERROR, value);
+    seen_at = $realtime;
     for (int i = 0; i < LANES; i++) if (i != paused) lane_pause[i] = 200;
     if (value == 0) begin
       fail($sformatf("%s: no deskew error while lane %0d was paused", what, paused));
@@ -951,9 +1172,25 @@ module pingo_dil_tb;
     expected_deskew = 8'h00;
   endtask
 
+  // The lane with the error is paused from the moment the error is seen and
+  // leads the others once all have resumed, so the first alignment after
+  // the restart is on that lane's first frame start after the error.
+  task automatic check_restart_frame(logic [7:0] error_lane, real seen_at, string what);
+    int lane;
+    int expected_frame;
+    lane = 0;
+    for (int i = 0; i < LANES; i++) if (error_lane[i]) lane = i;
+    expected_frame = first_sof_after(lane, seen_at);
+    if (start_frame != expected_frame) begin
+      fail($sformatf("%s: rows start at frame %0d, expected %0d (first start of frame of lane %0d after the deskew error)",
+                     what, start_frame, expected_frame, lane));
+    end
+  endtask
+
   task automatic test_skew();
     real enabled_at;
     real disabled_at;
+    real seen_at;
     int  first;
     for (int i = 0; i < LANES; i++) begin
       skew[i] = (47 * i + 3) / 7;
@@ -1006,13 +1243,15 @@ module pingo_dil_tb;
     check_running("frames of 256 words");
 
     // Skew plus lead is smallest on lane 0, then on lane 1
-    deskew_event(7, 8'h01, "lane 7 paused");
+    deskew_event(7, 8'h01, "lane 7 paused", seen_at);
     wait_start(starts, 1500.0, "recovery after lane 7 pause");
+    check_restart_frame(8'h01, seen_at, "recovery after lane 7 pause");
     steady = 1'b1;
     wait_rows(200, 1000.0, "recovery after lane 7 pause");
     check_running("recovery after lane 7 pause");
-    deskew_event(0, 8'h02, "lane 0 paused");
+    deskew_event(0, 8'h02, "lane 0 paused", seen_at);
     wait_start(starts, 1500.0, "recovery after lane 0 pause");
+    check_restart_frame(8'h02, seen_at, "recovery after lane 0 pause");
     steady = 1'b1;
     wait_rows(200, 1000.0, "recovery after lane 0 pause");
     check_running("recovery after lane 0 pause");
@@ -1376,7 +1615,6 @@ module pingo_dil_tb;
 
   // Main entry
   initial begin : main
-    real watchdog_ns;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1395,6 +1633,7 @@ module pingo_dil_tb;
       "lane_reset": test_lane_reset();
       "lane_clock": test_lane_clock();
       "lock": test_lock();
+      "offsets": test_offsets();
       "skew": test_skew();
       "registers": test_registers();
       "frame128": test_frame128();
@@ -1414,8 +1653,12 @@ module pingo_dil_tb;
 
   // WATCHDOG
   initial begin
-    #(20000.0);
-    $display("ERROR watchdog: the run did not finish within 20000 ns");
+    real watchdog_ns;
+    string name;
+    if (!$value$plusargs("test=%s", name)) name = "workload";
+    watchdog_ns = (name == "offsets") ? 30000.0 : 20000.0;
+    #(watchdog_ns);
+    $display("ERROR watchdog: the run did not finish within %0.0f ns", watchdog_ns);
     $display("BENCH FAIL");
     $finish;
   end
