@@ -36,7 +36,7 @@ signoff_step() {
 }
 
 # FUNCTION
-step function signoff_step signoff/pingo_dil.toml --only lock,design,bench --out "$out/function"
+step function signoff_step signoff/pingo_dil.toml --only lock,design,bench,mutants --out "$out/function"
 step partition_bench make partition-bench THREADS="$THREADS"
 step four_state make four-state THREADS="$THREADS"
 step four_state_selftest make four-state-selftest THREADS="$THREADS"
