@@ -2,6 +2,7 @@ THREADS ?= 4
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/pingo_dil.mk
 
 ci:
 	bash scripts/ci.sh

@@ -1,0 +1,305 @@
+source $::env(FLOW_DIR)/pingo_dil/scenes.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# The sinks that a net drives, or the average place of their pins.
+proc load_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc centre {iterms} {
+  set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+proc place_at {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+}
+
+# PORT BUFFERS
+# Like every other port that switches, each clock port gets a buffer at its
+# pin, just inside the core. It is the only cell between the pin and the
+# clock mux or the partition, and the tree builder and the repairs leave
+# both cells and both nets as they are. A lane clock's buffer is put under
+# its partition's pin and goes to the nearest free row; the partition's own
+# tree starts at its mux.
+proc port_buffer {name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  set port_net [[[$block findBTerm $name] getNet] getName]
+  set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $port_net \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name ${name}_port -net_name ${name}_port]
+  set buffer [$block findInst [get_full_name $buffer]]
+  return [list $buffer $port_net [[[$buffer findITerm Y] getNet] getName]]
+}
+
+set fixed {}
+set clock_ports {core_clk fab_clk}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^lane_clk\d+$} [$bterm getName]]} {
+    lappend clock_ports [$bterm getName]
+  }
+}
+foreach port $clock_ports {
+  lassign [port_buffer $port] buffer port_net buffer_net
+  dict set port_buffers $port $buffer
+  lappend fixed [$buffer getName] $port_net $buffer_net
+}
+
+# CLOCK MUXES
+# Each tree starts at its mux, which stands at the centre of the sinks that
+# it clocks, where the root belongs. The core mux is fed from the middle of
+# the north edge, the fabric mux from the west edge.
+foreach port {core_clk fab_clk} {
+  set buffer [dict get $port_buffers $port]
+  set muxes [lsort -unique [lmap iterm [load_pins [[$buffer findITerm Y] getNet]] {$iterm getInst}]]
+  if {[llength $muxes] != 1} {
+    error "cts: $port reaches [llength $muxes] cells, not the clock mux alone"
+  }
+  set mux [lindex $muxes 0]
+  dict set clock_muxes $port $mux
+  set sinks [load_pins [[$mux findITerm Y] getNet]]
+  place_at $mux {*}[centre $sinks]
+  $mux swapMaster [[ord::get_db] findMaster [string map {_75t_R _75t_L} [[$mux getMaster] getName]]]
+  puts [format "cts: %s mux %s at %.1f %.1f um, %d sinks" $port [$mux getName] \
+    {*}[lmap value [centre $sinks] {expr {double($value) / $dbu}}] [llength $sinks]]
+}
+detailed_placement
+set_dont_touch $fixed
+
+# REGISTER FILE CLOCKS
+# The tree builder would put the register files on a tree of their own,
+# clocked well before the registers that feed them. Their clock pins are
+# taken off the core clock here and joined to the register tree once it is
+# built.
+set memory_master [[ord::get_db] findMaster fakeregfile_128x64]
+set core_clock_net [[[dict get $clock_muxes core_clk] findITerm Y] getNet]
+set memory_clock_pins {}
+foreach iterm [$core_clock_net getITerms] {
+  if {[[$iterm getInst] getMaster] eq $memory_master} {
+    lappend memory_clock_pins $iterm
+  }
+}
+foreach iterm $memory_clock_pins {
+  $iterm disconnect
+}
+puts "cts: [llength $memory_clock_pins] register file clock pins taken off the tree"
+
+# CLOCK TREES
+# Clock wires are estimated on M5, where the trunks run, and the trees are
+# built of LVT buffers from BUFx4 up. The partitions' core_clk pins are
+# sinks with their own tree behind them, which the builder takes from
+# their timing views.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set clock_buffers {}
+foreach cell [get_lib_cells BUFx*_ASAP7_75t_L] {
+  if {[regexp {^BUFx(\d+)f?_} [get_name $cell] -> drive] && $drive >= 4 && [get_name $cell] ni $clock_buffers} {
+    lappend clock_buffers [get_name $cell]
+  }
+}
+clock_tree_synthesis -max_skew 50 -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -sink_clustering_size 32
+set_dont_touch $fixed
+set ::clock_tree_built 1
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# The register that drives a net, through buffers and inverters.
+proc register_behind {net} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} {
+      return $inst
+    }
+    set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+# REGISTER FILE TAPS
+# Each register file's two clock pins, which lie side by side and take
+# 25 fF each, hang on a strong buffer of their own beside them. The buffer
+# is fed from the register tree at the lowest level where the file's input
+# pins meet hold at the fast corner with a margin: leaf by leaf up the tree
+# from the nearest register that launches into the file, up to three
+# levels. Taken from the tree's trunk instead, the files would be clocked
+# ahead of their registers by most of the tree.
+set hold_aim 25.0
+set tap_levels 4
+set memories {}
+foreach iterm $memory_clock_pins {
+  dict lappend memories [[$iterm getInst] getName] $iterm
+}
+
+proc memory_hold {name} {
+  set pins [get_pins -of_objects [get_cells $name] -filter "direction == input && is_clock == 0"]
+  set path [lindex [find_timing_paths -scenes func_fast -to $pins -path_delay min] 0]
+  return [get_property $path slack]
+}
+
+proc launching_registers {memory} {
+  set registers {}
+  foreach iterm [$memory getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      set register [register_behind [$iterm getNet]]
+      if {$register ne "" && [lsearch -exact $registers $register] < 0} {
+        lappend registers $register
+      }
+    }
+  }
+  return $registers
+}
+
+# Nets of the tree above a register, leaf first, clock gates passed.
+proc ladder {pin levels} {
+  set nets {}
+  set net [$pin getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL" && [llength $nets] < $levels} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match ICG* [[$driver getMaster] getName]]} {
+      lappend nets $net
+    }
+    set inputs [lmap iterm [$driver getITerms] {expr {[[$iterm getMTerm] getName] in {A CLK} ? $iterm : [continue]}}]
+    if {![llength $inputs]} {
+      break
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return $nets
+}
+
+foreach name [lsort [dict keys $memories]] {
+  set pins [dict get $memories $name]
+  lassign [centre $pins] x y
+  set nearest ""
+  foreach register [launching_registers [$block findInst $name]] {
+    lassign [[$register findITerm CLK] getAvgXY] -> register_x register_y
+    set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+      set nearest [list $register $distance]
+    }
+  }
+  set ladder [ladder [[lindex $nearest 0] findITerm CLK] $tap_levels]
+
+  foreach iterm $pins {
+    $iterm connect [lindex $ladder 0]
+  }
+  set tap [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins [lmap iterm $pins {pin_name $iterm}] \
+    -location [lmap value [centre $pins] {expr {double($value) / $dbu}}] \
+    -buffer_name memory_clock_tap -net_name memory_clock_tap]
+  set tap [$block findInst [get_full_name $tap]]
+  set input [$tap findITerm A]
+  set slacks {}
+  set level 0
+  foreach net $ladder {
+    $input disconnect
+    $input connect $net
+    lappend slacks [memory_hold $name]
+    if {[lindex $slacks end] > [lindex $slacks $level]} {
+      set level [expr {[llength $slacks] - 1}]
+    }
+    if {[lindex $slacks end] >= $hold_aim} {
+      break
+    }
+  }
+  $input disconnect
+  $input connect [lindex $ladder $level]
+  lappend fixed [$tap getName] [[[$tap findITerm Y] getNet] getName]
+  puts [format "cts: %s taps the tree %d levels above %s, hold %s ps" \
+    $name $level [[lindex $nearest 0] getName] [lmap slack $slacks {format %.1f $slack}]]
+}
+set_dont_touch $fixed
+
+# FABRIC CLOCK
+# The fabric tree is short beside the core tree, and the 2:1 paths between
+# them are timed both ways: buffers between the fabric clock's port buffer
+# and its mux hold it back until its registers are clocked with the core
+# registers that they talk to. They stand on the functional side of the
+# mux alone, so that scan_clk still reaches both muxes as the tree builder
+# balanced it. The core tree's wires make it slower at the slow corner
+# than the buffers are, so the gap is split evenly between the two
+# corners.
+set facing [fabric_facing]
+set fabric_port [dict get $port_buffers fab_clk]
+set fabric_port_net [[$fabric_port findITerm Y] getNet]
+unset_dont_touch [list [$fabric_port getName] [$fabric_port_net getName]]
+set fabric_delays 0
+while {[fabric_gap func_slow $facing] + [fabric_gap func_fast $facing] > 0 && $fabric_delays < 40} {
+  set delay [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$fabric_port_net getName] \
+    -location [lmap value [lrange [[dict get $clock_muxes fab_clk] getLocation] 0 1] {expr {double($value) / $dbu}}] \
+    -buffer_name fabric_clock_delay -net_name fabric_clock_delay]
+  set delay [$block findInst [get_full_name $delay]]
+  lappend fixed [$delay getName] [[[$delay findITerm Y] getNet] getName]
+  incr fabric_delays
+}
+set_dont_touch $fixed
+puts [format "cts: %d delay buffers at the fabric root, %d fabric-facing core registers, gap %.1f ps slow, %.1f ps fast" \
+  $fabric_delays [llength $facing] [fabric_gap func_slow $facing] [fabric_gap func_fast $facing]]
+detailed_placement
+
+# LANE INPUTS
+# The partition's views count its own lane tree into the hold arcs of
+# lane_data and lane_valid, while the lane ports' budget counts from the
+# partition's ingress registers, which the top cannot see. Hold there reads
+# short by about that tree, which is not ours to pad: the nets from the
+# lane ports to the partitions keep their port buffers alone.
+set lane_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "lane_partition"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[string match lane_data* [[$iterm getMTerm] getName]] || [[$iterm getMTerm] getName] eq "lane_valid"} {
+      set net [$iterm getNet]
+      lappend lane_nets [$net getName]
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        lappend lane_nets [[[[$driver getInst] findITerm A] getNet] getName]
+      }
+    }
+  }
+}
+set_dont_touch [get_nets $lane_nets]
+
+# Port budgets count from the mean arrival at the registers, which the
+# constraints now find on the tree.
+read_modes
+
+# REPAIR
+# Hold is repaired to a margin of 10 ps for the wires to come, and ends that
+# already meet it get no padding: at the default, the scan shift paths
+# alone took over 2,000 buffers for 50 ends that missed.
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin 10 -hold_missed_only
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_scenes cts
+write_db $build/cts.odb
