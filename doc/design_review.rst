@@ -4,7 +4,7 @@ Pingo-DIL design review
 
 Before design work started, the plan of Pingo-DIL was reviewed against the requirements by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets of area, pins, timing, clocks and power. Only faults that could be shown with a failing case were kept. R1 to R11 come from the first review, S1 to S5 from a second review of the plan. Each fix below is part of the specification.
 
-Tests named ``+test=...`` are runs of the top-level testbench.
+Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb.sv``). Results are those of the runs recorded in ``runs/``; all twelve bench runs pass on the RTL of commit 10d5424.
 
 .. list-table::
    :header-rows: 1
@@ -19,81 +19,81 @@ Tests named ``+test=...`` are runs of the top-level testbench.
      - Lock took three marker periods at 32 offsets and six at 8 (HUNT, then two verifying markers), against one and four.
      - medium
      - LOCKED on the first match. Three missed markers in a row return the lane to HUNT.
-     - ``+test=lock`` (lock within one marker period at 32 offsets), ``tb/lane_partition_tb.sv`` with ``OFFSETS_PER_CYCLE`` = 8 and the marker at offset 27 (lock within four periods)
+     - ``+test=lock`` and ``+test=offsets`` (lock within one marker period at each of the 32 offsets on every lane): pass. ``tb/lane_partition_tb.sv`` (``make partition-bench``) with ``OFFSETS_PER_CYCLE`` = 8 and the marker at offset 27, 8 and 31 (lock within four periods): pass
    * - R2
      - Four codewords per cycle could not be measured. Lanes at 830 MHz give at most 3.32, and the two marker words of each frame take another 4 x 2/(F+2).
      - medium
      - Two figures over whole frames at F = 1,024, one at line rate and one with the lane clocks at the core frequency, each with its own limit.
-     - ``+test=workload`` and ``+test=fullrate`` with their FIGURE lines
+     - ``+test=workload`` and ``+test=fullrate``: 3.3153 and 3.9922 codewords per cycle
    * - R3
      - The first AHB write after HRESETn rose completed with OKAY while a synchronized fabric reset still held the slave, so the register kept its old value.
      - high
      - ``fab_rst_n`` is used directly as the fabric domain's synchronous reset and timed as an input on ``fab_clk``.
-     - ``+test=fab_reset`` (AHB write and read in the first cycle after the fabric reset ends, mid-traffic), ``+test=ahb``
+     - ``+test=fabric_reset`` (AHB write and read in the first cycle after the fabric reset ends, mid-traffic) and ``+test=registers``: pass
    * - R4
      - A lane reset moved the FIFO write pointer from Gray 0111 to 0000 in one edge. The core side could see 12 phantom entries and write stale words into the bank. A short core reset let the read side reread delivered words.
      - high
      - Either reset resets both FIFO sides, with both pins synchronized into both domains. A side blocks while it sees the other in reset, and reads restart only with both pointers at zero.
-     - ``+test=lane_reset`` and ``+test=core_reset``, each reset alone and mid-traffic, checking that no stale or repeated word reaches a port, with an access in the first cycle after the reset
+     - ``+test=lane_reset`` and ``+test=core_reset``, each reset alone and mid-traffic, checking that no stale or repeated word reaches a port, with an access in the first cycle after the reset: pass
    * - R5
      - After a core reset mid-frame, the write counters restarted at 0 on frame words 9,000 and 8,970 of two lanes, so the ports delivered codewords mixing frame positions for up to 20 us.
      - medium
      - After a core reset, a lane reset, a lock loss or a deskew error, every lane discards its words until its next ``sof``, and reads wait for a common frame start.
-     - ``+test=core_reset``, checking every codeword after the reset against the model
+     - ``+test=core_reset``, checking every codeword after the reset against the model: pass
    * - R6
      - With synchronous-reset synchronizers, a lane reset did nothing while that lane's clock was stopped. The lane stayed LOCKED and later wrote misaligned words.
      - medium
      - ``reset_sync`` takes the reset into flops with asynchronous reset (kept out of the scan chains), the lane's lock status in the core domain follows the lane reset pin, and a lane clock monitor marks a stopped lane down.
-     - ``+test=clock_stop`` (stops one lane clock, resets the lane, restarts the clock, checks the status and the realignment)
+     - ``+test=lane_clock`` (stops one lane clock, resets the lane, restarts the clock, checks the status and the realignment): pass since the stale lock after a clock return was removed
    * - R7
      - The top saw the partition through a timing view made from the functional constraints only, so in shift the chain hops into and out of a partition had no check.
      - medium
      - The lockup latches at the partition's scan pins sit inside the partition. Its views are written from one constraint file with ``lane_clk``, ``core_clk`` and ``scan_clk`` and the clock muxes live. Flat timing runs in both modes.
-     - flat timing script in shift mode, scan shift simulation script through every chain
+     - the partition's views carry ``scan_clk`` arcs with the mux live. The flat timing script in shift mode is not written yet, so this finding stays open
    * - R8
      - The crossbar cut at the die centre (1,024 wires and about 220 configuration and status wires) met about 1,600 usable horizontal tracks, because the macros block M1 to M4 over 33.6 um of the band. That filled 77% of the three layers and 113% of M4 and M6.
      - high
      - M6 in the band carries only thin supply rungs and the configuration goes on a narrow write bus of about 40 wires. A trial global route of the top proves the band before RTL freeze, and the macros are turned R90 if it stays above 80%. The first trial route, with the macros upright, filled the busiest line across the band to 108%, so the macros now stand turned R90 and stacked in pairs, and the same route reaches 80% with no part of the die above capacity.
-     - the flow's trial global route of the top (band report and congestion map), and the floorplan and scan check's macro rule
+     - the flow's trial global route of the top (``make pingo_dil-grt``, band report and congestion map): 108% upright, 80% turned R90, 69% with the port strips; and the floorplan and scan check's macro rule
    * - R9
      - Lane inputs need 13 to 59 ps of hold delay counted from the mean clock arrival. Clock placement cannot give it, so all 1,032 lane inputs and the AHB inputs fail hold without buffers.
      - medium
      - One to four buffers are planned on each input, about 1% of a partition's area, with the ingress registers within 10 ps of their mean.
-     - hold at FF in sign-off, hold-cell share script at each level
+     - hold in sign-off: the partition meets +10.3 ps at FF with 6.2% of its cell area in hold cells. The top's first whole run misses hold by 168 ps at SS on all 1,032 lane inputs, because it reads the partition's hold arcs against the partition's clock pin, so this finding stays open
    * - R10
      - With partition chains of 280 flops, a chip chain with its share of its column's top flops (about 450/C for C chains) exceeded 300 for every C up to 22. Column 0 reached 326.
      - medium
      - Partition chains hold at most 250 flops and a chip chain at most 50 top flops. The other top flops go on chains of their own.
-     - floorplan check script, scan shift simulation script through every chain
+     - ``scripts/check_floorplan_scan.py`` (``make lane_partition-targets``): partition chains of at most 200 flops, chip chains of at most 36 top flops and one partition chain (236). ``tools/scan_shift.sh``: all 16 partition chains shift correctly; the real top's chains through the partitions have not been simulated yet
    * - R11
      - At 0.12 um2 a cell the partition could not hold the correlator, the FIFO and the flops (2,100 um2 alone) at 58% in 50 x 100 um. It would have reached 64 to 72%.
      - medium
      - Sized from 0.145 um2 a cell, giving 55 x 110 um partitions and a 536 x 179 um die, to be replaced by the first synthesis.
-     - utilization of the placed partition in the floorplan check script
+     - ``scripts/check_floorplan_scan.py`` on the placed partition: 58.4% against 58% +/- 2 (66.7% before the outline counted the scan flops)
    * - S1
      - With FRAME_LEN = 0 (130 words a frame), a core reset that ended between lane 0's ``sof`` and those of lanes 1 to 7 made lane 0 start one frame later than the others. Lanes 1 to 7 are read 8 to 56 words further on than lane 0, so their unread counts stayed below the error limit, and every codeword mixed lane 0's next frame with the current frame of the others.
      - high
      - The top starts only when all eight ``sof`` fall within the 48-word window. A started lane whose index reaches 48 before the eighth start drops its start silently and waits for its next ``sof``.
-     - ``+test=skew`` (frame starts spread up to and beyond the window), ``+test=short_frame`` (FRAME_LEN = 0, with resets between the lanes' frame starts)
+     - ``+test=skew`` (frame starts spread up to and beyond the window) and ``+test=frame128`` (FRAME_LEN = 0, with the start between the lanes' frame starts): pass
    * - S2
      - A partition whose core side left reset in the middle of a sweep received its enable word before the marker words. The lane captured the marker's reset value, hunted for the wrong pattern and never locked.
      - high
      - Stable-sweep rule. The effective enable rises only at the end of a sweep in which addresses 0 to 6 arrived in order and changed nothing, with the core side out of reset throughout.
-     - ``+test=core_reset`` (every lane relocks), ``+test=config_change`` (changes while the lanes run)
+     - ``+test=core_reset`` (every lane relocks) and ``+test=config`` (changes while the lanes run): pass
    * - S3
      - The reset synchronizer's output asserted at once, so a reset falling between two edges entered the synchronous resets of a running domain unsynchronized. The bits of one FIFO pointer could take the reset on different edges and cross as a value that was no Gray step.
      - high
      - ``reset_sync`` adds two plain flops after the two asynchronous ones, so both edges of the reset reach the logic synchronized. The FIFO pointers are cleared by the synchronized reset.
-     - ``+test=lane_reset`` and ``+test=core_reset`` (resets asserted mid-traffic), the clock-domain crossing check in sign-off
+     - ``+test=lane_reset`` and ``+test=core_reset`` (resets asserted mid-traffic at random phases): pass. The crossing check of the partition's sign-off finds every reset reaching only reset synchronizers. Metastability itself is not shown by RTL simulation
    * - S4
      - A lane whose clock stopped and came back kept its LOCKED state and offset. The recovered clock returned at another symbol phase, so the lane sent misaligned words marked as locked until three markers were missed.
      - high
      - A lane clock found absent acts as a lane reset, held until the clock returns. The lane restarts in HUNT with both FIFO pointers at zero.
-     - ``+test=clock_stop``
+     - ``+test=lane_clock``, including a return with the stream moved by 20 words and 5 symbols: pass
    * - S5
      - The partition's analysis took its M6 supply pins as ideal sources along their whole length, and the top's analysis ended at those pins. The drop along the partition's M6 straps between the top's M7 straps was counted at neither level.
      - medium
      - The partition's analysis places its sources only where the top's M7 straps cross its M6 straps, at the real pitch and the offset of each column, and keeps the partition's 1.0% share.
-     - static IR drop of the partition in sign-off, with those sources
+     - static IR drop of the partition in sign-off with those sources: 0.932% on VDD and 0.760% on VSS against 1.0%
 
 One case was noted without a finding. With the early SRAM clock tap, the hold margin at the macro inputs is almost nil at FF, so the tap is set and measured at FF with the 10% macro derate.

@@ -1,0 +1,71 @@
+Runs
+====
+
+One row per run that reached a stage worth keeping. Slacks are in ps at the
+slow corner unless a column says otherwise; hold is at the fast corner. A dash
+means the run did not reach that figure. The records beside this table give
+the cause and fix of each run that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (clock)
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - first synthesis
+     - 730887c
+     - lane_partition
+     - synthesis
+     - estimate met
+     - 0
+     - \-
+     - \-
+     - \-
+     - 2,755
+   * - first top placement
+     - 4639427
+     - pingo_dil
+     - trial global route
+     - -258.5 (core_clk)
+     - -3,253
+     - \-
+     - 370 edges
+     - \-
+     - 3,314
+   * - partition at 58%
+     - 7172ebc
+     - lane_partition
+     - placement
+     - -6.8 (lane_clk)
+     - -6.8
+     - \-
+     - \-
+     - \-
+     - 3,176
+   * - macros turned R90, column state
+     - 8920663
+     - pingo_dil
+     - trial global route
+     - -143.3 (core_clk)
+     - -498.8
+     - \-
+     - 12 edges
+     - \-
+     - 3,134
+   * - configuration bus stages, port strips
+     - 00231f2
+     - pingo_dil
+     - trial global route
+     - +7.5 (core_clk)
+     - 0
+     - \-
+     - 19 edges
+     - \-
+     - \-

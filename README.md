@@ -1,0 +1,105 @@
+# Pingo-DIL
+
+Pingo-DIL is a soft-decision lane deskew and deinterleaver for a 1.6T optical
+DSP receiver, built in ASAP7 for a 1.0 GHz core clock. It finds the alignment
+marker of each of eight PAM4 lanes, aligns and deskews the lanes, undoes the
+transmitter's convolutional interleave in 16 two-port 128x64 register files and
+hands soft Hamming(128,120) codewords to four 256-bit decoder ports. Eight copies
+of a hardened lane partition stand in a row on the south edge; the top holds the
+memories, the crossbar and the AHB-Lite register file.
+
+![The top level at placement](doc/layout.png)
+
+## Targets and results
+
+Figures are from the sign-off command unless the source column says
+otherwise. Partition figures come from its whole run on the layout of commit
+1cb70c8, with the drop from a later run of that check on commit 32bc47c. Top
+figures come from the flow's reports of the routed top (the stages that
+commit b73cd92 adds) and from its first whole sign-off run; the band figure
+from the trial route of commit 00231f2. Bench, coverage and mutant figures
+are from commit 10d5424.
+
+| target | limit | lane_partition | pingo_dil | source |
+|---|---|---|---|---|
+| setup slack, func, SS | >= 0 | +54.8 ps | +74.4 ps (core_clk, flow report after repair) | sign-off, flow report |
+| hold slack, func and shift, FF | >= 0 | +10.3 ps | -168 ps (lane inputs) | sign-off |
+| routing and DRC violations | 0 | 0 and 0 | 5,338 router markers after detailed route | sign-off, flow report |
+| LVS | clean | pass | not run | sign-off |
+| hold cells of cell area | < 10% | 6.2% | not measured | flow report |
+| SLVT share of cells | <= 35% | 0% | 0% | flow report |
+| utilization | 58% | 58.4% placed, 63.0% final | 59.8% placed | check script, sign-off |
+| core insertion, skew (partition tree) | <= 150 ps, < 100 ps | 104 to 133 ps, 29 ps | not measured | flow report |
+| lane insertion, skew | < 350 ps, < 80 ps | 187 to 241 ps, 54 to 69 ps | not measured | flow report |
+| scan chain length | <= 250 (partition), <= 300 (chip) | 200 | 236 | check script |
+| crossbar band, busiest line at trial route | <= 80% | | 69% | flow report |
+| codewords per cycle, line rate | >= 3.30 | 3.3153 | | bench |
+| codewords per cycle, full rate | >= 3.96 | 3.9922 | | bench |
+| lines and branches covered | >= 90% | 99.0% and 97.3% | | sign-off |
+| mutants caught, all and control | >= 85%, >= 70% | 63% and 90% | 70% and pass | sign-off |
+| static IR drop | 1.0% (partition), 2.0% (top) | not judged yet | not judged yet | sign-off |
+
+## Status
+
+The design is **not signed off**. Neither level has a SIGNOFF PASS yet.
+
+- **Closed at the partition:** layout, timing in both modes at all three
+  corners, electrical, crossings, equivalence with the RTL, DRC, LVS and static
+  drop all pass their own items in sign-off.
+- **Open at the partition:** gate simulation of the synthesized netlist, which
+  has not been judged again on the settled testbench. The mutant figure of its
+  last whole run (63%) predates the directed offset runs, which took the top's
+  draw to 30 of 30. The run record is also still to be written.
+- **Open at the top:** the top is routed to GDS, but its first whole sign-off
+  fails hold at every corner on the 1,032 lane inputs (-168 ps at SS). The top
+  reads the partition's hold arcs against its `lane_clk` pin, while the budget
+  counts from the ingress registers inside the partition. The other open items
+  are listed in `signoff/pending` with their figures.
+- **Not yet run:** the flat timing across the hierarchy, the hierarchy's
+  insertion and skew, the scan shift simulation of the real top through the
+  partitions, and the top's drop.
+- **RTL freeze** has not been declared.
+
+`signoff/pending` lists every open sign-off item with its reason. The records
+in `runs/` give the causes and fixes behind these figures.
+
+## Building and testing
+
+The test command, which CI runs on a clean checkout:
+
+    make ci
+
+It runs the sign-off command's lock, design, bench and mutant checks, the partition
+testbench at 8 offsets per cycle, the four-state reset check, the partition's
+flow through placement with its equivalence proof, the early sign-off of both
+levels, and the floorplan and scan check with its self-test, and ends with a
+count of passed and failed steps. It takes about 40 minutes on 4 threads,
+most of it the testbench's compile and the mutant runs.
+
+Other targets:
+
+| target | what it builds |
+|---|---|
+| `make lane_partition-place`, `make pingo_dil-place` | a level through scan stitching and placement |
+| `make pingo_dil-grt` | the top's trial global route and its band report |
+| `make views` | the partition's LEF and Liberty views for the top |
+| `make signoff` | every level to GDS and the full sign-off |
+
+Results go to `build/`, which may be a link to a cache folder. A stage is
+redone only when the content of its inputs changes.
+
+## Tools
+
+The project needs the machine's `signoff` command (the sign-off), Yosys,
+OpenROAD, Verilator, KLayout and Python 3, and the ASAP7 platform of the
+OpenROAD flow scripts in `$FLOW_HOME`. The synthesis, place-and-route,
+simulation and equivalence tools, their versions and which step each runs are
+listed in [tools/README.rst](tools/README.rst).
+
+## Documents
+
+- [doc/specification.rst](doc/specification.rst): function, formats, clocks, resets, floorplan and budgets
+- [doc/interface.rst](doc/interface.rst): ports, protocol and registers
+- [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
+- [doc/integration.rst](doc/integration.rst): notes for chip integration
+- [runs/](runs/): the run table and a record of each run that decided something
