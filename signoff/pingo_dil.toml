@@ -51,11 +51,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"
 
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "DLLx1 lockup latches where a chain passes from one clock tree to another"
-
 # AHB-LITE
 [[allow]]
 what = "constant_output"
