@@ -5,6 +5,7 @@ SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 
 # PLACE AND ROUTE
 PNR = laypnr -no_splash -no_init -threads $(THREADS) -exit
+export PNR_REPAIRS = tools/pnr_repair.tcl
 
 # SIMULATION
 SIM = poppy
