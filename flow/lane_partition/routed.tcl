@@ -24,5 +24,5 @@ detailed_route -output_drc $reports/route_drc.rpt
 # Rounds of repair, routing and extraction, each kept only if it gains.
 # The hold margin covers the gap between this extraction and sign-off's.
 set_extraction_rules_file $platform/rcx_patterns.rules
-repair_routed_timing -setup_margin 5 -hold_margin 10
+repair_after_route 5 10
 write_db $build/routed.odb

@@ -296,7 +296,7 @@ read_modes
 # alone took over 2,000 buffers for 50 ends that missed.
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin 10 -hold_missed_only
+repair_hold_missed 10
 detailed_placement
 check_placement
 

@@ -19,7 +19,7 @@ report_scenes global_route
 # already meet it.
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin 10 -hold_missed_only
+repair_hold_missed 10
 detailed_placement
 global_route -end_incremental
 check_placement
@@ -43,6 +43,6 @@ if {$shorts} {
   puts "detailed: $shorts shorts, no repair on extracted wires"
 } else {
   set_extraction_rules_file $platform/rcx_patterns.rules
-  repair_routed_timing -setup_margin 5 -hold_margin 10
+  repair_after_route 5 10
 }
 write_db $build/detailed.odb
