@@ -69,3 +69,23 @@ the cause and fix of each run that decided something.
      - 19 edges
      - \-
      - \-
+   * - partition to GDS, whole sign-off
+     - 1cb70c8
+     - lane_partition
+     - GDS and views
+     - +54.8 (core_clk)
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 3,391
+   * - first routed top, whole sign-off
+     - b73cd92
+     - pingo_dil
+     - GDS
+     - +100.6 (core_clk)
+     - 0
+     - -168 (lane inputs, SS)
+     - \-
+     - 5,338 router markers
+     - 3,473

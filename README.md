@@ -22,16 +22,16 @@ are from commit 10d5424.
 
 | target | limit | lane_partition | pingo_dil | source |
 |---|---|---|---|---|
-| setup slack, func, SS | >= 0 | +54.8 ps | +74.4 ps (core_clk, flow report after repair) | sign-off, flow report |
-| hold slack, func and shift, FF | >= 0 | +10.3 ps | -168 ps (lane inputs) | sign-off |
+| setup slack, func, SS | >= 0 | +54.8 ps | +100.6 ps (core), +158.2 ps (fab) | sign-off |
+| hold slack, func and shift | >= 0 | +10.3 ps (FF) | -168 ps at SS on the lane inputs, -14.8 ps shift | sign-off |
 | routing and DRC violations | 0 | 0 and 0 | 5,338 router markers after detailed route | sign-off, flow report |
 | LVS | clean | pass | not run | sign-off |
-| hold cells of cell area | < 10% | 6.2% | not measured | flow report |
+| hold cells of cell area | < 10% | 6.2% | 2.4% | flow report |
 | SLVT share of cells | <= 35% | 0% | 0% | flow report |
 | utilization | 58% | 58.4% placed, 63.0% final | 59.8% placed | check script, sign-off |
-| core insertion, skew (partition tree) | <= 150 ps, < 100 ps | 104 to 133 ps, 29 ps | not measured | flow report |
+| core insertion, skew | < 600 ps, < 100 ps (partition tree <= 150 ps) | 104 to 133 ps, 29 ps | 361 ps mean at top registers, about 400 ps at partition registers | flow report |
 | lane insertion, skew | < 350 ps, < 80 ps | 187 to 241 ps, 54 to 69 ps | not measured | flow report |
-| scan chain length | <= 250 (partition), <= 300 (chip) | 200 | 236 | check script |
+| scan chain length | <= 250 (partition), <= 300 (chip) | 200 | 236 (36 top flops and a partition chain) | check script, chain report |
 | crossbar band, busiest line at trial route | <= 80% | | 69% | flow report |
 | codewords per cycle, line rate | >= 3.30 | 3.3153 | | bench |
 | codewords per cycle, full rate | >= 3.96 | 3.9922 | | bench |
@@ -54,7 +54,9 @@ The design is **not signed off**. Neither level has a SIGNOFF PASS yet.
   fails hold at every corner on the 1,032 lane inputs (-168 ps at SS). The top
   reads the partition's hold arcs against its `lane_clk` pin, while the budget
   counts from the ingress registers inside the partition. The other open items
-  are listed in `signoff/pending` with their figures.
+  are listed in `signoff/pending` with their figures. The router also leaves
+  5,338 markers, nearly all at the turned register files' pin edges, where the
+  files' own M4 supply stripes end 24 nm from the pins.
 - **Not yet run:** the flat timing across the hierarchy, the hierarchy's
   insertion and skew, the scan shift simulation of the real top through the
   partitions, and the top's drop.
