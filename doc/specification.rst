@@ -336,6 +336,8 @@ Die
 
 The channels are at the specification's limit of 12 um. The partition pitch is 67 um.
 
+The first synthesis replaced these numbers. The partition has 17,446 cells in 2,755 um2. Its floorplan counts each flop at the area of the scan flop that replaces it and plans in the 6% that port buffers and placement repair added, which gives 53.568 x 108.0 um and 58.4% at placement (63.0% in the finished layout, after the clock trees and hold repair). The die is then 521.856 x 174.96 um, 2.98 times as wide as tall, with channels of 11.52 um and the partitions 2.016 um in from the south edge.
+
 Bank I's two macros stand in the band above partition I, turned a quarter and stacked, centred on the column. The macro with symbols 0 to 15 stands on the partition's north edge with its pin edge facing north (R270). The macro with symbols 16 to 31 stands above it with its pin edge facing south (R90). The gap between the two pin edges is 24 rows (6.48 um) and holds the bank's write, address and read registers and the lane's frame-start logic. These are about 300 scan flops of 0.36 um2, which fill the gap to about 60% once two rows are kept clear along each pin edge. The rows also keep 2 um clear of the macro ends. Each macro is moved by less than a track pitch so that its pins lie on the M5 tracks, from which they are reached. Above the pair, the rest of the band holds the crossbar and the decoder port registers under their pins. The AHB slave and register file sit at the west end of the band, next to their pins.
 
 The top's own cells need little area. At the partition's density its 18,000 cells take about 2,600 um2 in a band of 35,900 um2, of which the 16 macros take 4,500 um2. The band is limited by wiring, not by area.
