@@ -23,9 +23,9 @@ lane_partition-targets: lane_partition-place
 .PHONY: lane_partition-targets
 
 # LAYOUT PICTURE
-# The README's picture of the top, from its latest DEF. doc/layout.png is
+# The README's picture of the top at placement. doc/layout.png is
 # committed and made by this target.
-PICTURE_DEF = $(lastword $(wildcard build/pingo_dil/placed.def build/pingo_dil/final.def))
+PICTURE_DEF = build/pingo_dil/placed.def
 
 picture:
 	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef build/lane_partition/views/lane_partition.lef" \
