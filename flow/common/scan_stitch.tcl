@@ -62,7 +62,7 @@ proc scan_clock_label {net} {
   return [$net getName]
 }
 
-# PLACEMENT HELPERS
+# PLACEMENT PROCEDURES
 proc scan_centre {object} {
   set box [$object getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -156,7 +156,7 @@ proc scan_mean_x {flops empty} {
   return [expr {[tcl::mathop::+ {*}[lmap flop $flops {lindex $flop 1}]] / double([llength $flops])}]
 }
 
-# NETLIST HELPERS
+# NETLIST PROCEDURES
 proc scan_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
