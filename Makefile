@@ -79,3 +79,9 @@ four-state-selftest:
 	grep -q "ahb_hrdata x* at address 0x060" $(FOUR_STATE_DIR)/selftest/simulation.log
 
 .PHONY: four-state four-state-selftest
+
+# The partition's LEF and Liberty views, all that the top's synthesis and
+# floorplan read.
+top-views: $(VIEWS)
+
+.PHONY: top-views

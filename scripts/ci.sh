@@ -48,7 +48,7 @@ step flow make ci-flow THREADS="$THREADS"
 step early_partition signoff_step signoff/lane_partition.toml --early build/lane_partition/placed.def --out "$out/early_partition"
 # CI stops the partition at placement, so the top's views come from there.
 placed_views=VIEW_SOURCE=build/lane_partition/placed.odb
-step partition_views make views "$placed_views" THREADS="$THREADS"
+step partition_views make top-views "$placed_views" THREADS="$THREADS"
 step top_synthesis make pingo_dil-synth "$placed_views" THREADS="$THREADS"
 step early_top signoff_step signoff/pingo_dil.toml --early build/pingo_dil/synth.v --out "$out/early_top"
 
