@@ -35,9 +35,9 @@ are from commit 10d5424.
 | crossbar band, busiest line at trial route | <= 80% | | 69% | flow report |
 | codewords per cycle, line rate | >= 3.30 | 3.3153 | | bench |
 | codewords per cycle, full rate | >= 3.96 | 3.9922 | | bench |
-| lines and branches covered | >= 90% | 99.0% and 97.3% | | sign-off |
-| mutants caught, all and control | >= 85%, >= 70% | 63% and 90% | 70% and pass | sign-off |
-| static IR drop | 1.0% (partition), 2.0% (top) | not judged yet | not judged yet | sign-off |
+| lines and branches covered | >= 90% | 99.0% and 97.3% | 99.6% and 98.8% (whole RTL) | sign-off |
+| mutants caught, all and control | >= 85%, >= 70% | 63% and 90% (before the offsets run) | 100% and 90% | sign-off |
+| static IR drop | 1.0% (partition), 2.0% (top) | 0.932% (VDD), 0.760% (VSS) | not judged yet | sign-off |
 
 ## Status
 
@@ -75,8 +75,8 @@ It runs the sign-off command's lock, design, bench and mutant checks, the partit
 testbench at 8 offsets per cycle, the four-state reset check, the partition's
 flow through placement with its equivalence proof, the early sign-off of both
 levels, and the floorplan and scan check with its self-test, and ends with a
-count of passed and failed steps. It takes about 40 minutes on 4 threads,
-most of it the testbench's compile and the mutant runs.
+count of passed and failed steps. On a clean clone it took about 32 minutes
+on 4 threads, most of it the testbench's compile and the mutant runs.
 
 Other targets:
 
@@ -84,8 +84,14 @@ Other targets:
 |---|---|
 | `make lane_partition-place`, `make pingo_dil-place` | a level through scan stitching and placement |
 | `make pingo_dil-grt` | the top's trial global route and its band report |
-| `make views` | the partition's LEF and Liberty views for the top |
-| `make signoff` | every level to GDS and the full sign-off |
+| `make lane_partition-gds`, `make pingo_dil-gds` | a level through clock trees, routing and fill to its GDS |
+| `make views` | the partition's hand-off views: LEF, Liberty and SPEF for each corner, netlist |
+| `make top-views` | only the LEF and Liberty views that the top reads |
+| `make partition-bench`, `make four-state` | the partition bench at 8 offsets, the four-state reset check |
+| `make picture` | `doc/layout.png` from the placed top |
+
+There is no `make signoff` target yet. The sign-off runs recorded in `runs/`
+were started by hand as `signoff run signoff/LEVEL.toml`.
 
 Results go to `build/`, which may be a link to a cache folder. A stage is
 redone only when the content of its inputs changes.
