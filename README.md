@@ -75,7 +75,7 @@ It runs the sign-off command's lock, design, bench and mutant checks, the partit
 testbench at 8 offsets per cycle, the four-state reset check, the partition's
 flow through placement with its equivalence proof, the early sign-off of both
 levels, and the floorplan and scan check with its self-test, and ends with a
-count of passed and failed steps. On a clean clone it took about 32 minutes
+count of passed and failed steps. On a clean clone it took about 35 minutes
 on 4 threads, most of it the testbench's compile and the mutant runs.
 
 Other targets:
