@@ -1,3 +1,5 @@
+source $::env(PNR_REPAIRS)
+
 set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 set reports $build/reports
