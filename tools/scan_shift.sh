@@ -11,13 +11,17 @@ chains=$3
 out=$4
 platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 
+max_flops=${SCAN_MAX_FLOPS:?SCAN_MAX_FLOPS, the longest chain allowed, is not set}
+
 # BENCH
+mkdir -p "$out"
+rm -f "$out/scan_shift_tb.sv" "$out/files.f" "$out/lengths.txt" "$out/simulation.log"
 partition=()
 if [ $# -eq 6 ]; then
   partition=(--partition-netlist "$5" --partition-chains "$6" --model models/fakeregfile_128x64.sv)
 fi
 python3 scripts/scan_shift_sim.py --level "$level" --netlist "$netlist" --chains "$chains" \
-  --models "$platform/verilog/stdcell" --out "$out" "${partition[@]}"
+  --max-flops "$max_flops" --models "$platform/verilog/stdcell" --out "$out" "${partition[@]}"
 
 # SIMULATION
 # The kit's models run without their timing, from unknown flops.
