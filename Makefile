@@ -3,6 +3,7 @@ THREADS ?= 4
 include tools/tools.mk
 include flow/flow.mk
 include flow/pingo_dil.mk
+include flow/scan.mk
 
 ci:
 	bash scripts/ci.sh
