@@ -4,6 +4,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/pingo_dil.mk
 include flow/scan.mk
+include flow/targets.mk
 
 ci:
 	bash scripts/ci.sh
