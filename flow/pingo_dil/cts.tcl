@@ -82,6 +82,12 @@ foreach port {core_clk fab_clk} {
 detailed_placement
 set_dont_touch $fixed
 
+# The muxes' selects were buffered for their places before the move, and
+# the select from scan_mode then ran over 100 um from an INVx1.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # REGISTER FILE CLOCKS
 # The tree builder would put the register files on a tree of their own,
 # clocked well before the registers that feed them. Their clock pins are
@@ -262,12 +268,50 @@ puts [format "cts: %d delay buffers at the fabric root, %d fabric-facing core re
   $fabric_delays [llength $facing] [fabric_gap func_slow $facing] [fabric_gap func_fast $facing]]
 detailed_placement
 
+# SCAN CLOCK AT THE PARTITIONS
+# In shift, a partition's constraints take scan_clk at its scan_clk and
+# core_clk pins at the same time. Its core_clk pin hangs on our core tree
+# behind the core mux, while its scan_clk pin is a leaf of the short
+# scan_clk tree. Each partition's scan_clk pin gets a chain of buffers
+# beside it until the two pins meet within 5 ps, the gap split evenly
+# between the two corners as for the fabric clock.
+proc scan_gap {partition} {
+  set_mode shift
+  set gap 0.0
+  foreach scene {shift_slow shift_fast} {
+    set core [tcl::mathop::+ {*}[clock_arrival $scene [get_clocks scan_clk] [get_pins $partition/core_clk]]]
+    set scan [tcl::mathop::+ {*}[clock_arrival $scene [get_clocks scan_clk] [get_pins $partition/scan_clk]]]
+    set gap [expr {$gap + ($core - $scan) / 4}]
+  }
+  set_mode func
+  return $gap
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "lane_partition"} {
+    continue
+  }
+  set partition [$inst getName]
+  set location [lmap value [lrange [[$inst findITerm scan_clk] getAvgXY] 1 2] {expr {double($value) / $dbu}}]
+  set delays 0
+  while {[scan_gap $partition] > 5.0 && $delays < 40} {
+    set delay [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $partition/scan_clk] \
+      -location $location -buffer_name scan_clock_delay -net_name scan_clock_delay]
+    set delay [$block findInst [get_full_name $delay]]
+    lappend fixed [$delay getName] [[[$delay findITerm Y] getNet] getName]
+    incr delays
+  }
+  puts [format "cts: %s scan_clk pin behind %d delay buffers, %.1f ps before its core_clk pin" $partition $delays [scan_gap $partition]]
+}
+set_dont_touch $fixed
+detailed_placement
+
 # LANE INPUTS
-# The partition's views count its own lane tree into the hold arcs of
-# lane_data and lane_valid, while the lane ports' budget counts from the
-# partition's ingress registers, which the top cannot see. Hold there reads
-# short by about that tree, which is not ours to pad: the nets from the
-# lane ports to the partitions keep their port buffers alone.
+# The nets from the lane ports to the partitions keep their port buffers
+# alone. The strip under the partitions has three rows, and the hold
+# buffers that the repairs put there for the lane inputs drove the router
+# onto M7, with 6,800 shorts. Hold at these pins is judged against the
+# partitions' views and in flat timing.
 set lane_nets {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "lane_partition"} {

@@ -192,19 +192,16 @@ foreach entry $columns {
     error "global: no unread count registers in column $lane"
   }
 
-  set gap_bottom [$box yMax]
-  set gap_top $strip_bottom
+  set files_bottom [$core yMax]
+  set files_top 0
   foreach inst [$block getInsts] {
     if {[$inst getMaster] ne $memory_master || [[$inst getBBox] xMin] < [$box xMin] || [[$inst getBBox] xMax] > [$box xMax]} {
       continue
     }
-    if {[[$inst getBBox] yMin] - [$box yMax] < [$memory_master getWidth]} {
-      set gap_bottom [expr {max($gap_bottom, [[$inst getBBox] yMax])}]
-    } else {
-      set gap_top [expr {min($gap_top, [[$inst getBBox] yMin])}]
-    }
+    set files_bottom [expr {min($files_bottom, [[$inst getBBox] yMin])}]
+    set files_top [expr {max($files_top, [[$inst getBBox] yMax])}]
   }
-  fence_around unread_count$lane $registers [expr {([$box xMin] + [$box xMax]) / 2}] [expr {($gap_bottom + $gap_top) / 2}]
+  fence_around unread_count$lane $registers [expr {([$box xMin] + [$box xMax]) / 2}] [expr {($files_bottom + $files_top) / 2}]
   puts [format "global: unread count of column %d, %d registers" $lane [llength $registers]]
 }
 

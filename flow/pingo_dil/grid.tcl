@@ -14,8 +14,7 @@ set_voltage_domain -power VDD -ground VSS
 # The chip feeds us from above on M7 straps at a 20 um pitch, which cross
 # the partitions' M6 supply pins too. M5 and M7 both run north to south, so
 # only M6 joins them: rungs of 0.16 um every 10.8 um take about 3% of the
-# band's M6 tracks, which the crossbar needs most. M5 straps every 5.4 um
-# reach both supply stripes of every register file.
+# band's M6 tracks, which the crossbar needs most.
 define_pdn_grid -name core -pins M7
 add_pdn_stripe -layer M1 -width 0.018 -followpins
 add_pdn_stripe -layer M2 -width 0.018 -followpins
@@ -48,18 +47,55 @@ add_pdn_connect -layers {M6 M7} -cut_pitch 0.078
 
 # BLOCKS
 # The partitions' M6 pins meet our M7 straps, with the V6 cuts 46 nm apart
-# as the rule deck wants. The register files lie turned, so their M4
-# stripes run north to south beside our M5: each file gets two M6 straps of
-# each net across it, which the M5 and M7 straps cross, at the cost of about
-# 20 of the 130 M6 tracks over its 8.36 um.
+# as the rule deck wants. A register file's M4 supply stripes run east to
+# west across it: M5 straps of its own every 2.7 um cross them, and the M6
+# rungs above join those to the rest of the grid.
 define_pdn_grid -name partitions -macro -cells lane_partition -grid_over_boundary
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 define_pdn_grid -name memories -macro -cells fakeregfile_128x64
-add_pdn_stripe -grid memories -layer M6 -width 0.16 -spacing 0.16 -pitch 4.18 -offset 1.0
-add_pdn_connect -grid memories -layers {M4 M6}
-add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch 0.078
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.6 -pitch 2.7 -offset 1.0
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
+
+# The grid's repair of the die's west and east margins, beside the end
+# partitions, leaves M7 straps there in pieces 32 nm apart, which breaks
+# M7's end-of-line rules. Pieces of one strap are joined into one wire.
+set m7 [[ord::get_db_tech] findLayer M7]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    set pieces {}
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m7} {
+        dict lappend pieces [list [$box xMin] [$box xMax]] $box
+      }
+    }
+    dict for {span boxes} $pieces {
+      set boxes [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $boxes]
+      set run [list [lindex $boxes 0]]
+      foreach box [concat [lrange $boxes 1 end] NULL] {
+        if {$box ne "NULL" && [$box yMin] - [[lindex $run end] yMax] < 100} {
+          lappend run $box
+          continue
+        }
+        if {[llength $run] > 1} {
+          set first [lindex $run 0]
+          set bottom [$first yMin]
+          set top [tcl::mathfunc::max {*}[lmap piece $run {$piece yMax}]]
+          set type [$first getWireShapeType]
+          foreach piece $run {
+            odb::dbSBox_destroy $piece
+          }
+          odb::dbSBox_create $swire $m7 {*}[lindex $span 0] $bottom [lindex $span 1] $top $type
+          puts [format "grid: %d pieces of a %s strap on M7 at x = %.3f um joined" [llength $run] $net \
+            [expr {double([lindex $span 0]) / $dbu}]]
+        }
+        set run [list $box]
+      }
+    }
+  }
+}
 
 # The straps keep off the chip's M7 tracks.
 set obstructions {}

@@ -42,16 +42,18 @@ foreach entry $partitions {
 }
 
 # REGISTER FILES
-# Bank I's two register files stand above partition I, turned a quarter, so
-# that each blocks M1 to M4 of the band over its 8.36 um width rather than
-# its 33.6 um length. The trial route found the band's busiest line at 108%
-# of its tracks with the files upright and at 80% turned. They are stacked
-# and centred in the column: the low half of the word flush with the
-# partition's north edge with its pins facing up (R270), the high half above
-# it with its pins facing down (R90). The gap between the two pin edges holds
-# the bank's write, address and read registers, so both files face them. A
-# register file's bank and half are found from the partition pin that its
-# write data come from.
+# Bank I's two register files stand upright on partition I's north edge, the
+# low half of the word on the west with its pins facing east (MY) and the
+# high half on the east with its pins facing west (R0).
+# The gap between the two pin edges holds the bank's write, address and
+# read registers, so both files face them. The pins lie on the files' long
+# edges, on M4 like the files' own supply stripes, which end 24 nm inside
+# the pins. Upright, every pin is reached along its own M4 track. Turned a
+# quarter, the files blocked less of the band, but each pin was then reached
+# from M5 with a via whose M4 landing came within the stripe's spacing: the
+# router left 5,312 markers at the pin edges, against 43 upright. A register
+# file's bank and half are found from the partition pin that its write data
+# come from.
 proc word_source {iterm} {
   set seen {}
   set front [list [$iterm getNet]]
@@ -83,9 +85,7 @@ proc word_source {iterm} {
   error "no partition drives the write data of [[$iterm getInst] getName]"
 }
 
-# The pins sit on the file's long edge every 0.144 um, so once turned they
-# are reached from M5 above: the file is moved up and east by less than a
-# pitch until its pins lie on the M5 and M4 tracks.
+# A pin's offset from the nearest track of a layer, along an axis.
 proc track_offset {position layer axis} {
   global track_origin
   set key $layer$axis
@@ -97,36 +97,33 @@ proc track_offset {position layer axis} {
   return [expr {($track_origin($key) - $position) % $pitch}]
 }
 
-# The bank's registers, about 300 scan flops of 0.36 um2 each, fill the
-# 24 rows of the gap, less the two keep-out rows along each pin edge, to
-# about 60%.
-set register_rows 24
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set gap [expr {$register_rows * $row_height}]
-
+# The gap leaves rows of 16 um between the files' 2 um halos, wide enough
+# to keep their taps.
+set gap [expr {int(20.0 * $dbu)}]
 set memory_width [$memory_master getWidth]
 set memory_length [$memory_master getHeight]
 set low_y [expr {$south + $partition_height}]
-set high_y [expr {$low_y + $memory_width + $gap}]
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $memory_master} {
     continue
   }
   lassign [word_source [$inst findITerm {wdata_in[0]}]] partition bit
   set x [lindex $column_x [lsearch -exact -index 1 $partitions $partition]]
-  set x [expr {$x + ($partition_width - $memory_length) / 2}]
+  set centre [expr {$x + $partition_width / 2}]
   if {$bit < 64} {
-    set orientation R270
-    set y $low_y
+    set orientation MY
+    set x [expr {$centre - $gap / 2 - $memory_width}]
   } else {
-    set orientation R90
-    set y $high_y
+    set orientation R0
+    set x [expr {$centre + $gap / 2}]
   }
+  set y $low_y
   place_macro -macro_name [$inst getName] -orientation $orientation \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 
+  # The file then moves up by less than a pitch, until its pins lie on the
+  # M4 tracks.
   set pin [[$inst findITerm {rdata_out[0]}] getBBox]
-  set x [expr {$x + [track_offset [expr {([$pin xMin] + [$pin xMax]) / 2}] M5 x]}]
   set y [expr {$y + [track_offset [expr {([$pin yMin] + [$pin yMax]) / 2}] M4 y]}]
   $inst setPlacementStatus PLACED
   place_macro -macro_name [$inst getName] -orientation $orientation \
@@ -136,17 +133,16 @@ foreach inst [$block getInsts] {
       continue
     }
     set box [$iterm getBBox]
-    if {[track_offset [expr {([$box xMin] + [$box xMax]) / 2}] M5 x]} {
-      error "macros: pin [[$iterm getMTerm] getName] of [$inst getName] lies off the M5 tracks"
+    if {[track_offset [expr {([$box yMin] + [$box yMax]) / 2}] M4 y]} {
+      error "macros: pin [[$iterm getMTerm] getName] of [$inst getName] lies off the M4 tracks"
     }
   }
-
   $inst setPlacementStatus FIRM
 }
 
 # ROWS AND TAPS
-# Rows are cut around the blocks, two rows clear of a register file's long
-# edges and 2 um clear of its ends. The core straps end about 0.7 um from a
+# Rows are cut around the blocks, 2 um clear of a register file's long
+# edges and two rows clear of its ends. The core straps end about 0.7 um from a
 # register file, so the first rows beside it still get their vias. Pieces
 # under 14 um, in the channels between the partitions, would get no tap, so
 # they go; the strip under the partitions keeps its rows for the lane
