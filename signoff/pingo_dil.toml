@@ -45,8 +45,11 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 8
 
 # SCAN
+# The chip chains rewire the partitions' scan inputs after synthesis. They
+# feed only the partitions' SI pins, which scan_en = 0 deselects, as the
+# partition's own equivalence proves with its scan inputs left free.
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "lane_partition/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"
@@ -83,65 +86,65 @@ modes = ["func"]
 reason = "a partition's scan inputs are deselected in functional mode, so a chain's hop into a partition carries nothing there"
 
 # POWER
-# The chip feeds the block from above on our M7 straps at a 20 um pitch.
+# The chip feeds the block from above, through its own grid's vias onto
+# our M7 straps. A feed point every 60 um along each strap, on the strap's
+# first wire: VDD straps start at 10.048 um and VSS straps at 20.032 um,
+# both every 19.968 um, as the power grid script lays them out.
 [power]
 macro_mw = { fakeregfile_128x64 = 2.5 }
-# One feed point every 60 um along each strap; the places follow the power
-# grid script once the floorplan is fixed.
 sources.VDD = [
-    ["M7", 10, 30], ["M7", 10, 90], ["M7", 10, 150],
-    ["M7", 30, 30], ["M7", 30, 90], ["M7", 30, 150],
-    ["M7", 50, 30], ["M7", 50, 90], ["M7", 50, 150],
-    ["M7", 70, 30], ["M7", 70, 90], ["M7", 70, 150],
-    ["M7", 90, 30], ["M7", 90, 90], ["M7", 90, 150],
-    ["M7", 110, 30], ["M7", 110, 90], ["M7", 110, 150],
-    ["M7", 130, 30], ["M7", 130, 90], ["M7", 130, 150],
-    ["M7", 150, 30], ["M7", 150, 90], ["M7", 150, 150],
-    ["M7", 170, 30], ["M7", 170, 90], ["M7", 170, 150],
-    ["M7", 190, 30], ["M7", 190, 90], ["M7", 190, 150],
-    ["M7", 210, 30], ["M7", 210, 90], ["M7", 210, 150],
-    ["M7", 230, 30], ["M7", 230, 90], ["M7", 230, 150],
-    ["M7", 250, 30], ["M7", 250, 90], ["M7", 250, 150],
-    ["M7", 270, 30], ["M7", 270, 90], ["M7", 270, 150],
-    ["M7", 290, 30], ["M7", 290, 90], ["M7", 290, 150],
-    ["M7", 310, 30], ["M7", 310, 90], ["M7", 310, 150],
-    ["M7", 330, 30], ["M7", 330, 90], ["M7", 330, 150],
-    ["M7", 350, 30], ["M7", 350, 90], ["M7", 350, 150],
-    ["M7", 370, 30], ["M7", 370, 90], ["M7", 370, 150],
-    ["M7", 390, 30], ["M7", 390, 90], ["M7", 390, 150],
-    ["M7", 410, 30], ["M7", 410, 90], ["M7", 410, 150],
-    ["M7", 430, 30], ["M7", 430, 90], ["M7", 430, 150],
-    ["M7", 450, 30], ["M7", 450, 90], ["M7", 450, 150],
-    ["M7", 470, 30], ["M7", 470, 90], ["M7", 470, 150],
-    ["M7", 490, 30], ["M7", 490, 90], ["M7", 490, 150],
-    ["M7", 510, 30], ["M7", 510, 90], ["M7", 510, 150],
-    ["M7", 530, 30], ["M7", 530, 90], ["M7", 530, 150],
+    ["M7", 10.048, 30], ["M7", 10.048, 90], ["M7", 10.048, 150],
+    ["M7", 30.016, 30], ["M7", 30.016, 90], ["M7", 30.016, 150],
+    ["M7", 49.984, 30], ["M7", 49.984, 90], ["M7", 49.984, 150],
+    ["M7", 69.952, 30], ["M7", 69.952, 90], ["M7", 69.952, 150],
+    ["M7", 89.92, 30], ["M7", 89.92, 90], ["M7", 89.92, 150],
+    ["M7", 109.888, 30], ["M7", 109.888, 90], ["M7", 109.888, 150],
+    ["M7", 129.856, 30], ["M7", 129.856, 90], ["M7", 129.856, 150],
+    ["M7", 149.824, 30], ["M7", 149.824, 90], ["M7", 149.824, 150],
+    ["M7", 169.792, 30], ["M7", 169.792, 90], ["M7", 169.792, 150],
+    ["M7", 189.76, 30], ["M7", 189.76, 90], ["M7", 189.76, 150],
+    ["M7", 209.728, 30], ["M7", 209.728, 90], ["M7", 209.728, 150],
+    ["M7", 229.696, 30], ["M7", 229.696, 90], ["M7", 229.696, 150],
+    ["M7", 249.664, 30], ["M7", 249.664, 90], ["M7", 249.664, 150],
+    ["M7", 269.632, 30], ["M7", 269.632, 90], ["M7", 269.632, 150],
+    ["M7", 289.6, 30], ["M7", 289.6, 90], ["M7", 289.6, 150],
+    ["M7", 309.568, 30], ["M7", 309.568, 90], ["M7", 309.568, 150],
+    ["M7", 329.536, 30], ["M7", 329.536, 90], ["M7", 329.536, 150],
+    ["M7", 349.504, 30], ["M7", 349.504, 90], ["M7", 349.504, 150],
+    ["M7", 369.472, 30], ["M7", 369.472, 90], ["M7", 369.472, 150],
+    ["M7", 389.44, 30], ["M7", 389.44, 90], ["M7", 389.44, 150],
+    ["M7", 409.408, 30], ["M7", 409.408, 90], ["M7", 409.408, 150],
+    ["M7", 429.376, 30], ["M7", 429.376, 90], ["M7", 429.376, 150],
+    ["M7", 449.344, 30], ["M7", 449.344, 90], ["M7", 449.344, 150],
+    ["M7", 469.312, 30], ["M7", 469.312, 90], ["M7", 469.312, 150],
+    ["M7", 489.28, 30], ["M7", 489.28, 90], ["M7", 489.28, 150],
+    ["M7", 509.248, 30], ["M7", 509.248, 90], ["M7", 509.248, 150],
 ]
 sources.VSS = [
-    ["M7", 20, 30], ["M7", 20, 90], ["M7", 20, 150],
-    ["M7", 40, 30], ["M7", 40, 90], ["M7", 40, 150],
-    ["M7", 60, 30], ["M7", 60, 90], ["M7", 60, 150],
-    ["M7", 80, 30], ["M7", 80, 90], ["M7", 80, 150],
-    ["M7", 100, 30], ["M7", 100, 90], ["M7", 100, 150],
-    ["M7", 120, 30], ["M7", 120, 90], ["M7", 120, 150],
-    ["M7", 140, 30], ["M7", 140, 90], ["M7", 140, 150],
-    ["M7", 160, 30], ["M7", 160, 90], ["M7", 160, 150],
-    ["M7", 180, 30], ["M7", 180, 90], ["M7", 180, 150],
-    ["M7", 200, 30], ["M7", 200, 90], ["M7", 200, 150],
-    ["M7", 220, 30], ["M7", 220, 90], ["M7", 220, 150],
-    ["M7", 240, 30], ["M7", 240, 90], ["M7", 240, 150],
-    ["M7", 260, 30], ["M7", 260, 90], ["M7", 260, 150],
-    ["M7", 280, 30], ["M7", 280, 90], ["M7", 280, 150],
-    ["M7", 300, 30], ["M7", 300, 90], ["M7", 300, 150],
-    ["M7", 320, 30], ["M7", 320, 90], ["M7", 320, 150],
-    ["M7", 340, 30], ["M7", 340, 90], ["M7", 340, 150],
-    ["M7", 360, 30], ["M7", 360, 90], ["M7", 360, 150],
-    ["M7", 380, 30], ["M7", 380, 90], ["M7", 380, 150],
-    ["M7", 400, 30], ["M7", 400, 90], ["M7", 400, 150],
-    ["M7", 420, 30], ["M7", 420, 90], ["M7", 420, 150],
-    ["M7", 440, 30], ["M7", 440, 90], ["M7", 440, 150],
-    ["M7", 460, 30], ["M7", 460, 90], ["M7", 460, 150],
-    ["M7", 480, 30], ["M7", 480, 90], ["M7", 480, 150],
-    ["M7", 500, 30], ["M7", 500, 90], ["M7", 500, 150],
-    ["M7", 520, 30], ["M7", 520, 90], ["M7", 520, 150],
+    ["M7", 20.032, 30], ["M7", 20.032, 90], ["M7", 20.032, 150],
+    ["M7", 40.0, 30], ["M7", 40.0, 90], ["M7", 40.0, 150],
+    ["M7", 59.968, 30], ["M7", 59.968, 90], ["M7", 59.968, 150],
+    ["M7", 79.936, 30], ["M7", 79.936, 90], ["M7", 79.936, 150],
+    ["M7", 99.904, 30], ["M7", 99.904, 90], ["M7", 99.904, 150],
+    ["M7", 119.872, 30], ["M7", 119.872, 90], ["M7", 119.872, 150],
+    ["M7", 139.84, 30], ["M7", 139.84, 90], ["M7", 139.84, 150],
+    ["M7", 159.808, 30], ["M7", 159.808, 90], ["M7", 159.808, 150],
+    ["M7", 179.776, 30], ["M7", 179.776, 90], ["M7", 179.776, 150],
+    ["M7", 199.744, 30], ["M7", 199.744, 90], ["M7", 199.744, 150],
+    ["M7", 219.712, 30], ["M7", 219.712, 90], ["M7", 219.712, 150],
+    ["M7", 239.68, 30], ["M7", 239.68, 90], ["M7", 239.68, 150],
+    ["M7", 259.648, 30], ["M7", 259.648, 90], ["M7", 259.648, 150],
+    ["M7", 279.616, 30], ["M7", 279.616, 90], ["M7", 279.616, 150],
+    ["M7", 299.584, 30], ["M7", 299.584, 90], ["M7", 299.584, 150],
+    ["M7", 319.552, 30], ["M7", 319.552, 90], ["M7", 319.552, 150],
+    ["M7", 339.52, 30], ["M7", 339.52, 90], ["M7", 339.52, 150],
+    ["M7", 359.488, 30], ["M7", 359.488, 90], ["M7", 359.488, 150],
+    ["M7", 379.456, 30], ["M7", 379.456, 90], ["M7", 379.456, 150],
+    ["M7", 399.424, 30], ["M7", 399.424, 90], ["M7", 399.424, 150],
+    ["M7", 419.392, 30], ["M7", 419.392, 90], ["M7", 419.392, 150],
+    ["M7", 439.36, 30], ["M7", 439.36, 90], ["M7", 439.36, 150],
+    ["M7", 459.328, 30], ["M7", 459.328, 90], ["M7", 459.328, 150],
+    ["M7", 479.296, 30], ["M7", 479.296, 90], ["M7", 479.296, 150],
+    ["M7", 499.264, 30], ["M7", 499.264, 90], ["M7", 499.264, 150],
+    ["M7", 519.232, 30], ["M7", 519.232, 90], ["M7", 519.232, 150],
 ]
