@@ -5,6 +5,7 @@ include flow/flow.mk
 include flow/pingo_dil.mk
 include flow/scan.mk
 include flow/targets.mk
+include flow/checks.mk
 
 ci:
 	bash scripts/ci.sh

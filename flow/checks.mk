@@ -1,0 +1,176 @@
+# FLAT TIMING
+# Each level is timed flat from its final netlist and extracted parasitics,
+# in one session per mode and corner with that corner's cells only. The top
+# links the partition's netlist into every copy and reads the partition's
+# parasitics under each. FLAT_BUILD names the build that is timed, so that
+# an earlier build can be checked too; the results go to FLAT_DIR.
+FLAT_BUILD ?= build
+FLAT_DIR ?= build/flat
+FLAT_LEVELS ?= lane_partition pingo_dil
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= SS TT FF
+FLAT_VIEWS = $(FLAT_BUILD)/lane_partition/views
+FLAT_PARTITION_SPEF_DIR ?= $(FLAT_VIEWS)
+
+# The specification's limits on the trees in functional mode: insertion and
+# skew in ps, by clock name.
+FLAT_LIMITS ?= core_clk 600 100 lane_clk* 350 80
+
+# Extra constraints read last, and Liberty files left out, for the selftest.
+FLAT_OVERLAY ?=
+FLAT_LEAVE_OUT ?=
+
+FLAT_MACROS = $(basename $(notdir $(MACRO_LIBERTY)))
+lower_corner = $(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(1))))
+flat_liberty = $(filter-out $(FLAT_LEAVE_OUT),$(call liberty,$(1)))
+
+FLAT_NETLISTS_lane_partition = $(FLAT_VIEWS)/lane_partition.v
+FLAT_NETLISTS_pingo_dil = $(FLAT_DIR)/pingo_dil/pingo_dil.v $(FLAT_VIEWS)/lane_partition.v
+flat_spef_lane_partition = $(FLAT_PARTITION_SPEF_DIR)/lane_partition_$(call lower_corner,$(1)).spef
+flat_spef_pingo_dil = $(FLAT_DIR)/pingo_dil/pingo_dil.spef
+FLAT_PARTITION_pingo_dil = lane_partition
+
+# A stamp as the flow's, which also holds the settings given.
+define flat_stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(filter-out FORCE,$^); echo "$(1)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# TOP NETLIST AND PARASITICS
+# Written from the finished database; one extraction serves every corner.
+$(FLAT_DIR)/stamps/pingo_dil_extract: $(FLAT_BUILD)/pingo_dil/finished.odb scripts/flat_extract.tcl FORCE
+	$(call flat_stamp,)
+
+$(FLAT_DIR)/pingo_dil/pingo_dil.v $(FLAT_DIR)/pingo_dil/pingo_dil.spef $(FLAT_DIR)/pingo_dil/pingo_dil.spef.faults &: \
+  $(FLAT_DIR)/stamps/pingo_dil_extract
+	@mkdir -p $(FLAT_DIR)/pingo_dil/logs
+	FLAT_DATABASE=$(FLAT_BUILD)/pingo_dil/finished.odb FLAT_NETLIST=$(FLAT_DIR)/pingo_dil/pingo_dil.v \
+	  FLAT_SPEF=$(FLAT_DIR)/pingo_dil/pingo_dil.spef \
+	  $(PNR) scripts/flat_extract.tcl 2>&1 | tee $(FLAT_DIR)/pingo_dil/logs/extract.log
+
+# SESSIONS
+define flat_session_rules
+$(FLAT_DIR)/stamps/$(1)_$(2)_$(3): $(FLAT_NETLISTS_$(1)) $(call flat_spef_$(1),$(3)) \
+  $(if $(FLAT_PARTITION_$(1)),$(call flat_spef_lane_partition,$(3)) constraints/lane_partition.$(2).sdc) \
+  $(call flat_liberty,$(3)) constraints/$(1).$(2).sdc $(FLAT_OVERLAY) scripts/flat_timing.tcl FORCE
+	$$(call flat_stamp,$(FLAT_LIMITS) $(FLAT_LEAVE_OUT))
+
+$(FLAT_DIR)/$(1)/$(2)_$(3).rpt $(FLAT_DIR)/$(1)/$(2)_$(3).result &: $(FLAT_DIR)/stamps/$(1)_$(2)_$(3)
+	@mkdir -p $(FLAT_DIR)/$(1)/logs
+	FLAT_LEVEL=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_LIBERTY="$(call flat_liberty,$(3))" \
+	  FLAT_NETLISTS="$(FLAT_NETLISTS_$(1))" FLAT_SPEF=$(call flat_spef_$(1),$(3)) \
+	  FLAT_PARTITION=$(FLAT_PARTITION_$(1)) FLAT_PARTITION_SPEF=$(call flat_spef_lane_partition,$(3)) \
+	  FLAT_SDC=constraints/$(1).$(2).sdc FLAT_PARTITION_SDC=$(if $(FLAT_PARTITION_$(1)),constraints/lane_partition.$(2).sdc) \
+	  FLAT_OVERLAY="$(FLAT_OVERLAY)" FLAT_LIMITS="$(FLAT_LIMITS)" FLAT_MACROS="$(FLAT_MACROS)" \
+	  FLAT_REPORT=$(FLAT_DIR)/$(1)/$(2)_$(3).rpt FLAT_RESULT=$(FLAT_DIR)/$(1)/$(2)_$(3).result \
+	  $(PNR) scripts/flat_timing.tcl 2>&1 | tee $(FLAT_DIR)/$(1)/logs/$(2)_$(3).log
+endef
+
+$(foreach level,$(FLAT_LEVELS),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
+  $(eval $(call flat_session_rules,$(level),$(mode),$(corner))))))
+
+# SUMMARIES
+# Slack at every mode and corner, and the trees in functional mode against
+# their limits. Either fails on a miss, and on a result that is missing.
+FLAT_RESULTS = $(foreach level,$(FLAT_LEVELS),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
+  $(FLAT_DIR)/$(level)/$(mode)_$(corner).result)))
+FLAT_NOTES = $(if $(filter pingo_dil,$(FLAT_LEVELS)),$(FLAT_DIR)/pingo_dil/pingo_dil.spef.faults)
+
+flat-timing: $(FLAT_RESULTS) $(FLAT_NOTES)
+	tclsh scripts/flat_summary.tcl $(FLAT_DIR)/summary.rpt $^
+
+clock-hierarchy: $(filter $(FLAT_DIR)/%/func_SS.result $(FLAT_DIR)/%/func_TT.result $(FLAT_DIR)/%/func_FF.result,$(FLAT_RESULTS))
+	tclsh scripts/flat_summary.tcl -clocks $(FLAT_DIR)/clock_hierarchy.rpt $^
+
+# SELFTEST
+# The partition in functional mode at the slow corner, first as it is,
+# which must pass, then with one fault a case, each of which must fail with
+# its own message. The damaged parasitics lack their first net.
+FLAT_TEST_DIR = $(FLAT_DIR)/selftest
+FLAT_CASES = tests/cases/flat_timing
+flat_test = $(MAKE) --no-print-directory flat-timing FLAT_BUILD=$(FLAT_BUILD) FLAT_DIR=$(FLAT_TEST_DIR)/$(1) \
+  FLAT_LEVELS=lane_partition FLAT_MODES=func FLAT_CORNERS=SS $(2) > $(FLAT_TEST_DIR)/$(1).log 2>&1
+flat_fails = ! $(call flat_test,$(1),$(2)) && grep -q "$(3)" $(FLAT_TEST_DIR)/$(1).log && echo "$(1): failed as it should"
+
+flat-timing-selftest: $(FLAT_VIEWS)/lane_partition_ss.spef
+	rm -rf $(FLAT_TEST_DIR)
+	mkdir -p $(FLAT_TEST_DIR)/damaged
+	$(call flat_test,baseline,) || { tail -n 20 $(FLAT_TEST_DIR)/baseline.log; exit 1; }
+	@echo "baseline: passed"
+	$(call flat_fails,setup,FLAT_OVERLAY=$(FLAT_CASES)/setup_miss.sdc,FAIL lane_partition func SS core_clk: setup WNS)
+	$(call flat_fails,hold,FLAT_OVERLAY=$(FLAT_CASES)/hold_miss.sdc,FAIL lane_partition func SS lane_clk: hold WNS)
+	$(call flat_fails,limits,FLAT_LIMITS="$$(cat $(FLAT_CASES)/tight_limits.txt)",FAIL lane_partition SS lane_clk: skew)
+	grep -q "FAIL lane_partition SS core_clk: insertion" $(FLAT_TEST_DIR)/limits.log
+	$(call flat_fails,idle_clock,FLAT_OVERLAY=$(FLAT_CASES)/idle_clock.sdc,idle_clk has no setup or no hold path end)
+	$(call flat_fails,broken_sdc,FLAT_OVERLAY=$(FLAT_CASES)/broken.sdc,broken.sdc can.t be read to its end)
+	$(call flat_fails,unlinked,FLAT_LEAVE_OUT=%SEQ_LVT_SS_nldm_220123.lib,has cells that no Liberty file describes)
+	$(call flat_fails,missing_spef,FLAT_PARTITION_SPEF_DIR=$(FLAT_TEST_DIR)/absent,No rule to make target .$(FLAT_TEST_DIR)/absent/lane_partition_ss.spef)
+	awk '/^\*D_NET/ && !cut {skip = 1} !skip {print} skip && /^\*END/ {skip = 0; cut = 1}' \
+	  $(FLAT_VIEWS)/lane_partition_ss.spef > $(FLAT_TEST_DIR)/damaged/lane_partition_ss.spef
+	$(call flat_fails,unannotated,FLAT_PARTITION_SPEF_DIR=$(FLAT_TEST_DIR)/damaged,loaded nets without parasitics)
+	echo refused > $(FLAT_TEST_DIR)/pingo_dil.spef.faults
+	! tclsh scripts/flat_summary.tcl $(FLAT_TEST_DIR)/faults.rpt $(FLAT_TEST_DIR)/baseline/lane_partition/func_SS.result \
+	  $(FLAT_TEST_DIR)/pingo_dil.spef.faults > $(FLAT_TEST_DIR)/faults.log
+	grep -q "extracted despite faults" $(FLAT_TEST_DIR)/faults.log
+	@echo "FLAT TIMING SELFTEST PASS"
+
+# HAND-OFF
+# Each level's GDS, LEF, netlist, Liberty and parasitics for every corner,
+# and the constraints of both modes. The partition's come from its views;
+# the top's Liberty is written as the partition's is, one session a corner,
+# from the top's parasitics of the flat timing.
+HANDOFF_DIR = build/handoff
+HANDOFF_CORNERS = ss tt ff
+HANDOFF_VIEWS_lane_partition = lane_partition.lef lane_partition.v \
+  $(foreach corner,$(HANDOFF_CORNERS),lane_partition_$(corner).lib lane_partition_$(corner).spef)
+HANDOFF_VIEWS_pingo_dil = pingo_dil.lef pingo_dil.v \
+  $(foreach corner,$(HANDOFF_CORNERS),pingo_dil_$(corner).lib pingo_dil_$(corner).spef)
+HANDOFF = $(foreach level,lane_partition pingo_dil,$(addprefix $(HANDOFF_DIR)/$(level)/, \
+  $(level).gds $(HANDOFF_VIEWS_$(level)) $(level).func.sdc $(level).shift.sdc))
+
+$(addprefix $(HANDOFF_DIR)/lane_partition/,$(HANDOFF_VIEWS_lane_partition)): $(HANDOFF_DIR)/lane_partition/%: $(FLAT_VIEWS)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+define handoff_copy
+$(1): $(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(foreach level,lane_partition pingo_dil, \
+  $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level).gds,$(FLAT_BUILD)/$(level)/final.gds)) \
+  $(foreach mode,func shift,$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level).$(mode).sdc,constraints/$(level).$(mode).sdc))))
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/pingo_dil/pingo_dil.v,$(FLAT_DIR)/pingo_dil/pingo_dil.v))
+
+$(HANDOFF_DIR)/pingo_dil/pingo_dil_%.spef: $(FLAT_DIR)/pingo_dil/pingo_dil.spef $(FLAT_DIR)/pingo_dil/pingo_dil.spef.faults
+	@mkdir -p $(@D)
+	@grep -qx none $(FLAT_DIR)/pingo_dil/pingo_dil.spef.faults || { echo "$< was extracted despite faults of the layout"; exit 1; }
+	cp $< $@
+
+# Views of the top, written from the finished database.
+upper_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+top_view = LEVEL=pingo_dil VIEW=$(1) CORNER=$(2) STAGE_IN=$(FLAT_BUILD)/pingo_dil/finished.odb \
+  SDC=constraints/pingo_dil.func.sdc LIBERTY="$(call liberty,$(2))" VIEW_DIR=$(FLAT_VIEWS) \
+  VIEW_SPEF=$(FLAT_DIR)/pingo_dil/pingo_dil.spef VIEW_OUT=$(HANDOFF_DIR)/pingo_dil
+
+$(HANDOFF_DIR)/stamps/pingo_dil_view_%: $(FLAT_BUILD)/pingo_dil/finished.odb $(FLAT_DIR)/pingo_dil/pingo_dil.spef \
+  $(FLAT_VIEWS)/lane_partition_%.lib flow/pingo_dil/views.tcl constraints/pingo_dil.func.sdc FORCE
+	$(call flat_stamp,)
+
+$(HANDOFF_DIR)/pingo_dil/pingo_dil_%.lib: $(HANDOFF_DIR)/stamps/pingo_dil_view_%
+	@mkdir -p $(@D) $(HANDOFF_DIR)/logs
+	$(call top_view,$*,$(call upper_corner,$*)) $(PNR) flow/pingo_dil/views.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/pingo_dil_$*.log
+
+$(HANDOFF_DIR)/stamps/pingo_dil_lef: $(FLAT_BUILD)/pingo_dil/finished.odb flow/pingo_dil/views.tcl FORCE
+	$(call flat_stamp,)
+
+$(HANDOFF_DIR)/pingo_dil/pingo_dil.lef: $(HANDOFF_DIR)/stamps/pingo_dil_lef
+	@mkdir -p $(@D) $(HANDOFF_DIR)/logs
+	$(call top_view,lef,SS) $(PNR) flow/pingo_dil/views.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/pingo_dil_lef.log
+
+handoff: $(HANDOFF)
+	@ls -l $(HANDOFF_DIR)/lane_partition $(HANDOFF_DIR)/pingo_dil
+
+.PHONY: flat-timing clock-hierarchy flat-timing-selftest handoff
