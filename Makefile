@@ -3,14 +3,19 @@ THREADS ?= 4
 include tools/tools.mk
 include flow/flow.mk
 include flow/pingo_dil.mk
-include flow/scan.mk
 include flow/targets.mk
+include flow/scan.mk
 include flow/checks.mk
 
 ci:
 	bash scripts/ci.sh
 
-.PHONY: ci
+# Every level from a clean checkout to GDS, the sign-off command on each,
+# the project's own checks and the hand-off views.
+signoff:
+	bash scripts/signoff.sh
+
+.PHONY: ci signoff
 
 # FLOORPLAN AND SCAN TARGETS
 # The placed partition held to its utilization, outline, pin sides, layers

@@ -1,31 +1,11 @@
 #!/usr/bin/env bash
-# Every step runs even when an earlier one fails, so that one landing shows
-# all misses. A step that can't run counts as failed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 THREADS="${THREADS:-4}"
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
-
-step() {
-  local name="$1"
-  shift
-  local log="$out/$name.log"
-  local start=$SECONDS
-  if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 15 "$log" | sed 's/^/    /'
-  fi
-}
+source scripts/steps.sh
 
 # The sign-off command ends PARTIAL (exit 0) when every check it ran passed
 # or is pending, FAIL (exit 1) otherwise.
@@ -36,7 +16,7 @@ signoff_step() {
 }
 
 # FUNCTION
-step function signoff_step signoff/pingo_dil.toml --only lock,design,bench,mutants --out "$out/function"
+step function signoff_step signoff/pingo_dil.toml --only lock,design,bench,mutants,coverage --out "$out/function"
 step partition_bench make partition-bench THREADS="$THREADS"
 step four_state make four-state THREADS="$THREADS"
 step four_state_selftest make four-state-selftest THREADS="$THREADS"
@@ -55,10 +35,7 @@ step early_top signoff_step signoff/pingo_dil.toml --early build/pingo_dil/synth
 # FLOORPLAN AND SCAN TARGETS
 step floorplan_scan_selftest scripts/check_floorplan_scan_selftest.sh
 step floorplan_scan make lane_partition-targets
+step scan_shift_selftest make scan-shift-selftest THREADS="$THREADS"
+step layout_targets_selftest make layout-targets-selftest
 
-echo
-if [ $failed -gt 0 ]; then
-  echo "failed: ${failures[*]}"
-fi
-echo "ci: $passed passed, $failed failed"
-[ $failed -eq 0 ]
+summary ci
