@@ -273,8 +273,8 @@ detailed_placement
 # core_clk pins at the same time. Its core_clk pin hangs on our core tree
 # behind the core mux, while its scan_clk pin is a leaf of the short
 # scan_clk tree. Each partition's scan_clk pin gets a chain of buffers
-# beside it until the two pins meet within 5 ps, the gap split evenly
-# between the two corners as for the fabric clock.
+# beside it until the gap between the two pins falls under 5 ps, split
+# evenly between the two corners as for the fabric clock.
 proc scan_gap {partition} {
   set_mode shift
   set gap 0.0
@@ -305,30 +305,6 @@ foreach inst [$block getInsts] {
 }
 set_dont_touch $fixed
 detailed_placement
-
-# LANE INPUTS
-# The nets from the lane ports to the partitions keep their port buffers
-# alone. The strip under the partitions has three rows, and the hold
-# buffers that the repairs put there for the lane inputs drove the router
-# onto M7, with 6,800 shorts. Hold at these pins is judged against the
-# partitions' views and in flat timing.
-set lane_nets {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "lane_partition"} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[string match lane_data* [[$iterm getMTerm] getName]] || [[$iterm getMTerm] getName] eq "lane_valid"} {
-      set net [$iterm getNet]
-      lappend lane_nets [$net getName]
-      set driver [$net getFirstOutput]
-      if {$driver ne "NULL"} {
-        lappend lane_nets [[[[$driver getInst] findITerm A] getNet] getName]
-      }
-    }
-  }
-}
-set_dont_touch [get_nets $lane_nets]
 
 # Port budgets count from the mean arrival at the registers, which the
 # constraints now find on the tree.

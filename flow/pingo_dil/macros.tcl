@@ -51,7 +51,7 @@ foreach entry $partitions {
 # the pins. Upright, every pin is reached along its own M4 track. Turned a
 # quarter, the files blocked less of the band, but each pin was then reached
 # from M5 with a via whose M4 landing came within the stripe's spacing: the
-# router left 5,312 markers at the pin edges, against 43 upright. A register
+# router left 5,312 markers at the pin edges, against 16 upright. A register
 # file's bank and half are found from the partition pin that its write data
 # come from.
 proc word_source {iterm} {

@@ -24,6 +24,34 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 set_dont_touch [get_cells $port_buffers]
+
+# LANE INPUTS
+# A lane input runs from its port through its port buffer to a partition
+# pin, and no repair touches either net. The partitions' views count
+# their own lane trees, about 145 ps at FF, into the hold arcs of these
+# pins, while the budget counts from the mean arrival at the ingress
+# registers inside the partitions, which only flat timing sees. Padded
+# against the views, the lane inputs took 5,000 hold buffers, 14% of the
+# top's cell area, in the three rows of the strip under the partitions.
+set lane_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "lane_partition"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match lane_data* $pin] && $pin ne "lane_valid"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [lsearch -exact $port_buffers [[$driver getInst] getName]] < 0} {
+      error "placed: [$inst getName]/$pin is not fed by a port buffer"
+    }
+    lappend lane_nets [$net getName] [[[[$driver getInst] findITerm A] getNet] getName]
+  }
+}
+set_dont_touch [get_nets $lane_nets]
 repair_design
 
 # DETAILED PLACEMENT
