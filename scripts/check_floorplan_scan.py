@@ -16,6 +16,7 @@ TOP_ASPECT_TOLERANCE = 0.15
 CHANNEL_MAX_UM = 12.0
 SOUTH_MARGIN_MAX_UM = 6.0
 KEEP_OUT_UM = 0.5
+SRAM_GAP_UM = 20.0
 COLUMN_FLOPS_MAX = 50
 CHIP_CHAIN_MAX = 300
 PARTITION_CHAIN_MAX = 250
@@ -86,6 +87,7 @@ def block_end(words, index, name):
 
 def read_lef(paths):
     layers = []
+    pitches = {}
     sites = {}
     macros = {}
     for path in paths:
@@ -103,6 +105,14 @@ def read_lef(paths):
                     if body[1] == "ROUTING" and name not in [layer for layer, _ in layers]:
                         direction = body[body.index("DIRECTION") + 1] if "DIRECTION" in body else ""
                         layers.append((name, direction))
+                        if "PITCH" in body:
+                            at = body.index("PITCH") + 1
+                            values = [body[at].rstrip(";")]
+                            if not body[at].endswith(";") and body[at + 1] != ";":
+                                values.append(body[at + 1].rstrip(";"))
+                            # A pair of pitches gives x, then y
+                            value = values[-1] if direction == "HORIZONTAL" else values[0]
+                            pitches[name] = number(value, path, f"the pitch of {name}")
                     index = end + 2
                 elif word == "SITE" and words[index + 2] != ";":
                     name = words[index + 1]
@@ -122,7 +132,7 @@ def read_lef(paths):
             raise CheckError(f"{path}: cannot read the LEF near word {index}")
     if not layers:
         raise CheckError("no routing layers in the LEF files; give the technology LEF first")
-    return layers, sites, macros
+    return layers, pitches, sites, macros
 
 
 def read_macro(words, index, name, path):
@@ -663,6 +673,7 @@ ORIENTATIONS = {
     "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x),
 }
 QUARTER_TURNS = ("W", "E", "FW", "FE")
+UPRIGHT_NAMES = {"N": "R0", "FN": "MY"}
 SIDES = {"west": (-1, 0), "east": (1, 0), "south": (0, -1), "north": (0, 1)}
 
 
@@ -690,7 +701,7 @@ def row_boxes(design, sites):
     return boxes
 
 
-def check_top_floorplan(design, sites, macros, results):
+def check_top_floorplan(design, sites, macros, pitches, results):
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     aspect = width / height
@@ -733,9 +744,11 @@ def check_top_floorplan(design, sites, macros, results):
         columns.append({"name": box[4], "x": (low, high), "partition_x": (box[0], box[2]), "top": box[3]})
 
     # SRAMS
-    # The register files lie turned a quarter and stacked in pairs above
-    # their partition, the lower one's pin edge facing north and the upper
-    # one's facing south, so that both face the bank's registers between them.
+    # A bank's two register files stand upright on their partition's north
+    # edge, centred on it. The west one is mirrored (MY) and the east one is
+    # not (R0), so that both pin edges face the bank's registers in the gap.
+    # A file may stand up to an M4 pitch high, to bring its pins onto the
+    # tracks.
     sram_outline = macros.get(SRAM)
     if sram_outline is None:
         raise CheckError(f"no LEF for {SRAM}")
@@ -743,6 +756,9 @@ def check_top_floorplan(design, sites, macros, results):
     if not pin_x:
         raise CheckError(f"the LEF of {SRAM} has no signal pins")
     pin_side = "west" if sum(pin_x) / len(pin_x) < sram_outline["width"] / 2 else "east"
+    if "M4" not in pitches:
+        raise CheckError("the technology LEF gives no pitch for M4")
+    rise = pitches["M4"]
     by_column = [[] for _ in columns]
     placed = []
     for name, component in srams:
@@ -761,24 +777,35 @@ def check_top_floorplan(design, sites, macros, results):
     wrong = []
     for index, group in enumerate(by_column):
         column = columns[index]
-        group = sorted(group, key=lambda item: item[0][1])
+        group = sorted(group, key=lambda item: item[0][0])
         for position, (box, name, component) in enumerate(group):
-            if component["orient"] not in QUARTER_TURNS:
-                wrong.append(f"{name} {component['orient']} is not turned a quarter")
+            if component["orient"] in QUARTER_TURNS:
+                wrong.append(f"{name} {component['orient']} is turned a quarter, not upright")
                 continue
             faces = facing(pin_side, component["orient"])
-            wanted = "north" if position == 0 else "south"
+            side, wanted = ("west", "east") if position == 0 else ("east", "west")
+            orient = next(upright for upright in UPRIGHT_NAMES if facing(pin_side, upright) == wanted)
             if len(group) == 2 and faces != wanted:
-                wrong.append(f"{name} {'below' if position == 0 else 'above'} in column {index} has its pins {faces}, not {wanted}")
+                wrong.append(f"{name} {side} in column {index} has its pins {faces}, not {wanted}")
+            elif len(group) == 2 and component["orient"] != orient:
+                wrong.append(f"{name} {side} in column {index} is {component['orient']}, not {orient} ({UPRIGHT_NAMES[orient]})")
             if box[0] < column["partition_x"][0] - 1e-3 or box[2] > column["partition_x"][1] + 1e-3:
                 wrong.append(f"{name} reaches beyond partition {index}")
             if box[1] < column["top"] - 1e-3:
                 wrong.append(f"{name} overlaps partition {index}")
-        if len(group) == 2:
-            lower, upper = group[0][0], group[1][0]
-            if upper[1] < lower[3] - 1e-3 or min(lower[2], upper[2]) - max(lower[0], upper[0]) <= 0:
-                wrong.append(f"column {index}: its macros are not stacked")
-    results.judge(not wrong, "macro orientation: turned R90 and stacked in pairs, pin edges facing each other" + (f" ({'; '.join(wrong[:3])})" if wrong else ""))
+            elif box[1] >= column["top"] + rise - 1e-3:
+                wrong.append(f"{name} stands {box[1] - column['top']:.3f} um above partition {index}, not within an M4 pitch ({rise:.3f} um)")
+        if len(group) == 2 and all(item[2]["orient"] not in QUARTER_TURNS for item in group):
+            west, east = group[0][0], group[1][0]
+            gap = east[0] - west[2]
+            middle = (west[2] + east[0]) / 2
+            partition_middle = (column["partition_x"][0] + column["partition_x"][1]) / 2
+            if abs(gap - SRAM_GAP_UM) > 1e-3:
+                wrong.append(f"column {index}: its macros stand {gap:.3f} um apart, not {SRAM_GAP_UM:.0f}")
+            elif abs(middle - partition_middle) > 1e-3:
+                wrong.append(f"column {index}: its gap is centred {middle - partition_middle:+.3f} um off the partition's centre")
+    results.judge(not wrong, f"macro orientation: upright on the partitions, MY west and R0 east, pin edges facing across {SRAM_GAP_UM:.0f} um"
+                  + (f" ({len(wrong)} faults: {'; '.join(wrong[:3])})" if wrong else ""))
 
     # Rows are cut around each macro by the keep-out, so no cell stands there.
     near = []
@@ -1011,7 +1038,7 @@ def main():
 
     results = Results()
     try:
-        layers, sites, macros = read_lef(arguments.lef)
+        layers, pitches, sites, macros = read_lef(arguments.lef)
         settings = {}
         for path in arguments.settings:
             settings.update(read_settings(path))
@@ -1031,7 +1058,7 @@ def main():
         if arguments.level == PARTITION:
             check_partition_floorplan(design, sites, macros, results)
         else:
-            check_top_floorplan(design, sites, macros, results)
+            check_top_floorplan(design, sites, macros, pitches, results)
             check_track_blockage(design, results, layers)
         check_routing(design, settings, arguments.level, results, layers)
         check_scan(arguments.level, netlist, report, results, partition_report)

@@ -29,15 +29,17 @@ top=(--lef "$lef/fakeregfile_128x64.lef" --lef "$cases/lane_partition.lef" --lev
 
 # GOOD INPUT
 expect good 0 "^PASS" "${partition[@]}" --def "$cases/partition.def" --chains "$cases/partition_chains.rpt"
-expect top_good 0 "^PASS" "${top[@]}" --def "$cases/top_turned.def"
+expect top_good 0 "^PASS" "${top[@]}" --def "$cases/top_upright.def"
 
 # MISSED TARGETS
 expect pin_side 1 "^MISS  pin sides.*lane_valid on north" \
   "${partition[@]}" --def "$cases/pin_side.def" --chains "$cases/partition_chains.rpt"
 expect first_stage 1 "^MISS  chains traced.*ends on the synchronizer first stage" \
   "${partition[@]}" --def "$cases/first_stage.def" --chains "$cases/first_stage_chains.rpt"
-expect upright_macros 1 "^MISS  macro orientation.*is not turned a quarter" "${top[@]}" --def "$cases/top_upright.def"
-expect pins_away 1 "^MISS  macro orientation.*has its pins south, not north" "${top[@]}" --def "$cases/top_pins_away.def"
+expect turned_macros 1 "^MISS  macro orientation.*is turned a quarter, not upright" "${top[@]}" --def "$cases/top_turned.def"
+expect pins_away 1 "^MISS  macro orientation.*west in column 0 has its pins west, not east" "${top[@]}" --def "$cases/top_pins_away.def"
+expect misplaced_macros 1 "^MISS  macro orientation.*above partition 2, not within an M4 pitch.*column 5: its macros stand 22.000 um apart" \
+  "${top[@]}" --def "$cases/top_misplaced.def"
 expect keep_out 1 "^MISS  no row within" "${top[@]}" --def "$cases/top_keep_out.def"
 expect chain_301 2 "^MISS  reported chains.*chain 128 holds 301 flops" \
   --level pingo_dil --settings "$cases/top_settings.tcl" --def "$cases/top.def" \
