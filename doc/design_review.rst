@@ -2,7 +2,7 @@
 Pingo-DIL design review
 =======================
 
-Before design work started, the plan of Pingo-DIL was reviewed against the requirements by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets of area, pins, timing, clocks and power. Only faults that could be shown with a failing case were kept. R1 to R11 come from the first review, S1 to S5 from a second review of the plan. Each fix below is part of the specification.
+Before design work started, the plan of Pingo-DIL was reviewed against the requirements by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets of area, pins, timing, clocks and power. Only faults that could be shown with a failing case were kept. R1 to R11 come from the first review, S1 to S5 from a second review of the plan. A1 covers a later change of the architecture, the register files standing upright again. Each fix below is part of the specification.
 
 Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb.sv``). Results are those of the runs recorded in ``runs/``; all twelve bench runs pass on the RTL of commit 10d5424.
 
@@ -49,12 +49,12 @@ Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb
      - The top saw the partition through a timing view made from the functional constraints only, so in shift the chain hops into and out of a partition had no check.
      - medium
      - The lockup latches at the partition's scan pins sit inside the partition. Its views are written from one constraint file with ``lane_clk``, ``core_clk`` and ``scan_clk`` and the clock muxes live. Flat timing runs in both modes.
-     - the partition's views carry ``scan_clk`` arcs with the mux live. The flat timing script in shift mode is not written yet, so this finding stays open
+     - the partition's views carry ``scan_clk`` arcs with the mux live. ``make flat-timing`` times both levels flat in both modes at SS, TT and FF. In shift it found 1,062 hold misses inside the partitions, up to 99 ps at SS, because a partition's constraints take ``scan_clk`` at its ``scan_clk`` and ``core_clk`` pins at the same time, and its ``core_clk`` pin hangs on the top's core tree. Each ``scan_clk`` pin now gets 8 to 11 delay buffers, which bring the two pins within 8 ps at SS and FF. This finding stays open until flat timing passes on the build with these buffers
    * - R8
      - The crossbar cut at the die centre (1,024 wires and about 220 configuration and status wires) met about 1,600 usable horizontal tracks, because the macros block M1 to M4 over 33.6 um of the band. That filled 77% of the three layers and 113% of M4 and M6.
      - high
-     - M6 in the band carries only thin supply rungs and the configuration goes on a narrow write bus of about 40 wires. A trial global route of the top proves the band before RTL freeze, and the macros are turned R90 if it stays above 80%. The first trial route, with the macros upright, filled the busiest line across the band to 108%, so the macros now stand turned R90 and stacked in pairs, and the same route reaches 80% with no part of the die above capacity.
-     - the flow's trial global route of the top (``make pingo_dil-grt``, band report and congestion map): 108% upright, 80% turned R90, 69% with the port strips; and the floorplan and scan check's macro rule
+     - M6 in the band carries only thin supply rungs and the configuration goes on a narrow write bus of about 40 wires. A trial global route of the top proves the band before RTL freeze, and the macros are turned R90 if it stays above 80%. The first trial route, with the macros upright side by side, filled the busiest line across the band to 108%, so the macros were turned R90 and stacked in pairs, and the same route reached 80% with no part of the die above capacity. The turn was later given up for pin access (A1), and the macros stand upright again, facing each other across a 20 um gap.
+     - the flow's trial global route of the top (``make pingo_dil-grt``, band report and congestion map). On earlier floorplans 108% upright side by side, 80% turned R90 and 69% with the port strips. 66% turned on the last build before A1, and 75% upright on the present floorplan
    * - R9
      - Lane inputs need 13 to 59 ps of hold delay counted from the mean clock arrival. Clock placement cannot give it, so all 1,032 lane inputs and the AHB inputs fail hold without buffers.
      - medium
@@ -95,5 +95,10 @@ Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb
      - medium
      - The partition's analysis places its sources only where the top's M7 straps cross its M6 straps, at the real pitch and the offset of each column, and keeps the partition's 1.0% share.
      - static IR drop of the partition in sign-off with those sources: 0.932% on VDD and 0.760% on VSS against 1.0%
+   * - A1
+     - Turned R90 and stacked, every register file pin had to be reached from M5. The via's landing on M4 came within the spacing of the file's own M4 supply stripes, which end 24 nm inside the pins, and the router left 5,312 markers at the pin edges of the routed top.
+     - high
+     - The files stand upright on their partition's north edge, the low half of the word on the west facing east (MY) and the high half on the east facing west (R0), with a 20 um gap of rows between the pin edges for the bank's registers. Each file moves up by less than an M4 pitch so that its pins lie on M4 tracks, and every pin is reached along its own M4 track. The files' M4 stripes now run east to west under M5 straps of their own.
+     - the routed top's final router report (``make pingo_dil-finished``) and the sign-off command's routing check. The router leaves 16 markers, each at a file's lowest pin beside the partition's edge, so this finding stays open. The trial global route's band report (``make pingo_dil-grt``) gives 75% on the busiest line upright, against 66% turned, so the band still routes
 
 One case was noted without a finding. With the early SRAM clock tap, the hold margin at the macro inputs is almost nil at FF, so the tap is set and measured at FF with the 10% macro derate.

@@ -95,7 +95,9 @@ Partition I spans x = 6 + 67I to 61 + 67I um from the block's west edge, so lane
 Floorplan
 =========
 
-The eight partitions stand in a row along the south edge, and the band above them holds the top's logic and its 16 register files. The two register files of a bank stand above their partition turned R90 and stacked, with their pin edges facing each other across a gap that holds the bank's registers. Upright, the files blocked M1 to M4 over 33.6 um of the band, and the trial global route of the top filled the busiest line across the band to 108% of its horizontal tracks, with 0.4% of the block above the router's capacity. Turned, a pair blocks 16.7 um, the same line reached 80%, and no part of the block was above capacity. The turn changes neither the block's pins nor its M7 reservation.
+The eight partitions stand in a row along the south edge, and the band above them holds the top's logic and its 16 register files. The two register files of a bank stand upright on their partition's north edge, the low half of the word on the west with its pins facing east and the high half on the east with its pins facing west. Their pin edges face each other across a 20 um gap that holds the bank's registers.
+
+Earlier floorplans had the files turned R90 and stacked, which blocked less of the band. We gave the turn up for pin access, because the router could reach the turned files' pins only from M5 and left 5,312 markers at them, against 16 upright. The band still routes upright. In the trial global route of the top, the busiest line across the band takes 75% of its horizontal tracks, against 66% on the last build with the files turned. The floorplan changes neither the block's pins nor its M7 reservation.
 
 Routing layers and the M7 reservation
 =====================================
@@ -105,7 +107,7 @@ The block routes on M1 to M7 and uses no layer above M7. Every third M7 track ov
 Supply
 ======
 
-The chip feeds VDD and VSS from above onto the block's M7 straps, which run at a 20 um pitch over the whole block and are the block's supply pins. The block's static IR-drop limit counts from these straps, and the chip's drop down to them belongs to the chip's budget. The top's analysis takes each M7 strap as an ideal source along its length. Because the track reservation keeps these straps at the minimum width, the chip must drop its supply onto every strap at frequent points along it.
+The chip feeds VDD and VSS from above onto the block's M7 straps, which run north to south over the whole block and are the block's supply pins. The straps of one net repeat every 19.968 um, the first VDD strap at x = 10.048 um and the first VSS strap at x = 20.032 um from the block's west edge. The block's static IR-drop limit counts from these straps, and the chip's drop down to them belongs to the chip's budget. The top's analysis feeds each strap at points on its first wire, one every 60 um along the strap. Because the track reservation keeps these straps at the minimum width, the chip must drop its supply onto every strap at least that often.
 
 The block has a single supply domain, with no power switches or level shifters.
 
@@ -113,6 +115,8 @@ The lane partition
 ==================
 
 ``lane_partition`` is hardened once and placed eight times in a row along the south edge of the block. Its parameter is fixed in its RTL and never overridden at an instance, so its netlist and layout are the same for every lane. It routes on M1 to M6, takes its supply on its M6 straps where the top's M7 straps cross them, and has its own scan chains, lockup latches and lane clock tree. The chip sees it only inside ``pingo_dil``. Its views are delivered with the block because the block's netlist instantiates it as a macro.
+
+The partition's views count its own lane tree into the hold arcs of its ``lane_data`` and ``lane_valid`` pins, while the lane ports' budget counts from the mean arrival at the ingress registers inside the partition. The top therefore keeps the nets from its lane ports through their port buffers to the partition pins out of every repair, and hold on these pins is judged by flat timing across the hierarchy.
 
 Scan
 ====

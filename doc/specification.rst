@@ -338,7 +338,9 @@ The channels are at the specification's limit of 12 um. The partition pitch is 6
 
 The first synthesis replaced these numbers. The partition has 17,446 cells in 2,755 um2. Its floorplan counts each flop at the area of the scan flop that replaces it and plans in the 6% that port buffers and placement repair added, which gives 53.568 x 108.0 um and 58.4% at placement (63.0% in the finished layout, after the clock trees and hold repair). The die is then 521.856 x 174.96 um, 2.98 times as wide as tall, with channels of 11.52 um and the partitions 2.016 um in from the south edge.
 
-Bank I's two macros stand in the band above partition I, turned a quarter and stacked, centred on the column. The macro with symbols 0 to 15 stands on the partition's north edge with its pin edge facing north (R270). The macro with symbols 16 to 31 stands above it with its pin edge facing south (R90). The gap between the two pin edges is 24 rows (6.48 um) and holds the bank's write, address and read registers and the lane's frame-start logic. These are about 300 scan flops of 0.36 um2, which fill the gap to about 60% once two rows are kept clear along each pin edge. The rows also keep 2 um clear of the macro ends. Each macro is moved by less than a track pitch so that its pins lie on the M5 tracks, from which they are reached. Above the pair, the rest of the band holds the crossbar and the decoder port registers under their pins. The AHB slave and register file sit at the west end of the band, next to their pins.
+Bank I's two macros stand upright on partition I's north edge, centred on the column. The macro with symbols 0 to 15 (bits 63:0) stands on the west with its pin edge facing east (MY). The macro with symbols 16 to 31 (bits 127:64) stands on the east with its pin edge facing west (R0). The gap between the two pin edges is 20 um and holds rows for the bank's write, address and read registers and the lane's unread count. The rows keep 2 um clear of a macro's long edges, which leaves 16 um of rows in the gap, and two rows clear of its ends. Each macro is then moved up by less than an M4 pitch so that its pins lie on the M4 tracks, and every pin is reached along its own M4 track. Above the pair, the rest of the band holds the crossbar and the decoder port registers under their pins. The AHB slave and register file sit at the west end of the band, next to their pins.
+
+Earlier floorplans had the macros turned R90 and stacked (see Crossbar cut and the M6/M7 plan), and we gave the turn up for pin access. Turned, every pin had to be reached from M5, and the via's landing on M4 came within the spacing of the macro's own M4 supply stripes, which end 24 nm inside the pins. The router left 5,312 markers with the macros turned and 16 with them upright. Each of the 16 lies at a macro's lowest pin, beside the partition's edge.
 
 The top's own cells need little area. At the partition's density its 18,000 cells take about 2,600 um2 in a band of 35,900 um2, of which the 16 macros take 4,500 um2. The band is limited by wiring, not by area.
 
@@ -369,9 +371,11 @@ The macros block M1 to M4 over their 33.6 um, so the horizontal tracks across th
      -
      - 2,381
 
-The cut uses 46% of these tracks, and 65% of M4 and M6 alone. For this reason M6 in the band carries only the supply wires that cannot go elsewhere, and the configuration goes as a narrow write bus instead of parallel wires. The M6 supply wires are thin rungs that join the M5 and M7 straps, about 3% of the tracks, and two straps of each net across each turned macro, whose own supply stripes run north to south.
+The cut uses 46% of these tracks, and 65% of M4 and M6 alone. For this reason M6 in the band carries only the supply wires that cannot go elsewhere, and the configuration goes as a narrow write bus instead of parallel wires. The M6 supply wires are thin rungs that join the M5 and M7 straps, about 3% of the tracks.
 
-The plan was to prove the band with a trial global route of the top and to turn the macros R90 if the band stayed above 80% of its tracks. Upright, the macros filled the busiest line across the band beyond its tracks. Turned and stacked, a pair blocks M1 to M4 over 16.7 um of the band instead of 33.6 um, so the macros stand turned. The trial route counts the wires that cross a north-south line through the band every 10 um, against the free horizontal tracks of M2, M4 and M6 on that line:
+The plan was to prove the band with a trial global route of the top and to turn the macros R90 if the band stayed above 80% of its tracks. In the first floorplan the macros stood upright side by side and filled the busiest line across the band beyond its tracks. Turned and stacked, a pair blocks M1 to M4 over 16.7 um of the band instead of 33.6 um, so the macros were turned. The turn was later given up for pin access (see Die). Upright again, with the two macros of a bank facing each other across the 20 um gap, the band still routes. Its busiest line takes 75% of the tracks, against 66% on the last build with the macros turned.
+
+The trial route counts the wires that cross a north-south line through the band every 10 um, against the free horizontal tracks of M2, M4 and M6 on that line. All rows but the last belong to earlier floorplans and are kept as history:
 
 .. list-table::
    :header-rows: 1
@@ -381,11 +385,11 @@ The plan was to prove the band with a trial global route of the top and to turn 
      - Busiest line
      - Die above capacity
      - Edges over capacity
-   * - macros upright, side by side
+   * - first floorplan, macros upright, side by side
      - 108% (x = 235 um)
      - 0.4%
      - 370
-   * - macros turned R90, stacked in pairs
+   * - earlier floorplan, macros turned R90, stacked in pairs
      - 80% (x = 265 um)
      - 0.0%
      - 12
@@ -393,8 +397,16 @@ The plan was to prove the band with a trial global route of the top and to turn 
      - 69% (x = 255 um)
      - 0.0%
      - 19
+   * - macros turned R90, last build before they stood upright
+     - 66%
+     - \-
+     - \-
+   * - present floorplan, macros upright, facing each other across the 20 um gap
+     - 75%
+     - \-
+     - \-
 
-Edges over capacity counts the global router's cell edges that need more tracks than their derated capacity. The derating keeps a quarter of each layer for detailed routing.
+Edges over capacity counts the global router's cell edges that need more tracks than their derated capacity. The derating keeps a quarter of each layer for detailed routing. A dash marks a figure that is not recorded for that route.
 
 Partitions route on M1 to M6. The top routes up to M7, and every third M7 track is left to the chip's DSP-to-host buses. The floorplan script places this as a routing blockage that the top's supply straps respect too. The die is 536 um wide, so M7 has 8,375 tracks (pitch 0.064 um), of which 2,791 are reserved.
 
@@ -426,6 +438,8 @@ Clock trees
 
 ``lane_clkI`` enters at partition I's south edge. ``fab_clk`` enters on the west edge beside the AHB pins. Its insertion is matched to the core tree's because the 2:1 paths are timed both ways.
 
+In shift, a partition's constraints take ``scan_clk`` at its ``scan_clk`` and ``core_clk`` pins at the same time. The ``core_clk`` pin hangs on the top's core tree behind the core mux, while the ``scan_clk`` pin is a leaf of the short ``scan_clk`` tree. Each partition's ``scan_clk`` pin therefore gets a chain of 8 to 11 BUFx2 delay buffers, which brings it within 8 ps of the partition's ``core_clk`` pin at SS and at FF. The build without these buffers missed hold in flat timing on 1,062 ends inside the partitions, by up to 99 ps at SS.
+
 Clock gates are ICG cells behind the wrapper ``clock_gate``, on register groups with a clear enable (FIFO entries, bank write registers, port registers). Their test enable is ``scan_en``.
 
 Scan
@@ -450,11 +464,13 @@ The specification limits static IR drop to 3% per rail. The drops of the two lev
 
 * The partition grid has M1 and M2 rails as the platform draws them and M5 and M6 straps. The M6 straps are the partition's supply pins.
 * The top grid has M1 and M2 rails, M5 straps of 0.12 um with each net every 5.4 um, and M7 straps over the whole die. M5 and M7 both run north to south, so M6 rungs join them. A VDD and a VSS rung of 0.16 um, 0.16 um apart, repeat every 10.8 um. In the band they take about 3% of the M6 tracks, which the crossbar needs most.
-* The register files lie turned, so their own M4 supply stripes run north to south beside the M5 straps. Each register file gets two M6 straps of each net across it, which the M5 and M7 straps cross. They take about 20 of the 130 M6 tracks over the file's 8.36 um.
+* The register files stand upright, so their own M4 supply stripes run east to west. Each register file gets M5 straps of its own every 2.7 um, which cross its M4 stripes and are joined to them (M4 to M5) and to the M6 rungs above (M5 to M6).
 * The partitions' M6 supply pins meet the M7 straps directly, with the V6 cuts 46 nm apart as the rule deck wants.
-* The chip feeds the block from above on the M7 straps at a 20 um pitch, which are the declared sources of the top's analysis.
+* The chip feeds the block from above on the M7 straps. The top's analysis is fed at points on the first wire of every VDD and VSS strap, one every 60 um along each strap. The first VDD strap starts at x = 10.048 um and the first VSS strap at x = 20.032 um.
 
 The reservation of every third M7 track limits the M7 straps to the minimum width of 0.032 um. The next width the layer allows is 0.16 um, which with its 0.072 um spacing would cover a reserved track. An M7 strap is therefore a bundle of eight minimum-width wires on the free track pairs of four neighbouring groups of three tracks. The straps of one net repeat every 104 reserved tracks (19.968 um), with VSS half way between two VDD straps.
+
+The grid's repair of the die's west and east margins, beside the end partitions, leaves M7 straps there in pieces 32 nm apart. These broke M7's line-end rules (24 markers), so the grid script joins the pieces of each strap into one wire.
 
 The partition's analysis places its sources only where the top's M7 straps cross its M6 straps, at the real pitch and offset, and keeps the 1.0% limit. The partition pitch of 67 um is not a multiple of 20 um, so the straps cross each column at a different offset, and a 55 um wide column gets two or three straps of each net. The one hardened partition is therefore analysed with the source pattern of each of the eight columns.
 
@@ -472,5 +488,7 @@ The largest users of hold cells are expected to be:
 * the SRAM inputs, 1,280 pins (16 macros with 80 timed inputs each, the write mask being tied), met by the early SRAM clock tap (an estimate, on the typical-only macro view)
 * the 1,032 lane inputs and the AHB inputs, which need one to four buffers each because the budget counts from the mean clock arrival, about 1% of a partition's area, with the ingress registers kept within 10 ps of their mean
 * chains that cross trees, met by lockup latches
+
+At the top, the nets from the lane ports through their port buffers to the partition pins are kept out of every repair. The partitions' views count their own lane trees (about 145 ps at FF) into the hold arcs of ``lane_data`` and ``lane_valid``, while the lane ports' budget counts from the mean arrival at the ingress registers inside the partitions, which only flat timing sees. Padded against the views, the lane inputs had taken about 5,000 hold buffers, 14% of the top's cell area. Hold on these pins is therefore judged by flat timing across the hierarchy (``make flat-timing``).
 
 Along the read path the macro's 218 ps clock to output, 240 ps with the derate, leaves about 700 ps to the SRAM read register (an estimate on the typical-only view). The crossbar cycle carries an 8:1 select and a wire of up to about 470 um across the band, and its figure waits for the first placement.
