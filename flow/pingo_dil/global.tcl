@@ -30,7 +30,7 @@ proc register_behind {net} {
 
 # A region that the placer keeps the cells in. It keeps every other cell
 # out of it as well, so a region for a few registers is only as large as
-# they need: a square that they fill to half.
+# they need: a square that they fill to half, unless told otherwise.
 proc fence {name insts box} {
   set region [odb::dbRegion_create [ord::get_db_block] $name]
   odb::dbBox_create $region {*}$box
@@ -40,16 +40,16 @@ proc fence {name insts box} {
   }
 }
 
-proc square_side {insts} {
+proc square_side {insts {fill 0.5}} {
   set area 0.0
   foreach inst $insts {
     set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
   }
-  return [expr {int(sqrt(2 * $area))}]
+  return [expr {int(sqrt($area / $fill))}]
 }
 
-proc fence_around {name insts x y} {
-  set half_side [expr {[square_side $insts] / 2}]
+proc fence_around {name insts x y {fill 0.5}} {
+  set half_side [expr {[square_side $insts $fill] / 2}]
   fence $name $insts [list [expr {$x - $half_side}] [expr {$y - $half_side}] [expr {$x + $half_side}] [expr {$y + $half_side}]]
 }
 
@@ -177,7 +177,9 @@ dict for {half insts} $members {
 # Left free, the count and the flag drift towards the scheduler, and the
 # column's logic before them crosses the band instead. They stay at the
 # middle of the gap between the column's two register files, beside the
-# bank's own registers.
+# bank's own registers. Filled to half, the square found no room among the
+# gap's taps once the files stood two rows higher, so it is filled to a
+# quarter.
 foreach entry $columns {
   lassign $entry lane partition
   set box [$partition getBBox]
@@ -201,7 +203,7 @@ foreach entry $columns {
     set files_bottom [expr {min($files_bottom, [[$inst getBBox] yMin])}]
     set files_top [expr {max($files_top, [[$inst getBBox] yMax])}]
   }
-  fence_around unread_count$lane $registers [expr {([$box xMin] + [$box xMax]) / 2}] [expr {($files_bottom + $files_top) / 2}]
+  fence_around unread_count$lane $registers [expr {([$box xMin] + [$box xMax]) / 2}] [expr {($files_bottom + $files_top) / 2}] 0.25
   puts [format "global: unread count of column %d, %d registers" $lane [llength $registers]]
 }
 

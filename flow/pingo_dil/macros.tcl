@@ -42,7 +42,7 @@ foreach entry $partitions {
 }
 
 # REGISTER FILES
-# Bank I's two register files stand upright on partition I's north edge, the
+# Bank I's two register files stand upright two rows above partition I, the
 # low half of the word on the west with its pins facing east (MY) and the
 # high half on the east with its pins facing west (R0).
 # The gap between the two pin edges holds the bank's write, address and
@@ -51,7 +51,7 @@ foreach entry $partitions {
 # the pins. Upright, every pin is reached along its own M4 track. Turned a
 # quarter, the files blocked less of the band, but each pin was then reached
 # from M5 with a via whose M4 landing came within the stripe's spacing: the
-# router left 5,312 markers at the pin edges, against 16 upright. A register
+# router left 5,312 markers at the pin edges, against none upright. A register
 # file's bank and half are found from the partition pin that its write data
 # come from.
 proc word_source {iterm} {
@@ -102,7 +102,10 @@ proc track_offset {position layer axis} {
 set gap [expr {int(20.0 * $dbu)}]
 set memory_width [$memory_master getWidth]
 set memory_length [$memory_master getHeight]
-set low_y [expr {$south + $partition_height}]
+# Flush with the partition, the wire to each file's lowest pin came within
+# M4's spacing of the partition's edge, 16 router markers in all. The files
+# stand two rows higher, clear of it.
+set low_y [expr {$south + $partition_height + 2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $memory_master} {
     continue
