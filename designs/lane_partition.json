@@ -78,6 +78,7 @@
       "+test=lane_reset",
       "+test=lane_clock",
       "+test=lock",
+      "+test=offsets",
       "+test=skew",
       "+test=registers",
       "+test=frame128",

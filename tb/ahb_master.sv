@@ -3,6 +3,7 @@
 module ahb_master (
   input  logic        core_clk,
   input  logic        fab_clk,
+  input  logic        scan_clk,
   output logic        ahb_hsel,
   output logic [11:0] ahb_haddr,
   output logic [1:0]  ahb_htrans,
@@ -32,6 +33,8 @@ module ahb_master (
   int          command_count;
   bit          monitor_on;
   longint      transfers;
+  bit          scan_timing;
+  real         scan_period;
 
   initial begin
     ahb_hsel = 1'b0;
@@ -46,18 +49,32 @@ module ahb_master (
     command_count = 0;
     monitor_on = 1'b0;
     transfers = 0;
+    scan_timing = 1'b0;
+    scan_period = 10.0;
   end
 
   // PHASE POINTS
   // Inputs change at the core falling edge after a fabric rising edge and
   // outputs are read at the core falling edge before one, so neither meets
-  // an edge of either clock.
+  // an edge of either clock. With scan timing, while scan_mode puts the
+  // fabric clock root on scan_clk, both points sit 1 ns from a scan_clk
+  // rising edge.
   task automatic drive_point();
-    do @(negedge core_clk); while (fab_clk !== 1'b1);
+    if (scan_timing) begin
+      @(posedge scan_clk);
+      #(1.0);
+    end else begin
+      do @(negedge core_clk); while (fab_clk !== 1'b1);
+    end
   endtask
 
   task automatic sample_point();
-    do @(negedge core_clk); while (fab_clk !== 1'b0);
+    if (scan_timing) begin
+      @(negedge scan_clk);
+      #(scan_period / 2.0 - 1.0);
+    end else begin
+      do @(negedge core_clk); while (fab_clk !== 1'b0);
+    end
   endtask
 
   // COMMAND LIST

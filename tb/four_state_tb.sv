@@ -154,6 +154,7 @@ module four_state_tb;
   ahb_master u_ahb (
     .core_clk      (core_clk),
     .fab_clk       (fab_clk),
+    .scan_clk      (scan_clk),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),

@@ -79,6 +79,7 @@ module lane_source (
     append_symbols(word, 32);
     unit++;
     if (unit == frame_words[frame] + 2) begin
+      if (frame_shift.exists(frame)) append_symbols(random_word(), frame_shift[frame]);
       unit = 0;
       frame++;
     end

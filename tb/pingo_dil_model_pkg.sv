@@ -111,14 +111,17 @@ package pingo_dil_model_pkg;
 
   // Placement -1 spreads the errors over the marker, 0 to 3 puts them in
   // one quarter (32 hard bits, one partial count), 4 to 7 on the lowest
-  // bits of quarter placement - 4.
+  // bits of quarter placement - 4, and 8 and up on consecutive bits from
+  // bit placement - 8.
   function automatic logic [127:0] error_mask(int count, int placement = -1);
     logic [127:0] mask;
     int bit_index;
     int quarter;
     mask = '0;
     quarter = placement % 4;
-    if (placement >= 4) begin
+    if (placement >= 8) begin
+      for (int n = 0; n < count && n < 128; n++) mask[(placement - 8 + n) % 128] = 1'b1;
+    end else if (placement >= 4) begin
       for (int n = 0; n < count && n < 32; n++) mask[32*quarter + n] = 1'b1;
     end else if (placement >= 0) begin
       for (int n = 0; n < count && n < 32; n++) begin
@@ -183,12 +186,19 @@ package pingo_dil_model_pkg;
   logic [3:0] prefix_symbol [LANES];
   int         marker_errors [int];
   int         marker_placement [int];
+  int         frame_shift [int];
   int         source_frame [LANES] = '{default: 0};
   int         source_unit [LANES] = '{default: 0};
 
   function automatic void set_marker_errors(int lane, int frame, int count, int placement = -1);
     marker_errors[lane * MAX_FRAMES + frame] = count;
     marker_placement[lane * MAX_FRAMES + frame] = placement;
+  endfunction
+
+  // Random symbols that every lane sends after the frame's last data word,
+  // which moves the later markers to another offset
+  function automatic void set_frame_shift(int frame, int symbols);
+    frame_shift[frame] = symbols;
   endfunction
 
   // The first frame that no source has begun to build

@@ -168,6 +168,7 @@ module pingo_dil_tb;
   ahb_master u_ahb (
     .core_clk      (core_clk),
     .fab_clk       (fab_clk),
+    .scan_clk      (scan_clk),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),
@@ -788,6 +789,45 @@ module pingo_dil_tb;
     check_running(what);
   endtask
 
+  // LANE CLOCK GAPS
+  // Holds a lane clock low so that exactly the given number of core rising
+  // edges fall between two of its rising edges, none of them within 0.1 ns
+  // of a lane edge. Returns at the lane edge after the gap, with the number
+  // of lane edges left out.
+  real core_edge_time = 0.0;
+
+  always @(posedge core_clk) core_edge_time = $realtime;
+
+  task automatic lane_clock_gap(int lane, int core_edges, output int skipped);
+    real start;
+    real first_core;
+    real position;
+    real fraction;
+    bit  found;
+    found = 1'b0;
+    skipped = 0;
+    while (!found) begin
+      @(posedge lane_clk[lane]);
+      start = $realtime;
+      first_core = core_edge_time + core_period;
+      if (start - core_edge_time < 0.1 || first_core - start < 0.1) continue;
+      for (int s = 1; s <= 40 && !found; s++) begin
+        position = (start + real'(s + 1) * lane_period[lane] - first_core) / core_period;
+        fraction = position - $floor(position);
+        if (position >= 0.0 && int'($floor(position)) + 1 == core_edges && fraction * core_period > 0.1
+            && (1.0 - fraction) * core_period > 0.1) begin
+          found = 1'b1;
+          skipped = s;
+        end
+      end
+    end
+    #(0.5 * lane_period[lane]);
+    lane_stop[lane] = 1'b1;
+    #(real'(skipped) * lane_period[lane]);
+    lane_stop[lane] = 1'b0;
+    @(posedge lane_clk[lane]);
+  endtask
+
   // LANE CLOCK STOP
   task automatic test_lane_clock();
     real stopped_at;
@@ -795,6 +835,8 @@ module pingo_dil_tb;
     int  old_offset;
     int  early;
     int  late;
+    int  skipped;
+    int  frame;
     bring_up(16, 0, 0);
     check_running("before clock stops");
 
@@ -864,6 +906,61 @@ module pingo_dil_tb;
     steady = 1'b1;
     wait_rows(100, 1000.0, "lane 6 clock return");
     check_running("after lane 6 clock return");
+
+    // The monitor's threshold is 16 core cycles without a toggle. The
+    // synchronizer makes the count at the pins exact only to a cycle, so
+    // lane 0 gets edges 15 core cycles apart, which must keep its clock and
+    // lock, and then 17 apart, which must find it absent and restart it.
+    // The other lanes then pause for as many words as lane 0 lost in the
+    // first gap, which gives back the skew.
+    max_row_gap = 40;
+    lane_clock_gap(0, 15, skipped);
+    #(10.0);
+    for (int i = 1; i < LANES; i++) lane_pause[i] = skipped;
+    wait_rows(200, 1000.0, "lane 0 edges 15 core cycles apart");
+    check_running("lane 0 edges 15 core cycles apart");
+    max_row_gap = 12;
+
+    steady = 1'b0;
+    restart_allowed = 1;
+    lane_keep_time[0] = 1'b1;
+    loss_low[0]++;
+    loss_high[0]++;
+    lane_clock_gap(0, 17, skipped);
+    restarted_at = $realtime;
+    wait_start(starts, 700.0, "lane 0 edges 17 core cycles apart");
+    check_start(restarted_at, 8'h01, CLOCK_MARGIN_NS, "lane 0 edges 17 core cycles apart");
+    steady = 1'b1;
+    wait_rows(100, 1000.0, "lane 0 edges 17 core cycles apart");
+    check_running("after lane 0 edges 17 core cycles apart");
+
+    // Lane 0 stops eight words after a start of frame, so that the FIFO
+    // still holds that word, and its clock returns with a single edge and
+    // then, after a gap shorter than the threshold, for good. The read side
+    // must not open before the write side has been through its reset, so no
+    // word of the FIFO is delivered twice, and the lane relocks on a marker
+    // after the return.
+    steady = 1'b0;
+    restart_allowed = 1;
+    loss_low[0]++;
+    loss_high[0]++;
+    frame = last_marker_frame[0] + 1;
+    while (frame >= MAX_FRAMES || sof_time[0][frame] < 0.0) @(negedge lane_clk[0]);
+    #(sof_time[0][frame] + 8.0 * lane_period[0] - $realtime);
+    lane_stop[0] = 1'b1;
+    #(30.0);
+    check_status("lane 0 clock stopped after a start of frame", 8'hFE, 8'hFE, 1'b0, 8'hFF);
+    lane_stop[0] = 1'b0;
+    @(posedge lane_clk[0]);
+    restarted_at = $realtime;
+    lane_stop[0] = 1'b1;
+    #(5.5 * lane_period[0]);
+    lane_stop[0] = 1'b0;
+    wait_start(starts, 700.0, "lane 0 clock return with a single edge first");
+    check_start(restarted_at, 8'h01, CLOCK_MARGIN_NS, "lane 0 clock return with a single edge first");
+    steady = 1'b1;
+    wait_rows(100, 1000.0, "lane 0 clock return with a single edge first");
+    check_running("after lane 0 clock return with a single edge first");
   endtask
 
   // LOCK
@@ -1051,11 +1148,21 @@ module pingo_dil_tb;
   // THRESHOLD + 1 errors, so each is a marker that must not lock. The frame
   // that a lane locks on ends 30 words after the lanes are disabled, and
   // the words before that point stay numbered as in the long frame.
+  //
+  // A last, wide round runs at THRESHOLD 23. Its hunting markers carry 24
+  // errors on consecutive bits, and one symbol follows each hunting frame,
+  // so that the markers step through all 32 offsets. Every offset thus
+  // meets each of six error groups that together cover all 128 bits, and a
+  // bit whose mismatch goes uncounted at some offset shows as a false lock.
+  // The shifts add up to a multiple of 32 before the frame to lock on.
   localparam int HUNT_WORDS = 8;
   localparam int CUT_WORDS = 30;
   localparam int HUNT_FRAMES = 40;
   localparam int CLEAN_ROUNDS = 32;
   localparam int PACKED_ROUNDS = 16;
+  localparam int WIDE_THRESHOLD = 23;
+  localparam int WIDE_SHIFTED = 224;
+  localparam int WIDE_FRAMES = WIDE_SHIFTED + 24;
 
   function automatic int hunt_placement(int index);
     int placements [9];
@@ -1063,12 +1170,20 @@ module pingo_dil_tb;
     return placements[index % 9];
   endfunction
 
-  task automatic offset_round(int round, int threshold);
+  // Error groups of the wide round, by first bit, 32 frames each
+  function automatic int wide_placement(int index);
+    int first_bits [6];
+    first_bits = '{0, 24, 48, 72, 96, 104};
+    return 8 + first_bits[(index / 32) % 6];
+  endfunction
+
+  task automatic offset_round(int round, int threshold, bit wide = 1'b0);
     int    previous;
     real   disabled_at;
     real   enabled_at;
     real   deadline;
     int    hunt;
+    int    hunt_frames;
     int    lock_frame;
     int    expected_offset;
     bit    judged;
@@ -1089,19 +1204,31 @@ module pingo_dil_tb;
       threshold_value = threshold;
     end
     hunt = next_unbegun_frame();
+    hunt_frames = wide ? WIDE_FRAMES : HUNT_FRAMES;
     set_frames(hunt, HUNT_WORDS, marker);
-    for (int f = hunt; f < hunt + HUNT_FRAMES; f++) begin
-      for (int i = 0; i < LANES; i++) set_marker_errors(i, f, threshold + 1, hunt_placement(f + i));
+    for (int f = hunt; f < hunt + hunt_frames; f++) begin
+      for (int i = 0; i < LANES; i++) begin
+        set_marker_errors(i, f, threshold + 1, wide ? wide_placement(f - hunt) : hunt_placement(f + i));
+      end
+      if (wide && f < hunt + WIDE_SHIFTED) set_frame_shift(f, 1);
     end
     restart_allowed = 1;
     previous = starts;
     set_enable(8'hFF, enabled_at);
     watch_start();
     watch_for(ENABLE_MARGIN_NS + 30.0);
+    if (wide) begin
+      deadline = $realtime + 1.5 * real'(WIDE_SHIFTED * (HUNT_WORDS + 2)) * LANE_PERIOD_NS;
+      while (next_unbegun_frame() <= hunt + WIDE_SHIFTED && $realtime < deadline) watch_chunk();
+    end
 
     // The next frame to be built is the one to lock on
     lock_frame = next_unbegun_frame();
-    if (lock_frame >= hunt + HUNT_FRAMES) begin
+    if (wide && lock_frame <= hunt + WIDE_SHIFTED) begin
+      fail($sformatf("%s: the shifted hunting frames were not all sent by %0.1f ns", what, deadline));
+      return;
+    end
+    if (lock_frame >= hunt + hunt_frames) begin
       fail($sformatf("%s: hunting frames ran out before frame %0d", what, lock_frame));
       return;
     end
@@ -1144,6 +1271,7 @@ module pingo_dil_tb;
     for (int round = CLEAN_ROUNDS; round < CLEAN_ROUNDS + PACKED_ROUNDS; round++) begin
       offset_round(round, packed_thresholds[round % 4]);
     end
+    offset_round(CLEAN_ROUNDS + PACKED_ROUNDS, WIDE_THRESHOLD, 1'b1);
     check_row_count("every offset");
   endtask
 
@@ -1364,6 +1492,52 @@ module pingo_dil_tb;
     wait_rows(100, 1000.0, $sformatf("W1C event %0d", number));
   endtask
 
+  // SCAN CLOCK SELECT
+  // With scan_mode high every clock root runs from scan_clk. scan_en stays
+  // low, so the chains hold still and the logic works as in function. The
+  // lane clock pins are stopped, so only the scan clock can keep every lane
+  // clock present, and the bus is driven on the scan clock.
+  task automatic scan_clock_case();
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    lane_rst_n = '0;
+    for (int i = 0; i < LANES; i++) lane_stop[i] = 1'b1;
+    #(20.0);
+    scan_mode = 1'b1;
+    #(10.0 * SCAN_PERIOD_NS);
+    lane_rst_n = '1;
+    core_rst_n = 1'b1;
+    u_ahb.scan_period = SCAN_PERIOD_NS;
+    u_ahb.scan_timing = 1'b1;
+    u_ahb.drive_point();
+    fab_rst_n = 1'b1;
+    #(40.0 * SCAN_PERIOD_NS);
+    u_ahb.clear();
+    u_ahb.add_read(REG_CLOCK_STATUS);
+    u_ahb.add_read(REG_ID);
+    u_ahb.add_write(REG_THRESHOLD, 32'h5C);
+    u_ahb.add_read(REG_THRESHOLD);
+    u_ahb.add_read(REG_LOCK_STATUS);
+    u_ahb.add_read(REG_LANE_STATUS0);
+    u_ahb.run();
+    if (u_ahb.result[0] !== 32'h0000_00FF) begin
+      fail($sformatf("scan clock: CLOCK_STATUS 0x%08h with the lane clock pins stopped, expected 0xFF", u_ahb.result[0]));
+    end
+    if (u_ahb.result[1] !== ID_VALUE) fail($sformatf("scan clock: ID 0x%08h", u_ahb.result[1]));
+    if (u_ahb.result[3] !== 32'h5C) fail($sformatf("scan clock: THRESHOLD 0x%08h after a write of 0x5C", u_ahb.result[3]));
+    if (u_ahb.result[4] !== 32'h0) fail($sformatf("scan clock: LOCK_STATUS 0x%08h", u_ahb.result[4]));
+    if (u_ahb.result[5] !== 32'h0000_0200) fail($sformatf("scan clock: LANE_STATUS0 0x%08h, expected 0x200", u_ahb.result[5]));
+    u_ahb.clear();
+
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    lane_rst_n = '0;
+    #(10.0 * SCAN_PERIOD_NS);
+    u_ahb.scan_timing = 1'b0;
+    scan_mode = 1'b0;
+    for (int i = 0; i < LANES; i++) lane_stop[i] = 1'b0;
+  endtask
+
   task automatic test_registers();
     real         enabled_at;
     logic [31:0] value;
@@ -1375,6 +1549,7 @@ module pingo_dil_tb;
     end
     plan_lanes(LANE_PERIOD_NS, 40, 1'b1);
     start_stream(256);
+    scan_clock_case();
     reset_all();
     #(60.0);
     check_reset_values("reset values");
