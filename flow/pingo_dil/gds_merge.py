@@ -58,17 +58,27 @@ missing = [name for name in missing if not name.startswith("VIA_") and "$" not i
 if missing:
     sys.exit(f"gds_merge: no layout for {len(missing)} cells: {' '.join(missing[:10])}")
 
-# A block's layout brings its own copies of the library cells, which the
-# reader renames with a suffix. Their instances go back to the library's
-# cell, so that every cell keeps its library name.
+# A block's layout brings its own copies of the library cells and of the
+# vias that its DEF named like ours, which the reader renames with a
+# suffix. Their instances go back to the first cell of the name, so that the
+# block stays drawn as in its own GDS. A via of the same name but another
+# shape keeps its suffix.
+def same_shapes(first, second):
+    return all((db.Region(first.begin_shapes_rec(index)) ^ db.Region(second.begin_shapes_rec(index))).is_empty()
+               for index in layout.layer_indexes())
+
 merged = 0
 for cell in list(layout.each_cell()):
     found = re.fullmatch(r"(.+)\$\d+", cell.name)
     original = layout.cell(found.group(1)) if found else None
-    if original is None or original.name.startswith("VIA_"):
+    if original is None or (original.name.startswith("VIA_") and not same_shapes(cell, original)):
         continue
-    for parent in list(cell.each_parent_inst()):
-        parent.inst().cell_index = original.cell_index()
+    for parent_index in list(cell.each_parent_cell()):
+        parent = layout.cell(parent_index)
+        for instance in [instance for instance in parent.each_inst() if instance.cell_index == cell.cell_index()]:
+            instance.cell_index = original.cell_index()
+    if not cell.is_top():
+        sys.exit(f"gds_merge: {cell.name} is still placed after its instances moved to {original.name}")
     layout.delete_cell(cell.cell_index())
     merged += 1
 
@@ -93,5 +103,5 @@ save = db.SaveLayoutOptions()
 save.format = "GDS2"
 save.select_cell(top.cell_index())
 layout.write(arguments.out, save)
-print(f"gds_merge: {arguments.out}, {len(list(top.each_child_cell()))} cells, {merged} block copies of library cells"
+print(f"gds_merge: {arguments.out}, {len(list(top.each_child_cell()))} cells, {merged} block copies of library cells and vias"
       f" merged, {copied} pin shapes copied to drawn metal")
