@@ -361,7 +361,19 @@ puts $file $clock_table\n
 foreach {delay check} {max setup min hold} {
   if {[info exists flat::failing($delay)]} {
     set ends [lsort -real -index 0 $flat::failing($delay)]
-    puts $file "FAILING $check ENDS, [llength $ends], the worst 100 (slack, end, start)"
+    set places {ports 0 top 0 partitions 0}
+    foreach end $ends {
+      set name [lindex $end 1]
+      if {[llength [get_ports -quiet $name]]} {
+        dict incr places ports
+      } elseif {[regexp {^u_lane\d+/} $name]} {
+        dict incr places partitions
+      } else {
+        dict incr places top
+      }
+    }
+    puts $file "FAILING $check ENDS, [llength $ends]: [dict get $places ports] at ports, [dict get $places top] in the top,\
+      [dict get $places partitions] inside the partitions; the worst 100 (slack, end, start)"
     foreach end [lrange $ends 0 99] {
       puts $file [format "%10.1f %s %s" {*}$end]
     }
