@@ -2,9 +2,9 @@
 Pingo-DIL design review
 =======================
 
-Before design work started, the plan of Pingo-DIL was reviewed against the requirements by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets of area, pins, timing, clocks and power. Only faults that could be shown with a failing case were kept. R1 to R11 come from the first review, S1 to S5 from a second review of the plan. A1 covers a later change of the architecture, the register files standing upright again. Each fix below is part of the specification.
+Before design work started, the plan of Pingo-DIL was reviewed against the requirements by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets of area, pins, timing, clocks and power. Only faults that could be shown with a failing case were kept. R1 to R11 come from the first review, S1 to S5 from a second review of the plan. A1 came from the routed top and led to a change of the architecture, the register files standing upright again; B1 to B6 come from a review of the changed plan. Each fix below is part of the specification.
 
-Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb.sv``). Results are those of the runs recorded in ``runs/``; all twelve bench runs pass on the RTL of commit 10d5424.
+Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb.sv``). Results are those of the runs recorded in ``runs/``; all twelve bench runs pass on the testbench of commit fba3a54.
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +49,7 @@ Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb
      - The top saw the partition through a timing view made from the functional constraints only, so in shift the chain hops into and out of a partition had no check.
      - medium
      - The lockup latches at the partition's scan pins sit inside the partition. Its views are written from one constraint file with ``lane_clk``, ``core_clk`` and ``scan_clk`` and the clock muxes live. Flat timing runs in both modes.
-     - the partition's views carry ``scan_clk`` arcs with the mux live. ``make flat-timing`` times both levels flat in both modes at SS, TT and FF. In shift it found 1,062 hold misses inside the partitions, up to 99 ps at SS, because a partition's constraints take ``scan_clk`` at its ``scan_clk`` and ``core_clk`` pins at the same time, and its ``core_clk`` pin hangs on the top's core tree. Each ``scan_clk`` pin now gets 8 to 11 delay buffers, which bring the two pins within 8 ps at SS and FF. This finding stays open until flat timing passes on the build with these buffers
+     - the partition's views carry ``scan_clk`` arcs with the mux live. ``make flat-timing`` times both levels flat in both modes at SS, TT and FF. On the previous build it found 1,062 hold misses inside the partitions in shift, up to 99 ps at SS, because a partition's constraints take ``scan_clk`` at its ``scan_clk`` and ``core_clk`` pins at the same time, and its ``core_clk`` pin hangs on the top's core tree. Each ``scan_clk`` pin now gets 8 to 11 delay buffers. On the layout of commit 94ae19d no end inside the partitions misses at SS or TT, and 2 of 656 failing ends do at FF; the rest are the decoder outputs' budget (B2). This finding stays open for those 2 ends
    * - R8
      - The crossbar cut at the die centre (1,024 wires and about 220 configuration and status wires) met about 1,600 usable horizontal tracks, because the macros block M1 to M4 over 33.6 um of the band. That filled 77% of the three layers and 113% of M4 and M6.
      - high
@@ -59,12 +59,12 @@ Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb
      - Lane inputs need 13 to 59 ps of hold delay counted from the mean clock arrival. Clock placement cannot give it, so all 1,032 lane inputs and the AHB inputs fail hold without buffers.
      - medium
      - One to four buffers are planned on each input, about 1% of a partition's area, with the ingress registers within 10 ps of their mean.
-     - hold in sign-off: the partition meets +10.3 ps at FF with 6.2% of its cell area in hold cells. The top's first whole run misses hold by 168 ps at SS on all 1,032 lane inputs, because it reads the partition's hold arcs against the partition's clock pin, so this finding stays open
+     - hold in sign-off: the partition meets +10.3 ps at FF with 6.24% of its cell area in hold cells. At the top, flat timing meets hold on the lane clocks at every corner, +10.8 ps at FF. The top's sign-off reads the partitions' views against the ``lane_clk`` ports and misses by 175 ps at SS on all 1,032 lane pins, listed as a fault of the command (B3)
    * - R10
      - With partition chains of 280 flops, a chip chain with its share of its column's top flops (about 450/C for C chains) exceeded 300 for every C up to 22. Column 0 reached 326.
      - medium
      - Partition chains hold at most 250 flops and a chip chain at most 50 top flops. The other top flops go on chains of their own.
-     - ``scripts/check_floorplan_scan.py`` (``make lane_partition-targets``): partition chains of at most 200 flops, chip chains of at most 36 top flops and one partition chain (236). ``tools/scan_shift.sh``: all 16 partition chains shift correctly; the real top's chains through the partitions have not been simulated yet
+     - ``scripts/check_floorplan_scan.py`` (``make lane_partition-targets``): partition chains of at most 200 flops, chip chains of at most 36 top flops and one partition chain (236). ``make scan-shift`` on the layout of commit 94ae19d: all 16 partition chains and all 136 top chains through the partitions shift correctly
    * - R11
      - At 0.12 um2 a cell the partition could not hold the correlator, the FIFO and the flops (2,100 um2 alone) at 58% in 50 x 100 um. It would have reached 64 to 72%.
      - medium
@@ -98,7 +98,37 @@ Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb
    * - A1
      - Turned R90 and stacked, every register file pin had to be reached from M5. The via's landing on M4 came within the spacing of the file's own M4 supply stripes, which end 24 nm inside the pins, and the router left 5,312 markers at the pin edges of the routed top.
      - high
-     - The files stand upright on their partition's north edge, the low half of the word on the west facing east (MY) and the high half on the east facing west (R0), with a 20 um gap of rows between the pin edges for the bank's registers. Each file moves up by less than an M4 pitch so that its pins lie on M4 tracks, and every pin is reached along its own M4 track. The files' M4 stripes now run east to west under M5 straps of their own.
-     - the routed top's final router report (``make pingo_dil-finished``) and the sign-off command's routing check. The router leaves 16 markers, each at a file's lowest pin beside the partition's edge, so this finding stays open. The trial global route's band report (``make pingo_dil-grt``) gives 75% on the busiest line upright, against 66% turned, so the band still routes
+     - The files stand upright two rows above their partition's north edge, the low half of the word on the west facing east (MY) and the high half on the east facing west (R0), with a 20 um gap of rows between the pin edges for the bank's registers. Each file moves up by less than an M4 pitch so that its pins lie on M4 tracks, and every pin is reached along its own M4 track. The files' M4 stripes now run east to west under M5 straps of their own.
+     - the routed top's final router report (``make pingo_dil-finished``) and the sign-off command's routing check on the layout of commit 94ae19d: no marker, pass. The trial global route's band report (``make pingo_dil-grt``) gives 75% on the busiest line upright, against 66% turned
+   * - B1
+     - The files' supply reaches the M7 straps only through the M6 rungs every 10.8 um, three of which cross a file. Worked per column, the top rung and the file's own M5 strap drop 15.3 to 17.6 mV against the top's share of 14 mV.
+     - high
+     - None yet. Rungs every 3.6 um over the files would bring the estimate to under 4 mV, on the band's busiest M6 rows.
+     - the top's static IR drop in sign-off with 2.5 mW a register file, on the layout of commit 94ae19d: 268 mV at a file, but 181 mV on average over the whole band, 38.3% against 2.0%, so the band's feed fails beyond this finding. Open
+   * - B2
+     - Flat, the top's two paths to a partition's ``scan_clk`` and ``core_clk`` pins share only the scan tree's root, so 5% OCV on each gives about 35 ps at SS that the partition's own hold repair never sees, and a partition path closed at +5 ps would miss by about 38 ps.
+     - high
+     - The chains stay, and flat timing judges the result.
+     - ``make flat-timing`` in shift on the layout of commit 94ae19d: no end inside the partitions misses at SS or TT, 2 do at FF. The decoder outputs miss hold by up to 68 ps at SS, because flat their budget counts from the mean ``scan_clk`` arrival over every register, most of them inside the partitions. Open
+   * - B3
+     - The command counts a port's budget from the mean clock arrival at its registers and leaves blocks out of that mean, so at the top it counts the lane ports from the ``lane_clk`` ports, and every lane pin misses hold by about a partition's lane tree.
+     - high
+     - None in the design: flat timing across the hierarchy judges these pins, and ``signoff/pending`` lists the sign-off items with a ``tool:`` reason.
+     - the top's sign-off: -175 ps at SS and -116 ps at FF on the 1,032 lane pins, the only hold misses at the top; flat timing: +10.8 ps at FF on the lane clocks
+   * - B4
+     - Each file's lowest pin lies 48 nm above the partition's edge, so its wire breaks M4's spacing to the partition: one marker a file.
+     - medium
+     - The files stand two rows above the partitions.
+     - the sign-off command's routing check on the layout of commit 94ae19d: no marker, pass
+   * - B5
+     - The router derates each layer by a quarter, so 75% of a line's tracks already fills its capacity, and the plan's rule turns the files back only at 80%.
+     - low
+     - None. The trial route of the upright band leaves 431 tracks of overflow on 429 cell edges, and detailed routing closes it with no marker.
+     - the trial global route's band and overflow report (``make pingo_dil-grt``) and the routing check: pass
+   * - B6
+     - The plan's track count, M7 reservation and partition positions still come from the planning die of 536 x 179 um, not the built 521.856 x 174.96 um.
+     - low
+     - Not fixed yet. The floorplan check reads the built positions.
+     - ``make layout-targets`` on the built top: outline 2.983, channels 11.52 um, partitions in one row; the documents' planning figures stay open
 
 One case was noted without a finding. With the early SRAM clock tap, the hold margin at the macro inputs is almost nil at FF, so the tap is set and measured at FF with the 10% macro derate.

@@ -89,3 +89,33 @@ the cause and fix of each run that decided something.
      - \-
      - 5,338 router markers
      - 3,473
+   * - top clean rebuild, files upright
+     - 7a4cb0f
+     - pingo_dil
+     - GDS
+     - +100.6 (core_clk, flow)
+     - 0
+     - \-
+     - 431 tracks
+     - 16 router markers
+     - 3,721
+   * - release, partition whole sign-off
+     - 7a4cb0f
+     - lane_partition
+     - GDS and views
+     - +54.8 (core_clk)
+     - 0
+     - +10.3
+     - \-
+     - 0
+     - 3,391
+   * - release, top whole sign-off
+     - 94ae19d
+     - pingo_dil
+     - GDS
+     - -31.3 (core_clk)
+     - -140.6
+     - -175 (lane pins, SS)
+     - 431 tracks
+     - 0 router markers, DRC 0 on the corrected GDS
+     - 3,509

@@ -8,62 +8,78 @@ hands soft Hamming(128,120) codewords to four 256-bit decoder ports. Eight copie
 of a hardened lane partition stand in a row on the south edge; the top holds the
 memories, the crossbar and the AHB-Lite register file.
 
-![The top level at placement](doc/layout.png)
+![The top level at placement, commit 94ae19d](doc/layout.png)
 
 ## Targets and results
 
-Figures are from the sign-off command unless the source column says
-otherwise. Partition figures come from its whole run on the layout of commit
-1cb70c8, with the drop from a later run of that check on commit 32bc47c. Top
-figures come from the flow's reports of the routed top (the stages that
-commit b73cd92 adds) and from its first whole sign-off run; the band figure
-from the trial route of commit 00231f2. Bench, coverage and mutant figures
-are from commit 10d5424.
+The figures come from the release run: `make signoff` from a clean checkout
+of commit 7a4cb0f, continued by hand at commit 94ae19d, which moved only the
+top's register files. It holds the partition's whole sign-off run, the top's
+whole sign-off run on the rebuilt top, and the project's own checks on that
+build. Two later
+runs on the same layouts are named where they stand in: the partition's
+bench, gate simulation, coverage and mutants on the testbench of commit
+fba3a54, and the top's LVS and DRC on the GDS merged by commit 10068ef.
+The partition's layout is the same at every commit since 7a4cb0f.
 
 | target | limit | lane_partition | pingo_dil | source |
 |---|---|---|---|---|
-| setup slack, func, SS | >= 0 | +54.8 ps | +100.6 ps (core), +158.2 ps (fab) | sign-off |
-| hold slack, func and shift | >= 0 | +10.3 ps (FF) | -168 ps at SS on the lane inputs, -14.8 ps shift | sign-off |
-| routing and DRC violations | 0 | 0 and 0 | 5,338 router markers after detailed route | sign-off, flow report |
-| LVS | clean | pass | not run | sign-off |
-| hold cells of cell area | < 10% | 6.2% | 2.4% | flow report |
-| SLVT share of cells | <= 35% | 0% | 0% | flow report |
-| utilization | 58% | 58.4% placed, 63.0% final | 59.8% placed | check script, sign-off |
-| core insertion, skew | < 600 ps, < 100 ps (partition tree <= 150 ps) | 104 to 133 ps, 29 ps | 361 ps mean at top registers, about 400 ps at partition registers | flow report |
-| lane insertion, skew | < 350 ps, < 80 ps | 187 to 241 ps, 54 to 69 ps | not measured | flow report |
-| scan chain length | <= 250 (partition), <= 300 (chip) | 200 | 236 (36 top flops and a partition chain) | check script, chain report |
-| crossbar band, busiest line at trial route | <= 80% | | 69% | flow report |
-| codewords per cycle, line rate | >= 3.30 | 3.3153 | | bench |
-| codewords per cycle, full rate | >= 3.96 | 3.9922 | | bench |
-| lines and branches covered | >= 90% | 99.0% and 97.3% | 99.6% and 98.8% (whole RTL) | sign-off |
-| mutants caught, all and control | >= 85%, >= 70% | 63% and 90% (before the offsets run) | 100% and 90% | sign-off |
-| static IR drop | 1.0% (partition), 2.0% (top) | 0.932% (VDD), 0.760% (VSS) | not judged yet | sign-off |
+| setup slack, func, SS | >= 0 | +54.8 ps | -31.3 ps on 12 crossbar paths | sign-off |
+| hold slack, func and shift, SS/TT/FF | >= 0 | +10.3 ps (FF) | lane pins only: -175 ps (SS), -116 ps (FF); flat: +7.2 ps (FF) | sign-off (tool row), flat timing |
+| flat timing across the hierarchy | >= 0 | met | func setup -24.3 ps (SS); shift hold -68.0 ps at the decoder ports | `make flat-timing` |
+| router and DRC violations | 0 | 0 and 0 | 0 router markers; DRC passes on the GDS of commit 10068ef (191 of 954 windows) | sign-off |
+| LVS | clean | pass | pass on the GDS of commit 10068ef; the release's GDS had lost most of the partition in the merge | sign-off |
+| slew, capacitance, port buffers | within limits | pass | mux selects 0.383 ns (0.32 ns) | sign-off |
+| hold cells of standard-cell area | < 10% | 6.24% | 2.74% | `make layout-targets` |
+| SLVT share of cells | <= 35% | 0% | 0% | `make layout-targets` |
+| partition utilization | 58% | 57.8% placed, 63.0% final | | `make layout-targets`, sign-off |
+| outline aspect, channels | 2:1, about 3:1, <= 12 um | 2.016 | 2.983, channels 11.52 um | `make layout-targets` |
+| core insertion, skew through the hierarchy | < 600 ps, < 100 ps | 132.9 ps, 6.1 ps (SS) | 421.4 ps, 49.4 ps (SS) | `make clock-hierarchy` |
+| lane insertion, skew | < 350 ps, < 80 ps | 240.7 ps, 10.3 ps (SS) | 325.5 ps, 10.3 ps (SS) | `make clock-hierarchy` |
+| scan chain length, every chain flushed | <= 300 | 200, 16 chains pass | 236, 136 chains pass | `make scan-shift` |
+| crossbar band, busiest line at trial route | <= 80% | | 75% | flow report |
+| codewords per cycle, line rate | >= 3.30 | 3.3153 | 3.3153 | bench |
+| codewords per cycle, full rate | >= 3.96 | 3.9922 | 3.9922 | bench |
+| lines and branches covered | >= 90% | 99.0% and 98.6% | 99.6% and 99.4% (whole RTL) | sign-off |
+| mutants caught, all and control | >= 85%, >= 70% | 100% and 95% | 100% and 90% | sign-off |
+| static IR drop | 1.0% (partition), 2.0% (top) | 0.932% | 38.3% (VDD), 39.0% (VSS) | sign-off |
+
+Insertion is the latest arrival at a register's clock pin, and skew the
+spread of the middle of early and late arrival over the clock's registers,
+with the partitions' registers counted at the top.
 
 ## Status
 
-The design is **not signed off**. Neither level has a SIGNOFF PASS yet.
+The design is **not signed off**. Neither level has SIGNOFF PASS.
 
-- **Closed at the partition:** layout, timing in both modes at all three
-  corners, electrical, crossings, equivalence with the RTL, DRC, LVS and static
-  drop all pass their own items in sign-off.
-- **Open at the partition:** gate simulation of the synthesized netlist, which
-  has not been judged again on the settled testbench. The mutant figure of its
-  last whole run (63%) predates the directed offset runs, which took the top's
-  draw to 30 of 30. The run record is also still to be written.
-- **Open at the top:** the top is routed to GDS, but its first whole sign-off
-  fails hold at every corner on the 1,032 lane inputs (-168 ps at SS). The top
-  reads the partition's hold arcs against its `lane_clk` pin, while the budget
-  counts from the ingress registers inside the partition. The other open items
-  are listed in `signoff/pending` with their figures. The router also leaves
-  5,338 markers, nearly all at the turned register files' pin edges, where the
-  files' own M4 supply stripes end 24 nm from the pins.
-- **Not yet run:** the flat timing across the hierarchy, the hierarchy's
-  insertion and skew, the scan shift simulation of the real top through the
-  partitions, and the top's drop.
-- **RTL freeze** has not been declared.
+- **Partition:** every check of its whole run passes except the mutant
+  draw, which ran on the testbench before the directed runs of commit
+  fba3a54. A run of the bench, gate simulation, coverage and mutants on that
+  testbench passes all four, with 30 of 30 mutants caught. No whole run on
+  that testbench has been made yet, so the partition has no SIGNOFF PASS.
+- **Top:** the layout routes with no router marker, and the trees, scan
+  chains, floorplan and cell targets are met. It fails the static drop
+  (38.3% against 2.0%, weak over the whole band), setup at SS on 12
+  crossbar paths (-31.3 ps) and the slew at the clock muxes' selects
+  (0.383 ns against 0.32 ns). LVS and DRC pass on the GDS that the
+  corrected merge writes; the release's own GDS had lost most of the
+  partition.
+- **The lane pins' hold at the top** is a fault of the command's view-based
+  budget, listed with a `tool:` reason: the lane ports' budget counts from
+  the mean clock arrival at their registers, all of which sit inside the
+  partitions, which the command leaves out. Flat timing across the
+  hierarchy, which counts from those registers, meets functional hold at
+  every corner.
+- **Flat timing** misses setup on the same crossbar paths, and in shift the
+  decoder outputs' hold, whose budget flat counts from the mean `scan_clk`
+  arrival over every register, most of them inside the partitions.
 
-`signoff/pending` lists every open sign-off item with its reason. The records
-in `runs/` give the causes and fixes behind these figures.
+`signoff/pending` lists every open item with its figure. The records in
+`runs/` give the causes and fixes behind these figures.
+
+**RTL freeze** is declared at commit 63d8702, the last change to `rtl/`.
+Later RTL changes need a reason from a report, a review or a failing test,
+and CI runs the coverage check from now on.
 
 ## Building and testing
 
@@ -71,12 +87,26 @@ The test command, which CI runs on a clean checkout:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the partition
-testbench at 8 offsets per cycle, the four-state reset check, the partition's
-flow through placement with its equivalence proof, the early sign-off of both
-levels, and the floorplan and scan check with its self-test, and ends with a
-count of passed and failed steps. On a clean clone it took about 35 minutes
-on 4 threads, most of it the testbench's compile and the mutant runs.
+It runs the sign-off command's lock, design, bench, mutant and coverage
+checks, the partition testbench at 8 offsets per cycle, the four-state reset
+check and its self-test, the partition's flow through placement with its
+equivalence proof, the early sign-off of both levels, the floorplan and scan
+check with its self-test, and the self-tests of the scan shift simulation and
+the layout targets, and ends with a count of passed and failed steps. On a
+clean clone of commit fba3a54 it passed all 13 steps in about 76 minutes on 4
+threads, while two sign-off runs shared the machine; the testbench's compile
+and the mutant runs take most of it.
+
+The release run, outside CI:
+
+    make signoff
+
+It builds both levels from the checkout to GDS, runs the sign-off command on
+the partition and then on the top with `--record`, then the scan shift
+simulation, the layout targets, flat timing, the clock trees through the
+hierarchy and the four-state check, and collects the hand-off views. A level
+counts as passed only on SIGNOFF PASS. It takes about three and a half hours
+on 8 threads, most of it the two sign-off runs.
 
 Other targets:
 
@@ -85,16 +115,16 @@ Other targets:
 | `make lane_partition-place`, `make pingo_dil-place` | a level through scan stitching and placement |
 | `make pingo_dil-grt` | the top's trial global route and its band report |
 | `make lane_partition-gds`, `make pingo_dil-gds` | a level through clock trees, routing and fill to its GDS |
-| `make views` | the partition's hand-off views: LEF, Liberty and SPEF for each corner, netlist |
-| `make top-views` | only the LEF and Liberty views that the top reads |
+| `make views`, `make top-views` | the partition's views: LEF, Liberty and SPEF for each corner, netlist; or only the LEF and Liberty that the top reads |
+| `make handoff` | each level's GDS, LEF, Liberty and SPEF for SS, TT and FF, netlist and SDC of both modes, in `build/handoff` |
+| `make flat-timing`, `make clock-hierarchy` | flat timing of both levels in both modes at SS, TT and FF; insertion and skew through the hierarchy |
+| `make scan-shift`, `make layout-targets` | every chain of both levels flushed in the simulator; hold cells, SLVT, utilization, outlines and channels |
 | `make partition-bench`, `make four-state` | the partition bench at 8 offsets, the four-state reset check |
 | `make picture` | `doc/layout.png` from the placed top |
 
-There is no `make signoff` target yet. The sign-off runs recorded in `runs/`
-were started by hand as `signoff run signoff/LEVEL.toml`.
-
-Results go to `build/`, which may be a link to a cache folder. A stage is
-redone only when the content of its inputs changes.
+Each own check has a `-selftest` target that shows it failing on bad inputs
+from `tests/cases/`. Results go to `build/`, which may be a link to a cache
+folder. A stage is redone only when the content of its inputs changes.
 
 ## Tools
 
