@@ -105,7 +105,7 @@ It builds both levels from the checkout to GDS, runs the sign-off command on
 the partition and then on the top with `--record`, then the scan shift
 simulation, the layout targets, flat timing, the clock trees through the
 hierarchy and the four-state check, and collects the hand-off views. A level
-counts as passed only on SIGNOFF PASS. It takes about three and a half hours
+counts as passed only on SIGNOFF PASS. It took about three hours
 on 8 threads, most of it the two sign-off runs.
 
 Other targets:
