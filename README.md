@@ -93,9 +93,9 @@ check and its self-test, the partition's flow through placement with its
 equivalence proof, the early sign-off of both levels, the floorplan and scan
 check with its self-test, and the self-tests of the scan shift simulation and
 the layout targets, and ends with a count of passed and failed steps. On a
-clean clone of commit fba3a54 it passed all 13 steps in about 76 minutes on 4
-threads, while two sign-off runs shared the machine; the testbench's compile
-and the mutant runs take most of it.
+clean clone of commit 9fac498 it passed all 13 steps in about 67 minutes on 4
+threads, while other runs shared the machine; the testbench's compile and the
+mutant runs take most of it.
 
 The release run, outside CI:
 
