@@ -28,3 +28,7 @@ ir_drop_pct = 1.0              # partition share of the 3% per rail; the top hol
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+[[goal]]
+figure = "die_area_um2"                     # outline at RTL freeze: 53.568 x 108.0 um = 5,785 um2 at 58% utilization
+max = 5900

@@ -68,3 +68,7 @@ min = 3.30
 [[goal]]
 figure = "bench_peak_codewords_per_cycle"   # lane clocks at the core frequency: 4 x 1024/1026 = 3.992
 min = 3.96
+
+[[goal]]
+figure = "die_area_um2"                     # outline at RTL freeze: 521.856 x 174.96 um = 91,304 um2, partitions at 58%
+max = 93000
