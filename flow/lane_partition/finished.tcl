@@ -34,7 +34,10 @@ file copy -force $build/finished.odb $build/final.odb
 write_def $build/final.def
 
 # EXTRACTED TIMING
+# The port budgets are read again on the extracted clock arrivals, as
+# sign-off reads them.
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_modes
 report_scenes finished
 # Sign-off judges what is left; the stage goes on, so that the GDS can be
 # written and checked.

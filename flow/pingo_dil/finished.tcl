@@ -32,7 +32,12 @@ file copy -force $build/finished.odb $build/final.odb
 write_def $build/final.def
 
 # EXTRACTED TIMING
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The extraction goes to the timer, and the port budgets are read again on
+# the extracted clock arrivals, as sign-off reads them. Without -for_timing
+# the report had no wires at all: it read setup 148 ps met where sign-off
+# found the crossbar 31 ps short.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_modes
 report_scenes finished
 # Sign-off judges what is left; the stage goes on, so that the GDS can be
 # written and checked.
