@@ -141,6 +141,13 @@ proc clock_pins {kind} {
   return $pins
 }
 
+# The worst ends of a scene, one path each, across all path groups.
+proc worst_ends {scene delay count} {
+  set paths [find_timing_paths -scenes $scene -path_delay $delay -group_path_count $count \
+    -endpoint_path_count 1 -sort_by_slack -slack_max 1e6]
+  return [lrange $paths 0 [expr {$count - 1}]]
+}
+
 proc report_scenes {name} {
   set file [open $::reports/${name}_scenes.rpt w]
 
@@ -162,6 +169,19 @@ proc report_scenes {name} {
       puts $file [format "%-11s %-10s %10.1f %12.1f %8d %10.1f %12.1f %8d" {*}$row]
     }
   }
+
+  # WORST ENDS
+  foreach scene [lmap scene [sta::scenes] {$scene name}] {
+    set_mode [lindex [split $scene _] 0]
+    foreach {delay check} {max setup min hold} {
+      puts $file "\n$scene worst $check ends"
+      foreach path [worst_ends $scene $delay 20] {
+        puts $file [format "  %8.1f  %s  from %s" [get_property $path slack] \
+          [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+      }
+    }
+  }
+  set_mode func
 
   # REGISTER FILE INPUTS
   puts $file "\nregister file inputs, worst hold and setup slack"
