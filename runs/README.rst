@@ -119,3 +119,23 @@ the cause and fix of each run that decided something.
      - 431 tracks
      - 0 router markers, DRC 0 on the corrected GDS
      - 3,509
+   * - flow timing against sign-off
+     - 54f6696
+     - lane_partition
+     - finished and views
+     - +56.3 (core_clk)
+     - 0
+     - +11.7
+     - 0
+     - 0 router markers
+     - 3,391
+   * - flow timing against sign-off
+     - 54f6696
+     - pingo_dil
+     - finished, no GDS
+     - +53.2 (core_clk)
+     - 0
+     - -119 (lane pins); +9.1 elsewhere
+     - 120 edges
+     - 0 router markers
+     - 3,763
