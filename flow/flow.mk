@@ -47,7 +47,7 @@ SYNTH_LIBERTY_pingo_dil = $(call liberty,SS) $(VIEW_DIR)/lane_partition_ss.lib
 
 # A stage reads the database of the stage before it and writes its own.
 SCAN_STAGES = $(if $(filter 1,$(SCAN)),,swapped stitched)
-STAGES_lane_partition = $(filter-out $(SCAN_STAGES),floorplan pins grid swapped global stitched placed cts routed finished)
+STAGES_lane_partition = $(filter-out $(SCAN_STAGES),floorplan pins grid swapped global stitched placed cts routed eco finished)
 STAGES_pingo_dil = $(filter-out $(SCAN_STAGES),floorplan macros pins grid swapped global stitched placed routed)
 inputs = synth $(wordlist 2,$(words $(1)),x $(1))
 stage_pairs = $(join $(STAGES_$(1)),$(addprefix :,$(call inputs,$(STAGES_$(1)))))
@@ -60,12 +60,14 @@ COMMON_TCL = flow/common/open.tcl flow/common/report.tcl
 READS_floorplan = flow/common/geometry.tcl
 READS_swapped = flow/common/scan_swap.tcl
 READS_stitched = flow/common/scan_stitch.tcl
+READS_eco = flow/common/margins.tcl
 
 # From the clock tree on, the partition is timed in both modes at the slow
 # and fast corners.
 SCENE_TCL = flow/common/scenes.tcl flow/common/scene_report.tcl constraints/lane_partition.shift.sdc
 READS_lane_partition_cts = $(SCENE_TCL)
 READS_lane_partition_routed = $(SCENE_TCL)
+READS_lane_partition_eco = $(SCENE_TCL)
 READS_lane_partition_finished = $(SCENE_TCL)
 
 # CONTENT STAMPS

@@ -1,15 +1,18 @@
 # TOP BACK END
 # From the clock tree on, the top is timed in both modes at the slow and
 # fast corners, with the partition's view of each corner. The stages follow
-# placement; the trial global route stays a stage of its own.
+# placement; the trial global route stays a stage of its own. The ECO stage
+# mends what the routed database still misses, before the fill.
 TOP_SCENE_TCL = flow/pingo_dil/scenes.tcl constraints/pingo_dil.shift.sdc
 READS_pingo_dil_cts = $(TOP_SCENE_TCL)
 READS_pingo_dil_detailed = $(TOP_SCENE_TCL)
+READS_pingo_dil_eco = $(TOP_SCENE_TCL)
 READS_pingo_dil_finished = $(TOP_SCENE_TCL)
 
 $(eval $(call stage_rules,pingo_dil,cts,placed))
 $(eval $(call stage_rules,pingo_dil,detailed,cts))
-$(eval $(call stage_rules,pingo_dil,finished,detailed))
+$(eval $(call stage_rules,pingo_dil,eco,detailed))
+$(eval $(call stage_rules,pingo_dil,finished,eco))
 
 # TOP GDS
 # The finished DEF with the cells' layouts and the partition's own GDS. The
@@ -26,4 +29,4 @@ $(BUILD_ROOT)/pingo_dil/final.gds: $(BUILD_ROOT)/pingo_dil/stamps/gds
 
 pingo_dil-gds: $(BUILD_ROOT)/pingo_dil/final.gds
 
-.PHONY: pingo_dil-cts pingo_dil-detailed pingo_dil-finished pingo_dil-gds
+.PHONY: pingo_dil-cts pingo_dil-detailed pingo_dil-eco pingo_dil-finished pingo_dil-gds
