@@ -308,13 +308,21 @@ proc fence {pins} {
   return $fence
 }
 
+# The stage's outcome, in the log and under the survey before it.
+proc conclude {text} {
+  set file [open $::reports/eco_before.rpt a]
+  puts $file "\n$text"
+  close $file
+  puts "eco: $text"
+}
+
 # BEFORE
 extract
 set open [survey before]
 if {![dict get $open setup] && ![dict get $open hold] && ![dict get $open limits]} {
   file copy -force $::env(STAGE_IN) $build/eco.odb
   file mtime $build/eco.odb [clock seconds]
-  puts "eco: nothing to mend, the routed database passes through unchanged"
+  conclude "nothing to mend, the routed database passes through unchanged"
   exit
 }
 
@@ -358,13 +366,18 @@ global_connect
 
 set changed [changes $cells $nets]
 set counts [lmap kind {added removed resized moved nets} {llength [dict get $changed $kind]}]
-puts [format "eco: %d cells added, %d removed, %d resized, %d moved, %d nets changed" {*}$counts]
 if {![tcl::mathop::+ {*}$counts]} {
   global_route -end_incremental
   file copy -force $::env(STAGE_IN) $build/eco.odb
   file mtime $build/eco.odb [clock seconds]
-  puts "eco: the repairs changed nothing, the routed database passes through unchanged"
+  conclude "the repairs changed nothing, the routed database passes through unchanged"
   exit
+}
+conclude [format "%d cells added, %d removed, %d resized, %d moved, %d nets changed; eco_after.rpt follows" {*}$counts]
+foreach kind {added removed resized moved} {
+  if {[llength [dict get $changed $kind]]} {
+    conclude "$kind: [join [lsort [dict get $changed $kind]] { }]"
+  }
 }
 
 # ROUTE
