@@ -119,3 +119,13 @@ the cause and fix of each run that decided something.
      - 431 tracks
      - 0 router markers, DRC 0 on the corrected GDS
      - 3,509
+   * - ECO stage on the release databases
+     - 956ade3
+     - pingo_dil
+     - ECO and fill
+     - +10.4 (core_clk)
+     - 0
+     - -175 (lane pins, SS)
+     - \-
+     - 0 router markers
+     - 3,511
