@@ -117,6 +117,7 @@ Left open
 - The retry after a route that stops on a pin with no access point (DRT-1231)
   did not come up, and is not exercised.
 - The flow times a slow and a fast corner only. TT was read at sign-off.
-- Once this stage is in the build, the pending rows for the top's setup at
-  SS and its electrical check fail as empty. Sign-off asks for them to be
-  removed.
+- With this stage in the build, the pending rows for the top's setup at SS
+  and its electrical check were left with nothing under them, and are
+  dropped. On the final layout sign-off's electrical check then passes, and
+  its slack check is open only on the lane pins' hold.

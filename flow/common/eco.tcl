@@ -198,74 +198,11 @@ proc survey {name} {
   return $open
 }
 
-# DESIGN STATE
-# Each cell's master and place, and each net's pins, to find what the
-# repairs changed.
-proc cell_state {} {
-  set cells [dict create]
-  foreach inst [$::block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-  }
-  return $cells
-}
-
-proc net_state {} {
-  set nets [dict create]
-  foreach net [$::block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
-    lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
-    dict set nets [$net getName] [lsort $pins]
-  }
-  return $nets
-}
-
-# Cells added, removed, resized or moved, and the nets whose pins changed
-# or that touch such a cell.
-proc changes {cells nets} {
-  set found [dict create added {} removed {} resized {} moved {} nets {}]
-  set touched {}
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells $name]} {
-      dict lappend found added $name
-    } elseif {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
-      dict lappend found resized $name
-    } elseif {[lindex [dict get $cells $name] 1] ne [$inst getLocation]} {
-      dict lappend found moved $name
-    } else {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] 1
-      }
-    }
-  }
-  dict for {name state} $cells {
-    if {[$::block findInst $name] eq "NULL"} {
-      dict lappend found removed $name
-    }
-  }
-  foreach net [$::block getNets] {
-    set name [$net getName]
-    if {[$net isSpecial]} {
-      continue
-    }
-    if {[dict exists $touched $name]} {
-      dict lappend found nets $name
-      continue
-    }
-    set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
-    lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
-    if {![dict exists $nets $name] || [dict get $nets $name] ne [lsort $pins]} {
-      dict lappend found nets $name
-    }
-  }
-  return $found
+# A net's pins, as the repairs leave them.
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+  lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+  return [lsort $pins]
 }
 
 proc destroy_wires {names} {
@@ -278,34 +215,6 @@ proc destroy_wires {names} {
     }
   }
   return $count
-}
-
-# REPAIR FENCE
-# repair_design times nets by its own estimate, which finds hundreds of
-# long wires and slews on a routed top that extraction passes: left free,
-# it added 3,316 buffers and took setup from -24 to -177 ps. It is held to
-# the nets that extraction finds over a limit, and to their drivers, by
-# marking every other net and cell dont_touch until it is done.
-proc fence {pins} {
-  set open [dict create]
-  foreach name [lsort -unique $pins] {
-    set net [net_of $name]
-    dict set open $net 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        dict set open [$iterm getInst] 1
-      }
-    }
-  }
-  set fence {}
-  set nets [lmap net [$::block getNets] {expr {[$net isSpecial] ? [continue] : $net}}]
-  foreach object [concat $nets [$::block getInsts]] {
-    if {![dict exists $open $object] && ![$object isDoNotTouch]} {
-      $object setDoNotTouch 1
-      lappend fence $object
-    }
-  }
-  return $fence
 }
 
 # The stage's outcome, in the log and under the survey before it.
@@ -329,11 +238,44 @@ if {![dict get $open setup] && ![dict get $open hold] && ![dict get $open limits
 # REPAIR
 # Limits first, in the electrical view, then setup and hold, each aimed at
 # the flow's margin. Hold repair pads only the ends that miss the margin.
-set cells [cell_state]
-set nets [net_state]
+# Each cell's master and place, and each net's pins, are kept to find what
+# the repairs change.
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set nets [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets [$net getName] [net_pins $net]
+  }
+}
 global_route -start_incremental
+
+# repair_design times nets by its own estimate, which finds hundreds of
+# long wires and slews on a routed top that extraction passes: left free,
+# it added 3,316 buffers and took setup from -24 to -177 ps. It is held to
+# the nets that extraction finds over a limit, and to their drivers, by
+# marking every other net and cell dont_touch while it runs.
 if {[dict get $open limits]} {
-  set fence [fence [dict get $open pins]]
+  set free [dict create]
+  foreach pin [lsort -unique [dict get $open pins]] {
+    set net [net_of $pin]
+    dict set free $net 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set free [$iterm getInst] 1
+      }
+    }
+  }
+  set fence {}
+  set signal_nets [lmap net [$block getNets] {expr {[$net isSpecial] ? [continue] : $net}}]
+  foreach object [concat $signal_nets [$block getInsts]] {
+    if {![dict exists $free $object] && ![$object isDoNotTouch]} {
+      $object setDoNotTouch 1
+      lappend fence $object
+    }
+  }
   release_constants
   repair_design
   restore_constants
@@ -352,7 +294,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $cells $name] && [$inst getPlacementStatus] eq "PLACED" &&
-      [lrange [dict get $cells $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -364,7 +306,41 @@ foreach inst $locked {
 check_placement
 global_connect
 
-set changed [changes $cells $nets]
+# CHANGES
+# Cells added, removed, resized or moved, and the nets whose pins changed
+# or that touch such a cell.
+set changed [dict create added {} removed {} resized {} moved {} nets {}]
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name]} {
+    dict lappend changed added $name
+  } elseif {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+    dict lappend changed resized $name
+  } elseif {[lindex [dict get $cells $name] 1] ne [$inst getLocation]} {
+    dict lappend changed moved $name
+  } else {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set touched [[$iterm getNet] getName] 1
+    }
+  }
+}
+dict for {name state} $cells {
+  if {[$block findInst $name] eq "NULL"} {
+    dict lappend changed removed $name
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && ([dict exists $touched $name] || ![dict exists $nets $name] ||
+      [dict get $nets $name] ne [net_pins $net])} {
+    dict lappend changed nets $name
+  }
+}
+
 set counts [lmap kind {added removed resized moved nets} {llength [dict get $changed $kind]}]
 if {![tcl::mathop::+ {*}$counts]} {
   global_route -end_incremental
