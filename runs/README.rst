@@ -139,3 +139,13 @@ the cause and fix of each run that decided something.
      - 120 edges
      - 0 router markers
      - 3,763
+   * - ECO stage on the release databases
+     - 956ade3
+     - pingo_dil
+     - ECO and fill
+     - +10.4 (core_clk)
+     - 0
+     - -175 (lane pins, SS)
+     - \-
+     - 0 router markers
+     - 3,511
