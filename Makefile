@@ -30,6 +30,27 @@ lane_partition-targets: lane_partition-place
 
 .PHONY: lane_partition-targets
 
+# SUPPLY FEED POINTS
+# The sign-off's drop analysis feeds both levels where the chip's M8 rows
+# cross the top's M7 supply wires. signoff/*.power.toml are made by
+# power-sources from the finished top and committed; power-sources-check
+# fails when they no longer match the layout.
+POWER_SOURCES = python3 scripts/power_sources.py --def $(BUILD_ROOT)/pingo_dil/final.def \
+  --partition-lef $(VIEW_DIR)/lane_partition.lef --row-pitch 20 --row-offset 10 \
+  --macro-mw fakeregfile_128x64=2.5
+
+power-sources: $(BUILD_ROOT)/pingo_dil/final.gds
+	$(POWER_SOURCES) --top-out signoff/pingo_dil.power.toml --partition-out signoff/lane_partition.power.toml
+
+power-sources-check: $(BUILD_ROOT)/pingo_dil/final.gds
+	mkdir -p $(BUILD_ROOT)/power
+	$(POWER_SOURCES) --top-out $(BUILD_ROOT)/power/pingo_dil.power.toml \
+	  --partition-out $(BUILD_ROOT)/power/lane_partition.power.toml
+	diff -q signoff/pingo_dil.power.toml $(BUILD_ROOT)/power/pingo_dil.power.toml
+	diff -q signoff/lane_partition.power.toml $(BUILD_ROOT)/power/lane_partition.power.toml
+
+.PHONY: power-sources power-sources-check
+
 # LAYOUT PICTURE
 # The README's picture of the top at placement. doc/layout.png is
 # committed and made by this target.

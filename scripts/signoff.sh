@@ -17,6 +17,7 @@ signoff_level() {
 # LAYOUT
 step partition_layout make lane_partition-gds views THREADS="$THREADS"
 step top_layout make pingo_dil-gds THREADS="$THREADS"
+step feed_points make power-sources-check
 
 # SIGN-OFF
 # The partition first, since the top's check of its levels reads the

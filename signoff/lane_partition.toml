@@ -1,4 +1,4 @@
-include = "signoff/lane_partition.limits.toml"
+include = ["signoff/lane_partition.limits.toml", "signoff/lane_partition.power.toml"]
 design = "designs/lane_partition.json"
 
 [files]
@@ -101,36 +101,7 @@ from = ["scan_in"]
 to = ["scan_lockup_*"]
 reason = "the lockup latches at the scan inputs feed scan flops that functional mode deselects, so nothing crosses there"
 
+
 # POWER
-[power]
-# The top feeds each partition only where its M7 straps, 20 um apart per
-# net, cross our M6 supply pins, so the drop along M6 between them counts
-# here. The offsets are those of the column that leaves the longest M6 run
-# to a strap: column 1 for VDD (straps 18.784 and 38.752 um from its west
-# edge) and column 0 for VSS (13.984 and 33.952 um, 19.6 um from its east
-# edge). The M6 pins lie every 5.4 um, VDD from y = 5.13 um, VSS from
-# y = 2.43 um.
-sources.VDD = [
-    ["M6", 18.784, 5.13], ["M6", 18.784, 10.53], ["M6", 18.784, 15.93], ["M6", 18.784, 21.33],
-    ["M6", 18.784, 26.73], ["M6", 18.784, 32.13], ["M6", 18.784, 37.53], ["M6", 18.784, 42.93],
-    ["M6", 18.784, 48.33], ["M6", 18.784, 53.73], ["M6", 18.784, 59.13], ["M6", 18.784, 64.53],
-    ["M6", 18.784, 69.93], ["M6", 18.784, 75.33], ["M6", 18.784, 80.73], ["M6", 18.784, 86.13],
-    ["M6", 18.784, 91.53], ["M6", 18.784, 96.93], ["M6", 18.784, 102.33], ["M6", 38.752, 5.13],
-    ["M6", 38.752, 10.53], ["M6", 38.752, 15.93], ["M6", 38.752, 21.33], ["M6", 38.752, 26.73],
-    ["M6", 38.752, 32.13], ["M6", 38.752, 37.53], ["M6", 38.752, 42.93], ["M6", 38.752, 48.33],
-    ["M6", 38.752, 53.73], ["M6", 38.752, 59.13], ["M6", 38.752, 64.53], ["M6", 38.752, 69.93],
-    ["M6", 38.752, 75.33], ["M6", 38.752, 80.73], ["M6", 38.752, 86.13], ["M6", 38.752, 91.53],
-    ["M6", 38.752, 96.93], ["M6", 38.752, 102.33],
-]
-sources.VSS = [
-    ["M6", 13.984, 2.43], ["M6", 13.984, 7.83], ["M6", 13.984, 13.23], ["M6", 13.984, 18.63],
-    ["M6", 13.984, 24.03], ["M6", 13.984, 29.43], ["M6", 13.984, 34.83], ["M6", 13.984, 40.23],
-    ["M6", 13.984, 45.63], ["M6", 13.984, 51.03], ["M6", 13.984, 56.43], ["M6", 13.984, 61.83],
-    ["M6", 13.984, 67.23], ["M6", 13.984, 72.63], ["M6", 13.984, 78.03], ["M6", 13.984, 83.43],
-    ["M6", 13.984, 88.83], ["M6", 13.984, 94.23], ["M6", 13.984, 99.63], ["M6", 13.984, 105.03],
-    ["M6", 33.952, 2.43], ["M6", 33.952, 7.83], ["M6", 33.952, 13.23], ["M6", 33.952, 18.63],
-    ["M6", 33.952, 24.03], ["M6", 33.952, 29.43], ["M6", 33.952, 34.83], ["M6", 33.952, 40.23],
-    ["M6", 33.952, 45.63], ["M6", 33.952, 51.03], ["M6", 33.952, 56.43], ["M6", 33.952, 61.83],
-    ["M6", 33.952, 67.23], ["M6", 33.952, 72.63], ["M6", 33.952, 78.03], ["M6", 33.952, 83.43],
-    ["M6", 33.952, 88.83], ["M6", 33.952, 94.23], ["M6", 33.952, 99.63], ["M6", 33.952, 105.03],
-]
+# The feed points stand in signoff/lane_partition.power.toml, which make power-sources
+# writes from the finished top.
