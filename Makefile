@@ -31,12 +31,13 @@ lane_partition-targets: lane_partition-place
 .PHONY: lane_partition-targets
 
 # SUPPLY FEED POINTS
-# The sign-off's drop analysis feeds both levels where the chip's M8 rows
-# cross the top's M7 supply wires. signoff/*.power.toml are made by
+# The sign-off's drop analysis feeds both levels where the chip's M8
+# straps cross the top's M7 supply wires: VDD every 10 um from y = 10 um,
+# VSS every 10 um from y = 5 um. signoff/*.power.toml are made by
 # power-sources from the finished top and committed; power-sources-check
 # fails when they no longer match the layout.
 POWER_SOURCES = python3 scripts/power_sources.py --def $(BUILD_ROOT)/pingo_dil/final.def \
-  --partition-lef $(VIEW_DIR)/lane_partition.lef --row-pitch 20 --row-offset 10 \
+  --partition-lef $(VIEW_DIR)/lane_partition.lef --rows VDD=10:10 --rows VSS=5:10 \
   --macro-mw fakeregfile_128x64=2.5
 
 power-sources: $(BUILD_ROOT)/pingo_dil/final.gds

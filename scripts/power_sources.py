@@ -76,8 +76,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--partition-lef", required=True)
-    parser.add_argument("--row-pitch", type=float, default=20.0)
-    parser.add_argument("--row-offset", type=float, default=10.0)
+    parser.add_argument("--rows", action="append", required=True,
+                        help="NET=OFFSET:PITCH, the y of the chip's first M8 strap of NET and their pitch in um")
     parser.add_argument("--macro-mw", action="append", default=[])
     parser.add_argument("--top-out", required=True)
     parser.add_argument("--partition-out", required=True)
@@ -87,11 +87,13 @@ def main():
     width, height, pins = parse_lef_pins(args.partition_lef, "lane_partition")
     if not partitions:
         sys.exit("power_sources: no lane_partition in " + args.def_file)
-    rows = []
-    y = args.row_offset
-    while y * units < die[3]:
-        rows.append(round(y * units))
-        y += args.row_pitch
+    rows = {}
+    for item in args.rows:
+        net, spacing = item.split("=")
+        offset, pitch = (float(value) for value in spacing.split(":"))
+        rows[net] = [round((offset + pitch * index) * units) for index in range(int((die[3] / units - offset) // pitch) + 1)]
+    if sorted(rows) != ["VDD", "VSS"]:
+        sys.exit("power_sources: --rows must give VDD and VSS")
 
     # TOP
     top = {}
@@ -99,12 +101,13 @@ def main():
         if not wires.get(net):
             sys.exit(f"power_sources: {net} has no M7 wires")
         top[net] = [("M7", x / units, row / units) for x, low, high in sorted(wires[net])
-                    for row in rows if low <= row <= high]
+                    for row in rows[net] if low <= row <= high]
     extra = [f"macro_mw = {{ {', '.join(f'{name} = {value}' for name, value in (item.split('=') for item in args.macro_mw))} }}"] \
         if args.macro_mw else []
-    comment = [f"The chip's M8 straps cross our M7 supply wires every {number(args.row_pitch)} um, from",
-               f"y = {number(args.row_offset)} um, and join each wire there: {len(top['VDD'])} VDD and "
-               f"{len(top['VSS'])} VSS feed points."]
+    comment = ["The chip's M8 straps cross our M7 supply wires and join each wire there:"]
+    for net, item in zip(("VDD", "VSS"), sorted(args.rows)):
+        offset, pitch = item.split("=")[1].split(":")
+        comment.append(f"{net} every {pitch} um from y = {offset} um, {len(top[net])} feed points.")
     open(args.top_out, "w").write(table(top, comment, extra))
 
     # PARTITION
