@@ -341,6 +341,19 @@ foreach key [lsort [dict keys $arrivals]] {
     $early $late $skew {*}$limits]
 }
 
+# PARTITION CLOCK PINS
+# A copy's own constraints take its clock pins as driven at one time, so
+# the top's arrivals at them are listed for each copy.
+set pin_table [format "%-12s %-10s %-12s %10s %10s" instance pin clock early late]
+foreach partition $partitions {
+  set instance [get_full_name $partition]
+  foreach pin [lsort [lmap pin [get_pins -quiet $instance/*clk] {get_full_name $pin}]] {
+    dict for {clock times} [flat::arrivals [get_pins $pin]] {
+      append pin_table \n [format "%-12s %-10s %-12s %10.1f %10.1f" $instance [file tail $pin] $clock {*}$times]
+    }
+  }
+}
+
 # REPORT
 set file [open $report w]
 puts $file "$level, $mode mode, $corner corner, flat"
@@ -356,26 +369,39 @@ puts $file "CLOCK ARRIVALS (ps)"
 puts $file "Insertion is the latest late arrival at a register clock pin; skew is the spread of the middle of early"
 puts $file "and late over the clock's registers. Earliest is the earliest early arrival.\n"
 puts $file $clock_table\n
+if {[llength $partitions]} {
+  puts $file "PARTITION CLOCK PINS (ps)"
+  puts $file "The arrival of each clock's rising edge at each copy's clock pins, early and late.\n"
+  puts $file $pin_table\n
+}
 
-# The worst failing ends of each check, then the worst path of each group.
+# The worst failing ends of each check in each place, so that a few ends
+# inside the partitions are not hidden behind many at the ports; then the
+# worst path of each group.
 foreach {delay check} {max setup min hold} {
   if {[info exists flat::failing($delay)]} {
     set ends [lsort -real -index 0 $flat::failing($delay)]
-    set places {ports 0 top 0 partitions 0}
+    set places {ports {} top {} partitions {}}
     foreach end $ends {
       set name [lindex $end 1]
       if {[llength [get_ports -quiet $name]]} {
-        dict incr places ports
+        dict lappend places ports $end
       } elseif {[regexp {^u_lane\d+/} $name]} {
-        dict incr places partitions
+        dict lappend places partitions $end
       } else {
-        dict incr places top
+        dict lappend places top $end
       }
     }
-    puts $file "FAILING $check ENDS, [llength $ends]: [dict get $places ports] at ports, [dict get $places top] in the top,\
-      [dict get $places partitions] inside the partitions; the worst 100 (slack, end, start)"
-    foreach end [lrange $ends 0 99] {
-      puts $file [format "%10.1f %s %s" {*}$end]
+    puts $file "FAILING $check ENDS, [llength $ends]: [llength [dict get $places ports]] at ports,\
+      [llength [dict get $places top]] in the top, [llength [dict get $places partitions]] inside the partitions"
+    foreach {place where} {ports "at ports" top "in the top" partitions "inside the partitions"} {
+      set found [dict get $places $place]
+      if {[llength $found]} {
+        puts $file "the worst [expr {min([llength $found], 50)}] $where (slack, end, start)"
+        foreach end [lrange $found 0 49] {
+          puts $file [format "%10.1f %s %s" {*}$end]
+        }
+      }
     }
     puts $file ""
   }
