@@ -100,6 +100,7 @@ flat-timing-selftest: $(FLAT_VIEWS)/lane_partition_ss.spef
 	@echo "baseline: passed"
 	$(call flat_fails,setup,FLAT_OVERLAY=$(FLAT_CASES)/setup_miss.sdc,FAIL lane_partition func SS core_clk: setup WNS)
 	$(call flat_fails,hold,FLAT_OVERLAY=$(FLAT_CASES)/hold_miss.sdc,FAIL lane_partition func SS lane_clk: hold WNS)
+	$(call flat_fails,bound,FLAT_OVERLAY=$(FLAT_CASES)/bound_miss.sdc,FAIL lane_partition func SS (unclocked): setup WNS)
 	$(call flat_fails,limits,FLAT_LIMITS="$$(cat $(FLAT_CASES)/tight_limits.txt)",FAIL lane_partition SS lane_clk: skew)
 	grep -q "FAIL lane_partition SS core_clk: insertion" $(FLAT_TEST_DIR)/limits.log
 	$(call flat_fails,idle_clock,FLAT_OVERLAY=$(FLAT_CASES)/idle_clock.sdc,idle_clk has no setup or no hold path end)
