@@ -38,15 +38,19 @@ set_output_delay {*}$outside -max 2500 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # FUNCTIONAL PORTS
-# The tester holds them while it shifts. They keep the scan ports' budget,
-# so that no register input is left without one.
+# The tester holds the inputs while it shifts. They keep the scan ports'
+# budget, so that no register input is left without one.
 set held_inputs [get_ports {lane*_valid lane*_data[*] fab_rst_n ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
 set_input_delay {*}$outside -max 2500 $held_inputs
 set_input_delay {*}$outside -min 0 $held_inputs
 
 set held_outputs [get_ports {dec*_valid dec*_data[*] ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
-set_output_delay {*}$outside -max 2500 $held_outputs
-set_output_delay {*}$outside -min 0 $held_outputs
+# The tester does not strobe these outputs while the chains shift, so they
+# have no window to meet and no hold check. They are bounded like the
+# asynchronous pins instead. A window from the mean scan_clk arrival would
+# also differ between our own registers and the flat design, whose mean
+# takes in the partitions' registers.
+set_max_delay -ignore_clock_latency 1000 -to $held_outputs
 
 # RESETS
 # The reset pins stay asynchronous in shift and reach only the reset
