@@ -92,7 +92,10 @@ set_false_path -hold -from [get_ports scan_in*]
 set_max_delay -ignore_clock_latency 1000 -to [get_ports scan_out*]
 
 # A partition's scan inputs are deselected in functional mode too, so the
-# hop of a chain into a partition is bounded here and timed in shift.
+# hop of a chain into a partition is bounded here and timed in shift. Hold
+# does not apply: make equivalence proves the placed partition equal to its
+# RTL with its scan inputs left free and scan_en at 0, so these pins change
+# no register or output of it in this mode.
 set partition_scan_inputs [get_pins u_lane*/scan_in*]
 set_max_delay -ignore_clock_latency 1000 -to $partition_scan_inputs
 set_false_path -hold -to $partition_scan_inputs
