@@ -273,18 +273,17 @@ detailed_placement
 # core_clk pins at the same time. Its core_clk pin hangs on our core tree
 # behind the core mux, while its scan_clk pin is a leaf of the short
 # scan_clk tree. Each partition's scan_clk pin gets a chain of buffers
-# beside it until the gap between the two pins falls under 5 ps, split
-# evenly between the two corners as for the fabric clock.
+# beside it while the pin leads its core_clk pin by more than 40 ps at the
+# fast corner, where hold binds. Routing then adds 2 to 15 ps on the scan
+# side, which leaves a lead of 15 to 25 ps: the paths from the core tree
+# into the partition's lane trees, a lane reset's removal among them, need
+# that lead, and those back to the core tree have the margin to give it.
 proc scan_gap {partition} {
   set_mode shift
-  set gap 0.0
-  foreach scene {shift_slow shift_fast} {
-    set core [tcl::mathop::+ {*}[clock_arrival $scene [get_clocks scan_clk] [get_pins $partition/core_clk]]]
-    set scan [tcl::mathop::+ {*}[clock_arrival $scene [get_clocks scan_clk] [get_pins $partition/scan_clk]]]
-    set gap [expr {$gap + ($core - $scan) / 4}]
-  }
+  set core [tcl::mathop::+ {*}[clock_arrival shift_fast [get_clocks scan_clk] [get_pins $partition/core_clk]]]
+  set scan [tcl::mathop::+ {*}[clock_arrival shift_fast [get_clocks scan_clk] [get_pins $partition/scan_clk]]]
   set_mode func
-  return $gap
+  return [expr {($core - $scan) / 2}]
 }
 
 foreach inst [$block getInsts] {
@@ -294,14 +293,14 @@ foreach inst [$block getInsts] {
   set partition [$inst getName]
   set location [lmap value [lrange [[$inst findITerm scan_clk] getAvgXY] 1 2] {expr {double($value) / $dbu}}]
   set delays 0
-  while {[scan_gap $partition] > 5.0 && $delays < 40} {
+  while {[scan_gap $partition] > 40.0 && $delays < 40} {
     set delay [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $partition/scan_clk] \
       -location $location -buffer_name scan_clock_delay -net_name scan_clock_delay]
     set delay [$block findInst [get_full_name $delay]]
     lappend fixed [$delay getName] [[[$delay findITerm Y] getNet] getName]
     incr delays
   }
-  puts [format "cts: %s scan_clk pin behind %d delay buffers, %.1f ps before its core_clk pin" $partition $delays [scan_gap $partition]]
+  puts [format "cts: %s scan_clk pin behind %d delay buffers, %.1f ps before its core_clk pin at the fast corner" $partition $delays [scan_gap $partition]]
 }
 set_dont_touch $fixed
 detailed_placement
