@@ -2,49 +2,151 @@
 Pingo-DIL integration notes
 ===========================
 
-Pingo-DIL comes to chip integration as one hard block, ``pingo_dil``, of 536 x 179 um in ASAP7. It stands between the eight lane equalizers on its south side and the four inner decoders on its north side, with its register interface on the west side towards the fabric. The chip carries four copies, each with its own marker pattern. Inside, eight copies of the hardened ``lane_partition`` stand along the south edge, and the top holds the 16 SRAMs, the crossbar and the registers. The decoder ports have no back-pressure and the AHB-Lite slave has no wait states. The ports, their budgets and the registers are in the interface document.
+Pingo-DIL comes to chip integration as one hard block, ``pingo_dil``, of 521.856 x 174.96 um in ASAP7. It stands between the eight lane equalizers on its south side and the four inner decoders on its north side, with its register interface on the west side towards the fabric. The chip carries four copies, each with its own marker pattern. Inside, eight copies of the hardened ``lane_partition`` stand along the south edge, and the top holds the 16 register files, the crossbar and the registers. The decoder ports have no back-pressure and the AHB-Lite slave has no wait states. The ports and the registers are specified in the interface document.
+
+The figures in these notes are those of the release run: the partition's layout of commit 7a4cb0f and the top's layout of commit 94ae19d, signed off at commit 5077a94. Each table names its source. The block is not signed off (see What is not signed off).
 
 Clocks
 ======
 
-.. list-table::
+.. list-table:: Clock pins and the insertion behind them (release run, flat timing across the hierarchy, ``make clock-hierarchy``)
    :header-rows: 1
-   :widths: 18 14 30 38
+   :widths: 14 12 22 13 13 13 13
 
    * - Pin
      - Frequency
      - Source
-     - What the block needs
+     - Registers
+     - Insertion SS
+     - Insertion FF
+     - Skew SS / FF
    * - ``core_clk``
      - 1.0 GHz
      - core PLL
-     - enters at the middle of the north edge
+     - 6,575
+     - 421.4 ps
+     - 259.2 ps
+     - 49.4 / 39.0 ps
+   * - ``core_clk``, register files
+     -
+     -
+     - 16
+     - 350.2 ps
+     - 208.0 ps
+     - 46.4 / 24.9 ps
    * - ``fab_clk``
      - 500 MHz
      - chip clock generator, ``core_clk`` divided by two
-     - rising edges aligned with those of ``core_clk``, because the block times the paths between the two clocks both ways
+     - 269
+     - 417.4 ps
+     - 240.3 ps
+     - 3.6 / 5.1 ps
    * - ``lane_clk0`` to ``lane_clk7``
      - 830.08 MHz +/-100 ppm
      - clock recovery of each lane
-     - the lane's data on the same clock from its equalizer, which stands next to the south edge
-   * - ``scan_clk``
+     - 2,845 each
+     - 317.6 to 340.5 ps
+     - 187.5 to 201.0 ps
+     - 10.3 / 9.1 ps
+   * - ``scan_clk``, in shift
      - 100 MHz
      - tester
-     - shift only
+     - 29,604
+     - 735.8 ps
+     - 421.3 ps
+     - 175.7 / 101.4 ps
 
-The AHB ports are timed against ``fab_clk`` at the block's boundary, not against ``core_clk``. Inside the block the fabric tree is matched to the core tree, so the edges must arrive aligned at the two pins. The block takes the lane clocks as asynchronous to each other and to the core clock. The deskew assumes that all eight lanes come from one transmitter and carry the same symbol rate on average. A lasting rate difference between lanes ends in repeated deskew errors.
+Insertion is the latest arrival at a register's clock pin from the block's pin, through the partitions where their registers lie. The core and lane insertions meet the specification's 600 ps and 350 ps, and their skews its 100 ps and 80 ps.
 
-A lane clock may stop. The block then reports the lane's clock as absent in CLOCK_STATUS, holds the lane in reset and stops delivering rows until the clock is back and the lanes have realigned.
+``fab_clk`` and ``core_clk``
+----------------------------
+
+The block times the paths between ``core_clk`` and ``fab_clk`` both ways as one synchronous pair, with the rising edges of the two aligned at our pins. Inside, twelve delay buffers at the fabric root match the fabric tree to the core tree at the registers that face each other. The chip clock generator must deliver the rising edge of ``fab_clk`` at our pin within this window around the rising edge of ``core_clk``:
+
+.. list-table:: Allowed offset of ``fab_clk`` against ``core_clk`` at the pins (release run, own timing sessions on the sign-off's data)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Corner
+     - ``fab_clk`` early by at most
+     - ``fab_clk`` late by at most
+     - Bound by
+   * - SS
+     - 156.3 ps
+     - 27.1 ps
+     - hold, both ways
+   * - TT
+     - 93.4 ps
+     - 15.5 ps
+     - hold, both ways
+   * - FF
+     - 53.4 ps
+     - 9.3 ps
+     - hold, both ways
+
+An early ``fab_clk`` takes from the hold slack of the 39 paths from the register file into the core, a late one that of the 104 paths from the core into the register file. Setup on the same paths leaves 254.1 ps and 368.2 ps at SS, so hold binds at every corner, and the window is 53.4 ps early to 9.3 ps late. The divider's own clock-to-output must therefore be balanced on the ``core_clk`` side.
+
+The lane clocks and the lane data
+---------------------------------
+
+The lane ports' budget counts from the mean clock arrival at the lane registers, all of which sit inside the partitions. For ``lane_clk2`` that mean lies 290.2 ps after the edge at our pin at SS and 176.7 ps at FF (early arrivals). The equalizer's data may therefore change no earlier than the mean arrival at our lane registers, and its launch clock must be matched to our lane insertion. Counted from the edge at our pin instead, hold at the lane pins would miss by about 175 ps at SS and 115 ps at FF, the top's own sign-off figures. The lane-pin record in ``runs/`` works one pin through.
+
+A lane clock may stop. The block then reports the lane's clock as absent in CLOCK_STATUS, holds the lane in reset and stops delivering rows until the clock is back and the lanes have realigned. The block takes the lane clocks as asynchronous to each other and to the core clock. The deskew assumes that all eight lanes come from one transmitter and carry the same symbol rate on average. A lasting rate difference between lanes ends in repeated deskew errors.
+
+Port budgets
+============
+
+.. list-table:: Port budgets as met (release run; top sign-off unless named)
+   :header-rows: 1
+   :widths: 24 12 18 23 23
+
+   * - Ports
+     - Clock
+     - Delay, max / min
+     - Setup slack, SS
+     - Hold slack, worst corner
+   * - ``laneI_valid``, ``laneI_data``
+     - ``lane_clkI``
+     - input 540 / 0 ps
+     - +513.7 ps against the partition's views (estimate)
+     - +121.9 ps at SS flat, see below
+   * - ``decP_valid``, ``decP_data``
+     - ``core_clk``
+     - output 500 / 0 ps
+     - +87.6 ps
+     - +47.6 ps (FF)
+   * - AHB inputs and ``fab_rst_n``
+     - ``fab_clk``
+     - input 1,100 / 0 ps
+     - +148.2 ps
+     - +15.3 ps (FF)
+   * - AHB outputs
+     - ``fab_clk``
+     - output 1,100 / 0 ps
+     - +431.9 ps
+     - +95.3 ps (FF)
+   * - ``core_rst_n``, ``laneI_rst_n``
+     - none
+     - at most 1,000 ps to the synchronizers
+     - recovery +647.5 ps (``core_rst_n``)
+     - not timed
+   * - ``scan_in``, ``scan_out``, in shift
+     - ``scan_clk``
+     - 2,500 / 0 ps
+     - +1,916.2 ps (estimate, partition views)
+     - +5.0 ps (FF)
+
+Every delay counts from the mean clock arrival at the registers behind the port, the minimum delays being 0. At the top, the lane ports' registers lie inside the partitions, where the top's sign-off cannot see them, so their figures there rest on the partition's views. The lane pins' hold comes from flat timing of our own with the ingress registers in view (worst of the 1,032 pins, ``lane2_valid``), and the top's sign-off lists them as missed (see What is not signed off).
 
 Resets and sequencing
 =====================
 
-* ``core_rst_n`` and ``laneI_rst_n`` are asynchronous and active low. They may be asserted and released at any time, also while the clock of the domain is stopped. The minimum pulse is given in the specification.
-* ``fab_rst_n`` is HRESETn. It may be asserted at any time but must be released on a ``fab_clk`` edge within the AHB input budget, because the block uses it directly as a synchronous reset.
+* ``core_rst_n`` and ``laneI_rst_n`` are asynchronous and active low. They may be asserted and released at any time, also while the clock of the domain is stopped. A pulse lasts at least 8 cycles of the slowest running clock among the domains that it resets, 9.64 ns with the lanes at line rate.
+* ``fab_rst_n`` is HRESETn. It may be asserted at any time but must be released on a ``fab_clk`` edge within the AHB input budget, because the block uses it directly as a synchronous reset. A pulse lasts at least 16 ns.
 
 No order between the resets is required. A bring-up runs as follows:
 
-#. Hold the resets low while the clocks start.
+#. Hold the resets low while the clocks start, with ``scan_mode`` and ``scan_en`` low and ``scan_clk`` idle.
 #. Release ``core_rst_n``, ``fab_rst_n`` and the lane resets in any order.
 #. Write MARKER0 to MARKER3, THRESHOLD and FRAME_LEN.
 #. Write 0xFF to LANE_ENABLE.
@@ -54,12 +156,12 @@ After a core reset alone, no software action is needed. The registers keep their
 
 DESKEW_ERROR and the lock-loss counts in LANE_STATUS show whether and how often the lanes have lost lock or realigned.
 
-Pin sides
-=========
+Pins
+====
 
-.. list-table::
+.. list-table:: Pins by edge (release run, the top's DEF; x from the block's west edge, y from its south edge)
    :header-rows: 1
-   :widths: 12 58 15 15
+   :widths: 10 44 34 12
 
    * - Edge
      - Pins
@@ -67,65 +169,116 @@ Pin sides
      - Count
    * - south
      - ``lane_clkI``, ``laneI_rst_n``, ``laneI_valid``, ``laneI_data[127:0]``
-     - under partition I
+     - under partition I, x = 8.508 + 65.088 I to 57.708 + 65.088 I um, on M5
      - 8 x 131
    * - north
      - ``decP_valid``, ``decP_data[255:0]``
-     - above columns 2P and 2P+1
+     - above columns 2P and 2P+1 (port 0 from x = 6.732 um, port 3 up to 515.1 um), on M5
      - 4 x 257
    * - north
-     - ``core_clk``, ``core_rst_n``
-     - middle
-     - 2
+     - ``core_clk``, ``core_rst_n``, ``scan_clk``, ``scan_mode``, ``scan_en``
+     - the middle, x = 256.0 to 256.3 um, on M5
+     - 5
    * - north
-     - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[135:0]``, ``scan_out[135:0]``
-     - above each column
-     - 275
+     - ``scan_in[16I+K]``, ``scan_out[16I+K]`` (K = 0 to 15)
+     - above column I, the inputs near the column's middle and the outputs near its end towards the die's centre, on M5
+     - 256
+   * - north
+     - ``scan_in[135:128]``, ``scan_out[135:128]``
+     - spread along the edge, on M5
+     - 16
    * - west
      - ``fab_clk``, ``fab_rst_n`` and the AHB-Lite ports
-     - beside the register file
+     - y = 110.0 to 174.2 um, beside the register file, on M4
      - 95
    * - east
      - none
      -
      -
 
-Partition I spans x = 6 + 67I to 61 + 67I um from the block's west edge, so lane I's pins lie within that span.
-
 Floorplan
 =========
 
-The eight partitions stand in a row along the south edge, and the band above them holds the top's logic and its 16 register files. The two register files of a bank stand upright on their partition's north edge, the low half of the word on the west with its pins facing east and the high half on the east with its pins facing west. Their pin edges face each other across a 20 um gap that holds the bank's registers.
-
-Earlier floorplans had the files turned R90 and stacked, which blocked less of the band. We gave the turn up for pin access, because the router could reach the turned files' pins only from M5 and left 5,312 markers at them, against 16 upright. The band still routes upright. In the trial global route of the top, the busiest line across the band takes 75% of its horizontal tracks, against 66% on the last build with the files turned. The floorplan changes neither the block's pins nor its M7 reservation.
+The eight partitions, each 53.568 x 108.0 um, stand in a row 2.016 um above the south edge. Partition I spans x = 6.336 + 65.088 I to 59.904 + 65.088 I um, so the channels between them are 11.52 um and the margins at the west and east edges 6.336 um. The band above them, 64.94 um high, holds the top's logic and its 16 register files. The two register files of a bank stand upright two rows above their partition's north edge, the low half of the word on the west with its pins facing east and the high half on the east with its pins facing west. Their pin edges face each other across a 20 um gap that holds the bank's registers.
 
 Routing layers and the M7 reservation
 =====================================
 
-The block routes on M1 to M7 and uses no layer above M7. Every third M7 track over the whole block is left free for the chip's DSP-to-host buses. The block's LEF shows M7 as obstructed except on those tracks, which the chip may route straight across the block. The block's own M7 supply straps keep off them too.
+The block routes on M1 to M7 and uses no layer above M7. M7 has 8,154 vertical tracks over the block, 64 nm apart from x = 0.016 um. Every third of them, from x = 0.144 um on at a pitch of 0.192 um, 2,718 tracks in all, is left free for the chip's DSP-to-host buses over the block's whole height. The block's LEF shows M7 as obstructed except on those tracks, which the chip may route straight across the block. The block's own M7 supply straps keep off them too.
 
 Supply
 ======
 
-The chip feeds VDD and VSS from above onto the block's M7 straps, which run north to south over the whole block and are the block's supply pins. The straps of one net repeat every 19.968 um, the first VDD strap at x = 10.048 um and the first VSS strap at x = 20.032 um from the block's west edge. The block's static IR-drop limit counts from these straps, and the chip's drop down to them belongs to the chip's budget. The top's analysis feeds each strap at points on its first wire, one every 60 um along the strap. Because the track reservation keeps these straps at the minimum width, the chip must drop its supply onto every strap at least that often.
+This section describes the grid of the release run, whose static drop fails (see What is not signed off). The grid is being redesigned, and the section will be refreshed with the new one.
+
+The chip feeds VDD and VSS from above onto the block's M7 straps, which run north to south over the whole block and are its supply pins. Each strap is a bundle of eight minimum-width wires on the free track pairs beside reserved tracks. There are 26 straps of each net, 19.968 um apart, the first VDD strap at x = 10.048 um and the first VSS strap at x = 20.032 um. The block's static IR-drop limit (2.0% at the top, 1.0% in the partitions) counts from these straps, and the chip's drop down to them belongs to the chip's budget.
+
+.. list-table:: Feed points and currents assumed by the top's drop analysis (release run, sign-off's drop analysis)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - feed points, each net
+     - 78, on the first wire of every strap at y = 30, 90 and 150 um
+   * - power of the block
+     - 240.1 mW at 0.7 V, 2.5 mW for each register file
+   * - current, each net
+     - 343.0 mA
+   * - current at a feed point
+     - 4.40 mA on average, 6.96 mA at most
+   * - drop found
+     - 268 mV on VDD (38.3%), 39.0% on VSS
+
+The load is uneven: eight feed points of each net carry under 1.2 mA, two of them none. Because the track reservation keeps the straps at the minimum width, the chip must drop its supply onto every strap at least as often as the analysis assumes.
 
 The block has a single supply domain, with no power switches or level shifters.
 
 The lane partition
 ==================
 
-``lane_partition`` is hardened once and placed eight times in a row along the south edge of the block. Its parameter is fixed in its RTL and never overridden at an instance, so its netlist and layout are the same for every lane. It routes on M1 to M6, takes its supply on its M6 straps where the top's M7 straps cross them, and has its own scan chains, lockup latches and lane clock tree. The chip sees it only inside ``pingo_dil``. Its views are delivered with the block because the block's netlist instantiates it as a macro.
-
-The partition's views count its own lane tree into the hold arcs of its ``lane_data`` and ``lane_valid`` pins, while the lane ports' budget counts from the mean arrival at the ingress registers inside the partition. The top therefore keeps the nets from its lane ports through their port buffers to the partition pins out of every repair, and hold on these pins is judged by flat timing across the hierarchy.
+``lane_partition`` is hardened once and placed eight times. Its parameter is fixed in its RTL and never overridden at an instance, so its netlist and layout are the same for every lane. It routes on M1 to M6, takes its supply on its M6 straps where the top's M7 straps cross them, and has its own scan chains, lockup latches and lane clock tree. The chip sees it only inside ``pingo_dil``. Its views are delivered with the block because the block's netlist instantiates it as a macro. It has 131 pins on its south edge (the lane) and 212 on its north edge (core clock and reset, words, configuration bus, status and scan).
 
 Scan
 ====
 
-* In shift, ``scan_mode`` and ``scan_en`` are both 1 and ``scan_clk`` runs at up to 100 MHz. ``scan_mode`` selects ``scan_clk`` at every clock root of the block, and ``scan_en`` opens every clock gate.
-* The block has 136 chains of at most 300 flops. The 128 chains that pass through the partitions have their pins above their column. The other 8 hold only top flops.
-* The flow writes the chain map with the hand-off views: which ``scan_in`` feeds which ``scan_out``, and each chain's length.
-* Lockup latches stand inside the block wherever a chain changes clock tree.
-* The block is timed in two modes, functional and shift. A capture with ``scan_en`` low on ``scan_clk`` is not among them.
+* The tester sets ``scan_mode`` to 1 for the whole test and 0 for mission mode. ``scan_mode`` drives plain clock muxes at every clock root, so it may change only while ``scan_clk`` and the functional clocks are stopped.
+* In shift, ``scan_en`` is 1 and ``scan_clk`` runs at up to 100 MHz, while the functional inputs are held. ``scan_en`` also opens every clock gate.
+* A capture is a ``scan_clk`` pulse with ``scan_en`` low. It is timed only through the D-pin checks of the shift mode, at the shift clock's period.
+
+.. list-table:: Scan chains (release run, the flow's chain report and ``make scan-shift``)
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Chains
+     - Count
+     - Content
+   * - ``scan_in[16I+K]`` to ``scan_out[16I+K]``
+     - 128
+     - 25 to 36 top flops on the core tree, then chain K of partition I (199 or 200 flops), 236 flops at most
+   * - ``scan_in[135:128]`` to ``scan_out[135:128]``
+     - 8
+     - 33 or 34 top flops on the fabric tree
+   * - inside each partition
+     - 16
+     - 3,191 flops, 30 DLLx1 lockup latches, one where a chain enters the lane tree and one at its tail
+
+The top holds 3,922 flops in chains and has no lockup latch, because every change of tree lies inside a partition. A full load takes 236 shifts, 2.36 us at 100 MHz. ``make scan-shift`` flushed all 136 chains of the release layout through the partitions. The flow writes the chain map with the hand-off views: which ``scan_in`` feeds which ``scan_out``, and each chain's length.
+
+What is not signed off
+======================
+
+The block has no SIGNOFF PASS at either level. At the release run:
+
+* The top misses setup at SS on 12 crossbar paths from a bank's read register to a decoder port register at the far end of the die, by up to 31.3 ps (flat, 24.3 ps).
+* The top's static drop is 38.3% on VDD and 39.0% on VSS against 2.0%.
+* The clock muxes' select pins see 0.383 ns of slew against 0.32 ns.
+* The top's sign-off reports hold misses on all 1,032 lane pins, -174.8 ps at SS and -115.6 ps at FF in func. They are listed as a limit of the command (the budget counts from the lane clock pins), and flat timing meets them (see The lane clocks and the lane data).
+* The partition's last whole sign-off run predates the testbench that catches its mutants, so the top's check of its levels stays open.
+* Flat timing in shift misses hold at the decoder outputs' budget (up to -68.0 ps at SS) and at two ends inside the partitions at FF.
+* LVS and DRC pass on the GDS that the corrected merge writes, not on the release's own GDS.
+
+Not run at all: timing of the capture pulse as a mode of its own, and any timing of the register files beyond their typical-only view, whose figures are estimates.
 
 Hand-off views
 ==============
@@ -139,7 +292,7 @@ The Makefile builds the views of both levels from a clean checkout.
    * - View
      - Content
    * - GDS
-     - layout of ``pingo_dil`` with the partition and the SRAM layouts merged in, and the layout of ``lane_partition`` alone
+     - layout of ``pingo_dil`` with the partition and the register file layouts merged in, and the layout of ``lane_partition`` alone
    * - LEF
      - abstract of ``pingo_dil`` with its pins, its M7 supply straps and its obstructions, and the abstract of ``lane_partition``
    * - Liberty
@@ -151,4 +304,4 @@ The Makefile builds the views of both levels from a clean checkout.
    * - SDC
      - constraints of both levels for the functional and the shift mode
 
-The SRAM's timing view is typical only, so every timing figure of these views that passes through an SRAM is an estimate.
+The register file's timing view is typical only, so every timing figure of these views that passes through a register file is an estimate.
