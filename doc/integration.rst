@@ -109,7 +109,7 @@ Port budgets
      - ``lane_clkI``
      - input 540 / 0 ps
      - +513.7 ps against the partition's views (estimate)
-     - +121.9 ps at SS flat, see below
+     - +65.4 ps (FF), flat, see below
    * - ``decP_valid``, ``decP_data``
      - ``core_clk``
      - output 500 / 0 ps
@@ -136,7 +136,7 @@ Port budgets
      - +1,916.2 ps (estimate, partition views)
      - +5.0 ps (FF)
 
-Every delay counts from the mean clock arrival at the registers behind the port, the minimum delays being 0. At the top, the lane ports' registers lie inside the partitions, where the top's sign-off cannot see them, so their figures there rest on the partition's views. The lane pins' hold comes from flat timing of our own with the ingress registers in view (worst of the 1,032 pins, ``lane2_valid``), and the top's sign-off lists them as missed (see What is not signed off).
+Every delay counts from the mean clock arrival at the registers behind the port, the minimum delays being 0. At the top, the lane ports' registers lie inside the partitions, where the top's sign-off cannot see them, so their figures there rest on the partition's views. The lane pins' hold comes from flat timing of our own with the ingress registers in view (worst of the 1,032 pins, +121.9 ps at SS and +65.4 ps at FF), and the top's sign-off lists them as missed (see What is not signed off).
 
 Resets and sequencing
 =====================
