@@ -16,22 +16,25 @@ Levels
    * - Level
      - Module
      - Copies
-     - Planned cells
+     - Placed cells
      - Contents
    * - partition
      - ``lane_partition``
      - 8
-     - 24,000
+     - 22,029
      - ingress register, marker correlator, lock control, word aligner, marker removal, asynchronous FIFO, configuration copy, lane clock monitor, lane clock mux
    * - top
      - ``pingo_dil``
      - 1
-     - 18,000 own cells
+     - 26,147 own cells
      - write stage and deskew, read scheduler, 8 banks of 2 SRAMs, crossbar, decoder port registers, AHB-Lite register file, configuration sweep, core and fabric clock muxes
 
-The cell counts are planning figures and will be replaced by the first synthesis.
+The placed counts are those of the release layouts (the partition's of commit 7a4cb0f, the top's of commit 94ae19d, from ``make layout-targets``), standard cells without fillers, decaps and taps. The block holds 8 x 22,029 + 26,147 = 202,379 placed cells and 16 register files, 3.6% under the 210,000 that we planned.
 
-The partition has one sizing parameter, ``OFFSETS_PER_CYCLE`` (N, 8 to 32, default 32), the number of marker offsets that the correlator tests per lane cycle. It is set once from the first synthesis and never overridden at an instance, so the hardened partition is exactly its RTL. No other parameter of ``lane_partition`` is overridden either.
+* With ``OFFSETS_PER_CYCLE`` at its maximum of 32, the partition has 22,029 cells, 8% under the planned 24,000, and we plan it at 22,000 from here on. Synthesis gave 17,509. Layout added 2,633 hold buffers, 1,434 repair buffers, 338 port buffers, 161 clock buffers and 30 lockup latches.
+* The top has 26,147 own cells, 45% over the planned 18,000, and we plan it at 26,000. Of these, 12,917 are the logic and registers of synthesis, 8,316 repair buffers, 2,379 port buffers, 1,161 hold buffers and 338 clock tree cells. Of its 1,036 tie cells, 1,024 hold the register files' write masks at one.
+
+The partition has one sizing parameter, ``OFFSETS_PER_CYCLE`` (N, 8 to 32, default 32), the number of marker offsets that the correlator tests per lane cycle. It is 32 and never overridden at an instance, so the hardened partition is exactly its RTL. No other parameter of ``lane_partition`` is overridden either.
 
 The memories are the platform's ``fakeregfile_128x64`` macros. Each is a two-port memory (write port on ``wclk``, read port on ``rclk``) of 128 words of 64 bits, 8.36 x 33.6 um, with its pins on the left edge in M4. The platform's Verilog model has the wrong ports, so we keep our own model with exactly the LEF pins. Every macro sits behind the wrapper ``sram_128x64``. A bank is two macros side by side. Macro 0 holds symbols 0 to 15 of a word (bits 63:0) and macro 1 holds symbols 16 to 31 (bits 127:64), so a bank holds 128 words of 128 bits. The write mask is tied to all ones.
 
@@ -299,14 +302,14 @@ The first access after each reset must work:
 Floorplan
 =========
 
-The first numbers below come from planning and will be replaced by the first synthesis.
+The figures below are those of the release layouts (the partition's of commit 7a4cb0f, the top's of commit 94ae19d). ``make layout-targets`` holds each layout to them.
 
 Partition
 ---------
 
-A partition holds 24,000 cells at about 0.145 um2 each. The figure is high for ASAP7 because the correlator's XOR cells and full adders (see Marker correlator) and the 2,100 scan flops take 2,100 um2 alone. That is 3,480 um2 of cells, or 6,000 um2 at 58% utilization. Twice as tall as wide gives 55 x 110 um (6,050 um2).
+The partition's outline comes from its first synthesis, 17,446 cells in 2,755 um2. The floorplan counts each flop at the area of the scan flop that replaces it and plans in the 6% that port buffers and placement repair add. At the specification's 58% and twice as tall as wide, that gives 53.568 x 108.0 um, a height over width of 2.016. The release layout has 3,390.8 um2 of cells, 57.8% of the core at placement and 62.3% when finished, after the clock trees and hold repair.
 
-The partition's pins are on two edges. The south edge carries the lane clock, reset, valid and 128 data pins (131 pins, one per 0.42 um). The north edge carries the core clock and reset, the word output (130), the configuration bus (37), the status (8) and scan (35), 212 pins at one per 0.26 um. Both fit easily on the 0.048 um M5 track pitch.
+The partition's pins are on two edges. The south edge carries the lane clock, reset, valid and 128 data pins (131 pins, one per 0.41 um). The north edge carries the core clock and reset, the word output (130), the configuration bus (37), the status (8) and scan (35), 212 pins at one per 0.25 um. Both fit easily on the 0.048 um M5 track pitch.
 
 Die
 ---
@@ -318,31 +321,29 @@ Die
    * - Item
      - um
    * - west margin
-     - 6
-   * - eight partitions of 55
-     - 440
-   * - seven channels of 12
-     - 84
+     - 6.336
+   * - eight partitions of 53.568
+     - 428.544
+   * - seven channels of 11.52
+     - 80.64
    * - east margin
-     - 6
+     - 6.336
    * - die width
-     - 536
-   * - die height, a 3:1 outline
-     - 179
+     - 521.856
+   * - die height, width over height 2.983
+     - 174.96
    * - partition inset from the south edge
-     - 2
-   * - top band above the partitions (179 - 2 - 110)
-     - 67
+     - 2.016
+   * - band above the partitions (174.96 - 2.016 - 108.0)
+     - 64.944
 
-The channels are at the specification's limit of 12 um. The partition pitch is 67 um.
+A partition's west edge falls on a common step of the M3, M5 and M7 pitches, 0.576 um, so that its pins lie on the top's tracks. The channel is the largest multiple of that step within the specification's 12 um, 11.52 um, and the margins the smallest above 6 um. The partition pitch is 65.088 um, so partition I spans x = 6.336 + 65.088 I to 59.904 + 65.088 I um. The height is a third of the width, rounded to a common step of the row height and the M4 pitch (2.16 um).
 
-The first synthesis replaced these numbers. The partition has 17,446 cells in 2,755 um2. Its floorplan counts each flop at the area of the scan flop that replaces it and plans in the 6% that port buffers and placement repair added, which gives 53.568 x 108.0 um and 58.4% at placement (63.0% in the finished layout, after the clock trees and hold repair). The die is then 521.856 x 174.96 um, 2.98 times as wide as tall, with channels of 11.52 um and the partitions 2.016 um in from the south edge.
+Bank I's two macros stand upright two rows above partition I's north edge, at y = 110.592 um, centred on the column. The macro with symbols 0 to 15 (bits 63:0) stands on the west with its pin edge facing east (MY). The macro with symbols 16 to 31 (bits 127:64) stands on the east with its pin edge facing west (R0). The gap between the two pin edges is 20 um and holds rows for the bank's write, address and read registers and the lane's unread count. The rows keep 2 um clear of a macro's long edges, which leaves 16 um of rows in the gap, and two rows clear of its ends. Each macro is moved up by less than an M4 pitch so that its pins lie on the M4 tracks, and every pin is reached along its own M4 track. Above the pair, the rest of the band holds the crossbar and the decoder port registers under their pins. The AHB slave and register file sit at the west end of the band, next to their pins.
 
-Bank I's two macros stand upright on partition I's north edge, centred on the column. The macro with symbols 0 to 15 (bits 63:0) stands on the west with its pin edge facing east (MY). The macro with symbols 16 to 31 (bits 127:64) stands on the east with its pin edge facing west (R0). The gap between the two pin edges is 20 um and holds rows for the bank's write, address and read registers and the lane's unread count. The rows keep 2 um clear of a macro's long edges, which leaves 16 um of rows in the gap, and two rows clear of its ends. Each macro is then moved up by less than an M4 pitch so that its pins lie on the M4 tracks, and every pin is reached along its own M4 track. Above the pair, the rest of the band holds the crossbar and the decoder port registers under their pins. The AHB slave and register file sit at the west end of the band, next to their pins.
+Earlier floorplans had the macros turned R90 and stacked (see Crossbar cut and the M6/M7 plan), and we gave the turn up for pin access. Turned, every pin had to be reached from M5, and the via's landing on M4 came within the spacing of the macro's own M4 supply stripes, which end 24 nm inside the pins. The router left 5,312 markers with the macros turned and 16 with them upright on the partitions' edge, each at a macro's lowest pin. Two rows higher it leaves none.
 
-Earlier floorplans had the macros turned R90 and stacked (see Crossbar cut and the M6/M7 plan), and we gave the turn up for pin access. Turned, every pin had to be reached from M5, and the via's landing on M4 came within the spacing of the macro's own M4 supply stripes, which end 24 nm inside the pins. The router left 5,312 markers with the macros turned and 16 with them upright. Each of the 16 lies at a macro's lowest pin, beside the partition's edge.
-
-The top's own cells need little area. At the partition's density its 18,000 cells take about 2,600 um2 in a band of 35,900 um2, of which the 16 macros take 4,500 um2. The band is limited by wiring, not by area.
+The top's own cells need little area. Its 26,147 cells take 3,509.1 um2 in a band of 33,891 um2, of which the 16 macros take 4,494.3 um2. The band is limited by wiring, not by area.
 
 Crossbar cut and the M6/M7 plan
 -------------------------------
@@ -371,7 +372,7 @@ The macros block M1 to M4 over their 33.6 um, so the horizontal tracks across th
      -
      - 2,381
 
-The cut uses 46% of these tracks, and 65% of M4 and M6 alone. For this reason M6 in the band carries only the supply wires that cannot go elsewhere, and the configuration goes as a narrow write bus instead of parallel wires. The M6 supply wires are thin rungs that join the M5 and M7 straps, about 3% of the tracks.
+These counts are the plan's, made on the planning die of 536 x 179 um with a band of 67 um. The built band of 64.944 um has 1,014 M6 tracks instead of 1,046. The cut uses 46% of these tracks, and 65% of M4 and M6 alone. For this reason M6 in the band carries only the supply wires that cannot go elsewhere, and the configuration goes as a narrow write bus instead of parallel wires. The M6 supply wires are thin rungs that join the M5 and M7 straps, about 3% of the tracks.
 
 The plan was to prove the band with a trial global route of the top and to turn the macros R90 if the band stayed above 80% of its tracks. In the first floorplan the macros stood upright side by side and filled the busiest line across the band beyond its tracks. Turned and stacked, a pair blocks M1 to M4 over 16.7 um of the band instead of 33.6 um, so the macros were turned. The turn was later given up for pin access (see Die). Upright again, with the two macros of a bank facing each other across the 20 um gap, the band still routes. Its busiest line takes 75% of the tracks, against 66% on the last build with the macros turned.
 
@@ -408,50 +409,50 @@ The trial route counts the wires that cross a north-south line through the band 
 
 Edges over capacity counts the global router's cell edges that need more tracks than their derated capacity. The derating keeps a quarter of each layer for detailed routing. A dash marks a figure that is not recorded for that route.
 
-Partitions route on M1 to M6. The top routes up to M7, and every third M7 track is left to the chip's DSP-to-host buses. The floorplan script places this as a routing blockage that the top's supply straps respect too. The die is 536 um wide, so M7 has 8,375 tracks (pitch 0.064 um), of which 2,791 are reserved.
+Partitions route on M1 to M6. The top routes up to M7, and every third M7 track is left to the chip's DSP-to-host buses. The floorplan script places this as a routing blockage that the top's supply straps respect too. The die is 521.856 um wide, so M7 has 8,154 tracks (pitch 0.064 um, the first at x = 0.016 um), of which 2,718 are reserved, from x = 0.144 um on at a pitch of 0.192 um.
 
 Clock trees
 ===========
 
-.. list-table::
+.. list-table:: Trees through the hierarchy in functional mode (release run, ``make clock-hierarchy``)
    :header-rows: 1
-   :widths: 18 42 20 20
+   :widths: 18 30 18 34
 
    * - Tree
-     - Insertion budget
-     - Skew
-     - Specification's limit
+     - Insertion, SS and FF
+     - Skew, SS and FF
+     - Specification's limit, and the partition's share
    * - ``core_clk``
-     - trunk to a partition pin at most 350 ps, the partition's own core tree at most 150 ps, 500 ps at every sink
-     - 100 ps
-     - insertion under 600 ps
+     - 421.4 and 259.2 ps
+     - 49.4 and 39.0 ps
+     - insertion under 600 ps, skew 100 ps. The partition's own core tree takes 132.9 ps at SS
    * - ``lane_clkI``
-     - at most 350 ps, aiming at 200 ps
-     - 80 ps
-     - insertion under 350 ps
+     - 317.6 to 340.5 and 187.5 to 201.0 ps
+     - 10.3 and 9.1 ps
+     - insertion under 350 ps, skew 80 ps. The partition's own lane tree takes 240.7 ps at SS
    * - ``fab_clk``
-     - matched to the core tree at the fabric-facing core registers within 30 ps
-     -
-     -
+     - 417.4 and 240.3 ps
+     - 3.6 and 5.1 ps
+     - matched to the core tree at the fabric-facing core registers
 
-``core_clk`` enters at the middle of the north edge. A balanced trunk feeds the top's registers, the SRAM clock pins and the eight partition ``core_clk`` pins. The split leaves 100 ps of margin to the limit. The SRAM clock pins are taken off the tree before clock tree synthesis and joined to the register tree afterwards, tapped early enough that the macro inputs meet hold at FF with the 10% macro derate. The tap is measured after the tree is built (an estimate until then, resting on the typical-only macro view).
+``core_clk`` enters at the middle of the north edge. A balanced tree feeds the top's registers and the eight partition ``core_clk`` pins. The register file clock pins are taken off the tree before clock tree synthesis. Afterwards each file's two pins hang on a BUFx16f tap beside them, fed three levels above the leaf of the nearest register that launches into the file, where the file's inputs meet hold at FF with the 10% macro derate. The files' clock arrives at 350.2 ps at SS and 208.0 ps at FF, and their inputs meet hold by +6.8 ps at FF (an estimate, on the typical-only macro view).
 
-``lane_clkI`` enters at partition I's south edge. ``fab_clk`` enters on the west edge beside the AHB pins. Its insertion is matched to the core tree's because the 2:1 paths are timed both ways.
+``lane_clkI`` enters at partition I's south edge. ``fab_clk`` enters on the west edge beside the AHB pins. Its tree is short, so twelve BUFx2 buffers at its root, on the functional side of the fabric mux, hold it back to the core tree's insertion, because the 2:1 paths are timed both ways. After the tree the fabric registers were clocked 23.5 ps after the core registers that face them at SS and 2.5 ps after at FF.
 
-In shift, a partition's constraints take ``scan_clk`` at its ``scan_clk`` and ``core_clk`` pins at the same time. The ``core_clk`` pin hangs on the top's core tree behind the core mux, while the ``scan_clk`` pin is a leaf of the short ``scan_clk`` tree. Each partition's ``scan_clk`` pin therefore gets a chain of 8 to 11 BUFx2 delay buffers, which brings it within 8 ps of the partition's ``core_clk`` pin at SS and at FF. The build without these buffers missed hold in flat timing on 1,062 ends inside the partitions, by up to 99 ps at SS.
+In shift, a partition's constraints take ``scan_clk`` at its ``scan_clk`` and ``core_clk`` pins at the same time. The ``core_clk`` pin hangs on the top's core tree behind the core mux, while the ``scan_clk`` pin is a leaf of the short ``scan_clk`` tree. Each partition's ``scan_clk`` pin therefore gets a chain of 5 to 11 BUFx2 delay buffers, 60 in all, which bring it within 6.4 ps of the partition's ``core_clk`` pin, averaged over early and late arrival at SS and FF. The build without these buffers missed hold in flat timing on 1,062 ends inside the partitions, by up to 99 ps at SS.
 
 Clock gates are ICG cells behind the wrapper ``clock_gate``, on register groups with a clear enable (FIFO entries, bank write registers, port registers). Their test enable is ``scan_en``.
 
 Scan
 ====
 
-Flops are swapped to SDFH scan flops after the floorplan and stitched by location after global placement.
+Flops are swapped to SDFH scan flops after the floorplan and stitched by location after global placement. The chain lengths below are those of the release layouts.
 
-* A partition has 16 chains of at most 250 flops. At the planned 2,100 flops they hold about 132 each, so the limit allows the partition to grow to 4,000 flops.
-* A chip chain runs through at most 50 top flops of one column and then one partition chain, so it holds at most 300 flops, the specification's limit.
-* The 128 chains through the partitions (8 columns of 16) carry up to 6,400 top flops. The write, SRAM read and port registers alone are 3,092 flops. The top flops beyond that (register file, scheduler) get 8 chains of their own, of at most 300 flops.
-* The block has 136 chains. A full load takes 300 shifts, 3.0 us at 100 MHz.
-* A DLLx1 lockup latch stands wherever a chain passes from one clock tree to another. The latches at a partition's ``scan_in`` and ``scan_out`` sit inside the partition, where its tree is known.
+* A partition has 16 chains of at most 250 flops. Its 3,191 scan flops give 199 or 200 a chain.
+* A chip chain runs through at most 50 top flops of one column and then one partition chain, so it holds at most 300 flops, the specification's limit. The built chains carry 25 to 36 top flops, 236 flops at most.
+* The 128 chains through the partitions (8 columns of 16) carry the top's 3,653 core-tree flops, among them the write, SRAM read and port registers. The 269 flops of the register file, on the fabric tree, get 8 chains of their own of 33 or 34 flops.
+* The block has 136 chains. A full load takes 236 shifts, 2.36 us at 100 MHz.
+* A DLLx1 lockup latch stands wherever a chain passes from one clock tree to another. The only such passes lie inside the partitions, where the trees are known: each of the 15 chains that enter the lane tree has a latch on the core tree where it enters and one on the lane tree at its tail, 30 in a partition. The top has none.
 * No chain ends on a synchronizer's first stage. The asynchronous flops of ``reset_sync`` are not in any chain.
 * ``scan_en`` has its own buffer tree.
 
@@ -472,7 +473,31 @@ The reservation of every third M7 track limits the M7 straps to the minimum widt
 
 The grid's repair of the die's west and east margins, beside the end partitions, leaves M7 straps there in pieces 32 nm apart. These broke M7's line-end rules (24 markers), so the grid script joins the pieces of each strap into one wire.
 
-The partition's analysis places its sources only where the top's M7 straps cross its M6 straps, at the real pitch and offset, and keeps the 1.0% limit. The partition pitch of 67 um is not a multiple of 20 um, so the straps cross each column at a different offset, and a 55 um wide column gets two or three straps of each net. The one hardened partition is therefore analysed with the source pattern of each of the eight columns.
+The partition's analysis places its sources only where the top's M7 straps cross its M6 straps, at the real pitch and offset, and keeps the 1.0% limit. The partition pitch of 65.088 um is not a multiple of the straps' 19.968 um, so the straps cross each column at a different offset, and a 53.568 um wide column gets two or three straps of each net. The one hardened partition is therefore analysed with the source pattern of each of the eight columns.
+
+The release run measured the grid as follows. The top's grid is being redesigned, and this table will be refreshed with the new one.
+
+.. list-table:: Static drop of the release run (sign-off's drop analysis)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Partition
+     - Top
+   * - feed points of each net
+     - at the M7 crossings
+     - 78 (26 straps at y = 30, 90 and 150 um)
+   * - power
+     - \-
+     - 240.1 mW, 343.0 mA on each net
+   * - current at a top feed point
+     - \-
+     - 4.40 mA on average, 6.96 mA at most
+   * - worst drop, VDD and VSS
+     - 0.932% and 0.760% (limit 1.0%)
+     - 38.3% and 39.0% (limit 2.0%)
+
+The top's drop is large over the whole band (181 mV on average, 268 mV at a register file of column 6), so the band's grid is fed too weakly from these points, not only at the register files.
 
 Timing and area budgets
 =======================
@@ -483,12 +508,8 @@ Timing and area budgets
 * SLVT is at most 35% of cells at each level. Synthesis uses LVT and RVT, and repair may add SLVT within that share.
 * Hold-fix buffers and delay cells stay under 10% of standard-cell area at each level.
 
-The largest users of hold cells are expected to be:
+The plan expected the most hold cells at the SRAM inputs, at the lane and AHB inputs, and on chains that cross trees. In the release layouts the partition has 6.24% of its cell area in hold cells and the top 2.74%. The largest groups are the partition's configuration capture from the core tree into the lane tree in shift (2.24% of its area), the port budgets of shift (the partition's held outputs, 1.63%, and the top's ``scan_in`` ports, 1.82%), and the partition's lane inputs (1.01%). The SRAM inputs took 0.53% of the top's area behind their early clock tap, and the chains' changes of tree took none behind their lockup latches. The hold note (``doc/hold.rst``) gives every group with its slack at each corner.
 
-* the SRAM inputs, 1,280 pins (16 macros with 80 timed inputs each, the write mask being tied), met by the early SRAM clock tap (an estimate, on the typical-only macro view)
-* the 1,032 lane inputs and the AHB inputs, which need one to four buffers each because the budget counts from the mean clock arrival, about 1% of a partition's area, with the ingress registers kept within 10 ps of their mean
-* chains that cross trees, met by lockup latches
+At the top, the nets from the lane ports through their port buffers to the partition pins are kept out of every repair. The partitions' views count their own lane trees into the hold arcs of ``lane_data`` and ``lane_valid`` (139.3 ps at SS and 84.5 ps at FF on ``lane_valid``), while the lane ports' budget counts from the mean arrival at the lane registers inside the partitions, which only flat timing sees. Padded against the views, the lane inputs had taken about 5,000 hold buffers, 14% of the top's cell area. Hold on these pins is therefore judged by flat timing across the hierarchy, where it is met by +121.9 ps at SS and +65.4 ps at FF on the worst pins.
 
-At the top, the nets from the lane ports through their port buffers to the partition pins are kept out of every repair. The partitions' views count their own lane trees (about 145 ps at FF) into the hold arcs of ``lane_data`` and ``lane_valid``, while the lane ports' budget counts from the mean arrival at the ingress registers inside the partitions, which only flat timing sees. Padded against the views, the lane inputs had taken about 5,000 hold buffers, 14% of the top's cell area. Hold on these pins is therefore judged by flat timing across the hierarchy (``make flat-timing``).
-
-Along the read path the macro's 218 ps clock to output, 240 ps with the derate, leaves about 700 ps to the SRAM read register (an estimate on the typical-only view). The crossbar cycle carries an 8:1 select and a wire of up to about 470 um across the band, and its figure waits for the first placement.
+Along the read path the macro's 218 ps clock to output, 240 ps with the derate, leaves about 700 ps to the SRAM read register (an estimate on the typical-only view). The crossbar cycle carries an 8:1 select and a wire of up to about 470 um across the band. In the release layout 12 of its paths, from a bank's read register to a decoder port register at the far end of the die, miss setup at SS by up to 31.3 ps in sign-off and 24.3 ps flat.
