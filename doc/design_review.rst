@@ -4,7 +4,7 @@ Pingo-DIL design review
 
 Before design work started, the plan of Pingo-DIL was reviewed against the requirements by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets of area, pins, timing, clocks and power. Only faults that could be shown with a failing case were kept. R1 to R11 come from the first review, S1 to S5 from a second review of the plan. A1 came from the routed top and led to a change of the architecture, the register files standing upright again; B1 to B6 come from a review of the changed plan. Each fix below is part of the specification.
 
-Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb.sv``). Results are those of the runs recorded in ``runs/``; all twelve bench runs pass on the testbench of commit fba3a54.
+Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb.sv``). Results are those of the release run unless a row says otherwise: the top's whole sign-off at commit 5077a94, whose bench ran all twelve tests on the final RTL and passed them, its layout of commit 94ae19d, and the partition's layout of commit 7a4cb0f. The hold note (``doc/hold.rst``) and the records in ``runs/`` give the timing figures in full.
 
 .. list-table::
    :header-rows: 1
@@ -19,116 +19,116 @@ Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb
      - Lock took three marker periods at 32 offsets and six at 8 (HUNT, then two verifying markers), against one and four.
      - medium
      - LOCKED on the first match. Three missed markers in a row return the lane to HUNT.
-     - ``+test=lock`` and ``+test=offsets`` (lock within one marker period at each of the 32 offsets on every lane): pass. ``tb/lane_partition_tb.sv`` (``make partition-bench``) with ``OFFSETS_PER_CYCLE`` = 8 and the marker at offset 27, 8 and 31 (lock within four periods): pass
+     - ``+test=lock`` and ``+test=offsets`` (lock within one marker period at each of the 32 offsets on every lane): pass at the release run. ``make partition-bench`` at ``OFFSETS_PER_CYCLE`` = 8 with the marker at offsets 27, 8 and 31 (lock within four periods): 3 of 3 pass on the frozen RTL, in a run outside the release run that was not repeated there
    * - R2
      - Four codewords per cycle could not be measured. Lanes at 830 MHz give at most 3.32, and the two marker words of each frame take another 4 x 2/(F+2).
      - medium
      - Two figures over whole frames at F = 1,024, one at line rate and one with the lane clocks at the core frequency, each with its own limit.
-     - ``+test=workload`` and ``+test=fullrate``: 3.3153 and 3.9922 codewords per cycle
+     - ``+test=workload`` and ``+test=fullrate``: 3.3153 and 3.9922 codewords per cycle at the release run, against 3.30 and 3.96
    * - R3
      - The first AHB write after HRESETn rose completed with OKAY while a synchronized fabric reset still held the slave, so the register kept its old value.
      - high
      - ``fab_rst_n`` is used directly as the fabric domain's synchronous reset and timed as an input on ``fab_clk``.
-     - ``+test=fabric_reset`` (AHB write and read in the first cycle after the fabric reset ends, mid-traffic) and ``+test=registers``: pass
+     - ``+test=fabric_reset`` (AHB write and read in the first cycle after the fabric reset ends, mid-traffic) and ``+test=registers``: pass at the release run. In the layout, ``fab_rst_n`` meets its AHB budget with the other AHB inputs (hold +15.3 ps at FF, setup +148.2 ps at SS)
    * - R4
      - A lane reset moved the FIFO write pointer from Gray 0111 to 0000 in one edge. The core side could see 12 phantom entries and write stale words into the bank. A short core reset let the read side reread delivered words.
      - high
      - Either reset resets both FIFO sides, with both pins synchronized into both domains. A side blocks while it sees the other in reset, and reads restart only with both pointers at zero.
-     - ``+test=lane_reset`` and ``+test=core_reset``, each reset alone and mid-traffic, checking that no stale or repeated word reaches a port, with an access in the first cycle after the reset: pass
+     - ``+test=lane_reset`` and ``+test=core_reset``, each reset alone and mid-traffic, checking that no stale or repeated word reaches a port, with an access in the first cycle after the reset: pass at the release run
    * - R5
      - After a core reset mid-frame, the write counters restarted at 0 on frame words 9,000 and 8,970 of two lanes, so the ports delivered codewords mixing frame positions for up to 20 us.
      - medium
      - After a core reset, a lane reset, a lock loss or a deskew error, every lane discards its words until its next ``sof``, and reads wait for a common frame start.
-     - ``+test=core_reset``, checking every codeword after the reset against the model: pass
+     - ``+test=core_reset``, checking every codeword after the reset against the model: pass at the release run
    * - R6
      - With synchronous-reset synchronizers, a lane reset did nothing while that lane's clock was stopped. The lane stayed LOCKED and later wrote misaligned words.
      - medium
      - ``reset_sync`` takes the reset into flops with asynchronous reset (kept out of the scan chains), the lane's lock status in the core domain follows the lane reset pin, and a lane clock monitor marks a stopped lane down.
-     - ``+test=lane_clock`` (stops one lane clock, resets the lane, restarts the clock, checks the status and the realignment): pass since the stale lock after a clock return was removed
+     - ``+test=lane_clock`` (stops one lane clock, resets the lane, restarts the clock, checks the status and the realignment): pass at the release run
    * - R7
      - The top saw the partition through a timing view made from the functional constraints only, so in shift the chain hops into and out of a partition had no check.
      - medium
      - The lockup latches at the partition's scan pins sit inside the partition. Its views are written from one constraint file with ``lane_clk``, ``core_clk`` and ``scan_clk`` and the clock muxes live. Flat timing runs in both modes.
-     - the partition's views carry ``scan_clk`` arcs with the mux live. ``make flat-timing`` times both levels flat in both modes at SS, TT and FF. On the previous build it found 1,062 hold misses inside the partitions in shift, up to 99 ps at SS, because a partition's constraints take ``scan_clk`` at its ``scan_clk`` and ``core_clk`` pins at the same time, and its ``core_clk`` pin hangs on the top's core tree. Each ``scan_clk`` pin now gets 8 to 11 delay buffers. On the layout of commit 94ae19d no end inside the partitions misses at SS or TT, and 2 of 656 failing ends do at FF; the rest are the decoder outputs' budget (B2). This finding stays open for those 2 ends
+     - the partition's views carry ``scan_clk`` arcs with the mux live, and ``make flat-timing`` times both levels flat in both modes at SS, TT and FF. On the build before the scan clock delay buffers it found 1,062 hold misses inside the partitions in shift, up to 99 ps at SS. At the release run no end inside the partitions misses at SS or TT, and 2 of 656 failing ends do at FF, the worst a removal check of partition 5's lane reset synchronizer from its clock monitor, across the core and lane trees, by 1.5 ps. The partition's own sign-off meets it by +34.5 ps, and a flat session of ours on the sign-off's parasitics meets both ends. Open until the flat timing of a release passes them; the other 654 are the decoder outputs' budget (B2)
    * - R8
      - The crossbar cut at the die centre (1,024 wires and about 220 configuration and status wires) met about 1,600 usable horizontal tracks, because the macros block M1 to M4 over 33.6 um of the band. That filled 77% of the three layers and 113% of M4 and M6.
      - high
      - M6 in the band carries only thin supply rungs and the configuration goes on a narrow write bus of about 40 wires. A trial global route of the top proves the band before RTL freeze, and the macros are turned R90 if it stays above 80%. The first trial route, with the macros upright side by side, filled the busiest line across the band to 108%, so the macros were turned R90 and stacked in pairs, and the same route reached 80% with no part of the die above capacity. The turn was later given up for pin access (A1), and the macros stand upright again, facing each other across a 20 um gap.
-     - the flow's trial global route of the top (``make pingo_dil-grt``, band report and congestion map). On earlier floorplans 108% upright side by side, 80% turned R90 and 69% with the port strips. 66% turned on the last build before A1, and 75% upright on the present floorplan
+     - the flow's trial global route of the top (``make pingo_dil-grt``, band report and congestion map): 75% on the busiest line with the macros upright at the release run, against 108% upright side by side, 80% turned R90 and 69% with the port strips on earlier floorplans. The routed top has no router marker and passes the routing check
    * - R9
      - Lane inputs need 13 to 59 ps of hold delay counted from the mean clock arrival. Clock placement cannot give it, so all 1,032 lane inputs and the AHB inputs fail hold without buffers.
      - medium
      - One to four buffers are planned on each input, about 1% of a partition's area, with the ingress registers within 10 ps of their mean.
-     - hold in sign-off: the partition meets +10.3 ps at FF with 6.24% of its cell area in hold cells. At the top, flat timing meets hold on the lane clocks at every corner, +10.8 ps at FF. The top's sign-off reads the partitions' views against the ``lane_clk`` ports and misses by 175 ps at SS on all 1,032 lane pins, listed as a fault of the command (B3)
+     - the partition's sign-off: lane inputs meet hold by +18.6 ps at FF with 422 hold cells, 1.01% of its cell area (6.24% for all its hold cells). The top's sign-off reads the partitions' views against the ``lane_clk`` ports and misses by 174.8 ps at SS on all 1,032 lane pins (B3). Flat, with the budget counted from the ingress registers, every lane pin meets hold, by +121.9 ps at SS and +65.4 ps at FF (``runs/2026-12-21-lane-pin-hold.rst``). The AHB inputs meet hold by +15.3 ps at FF
    * - R10
      - With partition chains of 280 flops, a chip chain with its share of its column's top flops (about 450/C for C chains) exceeded 300 for every C up to 22. Column 0 reached 326.
      - medium
      - Partition chains hold at most 250 flops and a chip chain at most 50 top flops. The other top flops go on chains of their own.
-     - ``scripts/check_floorplan_scan.py`` (``make lane_partition-targets``): partition chains of at most 200 flops, chip chains of at most 36 top flops and one partition chain (236). ``make scan-shift`` on the layout of commit 94ae19d: all 16 partition chains and all 136 top chains through the partitions shift correctly
+     - ``scripts/check_floorplan_scan.py`` (``make lane_partition-targets``): partition chains of at most 200 flops, chip chains of at most 36 top flops and one partition chain (236). ``make scan-shift`` at the release run: all 16 partition chains and all 136 top chains through the partitions shift correctly
    * - R11
      - At 0.12 um2 a cell the partition could not hold the correlator, the FIFO and the flops (2,100 um2 alone) at 58% in 50 x 100 um. It would have reached 64 to 72%.
      - medium
-     - Sized from 0.145 um2 a cell, giving 55 x 110 um partitions and a 536 x 179 um die, to be replaced by the first synthesis.
-     - ``scripts/check_floorplan_scan.py`` on the placed partition: 58.4% against 58% +/- 2 (66.7% before the outline counted the scan flops)
+     - Sized from 0.145 um2 a cell, giving 55 x 110 um partitions and a 536 x 179 um die, to be replaced by the first synthesis. The first synthesis gave 53.568 x 108.0 um partitions and a 521.856 x 174.96 um die.
+     - ``make layout-targets`` at the release run: 57.79% at placement against 58% +/- 2, and 62.3% when finished. The partition holds 22,029 cells in 3,390.8 um2 and measures 53.568 x 108.0 um
    * - S1
      - With FRAME_LEN = 0 (130 words a frame), a core reset that ended between lane 0's ``sof`` and those of lanes 1 to 7 made lane 0 start one frame later than the others. Lanes 1 to 7 are read 8 to 56 words further on than lane 0, so their unread counts stayed below the error limit, and every codeword mixed lane 0's next frame with the current frame of the others.
      - high
      - The top starts only when all eight ``sof`` fall within the 48-word window. A started lane whose index reaches 48 before the eighth start drops its start silently and waits for its next ``sof``.
-     - ``+test=skew`` (frame starts spread up to and beyond the window) and ``+test=frame128`` (FRAME_LEN = 0, with the start between the lanes' frame starts): pass
+     - ``+test=skew`` (frame starts spread up to and beyond the window) and ``+test=frame128`` (FRAME_LEN = 0, with the start between the lanes' frame starts): pass at the release run
    * - S2
      - A partition whose core side left reset in the middle of a sweep received its enable word before the marker words. The lane captured the marker's reset value, hunted for the wrong pattern and never locked.
      - high
      - Stable-sweep rule. The effective enable rises only at the end of a sweep in which addresses 0 to 6 arrived in order and changed nothing, with the core side out of reset throughout.
-     - ``+test=core_reset`` (every lane relocks) and ``+test=config`` (changes while the lanes run): pass
+     - ``+test=core_reset`` (every lane relocks) and ``+test=config`` (changes while the lanes run): pass at the release run
    * - S3
      - The reset synchronizer's output asserted at once, so a reset falling between two edges entered the synchronous resets of a running domain unsynchronized. The bits of one FIFO pointer could take the reset on different edges and cross as a value that was no Gray step.
      - high
      - ``reset_sync`` adds two plain flops after the two asynchronous ones, so both edges of the reset reach the logic synchronized. The FIFO pointers are cleared by the synchronized reset.
-     - ``+test=lane_reset`` and ``+test=core_reset`` (resets asserted mid-traffic at random phases): pass. The crossing check of the partition's sign-off finds every reset reaching only reset synchronizers. Metastability itself is not shown by RTL simulation
+     - ``+test=lane_reset`` and ``+test=core_reset`` (resets asserted mid-traffic at random phases): pass at the release run. The crossing check of the partition's release sign-off finds every reset reaching only reset synchronizers (10 crossings of ``core_rst_n``). Metastability itself is not shown by RTL simulation
    * - S4
      - A lane whose clock stopped and came back kept its LOCKED state and offset. The recovered clock returned at another symbol phase, so the lane sent misaligned words marked as locked until three markers were missed.
      - high
      - A lane clock found absent acts as a lane reset, held until the clock returns. The lane restarts in HUNT with both FIFO pointers at zero.
-     - ``+test=lane_clock``, including a return with the stream moved by 20 words and 5 symbols: pass
+     - ``+test=lane_clock``, including a return with the stream moved by 20 words and 5 symbols: pass at the release run
    * - S5
      - The partition's analysis took its M6 supply pins as ideal sources along their whole length, and the top's analysis ended at those pins. The drop along the partition's M6 straps between the top's M7 straps was counted at neither level.
      - medium
      - The partition's analysis places its sources only where the top's M7 straps cross its M6 straps, at the real pitch and the offset of each column, and keeps the partition's 1.0% share.
-     - static IR drop of the partition in sign-off with those sources: 0.932% on VDD and 0.760% on VSS against 1.0%
+     - static IR drop of the partition in its release sign-off with those sources: 0.932% on VDD and 0.760% on VSS against 1.0%
    * - A1
      - Turned R90 and stacked, every register file pin had to be reached from M5. The via's landing on M4 came within the spacing of the file's own M4 supply stripes, which end 24 nm inside the pins, and the router left 5,312 markers at the pin edges of the routed top.
      - high
      - The files stand upright two rows above their partition's north edge, the low half of the word on the west facing east (MY) and the high half on the east facing west (R0), with a 20 um gap of rows between the pin edges for the bank's registers. Each file moves up by less than an M4 pitch so that its pins lie on M4 tracks, and every pin is reached along its own M4 track. The files' M4 stripes now run east to west under M5 straps of their own.
-     - the routed top's final router report (``make pingo_dil-finished``) and the sign-off command's routing check on the layout of commit 94ae19d: no marker, pass. The trial global route's band report (``make pingo_dil-grt``) gives 75% on the busiest line upright, against 66% turned
+     - the routed top's final router report (``make pingo_dil-finished``) and the sign-off's routing check on the release layout: no marker, pass. The trial global route's band report (``make pingo_dil-grt``) gives 75% on the busiest line upright, against 66% turned
    * - B1
      - The files' supply reaches the M7 straps only through the M6 rungs every 10.8 um, three of which cross a file. Worked per column, the top rung and the file's own M5 strap drop 15.3 to 17.6 mV against the top's share of 14 mV.
      - high
-     - None yet. Rungs every 3.6 um over the files would bring the estimate to under 4 mV, on the band's busiest M6 rows.
-     - the top's static IR drop in sign-off with 2.5 mW a register file, on the layout of commit 94ae19d: 268 mV at a file, but 181 mV on average over the whole band, 38.3% against 2.0%, so the band's feed fails beyond this finding. Open
+     - None yet. Rungs every 3.6 um over the files would bring the estimate to under 4 mV, on the band's busiest M6 rows. The top's grid is being redesigned as a whole, since the whole band drops.
+     - the top's static IR drop in the release sign-off, with 2.5 mW a register file: 268 mV at a register file of column 6, but 181 mV on average over the whole band, 38.3% on VDD and 39.0% on VSS against 2.0%. The band's grid is fed too weakly beyond this finding, and the top's grid is being redesigned as a whole. Open until the redesigned grid passes
    * - B2
      - Flat, the top's two paths to a partition's ``scan_clk`` and ``core_clk`` pins share only the scan tree's root, so 5% OCV on each gives about 35 ps at SS that the partition's own hold repair never sees, and a partition path closed at +5 ps would miss by about 38 ps.
      - high
      - The chains stay, and flat timing judges the result.
-     - ``make flat-timing`` in shift on the layout of commit 94ae19d: no end inside the partitions misses at SS or TT, 2 do at FF. The decoder outputs miss hold by up to 68 ps at SS, because flat their budget counts from the mean ``scan_clk`` arrival over every register, most of them inside the partitions. Open
+     - ``make flat-timing`` in shift at the release run: no end inside the partitions misses at SS or TT, and 2 do at FF (see R7). The decoder outputs miss hold by up to 68.0 ps at SS (50.1 at TT, 46.0 at FF), because flat their budget counts from the mean ``scan_clk`` arrival over every register, most of them inside the partitions, while the top's sign-off meets the same outputs by +122.4 ps at SS. A flat session of ours at FF on the sign-off's netlists and parasitics finds only ``dec3_valid`` failing, by 4.4 ps against 46.0 ps, and the cause of that difference is not yet found. Open: the two ends need repair, and the outputs' flat budget is listed in ``signoff/pending``
    * - B3
      - The command counts a port's budget from the mean clock arrival at its registers and leaves blocks out of that mean, so at the top it counts the lane ports from the ``lane_clk`` ports, and every lane pin misses hold by about a partition's lane tree.
      - high
      - None in the design: flat timing across the hierarchy judges these pins, and ``signoff/pending`` lists the sign-off items with a ``tool:`` reason.
-     - the top's sign-off: -175 ps at SS and -116 ps at FF on the 1,032 lane pins, the only hold misses at the top; flat timing: +10.8 ps at FF on the lane clocks
+     - the top's release sign-off: -174.8 ps at SS and -115.6 ps at FF on the 1,032 lane pins, the only hold misses at the top, listed with a ``tool:`` reason. Flat, the same pins meet hold by +121.9 ps at SS and +65.4 ps at FF. ``runs/2026-12-21-lane-pin-hold.rst`` works one pin through the three views and finds the reason true, provided the chip keeps the budget's reference, which the integration notes state
    * - B4
      - Each file's lowest pin lies 48 nm above the partition's edge, so its wire breaks M4's spacing to the partition: one marker a file.
      - medium
      - The files stand two rows above the partitions.
-     - the sign-off command's routing check on the layout of commit 94ae19d: no marker, pass
+     - the sign-off's routing check on the release layout: no marker, pass
    * - B5
      - The router derates each layer by a quarter, so 75% of a line's tracks already fills its capacity, and the plan's rule turns the files back only at 80%.
      - low
      - None. The trial route of the upright band leaves 431 tracks of overflow on 429 cell edges, and detailed routing closes it with no marker.
-     - the trial global route's band and overflow report (``make pingo_dil-grt``) and the routing check: pass
+     - the trial global route's band and overflow report (``make pingo_dil-grt``): 431 tracks of overflow on 429 cell edges, and the routing check on the release layout: no marker, pass
    * - B6
      - The plan's track count, M7 reservation and partition positions still come from the planning die of 536 x 179 um, not the built 521.856 x 174.96 um.
      - low
-     - Not fixed yet. The floorplan check reads the built positions.
-     - ``make layout-targets`` on the built top: outline 2.983, channels 11.52 um, partitions in one row; the documents' planning figures stay open
+     - The specification and the integration notes give the built figures. The floorplan check reads the built positions.
+     - ``make layout-targets`` on the release top: outline 521.856 x 174.96 um (2.983), channels 11.52 um, partitions in one row 2.016 um above the south edge, pass. The specification and the integration notes now give these built figures, the 8,154 M7 tracks with 2,718 reserved and the partition positions
 
-One case was noted without a finding. With the early SRAM clock tap, the hold margin at the macro inputs is almost nil at FF, so the tap is set and measured at FF with the 10% macro derate.
+One case was noted without a finding. With the early SRAM clock tap, the hold margin at the macro inputs is almost nil at FF, so the tap is set and measured at FF with the 10% macro derate. At the release run the inputs meet hold by +6.8 ps at FF, with 224 hold cells on 133 of the 1,280 inputs (an estimate, on the typical-only macro view).
