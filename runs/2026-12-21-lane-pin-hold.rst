@@ -54,7 +54,7 @@ Over all 1,032 lane pins, flat hold in func is met with +121.9 ps at SS (``lane2
 Conclusion
 ----------
 
-The ``tool:`` reason is true as a description of the miss. At the top the constraints call ``at_mean_arrival lane_clkI``, the command's helper finds no register of ``lane_clkI`` in the top, and the input delay stays on the clock's edge at the port, with no clock network delay. The partition's view then puts the partition's lane tree into its hold arc on the capture side only. Counted as the specification counts port budgets, from the mean clock arrival at the registers, the same pin meets hold with +121.9 ps at SS and +65.7 ps at FF.
+The ``tool:`` reason is true as a description of the miss. At the top the constraints call ``at_mean_arrival lane_clkI``, the sign-off's SDC procedure finds no register of ``lane_clkI`` in the top, and the input delay stays on the clock's edge at the port, with no clock network delay. The partition's view then puts the partition's lane tree into its hold arc on the capture side only. Counted as the specification counts port budgets, from the mean clock arrival at the registers, the same pin meets hold with +121.9 ps at SS and +65.7 ps at FF.
 
 Two qualifications go with it:
 
