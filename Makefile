@@ -53,9 +53,9 @@ power-sources-check: $(BUILD_ROOT)/pingo_dil/final.gds
 .PHONY: power-sources power-sources-check
 
 # LAYOUT PICTURE
-# The README's picture of the top at placement. doc/layout.png is
-# committed and made by this target.
-PICTURE_DEF = build/pingo_dil/placed.def
+# The README's picture of the routed top. doc/layout.png is committed and
+# made by this target.
+PICTURE_DEF = build/pingo_dil/final.def
 
 picture:
 	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef build/lane_partition/views/lane_partition.lef" \
