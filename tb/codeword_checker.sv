@@ -9,14 +9,16 @@ module codeword_checker (
 
   import pingo_dil_model_pkg::*;
 
-  real core_period;
-  int  reset_cycles;
-  bit  resync;
+  real    core_period;
+  int     reset_cycles;
+  bit     resync;
+  longint rows_checked;   // over the whole run
 
   initial begin
     core_period = 1.0;
     reset_cycles = 0;
     resync = 1'b0;
+    rows_checked = 0;
   end
 
   // ROW CHECK
@@ -118,6 +120,7 @@ module codeword_checker (
       end else if (dec_valid !== 4'b0000 && dec_valid !== 4'b1111) begin
         fail($sformatf("decoder ports disagree on valid: %b", dec_valid));
       end else if (dec_valid === 4'b1111) begin
+        rows_checked++;
         check_row(dec_data);
       end
       if (steady && have_row && restart_allowed == 0 && $realtime - last_row_time > max_row_gap * core_period) begin

@@ -1819,7 +1819,8 @@ module pingo_dil_tb;
   end
 
   task automatic finish_run();
-    $display("NOTE %0d rows checked, %0d alignments", rows_total, starts);
+    if (u_checker.rows_checked == 0) fail("no decoder row was checked");
+    $display("NOTE %0d rows checked, %0d alignments", u_checker.rows_checked, starts);
     $display("FIGURE cycles %0d", longint'($realtime / core_period));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL with %0d errors", errors);
