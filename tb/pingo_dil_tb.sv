@@ -251,18 +251,28 @@ module pingo_dil_tb;
   endfunction
 
   // RESETS
-  task automatic release_lane_resets(real spread_ns);
-    for (int i = 0; i < LANES; i++) begin
-      automatic int lane = i;
-      automatic real delay = random_real(0.0, spread_ns);
-      fork
-        begin
-          #(delay);
-          lane_rst_n[lane] = 1'b1;
-        end
-      join_none
+  // Each lane reset and the core reset are released at a random time
+  // within the spread, in time order from one process.
+  task automatic release_resets(real spread_ns);
+    real at [LANES + 1];
+    bit  done [LANES + 1];
+    real elapsed;
+    int  next;
+    for (int k = 0; k <= LANES; k++) begin
+      at[k] = random_real(0.0, spread_ns);
+      done[k] = 1'b0;
     end
-    #(spread_ns + 0.1);
+    elapsed = 0.0;
+    for (int n = 0; n <= LANES; n++) begin
+      next = -1;
+      for (int k = 0; k <= LANES; k++) if (!done[k] && (next < 0 || at[k] < at[next])) next = k;
+      #(at[next] - elapsed);
+      elapsed = at[next];
+      done[next] = 1'b1;
+      if (next == LANES) core_rst_n = 1'b1;
+      else lane_rst_n[next] = 1'b1;
+    end
+    #(spread_ns + 0.1 - elapsed);
   endtask
 
   task automatic reset_all();
@@ -271,13 +281,7 @@ module pingo_dil_tb;
     lane_rst_n = '0;
     #(30.0);
     check_rows = 1'b1;
-    fork
-      release_lane_resets(3.0);
-      begin
-        #(random_real(0.0, 3.0));
-        core_rst_n = 1'b1;
-      end
-    join
+    release_resets(3.0);
     u_ahb.drive_point();
     fab_rst_n = 1'b1;
     u_ahb.monitor_on = 1'b1;
@@ -963,6 +967,18 @@ module pingo_dil_tb;
     check_running("after lane 0 clock return with a single edge first");
   endtask
 
+  // Traffic stops being steady once some lane's marker of this frame has
+  // ended, while the lock watch goes on
+  int unsteady_frame = -1;
+
+  always @(negedge core_clk) begin
+    if (unsteady_frame >= 0 && any_marker_ended(unsteady_frame)) begin
+      steady = 1'b0;
+      restart_allowed = 1;
+      unsteady_frame = -1;
+    end
+  end
+
   // LOCK
   task automatic test_lock();
     real enabled_at;
@@ -1048,14 +1064,9 @@ module pingo_dil_tb;
     end
     previous = starts;
     watch_start();
-    fork
-      watch_until_frame(8'hFF, first + 6, 10.0 * period);
-      begin
-        while (!any_marker_ended(first + 3)) @(negedge core_clk);
-        steady = 1'b0;
-        restart_allowed = 1;
-      end
-    join
+    unsteady_frame = first + 3;
+    watch_until_frame(8'hFF, first + 6, 10.0 * period);
+    while (unsteady_frame >= 0) @(negedge core_clk);
     for (int i = 0; i < LANES; i++) begin
       loss_low[i]++;
       loss_high[i]++;
