@@ -1799,7 +1799,14 @@ module pingo_dil_tb;
     check_row_count("configuration run");
   endtask
 
-  // Main entry
+  // RUNS
+  // Each run is a process of its own. The simulator turns a process with
+  // all the tasks that it calls into one function, and one process holding
+  // all twelve runs took a quarter of an hour to compile.
+  string run_names [12] = '{"workload", "fullrate", "core_reset", "fabric_reset", "lane_reset", "lane_clock", "lock",
+                            "offsets", "skew", "registers", "frame128", "config"};
+  int    run_index = -1;
+
   initial begin : main
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
@@ -1811,23 +1818,25 @@ module pingo_dil_tb;
     clear_records();
     clear_checker();
     $display("NOTE test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
-    case (test_name)
-      "workload": test_throughput(1'b0);
-      "fullrate": test_throughput(1'b1);
-      "core_reset": test_core_reset();
-      "fabric_reset": test_fabric_reset();
-      "lane_reset": test_lane_reset();
-      "lane_clock": test_lane_clock();
-      "lock": test_lock();
-      "offsets": test_offsets();
-      "skew": test_skew();
-      "registers": test_registers();
-      "frame128": test_frame128();
-      "config": test_config();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    finish_run();
+    foreach (run_names[k]) if (run_names[k] == test_name) run_index = k;
+    if (run_index < 0) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
   end
+
+  initial begin wait (run_index == 0); test_throughput(1'b0); finish_run(); end
+  initial begin wait (run_index == 1); test_throughput(1'b1); finish_run(); end
+  initial begin wait (run_index == 2); test_core_reset(); finish_run(); end
+  initial begin wait (run_index == 3); test_fabric_reset(); finish_run(); end
+  initial begin wait (run_index == 4); test_lane_reset(); finish_run(); end
+  initial begin wait (run_index == 5); test_lane_clock(); finish_run(); end
+  initial begin wait (run_index == 6); test_lock(); finish_run(); end
+  initial begin wait (run_index == 7); test_offsets(); finish_run(); end
+  initial begin wait (run_index == 8); test_skew(); finish_run(); end
+  initial begin wait (run_index == 9); test_registers(); finish_run(); end
+  initial begin wait (run_index == 10); test_frame128(); finish_run(); end
+  initial begin wait (run_index == 11); test_config(); finish_run(); end
 
   task automatic finish_run();
     if (u_checker.rows_checked == 0) fail("no decoder row was checked");
