@@ -20,7 +20,7 @@ module ahb_master (
 
   import pingo_dil_model_pkg::*;
 
-  localparam int MAX_COMMANDS = 64;
+  localparam int MAX_COMMANDS = 256;
 
   bit          command_write [MAX_COMMANDS];
   logic [11:0] command_address [MAX_COMMANDS];

@@ -28,6 +28,8 @@ module pingo_dil_tb;
   wire  [7:0]    lane_clk;
   wire  [7:0]    lane_valid;
   wire  [127:0]  lane_data [LANES];
+  wire  [7:0]    source_valid;
+  wire  [127:0]  source_data [LANES];
   wire  [3:0]    dec_valid;
   wire  [1023:0] dec_data;
   logic          scan_mode;
@@ -148,14 +150,47 @@ module pingo_dil_tb;
     .scan_out      (scan_out)
   );
 
+  // SCAN-MODE LANE WORDS
+  // While feed_on is set every lane gets the same word, 1 ns after each
+  // scan_clk rising edge: frames of 130 words with the marker at symbol 19.
+  localparam int FEED_FRAME_WORDS = 130;
+  localparam int FEED_OFFSET = 19;
+
+  bit           feed_on = 1'b0;
+  logic         feed_valid = 1'b0;
+  logic [127:0] feed_data = '0;
+  logic [127:0] feed_frame [FEED_FRAME_WORDS];
+  int           feed_word = 0;
+
+  always @(posedge scan_clk) begin
+    if (feed_on) begin
+      #(1.0);
+      feed_valid = 1'b1;
+      feed_data = feed_frame[feed_word];
+      feed_word = (feed_word + 1) % FEED_FRAME_WORDS;
+    end
+  end
+
+  function automatic void build_feed_frame(logic [127:0] pattern);
+    int position;
+    for (int w = 0; w < FEED_FRAME_WORDS; w++) feed_frame[w] = random_word();
+    for (int s = 0; s < 64; s++) begin
+      position = FEED_OFFSET + s;
+      feed_frame[position / 32][4 * (position % 32) +: 2] = pattern[2 * s +: 2];
+    end
+  endfunction
+
   // LANES, PORTS AND BUS
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     lane_source u_source (
       .lane       (i),
       .lane_clk   (lane_clk[i]),
-      .lane_valid (lane_valid[i]),
-      .lane_data  (lane_data[i])
+      .lane_valid (source_valid[i]),
+      .lane_data  (source_data[i])
     );
+
+    assign lane_valid[i] = feed_on ? feed_valid : source_valid[i];
+    assign lane_data[i] = feed_on ? feed_data : source_data[i];
   end
 
   codeword_checker u_checker (
@@ -1508,6 +1543,8 @@ module pingo_dil_tb;
   // low, so the chains hold still and the logic works as in function. The
   // lane clock pins are stopped, so only the scan clock can keep every lane
   // clock present, and the bus is driven on the scan clock.
+  localparam int SCAN_LOCK_READS = 240;
+
   task automatic scan_clock_case();
     core_rst_n = 1'b0;
     fab_rst_n = 1'b0;
@@ -1539,6 +1576,47 @@ module pingo_dil_tb;
     if (u_ahb.result[4] !== 32'h0) fail($sformatf("scan clock: LOCK_STATUS 0x%08h", u_ahb.result[4]));
     if (u_ahb.result[5] !== 32'h0000_0200) fail($sformatf("scan clock: LANE_STATUS0 0x%08h, expected 0x200", u_ahb.result[5]));
     u_ahb.clear();
+
+    // Every lane takes the same words on the same scan_clk edges, so all
+    // eight lock on one edge. LOCK_STATUS is read in every cycle from the
+    // enable until past the first marker that can lock.
+    build_feed_frame(marker);
+    feed_on = 1'b1;
+    u_ahb.clear();
+    for (int w = 0; w < 4; w++) u_ahb.add_write(REG_MARKER0 + 12'(4 * w), marker[32*w +: 32]);
+    u_ahb.add_write(REG_THRESHOLD, 32'd8);
+    u_ahb.add_write(REG_FRAME_LEN, 32'd0);
+    u_ahb.add_write(REG_LANE_ENABLE, 32'hFF);
+    u_ahb.run();
+    u_ahb.clear();
+    for (int k = 0; k < SCAN_LOCK_READS; k++) u_ahb.add_read(REG_LOCK_STATUS);
+    u_ahb.run();
+    if (u_ahb.result[0] !== 32'h0) fail($sformatf("scan clock: LOCK_STATUS 0x%08h before any marker", u_ahb.result[0]));
+    if (u_ahb.result[SCAN_LOCK_READS-1] !== 32'hFF) begin
+      fail($sformatf("scan clock: LOCK_STATUS 0x%08h %0d cycles after the enable", u_ahb.result[SCAN_LOCK_READS-1],
+                     SCAN_LOCK_READS));
+    end
+    for (int k = 0; k < SCAN_LOCK_READS; k++) begin
+      if (u_ahb.result[k] === 32'hFF && (k == 0 || u_ahb.result[k-1] !== 32'hFF)) begin
+        $display("NOTE scan clock: every lane locked in read %0d of %0d after the enable", k, SCAN_LOCK_READS);
+      end
+      if (u_ahb.result[k] !== 32'h0 && u_ahb.result[k] !== 32'hFF) begin
+        fail($sformatf("scan clock: LOCK_STATUS 0x%08h at %0.1f ns, the lanes did not lock on one scan_clk edge",
+                       u_ahb.result[k], u_ahb.command_end[k]));
+        break;
+      end
+    end
+    u_ahb.clear();
+    for (int i = 0; i < LANES; i++) u_ahb.add_read(REG_LANE_STATUS0 + 12'(4 * i));
+    u_ahb.run();
+    for (int i = 0; i < LANES; i++) begin
+      if (u_ahb.result[i] !== 32'h0000_0700 + FEED_OFFSET) begin
+        fail($sformatf("scan clock: LANE_STATUS%0d 0x%08h, expected 0x%08h", i, u_ahb.result[i],
+                       32'h0000_0700 + FEED_OFFSET));
+      end
+    end
+    u_ahb.clear();
+    feed_on = 1'b0;
 
     core_rst_n = 1'b0;
     fab_rst_n = 1'b0;
