@@ -1798,6 +1798,59 @@ module pingo_dil_tb;
   endtask
 
   // CONFIGURATION CHANGES
+  // The core logic leaves reset four edges after core_rst_n rises, and the
+  // sweep reaches the partitions two cycles later, so the 16th word that a
+  // partition takes comes at edge 22 at the earliest. sts_enabled is a
+  // register, and a status read returns the value at an edge no later than
+  // the end of its data phase, so a read that ends by edge 22 reads the
+  // enable low.
+  localparam int SECOND_SWEEP_EDGES = 22;
+  localparam int SWEEP_READS = 24;
+
+  task automatic changed_in_core_reset(int half);
+    int    lane;
+    int    edges;
+    real   released_at;
+    bit    seen;
+    string what;
+    lane = 4 * half;
+    what = $sformatf("MARKER0 changed in a core reset, lane %0d", lane);
+    steady = 1'b0;
+    restart_allowed = 1;
+    u_ahb.write(REG_MARKER0, ~marker[31:0]);
+    for (int i = 0; i < LANES; i++) begin
+      loss_low[i]++;
+      loss_high[i]++;
+    end
+    #(40.0);
+    core_rst_n = 1'b0;
+    #(random_real(12.0, 20.0));
+    u_ahb.write(REG_MARKER0, marker[31:0]);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    released_at = $realtime;
+    u_ahb.clear();
+    for (int k = 0; k < SWEEP_READS; k++) u_ahb.add_read(REG_LANE_STATUS0 + 12'(4 * lane));
+    u_ahb.run();
+    seen = 1'b0;
+    for (int k = 0; k < SWEEP_READS; k++) begin
+      edges = int'((u_ahb.command_end[k] - released_at) / core_period);
+      if (u_ahb.result[k][10] === 1'b1 && !seen) begin
+        seen = 1'b1;
+        $display("NOTE %s: sts_enabled first read high in a read that ended %0d core edges after the release", what, edges);
+        if (edges <= SECOND_SWEEP_EDGES) begin
+          fail($sformatf("%s: sts_enabled read high in a read that ended %0d core edges after the release", what, edges));
+        end
+      end
+    end
+    if (!seen) fail($sformatf("%s: sts_enabled still low %0.1f ns after the release", what, $realtime - released_at));
+    wait_start(starts, 700.0, what);
+    check_start(released_at, 8'hFF, ENABLE_MARGIN_NS, what);
+    steady = 1'b1;
+    wait_rows(100, 1000.0, what);
+    check_running(what);
+  endtask
+
   task automatic test_config();
     real          written_at;
     real          released_at;
@@ -1841,6 +1894,11 @@ module pingo_dil_tb;
       wait_rows(100, 1000.0, $sformatf("sweep after core reset %0d", n));
       check_running($sformatf("after core reset %0d", n));
     end
+
+    // MARKER0 changed while the core is in reset, which the first sweep
+    // after the reset then changes in every copy, so no lane may show its
+    // enable before the second sweep has ended
+    for (int half = 0; half < 2; half++) changed_in_core_reset(half);
 
     // Another lane's enable bit leaves the others locked
     steady = 1'b0;
