@@ -175,7 +175,15 @@ module lane_partition_tb;
 
   // CONFIGURATION SWEEP
   // Addresses 0 to 7 in order, one word a core cycle, as the top sends them.
+  // With +ignored=1 every sweep also carries a word at one of the ignored
+  // addresses 9 to 15 between two of its own words, with low bits that
+  // never continue the sweep's order. Taken as a sweep word it would break
+  // that order, so no sweep would be stable.
   logic [2:0] sweep_address;
+  int         ignored_words = 0;
+  int         ignored_after = 0;
+  int         ignored_low = 0;
+  bit         ignored_next = 1'b0;
 
   function automatic logic [31:0] sweep_data(logic [2:0] address);
     case (address)
@@ -197,9 +205,18 @@ module lane_partition_tb;
   always @(negedge core_clk) begin
     if (core_rst_n !== 1'b1) sweep_address = '0;
     cfg_valid = 1'b1;
-    cfg_addr = {1'b0, sweep_address};
-    cfg_data = sweep_data(sweep_address);
-    sweep_address = sweep_address + 3'd1;
+    if (ignored_next) begin
+      do ignored_low = $urandom_range(7, 1); while (ignored_low == ignored_after + 1);
+      cfg_addr = 4'(8 + ignored_low);
+      cfg_data = $urandom();
+      ignored_next = 1'b0;
+    end else begin
+      if (sweep_address == 3'd0) ignored_after = $urandom_range(6, 0);
+      cfg_addr = {1'b0, sweep_address};
+      cfg_data = sweep_data(sweep_address);
+      ignored_next = (ignored_words != 0) && (sweep_address == 3'(ignored_after));
+      sweep_address = sweep_address + 3'd1;
+    end
   end
 
   // OUTPUT CHECKS
@@ -340,6 +357,7 @@ module lane_partition_tb;
     void'($value$plusargs("marker_errors=%d", marker_error_count));
     void'($value$plusargs("threshold=%d", threshold));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("ignored=%d", ignored_words));
     void'($urandom(seed));
     frame_words = (frame_len + 1) * 128;
     marker = {$urandom(), $urandom(), $urandom(), $urandom()};
@@ -347,8 +365,9 @@ module lane_partition_tb;
 
     // The first marker lands at a random point of the hunt.
     preamble = 32 * (40 + $urandom_range(frame_words + 1, 0)) + offset;
-    $display("offset %0d, %0d words a frame, gap period %0d, %0d marker errors, threshold %0d, seed %0d", offset,
-             frame_words, gap_period, marker_error_count, threshold, seed);
+    $display("offset %0d, %0d words a frame, gap period %0d, %0d marker errors, threshold %0d, seed %0d%s", offset,
+             frame_words, gap_period, marker_error_count, threshold, seed,
+             (ignored_words != 0) ? ", a word at an ignored address in every sweep" : "");
 
     clear_records();
     set_frames(0, frame_words, marker);
