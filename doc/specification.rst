@@ -492,3 +492,49 @@ The largest users of hold cells are expected to be:
 At the top, the nets from the lane ports through their port buffers to the partition pins are kept out of every repair. The partitions' views count their own lane trees (about 145 ps at FF) into the hold arcs of ``lane_data`` and ``lane_valid``, while the lane ports' budget counts from the mean arrival at the ingress registers inside the partitions, which only flat timing sees. Padded against the views, the lane inputs had taken about 5,000 hold buffers, 14% of the top's cell area. Hold on these pins is therefore judged by flat timing across the hierarchy (``make flat-timing``).
 
 Along the read path the macro's 218 ps clock to output, 240 ps with the derate, leaves about 700 ps to the SRAM read register (an estimate on the typical-only view). The crossbar cycle carries an 8:1 select and a wire of up to about 470 um across the band, and its figure waits for the first placement.
+
+Verification
+============
+
+The top-level testbench is written from this specification and the interface document. It drives eight lane sources, which build their frames from one transmitter schedule, an AHB-Lite master and a row checker on the decoder ports. Every data word carries its lane, word number and frame, so the checker traces each row on its own: the codeword time of every half, the crossbar's order, and rows without a gap or a repeat within an alignment. Each run is selected by ``+test``, ends in ``BENCH PASS`` or ``BENCH FAIL`` and reports the rows that it checked. A run that checks no row fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - line rate with the lane clocks spread over +/-100 ppm and skew up to 40 words: codewords per cycle over two whole frames at F = 1,024 against the lanes' arrival limit, and the activity for power
+   * - ``fullrate``
+     - the same with the lanes at the core period
+   * - ``core_reset``
+     - three core resets in mid-traffic, one released on a clock edge, each with an AHB access in the first fabric cycle after it, then relock, rows and ROW_COUNT
+   * - ``fabric_reset``
+     - a fabric reset in mid-traffic: transfers during it are not taken, the first transfer after it is, the registers return to their reset values and traffic stops until the lanes are enabled again
+   * - ``lane_reset``
+     - four lanes reset one at a time in mid-traffic, then all lanes released so that a marker starts in the fourth word after the release, which is lost, or in the fifth, the first accepted
+   * - ``lane_clock``
+     - a short stop, a stop with a lane reset, a return with the stream moved by 20 words and 5 symbols, lane edges 15 and 17 core cycles apart around the monitor's threshold, and a single edge before the clock returns
+   * - ``lock``
+     - every offset over four rounds, THRESHOLD 10 against 10 and 11 errors, two missed markers that keep lock and a third that drops it, and the lowest of several matching offsets
+   * - ``offsets``
+     - every offset clean at THRESHOLD 0, half of them with exactly THRESHOLD errors, and a round at THRESHOLD 23 whose errors cover all 128 marker bits at every offset
+   * - ``skew``
+     - 47 words of skew aligned, 60 words refused, and deskew errors with the restart that follows them
+   * - ``registers``
+     - the scan-mode case below, reset values, read-write fields, transfers that are not taken, writes to read-only and unmapped addresses, a read after a write, random transfers and W1C writes against hardware sets
+   * - ``frame128``
+     - FRAME_LEN 0 with lane 0 restarting around the others' frame starts, and lanes 48 words apart
+   * - ``config``
+     - a threshold change in mid-traffic, the sweeps after core resets, MARKER0 changed during a core reset (below), one lane's enable bit, and a new marker and frame length together with the transmitter
+
+In the scan-mode case the lane clock pins are stopped and ``scan_mode`` is 1, so every clock root runs from ``scan_clk`` and, with ``scan_en`` low, the block works as one synchronous design. The bench configures it over AHB on the scan clock, gives every lane the same words on the same ``scan_clk`` edges and reads LOCK_STATUS in every cycle until past the lock. Identical lanes on one clock lock on one edge, so each read must give 0x00 or 0xFF. A lane clock mux that inverted ``scan_clk`` would lock its lane a cycle early. The chains exist only in the netlists and are flushed by the scan shift simulation.
+
+In the case of MARKER0 changed during a core reset, the bench sets MARKER0 to another value, resets the core, writes the right value back during the reset and reads LANE_STATUS in every fabric cycle after the release, first of lane 0 and in a second pass of lane 4. The first sweep changes the stored word, so the enable may rise only after the second sweep. The core logic leaves reset four edges after the pin rises and the sweep reaches the partitions two cycles later, so the 16th word comes at edge 22 at the earliest, and no read that ends by edge 22 may see the enable. On the RTL it is first read at edge 27.
+
+The partition bench runs ``lane_partition`` alone at 8 offsets per cycle, where lock may take four marker periods, and checks the lock time and every aligned word against the symbol stream. It has four runs: offset 27; offset 8 with F = 256, input gaps and 8 marker errors; offset 31 with input gaps; and offset 13 with a word at one of the ignored addresses 9 to 15 in every sweep.
+
+Besides the benches, a four-state simulation of the top checks that no control output is unknown once every reset has acted.
+
+The sign-off command draws mutants against the bench. The partition's draw runs the top's bench with the mutants in ``u_lane0``. The top ties every partition's ``cfg_addr[3]`` to 0, so there the qualifier ``!request_address[3]`` of ``config_copy`` is 1 in every cycle, and a mutant that holds it at 1 changes nothing at the top's ports. It stays a survivor of that draw. The fourth partition bench run covers it: with the qualifier held at 1 the ignored words break every sweep, the lane is never enabled and the run fails.
