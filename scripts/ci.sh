@@ -10,13 +10,18 @@ source scripts/steps.sh
 # The sign-off command ends PARTIAL (exit 0) when every check it ran passed
 # or is pending, FAIL (exit 1) otherwise.
 signoff_step() {
-  signoff run "$@" -j "$THREADS"
+  local jobs="$1"
+  shift
+  signoff run "$@" -j "$jobs"
   local status=$?
   [ $status -eq 0 ] || return $status
 }
 
 # FUNCTION
-step function signoff_step signoff/pingo_dil.toml --only lock,design,bench,mutants,coverage --out "$out/function"
+# The longest step, beside all the others. Its mutant runs come last, once
+# the other steps are done, so it gets twice the threads.
+step_start function signoff_step $((2 * THREADS)) signoff/pingo_dil.toml \
+  --only lock,design,bench,mutants,coverage --out "$out/function"
 step partition_bench make partition-bench THREADS="$THREADS"
 step four_state make four-state THREADS="$THREADS"
 step four_state_selftest make four-state-selftest THREADS="$THREADS"
@@ -25,17 +30,23 @@ step four_state_selftest make four-state-selftest THREADS="$THREADS"
 step flow make ci-flow THREADS="$THREADS"
 
 # EARLY SIGN-OFF OF EVERY LEVEL
-step early_partition signoff_step signoff/lane_partition.toml --early build/lane_partition/placed.def --out "$out/early_partition"
+# The partition's early run goes beside the top's views, synthesis and
+# early run.
+step_start early_partition signoff_step "$THREADS" signoff/lane_partition.toml \
+  --early build/lane_partition/placed.def --out "$out/early_partition"
 # CI stops the partition at placement, so the top's views come from there.
 placed_views=VIEW_SOURCE=build/lane_partition/placed.odb
 step partition_views make top-views "$placed_views" THREADS="$THREADS"
 step top_synthesis make pingo_dil-synth "$placed_views" THREADS="$THREADS"
-step early_top signoff_step signoff/pingo_dil.toml --early build/pingo_dil/synth.v --out "$out/early_top"
+step early_top signoff_step "$THREADS" signoff/pingo_dil.toml --early build/pingo_dil/synth.v --out "$out/early_top"
 
 # FLOORPLAN AND SCAN TARGETS
 step floorplan_scan_selftest scripts/check_floorplan_scan_selftest.sh
 step floorplan_scan make lane_partition-targets
 step scan_shift_selftest make scan-shift-selftest THREADS="$THREADS"
 step layout_targets_selftest make layout-targets-selftest
+
+step_wait early_partition
+step_wait function
 
 summary ci
