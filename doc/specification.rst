@@ -529,7 +529,7 @@ The top-level testbench is written from this specification and the interface doc
    * - ``config``
      - a threshold change in mid-traffic, the sweeps after core resets, MARKER0 changed during a core reset (below), one lane's enable bit, and a new marker and frame length together with the transmitter
 
-In the scan-mode case the lane clock pins are stopped and ``scan_mode`` is 1, so every clock root runs from ``scan_clk`` and, with ``scan_en`` low, the block works as one synchronous design. The bench configures it over AHB on the scan clock, gives every lane the same words on the same ``scan_clk`` edges and reads LOCK_STATUS in every cycle until past the lock. Identical lanes on one clock lock on one edge, so each read must give 0x00 or 0xFF. A lane clock mux that inverted ``scan_clk`` would lock its lane a cycle early. The chains exist only in the netlists and are flushed by the scan shift simulation.
+In the scan-mode case the lane clock pins are stopped and ``scan_mode`` is 1, so every clock root runs from ``scan_clk`` and, with ``scan_en`` low, the block works as one synchronous design. The bench configures it over AHB on the scan clock and gives every lane the same words. Each word stands from 1 ns after a falling edge of ``scan_clk`` to 1 ns after the next rising edge, and random words fill the rest of the cycle. LOCK_STATUS is read in every cycle until past the lock. Every lane must lock, because its registers take the rising edge, and identical lanes on one clock lock on one edge, so each read must give 0x00 or 0xFF. A lane clock mux that inverted ``scan_clk`` would leave its lane unlocked. The chains exist only in the netlists and are flushed by the scan shift simulation.
 
 In the case of MARKER0 changed during a core reset, the bench sets MARKER0 to another value, resets the core, writes the right value back during the reset and reads LANE_STATUS in every fabric cycle after the release, first of lane 0 and in a second pass of lane 4. The first sweep changes the stored word, so the enable may rise only after the second sweep. The core logic leaves reset four edges after the pin rises and the sweep reaches the partitions two cycles later, so the 16th word comes at edge 22 at the earliest, and no read that ends by edge 22 may see the enable. On the RTL it is first read at edge 27.
 

@@ -151,8 +151,11 @@ module pingo_dil_tb;
   );
 
   // SCAN-MODE LANE WORDS
-  // While feed_on is set every lane gets the same word, 1 ns after each
-  // scan_clk rising edge: frames of 130 words with the marker at symbol 19.
+  // While feed_on is set every lane gets the same words: frames of 130
+  // words with the marker at symbol 19. Each word stands from 1 ns after a
+  // falling edge of scan_clk to 1 ns after the next rising edge, and a
+  // random word fills the rest of the cycle, so only a register that takes
+  // the rising edge sees the frames.
   localparam int FEED_FRAME_WORDS = 130;
   localparam int FEED_OFFSET = 19;
 
@@ -162,12 +165,19 @@ module pingo_dil_tb;
   logic [127:0] feed_frame [FEED_FRAME_WORDS];
   int           feed_word = 0;
 
-  always @(posedge scan_clk) begin
+  always @(negedge scan_clk) begin
     if (feed_on) begin
       #(1.0);
       feed_valid = 1'b1;
       feed_data = feed_frame[feed_word];
       feed_word = (feed_word + 1) % FEED_FRAME_WORDS;
+    end
+  end
+
+  always @(posedge scan_clk) begin
+    if (feed_on) begin
+      #(1.0);
+      feed_data = random_word();
     end
   end
 
