@@ -92,10 +92,38 @@ checks, the partition testbench at 8 offsets per cycle, the four-state reset
 check and its self-test, the partition's flow through placement with its
 equivalence proof, the early sign-off of both levels, the floorplan and scan
 check with its self-test, and the self-tests of the scan shift simulation and
-the layout targets, and ends with a count of passed and failed steps. On a
-clean clone of commit 9fac498 it passed all 13 steps in about 67 minutes on 4
-threads, while other runs shared the machine; the testbench's compile and the
-mutant runs take most of it.
+the layout targets, and ends with a count of passed and failed steps. The
+function checks run beside all the other steps, with twice the threads for
+their mutant runs at the end, and the partition's early run beside the top's
+views, synthesis and early run. Each step prints its own length.
+
+Both runs below are `.ci/run` on a clean clone with an empty `HOME` and 3
+threads, while other runs shared the machine (load average about 14 before
+and about 8 after). All 13 steps passed in both.
+
+| step | commit b152cd8 | commit ed25320 |
+|---|---|---|
+| function (sign-off lock, design, bench, mutants, coverage) | 4225 s | 869 s, beside the others |
+| partition_bench | 17 s | 17 s |
+| four_state | 1 s | 1 s |
+| four_state_selftest | 2 s | 2 s |
+| flow (partition through placement, equivalence) | 53 s | 62 s |
+| early_partition | 177 s | 198 s, beside the next three |
+| partition_views | 22 s | 30 s |
+| top_synthesis | 12 s | 13 s |
+| early_top | 166 s | 189 s |
+| floorplan_scan_selftest | 6 s | 6 s |
+| floorplan_scan | 3 s | 3 s |
+| scan_shift_selftest | 4 s | 3 s |
+| layout_targets_selftest | 5 s | 4 s |
+| whole run | 78 min | 14.5 min |
+
+The function checks had waited on one generated C++ file of 11.6 MB, the
+whole testbench as one process, which the bench, coverage and mutant builds
+each compiled on one job. With a process for each run the bench check ends
+after 141 s in place of 3,559 s. The mutant check's own preparation of the
+design, 9.5 minutes, is now the longest part, followed by 4 minutes of
+mutant runs.
 
 The release run, outside CI:
 
