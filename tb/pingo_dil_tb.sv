@@ -28,6 +28,8 @@ module pingo_dil_tb;
   wire  [7:0]    lane_clk;
   wire  [7:0]    lane_valid;
   wire  [127:0]  lane_data [LANES];
+  wire  [7:0]    source_valid;
+  wire  [127:0]  source_data [LANES];
   wire  [3:0]    dec_valid;
   wire  [1023:0] dec_data;
   logic          scan_mode;
@@ -148,14 +150,57 @@ module pingo_dil_tb;
     .scan_out      (scan_out)
   );
 
+  // SCAN-MODE LANE WORDS
+  // While feed_on is set every lane gets the same words: frames of 130
+  // words with the marker at symbol 19. Each word stands from 1 ns after a
+  // falling edge of scan_clk to 1 ns after the next rising edge, and a
+  // random word fills the rest of the cycle, so only a register that takes
+  // the rising edge sees the frames.
+  localparam int FEED_FRAME_WORDS = 130;
+  localparam int FEED_OFFSET = 19;
+
+  bit           feed_on = 1'b0;
+  logic         feed_valid = 1'b0;
+  logic [127:0] feed_data = '0;
+  logic [127:0] feed_frame [FEED_FRAME_WORDS];
+  int           feed_word = 0;
+
+  always @(negedge scan_clk) begin
+    if (feed_on) begin
+      #(1.0);
+      feed_valid = 1'b1;
+      feed_data = feed_frame[feed_word];
+      feed_word = (feed_word + 1) % FEED_FRAME_WORDS;
+    end
+  end
+
+  always @(posedge scan_clk) begin
+    if (feed_on) begin
+      #(1.0);
+      feed_data = random_word();
+    end
+  end
+
+  function automatic void build_feed_frame(logic [127:0] pattern);
+    int position;
+    for (int w = 0; w < FEED_FRAME_WORDS; w++) feed_frame[w] = random_word();
+    for (int s = 0; s < 64; s++) begin
+      position = FEED_OFFSET + s;
+      feed_frame[position / 32][4 * (position % 32) +: 2] = pattern[2 * s +: 2];
+    end
+  endfunction
+
   // LANES, PORTS AND BUS
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     lane_source u_source (
       .lane       (i),
       .lane_clk   (lane_clk[i]),
-      .lane_valid (lane_valid[i]),
-      .lane_data  (lane_data[i])
+      .lane_valid (source_valid[i]),
+      .lane_data  (source_data[i])
     );
+
+    assign lane_valid[i] = feed_on ? feed_valid : source_valid[i];
+    assign lane_data[i] = feed_on ? feed_data : source_data[i];
   end
 
   codeword_checker u_checker (
@@ -251,18 +296,28 @@ module pingo_dil_tb;
   endfunction
 
   // RESETS
-  task automatic release_lane_resets(real spread_ns);
-    for (int i = 0; i < LANES; i++) begin
-      automatic int lane = i;
-      automatic real delay = random_real(0.0, spread_ns);
-      fork
-        begin
-          #(delay);
-          lane_rst_n[lane] = 1'b1;
-        end
-      join_none
+  // Each lane reset and the core reset are released at a random time
+  // within the spread, in time order from one process.
+  task automatic release_resets(real spread_ns);
+    real at [LANES + 1];
+    bit  done [LANES + 1];
+    real elapsed;
+    int  next;
+    for (int k = 0; k <= LANES; k++) begin
+      at[k] = random_real(0.0, spread_ns);
+      done[k] = 1'b0;
     end
-    #(spread_ns + 0.1);
+    elapsed = 0.0;
+    for (int n = 0; n <= LANES; n++) begin
+      next = -1;
+      for (int k = 0; k <= LANES; k++) if (!done[k] && (next < 0 || at[k] < at[next])) next = k;
+      #(at[next] - elapsed);
+      elapsed = at[next];
+      done[next] = 1'b1;
+      if (next == LANES) core_rst_n = 1'b1;
+      else lane_rst_n[next] = 1'b1;
+    end
+    #(spread_ns + 0.1 - elapsed);
   endtask
 
   task automatic reset_all();
@@ -271,13 +326,7 @@ module pingo_dil_tb;
     lane_rst_n = '0;
     #(30.0);
     check_rows = 1'b1;
-    fork
-      release_lane_resets(3.0);
-      begin
-        #(random_real(0.0, 3.0));
-        core_rst_n = 1'b1;
-      end
-    join
+    release_resets(3.0);
     u_ahb.drive_point();
     fab_rst_n = 1'b1;
     u_ahb.monitor_on = 1'b1;
@@ -963,6 +1012,18 @@ module pingo_dil_tb;
     check_running("after lane 0 clock return with a single edge first");
   endtask
 
+  // Traffic stops being steady once some lane's marker of this frame has
+  // ended, while the lock watch goes on
+  int unsteady_frame = -1;
+
+  always @(negedge core_clk) begin
+    if (unsteady_frame >= 0 && any_marker_ended(unsteady_frame)) begin
+      steady = 1'b0;
+      restart_allowed = 1;
+      unsteady_frame = -1;
+    end
+  end
+
   // LOCK
   task automatic test_lock();
     real enabled_at;
@@ -1048,14 +1109,9 @@ module pingo_dil_tb;
     end
     previous = starts;
     watch_start();
-    fork
-      watch_until_frame(8'hFF, first + 6, 10.0 * period);
-      begin
-        while (!any_marker_ended(first + 3)) @(negedge core_clk);
-        steady = 1'b0;
-        restart_allowed = 1;
-      end
-    join
+    unsteady_frame = first + 3;
+    watch_until_frame(8'hFF, first + 6, 10.0 * period);
+    while (unsteady_frame >= 0) @(negedge core_clk);
     for (int i = 0; i < LANES; i++) begin
       loss_low[i]++;
       loss_high[i]++;
@@ -1497,6 +1553,8 @@ module pingo_dil_tb;
   // low, so the chains hold still and the logic works as in function. The
   // lane clock pins are stopped, so only the scan clock can keep every lane
   // clock present, and the bus is driven on the scan clock.
+  localparam int SCAN_LOCK_READS = 240;
+
   task automatic scan_clock_case();
     core_rst_n = 1'b0;
     fab_rst_n = 1'b0;
@@ -1528,6 +1586,47 @@ module pingo_dil_tb;
     if (u_ahb.result[4] !== 32'h0) fail($sformatf("scan clock: LOCK_STATUS 0x%08h", u_ahb.result[4]));
     if (u_ahb.result[5] !== 32'h0000_0200) fail($sformatf("scan clock: LANE_STATUS0 0x%08h, expected 0x200", u_ahb.result[5]));
     u_ahb.clear();
+
+    // Every lane takes the same words on the same scan_clk edges, so all
+    // eight lock on one edge. LOCK_STATUS is read in every cycle from the
+    // enable until past the first marker that can lock.
+    build_feed_frame(marker);
+    feed_on = 1'b1;
+    u_ahb.clear();
+    for (int w = 0; w < 4; w++) u_ahb.add_write(REG_MARKER0 + 12'(4 * w), marker[32*w +: 32]);
+    u_ahb.add_write(REG_THRESHOLD, 32'd8);
+    u_ahb.add_write(REG_FRAME_LEN, 32'd0);
+    u_ahb.add_write(REG_LANE_ENABLE, 32'hFF);
+    u_ahb.run();
+    u_ahb.clear();
+    for (int k = 0; k < SCAN_LOCK_READS; k++) u_ahb.add_read(REG_LOCK_STATUS);
+    u_ahb.run();
+    if (u_ahb.result[0] !== 32'h0) fail($sformatf("scan clock: LOCK_STATUS 0x%08h before any marker", u_ahb.result[0]));
+    if (u_ahb.result[SCAN_LOCK_READS-1] !== 32'hFF) begin
+      fail($sformatf("scan clock: LOCK_STATUS 0x%08h %0d cycles after the enable", u_ahb.result[SCAN_LOCK_READS-1],
+                     SCAN_LOCK_READS));
+    end
+    for (int k = 0; k < SCAN_LOCK_READS; k++) begin
+      if (u_ahb.result[k] === 32'hFF && (k == 0 || u_ahb.result[k-1] !== 32'hFF)) begin
+        $display("NOTE scan clock: every lane locked in read %0d of %0d after the enable", k, SCAN_LOCK_READS);
+      end
+      if (u_ahb.result[k] !== 32'h0 && u_ahb.result[k] !== 32'hFF) begin
+        fail($sformatf("scan clock: LOCK_STATUS 0x%08h at %0.1f ns, the lanes did not lock on one scan_clk edge",
+                       u_ahb.result[k], u_ahb.command_end[k]));
+        break;
+      end
+    end
+    u_ahb.clear();
+    for (int i = 0; i < LANES; i++) u_ahb.add_read(REG_LANE_STATUS0 + 12'(4 * i));
+    u_ahb.run();
+    for (int i = 0; i < LANES; i++) begin
+      if (u_ahb.result[i] !== 32'h0000_0700 + FEED_OFFSET) begin
+        fail($sformatf("scan clock: LANE_STATUS%0d 0x%08h, expected 0x%08h", i, u_ahb.result[i],
+                       32'h0000_0700 + FEED_OFFSET));
+      end
+    end
+    u_ahb.clear();
+    feed_on = 1'b0;
 
     core_rst_n = 1'b0;
     fab_rst_n = 1'b0;
@@ -1709,6 +1808,59 @@ module pingo_dil_tb;
   endtask
 
   // CONFIGURATION CHANGES
+  // The core logic leaves reset four edges after core_rst_n rises, and the
+  // sweep reaches the partitions two cycles later, so the 16th word that a
+  // partition takes comes at edge 22 at the earliest. sts_enabled is a
+  // register, and a status read returns the value at an edge no later than
+  // the end of its data phase, so a read that ends by edge 22 reads the
+  // enable low.
+  localparam int SECOND_SWEEP_EDGES = 22;
+  localparam int SWEEP_READS = 24;
+
+  task automatic changed_in_core_reset(int half);
+    int    lane;
+    int    edges;
+    real   released_at;
+    bit    seen;
+    string what;
+    lane = 4 * half;
+    what = $sformatf("MARKER0 changed in a core reset, lane %0d", lane);
+    steady = 1'b0;
+    restart_allowed = 1;
+    u_ahb.write(REG_MARKER0, ~marker[31:0]);
+    for (int i = 0; i < LANES; i++) begin
+      loss_low[i]++;
+      loss_high[i]++;
+    end
+    #(40.0);
+    core_rst_n = 1'b0;
+    #(random_real(12.0, 20.0));
+    u_ahb.write(REG_MARKER0, marker[31:0]);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    released_at = $realtime;
+    u_ahb.clear();
+    for (int k = 0; k < SWEEP_READS; k++) u_ahb.add_read(REG_LANE_STATUS0 + 12'(4 * lane));
+    u_ahb.run();
+    seen = 1'b0;
+    for (int k = 0; k < SWEEP_READS; k++) begin
+      edges = int'((u_ahb.command_end[k] - released_at) / core_period);
+      if (u_ahb.result[k][10] === 1'b1 && !seen) begin
+        seen = 1'b1;
+        $display("NOTE %s: sts_enabled first read high in a read that ended %0d core edges after the release", what, edges);
+        if (edges <= SECOND_SWEEP_EDGES) begin
+          fail($sformatf("%s: sts_enabled read high in a read that ended %0d core edges after the release", what, edges));
+        end
+      end
+    end
+    if (!seen) fail($sformatf("%s: sts_enabled still low %0.1f ns after the release", what, $realtime - released_at));
+    wait_start(starts, 700.0, what);
+    check_start(released_at, 8'hFF, ENABLE_MARGIN_NS, what);
+    steady = 1'b1;
+    wait_rows(100, 1000.0, what);
+    check_running(what);
+  endtask
+
   task automatic test_config();
     real          written_at;
     real          released_at;
@@ -1753,6 +1905,11 @@ module pingo_dil_tb;
       check_running($sformatf("after core reset %0d", n));
     end
 
+    // MARKER0 changed while the core is in reset, which the first sweep
+    // after the reset then changes in every copy, so no lane may show its
+    // enable before the second sweep has ended
+    for (int half = 0; half < 2; half++) changed_in_core_reset(half);
+
     // Another lane's enable bit leaves the others locked
     steady = 1'b0;
     set_enable(8'hDF, written_at);
@@ -1788,7 +1945,14 @@ module pingo_dil_tb;
     check_row_count("configuration run");
   endtask
 
-  // Main entry
+  // RUNS
+  // Each run is a process of its own. The simulator turns a process with
+  // all the tasks that it calls into one function, and one process holding
+  // all twelve runs took a quarter of an hour to compile.
+  string run_names [12] = '{"workload", "fullrate", "core_reset", "fabric_reset", "lane_reset", "lane_clock", "lock",
+                            "offsets", "skew", "registers", "frame128", "config"};
+  int    run_index = -1;
+
   initial begin : main
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
@@ -1800,26 +1964,29 @@ module pingo_dil_tb;
     clear_records();
     clear_checker();
     $display("NOTE test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
-    case (test_name)
-      "workload": test_throughput(1'b0);
-      "fullrate": test_throughput(1'b1);
-      "core_reset": test_core_reset();
-      "fabric_reset": test_fabric_reset();
-      "lane_reset": test_lane_reset();
-      "lane_clock": test_lane_clock();
-      "lock": test_lock();
-      "offsets": test_offsets();
-      "skew": test_skew();
-      "registers": test_registers();
-      "frame128": test_frame128();
-      "config": test_config();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    finish_run();
+    foreach (run_names[k]) if (run_names[k] == test_name) run_index = k;
+    if (run_index < 0) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
   end
 
+  initial begin wait (run_index == 0); test_throughput(1'b0); finish_run(); end
+  initial begin wait (run_index == 1); test_throughput(1'b1); finish_run(); end
+  initial begin wait (run_index == 2); test_core_reset(); finish_run(); end
+  initial begin wait (run_index == 3); test_fabric_reset(); finish_run(); end
+  initial begin wait (run_index == 4); test_lane_reset(); finish_run(); end
+  initial begin wait (run_index == 5); test_lane_clock(); finish_run(); end
+  initial begin wait (run_index == 6); test_lock(); finish_run(); end
+  initial begin wait (run_index == 7); test_offsets(); finish_run(); end
+  initial begin wait (run_index == 8); test_skew(); finish_run(); end
+  initial begin wait (run_index == 9); test_registers(); finish_run(); end
+  initial begin wait (run_index == 10); test_frame128(); finish_run(); end
+  initial begin wait (run_index == 11); test_config(); finish_run(); end
+
   task automatic finish_run();
-    $display("NOTE %0d rows checked, %0d alignments", rows_total, starts);
+    if (u_checker.rows_checked == 0) fail("no decoder row was checked");
+    $display("NOTE %0d rows checked, %0d alignments", u_checker.rows_checked, starts);
     $display("FIGURE cycles %0d", longint'($realtime / core_period));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL with %0d errors", errors);
