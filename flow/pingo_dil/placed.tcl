@@ -1,6 +1,14 @@
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 
+# WIRE ESTIMATES
+# The bank read buses cross the band above the partitions on M6 and M7,
+# round the register files and the blocked M7 tracks. At the platform's
+# average wire values a 65 um hop of such a bus came out at 12 to 14 fF,
+# and 20 to 21 fF extracted, so the repeaters were sized for wires a third
+# lighter than they are. From here on estimates take the extraction rules.
+set_extraction_rules_file $platform/rcx_patterns.rules
+
 # GLOBAL PLACEMENT
 # From the places the chains were stitched by, now timed.
 global_placement -timing_driven -skip_initial_place -density 0.6
@@ -55,6 +63,14 @@ set_dont_touch [get_nets $lane_nets]
 repair_design
 
 # DETAILED PLACEMENT
+detailed_placement
+
+# SETUP REPAIR
+# On the legal placement. Before legalization the estimate put a hop of a
+# bank's read bus at 9 to 13 fF, after it at 17 to 20 fF, as extracted, and
+# a repair on the first left the crossbar 110 ps short on the second.
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 check_placement
 
