@@ -119,3 +119,43 @@ the cause and fix of each run that decided something.
      - 431 tracks
      - 0 router markers, DRC 0 on the corrected GDS
      - 3,509
+   * - crossbar repair at placement (A)
+     - b6aaf37
+     - pingo_dil
+     - GDS
+     - +66.7 (core_clk)
+     - 0
+     - -154 (lane pins, SS)
+     - \-
+     - 0 router markers
+     - 3,453
+   * - A with a placement margin of 50 ps (B)
+     - b6aaf37
+     - pingo_dil
+     - GDS
+     - +18.2 (core_clk)
+     - 0
+     - -153 (lane pins, SS)
+     - \-
+     - 0 router markers
+     - 3,701
+   * - B with the rules in the scenes (C)
+     - b6aaf37
+     - pingo_dil
+     - GDS
+     - +87.6 (core_clk)
+     - 0
+     - -149 (lane pins, SS)
+     - \-
+     - 0 router markers
+     - 3,373
+   * - A with the rules in the scenes and tree (D)
+     - b6aaf37
+     - pingo_dil
+     - GDS
+     - +74.9 (core_clk)
+     - 0
+     - -175 (lane pins, SS)
+     - \-
+     - 0 router markers
+     - 3,438
