@@ -30,6 +30,28 @@ lane_partition-targets: lane_partition-place
 
 .PHONY: lane_partition-targets
 
+# SUPPLY FEED POINTS
+# The sign-off's drop analysis feeds both levels where the chip's M8
+# straps cross the top's M7 supply wires: VDD every 10 um from y = 10 um,
+# VSS every 10 um from y = 5 um. signoff/*.power.toml are made by
+# power-sources from the finished top and committed; power-sources-check
+# fails when they no longer match the layout.
+POWER_SOURCES = python3 scripts/power_sources.py --def $(BUILD_ROOT)/pingo_dil/final.def \
+  --partition-lef $(VIEW_DIR)/lane_partition.lef --rows VDD=10:10 --rows VSS=5:10 \
+  --macro-mw fakeregfile_128x64=2.5
+
+power-sources: $(BUILD_ROOT)/pingo_dil/final.gds
+	$(POWER_SOURCES) --top-out signoff/pingo_dil.power.toml --partition-out signoff/lane_partition.power.toml
+
+power-sources-check: $(BUILD_ROOT)/pingo_dil/final.gds
+	mkdir -p $(BUILD_ROOT)/power
+	$(POWER_SOURCES) --top-out $(BUILD_ROOT)/power/pingo_dil.power.toml \
+	  --partition-out $(BUILD_ROOT)/power/lane_partition.power.toml
+	diff -q signoff/pingo_dil.power.toml $(BUILD_ROOT)/power/pingo_dil.power.toml
+	diff -q signoff/lane_partition.power.toml $(BUILD_ROOT)/power/lane_partition.power.toml
+
+.PHONY: power-sources power-sources-check
+
 # LAYOUT PICTURE
 # The README's picture of the top at placement. doc/layout.png is
 # committed and made by this target.

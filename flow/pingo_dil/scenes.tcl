@@ -21,10 +21,20 @@ read_db $::env(STAGE_IN)
 # MODES AND CORNERS
 # Setup binds at the slow corner and hold at the fast one, in both modes.
 set modes {func shift}
+
+# The partitions' lane pins keep the top's lane budget, which counts here
+# from the lane_clk ports, since the registers behind them sit inside the
+# partitions. Through the views they read up to 175 ps short of hold, while
+# flat they meet it, so they need no padding here. Left in, their misses had
+# the repairs take back every setup and hold fix at global route. Their hold
+# is the partitions' own, and flat timing checks it.
 proc read_modes {} {
   foreach mode $::modes {
     read_sdc -mode $mode [string map [list .func. .$mode.] $::env(SDC)]
+    set_mode $mode
+    set_false_path -hold -to [get_pins {u_lane*/lane_valid u_lane*/lane_data[*]}]
   }
+  set_mode func
 }
 read_modes
 foreach mode $modes {
@@ -34,6 +44,14 @@ foreach mode $modes {
 set_mode func
 
 source $platform/setRC.tcl
+
+# Estimates by the extraction rules, so that global-route timing foretells
+# the extracted wires. On the top's routed layout, global-route setup at the
+# 1,000 nearest ends read 70 ps worse than sign-off's extraction by the
+# platform's layer values, and 46 ps by the rules. The clock tree's own
+# wire setting takes placement estimates back to the layer values.
+set_extraction_rules_file $platform/rcx_patterns.rules
+
 foreach pattern $::env(DONT_USE) {
   set_dont_use [get_lib_cells $pattern]
 }
@@ -123,6 +141,13 @@ proc clock_pins {kind} {
   return $pins
 }
 
+# The worst ends of a scene, one path each, across all path groups.
+proc worst_ends {scene delay count} {
+  set paths [find_timing_paths -scenes $scene -path_delay $delay -group_path_count $count \
+    -endpoint_path_count 1 -sort_by_slack -slack_max 1e6]
+  return [lrange $paths 0 [expr {$count - 1}]]
+}
+
 proc report_scenes {name} {
   set file [open $::reports/${name}_scenes.rpt w]
 
@@ -144,6 +169,19 @@ proc report_scenes {name} {
       puts $file [format "%-11s %-10s %10.1f %12.1f %8d %10.1f %12.1f %8d" {*}$row]
     }
   }
+
+  # WORST ENDS
+  foreach scene [lmap scene [sta::scenes] {$scene name}] {
+    set_mode [lindex [split $scene _] 0]
+    foreach {delay check} {max setup min hold} {
+      puts $file "\n$scene worst $check ends"
+      foreach path [worst_ends $scene $delay 20] {
+        puts $file [format "  %8.1f  %s  from %s" [get_property $path slack] \
+          [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+      }
+    }
+  }
+  set_mode func
 
   # REGISTER FILE INPUTS
   puts $file "\nregister file inputs, worst hold and setup slack"
