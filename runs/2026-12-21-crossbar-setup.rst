@@ -85,16 +85,17 @@ hops of 17 to 22 fF, against -31.2 ps extracted. Before legalization the
 same estimate put a hop at 9 to 13 fF and after it at 17 to 20 fF: a repair
 on the first left the crossbar 110.8 ps short on the second.
 
-Runs
-----
+Runs on the release's flow
+--------------------------
 
-Every run started from the release's stitched database and went to GDS.
-Run A is the committed script. The others are run A with local changes that
-are not committed: B gave the placement repair a margin of 50 ps, C did so
-and also put the extraction rules into the timing scenes of the later
-stages, and D put the rules into the scenes and into the tree script's
-repair, without the margin. The sign-off's slack check ran on each final
-layout, with the electrical check from run B on.
+Runs A to D started from the release's stitched database and went to GDS
+on the flow of commit b152cd8. Run A is the committed placement script.
+The others are run A with local changes that are not committed: B gave the
+placement repair a margin of 50 ps, C did so and also put the extraction
+rules into the timing scenes of the later stages, and D put the rules into
+the scenes and into the tree script's repair, without the margin. The
+sign-off's slack check ran on each final layout, with the electrical check
+from run B on.
 
 ======================================  ==========  ==========  ==========  ==========  ==========
 Figure                                  Release     A           B           C           D
@@ -125,31 +126,54 @@ in 199, which brought its worst end, a crossbar end, from +66.6 to +26.7 ps
 by its own estimate. By the rules' estimate on global routes, the
 crossbar's worst end after the tree stood at -61.8 ps in run B and -21.6 ps
 in run A, so the margin was dropped. In run D the same repair, on the
-rules, ended with its worst end, a crossbar end, at +22.0 ps, and the
-repair on global routes was not taken back.
+rules, ended with its worst end, a crossbar end, at +22.0 ps.
+
+Runs on the current flow
+------------------------
+
+The flow has since taken the rules into its timing scenes, left the lane
+pins' hold out of its own repairs, handed the last extraction to the timer
+and gained an ECO stage. We rebuilt both levels on it with the committed
+placement script (run E), and then the top again from the same stitched
+database with the placement script as it was (run F).
+
+======================================  ==========  ==========
+Figure                                  F (before)  E (after)
+======================================  ==========  ==========
+crossbar at placement, rules (ps)       -91.7       +74.3
+setup WNS, func SS, flow's finish (ps)  +1.6        +56.9
+setup WNS, func SS, sign-off (ps)       +22.2       +63.2
+worst crossbar end, sign-off (ps)       +22.2       +146.4
+hold, non-lane ends, func FF (ps)       +8.4        +9.1
+electrical, sign-off                    pass        pass
+flat setup, func SS (ps)                +1.6        +56.9
+cell area, finished (um2)               3,971.2     3,489.4
+hold cells of cell area                 2.58%       2.56%
+LVT cells at placement                  12.1%       24.8%
+======================================  ==========  ==========
+
+Without the placement repair the crossbar was mended after global routing
+and left within the ECO stage's aim of 20 ps at ten ends, which that stage
+leaves as they are while they meet. With it the ECO stage found no setup
+end under its aim, and the top took 482 um2 less cell area. The sign-off
+outputs are in ``so_5`` (E) and ``so_6`` (F), flat timing in
+``build/flat_runE`` and ``flat_runF``. Flat timing fails in both runs on
+the same hold end in shift, ``scan_out[129]`` from
+``u_register_file.marker[90]`` (-19.0 ps at FF in E, -16.8 ps in F), and in
+F also on one lane input inside partition 7 (-1.1 ps at FF).
 
 What is left
 ------------
 
-- The repairs after the clock tree and on global routes still estimate with
-  the platform's values, and run A met by what those stages happened to do.
-  Run D shows the flow with the rules in both: the timing scenes need them
-  after ``setRC.tcl``, and the tree script again after its own
-  ``set_wire_rc -clock``, before its repair.
-- The repair on global routes is taken back whenever it costs hold at the
-  lane pins, which the partitions' views cannot meet.
+- The tree stage's repair still estimates with the platform's values,
+  because its own ``set_wire_rc -clock`` replaces the rules. Issued again
+  before that repair (run D), the rules gave +74.9 ps at sign-off.
 - In runs A and D the detailed route left 174 and 137 markers (71 and 53
-  shorts), against 12 in the release, after a repair on global routes that
-  was kept and added cells. The finishing route cleared every one, but
-  detailed routing took 12 to 15 minutes instead of 2, and the repair on
-  extracted wires did not run.
-- Flat timing still fails on hold at the decoder outputs in shift, now by
-  up to 89.8 ps at SS. The sign-off's own hold margin at those ports moved
-  by under 5 ps in these runs, so the change comes from the flat budget's
-  reference, the mean ``scan_clk`` arrival, on a tree built anew. We have
-  not traced it further.
-- The slew at the clock muxes' select pins, listed as pending, came to
-  0.373 and 0.418 ns in runs C and D, against 0.383 ns in the release; run
-  B's repair on extracted wires met it.
+  shorts), against 12 in the release, and took 12 to 15 minutes instead of
+  2; in run E it left 25 (3 shorts) in 2 minutes. The finishing route
+  cleared every one, but the repair on extracted wires did not run.
+- Where that repair ran (runs B and F), its first round cut setup slack by
+  its own extraction from +27.7 to +11.7 ps and from +50.4 to +7.8 ps, and
+  was kept for the pins that it brought under their limits.
 - Only slack and electrical ran at sign-off. Equivalence, the clocks check
   and the rest were not run on these layouts.

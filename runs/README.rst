@@ -189,3 +189,23 @@ the cause and fix of each run that decided something.
      - \-
      - 0 router markers
      - 3,438
+   * - current flow with the placement repair (E)
+     - 42ac8f3
+     - pingo_dil
+     - GDS
+     - +63.2 (core_clk)
+     - 0
+     - -147 (lane pins, SS)
+     - \-
+     - 0 router markers
+     - 3,489
+   * - current flow without it (F)
+     - cf5c3c6
+     - pingo_dil
+     - GDS
+     - +22.2 (core_clk)
+     - 0
+     - -167 (lane pins, SS)
+     - \-
+     - 0 router markers
+     - 3,971
