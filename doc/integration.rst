@@ -9,7 +9,7 @@ The figures in these notes are those of the release run: the partition's layout 
 Clocks
 ======
 
-.. list-table:: Clock pins and the insertion behind them (release run, flat timing across the hierarchy, ``make clock-hierarchy``)
+.. list-table:: Clock pins and the insertion behind them (release run of ee4efab, flat timing across the hierarchy, ``make clock-hierarchy``)
    :header-rows: 1
    :widths: 14 12 22 13 13 13 13
 
@@ -24,37 +24,37 @@ Clocks
      - 1.0 GHz
      - core PLL
      - 6,575
-     - 421.4 ps
-     - 259.2 ps
-     - 49.4 / 39.0 ps
+     - 402.4 ps
+     - 245.5 ps
+     - 32.4 / 28.8 ps
    * - ``core_clk``, register files
      -
      -
      - 16
-     - 350.2 ps
-     - 208.0 ps
-     - 46.4 / 24.9 ps
+     - 333.9 ps
+     - 205.7 ps
+     - 56.9 / 41.0 ps
    * - ``fab_clk``
      - 500 MHz
      - chip clock generator, ``core_clk`` divided by two
      - 269
-     - 417.4 ps
-     - 240.3 ps
-     - 3.6 / 5.1 ps
+     - 414.4 ps
+     - 237.9 ps
+     - 1.5 / 1.6 ps
    * - ``lane_clk0`` to ``lane_clk7``
      - 830.08 MHz +/-100 ppm
      - clock recovery of each lane
      - 2,845 each
-     - 317.6 to 340.5 ps
-     - 187.5 to 201.0 ps
-     - 10.3 / 9.1 ps
+     - 327.7 to 344.5 ps
+     - 192.7 to 201.4 ps
+     - 9.9 / 9.3 ps
    * - ``scan_clk``, in shift
      - 100 MHz
      - tester
      - 29,604
-     - 735.8 ps
-     - 421.3 ps
-     - 175.7 / 101.4 ps
+     - 827.9 ps
+     - 473.0 ps
+     - 185.3 / 97.7 ps
 
 Insertion is the latest arrival at a register's clock pin from the block's pin, through the partitions where their registers lie. The core and lane insertions meet the specification's 600 ps and 350 ps, and their skews its 100 ps and 80 ps.
 
@@ -246,7 +246,7 @@ Scan
 * In shift, ``scan_en`` is 1 and ``scan_clk`` runs at up to 100 MHz, while the functional inputs are held. ``scan_en`` also opens every clock gate.
 * A capture is a ``scan_clk`` pulse with ``scan_en`` low. It is timed only through the D-pin checks of the shift mode, at the shift clock's period.
 
-.. list-table:: Scan chains (release run, the flow's chain report and ``make scan-shift``)
+.. list-table:: Scan chains (release run of ee4efab, the flow's chain report)
    :header-rows: 1
    :widths: 30 14 56
 
@@ -255,7 +255,7 @@ Scan
      - Content
    * - ``scan_in[16I+K]`` to ``scan_out[16I+K]``
      - 128
-     - 25 to 36 top flops on the core tree, then chain K of partition I (199 or 200 flops), 236 flops at most
+     - 25 to 39 top flops on the core tree, then chain K of partition I (199 or 200 flops), 238 flops at most
    * - ``scan_in[135:128]`` to ``scan_out[135:128]``
      - 8
      - 33 or 34 top flops on the fabric tree
@@ -263,7 +263,7 @@ Scan
      - 16
      - 3,191 flops, 30 DLLx1 lockup latches, one where a chain enters the lane tree and one at its tail
 
-The top holds 3,922 flops in chains and has no lockup latch, because every change of tree lies inside a partition. A full load takes 236 shifts, 2.36 us at 100 MHz. ``make scan-shift`` flushed all 136 chains of the release layout through the partitions. The flow writes the chain map with the hand-off views: which ``scan_in`` feeds which ``scan_out``, and each chain's length.
+The top holds 3,922 flops in chains and has no lockup latch, because every change of tree lies inside a partition. A full load takes 238 shifts, 2.38 us at 100 MHz. ``make scan-shift`` flushed all 136 chains of the earlier release run's layout (top of 94ae19d) through the partitions. On the release run of ee4efab it had not yet run when these figures were taken. The flow writes the chain map with the hand-off views: which ``scan_in`` feeds which ``scan_out``, and each chain's length.
 
 What is not signed off
 ======================

@@ -26,13 +26,13 @@ Levels
    * - top
      - ``pingo_dil``
      - 1
-     - 26,147 own cells
+     - 28,968 own cells
      - write stage and deskew, read scheduler, 8 banks of 2 SRAMs, crossbar, decoder port registers, AHB-Lite register file, configuration sweep, core and fabric clock muxes
 
-The placed counts are those of the release layouts (the partition's of commit 7a4cb0f, the top's of commit 94ae19d, from ``make layout-targets``), standard cells without fillers, decaps and taps. The block holds 8 x 22,029 + 26,147 = 202,379 placed cells and 16 register files, 3.6% under the 210,000 that we planned.
+The placed counts are those of the release run of ee4efab (both layouts, counted by the layout-targets check), standard cells without fillers, decaps and taps. The block holds 8 x 22,029 + 28,968 = 205,200 placed cells and 16 register files, 2.3% under the 210,000 that we planned.
 
 * With ``OFFSETS_PER_CYCLE`` at its maximum of 32, the partition has 22,029 cells, 8% under the planned 24,000, and we plan it at 22,000 from here on. Synthesis gave 17,509. Layout added 2,633 hold buffers, 1,434 repair buffers, 338 port buffers, 161 clock buffers and 30 lockup latches.
-* The top has 26,147 own cells, 45% over the planned 18,000, and we plan it at 26,000. Of these, 12,917 are the logic and registers of synthesis, 8,316 repair buffers, 2,379 port buffers, 1,161 hold buffers and 338 clock tree cells. Of its 1,036 tie cells, 1,024 hold the register files' write masks at one.
+* The top has 28,968 own cells, 61% over the planned 18,000, and we plan it at 29,000. Of these, 13,000 are the logic and registers of synthesis, 10,976 repair buffers, 2,376 port buffers, 1,226 hold buffers and 354 clock tree cells. Of its 1,036 tie cells, 1,024 hold the register files' write masks at one.
 
 The partition has one sizing parameter, ``OFFSETS_PER_CYCLE`` (N, 8 to 32, default 32), the number of marker offsets that the correlator tests per lane cycle. It is 32 and never overridden at an instance, so the hardened partition is exactly its RTL. No other parameter of ``lane_partition`` is overridden either.
 
@@ -302,12 +302,12 @@ The first access after each reset must work:
 Floorplan
 =========
 
-The figures below are those of the release layouts (the partition's of commit 7a4cb0f, the top's of commit 94ae19d). ``make layout-targets`` holds each layout to them.
+The figures below are those of the release run of ee4efab. ``make layout-targets`` holds each layout to them.
 
 Partition
 ---------
 
-The partition's outline comes from its first synthesis, 17,446 cells in 2,755 um2. The floorplan counts each flop at the area of the scan flop that replaces it and plans in the 6% that port buffers and placement repair add. At the specification's 58% and twice as tall as wide, that gives 53.568 x 108.0 um, a height over width of 2.016. The release layout has 3,390.8 um2 of cells, 57.8% of the core at placement and 62.3% when finished, after the clock trees and hold repair.
+The partition's outline comes from its first synthesis, 17,446 cells in 2,755 um2. The floorplan counts each flop at the area of the scan flop that replaces it and plans in the 6% that port buffers and placement repair add. At the specification's 58% and twice as tall as wide, that gives 53.568 x 108.0 um, a height over width of 2.016. The release layout has 3,391.2 um2 of cells, 57.8% of the core at placement and 62.3% when finished, after the clock trees and hold repair.
 
 The partition's pins are on two edges. The south edge carries the lane clock, reset, valid and 128 data pins (131 pins, one per 0.41 um). The north edge carries the core clock and reset, the word output (130), the configuration bus (37), the status (8) and scan (35), 212 pins at one per 0.25 um. Both fit easily on the 0.048 um M5 track pitch.
 
@@ -343,7 +343,7 @@ Bank I's two macros stand upright two rows above partition I's north edge, at y 
 
 Earlier floorplans had the macros turned R90 and stacked (see Crossbar cut and the M6/M7 plan), and we gave the turn up for pin access. Turned, every pin had to be reached from M5, and the via's landing on M4 came within the spacing of the macro's own M4 supply stripes, which end 24 nm inside the pins. The router left 5,312 markers with the macros turned and 16 with them upright on the partitions' edge, each at a macro's lowest pin. Two rows higher it leaves none.
 
-The top's own cells need little area. Its 26,147 cells take 3,509.1 um2 in a band of 33,891 um2, of which the 16 macros take 4,494.3 um2. The band is limited by wiring, not by area.
+The top's own cells need little area. Its 28,968 cells take 3,971.2 um2 in a band of 33,891 um2, of which the 16 macros take 4,494.3 um2. The band is limited by wiring, not by area.
 
 Crossbar cut and the M6/M7 plan
 -------------------------------
@@ -414,7 +414,7 @@ Partitions route on M1 to M6. The top routes up to M7, and every third M7 track 
 Clock trees
 ===========
 
-.. list-table:: Trees through the hierarchy in functional mode (release run, ``make clock-hierarchy``)
+.. list-table:: Trees through the hierarchy in functional mode (release run of ee4efab, ``make clock-hierarchy``)
    :header-rows: 1
    :widths: 18 30 18 34
 
@@ -423,35 +423,35 @@ Clock trees
      - Skew, SS and FF
      - Specification's limit, and the partition's share
    * - ``core_clk``
-     - 421.4 and 259.2 ps
-     - 49.4 and 39.0 ps
-     - insertion under 600 ps, skew 100 ps. The partition's own core tree takes 132.9 ps at SS
+     - 402.4 and 245.5 ps
+     - 32.4 and 28.8 ps
+     - insertion under 600 ps, skew 100 ps. The partition's own core tree takes 132.5 ps at SS
    * - ``lane_clkI``
-     - 317.6 to 340.5 and 187.5 to 201.0 ps
-     - 10.3 and 9.1 ps
-     - insertion under 350 ps, skew 80 ps. The partition's own lane tree takes 240.7 ps at SS
+     - 327.7 to 344.5 and 192.7 to 201.4 ps
+     - 9.9 and 9.3 ps
+     - insertion under 350 ps, skew 80 ps. The partition's own lane tree takes 240.5 ps at SS
    * - ``fab_clk``
-     - 417.4 and 240.3 ps
-     - 3.6 and 5.1 ps
+     - 414.4 and 237.9 ps
+     - 1.5 and 1.6 ps
      - matched to the core tree at the fabric-facing core registers
 
 ``core_clk`` enters at the middle of the north edge. A balanced tree feeds the top's registers and the eight partition ``core_clk`` pins. The register file clock pins are taken off the tree before clock tree synthesis. Afterwards each file's two pins hang on a BUFx16f tap beside them, fed three levels above the leaf of the nearest register that launches into the file, where the file's inputs meet hold at FF with the 10% macro derate. The files' clock arrives at 350.2 ps at SS and 208.0 ps at FF, and their inputs meet hold by +6.8 ps at FF (an estimate, on the typical-only macro view).
 
-``lane_clkI`` enters at partition I's south edge. ``fab_clk`` enters on the west edge beside the AHB pins. Its tree is short, so twelve BUFx2 buffers at its root, on the functional side of the fabric mux, hold it back to the core tree's insertion, because the 2:1 paths are timed both ways. After the tree the fabric registers were clocked 23.5 ps after the core registers that face them at SS and 2.5 ps after at FF.
+``lane_clkI`` enters at partition I's south edge. ``fab_clk`` enters on the west edge beside the AHB pins. Its tree is short, so twelve BUFx2 buffers at its root, on the functional side of the fabric mux, hold it back to the core tree's insertion, because the 2:1 paths are timed both ways. After the tree the fabric registers were clocked 11.9 ps after the core registers that face them at SS and 0.3 ps before them at FF.
 
-In shift, a partition's constraints take ``scan_clk`` at its ``scan_clk`` and ``core_clk`` pins at the same time. The ``core_clk`` pin hangs on the top's core tree behind the core mux, while the ``scan_clk`` pin is a leaf of the short ``scan_clk`` tree. Each partition's ``scan_clk`` pin therefore gets a chain of 5 to 11 BUFx2 delay buffers, 60 in all, which bring it within 6.4 ps of the partition's ``core_clk`` pin, averaged over early and late arrival at SS and FF. The build without these buffers missed hold in flat timing on 1,062 ends inside the partitions, by up to 99 ps at SS.
+In shift, a partition's constraints take ``scan_clk`` at its ``scan_clk`` and ``core_clk`` pins at the same time. The ``core_clk`` pin hangs on the top's core tree behind the core mux, while the ``scan_clk`` pin is a leaf of the short ``scan_clk`` tree. Each partition's ``scan_clk`` pin therefore gets a chain of BUFx2 delay buffers until it leads the partition's ``core_clk`` pin by no more than 40 ps at FF, where hold binds. The paths from the core tree into the lane trees, a lane reset's removal among them, need that lead, and the paths back have the margin to give it. In the release run of ee4efab the chains hold 5 to 10 buffers, 60 in all, and leave leads of 30.3 to 39.9 ps after the tree. After routing, flat timing finds leads of 4.5 to 30.5 ps at FF. The build without these buffers missed hold in flat timing on 1,062 ends inside the partitions, by up to 99 ps at SS.
 
 Clock gates are ICG cells behind the wrapper ``clock_gate``, on register groups with a clear enable (FIFO entries, bank write registers, port registers). Their test enable is ``scan_en``.
 
 Scan
 ====
 
-Flops are swapped to SDFH scan flops after the floorplan and stitched by location after global placement. The chain lengths below are those of the release layouts.
+Flops are swapped to SDFH scan flops after the floorplan and stitched by location after global placement. The chain lengths below are those of the release run of ee4efab.
 
 * A partition has 16 chains of at most 250 flops. Its 3,191 scan flops give 199 or 200 a chain.
-* A chip chain runs through at most 50 top flops of one column and then one partition chain, so it holds at most 300 flops, the specification's limit. The built chains carry 25 to 36 top flops, 236 flops at most.
+* A chip chain runs through at most 50 top flops of one column and then one partition chain, so it holds at most 300 flops, the specification's limit. The built chains carry 25 to 39 top flops, 238 flops at most.
 * The 128 chains through the partitions (8 columns of 16) carry the top's 3,653 core-tree flops, among them the write, SRAM read and port registers. The 269 flops of the register file, on the fabric tree, get 8 chains of their own of 33 or 34 flops.
-* The block has 136 chains. A full load takes 236 shifts, 2.36 us at 100 MHz.
+* The block has 136 chains. A full load takes 238 shifts, 2.38 us at 100 MHz.
 * A DLLx1 lockup latch stands wherever a chain passes from one clock tree to another. The only such passes lie inside the partitions, where the trees are known: each of the 15 chains that enter the lane tree has a latch on the core tree where it enters and one on the lane tree at its tail, 30 in a partition. The top has none.
 * No chain ends on a synchronizer's first stage. The asynchronous flops of ``reset_sync`` are not in any chain.
 * ``scan_en`` has its own buffer tree.
