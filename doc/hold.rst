@@ -19,7 +19,7 @@ A new release run is refreshed by repeating these sessions on its sign-off folde
 Budget
 ======
 
-.. list-table:: Hold cells against the specification's 10% of standard-cell area (release run, ``make layout-targets``)
+.. list-table:: Hold cells against the specification's 10% of standard-cell area (release run of ee4efab, layout-targets check)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -28,30 +28,30 @@ Budget
      - Hold cells
      - Hold-cell area
      - Share
-   * - ``lane_partition`` (commit 7a4cb0f)
-     - 3,390.8 um2
+   * - ``lane_partition``
+     - 3,391.2 um2
      - 2,633
-     - 211.5 um2
+     - 211.7 um2
      - 6.24%
-   * - ``pingo_dil`` own cells (commit 94ae19d)
-     - 3,509.1 um2
-     - 1,161
-     - 96.1 um2
-     - 2.74%
+   * - ``pingo_dil`` own cells
+     - 3,971.2 um2
+     - 1,226
+     - 102.6 um2
+     - 2.58%
    * - block, eight partitions and the top
-     - 30,635.5 um2
-     - 22,225
-     - 1,788.2 um2
-     - 5.84%
+     - 31,100.8 um2
+     - 22,290
+     - 1,796.2 um2
+     - 5.78%
 
 Every hold cell is a BUFx2 or BUFx4 (RVT). No delay cell was used. The flow repairs hold only at ends that miss, with a margin of 10 ps, because at the default the scan shift paths alone had taken over 2,000 buffers for 50 failing ends.
 
-The clock cells that the structure added for hold are not hold cells and are not counted above: 16 register file taps (BUFx16f, 5.1 um2), 12 fabric root delay buffers and 60 scan clock delay buffers (BUFx2, 5.2 um2) at the top, and 30 lockup latches in each partition (DLLx1, 6.6 um2). Counted in, the top's share would be 3.03% and the partition's 6.43%.
+The clock cells that the structure added for hold are not hold cells and are not counted above: 16 register file taps (BUFx16f, 5.1 um2), 12 fabric root delay buffers and 60 scan clock delay buffers (BUFx2, 5.2 um2) at the top, and 30 lockup latches in each partition (DLLx1, 6.6 um2). Counted in, the top's share would be 2.84% and the partition's 6.44%.
 
 Where the cells went
 --------------------
 
-.. list-table:: Partition, 2,633 hold cells (release run, own sessions at FF)
+.. list-table:: Partition, 2,633 hold cells (release run of ee4efab, own sessions at FF)
    :header-rows: 1
    :widths: 40 10 12 12 13 13
 
@@ -62,53 +62,59 @@ Where the cells went
      - Binding mode
      - Least slack
    * - configuration capture, core shadow to lane registers
-     - 932
-     - 75.8
-     - 2.24%
+     - 849
+     - 69.8
+     - 2.06%
      - shift
-     - +36.0 ps
+     - +31.0 ps
    * - word and status outputs, shift budget
-     - 653
-     - 55.1
-     - 1.63%
+     - 640
+     - 54.3
+     - 1.60%
      - shift
-     - +52.2 ps
+     - +54.6 ps
    * - scan SI between flops, lane tree
-     - 533
-     - 38.9
-     - 1.15%
+     - 614
+     - 44.8
+     - 1.32%
      - both
-     - +18.6 ps
+     - +18.0 ps
    * - lane inputs to the ingress register
      - 422
      - 34.2
      - 1.01%
      - shift
-     - +13.5 ps
+     - +13.6 ps
    * - configuration inputs
      - 48
      - 4.2
      - 0.12%
      - func
-     - +10.3 ps
+     - +12.9 ps
    * - scan SI between flops, core tree
-     - 22
-     - 1.6
-     - 0.05%
+     - 37
+     - 2.7
+     - 0.08%
      - both
-     - +17.6 ps
+     - +18.4 ps
    * - synchronizer first stages across the trees
-     - 17
+     - 16
      - 1.2
      - 0.04%
      - shift
-     - +41.9 ps
+     - +40.6 ps
    * - reset synchronizer removal, core to lane
      - 6
      - 0.4
      - 0.01%
      - shift
-     - +34.5 ps
+     - +33.1 ps
+   * - into a lockup latch
+     - 1
+     - 0.1
+     - 0.00%
+     - both
+     - +25.2 ps
 
 .. list-table:: Top, 1,161 hold cells (release run, own sessions at FF)
    :header-rows: 1
