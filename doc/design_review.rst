@@ -4,7 +4,7 @@ Pingo-DIL design review
 
 Before design work started, the plan of Pingo-DIL was reviewed against the requirements by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets of area, pins, timing, clocks and power. Only faults that could be shown with a failing case were kept. R1 to R11 come from the first review, S1 to S5 from a second review of the plan. A1 came from the routed top and led to a change of the architecture, the register files standing upright again; B1 to B6 come from a review of the changed plan. Each fix below is part of the specification.
 
-Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb.sv``). Results are those of the release run unless a row says otherwise: the top's whole sign-off at commit 5077a94, whose bench ran all twelve tests on the final RTL and passed them, its layout of commit 94ae19d, and the partition's layout of commit 7a4cb0f. The hold note (``doc/hold.rst``) and the records in ``runs/`` give the timing figures in full.
+Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb.sv``). Results are those of the release run of ee4efab unless a row says otherwise: ``make signoff`` from a clean checkout of commit ee4efab, which built both layouts and ran the sign-off on each level. Its partition sign-off ran all twelve tests of the bench on the final RTL, with the partitions inside the top, and passed them. Results marked as the earlier release run come from the run before it (the top's sign-off at commit 5077a94, its layout of commit 94ae19d, and the partition's layout of commit 7a4cb0f). The hold note (``doc/hold.rst``) and the records in ``runs/`` give the timing figures in full.
 
 .. list-table::
    :header-rows: 1
@@ -19,32 +19,32 @@ Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb
      - Lock took three marker periods at 32 offsets and six at 8 (HUNT, then two verifying markers), against one and four.
      - medium
      - LOCKED on the first match. Three missed markers in a row return the lane to HUNT.
-     - ``+test=lock`` and ``+test=offsets`` (lock within one marker period at each of the 32 offsets on every lane): pass at the release run. ``make partition-bench`` at ``OFFSETS_PER_CYCLE`` = 8 with the marker at offsets 27, 8 and 31 (lock within four periods): 3 of 3 pass on the frozen RTL, in a run outside the release run that was not repeated there
+     - ``+test=lock`` and ``+test=offsets`` (lock within one marker period at each of the 32 offsets on every lane): pass at the release run of ee4efab. ``make partition-bench`` at ``OFFSETS_PER_CYCLE`` = 8 with the marker at offsets 27, 8 and 31 (lock within four periods): 3 of 3 pass on the frozen RTL, in a run outside the release run that was not repeated there
    * - R2
      - Four codewords per cycle could not be measured. Lanes at 830 MHz give at most 3.32, and the two marker words of each frame take another 4 x 2/(F+2).
      - medium
      - Two figures over whole frames at F = 1,024, one at line rate and one with the lane clocks at the core frequency, each with its own limit.
-     - ``+test=workload`` and ``+test=fullrate``: 3.3153 and 3.9922 codewords per cycle at the release run, against 3.30 and 3.96
+     - ``+test=workload`` and ``+test=fullrate``: 3.3153 and 3.9922 codewords per cycle at the release run of ee4efab, against 3.30 and 3.96
    * - R3
      - The first AHB write after HRESETn rose completed with OKAY while a synchronized fabric reset still held the slave, so the register kept its old value.
      - high
      - ``fab_rst_n`` is used directly as the fabric domain's synchronous reset and timed as an input on ``fab_clk``.
-     - ``+test=fabric_reset`` (AHB write and read in the first cycle after the fabric reset ends, mid-traffic) and ``+test=registers``: pass at the release run. In the layout, ``fab_rst_n`` meets its AHB budget with the other AHB inputs (hold +15.3 ps at FF, setup +148.2 ps at SS)
+     - ``+test=fabric_reset`` (AHB write and read in the first cycle after the fabric reset ends, mid-traffic) and ``+test=registers``: pass at the release run of ee4efab. In the layout, ``fab_rst_n`` meets its AHB budget with the other AHB inputs (hold +27.0 ps at FF, setup +23.3 ps at SS)
    * - R4
      - A lane reset moved the FIFO write pointer from Gray 0111 to 0000 in one edge. The core side could see 12 phantom entries and write stale words into the bank. A short core reset let the read side reread delivered words.
      - high
      - Either reset resets both FIFO sides, with both pins synchronized into both domains. A side blocks while it sees the other in reset, and reads restart only with both pointers at zero.
-     - ``+test=lane_reset`` and ``+test=core_reset``, each reset alone and mid-traffic, checking that no stale or repeated word reaches a port, with an access in the first cycle after the reset: pass at the release run
+     - ``+test=lane_reset`` and ``+test=core_reset``, each reset alone and mid-traffic, checking that no stale or repeated word reaches a port, with an access in the first cycle after the reset: pass at the release run of ee4efab
    * - R5
      - After a core reset mid-frame, the write counters restarted at 0 on frame words 9,000 and 8,970 of two lanes, so the ports delivered codewords mixing frame positions for up to 20 us.
      - medium
      - After a core reset, a lane reset, a lock loss or a deskew error, every lane discards its words until its next ``sof``, and reads wait for a common frame start.
-     - ``+test=core_reset``, checking every codeword after the reset against the model: pass at the release run
+     - ``+test=core_reset``, checking every codeword after the reset against the model: pass at the release run of ee4efab
    * - R6
      - With synchronous-reset synchronizers, a lane reset did nothing while that lane's clock was stopped. The lane stayed LOCKED and later wrote misaligned words.
      - medium
      - ``reset_sync`` takes the reset into flops with asynchronous reset (kept out of the scan chains), the lane's lock status in the core domain follows the lane reset pin, and a lane clock monitor marks a stopped lane down.
-     - ``+test=lane_clock`` (stops one lane clock, resets the lane, restarts the clock, checks the status and the realignment): pass at the release run
+     - ``+test=lane_clock`` (stops one lane clock, resets the lane, restarts the clock, checks the status and the realignment): pass at the release run of ee4efab
    * - R7
      - The top saw the partition through a timing view made from the functional constraints only, so in shift the chain hops into and out of a partition had no check.
      - medium
@@ -59,37 +59,37 @@ Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb
      - Lane inputs need 13 to 59 ps of hold delay counted from the mean clock arrival. Clock placement cannot give it, so all 1,032 lane inputs and the AHB inputs fail hold without buffers.
      - medium
      - One to four buffers are planned on each input, about 1% of a partition's area, with the ingress registers within 10 ps of their mean.
-     - the partition's sign-off: lane inputs meet hold by +18.6 ps at FF with 422 hold cells, 1.01% of its cell area (6.24% for all its hold cells). The top's sign-off reads the partitions' views against the ``lane_clk`` ports and misses by 174.8 ps at SS on all 1,032 lane pins (B3). Flat, with the budget counted from the ingress registers, every lane pin meets hold, by +121.9 ps at SS and +65.4 ps at FF (``runs/2026-12-21-lane-pin-hold.rst``). The AHB inputs meet hold by +15.3 ps at FF
+     - the partition's sign-off: lane inputs meet hold by +20.1 ps at FF in func and +13.6 ps in shift with 422 hold cells, 1.01% of its cell area (6.24% for all its hold cells). The top's sign-off reads the partitions' views against the ``lane_clk`` ports and misses by 166.8 ps at SS on all 1,032 lane pins (B3). Flat, with the budget counted from the ingress registers, every lane pin meets hold, by +121.9 ps at SS and +65.4 ps at FF (``runs/2026-12-21-lane-pin-hold.rst``). The AHB inputs meet hold by +27.0 ps at FF
    * - R10
      - With partition chains of 280 flops, a chip chain with its share of its column's top flops (about 450/C for C chains) exceeded 300 for every C up to 22. Column 0 reached 326.
      - medium
      - Partition chains hold at most 250 flops and a chip chain at most 50 top flops. The other top flops go on chains of their own.
-     - ``scripts/check_floorplan_scan.py`` (``make lane_partition-targets``): partition chains of at most 200 flops, chip chains of at most 36 top flops and one partition chain (236). ``make scan-shift`` at the release run: all 16 partition chains and all 136 top chains through the partitions shift correctly
+     - ``scripts/check_floorplan_scan.py`` (``make lane_partition-targets``): partition chains of at most 200 flops, chip chains of at most 39 top flops and one partition chain (238) at the release run of ee4efab. ``make scan-shift`` at the earlier release run: all 16 partition chains and all 136 top chains through the partitions shift correctly. At the release run of ee4efab it had not yet run when these results were taken
    * - R11
      - At 0.12 um2 a cell the partition could not hold the correlator, the FIFO and the flops (2,100 um2 alone) at 58% in 50 x 100 um. It would have reached 64 to 72%.
      - medium
      - Sized from 0.145 um2 a cell, giving 55 x 110 um partitions and a 536 x 179 um die, to be replaced by the first synthesis. The first synthesis gave 53.568 x 108.0 um partitions and a 521.856 x 174.96 um die.
-     - ``make layout-targets`` at the release run: 57.79% at placement against 58% +/- 2, and 62.3% when finished. The partition holds 22,029 cells in 3,390.8 um2 and measures 53.568 x 108.0 um
+     - the layout-targets check on the release run of ee4efab: 57.79% at placement against 58% +/- 2, and 62.3% when finished. The partition holds 22,029 cells in 3,391.2 um2 and measures 53.568 x 108.0 um
    * - S1
      - With FRAME_LEN = 0 (130 words a frame), a core reset that ended between lane 0's ``sof`` and those of lanes 1 to 7 made lane 0 start one frame later than the others. Lanes 1 to 7 are read 8 to 56 words further on than lane 0, so their unread counts stayed below the error limit, and every codeword mixed lane 0's next frame with the current frame of the others.
      - high
      - The top starts only when all eight ``sof`` fall within the 48-word window. A started lane whose index reaches 48 before the eighth start drops its start silently and waits for its next ``sof``.
-     - ``+test=skew`` (frame starts spread up to and beyond the window) and ``+test=frame128`` (FRAME_LEN = 0, with the start between the lanes' frame starts): pass at the release run
+     - ``+test=skew`` (frame starts spread up to and beyond the window) and ``+test=frame128`` (FRAME_LEN = 0, with the start between the lanes' frame starts): pass at the release run of ee4efab
    * - S2
      - A partition whose core side left reset in the middle of a sweep received its enable word before the marker words. The lane captured the marker's reset value, hunted for the wrong pattern and never locked.
      - high
      - Stable-sweep rule. The effective enable rises only at the end of a sweep in which addresses 0 to 6 arrived in order and changed nothing, with the core side out of reset throughout.
-     - ``+test=core_reset`` (every lane relocks) and ``+test=config`` (changes while the lanes run): pass at the release run
+     - ``+test=core_reset`` (every lane relocks) and ``+test=config`` (changes while the lanes run): pass at the release run of ee4efab
    * - S3
      - The reset synchronizer's output asserted at once, so a reset falling between two edges entered the synchronous resets of a running domain unsynchronized. The bits of one FIFO pointer could take the reset on different edges and cross as a value that was no Gray step.
      - high
      - ``reset_sync`` adds two plain flops after the two asynchronous ones, so both edges of the reset reach the logic synchronized. The FIFO pointers are cleared by the synchronized reset.
-     - ``+test=lane_reset`` and ``+test=core_reset`` (resets asserted mid-traffic at random phases): pass at the release run. The crossing check of the partition's release sign-off finds every reset reaching only reset synchronizers (10 crossings of ``core_rst_n``). Metastability itself is not shown by RTL simulation
+     - ``+test=lane_reset`` and ``+test=core_reset`` (resets asserted mid-traffic at random phases): pass at the release run of ee4efab. The crossing check of the partition's sign-off in that run finds every reset reaching only reset synchronizers (10 crossings of ``core_rst_n``). Metastability itself is not shown by RTL simulation
    * - S4
      - A lane whose clock stopped and came back kept its LOCKED state and offset. The recovered clock returned at another symbol phase, so the lane sent misaligned words marked as locked until three markers were missed.
      - high
      - A lane clock found absent acts as a lane reset, held until the clock returns. The lane restarts in HUNT with both FIFO pointers at zero.
-     - ``+test=lane_clock``, including a return with the stream moved by 20 words and 5 symbols: pass at the release run
+     - ``+test=lane_clock``, including a return with the stream moved by 20 words and 5 symbols: pass at the release run of ee4efab
    * - S5
      - The partition's analysis took its M6 supply pins as ideal sources along their whole length, and the top's analysis ended at those pins. The drop along the partition's M6 straps between the top's M7 straps was counted at neither level.
      - medium
@@ -129,6 +129,6 @@ Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb
      - The plan's track count, M7 reservation and partition positions still come from the planning die of 536 x 179 um, not the built 521.856 x 174.96 um.
      - low
      - The specification and the integration notes give the built figures. The floorplan check reads the built positions.
-     - ``make layout-targets`` on the release top: outline 521.856 x 174.96 um (2.983), channels 11.52 um, partitions in one row 2.016 um above the south edge, pass. The specification and the integration notes now give these built figures, the 8,154 M7 tracks with 2,718 reserved and the partition positions
+     - the layout-targets check on the top of the release run of ee4efab: outline 521.856 x 174.96 um (2.983), channels 11.52 um, partitions in one row 2.016 um above the south edge, pass. The specification and the integration notes now give these built figures, the 8,154 M7 tracks with 2,718 reserved and the partition positions
 
-One case was noted without a finding. With the early SRAM clock tap, the hold margin at the macro inputs is almost nil at FF, so the tap is set and measured at FF with the 10% macro derate. At the release run the inputs meet hold by +6.8 ps at FF, with 224 hold cells on 133 of the 1,280 inputs (an estimate, on the typical-only macro view).
+One case was noted without a finding. With the early SRAM clock tap, the hold margin at the macro inputs is almost nil at FF, so the tap is set and measured at FF with the 10% macro derate. At the release run of ee4efab the inputs meet hold by +8.8 ps at FF, with 202 hold cells on 102 of the 1,280 inputs (an estimate, on the typical-only macro view).

@@ -63,7 +63,7 @@ Insertion is the latest arrival at a register's clock pin from the block's pin, 
 
 The block times the paths between ``core_clk`` and ``fab_clk`` both ways as one synchronous pair, with the rising edges of the two aligned at our pins. Inside, twelve delay buffers at the fabric root match the fabric tree to the core tree at the registers that face each other. The chip clock generator must deliver the rising edge of ``fab_clk`` at our pin within this window around the rising edge of ``core_clk``:
 
-.. list-table:: Allowed offset of ``fab_clk`` against ``core_clk`` at the pins (release run, own timing sessions on the sign-off's data)
+.. list-table:: Allowed offset of ``fab_clk`` against ``core_clk`` at the pins (release run of ee4efab, own timing sessions on the sign-off's data)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -72,19 +72,19 @@ The block times the paths between ``core_clk`` and ``fab_clk`` both ways as one 
      - ``fab_clk`` late by at most
      - Bound by
    * - SS
-     - 156.3 ps
-     - 27.1 ps
+     - 163.5 ps
+     - 38.2 ps
      - hold, both ways
    * - TT
-     - 93.4 ps
-     - 15.5 ps
+     - 101.6 ps
+     - 17.6 ps
      - hold, both ways
    * - FF
-     - 53.4 ps
-     - 9.3 ps
+     - 65.9 ps
+     - 8.4 ps
      - hold, both ways
 
-An early ``fab_clk`` takes from the hold slack of the 39 paths from the register file into the core, a late one that of the 104 paths from the core into the register file. Setup on the same paths leaves 254.1 ps and 368.2 ps at SS, so hold binds at every corner, and the window is 53.4 ps early to 9.3 ps late. The divider's own clock-to-output must therefore be balanced on the ``core_clk`` side.
+An early ``fab_clk`` takes from the hold slack of the 39 paths from the register file into the core, a late one that of the 104 paths from the core into the register file. Setup on the same paths leaves 368.3 ps and 378.8 ps at SS, so hold binds at every corner, and the window is 65.9 ps early to 8.4 ps late. The divider's own clock-to-output must therefore be balanced on the ``core_clk`` side.
 
 The lane clocks and the lane data
 ---------------------------------
@@ -96,7 +96,7 @@ A lane clock may stop. The block then reports the lane's clock as absent in CLOC
 Port budgets
 ============
 
-.. list-table:: Port budgets as met (release run; top sign-off unless named)
+.. list-table:: Port budgets as met (release run of ee4efab; top sign-off unless named)
    :header-rows: 1
    :widths: 24 12 18 23 23
 
@@ -108,33 +108,33 @@ Port budgets
    * - ``laneI_valid``, ``laneI_data``
      - ``lane_clkI``
      - input 540 / 0 ps
-     - +513.7 ps against the partition's views (estimate)
+     - +501.3 ps against the partition's views (estimate)
      - +65.4 ps (FF), flat, see below
    * - ``decP_valid``, ``decP_data``
      - ``core_clk``
      - output 500 / 0 ps
-     - +87.6 ps
-     - +47.6 ps (FF)
+     - +155.5 ps
+     - +51.1 ps (FF)
    * - AHB inputs and ``fab_rst_n``
      - ``fab_clk``
      - input 1,100 / 0 ps
-     - +148.2 ps
-     - +15.3 ps (FF)
+     - +23.3 ps
+     - +27.0 ps (FF)
    * - AHB outputs
      - ``fab_clk``
      - output 1,100 / 0 ps
-     - +431.9 ps
-     - +95.3 ps (FF)
+     - +420.4 ps
+     - +95.7 ps (FF)
    * - ``core_rst_n``, ``laneI_rst_n``
      - none
      - at most 1,000 ps to the synchronizers
-     - recovery +647.5 ps (``core_rst_n``)
+     - recovery +577.8 ps (``core_rst_n``)
      - not timed
    * - ``scan_in``, ``scan_out``, in shift
      - ``scan_clk``
      - 2,500 / 0 ps
-     - +1,916.2 ps (estimate, partition views)
-     - +5.0 ps (FF)
+     - +1,896.4 ps (estimate, partition views)
+     - +17.0 ps (FF)
 
 Every delay counts from the mean clock arrival at the registers behind the port, the minimum delays being 0. At the top, the lane ports' registers lie inside the partitions, where the top's sign-off cannot see them, so their figures there rest on the partition's views. The lane pins' hold comes from flat timing of our own with the ingress registers in view (worst of the 1,032 pins, +121.9 ps at SS and +65.4 ps at FF), and the top's sign-off lists them as missed (see What is not signed off).
 
