@@ -89,7 +89,7 @@ An early ``fab_clk`` takes from the hold slack of the 39 paths from the register
 The lane clocks and the lane data
 ---------------------------------
 
-The lane ports' budget counts from the mean clock arrival at the lane registers, all of which sit inside the partitions. For ``lane_clk2`` that mean lies 290.2 ps after the edge at our pin at SS and 176.7 ps at FF (early arrivals). The equalizer's data may therefore change no earlier than the mean arrival at our lane registers, and its launch clock must be matched to our lane insertion. Counted from the edge at our pin instead, hold at the lane pins would miss by about 175 ps at SS and 115 ps at FF, the top's own sign-off figures. The lane-pin record in ``runs/`` works one pin through.
+The lane ports' budget counts from the mean clock arrival at the lane registers, all of which sit inside the partitions. For ``lane_clk2`` that mean lies 288.4 ps after the edge at our pin at SS and 175.2 ps at FF (early arrivals, release run of ee4efab). The equalizer's data may therefore change no earlier than the mean arrival at our lane registers, and its launch clock must be matched to our lane insertion. Counted from the edge at our pin instead, hold at the lane pins would miss by about 167 ps at SS and 116 ps at FF, the top's own sign-off figures. The lane-pin record in ``runs/`` works one pin through.
 
 A lane clock may stop. The block then reports the lane's clock as absent in CLOCK_STATUS, holds the lane in reset and stops delivering rows until the clock is back and the lanes have realigned. The block takes the lane clocks as asynchronous to each other and to the core clock. The deskew assumes that all eight lanes come from one transmitter and carry the same symbol rate on average. A lasting rate difference between lanes ends in repeated deskew errors.
 
@@ -109,7 +109,7 @@ Port budgets
      - ``lane_clkI``
      - input 540 / 0 ps
      - +501.3 ps against the partition's views (estimate)
-     - +65.4 ps (FF), flat, see below
+     - +61.7 ps (FF), flat, see below
    * - ``decP_valid``, ``decP_data``
      - ``core_clk``
      - output 500 / 0 ps
@@ -136,7 +136,7 @@ Port budgets
      - +1,896.4 ps (estimate, partition views)
      - +17.0 ps (FF)
 
-Every delay counts from the mean clock arrival at the registers behind the port, the minimum delays being 0. At the top, the lane ports' registers lie inside the partitions, where the top's sign-off cannot see them, so their figures there rest on the partition's views. The lane pins' hold comes from flat timing of our own with the ingress registers in view (worst of the 1,032 pins, +121.9 ps at SS and +65.4 ps at FF), and the top's sign-off lists them as missed (see What is not signed off).
+Every delay counts from the mean clock arrival at the registers behind the port, the minimum delays being 0. At the top, the lane ports' registers lie inside the partitions, where the top's sign-off cannot see them, so their figures there rest on the partition's views. The lane pins' hold comes from flat timing of our own with the ingress registers in view (worst of the 1,032 pins, +130.8 ps at SS and +61.7 ps at FF), and the top's sign-off lists them as missed (see What is not signed off).
 
 Resets and sequencing
 =====================

@@ -435,7 +435,7 @@ Clock trees
      - 1.5 and 1.6 ps
      - matched to the core tree at the fabric-facing core registers
 
-``core_clk`` enters at the middle of the north edge. A balanced tree feeds the top's registers and the eight partition ``core_clk`` pins. The register file clock pins are taken off the tree before clock tree synthesis. Afterwards each file's two pins hang on a BUFx16f tap beside them, fed three levels above the leaf of the nearest register that launches into the file, where the file's inputs meet hold at FF with the 10% macro derate. The files' clock arrives at 350.2 ps at SS and 208.0 ps at FF, and their inputs meet hold by +6.8 ps at FF (an estimate, on the typical-only macro view).
+``core_clk`` enters at the middle of the north edge. A balanced tree feeds the top's registers and the eight partition ``core_clk`` pins. The register file clock pins are taken off the tree before clock tree synthesis. Afterwards each file's two pins hang on a BUFx16f tap beside them, fed three levels above the leaf of the nearest register that launches into the file, where the file's inputs meet hold at FF with the 10% macro derate. The files' clock arrives at 333.9 ps at SS and 205.7 ps at FF, and their inputs meet hold by +8.8 ps at FF (an estimate, on the typical-only macro view).
 
 ``lane_clkI`` enters at partition I's south edge. ``fab_clk`` enters on the west edge beside the AHB pins. Its tree is short, so twelve BUFx2 buffers at its root, on the functional side of the fabric mux, hold it back to the core tree's insertion, because the 2:1 paths are timed both ways. After the tree the fabric registers were clocked 11.9 ps after the core registers that face them at SS and 0.3 ps before them at FF.
 
@@ -508,11 +508,11 @@ Timing and area budgets
 * SLVT is at most 35% of cells at each level. Synthesis uses LVT and RVT, and repair may add SLVT within that share.
 * Hold-fix buffers and delay cells stay under 10% of standard-cell area at each level.
 
-The plan expected the most hold cells at the SRAM inputs, at the lane and AHB inputs, and on chains that cross trees. In the release layouts the partition has 6.24% of its cell area in hold cells and the top 2.74%. The largest groups are the partition's configuration capture from the core tree into the lane tree in shift (2.24% of its area), the port budgets of shift (the partition's held outputs, 1.63%, and the top's ``scan_in`` ports, 1.82%), and the partition's lane inputs (1.01%). The SRAM inputs took 0.53% of the top's area behind their early clock tap, and the chains' changes of tree took none behind their lockup latches. The hold note (``doc/hold.rst``) gives every group with its slack at each corner.
+The plan expected the most hold cells at the SRAM inputs, at the lane and AHB inputs, and on chains that cross trees. In the release run of ee4efab the partition has 6.24% of its cell area in hold cells and the top 2.58%. The largest groups are the partition's configuration capture from the core tree into the lane tree in shift (2.06% of its area), the port budgets of shift (the partition's held outputs, 1.60%, and the top's ``scan_in`` ports, 1.71%), the partition's scan SI paths within its lane tree (1.32%) and its lane inputs (1.01%). The SRAM inputs took 0.41% of the top's area behind their early clock tap, and the chains' changes of tree took one cell behind their lockup latches. The hold note (``doc/hold.rst``) gives every group with its slack at each corner.
 
-At the top, the nets from the lane ports through their port buffers to the partition pins are kept out of every repair. The partitions' views count their own lane trees into the hold arcs of ``lane_data`` and ``lane_valid`` (139.3 ps at SS and 84.5 ps at FF on ``lane_valid``), while the lane ports' budget counts from the mean arrival at the lane registers inside the partitions, which only flat timing sees. Padded against the views, the lane inputs had taken about 5,000 hold buffers, 14% of the top's cell area. Hold on these pins is therefore judged by flat timing across the hierarchy, where it is met by +121.9 ps at SS and +65.4 ps at FF on the worst pins.
+At the top, the nets from the lane ports through their port buffers to the partition pins are kept out of every repair. The partitions' views count their own lane trees into the hold arcs of ``lane_data`` and ``lane_valid`` (135.2 ps at SS and 83.5 ps at FF on ``lane_valid``), while the lane ports' budget counts from the mean arrival at the lane registers inside the partitions, which only flat timing sees. Padded against the views, the lane inputs had taken about 5,000 hold buffers, 14% of the top's cell area. Hold on these pins is therefore judged by flat timing across the hierarchy, where it is met by +130.8 ps at SS and +61.7 ps at FF on the worst pins.
 
-Along the read path the macro's 218 ps clock to output, 240 ps with the derate, leaves about 700 ps to the SRAM read register (an estimate on the typical-only view). The crossbar cycle carries an 8:1 select and a wire of up to about 470 um across the band. In the release layout 12 of its paths, from a bank's read register to a decoder port register at the far end of the die, miss setup at SS by up to 31.3 ps in sign-off and 24.3 ps flat.
+Along the read path the macro's 218 ps clock to output, 240 ps with the derate, leaves about 700 ps to the SRAM read register (an estimate on the typical-only view). The crossbar cycle carries an 8:1 select and a wire of up to about 470 um across the band. At the earlier release run 12 of its paths, from a bank's read register to a decoder port register at the far end of the die, missed setup at SS by up to 31.3 ps. In the release run of ee4efab the same paths meet setup at SS, by +22.2 ps at sign-off and +1.6 ps flat.
 
 Verification
 ============
