@@ -268,15 +268,12 @@ The top holds 3,922 flops in chains and has no lockup latch, because every chang
 What is not signed off
 ======================
 
-The block has no SIGNOFF PASS at either level. At the release run:
+At the release run of ee4efab the partition has SIGNOFF PASS. The top's sign-off of that run was still running when these figures were taken, and of its checks finished by then only slack is open:
 
-* The top misses setup at SS on 12 crossbar paths from a bank's read register to a decoder port register at the far end of the die, by up to 31.3 ps (flat, 24.3 ps).
-* The top's static drop is 38.3% on VDD and 39.0% on VSS against 2.0%.
-* The clock muxes' select pins see 0.383 ns of slew against 0.32 ns.
-* The top's sign-off reports hold misses on all 1,032 lane pins, -174.8 ps at SS and -115.6 ps at FF in func. They are listed as a limit of the command (the budget counts from the lane clock pins), and flat timing meets them (see The lane clocks and the lane data).
-* The partition's last whole sign-off run predates the testbench that catches its mutants, so the top's check of its levels stays open.
-* Flat timing in shift misses hold at the decoder outputs' budget (up to -68.0 ps at SS) and at two ends inside the partitions at FF.
-* LVS and DRC pass on the GDS that the corrected merge writes, not on the release's own GDS.
+* The top's sign-off reports hold misses on all 1,032 lane pins, -166.8 ps at SS and -115.6 ps at FF in func, and up to -77.8 ps at SS in shift. They are listed as a limit of the command (the budget counts from the lane clock pins), and flat timing meets them in func (see The lane clocks and the lane data). Setup is met at every corner. The crossbar paths that missed at SS at the earlier release run meet it by +22.2 ps (flat, +1.6 ps), and the clock muxes' select pins now pass the slew limit.
+* At the earlier release run the top's static drop was 38.3% on VDD and 39.0% on VSS against 2.0%. The grid has since been redesigned (see Supply).
+* Flat timing in shift (``make flat-timing``) misses hold at the fabric chains' ``scan_out`` ports, by up to 8.6 ps at TT and 16.8 ps at FF, and at one lane input inside partition 7 at FF, by 1.1 ps. Both budgets count flat from the mean ``scan_clk`` arrival over every register of the block. The top's own sign-off meets the ``scan_out`` ports, and the partition's own sign-off meets its lane inputs in shift.
+* At the earlier release run, LVS and DRC passed on the GDS that the corrected merge writes, not on the release's own GDS. At the release run of ee4efab the top's LVS passes on the run's own GDS, and its DRC had not finished.
 
 Not run at all: timing of the capture pulse as a mode of its own, and any timing of the register files beyond their typical-only view, whose figures are estimates.
 
