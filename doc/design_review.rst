@@ -4,7 +4,7 @@ Pingo-DIL design review
 
 Before design work started, the plan of Pingo-DIL was reviewed against the requirements by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets of area, pins, timing, clocks and power. Only faults that could be shown with a failing case were kept. R1 to R11 come from the first review, S1 to S5 from a second review of the plan. A1 came from the routed top and led to a change of the architecture, the register files standing upright again; B1 to B6 come from a review of the changed plan. Each fix below is part of the specification.
 
-Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb.sv``). Results are those of the release run of ee4efab unless a row says otherwise: ``make signoff`` from a clean checkout of commit ee4efab, which built both layouts and ran the sign-off on each level. Its partition sign-off ran all twelve tests of the bench on the final RTL, with the partitions inside the top, and passed them. Results marked as the earlier release run come from the run before it (the top's sign-off at commit 5077a94, its layout of commit 94ae19d, and the partition's layout of commit 7a4cb0f). The hold note (``doc/hold.rst``) and the records in ``runs/`` give the timing figures in full.
+Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb.sv``). Results are those of the release run of ee4efab unless a row says otherwise: ``make signoff`` from a clean checkout of commit ee4efab, which built both layouts and ran the sign-off on each level. The sign-off of each level ran all twelve tests of the bench on the final RTL (the partition's with the partitions inside the top) and passed them. Results marked as the earlier release run come from the run before it (the top's sign-off at commit 5077a94, its layout of commit 94ae19d, and the partition's layout of commit 7a4cb0f). The hold note (``doc/hold.rst``) and the records in ``runs/`` give the timing figures in full.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +59,7 @@ Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb
      - Lane inputs need 13 to 59 ps of hold delay counted from the mean clock arrival. Clock placement cannot give it, so all 1,032 lane inputs and the AHB inputs fail hold without buffers.
      - medium
      - One to four buffers are planned on each input, about 1% of a partition's area, with the ingress registers within 10 ps of their mean.
-     - the partition's sign-off: lane inputs meet hold by +20.1 ps at FF in func and +13.6 ps in shift with 422 hold cells, 1.01% of its cell area (6.24% for all its hold cells). The top's sign-off reads the partitions' views against the ``lane_clk`` ports and misses by 166.8 ps at SS on all 1,032 lane pins (B3). Flat, with the budget counted from the ingress registers, every lane pin meets hold, by +121.9 ps at SS and +65.4 ps at FF (``runs/2026-12-21-lane-pin-hold.rst``). The AHB inputs meet hold by +27.0 ps at FF
+     - the partition's sign-off: lane inputs meet hold by +20.1 ps at FF in func and +13.6 ps in shift with 422 hold cells, 1.01% of its cell area (6.24% for all its hold cells). The top's sign-off reads the partitions' views against the ``lane_clk`` ports and misses by 166.8 ps at SS on all 1,032 lane pins (B3). Flat, with the budget counted from the ingress registers, every lane pin meets hold, by +130.8 ps at SS and +61.7 ps at FF (``runs/2026-12-21-lane-pin-hold.rst``). The AHB inputs meet hold by +27.0 ps at FF
    * - R10
      - With partition chains of 280 flops, a chip chain with its share of its column's top flops (about 450/C for C chains) exceeded 300 for every C up to 22. Column 0 reached 326.
      - medium
@@ -114,7 +114,7 @@ Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb
      - The command counts a port's budget from the mean clock arrival at its registers and leaves blocks out of that mean, so at the top it counts the lane ports from the ``lane_clk`` ports, and every lane pin misses hold by about a partition's lane tree.
      - high
      - None in the design: flat timing across the hierarchy judges these pins, and ``signoff/pending`` lists the sign-off items with a ``tool:`` reason.
-     - the top's release sign-off: -174.8 ps at SS and -115.6 ps at FF on the 1,032 lane pins, the only hold misses at the top, listed with a ``tool:`` reason. Flat, the same pins meet hold by +121.9 ps at SS and +65.4 ps at FF. ``runs/2026-12-21-lane-pin-hold.rst`` works one pin through the three views and finds the reason true, provided the chip keeps the budget's reference, which the integration notes state
+     - the top's sign-off in the release run of ee4efab: -166.8 ps at SS and -115.6 ps at FF on the 1,032 lane pins, the only hold misses at the top, listed with a ``tool:`` reason. Flat, the same pins meet hold by +130.8 ps at SS and +61.7 ps at FF. ``runs/2026-12-21-lane-pin-hold.rst`` works one pin through the three views and finds the reason true, provided the chip keeps the budget's reference, which the integration notes state
    * - B4
      - Each file's lowest pin lies 48 nm above the partition's edge, so its wire breaks M4's spacing to the partition: one marker a file.
      - medium
