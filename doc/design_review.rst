@@ -49,7 +49,7 @@ Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb
      - The top saw the partition through a timing view made from the functional constraints only, so in shift the chain hops into and out of a partition had no check.
      - medium
      - The lockup latches at the partition's scan pins sit inside the partition. Its views are written from one constraint file with ``lane_clk``, ``core_clk`` and ``scan_clk`` and the clock muxes live. Flat timing runs in both modes.
-     - the partition's views carry ``scan_clk`` arcs with the mux live, and ``make flat-timing`` times both levels flat in both modes at SS, TT and FF. On the build before the scan clock delay buffers it found 1,062 hold misses inside the partitions in shift, up to 99 ps at SS. At the release run no end inside the partitions misses at SS or TT, and 2 of 656 failing ends do at FF, the worst a removal check of partition 5's lane reset synchronizer from its clock monitor, across the core and lane trees, by 1.5 ps. The partition's own sign-off meets it by +34.5 ps, and a flat session of ours on the sign-off's parasitics meets both ends. Open until the flat timing of a release passes them; the other 654 are the decoder outputs' budget (B2)
+     - the partition's views carry ``scan_clk`` arcs with the mux live, and ``make flat-timing`` times both levels flat in both modes at SS, TT and FF. On the build before the scan clock delay buffers it found 1,062 hold misses inside the partitions in shift, up to 99 ps at SS. At the earlier release run 2 ends inside the partitions failed at FF, the worst a removal check of a lane reset synchronizer across the core and lane trees, by 1.5 ps. At the release run of ee4efab, with each partition's ``scan_clk`` pin leading its ``core_clk`` pin, that check meets flat, no end inside the partitions misses at SS or TT, and 1 of 2 failing ends does at FF: partition 7's lane input ``lane7_data[61]`` in shift, by 1.1 ps, whose flat budget counts from the mean ``scan_clk`` arrival over the whole block. The partition's own sign-off meets its lane inputs in shift by +13.6 ps, and a flat session of ours on the sign-off's parasitics finds no failing end. Open until the flat timing of a release passes; the other failing end is a fabric chain's ``scan_out`` port (B2)
    * - R8
      - The crossbar cut at the die centre (1,024 wires and about 220 configuration and status wires) met about 1,600 usable horizontal tracks, because the macros block M1 to M4 over 33.6 um of the band. That filled 77% of the three layers and 113% of M4 and M6.
      - high
@@ -109,7 +109,7 @@ Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb
      - Flat, the top's two paths to a partition's ``scan_clk`` and ``core_clk`` pins share only the scan tree's root, so 5% OCV on each gives about 35 ps at SS that the partition's own hold repair never sees, and a partition path closed at +5 ps would miss by about 38 ps.
      - high
      - The chains stay, and flat timing judges the result.
-     - ``make flat-timing`` in shift at the release run: no end inside the partitions misses at SS or TT, and 2 do at FF (see R7). The decoder outputs miss hold by up to 68.0 ps at SS (50.1 at TT, 46.0 at FF), because flat their budget counts from the mean ``scan_clk`` arrival over every register, most of them inside the partitions, while the top's sign-off meets the same outputs by +122.4 ps at SS. A flat session of ours at FF on the sign-off's netlists and parasitics finds only ``dec3_valid`` failing, by 4.4 ps against 46.0 ps, and the cause of that difference is not yet found. Open: the two ends need repair, and the outputs' flat budget is listed in ``signoff/pending``
+     - ``make flat-timing`` in shift at the release run of ee4efab: no end inside the partitions misses at SS or TT, and 1 does at FF (see R7). The fabric chains' ``scan_out`` ports miss hold by up to 8.6 ps at TT and 16.8 ps at FF and meet it at SS, because flat their budget counts from the mean ``scan_clk`` arrival over every register, most of them inside the partitions, while the top's sign-off meets every ``scan_out`` port by +153.5 ps at SS and +65.3 ps at FF. The decoder outputs, which missed by up to 68.0 ps at SS at the earlier release run, now have no hold check in shift, because the tester does not strobe them while the chains shift. A flat session of ours at FF on the sign-off's netlists and parasitics finds no failing end, and the cause of the difference from ``make flat-timing`` is not yet found. Open: ``make flat-timing`` fails at TT and FF
    * - B3
      - The command counts a port's budget from the mean clock arrival at its registers and leaves blocks out of that mean, so at the top it counts the lane ports from the ``lane_clk`` ports, and every lane pin misses hold by about a partition's lane tree.
      - high

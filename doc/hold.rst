@@ -242,6 +242,8 @@ That end is a lane input in shift: ``lane7_data[61]`` into partition 7's ingress
 
 The fabric chains' ``scan_out`` ports miss flat for the same reason. Their minimum output delay counts from the mean ``scan_clk`` arrival over every register, most of which sit inside the partitions behind the lane trees, while the last flop of a fabric chain sits early on the fabric tree. The worst, ``scan_out[129]`` from the register file's ``marker[90]``, misses by 8.6 ps at TT and 16.8 ps at FF. The top's own sign-off, whose mean counts only the top's registers, meets every ``scan_out`` port by +153.5 ps at SS and +65.3 ps at FF.
 
+A flat session of our own at FF in shift, on the sign-off's netlists, libraries and parasitics instead of the flat timing's own extraction, finds no failing end. At the earlier release run the same session found one (``dec3_valid``, -4.4 ps) where ``make flat-timing`` found 656. We have not yet found which difference between the two sessions moves these budgets, and we keep the worse figures.
+
 The decoder outputs missed flat in shift by up to 68.0 ps at SS at the earlier release run, for the same reason. The shift constraints now bound the functional outputs with a maximum delay and no hold check, because the tester does not strobe them while the chains shift.
 
 Shift also times the D pins, whose hold checks do not depend on ``scan_en``. Those checks stand for the capture pulse on ``scan_clk``, which no mode of its own times. This is why the crossings below need cells in shift.
@@ -395,5 +397,5 @@ What this leaves
 
 * Both levels are inside the budget: 6.24% in the partition and 2.58% at the top. The partition has 127.4 um2 (3.76 points) left, the top 294.5 um2.
 * The four places named in the specification together take 1,523 of the partition's cells (scan SI and the lockup latch input, configuration and synchronizer crossings, reset removal) and 415 of the top's (register files, 2:1 paths, scan SI). The rest of both budgets went to port budgets: the partition's lane and configuration inputs (470 cells), and in shift the partition's held outputs (640) and the top's ``scan_in`` ports (811).
-* Flat timing in shift still misses at two ends inside the partitions at FF (-1.5 ps at worst, a reset removal across the trees) and at the decoder outputs' budget. The release record lists both.
+* Flat timing in shift still misses at one end inside the partitions at FF (-1.1 ps, a lane input) and at the fabric chains' ``scan_out`` ports (-8.6 ps at TT, -16.8 ps at FF), so ``make flat-timing`` of the release run of ee4efab fails.
 * The capture pulse in scan is timed only through the D-pin checks of the shift mode, at the shift clock's period.
