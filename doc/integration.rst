@@ -4,7 +4,7 @@ Pingo-DIL integration notes
 
 Pingo-DIL comes to chip integration as one hard block, ``pingo_dil``, of 521.856 x 174.96 um in ASAP7. It stands between the eight lane equalizers on its south side and the four inner decoders on its north side, with its register interface on the west side towards the fabric. The chip carries four copies, each with its own marker pattern. Inside, eight copies of the hardened ``lane_partition`` stand along the south edge, and the top holds the 16 register files, the crossbar and the registers. The decoder ports have no back-pressure and the AHB-Lite slave has no wait states. The ports and the registers are specified in the interface document.
 
-The figures in these notes are those of the release run: the partition's layout of commit 7a4cb0f and the top's layout of commit 94ae19d, signed off at commit 5077a94. Each table names its source. The block is not signed off (see What is not signed off).
+The figures in these notes are those of the release run of ee4efab, ``make signoff`` from a clean checkout of commit ee4efab, unless they are marked as the earlier release run's (the partition's layout of commit 7a4cb0f and the top's layout of commit 94ae19d, signed off at commit 5077a94). Each table names its source. The block is not signed off (see What is not signed off).
 
 Clocks
 ======
@@ -159,7 +159,7 @@ DESKEW_ERROR and the lock-loss counts in LANE_STATUS show whether and how often 
 Pins
 ====
 
-.. list-table:: Pins by edge (release run, the top's DEF; x from the block's west edge, y from its south edge)
+.. list-table:: Pins by edge (release run of ee4efab, the top's DEF; x from the block's west edge, y from its south edge)
    :header-rows: 1
    :widths: 10 44 34 12
 
