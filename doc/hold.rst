@@ -242,9 +242,9 @@ That end is a lane input in shift: ``lane7_data[61]`` into partition 7's ingress
 
 The fabric chains' ``scan_out`` ports miss flat for the same reason. Their minimum output delay counts from the mean ``scan_clk`` arrival over every register, most of which sit inside the partitions behind the lane trees, while the last flop of a fabric chain sits early on the fabric tree. The worst, ``scan_out[129]`` from the register file's ``marker[90]``, misses by 8.6 ps at TT and 16.8 ps at FF. The top's own sign-off, whose mean counts only the top's registers, meets every ``scan_out`` port by +153.5 ps at SS and +65.3 ps at FF.
 
-A flat session of our own at FF in shift, on the sign-off's netlists, libraries and parasitics instead of the flat timing's own extraction, finds no failing end. At the earlier release run the same session found one (``dec3_valid``, -4.4 ps) where ``make flat-timing`` found 656. We have not yet found which difference between the two sessions moves these budgets, and we keep the worse figures.
-
 The decoder outputs missed flat in shift by up to 68.0 ps at SS at the earlier release run, for the same reason. The shift constraints now bound the functional outputs with a maximum delay and no hold check, because the tester does not strobe them while the chains shift.
+
+A flat session of our own at FF in shift, on the sign-off's netlists, libraries and parasitics instead of the flat timing's own extraction, finds no failing end. At the earlier release run the same session found one (``dec3_valid``, -4.4 ps) where ``make flat-timing`` found 656. We have not yet found which difference between the two sessions moves these budgets, and we keep the worse figures.
 
 Shift also times the D pins, whose hold checks do not depend on ``scan_en``. Those checks stand for the capture pulse on ``scan_clk``, which no mode of its own times. This is why the crossings below need cells in shift.
 
