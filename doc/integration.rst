@@ -4,12 +4,12 @@ Pingo-DIL integration notes
 
 Pingo-DIL comes to chip integration as one hard block, ``pingo_dil``, of 521.856 x 174.96 um in ASAP7. It stands between the eight lane equalizers on its south side and the four inner decoders on its north side, with its register interface on the west side towards the fabric. The chip carries four copies, each with its own marker pattern. Inside, eight copies of the hardened ``lane_partition`` stand along the south edge, and the top holds the 16 register files, the crossbar and the registers. The decoder ports have no back-pressure and the AHB-Lite slave has no wait states. The ports and the registers are specified in the interface document.
 
-The figures in these notes are those of the release run: the partition's layout of commit 7a4cb0f and the top's layout of commit 94ae19d, signed off at commit 5077a94. Each table names its source. The block is not signed off (see What is not signed off).
+The figures in these notes are those of the release run of ee4efab, ``make signoff`` from a clean checkout of commit ee4efab, unless they are marked as the earlier release run's (the partition's layout of commit 7a4cb0f and the top's layout of commit 94ae19d, signed off at commit 5077a94). Each table names its source. The block is not signed off (see What is not signed off).
 
 Clocks
 ======
 
-.. list-table:: Clock pins and the insertion behind them (release run, flat timing across the hierarchy, ``make clock-hierarchy``)
+.. list-table:: Clock pins and the insertion behind them (release run of ee4efab, flat timing across the hierarchy, ``make clock-hierarchy``)
    :header-rows: 1
    :widths: 14 12 22 13 13 13 13
 
@@ -24,37 +24,37 @@ Clocks
      - 1.0 GHz
      - core PLL
      - 6,575
-     - 421.4 ps
-     - 259.2 ps
-     - 49.4 / 39.0 ps
+     - 402.4 ps
+     - 245.5 ps
+     - 32.4 / 28.8 ps
    * - ``core_clk``, register files
      -
      -
      - 16
-     - 350.2 ps
-     - 208.0 ps
-     - 46.4 / 24.9 ps
+     - 333.9 ps
+     - 205.7 ps
+     - 56.9 / 41.0 ps
    * - ``fab_clk``
      - 500 MHz
      - chip clock generator, ``core_clk`` divided by two
      - 269
-     - 417.4 ps
-     - 240.3 ps
-     - 3.6 / 5.1 ps
+     - 414.4 ps
+     - 237.9 ps
+     - 1.5 / 1.6 ps
    * - ``lane_clk0`` to ``lane_clk7``
      - 830.08 MHz +/-100 ppm
      - clock recovery of each lane
      - 2,845 each
-     - 317.6 to 340.5 ps
-     - 187.5 to 201.0 ps
-     - 10.3 / 9.1 ps
+     - 327.7 to 344.5 ps
+     - 192.7 to 201.4 ps
+     - 9.9 / 9.3 ps
    * - ``scan_clk``, in shift
      - 100 MHz
      - tester
      - 29,604
-     - 735.8 ps
-     - 421.3 ps
-     - 175.7 / 101.4 ps
+     - 827.9 ps
+     - 473.0 ps
+     - 185.3 / 97.7 ps
 
 Insertion is the latest arrival at a register's clock pin from the block's pin, through the partitions where their registers lie. The core and lane insertions meet the specification's 600 ps and 350 ps, and their skews its 100 ps and 80 ps.
 
@@ -63,7 +63,7 @@ Insertion is the latest arrival at a register's clock pin from the block's pin, 
 
 The block times the paths between ``core_clk`` and ``fab_clk`` both ways as one synchronous pair, with the rising edges of the two aligned at our pins. Inside, twelve delay buffers at the fabric root match the fabric tree to the core tree at the registers that face each other. The chip clock generator must deliver the rising edge of ``fab_clk`` at our pin within this window around the rising edge of ``core_clk``:
 
-.. list-table:: Allowed offset of ``fab_clk`` against ``core_clk`` at the pins (release run, own timing sessions on the sign-off's data)
+.. list-table:: Allowed offset of ``fab_clk`` against ``core_clk`` at the pins (release run of ee4efab, own timing sessions on the sign-off's data)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -72,31 +72,31 @@ The block times the paths between ``core_clk`` and ``fab_clk`` both ways as one 
      - ``fab_clk`` late by at most
      - Bound by
    * - SS
-     - 156.3 ps
-     - 27.1 ps
+     - 163.5 ps
+     - 38.2 ps
      - hold, both ways
    * - TT
-     - 93.4 ps
-     - 15.5 ps
+     - 101.6 ps
+     - 17.6 ps
      - hold, both ways
    * - FF
-     - 53.4 ps
-     - 9.3 ps
+     - 65.9 ps
+     - 8.4 ps
      - hold, both ways
 
-An early ``fab_clk`` takes from the hold slack of the 39 paths from the register file into the core, a late one that of the 104 paths from the core into the register file. Setup on the same paths leaves 254.1 ps and 368.2 ps at SS, so hold binds at every corner, and the window is 53.4 ps early to 9.3 ps late. The divider's own clock-to-output must therefore be balanced on the ``core_clk`` side.
+An early ``fab_clk`` takes from the hold slack of the 39 paths from the register file into the core, a late one that of the 104 paths from the core into the register file. Setup on the same paths leaves 368.3 ps and 378.8 ps at SS, so hold binds at every corner, and the window is 65.9 ps early to 8.4 ps late. The divider's own clock-to-output must therefore be balanced on the ``core_clk`` side.
 
 The lane clocks and the lane data
 ---------------------------------
 
-The lane ports' budget counts from the mean clock arrival at the lane registers, all of which sit inside the partitions. For ``lane_clk2`` that mean lies 290.2 ps after the edge at our pin at SS and 176.7 ps at FF (early arrivals). The equalizer's data may therefore change no earlier than the mean arrival at our lane registers, and its launch clock must be matched to our lane insertion. Counted from the edge at our pin instead, hold at the lane pins would miss by about 175 ps at SS and 115 ps at FF, the top's own sign-off figures. The lane-pin record in ``runs/`` works one pin through.
+The lane ports' budget counts from the mean clock arrival at the lane registers, all of which sit inside the partitions. For ``lane_clk2`` that mean lies 288.4 ps after the edge at our pin at SS and 175.2 ps at FF (early arrivals, release run of ee4efab). The equalizer's data may therefore change no earlier than the mean arrival at our lane registers, and its launch clock must be matched to our lane insertion. Counted from the edge at our pin instead, hold at the lane pins would miss by about 167 ps at SS and 116 ps at FF, the top's own sign-off figures. The lane-pin record in ``runs/`` works one pin through.
 
 A lane clock may stop. The block then reports the lane's clock as absent in CLOCK_STATUS, holds the lane in reset and stops delivering rows until the clock is back and the lanes have realigned. The block takes the lane clocks as asynchronous to each other and to the core clock. The deskew assumes that all eight lanes come from one transmitter and carry the same symbol rate on average. A lasting rate difference between lanes ends in repeated deskew errors.
 
 Port budgets
 ============
 
-.. list-table:: Port budgets as met (release run; top sign-off unless named)
+.. list-table:: Port budgets as met (release run of ee4efab; top sign-off unless named)
    :header-rows: 1
    :widths: 24 12 18 23 23
 
@@ -108,35 +108,35 @@ Port budgets
    * - ``laneI_valid``, ``laneI_data``
      - ``lane_clkI``
      - input 540 / 0 ps
-     - +513.7 ps against the partition's views (estimate)
-     - +65.4 ps (FF), flat, see below
+     - +501.3 ps against the partition's views (estimate)
+     - +61.7 ps (FF), flat, see below
    * - ``decP_valid``, ``decP_data``
      - ``core_clk``
      - output 500 / 0 ps
-     - +87.6 ps
-     - +47.6 ps (FF)
+     - +155.5 ps
+     - +51.1 ps (FF)
    * - AHB inputs and ``fab_rst_n``
      - ``fab_clk``
      - input 1,100 / 0 ps
-     - +148.2 ps
-     - +15.3 ps (FF)
+     - +23.3 ps
+     - +27.0 ps (FF)
    * - AHB outputs
      - ``fab_clk``
      - output 1,100 / 0 ps
-     - +431.9 ps
-     - +95.3 ps (FF)
+     - +420.4 ps
+     - +95.7 ps (FF)
    * - ``core_rst_n``, ``laneI_rst_n``
      - none
      - at most 1,000 ps to the synchronizers
-     - recovery +647.5 ps (``core_rst_n``)
+     - recovery +577.8 ps (``core_rst_n``)
      - not timed
    * - ``scan_in``, ``scan_out``, in shift
      - ``scan_clk``
      - 2,500 / 0 ps
-     - +1,916.2 ps (estimate, partition views)
-     - +5.0 ps (FF)
+     - +1,896.4 ps (estimate, partition views)
+     - +17.0 ps (FF)
 
-Every delay counts from the mean clock arrival at the registers behind the port, the minimum delays being 0. At the top, the lane ports' registers lie inside the partitions, where the top's sign-off cannot see them, so their figures there rest on the partition's views. The lane pins' hold comes from flat timing of our own with the ingress registers in view (worst of the 1,032 pins, +121.9 ps at SS and +65.4 ps at FF), and the top's sign-off lists them as missed (see What is not signed off).
+Every delay counts from the mean clock arrival at the registers behind the port, the minimum delays being 0. At the top, the lane ports' registers lie inside the partitions, where the top's sign-off cannot see them, so their figures there rest on the partition's views. The lane pins' hold comes from flat timing of our own with the ingress registers in view (worst of the 1,032 pins, +130.8 ps at SS and +61.7 ps at FF), and the top's sign-off lists them as missed (see What is not signed off).
 
 Resets and sequencing
 =====================
@@ -159,7 +159,7 @@ DESKEW_ERROR and the lock-loss counts in LANE_STATUS show whether and how often 
 Pins
 ====
 
-.. list-table:: Pins by edge (release run, the top's DEF; x from the block's west edge, y from its south edge)
+.. list-table:: Pins by edge (release run of ee4efab, the top's DEF; x from the block's west edge, y from its south edge)
    :header-rows: 1
    :widths: 10 44 34 12
 
@@ -246,7 +246,7 @@ Scan
 * In shift, ``scan_en`` is 1 and ``scan_clk`` runs at up to 100 MHz, while the functional inputs are held. ``scan_en`` also opens every clock gate.
 * A capture is a ``scan_clk`` pulse with ``scan_en`` low. It is timed only through the D-pin checks of the shift mode, at the shift clock's period.
 
-.. list-table:: Scan chains (release run, the flow's chain report and ``make scan-shift``)
+.. list-table:: Scan chains (release run of ee4efab, the flow's chain report)
    :header-rows: 1
    :widths: 30 14 56
 
@@ -255,7 +255,7 @@ Scan
      - Content
    * - ``scan_in[16I+K]`` to ``scan_out[16I+K]``
      - 128
-     - 25 to 36 top flops on the core tree, then chain K of partition I (199 or 200 flops), 236 flops at most
+     - 25 to 39 top flops on the core tree, then chain K of partition I (199 or 200 flops), 238 flops at most
    * - ``scan_in[135:128]`` to ``scan_out[135:128]``
      - 8
      - 33 or 34 top flops on the fabric tree
@@ -263,20 +263,17 @@ Scan
      - 16
      - 3,191 flops, 30 DLLx1 lockup latches, one where a chain enters the lane tree and one at its tail
 
-The top holds 3,922 flops in chains and has no lockup latch, because every change of tree lies inside a partition. A full load takes 236 shifts, 2.36 us at 100 MHz. ``make scan-shift`` flushed all 136 chains of the release layout through the partitions. The flow writes the chain map with the hand-off views: which ``scan_in`` feeds which ``scan_out``, and each chain's length.
+The top holds 3,922 flops in chains and has no lockup latch, because every change of tree lies inside a partition. A full load takes 238 shifts, 2.38 us at 100 MHz. ``make scan-shift`` flushed all 136 chains of the earlier release run's layout (top of 94ae19d) through the partitions. On the release run of ee4efab it had not yet run when these figures were taken. The flow writes the chain map with the hand-off views: which ``scan_in`` feeds which ``scan_out``, and each chain's length.
 
 What is not signed off
 ======================
 
-The block has no SIGNOFF PASS at either level. At the release run:
+At the release run of ee4efab the partition has SIGNOFF PASS. The top's sign-off of that run was still running when these figures were taken, and of its checks finished by then only slack is open:
 
-* The top misses setup at SS on 12 crossbar paths from a bank's read register to a decoder port register at the far end of the die, by up to 31.3 ps (flat, 24.3 ps).
-* The top's static drop is 38.3% on VDD and 39.0% on VSS against 2.0%.
-* The clock muxes' select pins see 0.383 ns of slew against 0.32 ns.
-* The top's sign-off reports hold misses on all 1,032 lane pins, -174.8 ps at SS and -115.6 ps at FF in func. They are listed as a limit of the command (the budget counts from the lane clock pins), and flat timing meets them (see The lane clocks and the lane data).
-* The partition's last whole sign-off run predates the testbench that catches its mutants, so the top's check of its levels stays open.
-* Flat timing in shift misses hold at the decoder outputs' budget (up to -68.0 ps at SS) and at two ends inside the partitions at FF.
-* LVS and DRC pass on the GDS that the corrected merge writes, not on the release's own GDS.
+* The top's sign-off reports hold misses on all 1,032 lane pins, -166.8 ps at SS and -115.6 ps at FF in func, and up to -77.8 ps at SS in shift. They are listed as a limit of the command (the budget counts from the lane clock pins), and flat timing meets them in func (see The lane clocks and the lane data). Setup is met at every corner. The crossbar paths that missed at SS at the earlier release run meet it by +22.2 ps (flat, +1.6 ps), and the clock muxes' select pins now pass the slew limit.
+* At the earlier release run the top's static drop was 38.3% on VDD and 39.0% on VSS against 2.0%. The grid has since been redesigned (see Supply).
+* Flat timing in shift (``make flat-timing``) misses hold at the fabric chains' ``scan_out`` ports, by up to 8.6 ps at TT and 16.8 ps at FF, and at one lane input inside partition 7 at FF, by 1.1 ps. Both budgets count flat from the mean ``scan_clk`` arrival over every register of the block. The top's own sign-off meets the ``scan_out`` ports, and the partition's own sign-off meets its lane inputs in shift.
+* At the earlier release run, LVS and DRC passed on the GDS that the corrected merge writes, not on the release's own GDS. At the release run of ee4efab the top's LVS passes on the run's own GDS, and its DRC had not finished.
 
 Not run at all: timing of the capture pulse as a mode of its own, and any timing of the register files beyond their typical-only view, whose figures are estimates.
 
