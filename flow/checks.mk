@@ -175,3 +175,46 @@ handoff: $(HANDOFF)
 	@ls -l $(HANDOFF_DIR)/lane_partition $(HANDOFF_DIR)/pingo_dil
 
 .PHONY: flat-timing clock-hierarchy flat-timing-selftest handoff
+
+# HOLD GROUPS
+# Worst hold slack of each group of paths that hold bites on, in one
+# session per level, mode and corner on the sign-off's own layout,
+# libraries and parasitics, and the hold cells of each level classed by the
+# paths that they serve. A session fails unless its worst hold slack is the
+# sign-off's own to 0.1 ps. HOLD_SIGNOFF names the sign-off's output folder
+# and HOLD_BUILD the build whose partition views the top reads.
+HOLD_SIGNOFF ?= build/signoff
+HOLD_BUILD ?= build
+HOLD_DIR ?= build/hold
+HOLD_LEVELS ?= lane_partition pingo_dil
+HOLD_MODES ?= func shift
+HOLD_CORNERS ?= SS TT FF
+
+# The sign-off's mended copy of a Liberty file where it made one.
+hold_liberty = $(foreach library,$(call liberty,$(2)) $(if $(filter pingo_dil,$(1)), \
+  $(HOLD_BUILD)/lane_partition/views/lane_partition_$(call lower_corner,$(2)).lib), \
+  $(firstword $(wildcard $(HOLD_SIGNOFF)/$(1)/liberty$(abspath $(library))) $(library)))
+
+define hold_session_rules
+$(HOLD_DIR)/$(1)/$(2)_$(3).rpt: $(HOLD_SIGNOFF)/$(1)/layout/final.odb $(HOLD_SIGNOFF)/$(1)/parasitics/$(3).spef \
+  $(HOLD_SIGNOFF)/$(1)/timing/$(2)/$(3)/sta.tsv constraints/$(1).$(2).sdc scripts/hold_groups.tcl
+	@mkdir -p $(HOLD_DIR)/$(1)/logs
+	HOLD_LEVEL=$(1) HOLD_MODE=$(2) HOLD_CORNER=$(3) HOLD_OUT=$(HOLD_DIR)/$(1) \
+	  HOLD_DATABASE=$(HOLD_SIGNOFF)/$(1)/layout/final.odb HOLD_SPEF=$(HOLD_SIGNOFF)/$(1)/parasitics/$(3).spef \
+	  HOLD_LIBERTY="$(call hold_liberty,$(1),$(3))" HOLD_SDC=constraints/$(1).$(2).sdc \
+	  HOLD_REFERENCE=$(HOLD_SIGNOFF)/$(1)/timing/$(2)/$(3)/sta.tsv \
+	  openroad -no_splash -no_init -threads 1 -exit scripts/hold_groups.tcl > $(HOLD_DIR)/$(1)/logs/$(2)_$(3).log 2>&1 \
+	  || { tail -n 20 $(HOLD_DIR)/$(1)/logs/$(2)_$(3).log; exit 1; }
+endef
+
+$(foreach level,$(HOLD_LEVELS),$(foreach mode,$(HOLD_MODES),$(foreach corner,$(HOLD_CORNERS), \
+  $(eval $(call hold_session_rules,$(level),$(mode),$(corner))))))
+
+$(HOLD_DIR)/%/cells.rpt: $(foreach mode,$(HOLD_MODES),$(HOLD_DIR)/%/$(mode)_FF.rpt)
+	HOLD_CELLS="$(foreach mode,$(HOLD_MODES),$(HOLD_DIR)/$*/$(mode)_FF.cells)" HOLD_OUT=$@ tclsh scripts/hold_groups.tcl
+
+hold-groups: $(foreach level,$(HOLD_LEVELS),$(HOLD_DIR)/$(level)/cells.rpt \
+  $(foreach mode,$(HOLD_MODES),$(foreach corner,$(HOLD_CORNERS),$(HOLD_DIR)/$(level)/$(mode)_$(corner).rpt)))
+	@for level in $(HOLD_LEVELS); do cat $(HOLD_DIR)/$$level/*_*.rpt $(HOLD_DIR)/$$level/cells.rpt; done
+
+.PHONY: hold-groups
