@@ -182,7 +182,8 @@ handoff: $(HANDOFF)
 # libraries and parasitics, and the hold cells of each level classed by the
 # paths that they serve. A session fails unless its worst hold slack is the
 # sign-off's own to 0.1 ps. HOLD_SIGNOFF names the sign-off's output folder
-# and HOLD_BUILD the build whose partition views the top reads.
+# and HOLD_BUILD the build whose partition views the top reads. The full
+# path through each pin in HOLD_PATHS is added to the reports.
 HOLD_SIGNOFF ?= build/signoff
 HOLD_BUILD ?= build
 HOLD_DIR ?= build/hold
@@ -202,7 +203,7 @@ $(HOLD_DIR)/$(1)/$(2)_$(3).rpt: $(HOLD_SIGNOFF)/$(1)/layout/final.odb $(HOLD_SIG
 	HOLD_LEVEL=$(1) HOLD_MODE=$(2) HOLD_CORNER=$(3) HOLD_OUT=$(HOLD_DIR)/$(1) \
 	  HOLD_DATABASE=$(HOLD_SIGNOFF)/$(1)/layout/final.odb HOLD_SPEF=$(HOLD_SIGNOFF)/$(1)/parasitics/$(3).spef \
 	  HOLD_LIBERTY="$(call hold_liberty,$(1),$(3))" HOLD_SDC=constraints/$(1).$(2).sdc \
-	  HOLD_REFERENCE=$(HOLD_SIGNOFF)/$(1)/timing/$(2)/$(3)/sta.tsv \
+	  HOLD_REFERENCE=$(HOLD_SIGNOFF)/$(1)/timing/$(2)/$(3)/sta.tsv HOLD_PATHS="$(HOLD_PATHS)" \
 	  openroad -no_splash -no_init -threads 1 -exit scripts/hold_groups.tcl > $(HOLD_DIR)/$(1)/logs/$(2)_$(3).log 2>&1 \
 	  || { tail -n 20 $(HOLD_DIR)/$(1)/logs/$(2)_$(3).log; exit 1; }
 endef
@@ -218,3 +219,29 @@ hold-groups: $(foreach level,$(HOLD_LEVELS),$(HOLD_DIR)/$(level)/cells.rpt \
 	@for level in $(HOLD_LEVELS); do cat $(HOLD_DIR)/$$level/*_*.rpt $(HOLD_DIR)/$$level/cells.rpt; done
 
 .PHONY: hold-groups
+
+# LANE PINS
+# The flat sessions of flat-timing for the top, with the worst hold path
+# from each lane port and the full path from each port in LANE_PIN.
+LANE_PIN ?= lane2_valid
+
+define lane_pin_rules
+$(FLAT_DIR)/pingo_dil/lane_pins_$(1)_$(2).rpt: $(FLAT_DIR)/stamps/pingo_dil_$(1)_$(2) scripts/lane_pin_hold.tcl
+	@mkdir -p $(FLAT_DIR)/pingo_dil/logs $(FLAT_DIR)/lane_pins
+	FLAT_LEVEL=pingo_dil FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBERTY="$(call flat_liberty,$(2))" \
+	  FLAT_NETLISTS="$(FLAT_NETLISTS_pingo_dil)" FLAT_SPEF=$(call flat_spef_pingo_dil,$(2)) \
+	  FLAT_PARTITION=lane_partition FLAT_PARTITION_SPEF=$(call flat_spef_lane_partition,$(2)) \
+	  FLAT_SDC=constraints/pingo_dil.$(1).sdc FLAT_PARTITION_SDC=constraints/lane_partition.$(1).sdc \
+	  FLAT_OVERLAY="$(FLAT_OVERLAY)" FLAT_LIMITS="$(FLAT_LIMITS)" FLAT_MACROS="$(FLAT_MACROS)" \
+	  FLAT_REPORT=$(FLAT_DIR)/lane_pins/$(1)_$(2).rpt FLAT_RESULT=$(FLAT_DIR)/lane_pins/$(1)_$(2).result \
+	  LANE_PIN="$(LANE_PIN)" LANE_PIN_REPORT=$$@ \
+	  $(PNR) scripts/lane_pin_hold.tcl > $(FLAT_DIR)/pingo_dil/logs/lane_pins_$(1)_$(2).log 2>&1 \
+	  || { tail -n 20 $(FLAT_DIR)/pingo_dil/logs/lane_pins_$(1)_$(2).log; exit 1; }
+endef
+
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call lane_pin_rules,$(mode),$(corner)))))
+
+lane-pins: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/pingo_dil/lane_pins_$(mode)_$(corner).rpt))
+	@head -n 14 $^
+
+.PHONY: lane-pins

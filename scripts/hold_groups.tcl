@@ -411,6 +411,14 @@ puts $file [format "worst hold slack %.2f ps, the sign-off's %.2f ps\n" $worst_s
 puts $file $table
 close $file
 
+# Full paths through the pins named in HOLD_PATHS, for a closer look.
+if {[info exists ::env(HOLD_PATHS)]} {
+  foreach name $::env(HOLD_PATHS) {
+    report_checks -path_delay min -through [get_pins $name] -format full_clock_expanded \
+      -fields {slew cap input_pins} -digits 1 >> $out/${mode}_$corner.rpt
+  }
+}
+
 if {$corner eq "FF"} {
   set file [open $out/${mode}_$corner.cells w]
   foreach line $cells {
