@@ -3,10 +3,21 @@ Hold at the top's lane pins
 
 The top's sign-off reports hold misses on the lane pins and on nothing else. At the release run of 8b6ef95 (``make signoff`` from a clean checkout of commit 8b6ef95) all 1,032 lane pins miss in func, by up to 147.3 ps at SS, 115.0 ps at TT and 103.9 ps at FF. In shift 72, 76 and 104 of them miss, by up to 35.4, 23.9 and 20.4 ps. ``signoff/pending`` lists them with a ``tool:`` reason: the command counts the lane ports' budget from the ``lane_clk`` port, because every register behind those ports sits inside a partition. We worked one pin, ``lane2_valid``, through three views of the same path at SS, TT and FF to see whether that reason is still true. It is the pin that the earlier records worked, so that the runs compare. At this run the worst pin at SS is ``lane6_valid`` in both the sign-off and flat timing, and at FF ``lane2_data[52]`` in both.
 
+From the top's sign-off verdict, and from ``make lane-pins`` at FF in func:
+
+.. code-block:: text
+
+   fail hold/func/SS: -0.14731 ns (at least 0), lane6_valid to u_lane6/lane_valid; 1032 of 10333 endpoints miss
+   fail hold/func/FF: -0.10388 ns (at least 0), lane2_data[52] to u_lane2/lane_data[52]; 1032 of 10333 endpoints miss
+   fail hold/shift/FF: -0.020405 ns (at least 0), lane6_data[85] to u_lane6/lane_data[85]; 104 of 10469 endpoints miss
+
+   lane2_data[52]         59.2  u_lane2/u_ingress.word_data[52]$_DFF_P_/D
+   lane2_valid            99.9  u_lane2/u_ingress.word_valid$_SDFF_PP0_/D
+
 How each column was obtained
 ----------------------------
 
-- **Sign-off path.** ``make hold-groups HOLD_PATHS=u_lane2/lane_valid``: a session of our own on the sign-off's database, parasitics and libraries and the committed constraints, one corner a session, whose worst hold slack equals the sign-off's. The sign-off's own hold reports hold 50 paths each and do not reach ``lane2_valid``. The slack that the session gives at SS, -87.5 ps, is the one in the sign-off's table of every end.
+- **Sign-off path.** ``make hold-groups HOLD_PATHS=u_lane2/lane_valid``: a session of our own on the sign-off's database, parasitics and libraries and the committed constraints, one corner a session, whose worst hold slack equals the sign-off's. The sign-off's own hold reports list 50 paths each and do not reach ``lane2_valid``. The slack that the session gives at SS, -87.5 ps, is the one in the sign-off's table of every end.
 - **Partition view.** The hold arc of ``lane_valid`` against ``lane_clk`` in the partition's Liberty views of the release run (``lane_partition_ss.lib``, ``_tt.lib`` and ``_ff.lib``, the views that the top's sign-off reads), interpolated in its table at the clock and data slews that the sign-off path shows at the partition's pins. The interpolation gives the sign-off's figure to 0.1 ps at each corner.
 - **Flat path.** ``make lane-pins``, which runs the flat sessions of ``make flat-timing`` (``scripts/flat_timing.tcl``) and then lists the worst hold path from each lane port and the full path from ``lane2_valid``. Both routed netlists are linked as one, the partition's parasitics are read under each of the eight instances (``read_spef -path``), and the committed ``constraints/pingo_dil.func.sdc`` and ``.shift.sdc`` are read with the clocks propagated. The top's netlist and parasitics were written by flat timing's own step from the release's finished top, in our build, and the partition's are its views. The top's parasitics are byte for byte those of the release's ``make flat-timing``, and the sessions' slack and clock tables equal its reports. Earlier records used the sign-off's netlists and parasitics here instead.
 
@@ -73,17 +84,17 @@ Not checked: the view against a flat session on the sign-off's parasitics at thi
 Before and after
 ----------------
 
-Both columns are release runs: ``make signoff`` from clean checkouts of commits ee4efab and 8b6ef95. The flat figures of the run of ee4efab come from the sign-off's parasitics, those of 8b6ef95 from flat timing's own.
+The left column comes from the run of ee4efab, a ``make signoff`` from a clean checkout of commit ee4efab that was cut off before it finished. Its figures are not release figures and stand here only for comparison. Its flat figures came from the sign-off's parasitics, those of 8b6ef95 from flat timing's own.
 
-====================================  =====================  ========================
-Term (func)                           Release run of ee4efab  Release run of 8b6ef95
-====================================  =====================  ========================
-sign-off, ``lane2_valid``, SS / FF    -159.9 / -105.0        -87.5 / -55.7
-sign-off, worst lane pin, SS / FF     -166.8 / -115.6        -147.3 / -103.9
-flat, ``lane2_valid``, SS / FF        +135.3 / +74.0         +179.7 / +99.9
-flat, worst lane pin, SS / FF         +130.8 / +61.7         +128.0 / +59.2
-mean lane clock arrival, SS / FF      288.4 / 175.2          269.8 / 157.6
-view's arc over flat, SS / FF         +6.9 / +3.7            -5.9 / -6.6
-====================================  =====================  ========================
+====================================  ========================  ========================
+Term (func)                           Run of ee4efab, cut off   Release run of 8b6ef95
+====================================  ========================  ========================
+sign-off, ``lane2_valid``, SS / FF    -159.9 / -105.0           -87.5 / -55.7
+sign-off, worst lane pin, SS / FF     -166.8 / -115.6           -147.3 / -103.9
+flat, ``lane2_valid``, SS / FF        +135.3 / +74.0            +179.7 / +99.9
+flat, worst lane pin, SS / FF         +130.8 / +61.7            +128.0 / +59.2
+mean lane clock arrival, SS / FF      288.4 / 175.2             269.8 / 157.6
+view's arc over flat, SS / FF         +6.9 / +3.7               -5.9 / -6.6
+====================================  ========================  ========================
 
 At the pin, ``lane2_valid``'s data arrive 44.4 ps later at SS than at the run of ee4efab (126.4 against 82.0 ps), its clock 12.9 ps earlier, and the view's arc is 15.1 ps smaller. Together these make the 72.4 ps by which its sign-off miss shrank. The worst pin moved less, by 19.5 ps at SS. The reason and the conclusion hold at both runs.
