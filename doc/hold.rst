@@ -328,7 +328,7 @@ The fabric tree, which clocks 269 registers, is short beside the core tree. Thir
 
 On the worst paths at FF in func, the core register launches at 201.2 ps and the fabric register captures at 251.5 ps (core to fabric), and the fabric register launches at 218.1 ps against a capture at 237.1 ps (fabric to core). In shift the fabric side launches at 289.1 ps and the core side captures at 356.7 ps.
 
-Setup on the same paths is +235.1 ps (core to fabric) and +357.6 ps (fabric to core) at SS. The chip clock generator therefore has a window that hold sets at FF: at our pins, the rising edge of ``fab_clk`` may come up to 70.9 ps before that of ``core_clk`` and up to 9.4 ps after it. The integration notes give this requirement.
+Setup on the same paths is +235.1 ps (core to fabric) and +357.6 ps (fabric to core) at SS. The chip clock generator therefore has a window that hold sets at FF: at our pins, the rising edge of ``fab_clk`` may come up to 70.9 ps before that of ``core_clk`` and up to 9.4 ps after it. The integration notes carry this requirement to the chip.
 
 Crossings between the lane and core trees
 =========================================
