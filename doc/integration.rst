@@ -4,7 +4,7 @@ Pingo-DIL integration notes
 
 Pingo-DIL comes to chip integration as one hard block, ``pingo_dil``, of 521.856 x 174.96 um in ASAP7. It stands between the eight lane equalizers on its south side and the four inner decoders on its north side, with its register interface on the west side towards the fabric. The chip carries four copies, each with its own marker pattern. Inside, eight copies of the hardened ``lane_partition`` stand along the south edge, and the top holds the 16 register files, the crossbar and the registers. The decoder ports have no back-pressure and the AHB-Lite slave has no wait states. The ports and the registers are specified in the interface document.
 
-The figures in these notes are those of the release run of ee4efab, ``make signoff`` from a clean checkout of commit ee4efab, unless they are marked as the earlier release run's (the partition's layout of commit 7a4cb0f and the top's layout of commit 94ae19d, signed off at commit 5077a94). Each table names its source. The block is not signed off (see What is not signed off).
+The figures in these notes are those of the release run of 8b6ef95, ``make signoff`` from a clean checkout of commit 8b6ef95, unless a table or sentence names another run. Each table names its source. The block is not signed off (see What is not signed off).
 
 Clocks
 ======
@@ -159,7 +159,7 @@ DESKEW_ERROR and the lock-loss counts in LANE_STATUS show whether and how often 
 Pins
 ====
 
-.. list-table:: Pins by edge (release run of ee4efab, the top's DEF; x from the block's west edge, y from its south edge)
+.. list-table:: Pins by edge (release run of 8b6ef95, the top's finished DEF; x from the block's west edge, y from its south edge)
    :header-rows: 1
    :widths: 10 44 34 12
 
@@ -177,7 +177,7 @@ Pins
      - 4 x 257
    * - north
      - ``core_clk``, ``core_rst_n``, ``scan_clk``, ``scan_mode``, ``scan_en``
-     - the middle, x = 256.0 to 256.3 um, on M5
+     - the middle, x = 255.9 to 256.3 um, on M5
      - 5
    * - north
      - ``scan_in[16I+K]``, ``scan_out[16I+K]`` (K = 0 to 15)
@@ -199,12 +199,14 @@ Pins
 Floorplan
 =========
 
-The eight partitions, each 53.568 x 108.0 um, stand in a row 2.016 um above the south edge. Partition I spans x = 6.336 + 65.088 I to 59.904 + 65.088 I um, so the channels between them are 11.52 um and the margins at the west and east edges 6.336 um. The band above them, 64.94 um high, holds the top's logic and its 16 register files. The two register files of a bank stand upright two rows above their partition's north edge, the low half of the word on the west with its pins facing east and the high half on the east with its pins facing west. Their pin edges face each other across a 20 um gap that holds the bank's registers.
+In the finished DEF of the release run of 8b6ef95 the eight partitions, each 53.568 x 108.0 um, stand in a row 2.016 um above the south edge. Partition I spans x = 6.336 + 65.088 I to 59.904 + 65.088 I um, so the channels between them are 11.52 um and the margins at the west and east edges 6.336 um. The band above them, 64.94 um high, holds the top's logic and its 16 register files. The two register files of a bank stand upright two rows above their partition's north edge, the low half of the word on the west with its pins facing east and the high half on the east with its pins facing west. Their pin edges face each other across a 20 um gap that holds the bank's registers.
 
 Routing layers and the M7 reservation
 =====================================
 
-The block routes on M1 to M7 and uses no layer above M7. M7 has 8,154 vertical tracks over the block, 64 nm apart from x = 0.016 um. Every third of them, from x = 0.144 um on at a pitch of 0.192 um, 2,718 tracks in all, is left free for the chip's DSP-to-host buses over the block's whole height. The block's LEF shows M7 as obstructed except on those tracks, which the chip may route straight across the block. The block's own M7 supply straps keep off them too.
+The block routes on M1 to M7 and uses no layer above M7, and the partitions use no layer above M6. M7 has 8,154 vertical tracks over the block, 64 nm apart from x = 0.016 um. Every third of them, from x = 0.144 um on at a pitch of 0.192 um, 2,718 tracks in all, is left free for the chip's DSP-to-host buses over the block's whole height. In the finished DEF of the release run of 8b6ef95 each of them carries a routing blockage, and no signal or supply wire of ours touches one.
+
+The hand-off LEF does not show this reservation. Its abstract obstructs every layer that the block uses over the whole outline, M7 included, so a chip router that reads it will not route across the block on M7 at all. Until the LEF is written with the reserved tracks cut out of its M7 obstruction, the chip must take the free tracks from this section or from the block's DEF.
 
 Supply
 ======
@@ -237,7 +239,7 @@ The block has a single supply domain, with no power switches or level shifters.
 The lane partition
 ==================
 
-``lane_partition`` is hardened once and placed eight times. Its parameter is fixed in its RTL and never overridden at an instance, so its netlist and layout are the same for every lane. It routes on M1 to M6, takes its supply on its M6 straps where the top's M7 straps cross them, and has its own scan chains, lockup latches and lane clock tree. The chip sees it only inside ``pingo_dil``. Its views are delivered with the block because the block's netlist instantiates it as a macro. It has 131 pins on its south edge (the lane) and 212 on its north edge (core clock and reset, words, configuration bus, status and scan).
+``lane_partition`` is hardened once and placed eight times. Its parameter is fixed in its RTL and never overridden at an instance, so its netlist and layout are the same for every lane. It routes on M1 to M6, takes its supply on its M6 straps where the top's M7 supply wires cross them, and has its own scan chains, lockup latches and lane clock tree. The chip sees it only inside ``pingo_dil``. Its views are delivered with the block because the block's netlist instantiates it as a macro. It has 131 pins on its south edge (the lane) and 212 on its north edge (core clock and reset, words, configuration bus, status and scan).
 
 Scan
 ====
@@ -246,7 +248,7 @@ Scan
 * In shift, ``scan_en`` is 1 and ``scan_clk`` runs at up to 100 MHz, while the functional inputs are held. ``scan_en`` also opens every clock gate.
 * A capture is a ``scan_clk`` pulse with ``scan_en`` low. It is timed only through the D-pin checks of the shift mode, at the shift clock's period.
 
-.. list-table:: Scan chains (release run of ee4efab, the flow's chain report)
+.. list-table:: Scan chains (release run of 8b6ef95, the flow's chain reports)
    :header-rows: 1
    :widths: 30 14 56
 
@@ -280,25 +282,32 @@ Not run at all: timing of the capture pulse as a mode of its own, and any timing
 Hand-off views
 ==============
 
-The Makefile builds the views of both levels from a clean checkout.
+``make handoff`` copies or writes the views of both levels into ``build/handoff/lane_partition`` and ``build/handoff/pingo_dil``. It takes them from the same build as the sign-off, so a release run hands off the databases that its sign-off judged.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 12 30 58
 
    * - View
-     - Content
+     - Files
+     - Written from
    * - GDS
-     - layout of ``pingo_dil`` with the partition and the register file layouts merged in, and the layout of ``lane_partition`` alone
+     - ``lane_partition.gds``, ``pingo_dil.gds``
+     - the finished DEF of each level, streamed with the standard cells' layouts by the platform's layer map. The top's has the partition's own GDS merged into its eight instances. The register files have no layout in the platform and stay empty cells, so the chip must merge the memory's layout there.
    * - LEF
-     - abstract of ``pingo_dil`` with its pins, its M7 supply straps and its obstructions, and the abstract of ``lane_partition``
+     - ``lane_partition.lef``, ``pingo_dil.lef``
+     - the finished database of each level, as an abstract with the signal pins, the supply wires of the top layer as supply pins, and every used layer obstructed over the whole outline (see Routing layers and the M7 reservation)
    * - Liberty
-     - timing models of both levels at SS, TT and FF
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - the finished database and parasitics of each level, one session a corner. The partition's come from its functional constraints with ``scan_clk`` defined and the lane clock mux live, so they carry the scan arcs too. The top's come from its functional constraints alone, with each partition by its view of the same corner, so they carry functional arcs only.
    * - netlist
-     - Verilog of both levels after routing, with the scan chains stitched
+     - ``lane_partition.v``, ``pingo_dil.v``
+     - the finished database of each level, without taps, fillers and decaps. The top's instantiates the partitions and the register files as cells.
    * - SPEF
-     - extracted parasitics of both levels at each corner
+     - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - an extraction of each level's finished database by the kit's one set of extraction rules. The partition is extracted once a corner. The top is extracted once, for the flat timing, and the same file is copied under each corner's name. No SPEF of the top is handed off when that extraction found a short or an open.
    * - SDC
-     - constraints of both levels for the functional and the shift mode
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the committed constraints of each mode, as they are. They source the sign-off's port budget helper, which sets each port budget at the mean clock arrival of the registers behind it, so the chip's timer needs that helper or an equivalent.
 
-The register file's timing view is typical only, so every timing figure of these views that passes through a register file is an estimate.
+The register file's views are the platform's and are not copied. Its timing view is typical only, so every timing figure of these views that passes through a register file is an estimate. The chain maps are the flow's reports of each level (``reports/scan_chains.rpt`` in its build) and are not among the hand-off views either.
