@@ -26,13 +26,14 @@ Levels
    * - top
      - ``pingo_dil``
      - 1
-     - 28,968 own cells
+     - 24,816 own cells
      - write stage and deskew, read scheduler, 8 banks of 2 SRAMs, crossbar, decoder port registers, AHB-Lite register file, configuration sweep, core and fabric clock muxes
 
-The placed counts are those of the release run of ee4efab (both layouts, counted by the layout-targets check), standard cells without fillers, decaps and taps. The block holds 8 x 22,029 + 28,968 = 205,200 placed cells and 16 register files, 2.3% under the 210,000 that we planned.
+The placed counts are those of the release run of 8b6ef95 (both finished layouts, counted by the layout-targets check), standard cells without fillers, decaps and taps. The kinds of cell below are told apart by the instance names that synthesis and each layout step give. The block holds 8 x 22,029 + 24,816 = 201,048 placed cells and 16 register files, 4.3% under the 210,000 that we planned.
 
-* With ``OFFSETS_PER_CYCLE`` at its maximum of 32, the partition has 22,029 cells, 8% under the planned 24,000, and we plan it at 22,000 from here on. Synthesis gave 17,509. Layout added 2,633 hold buffers, 1,434 repair buffers, 338 port buffers, 161 clock buffers and 30 lockup latches.
-* The top has 28,968 own cells, 61% over the planned 18,000, and we plan it at 29,000. Of these, 13,000 are the logic and registers of synthesis, 10,976 repair buffers, 2,376 port buffers, 1,226 hold buffers and 354 clock tree cells. Of its 1,036 tie cells, 1,024 hold the register files' write masks at one.
+* With ``OFFSETS_PER_CYCLE`` at its maximum of 32, the partition has 22,029 cells, 8.2% under the planned 24,000, and we plan it at 22,000 from here on. Synthesis gave 17,509 cells. The finished layout holds 17,433 cells of logic, registers and ties, 2,633 hold buffers, 1,434 repair buffers, 338 port buffers, 161 clock buffers and 30 lockup latches.
+* The top has 24,816 own cells, 37.9% over the planned 18,000, and we plan it at 25,000 from here on. Synthesis gave 13,134 standard cells. The finished layout holds 12,997 cells of logic and registers, 1,036 tie cells, 6,971 repair buffers, 2,379 port buffers, 1,087 hold buffers and 346 clock tree cells. Of the tie cells, 1,024 hold the register files' write masks at one.
+* With these plans the block comes to 8 x 22,000 + 25,000 = 201,000 placed cells.
 
 The partition has one sizing parameter, ``OFFSETS_PER_CYCLE`` (N, 8 to 32, default 32), the number of marker offsets that the correlator tests per lane cycle. It is 32 and never overridden at an instance, so the hardened partition is exactly its RTL. No other parameter of ``lane_partition`` is overridden either.
 
@@ -302,7 +303,7 @@ The first access after each reset must work:
 Floorplan
 =========
 
-The figures below are those of the release run of ee4efab. ``make layout-targets`` holds each layout to them.
+The figures below are those of the release run of 8b6ef95, read from its finished DEF files. ``make layout-targets`` holds each layout to them.
 
 Partition
 ---------
@@ -343,7 +344,7 @@ Bank I's two macros stand upright two rows above partition I's north edge, at y 
 
 Earlier floorplans had the macros turned R90 and stacked (see Crossbar cut and the M6/M7 plan), and we gave the turn up for pin access. Turned, every pin had to be reached from M5, and the via's landing on M4 came within the spacing of the macro's own M4 supply stripes, which end 24 nm inside the pins. The router left 5,312 markers with the macros turned and 16 with them upright on the partitions' edge, each at a macro's lowest pin. Two rows higher it leaves none.
 
-The top's own cells need little area. Its 28,968 cells take 3,971.2 um2 in a band of 33,891 um2, of which the 16 macros take 4,494.3 um2. The band is limited by wiring, not by area.
+The top's own cells need little area. Its 24,816 cells take 3,489.4 um2 in a band of 33,891 um2, of which the 16 macros take 4,494.3 um2. The band is limited by wiring, not by area.
 
 Crossbar cut and the M6/M7 plan
 -------------------------------
@@ -508,9 +509,9 @@ Timing and area budgets
 * SLVT is at most 35% of cells at each level. Synthesis uses LVT and RVT, and repair may add SLVT within that share.
 * Hold-fix buffers and delay cells stay under 10% of standard-cell area at each level.
 
-The plan expected the most hold cells at the SRAM inputs, at the lane and AHB inputs, and on chains that cross trees. In the release run of ee4efab the partition has 6.24% of its cell area in hold cells and the top 2.58%. The largest groups are the partition's configuration capture from the core tree into the lane tree in shift (2.06% of its area), the port budgets of shift (the partition's held outputs, 1.60%, and the top's ``scan_in`` ports, 1.71%), the partition's scan SI paths within its lane tree (1.32%) and its lane inputs (1.01%). The SRAM inputs took 0.41% of the top's area behind their early clock tap, and the chains' changes of tree took one cell behind their lockup latches. The hold note (``doc/hold.rst``) gives every group with its slack at each corner.
+The plan expected the most hold cells at the SRAM inputs, at the lane and AHB inputs, and on chains that cross trees. In the release run of 8b6ef95 the partition has 6.24% of its cell area in hold cells (2,633 buffers, 211.7 um2) and the top 2.56% (1,087 buffers, 89.4 um2), by the layout-targets check. No delay cell was used. The hold note gives the hold cells by group, with their slack at each corner.
 
-At the top, the nets from the lane ports through their port buffers to the partition pins are kept out of every repair. The partitions' views count their own lane trees into the hold arcs of ``lane_data`` and ``lane_valid`` (135.2 ps at SS and 83.5 ps at FF on ``lane_valid``), while the lane ports' budget counts from the mean arrival at the lane registers inside the partitions, which only flat timing sees. Padded against the views, the lane inputs had taken about 5,000 hold buffers, 14% of the top's cell area. Hold on these pins is therefore judged by flat timing across the hierarchy, where it is met by +130.8 ps at SS and +61.7 ps at FF on the worst pins.
+At the top, the nets from the lane ports through their port buffers to the partition pins are kept out of every repair. The partitions' views count their own lane trees into the hold arcs of ``lane_data`` and ``lane_valid`` (on ``lane_valid`` in the views of the release run of 8b6ef95, 107 to 165 ps at SS and 70 to 98 ps at FF over the slew tables), while the lane ports' budget counts from the mean arrival at the lane registers inside the partitions, which only flat timing sees. Padded against the views, the lane inputs had taken about 5,000 hold buffers, 14% of the top's cell area. Hold on these pins is therefore judged by flat timing across the hierarchy, where it is met by +130.8 ps at SS and +61.7 ps at FF on the worst pins.
 
 Along the read path the macro's 218 ps clock to output, 240 ps with the derate, leaves about 700 ps to the SRAM read register (an estimate on the typical-only view). The crossbar cycle carries an 8:1 select and a wire of up to about 470 um across the band. At the earlier release run 12 of its paths, from a bank's read register to a decoder port register at the far end of the die, missed setup at SS by up to 31.3 ps. In the release run of ee4efab the same paths meet setup at SS, by +22.2 ps at sign-off and +1.6 ps flat.
 
