@@ -375,9 +375,9 @@ The macros block M1 to M4 over their 33.6 um, so the horizontal tracks across th
 
 These counts are the plan's, made on the planning die of 536 x 179 um with a band of 67 um. The built band of 64.944 um has 1,014 M6 tracks instead of 1,046. The cut uses 46% of these tracks, and 65% of M4 and M6 alone. For this reason M6 in the band carries only the supply wires that cannot go elsewhere, and the configuration goes as a narrow write bus instead of parallel wires. The M6 supply wires are thin rungs that join the M5 and M7 straps, about 3% of the tracks.
 
-The plan was to prove the band with a trial global route of the top and to turn the macros R90 if the band stayed above 80% of its tracks. In the first floorplan the macros stood upright side by side and filled the busiest line across the band beyond its tracks. Turned and stacked, a pair blocks M1 to M4 over 16.7 um of the band instead of 33.6 um, so the macros were turned. The turn was later given up for pin access (see Die). Upright again, with the two macros of a bank facing each other across the 20 um gap, the band still routes. Its busiest line takes 75% of the tracks, against 66% on the last build with the macros turned.
+The plan was to prove the band with a trial global route of the top and to turn the macros R90 if the band stayed above 80% of its tracks. In the first floorplan the macros stood upright side by side and filled the busiest line across the band beyond its tracks. Turned and stacked, a pair blocks M1 to M4 over 16.7 um of the band instead of 33.6 um, so the macros were turned. The turn was later given up for pin access (see Die). Upright again, with the two macros of a bank facing each other across the 20 um gap, the band still routes. On the placed top of the release run of 8b6ef95 its busiest line takes 75% of the tracks, against 66% on the last build with the macros turned.
 
-The trial route counts the wires that cross a north-south line through the band every 10 um, against the free horizontal tracks of M2, M4 and M6 on that line. All rows but the last belong to earlier floorplans and are kept as history:
+The trial route counts the wires that cross a north-south line through the band every 10 um, against the free horizontal tracks of M2, M4 and M6 on that line. The release run builds no trial route, so the last row comes from the flow's trial route stage run by us on the placed top of the release run of 8b6ef95. The other rows belong to earlier floorplans and are kept as history:
 
 .. list-table::
    :header-rows: 1
@@ -404,9 +404,9 @@ The trial route counts the wires that cross a north-south line through the band 
      - \-
      - \-
    * - present floorplan, macros upright, facing each other across the 20 um gap
-     - 75%
-     - \-
-     - \-
+     - 75% (x = 145 um)
+     - 0.0%
+     - 62
 
 Edges over capacity counts the global router's cell edges that need more tracks than their derated capacity. The derating keeps a quarter of each layer for detailed routing. A dash marks a figure that is not recorded for that route.
 
@@ -447,7 +447,7 @@ Clock gates are ICG cells behind the wrapper ``clock_gate``, on register groups 
 Scan
 ====
 
-Flops are swapped to SDFH scan flops after the floorplan and stitched by location after global placement. The chain lengths below are those of the release run of ee4efab.
+Flops are swapped to SDFH scan flops after the floorplan and stitched by location after global placement. The chain lengths below are those of the release run of 8b6ef95, from the flow's chain reports.
 
 * A partition has 16 chains of at most 250 flops. Its 3,191 scan flops give 199 or 200 a chain.
 * A chip chain runs through at most 50 top flops of one column and then one partition chain, so it holds at most 300 flops, the specification's limit. The built chains carry 25 to 39 top flops, 238 flops at most.
