@@ -9,7 +9,7 @@ The figures in these notes are those of the release run of 8b6ef95, ``make signo
 Clocks
 ======
 
-.. list-table:: Clock pins and the insertion behind them (release run of ee4efab, flat timing across the hierarchy, ``make clock-hierarchy``)
+.. list-table:: Clock pins and the insertion behind them (release run of 8b6ef95, flat timing across the hierarchy, ``make clock-hierarchy`` and ``make flat-timing``)
    :header-rows: 1
    :widths: 14 12 22 13 13 13 13
 
@@ -24,39 +24,39 @@ Clocks
      - 1.0 GHz
      - core PLL
      - 6,575
-     - 402.4 ps
-     - 245.5 ps
-     - 32.4 / 28.8 ps
+     - 426.5 ps
+     - 253.7 ps
+     - 57.2 / 35.1 ps
    * - ``core_clk``, register files
      -
      -
      - 16
-     - 333.9 ps
-     - 205.7 ps
-     - 56.9 / 41.0 ps
+     - 348.5 ps
+     - 206.6 ps
+     - 63.7 / 34.2 ps
    * - ``fab_clk``
      - 500 MHz
      - chip clock generator, ``core_clk`` divided by two
      - 269
-     - 414.4 ps
-     - 237.9 ps
-     - 1.5 / 1.6 ps
+     - 438.6 ps
+     - 251.7 ps
+     - 2.0 / 2.4 ps
    * - ``lane_clk0`` to ``lane_clk7``
      - 830.08 MHz +/-100 ppm
      - clock recovery of each lane
      - 2,845 each
-     - 327.7 to 344.5 ps
-     - 192.7 to 201.4 ps
+     - 325.4 to 339.0 ps
+     - 191.6 to 197.9 ps
      - 9.9 / 9.3 ps
    * - ``scan_clk``, in shift
      - 100 MHz
      - tester
      - 29,604
-     - 827.9 ps
-     - 473.0 ps
-     - 185.3 / 97.7 ps
+     - 725.3 ps
+     - 422.3 ps
+     - 144.1 / 83.0 ps
 
-Insertion is the latest arrival at a register's clock pin from the block's pin, through the partitions where their registers lie. The core and lane insertions meet the specification's 600 ps and 350 ps, and their skews its 100 ps and 80 ps.
+Insertion is the latest arrival at a register's clock pin from the block's pin, through the partitions where their registers lie. The core and lane insertions meet the specification's 600 ps and 350 ps, and their skews its 100 ps and 80 ps. The ``scan_clk`` row comes from the flat timing in shift, which has no limit on the tree.
 
 ``fab_clk`` and ``core_clk``
 ----------------------------
@@ -211,28 +211,26 @@ The hand-off LEF does not show this reservation. Its abstract obstructs every la
 Supply
 ======
 
-This section describes the grid of the release run, whose static drop fails (see What is not signed off). The grid is being redesigned, and the section will be refreshed with the new one.
+The chip feeds VDD and VSS from above onto the block's M7 supply wires, which run north to south over the whole block and are its supply pins. Every wire is of the least width and stands on the first free track of a three-track group, so that the reserved tracks stay free. The straps are bundles of eight such wires, one on each of eight neighbouring groups, and repeat every 19.968 um: 26 VDD straps, the first wire of the first one centred on x = 10.000 um, and 25 VSS straps half way between them, the first from x = 19.984 um. Over each register file a further wire stands on every group that no strap takes, shared evenly between VDD and VSS with the strap wires that cross the file: 298 VDD and 278 VSS wires in all. Every one of these wires runs the die's full height, so they also cross the partitions and feed their M6 supply pins. The finished DEF of the release run of 8b6ef95 holds 506 full-height M7 wires of VDD and 478 of VSS, and a few short pieces that the grid adds in the west and east margins.
 
-The chip feeds VDD and VSS from above onto the block's M7 straps, which run north to south over the whole block and are its supply pins. Each strap is a bundle of eight minimum-width wires on the free track pairs beside reserved tracks. There are 26 straps of each net, 19.968 um apart, the first VDD strap at x = 10.048 um and the first VSS strap at x = 20.032 um. The block's static IR-drop limit (2.0% at the top, 1.0% in the partitions) counts from these straps, and the chip's drop down to them belongs to the chip's budget.
+The block's static drop limits (2.0% at the top, 1.0% in the partitions) count from the points where the chip's M8 straps cross these wires. The analysis takes the chip's M8 straps of each net every 10 um over the block, VDD from y = 10 um and VSS from y = 5 um, each joining every M7 wire of its net that it crosses. The chip must feed the block at least that densely. At the workload a register file draws about 8.05 mW (5.53 to 5.56 mW from its Liberty and the 2.5 mW that the specification adds), about 29 W/mm2 of its outline, and in the top drop study of the run records the same grid, fed by straps of both nets every 20 um, dropped 2.53% on VDD in the sign-off's analysis. ``signoff/pingo_dil.power.toml`` lists the feed points, ``make power-sources`` writes it from the finished layout, and the release run checks it against its own layout.
 
-.. list-table:: Feed points and currents assumed by the top's drop analysis (release run, sign-off's drop analysis)
+.. list-table:: Feed points and currents assumed by the top's drop analysis (release run of 8b6ef95, the top's sign-off)
    :header-rows: 1
    :widths: 50 50
 
    * - Item
      - Value
-   * - feed points, each net
-     - 78, on the first wire of every strap at y = 30, 90 and 150 um
+   * - feed points
+     - 8,631 on VDD and 8,177 on VSS
    * - power of the block
-     - 240.1 mW at 0.7 V, 2.5 mW for each register file
+     - 240.7 mW at 0.7 V on the workload at TT, with 2.5 mW added for each register file and 11.04 mW for each partition from its own sign-off
    * - current, each net
-     - 343.0 mA
-   * - current at a feed point
-     - 4.40 mA on average, 6.96 mA at most
+     - 344 mA
    * - drop found
-     - 268 mV on VDD (38.3%), 39.0% on VSS
+     - 9.68 mV on VDD (1.38%) and 11.4 mV on VSS (1.63%), both at register file clock taps in the band, against 2.0%
 
-The load is uneven: eight feed points of each net carry under 1.2 mA, two of them none. Because the track reservation keeps the straps at the minimum width, the chip must drop its supply onto every strap at least as often as the analysis assumes.
+The partition's own analysis is fed only where these M7 wires cross its M6 supply pins, in the pattern of the column that leaves the longest M6 run to a feed. Its sign-off in the same run found 0.695% on VDD and 0.572% on VSS against its 1.0%. The drops of both levels are estimates, because the register files' power rests on their Liberty and on the 2.5 mW that the specification adds.
 
 The block has a single supply domain, with no power switches or level shifters.
 
@@ -265,24 +263,25 @@ Scan
      - 16
      - 3,191 flops, 30 DLLx1 lockup latches, one where a chain enters the lane tree and one at its tail
 
-The top holds 3,922 flops in chains and has no lockup latch, because every change of tree lies inside a partition. A full load takes 238 shifts, 2.38 us at 100 MHz. ``make scan-shift`` flushed all 136 chains of the earlier release run's layout (top of 94ae19d) through the partitions. On the release run of ee4efab it had not yet run when these figures were taken. The flow writes the chain map with the hand-off views: which ``scan_in`` feeds which ``scan_out``, and each chain's length.
+The top holds 3,922 flops in chains and has no lockup latch, because every change of tree lies inside a partition. A full load takes 238 shifts, 2.38 us at 100 MHz. In the release run of 8b6ef95, ``make scan-shift`` flushed all 16 partition chains and all 136 chains of the top through the partitions, 29,450 flops, on the routed netlists with no miss. The flow's chain report of each level gives the chain map: which ``scan_in`` feeds which ``scan_out``, and each chain's length and flops. It is not among the hand-off views.
 
 What is not signed off
 ======================
 
-At the release run of ee4efab the partition has SIGNOFF PASS. The top's sign-off of that run was still running when these figures were taken, and of its checks finished by then only slack is open:
+In the release run of 8b6ef95 the partition has SIGNOFF PASS. The top's sign-off ends OPEN: every check passes but slack, whose misses are all on the pending list. Of the project's own checks, the scan shift, the layout targets, the clock hierarchy and the four-state simulation pass, and flat timing fails. The block is therefore not signed off. What stands open:
 
-* The top's sign-off reports hold misses on all 1,032 lane pins, -166.8 ps at SS and -115.6 ps at FF in func, and up to -77.8 ps at SS in shift. They are listed as a limit of the command (the budget counts from the lane clock pins), and flat timing meets them in func (see The lane clocks and the lane data). Setup is met at every corner. The crossbar paths that missed at SS at the earlier release run meet it by +22.2 ps (flat, +1.6 ps), and the clock muxes' select pins now pass the slew limit.
-* At the earlier release run the top's static drop was 38.3% on VDD and 39.0% on VSS against 2.0%. The grid has since been redesigned (see Supply).
-* Flat timing in shift (``make flat-timing``) misses hold at the fabric chains' ``scan_out`` ports, by up to 8.6 ps at TT and 16.8 ps at FF, and at one lane input inside partition 7 at FF, by 1.1 ps. Both budgets count flat from the mean ``scan_clk`` arrival over every register of the block. The top's own sign-off meets the ``scan_out`` ports, and the partition's own sign-off meets its lane inputs in shift.
-* At the earlier release run, LVS and DRC passed on the GDS that the corrected merge writes, not on the release's own GDS. At the release run of ee4efab the top's LVS passes on the run's own GDS, and its DRC had not finished.
+* The top's sign-off reports hold misses on all 1,032 lane pins, -147.3 ps at SS, -115.0 ps at TT and -103.9 ps at FF in func, and up to -35.4 ps at SS on 72 to 104 of them in shift. They are the only hold misses at the top, and they are listed as a limit of the command (the budget counts from the lane clock pins). Flat timing meets them (see The lane clocks and the lane data). Setup is met at every corner, by +63.2 ps at SS at worst. The crossbar paths, which missed setup at SS by up to 31.3 ps in the top's sign-off at commit 5077a94, meet it by +146.4 ps on the sign-off's data and by +136.7 ps flat (own sessions).
+* Flat timing in shift (``make flat-timing``) misses hold at one fabric chain's ``scan_out`` port, ``scan_out[129]``, by 6.9 ps at TT and 19.0 ps at FF. Its budget counts flat from the mean ``scan_clk`` arrival over every register of the block, most of which sit behind the lane trees. The top's own sign-off meets every ``scan_out`` port, by +62.9 ps at FF at worst. No other end misses flat in either mode at any corner.
+* The hand-off LEF obstructs all of M7 and so does not show the reserved tracks (see Routing layers and the M7 reservation).
+
+The static drop of both levels passes (see Supply), and so do the top's DRC and LVS on the run's own GDS. DRC ran the kit's deck on 191 of the top's 954 windows and judges no rule that stock blocks break too. LVS traces the metal to the cells' pins, since the kit has no LVS deck, and takes the register files as their LEF pins and the partitions as traced to their pins.
 
 Not run at all: timing of the capture pulse as a mode of its own, and any timing of the register files beyond their typical-only view, whose figures are estimates.
 
 Hand-off views
 ==============
 
-``make handoff`` copies or writes the views of both levels into ``build/handoff/lane_partition`` and ``build/handoff/pingo_dil``. It takes them from the same build as the sign-off, so a release run hands off the databases that its sign-off judged.
+``make handoff`` copies or writes the views of both levels into ``build/handoff/lane_partition`` and ``build/handoff/pingo_dil``. It takes them from the same build as the sign-off, so a release run hands off the databases that its sign-off judged. The release run of 8b6ef95 wrote all 22 files below, 11 for each level.
 
 .. list-table::
    :header-rows: 1
