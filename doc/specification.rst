@@ -415,7 +415,7 @@ Partitions route on M1 to M6. The top routes up to M7, and every third M7 track 
 Clock trees
 ===========
 
-.. list-table:: Trees through the hierarchy in functional mode (release run of ee4efab, ``make clock-hierarchy``)
+.. list-table:: Trees through the hierarchy in functional mode (release run of 8b6ef95, ``make clock-hierarchy``)
    :header-rows: 1
    :widths: 18 30 18 34
 
@@ -424,23 +424,23 @@ Clock trees
      - Skew, SS and FF
      - Specification's limit, and the partition's share
    * - ``core_clk``
-     - 402.4 and 245.5 ps
-     - 32.4 and 28.8 ps
+     - 426.5 and 253.7 ps
+     - 57.2 and 35.1 ps
      - insertion under 600 ps, skew 100 ps. The partition's own core tree takes 132.5 ps at SS
    * - ``lane_clkI``
-     - 327.7 to 344.5 and 192.7 to 201.4 ps
+     - 325.4 to 339.0 and 191.6 to 197.9 ps
      - 9.9 and 9.3 ps
      - insertion under 350 ps, skew 80 ps. The partition's own lane tree takes 240.5 ps at SS
    * - ``fab_clk``
-     - 414.4 and 237.9 ps
-     - 1.5 and 1.6 ps
+     - 438.6 and 251.7 ps
+     - 2.0 and 2.4 ps
      - matched to the core tree at the fabric-facing core registers
 
-``core_clk`` enters at the middle of the north edge. A balanced tree feeds the top's registers and the eight partition ``core_clk`` pins. The register file clock pins are taken off the tree before clock tree synthesis. Afterwards each file's two pins hang on a BUFx16f tap beside them, fed three levels above the leaf of the nearest register that launches into the file, where the file's inputs meet hold at FF with the 10% macro derate. The files' clock arrives at 333.9 ps at SS and 205.7 ps at FF, and their inputs meet hold by +8.8 ps at FF (an estimate, on the typical-only macro view).
+``core_clk`` enters at the middle of the north edge. A balanced tree feeds the top's registers and the eight partition ``core_clk`` pins. The register file clock pins are taken off the tree before clock tree synthesis. Afterwards each file's two pins hang on a BUFx16f tap beside them, fed three levels above the leaf of the nearest register that launches into the file, where the file's inputs meet hold at FF with the 10% macro derate. In the release run of 8b6ef95 every file took the tap three levels up. The files' clock arrives at 348.5 ps at SS and 206.6 ps at FF at the latest (flat timing), and their inputs meet hold by +11.0 ps at FF (own sessions on the sign-off's data, an estimate on the typical-only macro view).
 
-``lane_clkI`` enters at partition I's south edge. ``fab_clk`` enters on the west edge beside the AHB pins. Its tree is short, so twelve BUFx2 buffers at its root, on the functional side of the fabric mux, hold it back to the core tree's insertion, because the 2:1 paths are timed both ways. After the tree the fabric registers were clocked 11.9 ps after the core registers that face them at SS and 0.3 ps before them at FF.
+``lane_clkI`` enters at partition I's south edge. ``fab_clk`` enters on the west edge beside the AHB pins. Its tree is short, so BUFx2 buffers at its root, on the functional side of the fabric mux, hold it back to the core tree's insertion, because the 2:1 paths are timed both ways. In the release run of 8b6ef95 the flow put in 13 of them, and after the tree the fabric registers were clocked 15.9 ps after the 84 core registers that face them at SS and 4.5 ps before them at FF.
 
-In shift, a partition's constraints take ``scan_clk`` at its ``scan_clk`` and ``core_clk`` pins at the same time. The ``core_clk`` pin hangs on the top's core tree behind the core mux, while the ``scan_clk`` pin is a leaf of the short ``scan_clk`` tree. Each partition's ``scan_clk`` pin therefore gets a chain of BUFx2 delay buffers until it leads the partition's ``core_clk`` pin by no more than 40 ps at FF, where hold binds. The paths from the core tree into the lane trees, a lane reset's removal among them, need that lead, and the paths back have the margin to give it. In the release run of ee4efab the chains hold 5 to 10 buffers, 60 in all, and leave leads of 30.3 to 39.9 ps after the tree. After routing, flat timing finds leads of 4.5 to 30.5 ps at FF. The build without these buffers missed hold in flat timing on 1,062 ends inside the partitions, by up to 99 ps at SS.
+In shift, a partition's constraints take ``scan_clk`` at its ``scan_clk`` and ``core_clk`` pins at the same time. The ``core_clk`` pin hangs on the top's core tree behind the core mux, while the ``scan_clk`` pin is a leaf of the short ``scan_clk`` tree. Each partition's ``scan_clk`` pin therefore gets a chain of BUFx2 delay buffers until it leads the partition's ``core_clk`` pin by no more than 40 ps at FF, where hold binds. The paths from the core tree into the lane trees, a lane reset's removal among them, need that lead, and the paths back have the margin to give it. In the release run of 8b6ef95 the chains hold 3 to 8 buffers, 40 in all, and leave leads of 30.3 to 39.4 ps after the tree. After routing, flat timing finds leads of 12.5 to 37.4 ps at FF. The build without these buffers missed hold in flat timing on 1,062 ends inside the partitions, by up to 99 ps at SS.
 
 Clock gates are ICG cells behind the wrapper ``clock_gate``, on register groups with a clear enable (FIFO entries, bank write registers, port registers). Their test enable is ``scan_en``.
 
@@ -464,41 +464,37 @@ Power grid and IR drop
 
 The specification limits static IR drop to 3% per rail. The drops of the two levels add, so we share the limit as 1.0% inside a partition and 2.0% at the top, 7 mV and 14 mV of the 0.7 V nominal supply. Each SRAM is taken at 2.5 mW (40 mW for the 16, about 3.6 mA each).
 
-* The partition grid has M1 and M2 rails as the platform draws them and M5 and M6 straps. The M6 straps are the partition's supply pins.
-* The top grid has M1 and M2 rails, M5 straps of 0.12 um with each net every 5.4 um, and M7 straps over the whole die. M5 and M7 both run north to south, so M6 rungs join them. A VDD and a VSS rung of 0.16 um, 0.16 um apart, repeat every 10.8 um. In the band they take about 3% of the M6 tracks, which the crossbar needs most.
-* The register files stand upright, so their own M4 supply stripes run east to west. Each register file gets M5 straps of its own every 2.7 um, which cross its M4 stripes and are joined to them (M4 to M5) and to the M6 rungs above (M5 to M6).
-* The partitions' M6 supply pins meet the M7 straps directly, with the V6 cuts 46 nm apart as the rule deck wants.
-* The chip feeds the block from above on the M7 straps. The top's analysis is fed at points on the first wire of every VDD and VSS strap, one every 60 um along each strap. The first VDD strap starts at x = 10.048 um and the first VSS strap at x = 20.032 um.
+* The partition grid has M1 and M2 rails as the platform draws them, M5 straps of 0.12 um with each net every 10.8 um, and M6 straps of 0.288 um with each net every 5.4 um. The M6 straps run east to west and are the partition's supply pins.
+* The top grid has M1 and M2 rails, M5 straps of 0.12 um with each net every 4.05 um, and M7 wires over the whole die. M5 and M7 both run north to south, so M6 rungs join them. A VDD and a VSS rung of 0.16 um, 0.16 um apart, repeat every 10.8 um. In the band they take about 3% of the M6 tracks, which the crossbar needs most.
+* The register files stand upright, so their own M4 supply stripes run east to west. Each register file gets M5 straps of its own with each net every 1.35 um, which cross its M4 stripes, and M6 rungs of 0.16 um with each net every 5.4 um, which join those straps to the M7 wires above.
+* The partitions' M6 supply pins meet the top's M7 wires directly, with the V6 cuts 46 nm apart as the rule deck wants.
 
-The reservation of every third M7 track limits the M7 straps to the minimum width of 0.032 um. The next width the layer allows is 0.16 um, which with its 0.072 um spacing would cover a reserved track. An M7 strap is therefore a bundle of eight minimum-width wires on the free track pairs of four neighbouring groups of three tracks. The straps of one net repeat every 104 reserved tracks (19.968 um), with VSS half way between two VDD straps.
+The reservation of every third M7 track limits the M7 wires to the minimum width of 0.032 um. The next width the layer allows is 0.16 um, which with its 0.072 um spacing would cover a reserved track. Two wires on the two free tracks of one group would put their V6 cuts closer than the cut spacing, so every M7 wire stands alone on the first free track of its group. A strap is eight such wires on eight neighbouring groups. The straps of one net repeat every 104 groups (19.968 um), with VSS half way between two VDD straps: 26 VDD straps from x = 10.000 um and 25 VSS straps from x = 19.984 um. A register file draws about 11.5 mA at the workload (8.05 mW) from its 8.4 um wide column, more than rungs from straps up to 10 um away can carry, so a further M7 wire stands on every group over a file that no strap takes. These are shared evenly between VDD and VSS with the strap wires that cross the file, 298 VDD and 278 VSS wires in the release run of 8b6ef95.
 
-The grid's repair of the die's west and east margins, beside the end partitions, leaves M7 straps there in pieces 32 nm apart. These broke M7's line-end rules (24 markers), so the grid script joins the pieces of each strap into one wire.
+The grid's repair of the die's west and east margins, beside the end partitions, leaves M7 straps there in pieces 32 nm apart. These broke M7's line-end rules, so the grid script joins the pieces of each strap into one wire and draws back the ends where a VDD and a VSS piece meet on one track.
 
-The partition's analysis places its sources only where the top's M7 straps cross its M6 straps, at the real pitch and offset, and keeps the 1.0% limit. The partition pitch of 65.088 um is not a multiple of the straps' 19.968 um, so the straps cross each column at a different offset, and a 53.568 um wide column gets two or three straps of each net. The one hardened partition is therefore analysed with the source pattern of each of the eight columns.
+The chip feeds the block from above. Its M8 straps run east to west and join every M7 wire of their net that they cross, and both levels' analyses are fed at those crossings: VDD every 10 um from y = 10 um and VSS every 10 um from y = 5 um, 8,631 VDD and 8,177 VSS feed points at the top. The points are generated from the finished top, and the release run checks them against its layout. The integration notes state this feed as a requirement on the chip.
 
-The release run measured the grid as follows. The top's grid is being redesigned, and this table will be refreshed with the new one.
+The partition's analysis places its sources only where the top's M7 wires cross its M6 straps, and keeps the 1.0% limit. The partition pitch of 65.088 um is not a multiple of the straps' 19.968 um, so the wires cross each column at a different offset. The one hardened partition is analysed with the sources of the column that leaves the longest M6 run to a feed: partition 2 for VDD (54 wires, a run of at most 10.192 um along an M6 pin to its nearest feed, 988 feed points) and partition 0 for VSS (50 wires, 10.384 um, 1,000 feed points).
 
-.. list-table:: Static drop of the release run (sign-off's drop analysis)
+.. list-table:: Static drop of the release run of 8b6ef95 (sign-off's drop analysis)
    :header-rows: 1
    :widths: 50 25 25
 
    * - Item
      - Partition
      - Top
-   * - feed points of each net
-     - at the M7 crossings
-     - 78 (26 straps at y = 30, 90 and 150 um)
-   * - power
-     - \-
-     - 240.1 mW, 343.0 mA on each net
-   * - current at a top feed point
-     - \-
-     - 4.40 mA on average, 6.96 mA at most
+   * - feed points, VDD and VSS
+     - 988 and 1,000
+     - 8,631 and 8,177
+   * - power at the workload
+     - 11.04 mW a partition
+     - 240.7 mW, 344 mA on each net
    * - worst drop, VDD and VSS
-     - 0.932% and 0.760% (limit 1.0%)
-     - 38.3% and 39.0% (limit 2.0%)
+     - 0.695% (4.86 mV) and 0.572% (4.01 mV), limit 1.0%
+     - 1.38% (9.68 mV) and 1.63% (11.4 mV), limit 2.0%
 
-The top's drop is large over the whole band (181 mV on average, 268 mV at a register file of column 6), so the band's grid is fed too weakly from these points, not only at the register files.
+Both worst points of the top lie at register file clock taps in the band. The average drop is 1.55 mV on VDD and 1.34 mV on VSS. Power is that of the workload at TT, with 2.5 mW added to each register file and each partition counted at its own sign-off's 11.04 mW. Because the register files' power rests on their Liberty and on that addition, both levels' drops are estimates.
 
 Timing and area budgets
 =======================
@@ -511,9 +507,9 @@ Timing and area budgets
 
 The plan expected the most hold cells at the SRAM inputs, at the lane and AHB inputs, and on chains that cross trees. In the release run of 8b6ef95 the partition has 6.24% of its cell area in hold cells (2,633 buffers, 211.7 um2) and the top 2.56% (1,087 buffers, 89.4 um2), by the layout-targets check. No delay cell was used. The hold note gives the hold cells by group, with their slack at each corner.
 
-At the top, the nets from the lane ports through their port buffers to the partition pins are kept out of every repair. The partitions' views count their own lane trees into the hold arcs of ``lane_data`` and ``lane_valid`` (on ``lane_valid`` in the views of the release run of 8b6ef95, 107 to 165 ps at SS and 70 to 98 ps at FF over the slew tables), while the lane ports' budget counts from the mean arrival at the lane registers inside the partitions, which only flat timing sees. Padded against the views, the lane inputs had taken about 5,000 hold buffers, 14% of the top's cell area. Hold on these pins is therefore judged by flat timing across the hierarchy, where it is met by +130.8 ps at SS and +61.7 ps at FF on the worst pins.
+At the top, the nets from the lane ports through their port buffers to the partition pins are kept out of every repair. The partitions' views count their own lane trees into the hold arcs of ``lane_data`` and ``lane_valid`` (on ``lane_valid`` in the views of the release run of 8b6ef95, 107 to 165 ps at SS and 70 to 98 ps at FF over the slew tables), while the lane ports' budget counts from the mean arrival at the lane registers inside the partitions, which only flat timing sees. Padded against the views, the lane inputs had taken about 5,000 hold buffers, 14% of the top's cell area. Hold on these pins is therefore judged by flat timing across the hierarchy. In the release run of 8b6ef95 it is met there by +128.0 ps at SS and +59.2 ps at FF on the worst pins (our flat session with the flat timing script on the run's layouts).
 
-Along the read path the macro's 218 ps clock to output, 240 ps with the derate, leaves about 700 ps to the SRAM read register (an estimate on the typical-only view). The crossbar cycle carries an 8:1 select and a wire of up to about 470 um across the band. At the earlier release run 12 of its paths, from a bank's read register to a decoder port register at the far end of the die, missed setup at SS by up to 31.3 ps. In the release run of ee4efab the same paths meet setup at SS, by +22.2 ps at sign-off and +1.6 ps flat.
+Along the read path the macro's 218 ps clock to output, 240 ps with the derate, leaves about 700 ps to the SRAM read register (+695.6 ps of setup slack at SS in the release run of 8b6ef95, an estimate on the typical-only view). The crossbar cycle carries an 8:1 select and a wire of up to about 470 um across the band. In the top's sign-off at commit 5077a94, 12 of its paths, from a bank's read register to a decoder port register at the far end of the die, missed setup at SS by up to 31.3 ps. In the release run of 8b6ef95 the crossbar's 1,024 ends meet setup at SS by +146.4 ps on the sign-off's data and by +136.7 ps flat (own sessions).
 
 Verification
 ============
