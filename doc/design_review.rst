@@ -4,7 +4,7 @@ Pingo-DIL design review
 
 Before design work started, the plan of Pingo-DIL was reviewed against the requirements by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets of area, pins, timing, clocks and power. Only faults that could be shown with a failing case were kept. R1 to R11 come from the first review, S1 to S5 from a second review of the plan. A1 came from the routed top and led to a change of the architecture, the register files standing upright again; B1 to B6 come from a review of the changed plan. Each fix below is part of the specification.
 
-Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb.sv``). Results are those of the release run of ee4efab unless a row says otherwise: ``make signoff`` from a clean checkout of commit ee4efab, which built both layouts and ran the sign-off on each level. The sign-off of each level ran all twelve tests of the bench on the final RTL (the partition's with the partitions inside the top) and passed them. Results marked as the earlier release run come from the run before it (the top's sign-off at commit 5077a94, its layout of commit 94ae19d, and the partition's layout of commit 7a4cb0f). The hold note (``doc/hold.rst``) and the records in ``runs/`` give the timing figures in full.
+Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb.sv``). Results are those of the release run of 8b6ef95 unless a row says otherwise: ``make signoff`` from a clean checkout of commit 8b6ef95, which built both layouts, ran the sign-off on each level, then the project's own checks and the hand-off. The sign-off of each level ran all twelve runs of the bench on the final RTL (the partition's with the partitions inside the top) and passed them. Rows that give a figure of an earlier run name it. The release run of ee4efab stopped before the top's sign-off had finished, and the earlier release run signed off the top at commit 5077a94. The hold note and the records in ``runs/`` give the timing figures in full.
 
 .. list-table::
    :header-rows: 1
@@ -19,116 +19,116 @@ Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb
      - Lock took three marker periods at 32 offsets and six at 8 (HUNT, then two verifying markers), against one and four.
      - medium
      - LOCKED on the first match. Three missed markers in a row return the lane to HUNT.
-     - ``+test=lock`` and ``+test=offsets`` (lock within one marker period at each of the 32 offsets on every lane): pass at the release run of ee4efab. ``make partition-bench`` at ``OFFSETS_PER_CYCLE`` = 8 with the marker at offsets 27, 8 and 31 (lock within four periods): 3 of 3 pass on the frozen RTL, in a run outside the release run that was not repeated there
+     - ``+test=lock`` and ``+test=offsets`` (lock within one marker period at each of the 32 offsets on every lane): pass in the sign-off of both levels at the release run of 8b6ef95. ``make partition-bench`` at ``OFFSETS_PER_CYCLE`` = 8 (lock within four periods, marker at offsets 27, 8 and 31, and offset 13 with ignored configuration words): 4 of 4 runs pass at commit 8b6ef95, in a run of ours outside the release run
    * - R2
      - Four codewords per cycle could not be measured. Lanes at 830 MHz give at most 3.32, and the two marker words of each frame take another 4 x 2/(F+2).
      - medium
      - Two figures over whole frames at F = 1,024, one at line rate and one with the lane clocks at the core frequency, each with its own limit.
-     - ``+test=workload`` and ``+test=fullrate``: 3.3153 and 3.9922 codewords per cycle at the release run of ee4efab, against 3.30 and 3.96
+     - ``+test=workload`` and ``+test=fullrate``: 3.3153 and 3.9922 codewords per cycle at the release run of 8b6ef95, against 3.30 and 3.96
    * - R3
      - The first AHB write after HRESETn rose completed with OKAY while a synchronized fabric reset still held the slave, so the register kept its old value.
      - high
      - ``fab_rst_n`` is used directly as the fabric domain's synchronous reset and timed as an input on ``fab_clk``.
-     - ``+test=fabric_reset`` (AHB write and read in the first cycle after the fabric reset ends, mid-traffic) and ``+test=registers``: pass at the release run of ee4efab. In the layout, ``fab_rst_n`` meets its AHB budget with the other AHB inputs (hold +27.0 ps at FF, setup +23.3 ps at SS)
+     - ``+test=fabric_reset`` (AHB write and read in the first cycle after the fabric reset ends, mid-traffic) and ``+test=registers``: pass at the release run of 8b6ef95. In the top's layout, ``fab_rst_n`` meets its AHB budget with the other AHB inputs (hold +16.7 ps at FF, setup +206.6 ps at SS, own sessions on the top's sign-off data)
    * - R4
      - A lane reset moved the FIFO write pointer from Gray 0111 to 0000 in one edge. The core side could see 12 phantom entries and write stale words into the bank. A short core reset let the read side reread delivered words.
      - high
      - Either reset resets both FIFO sides, with both pins synchronized into both domains. A side blocks while it sees the other in reset, and reads restart only with both pointers at zero.
-     - ``+test=lane_reset`` and ``+test=core_reset``, each reset alone and mid-traffic, checking that no stale or repeated word reaches a port, with an access in the first cycle after the reset: pass at the release run of ee4efab
+     - ``+test=lane_reset`` and ``+test=core_reset``, each reset alone and mid-traffic, checking that no stale or repeated word reaches a port, with an access in the first cycle after the reset: pass at the release run of 8b6ef95
    * - R5
      - After a core reset mid-frame, the write counters restarted at 0 on frame words 9,000 and 8,970 of two lanes, so the ports delivered codewords mixing frame positions for up to 20 us.
      - medium
      - After a core reset, a lane reset, a lock loss or a deskew error, every lane discards its words until its next ``sof``, and reads wait for a common frame start.
-     - ``+test=core_reset``, checking every codeword after the reset against the model: pass at the release run of ee4efab
+     - ``+test=core_reset``, checking every codeword after the reset against the model: pass at the release run of 8b6ef95
    * - R6
      - With synchronous-reset synchronizers, a lane reset did nothing while that lane's clock was stopped. The lane stayed LOCKED and later wrote misaligned words.
      - medium
      - ``reset_sync`` takes the reset into flops with asynchronous reset (kept out of the scan chains), the lane's lock status in the core domain follows the lane reset pin, and a lane clock monitor marks a stopped lane down.
-     - ``+test=lane_clock`` (stops one lane clock, resets the lane, restarts the clock, checks the status and the realignment): pass at the release run of ee4efab
+     - ``+test=lane_clock`` (stops one lane clock, resets the lane, restarts the clock, checks the status and the realignment): pass at the release run of 8b6ef95
    * - R7
      - The top saw the partition through a timing view made from the functional constraints only, so in shift the chain hops into and out of a partition had no check.
      - medium
      - The lockup latches at the partition's scan pins sit inside the partition. Its views are written from one constraint file with ``lane_clk``, ``core_clk`` and ``scan_clk`` and the clock muxes live. Flat timing runs in both modes.
-     - the partition's views carry ``scan_clk`` arcs with the mux live, and ``make flat-timing`` times both levels flat in both modes at SS, TT and FF. On the build before the scan clock delay buffers it found 1,062 hold misses inside the partitions in shift, up to 99 ps at SS. At the earlier release run 2 ends inside the partitions failed at FF, the worst a removal check of a lane reset synchronizer across the core and lane trees, by 1.5 ps. At the release run of ee4efab, with each partition's ``scan_clk`` pin leading its ``core_clk`` pin, that check meets flat, no end inside the partitions misses at SS or TT, and 1 of 2 failing ends does at FF: partition 7's lane input ``lane7_data[61]`` in shift, by 1.1 ps, whose flat budget counts from the mean ``scan_clk`` arrival over the whole block. The partition's own sign-off meets its lane inputs in shift by +13.6 ps, and a flat session of ours on the sign-off's parasitics finds no failing end. Open until the flat timing of a release passes; the other failing end is a fabric chain's ``scan_out`` port (B2)
+     - the partition's views carry ``scan_clk`` arcs with the mux live, and ``make flat-timing`` times both levels flat in both modes at SS, TT and FF. On the build before the scan clock delay buffers it found 1,062 hold misses inside the partitions in shift, up to 99 ps at SS. At the release run of 8b6ef95, with each partition's ``scan_clk`` pin leading its ``core_clk`` pin by 12.5 to 37.4 ps at FF after routing, no end inside the partitions misses in either mode at any corner, and partition 7's lane input ``lane7_data[61]``, which missed by 1.1 ps at FF at the release run of ee4efab, meets. Open until the flat timing of a release passes. Its only failing end is a fabric chain's ``scan_out`` port (B2)
    * - R8
      - The crossbar cut at the die centre (1,024 wires and about 220 configuration and status wires) met about 1,600 usable horizontal tracks, because the macros block M1 to M4 over 33.6 um of the band. That filled 77% of the three layers and 113% of M4 and M6.
      - high
      - M6 in the band carries only thin supply rungs and the configuration goes on a narrow write bus of about 40 wires. A trial global route of the top proves the band before RTL freeze, and the macros are turned R90 if it stays above 80%. The first trial route, with the macros upright side by side, filled the busiest line across the band to 108%, so the macros were turned R90 and stacked in pairs, and the same route reached 80% with no part of the die above capacity. The turn was later given up for pin access (A1), and the macros stand upright again, facing each other across a 20 um gap.
-     - the flow's trial global route of the top (``make pingo_dil-grt``, band report and congestion map): 75% on the busiest line with the macros upright at the earlier release run, against 108% upright side by side, 80% turned R90 and 69% with the port strips on earlier floorplans. The trial route was not repeated on the redesigned grid. The routed top of the release run of ee4efab has no router marker and passes the routing check
+     - the flow's trial global route stage (``make pingo_dil-grt``, band report and congestion map), which the release run does not build, run by us on the placed top of the release run of 8b6ef95: 75% on the busiest line (x = 145 um) with the macros upright and 0.0% of the die above capacity, against 108% upright side by side, 80% turned R90 and 69% with the port strips on earlier floorplans. The routed top of the release run of 8b6ef95 has no router marker and passes the sign-off's routing check
    * - R9
      - Lane inputs need 13 to 59 ps of hold delay counted from the mean clock arrival. Clock placement cannot give it, so all 1,032 lane inputs and the AHB inputs fail hold without buffers.
      - medium
      - One to four buffers are planned on each input, about 1% of a partition's area, with the ingress registers within 10 ps of their mean.
-     - the partition's sign-off: lane inputs meet hold by +20.1 ps at FF in func and +13.6 ps in shift with 422 hold cells, 1.01% of its cell area (6.24% for all its hold cells). The top's sign-off reads the partitions' views against the ``lane_clk`` ports and misses by 166.8 ps at SS on all 1,032 lane pins (B3). Flat, with the budget counted from the ingress registers, every lane pin meets hold, by +130.8 ps at SS and +61.7 ps at FF (``runs/2026-12-21-lane-pin-hold.rst``). The AHB inputs meet hold by +27.0 ps at FF
+     - the partition's sign-off at the release run of 8b6ef95: the lane inputs meet hold by +20.1 ps at FF in func and +13.6 ps in shift (own sessions on its data), and its hold cells take 6.24% of its cell area. The top's sign-off reads the partitions' views against the ``lane_clk`` ports and misses by 147.3 ps at SS and 103.9 ps at FF on all 1,032 lane pins (B3). Flat, with the budget counted from the ingress registers, every lane pin meets hold, by +128.0 ps at SS and +59.2 ps at FF (our flat session with the flat timing script on the release's layouts). The AHB inputs meet hold by +16.2 ps at FF at the top
    * - R10
      - With partition chains of 280 flops, a chip chain with its share of its column's top flops (about 450/C for C chains) exceeded 300 for every C up to 22. Column 0 reached 326.
      - medium
      - Partition chains hold at most 250 flops and a chip chain at most 50 top flops. The other top flops go on chains of their own.
-     - ``scripts/check_floorplan_scan.py`` (``make lane_partition-targets``): partition chains of at most 200 flops, chip chains of at most 39 top flops and one partition chain (238) at the release run of ee4efab. ``make scan-shift`` at the earlier release run: all 16 partition chains and all 136 top chains through the partitions shift correctly. At the release run of ee4efab it had not yet run when these results were taken
+     - the flow's chain reports and the floorplan and scan check (``make lane_partition-targets``, run by us on the placed partition of the release run of 8b6ef95): partition chains of at most 200 flops, chip chains of at most 39 top flops and one partition chain (238), pass. ``make scan-shift`` at the release run of 8b6ef95: all 16 partition chains and all 136 chains of the top, through the partitions, shift with no miss on the routed netlists (29,450 flops)
    * - R11
      - At 0.12 um2 a cell the partition could not hold the correlator, the FIFO and the flops (2,100 um2 alone) at 58% in 50 x 100 um. It would have reached 64 to 72%.
      - medium
      - Sized from 0.145 um2 a cell, giving 55 x 110 um partitions and a 536 x 179 um die, to be replaced by the first synthesis. The first synthesis gave 53.568 x 108.0 um partitions and a 521.856 x 174.96 um die.
-     - the layout-targets check on the release run of ee4efab: 57.79% at placement against 58% +/- 2, and 62.3% when finished. The partition holds 22,029 cells in 3,391.2 um2 and measures 53.568 x 108.0 um
+     - the layout-targets check on the partition of the release run of 8b6ef95: 57.79% at placement against 58% +/- 2, and 62.33% when finished. The partition holds 22,029 cells in 3,391.2 um2 and measures 53.568 x 108.0 um
    * - S1
      - With FRAME_LEN = 0 (130 words a frame), a core reset that ended between lane 0's ``sof`` and those of lanes 1 to 7 made lane 0 start one frame later than the others. Lanes 1 to 7 are read 8 to 56 words further on than lane 0, so their unread counts stayed below the error limit, and every codeword mixed lane 0's next frame with the current frame of the others.
      - high
      - The top starts only when all eight ``sof`` fall within the 48-word window. A started lane whose index reaches 48 before the eighth start drops its start silently and waits for its next ``sof``.
-     - ``+test=skew`` (frame starts spread up to and beyond the window) and ``+test=frame128`` (FRAME_LEN = 0, with the start between the lanes' frame starts): pass at the release run of ee4efab
+     - ``+test=skew`` (frame starts spread up to and beyond the window) and ``+test=frame128`` (FRAME_LEN = 0, with the start between the lanes' frame starts): pass at the release run of 8b6ef95
    * - S2
      - A partition whose core side left reset in the middle of a sweep received its enable word before the marker words. The lane captured the marker's reset value, hunted for the wrong pattern and never locked.
      - high
      - Stable-sweep rule. The effective enable rises only at the end of a sweep in which addresses 0 to 6 arrived in order and changed nothing, with the core side out of reset throughout.
-     - ``+test=core_reset`` (every lane relocks) and ``+test=config`` (changes while the lanes run): pass at the release run of ee4efab
+     - ``+test=core_reset`` (every lane relocks) and ``+test=config`` (changes while the lanes run): pass at the release run of 8b6ef95
    * - S3
      - The reset synchronizer's output asserted at once, so a reset falling between two edges entered the synchronous resets of a running domain unsynchronized. The bits of one FIFO pointer could take the reset on different edges and cross as a value that was no Gray step.
      - high
      - ``reset_sync`` adds two plain flops after the two asynchronous ones, so both edges of the reset reach the logic synchronized. The FIFO pointers are cleared by the synchronized reset.
-     - ``+test=lane_reset`` and ``+test=core_reset`` (resets asserted mid-traffic at random phases): pass at the release run of ee4efab. The crossing check of the partition's sign-off in that run finds every reset reaching only reset synchronizers (10 crossings of ``core_rst_n``). Metastability itself is not shown by RTL simulation
+     - ``+test=lane_reset`` and ``+test=core_reset`` (resets asserted mid-traffic at random phases): pass at the release run of 8b6ef95. The crossing check of the partition's sign-off in that run finds every reset reaching only reset synchronizers (10 crossings of ``core_rst_n``, 2 of the clock monitor's reset). Metastability itself is not shown by RTL simulation
    * - S4
      - A lane whose clock stopped and came back kept its LOCKED state and offset. The recovered clock returned at another symbol phase, so the lane sent misaligned words marked as locked until three markers were missed.
      - high
      - A lane clock found absent acts as a lane reset, held until the clock returns. The lane restarts in HUNT with both FIFO pointers at zero.
-     - ``+test=lane_clock``, including a return with the stream moved by 20 words and 5 symbols: pass at the release run of ee4efab
+     - ``+test=lane_clock``, including a return with the stream moved by 20 words and 5 symbols: pass at the release run of 8b6ef95
    * - S5
      - The partition's analysis took its M6 supply pins as ideal sources along their whole length, and the top's analysis ended at those pins. The drop along the partition's M6 straps between the top's M7 straps was counted at neither level.
      - medium
-     - The partition's analysis places its sources only where the top's M7 straps cross its M6 straps, at the real pitch and the offset of each column, and keeps the partition's 1.0% share.
-     - static IR drop of the partition in its release sign-off with those sources: 0.932% on VDD and 0.760% on VSS against 1.0%
+     - The partition's analysis places its sources only where the top's M7 wires cross its M6 straps, with the pattern of the column that leaves the longest M6 run to a feed, and keeps the partition's 1.0% share. The sources are generated from the finished top and checked against it in every release run.
+     - static IR drop of the partition in its sign-off at the release run of 8b6ef95, fed at 988 VDD and 1,000 VSS points where the top's M7 wires cross its M6 pins: 0.695% on VDD (4.86 mV) and 0.572% on VSS (4.01 mV) against 1.0%, pass. The release run's feed point check found the points equal to those generated from its finished top
    * - A1
      - Turned R90 and stacked, every register file pin had to be reached from M5. The via's landing on M4 came within the spacing of the file's own M4 supply stripes, which end 24 nm inside the pins, and the router left 5,312 markers at the pin edges of the routed top.
      - high
      - The files stand upright two rows above their partition's north edge, the low half of the word on the west facing east (MY) and the high half on the east facing west (R0), with a 20 um gap of rows between the pin edges for the bank's registers. Each file moves up by less than an M4 pitch so that its pins lie on M4 tracks, and every pin is reached along its own M4 track. The files' M4 stripes now run east to west under M5 straps of their own.
-     - the routed top's final router report (``make pingo_dil-finished``) and the sign-off's routing check on the layout of the release run of ee4efab: no marker, pass. The trial global route's band report (``make pingo_dil-grt``) gave 75% on the busiest line upright at the earlier release run, against 66% turned
+     - the routed top's final router report and the sign-off's routing check on the layout of the release run of 8b6ef95: no marker, pass
    * - B1
      - The files' supply reaches the M7 straps only through the M6 rungs every 10.8 um, three of which cross a file. Worked per column, the top rung and the file's own M5 strap drop 15.3 to 17.6 mV against the top's share of 14 mV.
      - high
-     - None yet. Rungs every 3.6 um over the files would bring the estimate to under 4 mV, on the band's busiest M6 rows. The top's grid is being redesigned as a whole, since the whole band drops.
-     - the top's static IR drop in the release sign-off, with 2.5 mW a register file: 268 mV at a register file of column 6, but 181 mV on average over the whole band, 38.3% on VDD and 39.0% on VSS against 2.0%. The band's grid is fed too weakly beyond this finding, and the top's grid is being redesigned as a whole. Open until the redesigned grid passes
+     - The top's grid was redesigned. M7 wires stand over every file on each three-track group that no strap takes, the file gets M5 straps every 1.35 um and M6 rungs every 5.4 um per net joined to them, and the chip's feed is taken as its M8 straps of each net every 10 um, which the integration notes require.
+     - the top's static IR drop in its sign-off at the release run of 8b6ef95, with 2.5 mW added to each register file and fed at the chip's M8 crossings: 1.38% on VDD (9.68 mV) and 1.63% on VSS (11.4 mV) against 2.0%, pass, both worst points at register file clock taps in the band. At the earlier release run the old grid had dropped 38.3% on VDD and 39.0% on VSS. The drop is an estimate, since the register files' power rests on their Liberty and the 2.5 mW added
    * - B2
      - Flat, the top's two paths to a partition's ``scan_clk`` and ``core_clk`` pins share only the scan tree's root, so 5% OCV on each gives about 35 ps at SS that the partition's own hold repair never sees, and a partition path closed at +5 ps would miss by about 38 ps.
      - high
      - The chains stay, and flat timing judges the result.
-     - ``make flat-timing`` in shift at the release run of ee4efab: no end inside the partitions misses at SS or TT, and 1 does at FF (see R7). The fabric chains' ``scan_out`` ports miss hold by up to 8.6 ps at TT and 16.8 ps at FF and meet it at SS, because flat their budget counts from the mean ``scan_clk`` arrival over every register, most of them inside the partitions, while the top's sign-off meets every ``scan_out`` port by +153.5 ps at SS and +65.3 ps at FF. The decoder outputs, which missed by up to 68.0 ps at SS at the earlier release run, now have no hold check in shift, because the tester does not strobe them while the chains shift. A flat session of ours at FF on the sign-off's netlists and parasitics finds no failing end, and the cause of the difference from ``make flat-timing`` is not yet found. Open: ``make flat-timing`` fails at TT and FF
+     - ``make flat-timing`` in shift at the release run of 8b6ef95: no end inside the partitions misses at any corner (see R7). The fabric chains' ``scan_out`` ports miss hold at ``scan_out[129]``, by 6.9 ps at TT and 19.0 ps at FF, and meet it at SS, because flat their budget counts from the mean ``scan_clk`` arrival over every register, most of them inside the partitions. The top's sign-off, whose mean counts only the top's registers, meets every ``scan_out`` port by +154.3 ps at SS and +62.9 ps at FF. The decoder outputs have no hold check in shift, because the tester does not strobe them while the chains shift. Open: ``make flat-timing`` fails at TT and FF
    * - B3
      - The command counts a port's budget from the mean clock arrival at its registers and leaves blocks out of that mean, so at the top it counts the lane ports from the ``lane_clk`` ports, and every lane pin misses hold by about a partition's lane tree.
      - high
      - None in the design: flat timing across the hierarchy judges these pins, and ``signoff/pending`` lists the sign-off items with a ``tool:`` reason.
-     - the top's sign-off in the release run of ee4efab: -166.8 ps at SS and -115.6 ps at FF on the 1,032 lane pins, the only hold misses at the top, listed with a ``tool:`` reason. Flat, the same pins meet hold by +130.8 ps at SS and +61.7 ps at FF. ``runs/2026-12-21-lane-pin-hold.rst`` works one pin through the three views and finds the reason true, provided the chip keeps the budget's reference, which the integration notes state
+     - the top's sign-off at the release run of 8b6ef95: -147.3 ps at SS, -115.0 ps at TT and -103.9 ps at FF on the 1,032 lane pins in func, and up to -35.4 ps at SS on 72 to 104 of them in shift, the only hold misses at the top, listed with a ``tool:`` reason. Flat, the same pins meet hold by +128.0 ps at SS and +59.2 ps at FF in func, and by +9.3 ps at FF in shift. The lane-pin record in ``runs/`` works one pin through the three views at the release run of ee4efab and finds the reason true, provided the chip keeps the budget's reference, which the integration notes state
    * - B4
      - Each file's lowest pin lies 48 nm above the partition's edge, so its wire breaks M4's spacing to the partition: one marker a file.
      - medium
      - The files stand two rows above the partitions.
-     - the sign-off's routing check on the layout of the release run of ee4efab: no marker, pass
+     - the sign-off's routing check on the layout of the release run of 8b6ef95: no marker, pass. The top's mode of the floorplan and scan check, which CI does not run, still expects the files within an M4 pitch of the partition's edge and misses all 16 on the placed top of that run (run by us), so it has not caught up with this fix
    * - B5
      - The router derates each layer by a quarter, so 75% of a line's tracks already fills its capacity, and the plan's rule turns the files back only at 80%.
      - low
      - None. The trial route of the upright band leaves 431 tracks of overflow on 429 cell edges, and detailed routing closes it with no marker.
-     - the trial global route's band and overflow report (``make pingo_dil-grt``) at the earlier release run: 431 tracks of overflow on 429 cell edges. The routing check on the layout of the release run of ee4efab: no marker, pass
+     - our trial global route on the placed top of the release run of 8b6ef95: 62 tracks of overflow on 62 cell edges, all with free tracks left. The routed top of that run has no router marker and passes the sign-off's routing check
    * - B6
      - The plan's track count, M7 reservation and partition positions still come from the planning die of 536 x 179 um, not the built 521.856 x 174.96 um.
      - low
      - The specification and the integration notes give the built figures. The floorplan check reads the built positions.
-     - the layout-targets check on the top of the release run of ee4efab: outline 521.856 x 174.96 um (2.983), channels 11.52 um, partitions in one row 2.016 um above the south edge, pass. The specification and the integration notes now give these built figures, the 8,154 M7 tracks with 2,718 reserved and the partition positions
+     - the layout-targets check on the top of the release run of 8b6ef95: outline 521.856 x 174.96 um (2.983), channels 11.52 um, partitions in one row 2.016 um above the south edge, pass. The specification and the integration notes give these built figures, the 8,154 M7 tracks with 2,718 reserved and the partition positions
 
-One case was noted without a finding. With the early SRAM clock tap, the hold margin at the macro inputs is almost nil at FF, so the tap is set and measured at FF with the 10% macro derate. At the release run of ee4efab the inputs meet hold by +8.8 ps at FF, with 202 hold cells on 102 of the 1,280 inputs (an estimate, on the typical-only macro view).
+One case was noted without a finding. With the early SRAM clock tap, the hold margin at the macro inputs is almost nil at FF, so the tap is set and measured at FF with the 10% macro derate. At the release run of 8b6ef95 every file took the tap three levels above the leaf of its nearest launching register, and the inputs meet hold by +11.0 ps at FF (own sessions on the top's sign-off data). Hold repair left a single buffer among the 1,280 inputs, on a read enable (our count on the finished DEF). Both figures are estimates on the typical-only macro view.
