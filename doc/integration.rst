@@ -84,7 +84,7 @@ The block times the paths between ``core_clk`` and ``fab_clk`` both ways as one 
      - 9.4 ps
      - hold, both ways
 
-An early ``fab_clk`` takes from the hold slack of the paths from the register file into 39 core registers, a late one from that of the paths from the core into 104 fabric registers. The same shift takes from the setup slack of the opposite direction, which leaves 235.1 ps (core to fabric) and 357.6 ps (fabric to core) at SS. Hold therefore binds at every corner, and the window is 70.9 ps early to 9.4 ps late. The divider's own clock-to-output must therefore be balanced on the ``core_clk`` side. These figures keep the sign-off's uncertainty on the 2:1 paths, 10 ps for hold and 60 ps for setup.
+An early ``fab_clk`` takes from the hold slack of the paths from the register file into 39 core registers, a late one from that of the paths from the core into 104 fabric registers. The same shift takes from the setup slack of the opposite direction, which leaves 235.1 ps (core to fabric) and 357.6 ps (fabric to core) at SS. Hold therefore binds at every corner, and the window is 70.9 ps early to 9.4 ps late. The divider's own clock-to-output must be balanced on the ``core_clk`` side. These figures keep the sign-off's uncertainty on the 2:1 paths, 10 ps for hold and 60 ps for setup.
 
 The lane clocks and the lane data
 ---------------------------------

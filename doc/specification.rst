@@ -436,7 +436,7 @@ Clock trees
      - 2.0 and 2.4 ps
      - matched to the core tree at the fabric-facing core registers
 
-``core_clk`` enters at the middle of the north edge. A balanced tree feeds the top's registers and the eight partition ``core_clk`` pins. The register file clock pins are taken off the tree before clock tree synthesis. Afterwards each file's two pins hang on a BUFx16f tap beside them, fed three levels above the leaf of the nearest register that launches into the file, where the file's inputs meet hold at FF with the 10% macro derate. In the release run of 8b6ef95 every file took the tap three levels up. The files' clock arrives at 348.5 ps at SS and 206.6 ps at FF at the latest (flat timing), and their inputs meet hold by +11.0 ps at FF (own sessions on the sign-off's data, an estimate on the typical-only macro view).
+``core_clk`` enters at the middle of the north edge. A balanced tree feeds the top's registers and the eight partition ``core_clk`` pins. The register file clock pins are taken off the tree before clock tree synthesis. Afterwards each file's two pins hang on a BUFx16f tap beside them, fed from the leaf of the nearest register that launches into the file or from up to three levels above it, at the level where the file's inputs meet hold at FF with the 10% macro derate. In the release run of 8b6ef95 every file took the tap three levels up. The files' clock arrives at 348.5 ps at SS and 206.6 ps at FF at the latest (flat timing), and their inputs meet hold by +11.0 ps at FF (own sessions on the sign-off's data, an estimate on the typical-only macro view).
 
 ``lane_clkI`` enters at partition I's south edge. ``fab_clk`` enters on the west edge beside the AHB pins. Its tree is short, so BUFx2 buffers at its root, on the functional side of the fabric mux, hold it back to the core tree's insertion, because the 2:1 paths are timed both ways. In the release run of 8b6ef95 the flow put in 13 of them, and after the tree the fabric registers were clocked 15.9 ps after the 84 core registers that face them at SS and 4.5 ps before them at FF.
 
