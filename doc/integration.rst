@@ -309,6 +309,6 @@ Hand-off views
      - an extraction of each level's finished database by the kit's one set of extraction rules. The partition is extracted once a corner. The top is extracted once, for the flat timing, and the same file is copied under each corner's name. No SPEF of the top is handed off when that extraction found a short or an open.
    * - SDC
      - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - the committed constraints of each mode, as they are. They source the sign-off's port budget helper, which sets each port budget at the mean clock arrival of the registers behind it, so the chip's timer needs that helper or an equivalent.
+     - the committed constraints of each mode, as they are. They source the sign-off command's port budget procedures, which set each port budget at the mean clock arrival of the registers behind it, so the chip's timer needs those procedures or an equivalent.
 
 The register file's views are the platform's and are not copied. Its timing view is typical only, so every timing figure of these views that passes through a register file is an estimate. The chain maps are the flow's reports of each level (``reports/scan_chains.rpt`` in its build) and are not among the hand-off views either.
