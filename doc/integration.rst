@@ -4,12 +4,12 @@ Pingo-DIL integration notes
 
 Pingo-DIL comes to chip integration as one hard block, ``pingo_dil``, of 521.856 x 174.96 um in ASAP7. It stands between the eight lane equalizers on its south side and the four inner decoders on its north side, with its register interface on the west side towards the fabric. The chip carries four copies, each with its own marker pattern. Inside, eight copies of the hardened ``lane_partition`` stand along the south edge, and the top holds the 16 register files, the crossbar and the registers. The decoder ports have no back-pressure and the AHB-Lite slave has no wait states. The ports and the registers are specified in the interface document.
 
-The figures in these notes are those of the release run of ee4efab, ``make signoff`` from a clean checkout of commit ee4efab, unless they are marked as the earlier release run's (the partition's layout of commit 7a4cb0f and the top's layout of commit 94ae19d, signed off at commit 5077a94). Each table names its source. The block is not signed off (see What is not signed off).
+The figures in these notes are those of the release run of 8b6ef95, ``make signoff`` from a clean checkout of commit 8b6ef95, unless a table or sentence names another run. Each table names its source. The block is not signed off (see What is not signed off).
 
 Clocks
 ======
 
-.. list-table:: Clock pins and the insertion behind them (release run of ee4efab, flat timing across the hierarchy, ``make clock-hierarchy``)
+.. list-table:: Clock pins and the insertion behind them (release run of 8b6ef95, flat timing across the hierarchy, ``make clock-hierarchy`` and ``make flat-timing``)
    :header-rows: 1
    :widths: 14 12 22 13 13 13 13
 
@@ -24,46 +24,46 @@ Clocks
      - 1.0 GHz
      - core PLL
      - 6,575
-     - 402.4 ps
-     - 245.5 ps
-     - 32.4 / 28.8 ps
+     - 426.5 ps
+     - 253.7 ps
+     - 57.2 / 35.1 ps
    * - ``core_clk``, register files
      -
      -
      - 16
-     - 333.9 ps
-     - 205.7 ps
-     - 56.9 / 41.0 ps
+     - 348.5 ps
+     - 206.6 ps
+     - 63.7 / 34.2 ps
    * - ``fab_clk``
      - 500 MHz
      - chip clock generator, ``core_clk`` divided by two
      - 269
-     - 414.4 ps
-     - 237.9 ps
-     - 1.5 / 1.6 ps
+     - 438.6 ps
+     - 251.7 ps
+     - 2.0 / 2.4 ps
    * - ``lane_clk0`` to ``lane_clk7``
      - 830.08 MHz +/-100 ppm
      - clock recovery of each lane
      - 2,845 each
-     - 327.7 to 344.5 ps
-     - 192.7 to 201.4 ps
+     - 325.4 to 339.0 ps
+     - 191.6 to 197.9 ps
      - 9.9 / 9.3 ps
    * - ``scan_clk``, in shift
      - 100 MHz
      - tester
      - 29,604
-     - 827.9 ps
-     - 473.0 ps
-     - 185.3 / 97.7 ps
+     - 725.3 ps
+     - 422.3 ps
+     - 144.1 / 83.0 ps
 
-Insertion is the latest arrival at a register's clock pin from the block's pin, through the partitions where their registers lie. The core and lane insertions meet the specification's 600 ps and 350 ps, and their skews its 100 ps and 80 ps.
+Insertion is the latest arrival at a register's clock pin from the block's pin, through the partitions where their registers lie. The core and lane insertions meet the specification's 600 ps and 350 ps, and their skews its 100 ps and 80 ps. The ``scan_clk`` row comes from the flat timing in shift, which has no limit on the tree.
 
 ``fab_clk`` and ``core_clk``
 ----------------------------
 
-The block times the paths between ``core_clk`` and ``fab_clk`` both ways as one synchronous pair, with the rising edges of the two aligned at our pins. Inside, twelve delay buffers at the fabric root match the fabric tree to the core tree at the registers that face each other. The chip clock generator must deliver the rising edge of ``fab_clk`` at our pin within this window around the rising edge of ``core_clk``:
+The block times the paths between ``core_clk`` and ``fab_clk`` both ways as one synchronous pair, with the rising edges of the two aligned at our pins. Inside, 13 delay buffers at the fabric root match the fabric tree to the core tree at the registers that face each other. The chip clock generator must deliver the rising edge of ``fab_clk`` at our pin within this window around the rising edge of ``core_clk``:
 
-.. list-table:: Allowed offset of ``fab_clk`` against ``core_clk`` at the pins (release run of ee4efab, own timing sessions on the sign-off's data)
+.. list-table:: Allowed offset of ``fab_clk`` against ``core_clk`` at the pins (release run of 8b6ef95, own timing sessions on the top's sign-off data)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -72,31 +72,31 @@ The block times the paths between ``core_clk`` and ``fab_clk`` both ways as one 
      - ``fab_clk`` late by at most
      - Bound by
    * - SS
-     - 163.5 ps
-     - 38.2 ps
+     - 185.8 ps
+     - 23.6 ps
      - hold, both ways
    * - TT
-     - 101.6 ps
-     - 17.6 ps
+     - 113.7 ps
+     - 14.9 ps
      - hold, both ways
    * - FF
-     - 65.9 ps
-     - 8.4 ps
+     - 70.9 ps
+     - 9.4 ps
      - hold, both ways
 
-An early ``fab_clk`` takes from the hold slack of the 39 paths from the register file into the core, a late one that of the 104 paths from the core into the register file. Setup on the same paths leaves 368.3 ps and 378.8 ps at SS, so hold binds at every corner, and the window is 65.9 ps early to 8.4 ps late. The divider's own clock-to-output must therefore be balanced on the ``core_clk`` side.
+An early ``fab_clk`` takes from the hold slack of the paths from the register file into 39 core registers, a late one from that of the paths from the core into 104 fabric registers. The same shift takes from the setup slack of the opposite direction, which leaves 235.1 ps (core to fabric) and 357.6 ps (fabric to core) at SS. Hold therefore binds at every corner, and the window is 70.9 ps early to 9.4 ps late. The divider's own clock-to-output must be balanced on the ``core_clk`` side. These figures keep the sign-off's uncertainty on the 2:1 paths, 10 ps for hold and 60 ps for setup.
 
 The lane clocks and the lane data
 ---------------------------------
 
-The lane ports' budget counts from the mean clock arrival at the lane registers, all of which sit inside the partitions. For ``lane_clk2`` that mean lies 288.4 ps after the edge at our pin at SS and 175.2 ps at FF (early arrivals, release run of ee4efab). The equalizer's data may therefore change no earlier than the mean arrival at our lane registers, and its launch clock must be matched to our lane insertion. Counted from the edge at our pin instead, hold at the lane pins would miss by about 167 ps at SS and 116 ps at FF, the top's own sign-off figures. The lane-pin record in ``runs/`` works one pin through.
+The lane ports' budget counts from the mean clock arrival at the lane registers, all of which sit inside the partitions. For ``lane_clk2`` that mean lies 295.8 ps after the edge at our pin at SS and 173.0 ps at FF, midway between early and late arrival as the budget counts (our flat session with the flat timing script on the layouts of the release run of 8b6ef95). The other lanes lie within 12.4 ps of it. The equalizer's data may therefore change no earlier than the mean arrival at our lane registers, and its launch clock must be matched to our lane insertion. Counted from the edge at our pin instead, hold at the lane pins misses by up to 147.3 ps at SS and 103.9 ps at FF, as the top's own sign-off of the release run of 8b6ef95 reports. The lane-pin record in ``runs/`` works one pin through at the release run of ee4efab.
 
 A lane clock may stop. The block then reports the lane's clock as absent in CLOCK_STATUS, holds the lane in reset and stops delivering rows until the clock is back and the lanes have realigned. The block takes the lane clocks as asynchronous to each other and to the core clock. The deskew assumes that all eight lanes come from one transmitter and carry the same symbol rate on average. A lasting rate difference between lanes ends in repeated deskew errors.
 
 Port budgets
 ============
 
-.. list-table:: Port budgets as met (release run of ee4efab; top sign-off unless named)
+.. list-table:: Port budgets as met (release run of 8b6ef95; own timing sessions on the top's sign-off data unless named)
    :header-rows: 1
    :widths: 24 12 18 23 23
 
@@ -108,35 +108,35 @@ Port budgets
    * - ``laneI_valid``, ``laneI_data``
      - ``lane_clkI``
      - input 540 / 0 ps
-     - +501.3 ps against the partition's views (estimate)
-     - +61.7 ps (FF), flat, see below
+     - +496.5 ps against the partition's views (estimate)
+     - +59.2 ps (FF), flat, see below
    * - ``decP_valid``, ``decP_data``
      - ``core_clk``
      - output 500 / 0 ps
-     - +155.5 ps
-     - +51.1 ps (FF)
+     - +154.1 ps
+     - +43.2 ps (FF)
    * - AHB inputs and ``fab_rst_n``
      - ``fab_clk``
      - input 1,100 / 0 ps
-     - +23.3 ps
-     - +27.0 ps (FF)
+     - +114.5 ps
+     - +16.2 ps (FF)
    * - AHB outputs
      - ``fab_clk``
      - output 1,100 / 0 ps
-     - +420.4 ps
-     - +95.7 ps (FF)
+     - +435.9 ps
+     - +107.2 ps (FF)
    * - ``core_rst_n``, ``laneI_rst_n``
      - none
      - at most 1,000 ps to the synchronizers
-     - recovery +577.8 ps (``core_rst_n``)
+     - +567.2 ps (``core_rst_n`` to the partitions' pins)
      - not timed
    * - ``scan_in``, ``scan_out``, in shift
      - ``scan_clk``
      - 2,500 / 0 ps
-     - +1,896.4 ps (estimate, partition views)
-     - +17.0 ps (FF)
+     - +1,973.0 ps (estimate, partition views)
+     - +14.0 ps (FF)
 
-Every delay counts from the mean clock arrival at the registers behind the port, the minimum delays being 0. At the top, the lane ports' registers lie inside the partitions, where the top's sign-off cannot see them, so their figures there rest on the partition's views. The lane pins' hold comes from flat timing of our own with the ingress registers in view (worst of the 1,032 pins, +130.8 ps at SS and +61.7 ps at FF), and the top's sign-off lists them as missed (see What is not signed off).
+Every delay counts from the mean clock arrival at the registers behind the port, the minimum delays being 0. The worst corner for hold is FF on every port. At the top, the lane ports' registers lie inside the partitions, where the top's sign-off cannot see them, so their figures there rest on the partition's views. The lane pins' hold comes from flat timing with the ingress registers in view (worst of the 1,032 pins +128.0 ps at SS and +59.2 ps at FF, in our flat session with the flat timing script on the layouts of the release run), and the top's sign-off lists them as missed (see What is not signed off).
 
 Resets and sequencing
 =====================
@@ -159,7 +159,7 @@ DESKEW_ERROR and the lock-loss counts in LANE_STATUS show whether and how often 
 Pins
 ====
 
-.. list-table:: Pins by edge (release run of ee4efab, the top's DEF; x from the block's west edge, y from its south edge)
+.. list-table:: Pins by edge (release run of 8b6ef95, the top's finished DEF; x from the block's west edge, y from its south edge)
    :header-rows: 1
    :widths: 10 44 34 12
 
@@ -177,7 +177,7 @@ Pins
      - 4 x 257
    * - north
      - ``core_clk``, ``core_rst_n``, ``scan_clk``, ``scan_mode``, ``scan_en``
-     - the middle, x = 256.0 to 256.3 um, on M5
+     - the middle, x = 255.9 to 256.3 um, on M5
      - 5
    * - north
      - ``scan_in[16I+K]``, ``scan_out[16I+K]`` (K = 0 to 15)
@@ -199,45 +199,47 @@ Pins
 Floorplan
 =========
 
-The eight partitions, each 53.568 x 108.0 um, stand in a row 2.016 um above the south edge. Partition I spans x = 6.336 + 65.088 I to 59.904 + 65.088 I um, so the channels between them are 11.52 um and the margins at the west and east edges 6.336 um. The band above them, 64.94 um high, holds the top's logic and its 16 register files. The two register files of a bank stand upright two rows above their partition's north edge, the low half of the word on the west with its pins facing east and the high half on the east with its pins facing west. Their pin edges face each other across a 20 um gap that holds the bank's registers.
+In the finished DEF of the release run of 8b6ef95 the eight partitions, each 53.568 x 108.0 um, stand in a row 2.016 um above the south edge. Partition I spans x = 6.336 + 65.088 I to 59.904 + 65.088 I um, so the channels between them are 11.52 um and the margins at the west and east edges 6.336 um. The band above them, 64.94 um high, holds the top's logic and its 16 register files. The two register files of a bank stand upright two rows above their partition's north edge, the low half of the word on the west with its pins facing east and the high half on the east with its pins facing west. Their pin edges face each other across a 20 um gap that holds the bank's registers.
+
+The layout holds 201,048 placed standard cells without fillers, decaps and taps: 22,029 in each partition and 24,816 at the top. That is 4.3% under the 210,000 of the plan. The partition lies 8.2% under its planned 24,000 and the top 37.9% over its planned 18,000, so the specification now plans them at 22,000 and 25,000.
 
 Routing layers and the M7 reservation
 =====================================
 
-The block routes on M1 to M7 and uses no layer above M7. M7 has 8,154 vertical tracks over the block, 64 nm apart from x = 0.016 um. Every third of them, from x = 0.144 um on at a pitch of 0.192 um, 2,718 tracks in all, is left free for the chip's DSP-to-host buses over the block's whole height. The block's LEF shows M7 as obstructed except on those tracks, which the chip may route straight across the block. The block's own M7 supply straps keep off them too.
+The block routes on M1 to M7 and uses no layer above M7, and the partitions use no layer above M6. M7 has 8,154 vertical tracks over the block, 64 nm apart from x = 0.016 um. Every third of them, from x = 0.144 um on at a pitch of 0.192 um, 2,718 tracks in all, is left free for the chip's DSP-to-host buses over the block's whole height. In the finished DEF of the release run of 8b6ef95 each of them carries a routing blockage, and no signal or supply wire of ours touches one.
+
+The hand-off LEF does not show this reservation. Its abstract obstructs every layer that the block uses over the whole outline, M7 included, so a chip router that reads it will not route across the block on M7 at all. Until the LEF is written with the reserved tracks cut out of its M7 obstruction, the chip must take the free tracks from this section or from the block's DEF.
 
 Supply
 ======
 
-This section describes the grid of the release run, whose static drop fails (see What is not signed off). The grid is being redesigned, and the section will be refreshed with the new one.
+The chip feeds VDD and VSS from above onto the block's M7 supply wires, which run north to south over the whole block and are its supply pins. Every wire is of the least width and stands on the first free track of a three-track group, so that the reserved tracks stay free. The straps are bundles of eight such wires, one on each of eight neighbouring groups, and repeat every 19.968 um: 26 VDD straps, the first wire of the first one centred on x = 10.000 um, and 25 VSS straps half way between them, the first from x = 19.984 um. Over each register file a further wire stands on every group that no strap takes, shared evenly between VDD and VSS with the strap wires that cross the file: 298 VDD and 278 VSS wires in all. Every one of these wires runs the die's full height, so they also cross the partitions and feed their M6 supply pins. The finished DEF of the release run of 8b6ef95 holds 506 full-height M7 wires of VDD and 478 of VSS, and a few short pieces that the grid adds in the west and east margins.
 
-The chip feeds VDD and VSS from above onto the block's M7 straps, which run north to south over the whole block and are its supply pins. Each strap is a bundle of eight minimum-width wires on the free track pairs beside reserved tracks. There are 26 straps of each net, 19.968 um apart, the first VDD strap at x = 10.048 um and the first VSS strap at x = 20.032 um. The block's static IR-drop limit (2.0% at the top, 1.0% in the partitions) counts from these straps, and the chip's drop down to them belongs to the chip's budget.
+The block's static drop limits (2.0% at the top, 1.0% in the partitions) count from the points where the chip's M8 straps cross these wires. The analysis takes the chip's M8 straps of each net every 10 um over the block, VDD from y = 10 um and VSS from y = 5 um, each joining every M7 wire of its net that it crosses. The chip must feed the block at least that densely. At the workload a register file draws about 8.05 mW (5.53 to 5.56 mW from its Liberty and the 2.5 mW that the specification adds), about 29 W/mm2 of its outline, and in the top drop study of the run records the same grid, fed by straps of both nets every 20 um, dropped 2.53% on VDD in the sign-off's analysis. ``signoff/pingo_dil.power.toml`` lists the feed points, ``make power-sources`` writes it from the finished layout, and the release run checks it against its own layout.
 
-.. list-table:: Feed points and currents assumed by the top's drop analysis (release run, sign-off's drop analysis)
+.. list-table:: Feed points and currents assumed by the top's drop analysis (release run of 8b6ef95, the top's sign-off)
    :header-rows: 1
    :widths: 50 50
 
    * - Item
      - Value
-   * - feed points, each net
-     - 78, on the first wire of every strap at y = 30, 90 and 150 um
+   * - feed points
+     - 8,631 on VDD and 8,177 on VSS
    * - power of the block
-     - 240.1 mW at 0.7 V, 2.5 mW for each register file
+     - 240.7 mW at 0.7 V on the workload at TT, with 2.5 mW added for each register file and 11.04 mW for each partition from its own sign-off
    * - current, each net
-     - 343.0 mA
-   * - current at a feed point
-     - 4.40 mA on average, 6.96 mA at most
+     - 344 mA
    * - drop found
-     - 268 mV on VDD (38.3%), 39.0% on VSS
+     - 9.68 mV on VDD (1.38%) and 11.4 mV on VSS (1.63%), both at register file clock taps in the band, against 2.0%
 
-The load is uneven: eight feed points of each net carry under 1.2 mA, two of them none. Because the track reservation keeps the straps at the minimum width, the chip must drop its supply onto every strap at least as often as the analysis assumes.
+The partition's own analysis is fed only where these M7 wires cross its M6 supply pins, in the pattern of the column that leaves the longest M6 run to a feed. Its sign-off in the same run found 0.695% on VDD and 0.572% on VSS against its 1.0%. The drops of both levels are estimates, because the register files' power rests on their Liberty and on the 2.5 mW that the specification adds.
 
 The block has a single supply domain, with no power switches or level shifters.
 
 The lane partition
 ==================
 
-``lane_partition`` is hardened once and placed eight times. Its parameter is fixed in its RTL and never overridden at an instance, so its netlist and layout are the same for every lane. It routes on M1 to M6, takes its supply on its M6 straps where the top's M7 straps cross them, and has its own scan chains, lockup latches and lane clock tree. The chip sees it only inside ``pingo_dil``. Its views are delivered with the block because the block's netlist instantiates it as a macro. It has 131 pins on its south edge (the lane) and 212 on its north edge (core clock and reset, words, configuration bus, status and scan).
+``lane_partition`` is hardened once and placed eight times. Its parameter is fixed in its RTL and never overridden at an instance, so its netlist and layout are the same for every lane. It routes on M1 to M6, takes its supply on its M6 straps where the top's M7 supply wires cross them, and has its own scan chains, lockup latches and lane clock tree. The chip sees it only inside ``pingo_dil``. Its views are delivered with the block because the block's netlist instantiates it as a macro. It has 131 pins on its south edge (the lane) and 212 on its north edge (core clock and reset, words, configuration bus, status and scan).
 
 Scan
 ====
@@ -246,7 +248,7 @@ Scan
 * In shift, ``scan_en`` is 1 and ``scan_clk`` runs at up to 100 MHz, while the functional inputs are held. ``scan_en`` also opens every clock gate.
 * A capture is a ``scan_clk`` pulse with ``scan_en`` low. It is timed only through the D-pin checks of the shift mode, at the shift clock's period.
 
-.. list-table:: Scan chains (release run of ee4efab, the flow's chain report)
+.. list-table:: Scan chains (release run of 8b6ef95, the flow's chain reports)
    :header-rows: 1
    :widths: 30 14 56
 
@@ -263,42 +265,50 @@ Scan
      - 16
      - 3,191 flops, 30 DLLx1 lockup latches, one where a chain enters the lane tree and one at its tail
 
-The top holds 3,922 flops in chains and has no lockup latch, because every change of tree lies inside a partition. A full load takes 238 shifts, 2.38 us at 100 MHz. ``make scan-shift`` flushed all 136 chains of the earlier release run's layout (top of 94ae19d) through the partitions. On the release run of ee4efab it had not yet run when these figures were taken. The flow writes the chain map with the hand-off views: which ``scan_in`` feeds which ``scan_out``, and each chain's length.
+The top holds 3,922 flops in chains and has no lockup latch, because every change of tree lies inside a partition. A full load takes 238 shifts, 2.38 us at 100 MHz. In the release run of 8b6ef95, ``make scan-shift`` flushed all 16 partition chains and all 136 chains of the top through the partitions, 29,450 flops, on the routed netlists with no miss. The flow's chain report of each level gives the chain map: which ``scan_in`` feeds which ``scan_out``, and each chain's length and flops. It is not among the hand-off views.
 
 What is not signed off
 ======================
 
-At the release run of ee4efab the partition has SIGNOFF PASS. The top's sign-off of that run was still running when these figures were taken, and of its checks finished by then only slack is open:
+In the release run of 8b6ef95 the partition has SIGNOFF PASS. The top's sign-off ends OPEN: every check passes but slack, whose misses are all on the pending list. Of the project's own checks, the scan shift, the layout targets, the clock hierarchy and the four-state simulation pass, and flat timing fails. The block is therefore not signed off. What stands open:
 
-* The top's sign-off reports hold misses on all 1,032 lane pins, -166.8 ps at SS and -115.6 ps at FF in func, and up to -77.8 ps at SS in shift. They are listed as a limit of the command (the budget counts from the lane clock pins), and flat timing meets them in func (see The lane clocks and the lane data). Setup is met at every corner. The crossbar paths that missed at SS at the earlier release run meet it by +22.2 ps (flat, +1.6 ps), and the clock muxes' select pins now pass the slew limit.
-* At the earlier release run the top's static drop was 38.3% on VDD and 39.0% on VSS against 2.0%. The grid has since been redesigned (see Supply).
-* Flat timing in shift (``make flat-timing``) misses hold at the fabric chains' ``scan_out`` ports, by up to 8.6 ps at TT and 16.8 ps at FF, and at one lane input inside partition 7 at FF, by 1.1 ps. Both budgets count flat from the mean ``scan_clk`` arrival over every register of the block. The top's own sign-off meets the ``scan_out`` ports, and the partition's own sign-off meets its lane inputs in shift.
-* At the earlier release run, LVS and DRC passed on the GDS that the corrected merge writes, not on the release's own GDS. At the release run of ee4efab the top's LVS passes on the run's own GDS, and its DRC had not finished.
+* The top's sign-off reports hold misses on all 1,032 lane pins, -147.3 ps at SS, -115.0 ps at TT and -103.9 ps at FF in func, and up to -35.4 ps at SS on 72 to 104 of them in shift. They are the only hold misses at the top, and they are listed as a limit of the command (the budget counts from the lane clock pins). Flat timing meets them (see The lane clocks and the lane data). Setup is met at every corner, by +63.2 ps at SS at worst. The crossbar paths, which missed setup at SS by up to 31.3 ps in the top's sign-off at commit 5077a94, meet it by +146.4 ps on the sign-off's data and by +136.7 ps flat (own sessions).
+* Flat timing in shift (``make flat-timing``) misses hold at one fabric chain's ``scan_out`` port, ``scan_out[129]``, by 6.9 ps at TT and 19.0 ps at FF. Its budget counts flat from the mean ``scan_clk`` arrival over every register of the block, most of which sit behind the lane trees. The top's own sign-off meets every ``scan_out`` port, by +62.9 ps at FF at worst. No other end misses flat in either mode at any corner.
+* The hand-off LEF obstructs all of M7 and so does not show the reserved tracks (see Routing layers and the M7 reservation).
+
+The static drop of both levels passes (see Supply), and so do the top's DRC and LVS on the run's own GDS. DRC ran the kit's deck on 191 of the top's 954 windows and judges no rule that stock blocks break too. LVS traces the metal to the cells' pins, since the kit has no LVS deck, and takes the register files as their LEF pins and the partitions as traced to their pins.
 
 Not run at all: timing of the capture pulse as a mode of its own, and any timing of the register files beyond their typical-only view, whose figures are estimates.
 
 Hand-off views
 ==============
 
-The Makefile builds the views of both levels from a clean checkout.
+``make handoff`` copies or writes the views of both levels into ``build/handoff/lane_partition`` and ``build/handoff/pingo_dil``. It takes them from the same build as the sign-off, so a release run hands off the databases that its sign-off judged. The release run of 8b6ef95 wrote all 22 files below, 11 for each level.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 12 30 58
 
    * - View
-     - Content
+     - Files
+     - Written from
    * - GDS
-     - layout of ``pingo_dil`` with the partition and the register file layouts merged in, and the layout of ``lane_partition`` alone
+     - ``lane_partition.gds``, ``pingo_dil.gds``
+     - the finished DEF of each level, streamed with the standard cells' layouts by the platform's layer map. The top's has the partition's own GDS merged into its eight instances. The register files have no layout in the platform and stay empty cells, so the chip must merge the memory's layout there.
    * - LEF
-     - abstract of ``pingo_dil`` with its pins, its M7 supply straps and its obstructions, and the abstract of ``lane_partition``
+     - ``lane_partition.lef``, ``pingo_dil.lef``
+     - the finished database of each level, as an abstract with the signal pins, the supply wires of the top layer as supply pins, and every used layer obstructed over the whole outline (see Routing layers and the M7 reservation)
    * - Liberty
-     - timing models of both levels at SS, TT and FF
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - the finished database and parasitics of each level, one session a corner. The partition's come from its functional constraints with ``scan_clk`` defined and the lane clock mux live, so they carry the scan arcs too. The top's come from its functional constraints alone, with each partition by its view of the same corner, so they carry functional arcs only.
    * - netlist
-     - Verilog of both levels after routing, with the scan chains stitched
+     - ``lane_partition.v``, ``pingo_dil.v``
+     - the finished database of each level, without taps, fillers and decaps. The top's instantiates the partitions and the register files as cells.
    * - SPEF
-     - extracted parasitics of both levels at each corner
+     - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - an extraction of each level's finished database by the kit's one set of extraction rules. The partition is extracted once a corner. The top is extracted once, for the flat timing, and the same file is copied under each corner's name. No SPEF of the top is handed off when that extraction found a short or an open.
    * - SDC
-     - constraints of both levels for the functional and the shift mode
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the committed constraints of each mode, as they are. They source the sign-off command's port budget procedures, which set each port budget at the mean clock arrival of the registers behind it, so the chip's timer needs those procedures or an equivalent.
 
-The register file's timing view is typical only, so every timing figure of these views that passes through a register file is an estimate.
+The register file's views are the platform's and are not copied. Its timing view is typical only, so every timing figure of these views that passes through a register file is an estimate. The chain maps are the flow's reports of each level (``reports/scan_chains.rpt`` in its build) and are not among the hand-off views either.

@@ -26,13 +26,14 @@ Levels
    * - top
      - ``pingo_dil``
      - 1
-     - 28,968 own cells
+     - 24,816 own cells
      - write stage and deskew, read scheduler, 8 banks of 2 SRAMs, crossbar, decoder port registers, AHB-Lite register file, configuration sweep, core and fabric clock muxes
 
-The placed counts are those of the release run of ee4efab (both layouts, counted by the layout-targets check), standard cells without fillers, decaps and taps. The block holds 8 x 22,029 + 28,968 = 205,200 placed cells and 16 register files, 2.3% under the 210,000 that we planned.
+The placed counts are those of the release run of 8b6ef95 (both finished layouts, counted by the layout-targets check), standard cells without fillers, decaps and taps. The kinds of cell below are told apart by the instance names that synthesis and each layout step give. The block holds 8 x 22,029 + 24,816 = 201,048 placed cells and 16 register files, 4.3% under the 210,000 that we planned.
 
-* With ``OFFSETS_PER_CYCLE`` at its maximum of 32, the partition has 22,029 cells, 8% under the planned 24,000, and we plan it at 22,000 from here on. Synthesis gave 17,509. Layout added 2,633 hold buffers, 1,434 repair buffers, 338 port buffers, 161 clock buffers and 30 lockup latches.
-* The top has 28,968 own cells, 61% over the planned 18,000, and we plan it at 29,000. Of these, 13,000 are the logic and registers of synthesis, 10,976 repair buffers, 2,376 port buffers, 1,226 hold buffers and 354 clock tree cells. Of its 1,036 tie cells, 1,024 hold the register files' write masks at one.
+* With ``OFFSETS_PER_CYCLE`` at its maximum of 32, the partition has 22,029 cells, 8.2% under the planned 24,000, and we plan it at 22,000 from here on. Synthesis gave 17,509 cells. The finished layout holds 17,433 cells of logic, registers and ties, 2,633 hold buffers, 1,434 repair buffers, 338 port buffers, 161 clock buffers and 30 lockup latches.
+* The top has 24,816 own cells, 37.9% over the planned 18,000, and we plan it at 25,000 from here on. Synthesis gave 13,134 standard cells. The finished layout holds 12,997 cells of logic and registers, 1,036 tie cells, 6,971 repair buffers, 2,379 port buffers, 1,087 hold buffers and 346 clock tree cells. Of the tie cells, 1,024 hold the register files' write masks at one.
+* With these plans the block comes to 8 x 22,000 + 25,000 = 201,000 placed cells.
 
 The partition has one sizing parameter, ``OFFSETS_PER_CYCLE`` (N, 8 to 32, default 32), the number of marker offsets that the correlator tests per lane cycle. It is 32 and never overridden at an instance, so the hardened partition is exactly its RTL. No other parameter of ``lane_partition`` is overridden either.
 
@@ -302,7 +303,7 @@ The first access after each reset must work:
 Floorplan
 =========
 
-The figures below are those of the release run of ee4efab. ``make layout-targets`` holds each layout to them.
+The figures below are those of the release run of 8b6ef95, read from its finished DEF files. ``make layout-targets`` holds each layout to them.
 
 Partition
 ---------
@@ -343,7 +344,7 @@ Bank I's two macros stand upright two rows above partition I's north edge, at y 
 
 Earlier floorplans had the macros turned R90 and stacked (see Crossbar cut and the M6/M7 plan), and we gave the turn up for pin access. Turned, every pin had to be reached from M5, and the via's landing on M4 came within the spacing of the macro's own M4 supply stripes, which end 24 nm inside the pins. The router left 5,312 markers with the macros turned and 16 with them upright on the partitions' edge, each at a macro's lowest pin. Two rows higher it leaves none.
 
-The top's own cells need little area. Its 28,968 cells take 3,971.2 um2 in a band of 33,891 um2, of which the 16 macros take 4,494.3 um2. The band is limited by wiring, not by area.
+The top's own cells need little area. Its 24,816 cells take 3,489.4 um2 in a band of 33,891 um2, of which the 16 macros take 4,494.3 um2. The band is limited by wiring, not by area.
 
 Crossbar cut and the M6/M7 plan
 -------------------------------
@@ -374,9 +375,9 @@ The macros block M1 to M4 over their 33.6 um, so the horizontal tracks across th
 
 These counts are the plan's, made on the planning die of 536 x 179 um with a band of 67 um. The built band of 64.944 um has 1,014 M6 tracks instead of 1,046. The cut uses 46% of these tracks, and 65% of M4 and M6 alone. For this reason M6 in the band carries only the supply wires that cannot go elsewhere, and the configuration goes as a narrow write bus instead of parallel wires. The M6 supply wires are thin rungs that join the M5 and M7 straps, about 3% of the tracks.
 
-The plan was to prove the band with a trial global route of the top and to turn the macros R90 if the band stayed above 80% of its tracks. In the first floorplan the macros stood upright side by side and filled the busiest line across the band beyond its tracks. Turned and stacked, a pair blocks M1 to M4 over 16.7 um of the band instead of 33.6 um, so the macros were turned. The turn was later given up for pin access (see Die). Upright again, with the two macros of a bank facing each other across the 20 um gap, the band still routes. Its busiest line takes 75% of the tracks, against 66% on the last build with the macros turned.
+The plan was to prove the band with a trial global route of the top and to turn the macros R90 if the band stayed above 80% of its tracks. In the first floorplan the macros stood upright side by side and filled the busiest line across the band beyond its tracks. Turned and stacked, a pair blocks M1 to M4 over 16.7 um of the band instead of 33.6 um, so the macros were turned. The turn was later given up for pin access (see Die). Upright again, with the two macros of a bank facing each other across the 20 um gap, the band still routes. On the placed top of the release run of 8b6ef95 its busiest line takes 75% of the tracks, against 66% on the last build with the macros turned.
 
-The trial route counts the wires that cross a north-south line through the band every 10 um, against the free horizontal tracks of M2, M4 and M6 on that line. All rows but the last belong to earlier floorplans and are kept as history:
+The trial route counts the wires that cross a north-south line through the band every 10 um, against the free horizontal tracks of M2, M4 and M6 on that line. The release run builds no trial route, so the last row comes from the flow's trial route stage run by us on the placed top of the release run of 8b6ef95. The other rows belong to earlier floorplans and are kept as history:
 
 .. list-table::
    :header-rows: 1
@@ -403,9 +404,9 @@ The trial route counts the wires that cross a north-south line through the band 
      - \-
      - \-
    * - present floorplan, macros upright, facing each other across the 20 um gap
-     - 75%
-     - \-
-     - \-
+     - 75% (x = 145 um)
+     - 0.0%
+     - 62
 
 Edges over capacity counts the global router's cell edges that need more tracks than their derated capacity. The derating keeps a quarter of each layer for detailed routing. A dash marks a figure that is not recorded for that route.
 
@@ -414,7 +415,7 @@ Partitions route on M1 to M6. The top routes up to M7, and every third M7 track 
 Clock trees
 ===========
 
-.. list-table:: Trees through the hierarchy in functional mode (release run of ee4efab, ``make clock-hierarchy``)
+.. list-table:: Trees through the hierarchy in functional mode (release run of 8b6ef95, ``make clock-hierarchy``)
    :header-rows: 1
    :widths: 18 30 18 34
 
@@ -423,30 +424,30 @@ Clock trees
      - Skew, SS and FF
      - Specification's limit, and the partition's share
    * - ``core_clk``
-     - 402.4 and 245.5 ps
-     - 32.4 and 28.8 ps
+     - 426.5 and 253.7 ps
+     - 57.2 and 35.1 ps
      - insertion under 600 ps, skew 100 ps. The partition's own core tree takes 132.5 ps at SS
    * - ``lane_clkI``
-     - 327.7 to 344.5 and 192.7 to 201.4 ps
+     - 325.4 to 339.0 and 191.6 to 197.9 ps
      - 9.9 and 9.3 ps
      - insertion under 350 ps, skew 80 ps. The partition's own lane tree takes 240.5 ps at SS
    * - ``fab_clk``
-     - 414.4 and 237.9 ps
-     - 1.5 and 1.6 ps
+     - 438.6 and 251.7 ps
+     - 2.0 and 2.4 ps
      - matched to the core tree at the fabric-facing core registers
 
-``core_clk`` enters at the middle of the north edge. A balanced tree feeds the top's registers and the eight partition ``core_clk`` pins. The register file clock pins are taken off the tree before clock tree synthesis. Afterwards each file's two pins hang on a BUFx16f tap beside them, fed three levels above the leaf of the nearest register that launches into the file, where the file's inputs meet hold at FF with the 10% macro derate. The files' clock arrives at 333.9 ps at SS and 205.7 ps at FF, and their inputs meet hold by +8.8 ps at FF (an estimate, on the typical-only macro view).
+``core_clk`` enters at the middle of the north edge. A balanced tree feeds the top's registers and the eight partition ``core_clk`` pins. The register file clock pins are taken off the tree before clock tree synthesis. Afterwards each file's two pins hang on a BUFx16f tap beside them, fed from the leaf of the nearest register that launches into the file or from up to three levels above it, at the level where the file's inputs meet hold at FF with the 10% macro derate. In the release run of 8b6ef95 every file took the tap three levels up. The files' clock arrives at 348.5 ps at SS and 206.6 ps at FF at the latest (flat timing), and their inputs meet hold by +11.0 ps at FF (own sessions on the sign-off's data, an estimate on the typical-only macro view).
 
-``lane_clkI`` enters at partition I's south edge. ``fab_clk`` enters on the west edge beside the AHB pins. Its tree is short, so twelve BUFx2 buffers at its root, on the functional side of the fabric mux, hold it back to the core tree's insertion, because the 2:1 paths are timed both ways. After the tree the fabric registers were clocked 11.9 ps after the core registers that face them at SS and 0.3 ps before them at FF.
+``lane_clkI`` enters at partition I's south edge. ``fab_clk`` enters on the west edge beside the AHB pins. Its tree is short, so BUFx2 buffers at its root, on the functional side of the fabric mux, hold it back to the core tree's insertion, because the 2:1 paths are timed both ways. In the release run of 8b6ef95 the flow put in 13 of them, and after the tree the fabric registers were clocked 15.9 ps after the 84 core registers that face them at SS and 4.5 ps before them at FF.
 
-In shift, a partition's constraints take ``scan_clk`` at its ``scan_clk`` and ``core_clk`` pins at the same time. The ``core_clk`` pin hangs on the top's core tree behind the core mux, while the ``scan_clk`` pin is a leaf of the short ``scan_clk`` tree. Each partition's ``scan_clk`` pin therefore gets a chain of BUFx2 delay buffers until it leads the partition's ``core_clk`` pin by no more than 40 ps at FF, where hold binds. The paths from the core tree into the lane trees, a lane reset's removal among them, need that lead, and the paths back have the margin to give it. In the release run of ee4efab the chains hold 5 to 10 buffers, 60 in all, and leave leads of 30.3 to 39.9 ps after the tree. After routing, flat timing finds leads of 4.5 to 30.5 ps at FF. The build without these buffers missed hold in flat timing on 1,062 ends inside the partitions, by up to 99 ps at SS.
+In shift, a partition's constraints take ``scan_clk`` at its ``scan_clk`` and ``core_clk`` pins at the same time. The ``core_clk`` pin hangs on the top's core tree behind the core mux, while the ``scan_clk`` pin is a leaf of the short ``scan_clk`` tree. Each partition's ``scan_clk`` pin therefore gets a chain of BUFx2 delay buffers until it leads the partition's ``core_clk`` pin by no more than 40 ps at FF, where hold binds. The paths from the core tree into the lane trees, a lane reset's removal among them, need that lead, and the paths back have the margin to give it. In the release run of 8b6ef95 the chains hold 3 to 8 buffers, 40 in all, and leave leads of 30.3 to 39.4 ps after the tree. After routing, flat timing finds leads of 12.5 to 37.4 ps at FF. The build without these buffers missed hold in flat timing on 1,062 ends inside the partitions, by up to 99 ps at SS.
 
 Clock gates are ICG cells behind the wrapper ``clock_gate``, on register groups with a clear enable (FIFO entries, bank write registers, port registers). Their test enable is ``scan_en``.
 
 Scan
 ====
 
-Flops are swapped to SDFH scan flops after the floorplan and stitched by location after global placement. The chain lengths below are those of the release run of ee4efab.
+Flops are swapped to SDFH scan flops after the floorplan and stitched by location after global placement. The chain lengths below are those of the release run of 8b6ef95, from the flow's chain reports.
 
 * A partition has 16 chains of at most 250 flops. Its 3,191 scan flops give 199 or 200 a chain.
 * A chip chain runs through at most 50 top flops of one column and then one partition chain, so it holds at most 300 flops, the specification's limit. The built chains carry 25 to 39 top flops, 238 flops at most.
@@ -463,41 +464,37 @@ Power grid and IR drop
 
 The specification limits static IR drop to 3% per rail. The drops of the two levels add, so we share the limit as 1.0% inside a partition and 2.0% at the top, 7 mV and 14 mV of the 0.7 V nominal supply. Each SRAM is taken at 2.5 mW (40 mW for the 16, about 3.6 mA each).
 
-* The partition grid has M1 and M2 rails as the platform draws them and M5 and M6 straps. The M6 straps are the partition's supply pins.
-* The top grid has M1 and M2 rails, M5 straps of 0.12 um with each net every 5.4 um, and M7 straps over the whole die. M5 and M7 both run north to south, so M6 rungs join them. A VDD and a VSS rung of 0.16 um, 0.16 um apart, repeat every 10.8 um. In the band they take about 3% of the M6 tracks, which the crossbar needs most.
-* The register files stand upright, so their own M4 supply stripes run east to west. Each register file gets M5 straps of its own every 2.7 um, which cross its M4 stripes and are joined to them (M4 to M5) and to the M6 rungs above (M5 to M6).
-* The partitions' M6 supply pins meet the M7 straps directly, with the V6 cuts 46 nm apart as the rule deck wants.
-* The chip feeds the block from above on the M7 straps. The top's analysis is fed at points on the first wire of every VDD and VSS strap, one every 60 um along each strap. The first VDD strap starts at x = 10.048 um and the first VSS strap at x = 20.032 um.
+* The partition grid has M1 and M2 rails as the platform draws them, M5 straps of 0.12 um with each net every 10.8 um, and M6 straps of 0.288 um with each net every 5.4 um. The M6 straps run east to west and are the partition's supply pins.
+* The top grid has M1 and M2 rails, M5 straps of 0.12 um with each net every 4.05 um, and M7 wires over the whole die. M5 and M7 both run north to south, so M6 rungs join them. A VDD and a VSS rung of 0.16 um, 0.16 um apart, repeat every 10.8 um. In the band they take about 3% of the M6 tracks, which the crossbar needs most.
+* The register files stand upright, so their own M4 supply stripes run east to west. Each register file gets M5 straps of its own with each net every 1.35 um, which cross its M4 stripes, and M6 rungs of 0.16 um with each net every 5.4 um, which join those straps to the M7 wires above.
+* The partitions' M6 supply pins meet the top's M7 wires directly, with the V6 cuts 46 nm apart as the rule deck wants.
 
-The reservation of every third M7 track limits the M7 straps to the minimum width of 0.032 um. The next width the layer allows is 0.16 um, which with its 0.072 um spacing would cover a reserved track. An M7 strap is therefore a bundle of eight minimum-width wires on the free track pairs of four neighbouring groups of three tracks. The straps of one net repeat every 104 reserved tracks (19.968 um), with VSS half way between two VDD straps.
+The reservation of every third M7 track limits the M7 wires to the minimum width of 0.032 um. The next width the layer allows is 0.16 um, which with its 0.072 um spacing would cover a reserved track. Two wires on the two free tracks of one group would put their V6 cuts closer than the cut spacing, so every M7 wire stands alone on the first free track of its group. A strap is eight such wires on eight neighbouring groups. The straps of one net repeat every 104 groups (19.968 um), with VSS half way between two VDD straps: 26 VDD straps from x = 10.000 um and 25 VSS straps from x = 19.984 um. A register file draws about 11.5 mA at the workload (8.05 mW) from its 8.4 um wide column, more than rungs from straps up to 10 um away can carry, so a further M7 wire stands on every group over a file that no strap takes. These are shared evenly between VDD and VSS with the strap wires that cross the file, 298 VDD and 278 VSS wires in the release run of 8b6ef95.
 
-The grid's repair of the die's west and east margins, beside the end partitions, leaves M7 straps there in pieces 32 nm apart. These broke M7's line-end rules (24 markers), so the grid script joins the pieces of each strap into one wire.
+The grid's repair of the die's west and east margins, beside the end partitions, leaves M7 straps there in pieces 32 nm apart. These broke M7's line-end rules, so the grid script joins the pieces of each strap into one wire and draws back the ends where a VDD and a VSS piece meet on one track.
 
-The partition's analysis places its sources only where the top's M7 straps cross its M6 straps, at the real pitch and offset, and keeps the 1.0% limit. The partition pitch of 65.088 um is not a multiple of the straps' 19.968 um, so the straps cross each column at a different offset, and a 53.568 um wide column gets two or three straps of each net. The one hardened partition is therefore analysed with the source pattern of each of the eight columns.
+The chip feeds the block from above. Its M8 straps run east to west and join every M7 wire of their net that they cross, and both levels' analyses are fed at those crossings: VDD every 10 um from y = 10 um and VSS every 10 um from y = 5 um, 8,631 VDD and 8,177 VSS feed points at the top. The points are generated from the finished top, and the release run checks them against its layout. The integration notes state this feed as a requirement on the chip.
 
-The release run measured the grid as follows. The top's grid is being redesigned, and this table will be refreshed with the new one.
+The partition's analysis places its sources only where the top's M7 wires cross its M6 straps, and keeps the 1.0% limit. The partition pitch of 65.088 um is not a multiple of the straps' 19.968 um, so the wires cross each column at a different offset. The one hardened partition is analysed with the sources of the column that leaves the longest M6 run to a feed: partition 2 for VDD (54 wires, a run of at most 10.192 um along an M6 pin to its nearest feed, 988 feed points) and partition 0 for VSS (50 wires, 10.384 um, 1,000 feed points).
 
-.. list-table:: Static drop of the release run (sign-off's drop analysis)
+.. list-table:: Static drop of the release run of 8b6ef95 (sign-off's drop analysis)
    :header-rows: 1
    :widths: 50 25 25
 
    * - Item
      - Partition
      - Top
-   * - feed points of each net
-     - at the M7 crossings
-     - 78 (26 straps at y = 30, 90 and 150 um)
-   * - power
-     - \-
-     - 240.1 mW, 343.0 mA on each net
-   * - current at a top feed point
-     - \-
-     - 4.40 mA on average, 6.96 mA at most
+   * - feed points, VDD and VSS
+     - 988 and 1,000
+     - 8,631 and 8,177
+   * - power at the workload
+     - 11.04 mW a partition
+     - 240.7 mW, 344 mA on each net
    * - worst drop, VDD and VSS
-     - 0.932% and 0.760% (limit 1.0%)
-     - 38.3% and 39.0% (limit 2.0%)
+     - 0.695% (4.86 mV) and 0.572% (4.01 mV), limit 1.0%
+     - 1.38% (9.68 mV) and 1.63% (11.4 mV), limit 2.0%
 
-The top's drop is large over the whole band (181 mV on average, 268 mV at a register file of column 6), so the band's grid is fed too weakly from these points, not only at the register files.
+Both worst points of the top lie at register file clock taps in the band. The average drop is 1.55 mV on VDD and 1.34 mV on VSS. Power is that of the workload at TT, with 2.5 mW added to each register file and each partition counted at its own sign-off's 11.04 mW. Because the register files' power rests on their Liberty and on that addition, both levels' drops are estimates.
 
 Timing and area budgets
 =======================
@@ -508,11 +505,11 @@ Timing and area budgets
 * SLVT is at most 35% of cells at each level. Synthesis uses LVT and RVT, and repair may add SLVT within that share.
 * Hold-fix buffers and delay cells stay under 10% of standard-cell area at each level.
 
-The plan expected the most hold cells at the SRAM inputs, at the lane and AHB inputs, and on chains that cross trees. In the release run of ee4efab the partition has 6.24% of its cell area in hold cells and the top 2.58%. The largest groups are the partition's configuration capture from the core tree into the lane tree in shift (2.06% of its area), the port budgets of shift (the partition's held outputs, 1.60%, and the top's ``scan_in`` ports, 1.71%), the partition's scan SI paths within its lane tree (1.32%) and its lane inputs (1.01%). The SRAM inputs took 0.41% of the top's area behind their early clock tap, and the chains' changes of tree took one cell behind their lockup latches. The hold note (``doc/hold.rst``) gives every group with its slack at each corner.
+The plan expected the most hold cells at the SRAM inputs, at the lane and AHB inputs, and on chains that cross trees. In the release run of 8b6ef95 the partition has 6.24% of its cell area in hold cells (2,633 buffers, 211.7 um2) and the top 2.56% (1,087 buffers, 89.4 um2), by the layout-targets check. No delay cell was used. The hold note gives the hold cells by group, with their slack at each corner.
 
-At the top, the nets from the lane ports through their port buffers to the partition pins are kept out of every repair. The partitions' views count their own lane trees into the hold arcs of ``lane_data`` and ``lane_valid`` (135.2 ps at SS and 83.5 ps at FF on ``lane_valid``), while the lane ports' budget counts from the mean arrival at the lane registers inside the partitions, which only flat timing sees. Padded against the views, the lane inputs had taken about 5,000 hold buffers, 14% of the top's cell area. Hold on these pins is therefore judged by flat timing across the hierarchy, where it is met by +130.8 ps at SS and +61.7 ps at FF on the worst pins.
+At the top, the nets from the lane ports through their port buffers to the partition pins are kept out of every repair. The partitions' views count their own lane trees into the hold arcs of ``lane_data`` and ``lane_valid`` (on ``lane_valid`` in the views of the release run of 8b6ef95, 107 to 165 ps at SS and 70 to 98 ps at FF over the slew tables), while the lane ports' budget counts from the mean arrival at the lane registers inside the partitions, which only flat timing sees. Padded against the views, the lane inputs had taken about 5,000 hold buffers, 14% of the top's cell area. Hold on these pins is therefore judged by flat timing across the hierarchy. In the release run of 8b6ef95 it is met there by +128.0 ps at SS and +59.2 ps at FF on the worst pins (our flat session with the flat timing script on the run's layouts).
 
-Along the read path the macro's 218 ps clock to output, 240 ps with the derate, leaves about 700 ps to the SRAM read register (an estimate on the typical-only view). The crossbar cycle carries an 8:1 select and a wire of up to about 470 um across the band. At the earlier release run 12 of its paths, from a bank's read register to a decoder port register at the far end of the die, missed setup at SS by up to 31.3 ps. In the release run of ee4efab the same paths meet setup at SS, by +22.2 ps at sign-off and +1.6 ps flat.
+Along the read path the macro's 218 ps clock to output, 240 ps with the derate, leaves about 700 ps to the SRAM read register (+695.6 ps of setup slack at SS in the release run of 8b6ef95, an estimate on the typical-only view). The crossbar cycle carries an 8:1 select and a wire of up to about 470 um across the band. In the top's sign-off at commit 5077a94, 12 of its paths, from a bank's read register to a decoder port register at the far end of the die, missed setup at SS by up to 31.3 ps. In the release run of 8b6ef95 the crossbar's 1,024 ends meet setup at SS by +146.4 ps on the sign-off's data and by +136.7 ps flat (own sessions).
 
 Verification
 ============
