@@ -28,11 +28,23 @@ set modes {func shift}
 # flat they meet it, so they need no padding here. Left in, their misses had
 # the repairs take back every setup and hold fix at global route. Their hold
 # is the partitions' own, and flat timing checks it.
+#
+# The scan outputs' budget counts here from the mean scan_clk arrival at the
+# top's own registers. Flat timing counts it from the mean over every
+# register, and the partitions' registers sit later on the scan tree, so
+# the flat reference is later and the outputs' hold harder: on the release
+# layout of 8b6ef95, scan_out[129] met hold by 62.9 ps here at FF and missed
+# by 19.0 ps flat (96.5 and -6.9 ps at TT). The repairs therefore hold the
+# scan outputs 100 ps past the top's reference, which covers both.
+set scan_out_hold_extra 100
 proc read_modes {} {
   foreach mode $::modes {
     read_sdc -mode $mode [string map [list .func. .$mode.] $::env(SDC)]
     set_mode $mode
     set_false_path -hold -to [get_pins {u_lane*/lane_valid u_lane*/lane_data[*]}]
+    if {$mode eq "shift"} {
+      set_output_delay {*}[at_mean_arrival scan_clk] -min -$::scan_out_hold_extra [get_ports scan_out*]
+    }
   }
   set_mode func
 }
