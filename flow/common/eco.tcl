@@ -158,7 +158,7 @@ proc survey {name} {
           lappend lists [format "%-11s %-5s %8.1f  %s (under the aim of %s)" $scene $kind $slack $pin $margin]
         }
       }
-      dict incr open $kind $failing
+      dict incr open $kind [expr {$failing + $close}]
       if {[llength $held_ends]} {
         lappend lists [format "%-11s %-5s %d held ends fail: %s%s" $scene $kind [llength $held_ends] \
           [join [lrange $held_ends 0 4] ", "] [expr {[llength $held_ends] > 5 ? " and more" : ""}]]
