@@ -209,3 +209,33 @@ the cause and fix of each run that decided something.
      - \-
      - 0 router markers
      - 3,971
+   * - release run of 8b6ef95
+     - 8b6ef95
+     - lane_partition
+     - GDS and views, whole sign-off
+     - +56.3 (core_clk)
+     - 0
+     - +11.7
+     - \-
+     - 0
+     - 3,391
+   * - release run of 8b6ef95
+     - 8b6ef95
+     - pingo_dil
+     - GDS, whole sign-off
+     - +63.2 (core_clk)
+     - 0
+     - -103.9 (lane pins); flat shift -19.0 (scan_out[129])
+     - \-
+     - 0 router markers, DRC pass
+     - 3,489
+   * - scan-output hold margin, ECO to its aim
+     - e578132
+     - pingo_dil
+     - GDS and flat timing
+     - +16.4 (core_clk, flow)
+     - 0
+     - flat +8.1 (shift)
+     - \-
+     - 0 router markers
+     - 3,821
