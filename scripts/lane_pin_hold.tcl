@@ -29,6 +29,24 @@ foreach name $::env(LANE_PIN) {
     puts $file [format "%-18s %8.1f  %s" $name {*}[dict get $pins $name]]
   }
 }
+
+# SCAN OUTPUTS
+# In shift, the worst hold path to each scan_out port. Flat, their budget
+# counts from the mean scan_clk arrival over every register, the
+# partitions' included, where the top's sign-off counts the top's alone.
+if {$mode eq "shift"} {
+  set outputs {}
+  foreach path [find_timing_paths -path_delay min -to [get_ports scan_out*] -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 1e9] {
+    lappend outputs [list [get_full_name [get_property $path endpoint]] [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]]]
+  }
+  set outputs [lsort -real -index 1 $outputs]
+  puts $file "\n[llength $outputs] scan_out ports with a hold path, the worst ten (port, slack, start)"
+  foreach entry [lrange $outputs 0 9] {
+    puts $file [format "%-18s %8.1f  %s" {*}$entry]
+  }
+}
 puts $file ""
 close $file
 
