@@ -452,5 +452,5 @@ What this leaves
 
 * Both levels are inside the budget: 6.24% in the partition and 2.43% at the top. The partition has 127.5 um2 (3.76 points) left, the top 289.2 um2 (7.57 points).
 * The four places named in the specification together take 1,523 of the partition's cells (scan SI and the lockup latch input, configuration and synchronizer crossings, reset removal) and 285 of the top's (register files, 2:1 paths, scan SI). The rest of both budgets went to port budgets: the partition's lane and configuration inputs (470 cells), and in shift the partition's held outputs (640), the top's ``scan_in`` ports (782) and its fabric chains' ``scan_out`` ports (31). The top's other 24 cells pad 13 read data paths from column 0 into the register of decoder port 0 (22 cells) and one write-stage counter of column 6 (2 cells), and 2 more pad ``ahb_haddr[5]`` into the AHB-Lite read data register.
-* Flat timing meets hold at every corner in both modes. Its worst hold slack is +8.2 ps at FF in func and +8.1 ps at FF in shift, the latter on ``lane6_data[69]``. At the release run of 8b6ef95 it missed at one end, ``scan_out[129]`` (-6.9 ps at TT, -19.0 ps at FF).
+* Flat timing meets hold at every corner in both modes, and ``make flat-timing`` of the release run of 83848b5 passes. Its worst hold slack is +8.2 ps at FF in func and +8.1 ps at FF in shift, the latter on ``lane6_data[69]``. At the release run of 8b6ef95 it missed at one end, ``scan_out[129]`` (-6.9 ps at TT, -19.0 ps at FF).
 * The capture pulse in scan is timed only through the D-pin checks of the shift mode, at the shift clock's period.

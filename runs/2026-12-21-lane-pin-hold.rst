@@ -21,7 +21,7 @@ How each column was obtained
 
 - **Sign-off path.** ``make hold-groups HOLD_PATHS=u_lane2/lane_valid``: a session of our own on the sign-off's database, parasitics and libraries and the committed constraints, one corner a session, whose worst hold slack equals the sign-off's. The sign-off's own hold reports list 50 paths in func and 5 in shift, and do not reach ``lane2_valid``.
 - **Partition view.** The hold arc of ``lane_valid`` against ``lane_clk`` in the partition's Liberty views of the release run (``lane_partition_ss.lib``, ``_tt.lib`` and ``_ff.lib``, the views that the top's sign-off reads), interpolated in its table at the clock and data slews that the sign-off path shows at the partition's pins. The interpolation gives the sign-off's figure to 0.1 ps at each corner.
-- **Flat path.** ``make lane-pins``, which runs the flat sessions of ``make flat-timing`` (``scripts/flat_timing.tcl``) and then lists the worst hold path from each lane port and the full path from ``lane2_valid``. Both routed netlists are linked as one, the partition's parasitics are read under each of the eight instances (``read_spef -path``), and the committed ``constraints/pingo_dil.func.sdc`` and ``.shift.sdc`` are read with the clocks propagated. The top's netlist and parasitics were written by flat timing's own step from the release's finished top, in our build, and the partition's are its views.
+- **Flat path.** ``make lane-pins``, which runs the flat sessions of ``make flat-timing`` (``scripts/flat_timing.tcl``) and then lists the worst hold path from each lane port and the full path from ``lane2_valid``. Both routed netlists are linked as one, the partition's parasitics are read under each of the eight instances (``read_spef -path``), and the committed ``constraints/pingo_dil.func.sdc`` and ``.shift.sdc`` are read with the clocks propagated. The top's netlist and parasitics were written by flat timing's own step from the release's finished top, in our build, and the partition's are its views. The top's netlist and parasitics are byte for byte those of the release's ``make flat-timing``, and the sessions' slack and clock tables equal its results.
 
 Side by side
 ------------
