@@ -19,7 +19,7 @@ Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb
      - Lock took three marker periods at 32 offsets and six at 8 (HUNT, then two verifying markers), against one and four.
      - medium
      - LOCKED on the first match. Three missed markers in a row return the lane to HUNT.
-     - ``+test=lock`` and ``+test=offsets`` (lock within one marker period at each of the 32 offsets on every lane): pass in the sign-off of both levels at the release run of 8b6ef95. ``make partition-bench`` at ``OFFSETS_PER_CYCLE`` = 8 (lock within four periods, marker at offsets 27, 8 and 31, and offset 13 with ignored configuration words): 4 of 4 runs pass at commit 8b6ef95, in a run of ours outside the release run
+     - ``+test=lock`` and ``+test=offsets`` (lock within one marker period at each of the 32 offsets on every lane): pass in the partition's sign-off at the release run of 83848b5 and in the top's sign-off at the release run of 8b6ef95. ``make partition-bench`` at ``OFFSETS_PER_CYCLE`` = 8 (lock within four periods, marker at offsets 27, 8 and 31, and offset 13 with ignored configuration words): 4 of 4 runs pass at commit 83848b5, in a run of ours outside the release run
    * - R2
      - Four codewords per cycle could not be measured. Lanes at 830 MHz give at most 3.32, and the two marker words of each frame take another 4 x 2/(F+2).
      - medium
@@ -59,17 +59,17 @@ Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb
      - Lane inputs need 13 to 59 ps of hold delay counted from the mean clock arrival. Clock placement cannot give it, so all 1,032 lane inputs and the AHB inputs fail hold without buffers.
      - medium
      - One to four buffers are planned on each input, about 1% of a partition's area, with the ingress registers within 10 ps of their mean.
-     - the partition's sign-off at the release run of 8b6ef95: the lane inputs meet hold by +20.1 ps at FF in func and +13.6 ps in shift (own sessions on its data), and its hold cells take 6.24% of its cell area. The top's sign-off reads the partitions' views against the ``lane_clk`` ports and misses by 147.3 ps at SS and 103.9 ps at FF on all 1,032 lane pins (B3). Flat, with the budget counted from the ingress registers, every lane pin meets hold, by +128.0 ps at SS and +59.2 ps at FF (our flat session with the flat timing script on the release's layouts). The AHB inputs meet hold by +16.2 ps at FF at the top
+     - the partition's sign-off at the release run of 83848b5: the lane inputs meet hold by +20.1 ps at FF in func and +13.6 ps in shift (own sessions on its data), and its hold cells take 6.24% of its cell area. The top's sign-off reads the partitions' views against the ``lane_clk`` ports and misses by 147.3 ps at SS and 103.9 ps at FF on all 1,032 lane pins (B3). Flat, with the budget counted from the ingress registers, every lane pin meets hold, by +128.0 ps at SS and +59.2 ps at FF (our flat session with the flat timing script on the release's layouts). The AHB inputs meet hold by +16.2 ps at FF at the top
    * - R10
      - With partition chains of 280 flops, a chip chain with its share of its column's top flops (about 450/C for C chains) exceeded 300 for every C up to 22. Column 0 reached 326.
      - medium
      - Partition chains hold at most 250 flops and a chip chain at most 50 top flops. The other top flops go on chains of their own.
-     - the flow's chain reports and the floorplan and scan check (``make lane_partition-targets``, run by us on the placed partition of the release run of 8b6ef95): partition chains of at most 200 flops, chip chains of at most 39 top flops and one partition chain (238), pass. ``make scan-shift`` at the release run of 8b6ef95: all 16 partition chains and all 136 chains of the top, through the partitions, shift with no miss on the routed netlists (29,450 flops)
+     - the flow's chain reports and the floorplan and scan check (``make lane_partition-targets``, run by us on the placed partition of the release run of 83848b5): partition chains of at most 200 flops, chip chains of at most 39 top flops and one partition chain (238), pass. ``make scan-shift`` at the release run of 8b6ef95: all 16 partition chains and all 136 chains of the top, through the partitions, shift with no miss on the routed netlists (29,450 flops)
    * - R11
      - At 0.12 um2 a cell the partition could not hold the correlator, the FIFO and the flops (2,100 um2 alone) at 58% in 50 x 100 um. It would have reached 64 to 72%.
      - medium
      - Sized from 0.145 um2 a cell, giving 55 x 110 um partitions and a 536 x 179 um die, to be replaced by the first synthesis. The first synthesis gave 53.568 x 108.0 um partitions and a 521.856 x 174.96 um die.
-     - the layout-targets check on the partition of the release run of 8b6ef95: 57.79% at placement against 58% +/- 2, and 62.33% when finished. The partition holds 22,029 cells in 3,391.2 um2 and measures 53.568 x 108.0 um
+     - the layout-targets check on the partition of the release run of 83848b5: 57.79% at placement against 58% +/- 2, and 62.33% when finished. The partition holds 22,029 cells in 3,391.2 um2 and measures 53.568 x 108.0 um
    * - S1
      - With FRAME_LEN = 0 (130 words a frame), a core reset that ended between lane 0's ``sof`` and those of lanes 1 to 7 made lane 0 start one frame later than the others. Lanes 1 to 7 are read 8 to 56 words further on than lane 0, so their unread counts stayed below the error limit, and every codeword mixed lane 0's next frame with the current frame of the others.
      - high
@@ -84,7 +84,7 @@ Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb
      - The reset synchronizer's output asserted at once, so a reset falling between two edges entered the synchronous resets of a running domain unsynchronized. The bits of one FIFO pointer could take the reset on different edges and cross as a value that was no Gray step.
      - high
      - ``reset_sync`` adds two plain flops after the two asynchronous ones, so both edges of the reset reach the logic synchronized. The FIFO pointers are cleared by the synchronized reset.
-     - ``+test=lane_reset`` and ``+test=core_reset`` (resets asserted mid-traffic at random phases): pass at the release run of 8b6ef95. The crossing check of the partition's sign-off in that run finds every reset reaching only reset synchronizers (10 crossings of ``core_rst_n``, 2 of the clock monitor's reset). Metastability itself is not shown by RTL simulation
+     - ``+test=lane_reset`` and ``+test=core_reset`` (resets asserted mid-traffic at random phases): pass at the release run of 8b6ef95. The crossing check of the partition's sign-off at the release run of 83848b5 finds every reset reaching only reset synchronizers (10 crossings of ``core_rst_n``, 2 of the clock monitor's reset). Metastability itself is not shown by RTL simulation
    * - S4
      - A lane whose clock stopped and came back kept its LOCKED state and offset. The recovered clock returned at another symbol phase, so the lane sent misaligned words marked as locked until three markers were missed.
      - high
@@ -94,7 +94,7 @@ Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb
      - The partition's analysis took its M6 supply pins as ideal sources along their whole length, and the top's analysis ended at those pins. The drop along the partition's M6 straps between the top's M7 straps was counted at neither level.
      - medium
      - The partition's analysis places its sources only where the top's M7 wires cross its M6 straps, with the pattern of the column that leaves the longest M6 run to a feed, and keeps the partition's 1.0% share. The sources are generated from the finished top and checked against it in every release run.
-     - static IR drop of the partition in its sign-off at the release run of 8b6ef95, fed at 988 VDD and 1,000 VSS points where the top's M7 wires cross its M6 pins: 0.695% on VDD (4.86 mV) and 0.572% on VSS (4.01 mV) against 1.0%, pass. The release run's feed point check found the points equal to those generated from its finished top
+     - static IR drop of the partition in its sign-off at the release run of 83848b5, fed at 988 VDD and 1,000 VSS points where the top's M7 wires cross its M6 pins: 0.695% on VDD (4.86 mV) and 0.572% on VSS (4.01 mV) against 1.0%, pass. The feed point check of that run found the points equal to those generated from its finished top
    * - A1
      - Turned R90 and stacked, every register file pin had to be reached from M5. The via's landing on M4 came within the spacing of the file's own M4 supply stripes, which end 24 nm inside the pins, and the router left 5,312 markers at the pin edges of the routed top.
      - high

@@ -507,7 +507,7 @@ Timing and area budgets
 
 The plan expected the most hold cells at the SRAM inputs, at the lane and AHB inputs, and on chains that cross trees. In the release run of 8b6ef95 the partition has 6.24% of its cell area in hold cells (2,633 buffers, 211.7 um2) and the top 2.56% (1,087 buffers, 89.4 um2), by the layout-targets check. No delay cell was used. The hold note gives the hold cells by group, with their slack at each corner.
 
-At the top, the nets from the lane ports through their port buffers to the partition pins are kept out of every repair. The partitions' views count their own lane trees into the hold arcs of ``lane_data`` and ``lane_valid`` (on ``lane_valid`` in the views of the release run of 8b6ef95, 107 to 165 ps at SS and 70 to 98 ps at FF over the slew tables), while the lane ports' budget counts from the mean arrival at the lane registers inside the partitions, which only flat timing sees. Padded against the views, the lane inputs had taken about 5,000 hold buffers, 14% of the top's cell area. Hold on these pins is therefore judged by flat timing across the hierarchy. In the release run of 8b6ef95 it is met there by +128.0 ps at SS and +59.2 ps at FF on the worst pins (our flat session with the flat timing script on the run's layouts).
+At the top, the nets from the lane ports through their port buffers to the partition pins are kept out of every repair. The partitions' views count their own lane trees into the hold arcs of ``lane_data`` and ``lane_valid`` (on ``lane_valid`` in the views of the release run of 83848b5, 107 to 165 ps at SS and 70 to 98 ps at FF over the slew tables), while the lane ports' budget counts from the mean arrival at the lane registers inside the partitions, which only flat timing sees. Padded against the views, the lane inputs had taken about 5,000 hold buffers, 14% of the top's cell area. Hold on these pins is therefore judged by flat timing across the hierarchy. In the release run of 8b6ef95 it is met there by +128.0 ps at SS and +59.2 ps at FF on the worst pins (our flat session with the flat timing script on the run's layouts).
 
 Along the read path the macro's 218 ps clock to output, 240 ps with the derate, leaves about 700 ps to the SRAM read register (+695.6 ps of setup slack at SS in the release run of 8b6ef95, an estimate on the typical-only view). The crossbar cycle carries an 8:1 select and a wire of up to about 470 um across the band. In the top's sign-off at commit 5077a94, 12 of its paths, from a bank's read register to a decoder port register at the far end of the die, missed setup at SS by up to 31.3 ps. In the release run of 8b6ef95 the crossbar's 1,024 ends meet setup at SS by +146.4 ps on the sign-off's data and by +136.7 ps flat (own sessions).
 
