@@ -159,7 +159,7 @@ DESKEW_ERROR and the lock-loss counts in LANE_STATUS show whether and how often 
 Pins
 ====
 
-.. list-table:: Pins by edge (release run of 8b6ef95, the top's finished DEF; x from the block's west edge, y from its south edge)
+.. list-table:: Pins by edge (release run of 83848b5, the top's finished DEF; x from the block's west edge, y from its south edge)
    :header-rows: 1
    :widths: 10 44 34 12
 
@@ -199,21 +199,21 @@ Pins
 Floorplan
 =========
 
-In the finished DEF of the release run of 8b6ef95 the eight partitions, each 53.568 x 108.0 um, stand in a row 2.016 um above the south edge. Partition I spans x = 6.336 + 65.088 I to 59.904 + 65.088 I um, so the channels between them are 11.52 um and the margins at the west and east edges 6.336 um. The band above them, 64.94 um high, holds the top's logic and its 16 register files. The two register files of a bank stand upright two rows above their partition's north edge, the low half of the word on the west with its pins facing east and the high half on the east with its pins facing west. Their pin edges face each other across a 20 um gap that holds the bank's registers.
+In the finished DEF of the release run of 83848b5 the eight partitions, each 53.568 x 108.0 um, stand in a row 2.016 um above the south edge. Partition I spans x = 6.336 + 65.088 I to 59.904 + 65.088 I um, so the channels between them are 11.52 um and the margins at the west and east edges 6.336 um. The band above them, 64.94 um high, holds the top's logic and its 16 register files. The two register files of a bank stand upright two rows above their partition's north edge, the low half of the word on the west with its pins facing east and the high half on the east with its pins facing west. Their pin edges face each other across a 20 um gap that holds the bank's registers.
 
-The layout holds 201,048 placed standard cells without fillers, decaps and taps: 22,029 in each partition and 24,816 at the top. That is 4.3% under the 210,000 of the plan. The partition lies 8.2% under its planned 24,000 and the top 37.9% over its planned 18,000, so the specification now plans them at 22,000 and 25,000.
+The layout holds 204,649 placed standard cells without fillers, decaps and taps: 22,029 in each partition and 28,417 at the top. That is 2.5% under the 210,000 of the plan. The partition lies 8.2% under its planned 24,000 and the top 57.9% over its planned 18,000. The specification has planned them at 22,000 and 25,000 since the release run of 8b6ef95, whose top held 24,816 cells. The top of this run lies 13.7% over its 25,000, because the flow's repair on extracted wires, which three shorts in the route had skipped at 8b6ef95, added 3,235 buffers.
 
 Routing layers and the M7 reservation
 =====================================
 
-The block routes on M1 to M7 and uses no layer above M7, and the partitions use no layer above M6. M7 has 8,154 vertical tracks over the block, 64 nm apart from x = 0.016 um. Every third of them, from x = 0.144 um on at a pitch of 0.192 um, 2,718 tracks in all, is left free for the chip's DSP-to-host buses over the block's whole height. In the finished DEF of the release run of 8b6ef95 each of them carries a routing blockage, and no signal or supply wire of ours touches one.
+The block routes on M1 to M7 and uses no layer above M7, and the partitions use no layer above M6. M7 has 8,154 vertical tracks over the block, 64 nm apart from x = 0.016 um. Every third of them, from x = 0.144 um on at a pitch of 0.192 um, 2,718 tracks in all, is left free for the chip's DSP-to-host buses over the block's whole height. In the finished DEF of the release run of 83848b5 each of them carries a routing blockage, and no signal or supply wire of ours touches one.
 
 The hand-off LEF does not show this reservation. Its abstract obstructs every layer that the block uses over the whole outline, M7 included, so a chip router that reads it will not route across the block on M7 at all. Until the LEF is written with the reserved tracks cut out of its M7 obstruction, the chip must take the free tracks from this section or from the block's DEF.
 
 Supply
 ======
 
-The chip feeds VDD and VSS from above onto the block's M7 supply wires, which run north to south over the whole block and are its supply pins. Every wire is of the least width and stands on the first free track of a three-track group, so that the reserved tracks stay free. The straps are bundles of eight such wires, one on each of eight neighbouring groups, and repeat every 19.968 um: 26 VDD straps, the first wire of the first one centred on x = 10.000 um, and 25 VSS straps half way between them, the first from x = 19.984 um. Over each register file a further wire stands on every group that no strap takes, shared evenly between VDD and VSS with the strap wires that cross the file: 298 VDD and 278 VSS wires in all. Every one of these wires runs the die's full height, so they also cross the partitions and feed their M6 supply pins. The finished DEF of the release run of 8b6ef95 holds 506 full-height M7 wires of VDD and 478 of VSS, and a few short pieces that the grid adds in the west and east margins.
+The chip feeds VDD and VSS from above onto the block's M7 supply wires, which run north to south over the whole block and are its supply pins. Every wire is of the least width and stands on the first free track of a three-track group, so that the reserved tracks stay free. The straps are bundles of eight such wires, one on each of eight neighbouring groups, and repeat every 19.968 um: 26 VDD straps, the first wire of the first one centred on x = 10.000 um, and 25 VSS straps half way between them, the first from x = 19.984 um. Over each register file a further wire stands on every group that no strap takes, shared evenly between VDD and VSS with the strap wires that cross the file: 298 VDD and 278 VSS wires in all. Every one of these wires runs the die's full height, so they also cross the partitions and feed their M6 supply pins. The finished DEF of the release run of 83848b5 holds 506 full-height M7 wires of VDD and 478 of VSS, and a few short pieces that the grid adds in the west and east margins.
 
 The block's static drop limits (2.0% at the top, 1.0% in the partitions) count from the points where the chip's M8 straps cross these wires. The analysis takes the chip's M8 straps of each net every 10 um over the block, VDD from y = 10 um and VSS from y = 5 um, each joining every M7 wire of its net that it crosses. The chip must feed the block at least that densely. At the workload a register file draws about 8.05 mW (5.53 to 5.56 mW from its Liberty and the 2.5 mW that the specification adds), about 29 W/mm2 of its outline, and in the top drop study of the run records the same grid, fed by straps of both nets every 20 um, dropped 2.53% on VDD in the sign-off's analysis. ``signoff/pingo_dil.power.toml`` lists the feed points, ``make power-sources`` writes it from the finished layout, and the release run checks it against its own layout.
 
@@ -248,7 +248,7 @@ Scan
 * In shift, ``scan_en`` is 1 and ``scan_clk`` runs at up to 100 MHz, while the functional inputs are held. ``scan_en`` also opens every clock gate.
 * A capture is a ``scan_clk`` pulse with ``scan_en`` low. It is timed only through the D-pin checks of the shift mode, at the shift clock's period.
 
-.. list-table:: Scan chains (release run of 8b6ef95, the flow's chain reports)
+.. list-table:: Scan chains (release run of 83848b5, the flow's chain reports)
    :header-rows: 1
    :widths: 30 14 56
 

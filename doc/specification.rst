@@ -26,13 +26,14 @@ Levels
    * - top
      - ``pingo_dil``
      - 1
-     - 24,816 own cells
+     - 28,417 own cells
      - write stage and deskew, read scheduler, 8 banks of 2 SRAMs, crossbar, decoder port registers, AHB-Lite register file, configuration sweep, core and fabric clock muxes
 
-The placed counts are those of the release run of 8b6ef95 (both finished layouts, counted by the layout-targets check), standard cells without fillers, decaps and taps. The kinds of cell below are told apart by the instance names that synthesis and each layout step give. The block holds 8 x 22,029 + 24,816 = 201,048 placed cells and 16 register files, 4.3% under the 210,000 that we planned.
+The placed counts are those of the release run of 83848b5 (both finished layouts, counted by the layout-targets check), standard cells without fillers, decaps and taps. The kinds of cell below are told apart by the instance names that synthesis and each layout step give. The block holds 8 x 22,029 + 28,417 = 204,649 placed cells and 16 register files, 2.5% under the 210,000 that we planned.
 
 * With ``OFFSETS_PER_CYCLE`` at its maximum of 32, the partition has 22,029 cells, 8.2% under the planned 24,000, and we plan it at 22,000 from here on. Synthesis gave 17,509 cells. The finished layout holds 17,433 cells of logic, registers and ties, 2,633 hold buffers, 1,434 repair buffers, 338 port buffers, 161 clock buffers and 30 lockup latches.
-* The top has 24,816 own cells, 37.9% over the planned 18,000, and we plan it at 25,000 from here on. Synthesis gave 13,134 standard cells. The finished layout holds 12,997 cells of logic and registers, 1,036 tie cells, 6,971 repair buffers, 2,379 port buffers, 1,087 hold buffers and 346 clock tree cells. Of the tie cells, 1,024 hold the register files' write masks at one.
+* The top has 28,417 own cells, 57.9% over the planned 18,000. After the release run of 8b6ef95, whose top had 24,816, we planned it at 25,000, and it now lies 13.7% over that too. Synthesis gave 13,134 standard cells. The finished layout holds 12,997 cells of logic and registers, 1,036 tie cells, 10,535 repair buffers, 2,379 port buffers, 1,124 hold buffers and 346 clock tree cells. Of the tie cells, 1,024 hold the register files' write masks at one.
+* The rise since the run of 8b6ef95 lies in the repair buffers. The flow repairs on extracted wires after detailed routing only when the route has no short. At 8b6ef95 the route had three shorts and the repair was skipped. At 83848b5 it had none, and the two rounds of that repair that were kept added 3,235 buffers for slew, long wires and the sharp edges that the partition and register file pins need, and 8 hold buffers.
 * With these plans the block comes to 8 x 22,000 + 25,000 = 201,000 placed cells.
 
 The partition has one sizing parameter, ``OFFSETS_PER_CYCLE`` (N, 8 to 32, default 32), the number of marker offsets that the correlator tests per lane cycle. It is 32 and never overridden at an instance, so the hardened partition is exactly its RTL. No other parameter of ``lane_partition`` is overridden either.
@@ -303,7 +304,7 @@ The first access after each reset must work:
 Floorplan
 =========
 
-The figures below are those of the release run of 8b6ef95, read from its finished DEF files. ``make layout-targets`` holds each layout to them.
+The figures below are those of the release run of 83848b5, read from its finished DEF files. ``make layout-targets`` holds each layout to them.
 
 Partition
 ---------
@@ -344,7 +345,7 @@ Bank I's two macros stand upright two rows above partition I's north edge, at y 
 
 Earlier floorplans had the macros turned R90 and stacked (see Crossbar cut and the M6/M7 plan), and we gave the turn up for pin access. Turned, every pin had to be reached from M5, and the via's landing on M4 came within the spacing of the macro's own M4 supply stripes, which end 24 nm inside the pins. The router left 5,312 markers with the macros turned and 16 with them upright on the partitions' edge, each at a macro's lowest pin. Two rows higher it leaves none.
 
-The top's own cells need little area. Its 24,816 cells take 3,489.4 um2 in a band of 33,891 um2, of which the 16 macros take 4,494.3 um2. The band is limited by wiring, not by area.
+The top's own cells need little area. Its 28,417 cells take 3,820.6 um2 in a band of 33,891 um2, of which the 16 macros take 4,494.3 um2. The band is limited by wiring, not by area.
 
 Crossbar cut and the M6/M7 plan
 -------------------------------
@@ -375,9 +376,9 @@ The macros block M1 to M4 over their 33.6 um, so the horizontal tracks across th
 
 These counts are the plan's, made on the planning die of 536 x 179 um with a band of 67 um. The built band of 64.944 um has 1,014 M6 tracks instead of 1,046. The cut uses 46% of these tracks, and 65% of M4 and M6 alone. For this reason M6 in the band carries only the supply wires that cannot go elsewhere, and the configuration goes as a narrow write bus instead of parallel wires. The M6 supply wires are thin rungs that join the M5 and M7 straps, about 3% of the tracks.
 
-The plan was to prove the band with a trial global route of the top and to turn the macros R90 if the band stayed above 80% of its tracks. In the first floorplan the macros stood upright side by side and filled the busiest line across the band beyond its tracks. Turned and stacked, a pair blocks M1 to M4 over 16.7 um of the band instead of 33.6 um, so the macros were turned. The turn was later given up for pin access (see Die). Upright again, with the two macros of a bank facing each other across the 20 um gap, the band still routes. On the placed top of the release run of 8b6ef95 its busiest line takes 75% of the tracks, against 66% on the last build with the macros turned.
+The plan was to prove the band with a trial global route of the top and to turn the macros R90 if the band stayed above 80% of its tracks. In the first floorplan the macros stood upright side by side and filled the busiest line across the band beyond its tracks. Turned and stacked, a pair blocks M1 to M4 over 16.7 um of the band instead of 33.6 um, so the macros were turned. The turn was later given up for pin access (see Die). Upright again, with the two macros of a bank facing each other across the 20 um gap, the band still routes. On the placed top of the release run of 83848b5 its busiest line takes 75% of the tracks, against 66% on the last build with the macros turned.
 
-The trial route counts the wires that cross a north-south line through the band every 10 um, against the free horizontal tracks of M2, M4 and M6 on that line. The release run builds no trial route, so the last row comes from the flow's trial route stage run by us on the placed top of the release run of 8b6ef95. The other rows belong to earlier floorplans and are kept as history:
+The trial route counts the wires that cross a north-south line through the band every 10 um, against the free horizontal tracks of M2, M4 and M6 on that line. The release run builds no trial route, so the last row comes from the flow's trial route stage run by us on the placed top of the release run of 83848b5. The other rows belong to earlier floorplans and are kept as history:
 
 .. list-table::
    :header-rows: 1
@@ -438,16 +439,16 @@ Clock trees
 
 ``core_clk`` enters at the middle of the north edge. A balanced tree feeds the top's registers and the eight partition ``core_clk`` pins. The register file clock pins are taken off the tree before clock tree synthesis. Afterwards each file's two pins hang on a BUFx16f tap beside them, fed from the leaf of the nearest register that launches into the file or from up to three levels above it, at the level where the file's inputs meet hold at FF with the 10% macro derate. In the release run of 8b6ef95 every file took the tap three levels up. The files' clock arrives at 348.5 ps at SS and 206.6 ps at FF at the latest (flat timing), and their inputs meet hold by +11.0 ps at FF (own sessions on the sign-off's data, an estimate on the typical-only macro view).
 
-``lane_clkI`` enters at partition I's south edge. ``fab_clk`` enters on the west edge beside the AHB pins. Its tree is short, so BUFx2 buffers at its root, on the functional side of the fabric mux, hold it back to the core tree's insertion, because the 2:1 paths are timed both ways. In the release run of 8b6ef95 the flow put in 13 of them, and after the tree the fabric registers were clocked 15.9 ps after the 84 core registers that face them at SS and 4.5 ps before them at FF.
+``lane_clkI`` enters at partition I's south edge. ``fab_clk`` enters on the west edge beside the AHB pins. Its tree is short, so BUFx2 buffers at its root, on the functional side of the fabric mux, hold it back to the core tree's insertion, because the 2:1 paths are timed both ways. In the release run of 83848b5 the flow put in 13 of them, and after the tree the fabric registers were clocked 15.9 ps after the 84 core registers that face them at SS and 4.5 ps before them at FF.
 
-In shift, a partition's constraints take ``scan_clk`` at its ``scan_clk`` and ``core_clk`` pins at the same time. The ``core_clk`` pin hangs on the top's core tree behind the core mux, while the ``scan_clk`` pin is a leaf of the short ``scan_clk`` tree. Each partition's ``scan_clk`` pin therefore gets a chain of BUFx2 delay buffers until it leads the partition's ``core_clk`` pin by no more than 40 ps at FF, where hold binds. The paths from the core tree into the lane trees, a lane reset's removal among them, need that lead, and the paths back have the margin to give it. In the release run of 8b6ef95 the chains hold 3 to 8 buffers, 40 in all, and leave leads of 30.3 to 39.4 ps after the tree. After routing, flat timing finds leads of 12.5 to 37.4 ps at FF. The build without these buffers missed hold in flat timing on 1,062 ends inside the partitions, by up to 99 ps at SS.
+In shift, a partition's constraints take ``scan_clk`` at its ``scan_clk`` and ``core_clk`` pins at the same time. The ``core_clk`` pin hangs on the top's core tree behind the core mux, while the ``scan_clk`` pin is a leaf of the short ``scan_clk`` tree. Each partition's ``scan_clk`` pin therefore gets a chain of BUFx2 delay buffers until it leads the partition's ``core_clk`` pin by no more than 40 ps at FF, where hold binds. The paths from the core tree into the lane trees, a lane reset's removal among them, need that lead, and the paths back have the margin to give it. In the release run of 83848b5 the chains hold 3 to 8 buffers, 40 in all, and leave leads of 30.3 to 39.4 ps after the tree. After routing, our flat session on that run's layouts finds leads of 11.4 to 37.6 ps at FF, taking the middle of early and late arrival at each pin. The build without these buffers missed hold in flat timing on 1,062 ends inside the partitions, by up to 99 ps at SS.
 
 Clock gates are ICG cells behind the wrapper ``clock_gate``, on register groups with a clear enable (FIFO entries, bank write registers, port registers). Their test enable is ``scan_en``.
 
 Scan
 ====
 
-Flops are swapped to SDFH scan flops after the floorplan and stitched by location after global placement. The chain lengths below are those of the release run of 8b6ef95, from the flow's chain reports.
+Flops are swapped to SDFH scan flops after the floorplan and stitched by location after global placement. The chain lengths below are those of the release run of 83848b5, from the flow's chain reports.
 
 * A partition has 16 chains of at most 250 flops. Its 3,191 scan flops give 199 or 200 a chain.
 * A chip chain runs through at most 50 top flops of one column and then one partition chain, so it holds at most 300 flops, the specification's limit. The built chains carry 25 to 39 top flops, 238 flops at most.
@@ -469,7 +470,7 @@ The specification limits static IR drop to 3% per rail. The drops of the two lev
 * The register files stand upright, so their own M4 supply stripes run east to west. Each register file gets M5 straps of its own with each net every 1.35 um, which cross its M4 stripes, and M6 rungs of 0.16 um with each net every 5.4 um, which join those straps to the M7 wires above.
 * The partitions' M6 supply pins meet the top's M7 wires directly, with the V6 cuts 46 nm apart as the rule deck wants.
 
-The reservation of every third M7 track limits the M7 wires to the minimum width of 0.032 um. The next width the layer allows is 0.16 um, which with its 0.072 um spacing would cover a reserved track. Two wires on the two free tracks of one group would put their V6 cuts closer than the cut spacing, so every M7 wire stands alone on the first free track of its group. A strap is eight such wires on eight neighbouring groups. The straps of one net repeat every 104 groups (19.968 um), with VSS half way between two VDD straps: 26 VDD straps from x = 10.000 um and 25 VSS straps from x = 19.984 um. A register file draws about 11.5 mA at the workload (8.05 mW) from its 8.4 um wide column, more than rungs from straps up to 10 um away can carry, so a further M7 wire stands on every group over a file that no strap takes. These are shared evenly between VDD and VSS with the strap wires that cross the file, 298 VDD and 278 VSS wires in the release run of 8b6ef95.
+The reservation of every third M7 track limits the M7 wires to the minimum width of 0.032 um. The next width the layer allows is 0.16 um, which with its 0.072 um spacing would cover a reserved track. Two wires on the two free tracks of one group would put their V6 cuts closer than the cut spacing, so every M7 wire stands alone on the first free track of its group. A strap is eight such wires on eight neighbouring groups. The straps of one net repeat every 104 groups (19.968 um), with VSS half way between two VDD straps: 26 VDD straps from x = 10.000 um and 25 VSS straps from x = 19.984 um. A register file draws about 11.5 mA at the workload (8.05 mW) from its 8.4 um wide column, more than rungs from straps up to 10 um away can carry, so a further M7 wire stands on every group over a file that no strap takes. These are shared evenly between VDD and VSS with the strap wires that cross the file, 298 VDD and 278 VSS wires in the release run of 83848b5.
 
 The grid's repair of the die's west and east margins, beside the end partitions, leaves M7 straps there in pieces 32 nm apart. These broke M7's line-end rules, so the grid script joins the pieces of each strap into one wire and draws back the ends where a VDD and a VSS piece meet on one track.
 
@@ -505,7 +506,7 @@ Timing and area budgets
 * SLVT is at most 35% of cells at each level. Synthesis uses LVT and RVT, and repair may add SLVT within that share.
 * Hold-fix buffers and delay cells stay under 10% of standard-cell area at each level.
 
-The plan expected the most hold cells at the SRAM inputs, at the lane and AHB inputs, and on chains that cross trees. In the release run of 8b6ef95 the partition has 6.24% of its cell area in hold cells (2,633 buffers, 211.7 um2) and the top 2.56% (1,087 buffers, 89.4 um2), by the layout-targets check. No delay cell was used. The hold note gives the hold cells by group, with their slack at each corner.
+The plan expected the most hold cells at the SRAM inputs, at the lane and AHB inputs, and on chains that cross trees. In the release run of 83848b5 the partition has 6.24% of its cell area in hold cells (2,633 buffers, 211.7 um2) and the top 2.43% (1,124 buffers, 92.9 um2), by the layout-targets check. No delay cell was used. The hold note gives the hold cells by group, with their slack at each corner.
 
 At the top, the nets from the lane ports through their port buffers to the partition pins are kept out of every repair. The partitions' views count their own lane trees into the hold arcs of ``lane_data`` and ``lane_valid`` (on ``lane_valid`` in the views of the release run of 83848b5, 107 to 165 ps at SS and 70 to 98 ps at FF over the slew tables), while the lane ports' budget counts from the mean arrival at the lane registers inside the partitions, which only flat timing sees. Padded against the views, the lane inputs had taken about 5,000 hold buffers, 14% of the top's cell area. Hold on these pins is therefore judged by flat timing across the hierarchy. In the release run of 8b6ef95 it is met there by +128.0 ps at SS and +59.2 ps at FF on the worst pins (our flat session with the flat timing script on the run's layouts).
 
