@@ -29,7 +29,7 @@ Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb
      - The first AHB write after HRESETn rose completed with OKAY while a synchronized fabric reset still held the slave, so the register kept its old value.
      - high
      - ``fab_rst_n`` is used directly as the fabric domain's synchronous reset and timed as an input on ``fab_clk``.
-     - ``+test=fabric_reset`` (AHB write and read in the first cycle after the fabric reset ends, mid-traffic) and ``+test=registers``: pass at the release run of 8b6ef95. In the top's layout, ``fab_rst_n`` meets its AHB budget with the other AHB inputs (hold +16.7 ps at FF, setup +206.6 ps at SS, own sessions on the top's sign-off data)
+     - ``+test=fabric_reset`` (AHB write and read in the first cycle after the fabric reset ends, mid-traffic) and ``+test=registers``: pass at the release run of 8b6ef95. In the top's layout of the release run of 83848b5, ``fab_rst_n`` meets its AHB budget with the other AHB inputs (hold +18.7 ps at FF, setup +207.4 ps at SS, own sessions on the top's sign-off data)
    * - R4
      - A lane reset moved the FIFO write pointer from Gray 0111 to 0000 in one edge. The core side could see 12 phantom entries and write stale words into the bank. A short core reset let the read side reread delivered words.
      - high
@@ -59,7 +59,7 @@ Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb
      - Lane inputs need 13 to 59 ps of hold delay counted from the mean clock arrival. Clock placement cannot give it, so all 1,032 lane inputs and the AHB inputs fail hold without buffers.
      - medium
      - One to four buffers are planned on each input, about 1% of a partition's area, with the ingress registers within 10 ps of their mean.
-     - the partition's sign-off at the release run of 83848b5: the lane inputs meet hold by +20.1 ps at FF in func and +13.6 ps in shift (own sessions on its data), and its hold cells take 6.24% of its cell area. The top's sign-off reads the partitions' views against the ``lane_clk`` ports and misses by 147.3 ps at SS and 103.9 ps at FF on all 1,032 lane pins (B3). Flat, with the budget counted from the ingress registers, every lane pin meets hold, by +128.0 ps at SS and +59.2 ps at FF (our flat session with the flat timing script on the release's layouts). The AHB inputs meet hold by +16.2 ps at FF at the top
+     - the partition's sign-off at the release run of 83848b5: the lane inputs meet hold by +20.1 ps at FF in func and +13.6 ps in shift (own sessions on its data), and its hold cells take 6.24% of its cell area. The top's sign-off at that run reads the partitions' views against the ``lane_clk`` ports and misses by 144.9 ps at SS and 100.0 ps at FF on all 1,032 lane pins (B3). Flat, with the budget counted from the ingress registers, every lane pin meets hold, by +129.9 ps at SS and +61.4 ps at FF (our flat session with the flat timing script on the release's layouts). The AHB inputs meet hold by +18.7 ps at FF at the top
    * - R10
      - With partition chains of 280 flops, a chip chain with its share of its column's top flops (about 450/C for C chains) exceeded 300 for every C up to 22. Column 0 reached 326.
      - medium
@@ -114,7 +114,7 @@ Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb
      - The command counts a port's budget from the mean clock arrival at its registers and leaves blocks out of that mean, so at the top it counts the lane ports from the ``lane_clk`` ports, and every lane pin misses hold by about a partition's lane tree.
      - high
      - None in the design: flat timing across the hierarchy judges these pins, and ``signoff/pending`` lists the sign-off items with a ``tool:`` reason.
-     - the top's sign-off at the release run of 8b6ef95: -147.3 ps at SS, -115.0 ps at TT and -103.9 ps at FF on the 1,032 lane pins in func, and up to -35.4 ps at SS on 72 to 104 of them in shift, the only hold misses at the top, listed with a ``tool:`` reason. Flat, the same pins meet hold by +128.0 ps at SS and +59.2 ps at FF in func, and by +9.3 ps at FF in shift. The lane-pin record in ``runs/`` works one pin through the three views at the release run of ee4efab and finds the reason true, provided the chip keeps the budget's reference, which the integration notes state
+     - the top's sign-off at the release run of 83848b5: -144.9 ps at SS, -112.5 ps at TT and -100.0 ps at FF on the 1,032 lane pins in func, and up to -26.0 ps at SS on 38 to 79 of them in shift, the only hold misses at the top, listed with a ``tool:`` reason. Flat, the same pins meet hold by +129.9 ps at SS and +61.4 ps at FF in func, and by +8.1 ps at FF in shift (our flat sessions on the release's layouts). The lane-pin record in ``runs/`` works one pin through the three views at the release run of 8b6ef95 and finds the reason true, provided the chip keeps the budget's reference, which the integration notes state
    * - B4
      - Each file's lowest pin lies 48 nm above the partition's edge, so its wire breaks M4's spacing to the partition: one marker a file.
      - medium
@@ -131,4 +131,4 @@ Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb
      - The specification and the integration notes give the built figures. The floorplan check reads the built positions.
      - the layout-targets check on the top of the release run of 8b6ef95: outline 521.856 x 174.96 um (2.983), channels 11.52 um, partitions in one row 2.016 um above the south edge, pass. The specification and the integration notes give these built figures, the 8,154 M7 tracks with 2,718 reserved and the partition positions
 
-One case was noted without a finding. With the early SRAM clock tap, the hold margin at the macro inputs is almost nil at FF, so the tap is set and measured at FF with the 10% macro derate. At the release run of 8b6ef95 every file took the tap three levels above the leaf of its nearest launching register, and the inputs meet hold by +11.0 ps at FF (own sessions on the top's sign-off data). Hold repair left a single buffer among the 1,280 inputs, on a read enable (our count on the finished DEF). Both figures are estimates on the typical-only macro view.
+One case was noted without a finding. With the early SRAM clock tap, the hold margin at the macro inputs is almost nil at FF, so the tap is set and measured at FF with the 10% macro derate. At the release run of 83848b5 every file took the tap three levels above the leaf of its nearest launching register, and the inputs meet hold by +13.5 ps at FF (own sessions on the top's sign-off data). Hold repair left a single buffer among the 1,280 inputs, on a read enable (our count on the finished DEF). Both figures are estimates on the typical-only macro view.

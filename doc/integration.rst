@@ -63,7 +63,7 @@ Insertion is the latest arrival at a register's clock pin from the block's pin, 
 
 The block times the paths between ``core_clk`` and ``fab_clk`` both ways as one synchronous pair, with the rising edges of the two aligned at our pins. Inside, 13 delay buffers at the fabric root match the fabric tree to the core tree at the registers that face each other. The chip clock generator must deliver the rising edge of ``fab_clk`` at our pin within this window around the rising edge of ``core_clk``:
 
-.. list-table:: Allowed offset of ``fab_clk`` against ``core_clk`` at the pins (release run of 8b6ef95, own timing sessions on the top's sign-off data)
+.. list-table:: Allowed offset of ``fab_clk`` against ``core_clk`` at the pins (release run of 83848b5, own timing sessions on the top's sign-off data)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -72,31 +72,31 @@ The block times the paths between ``core_clk`` and ``fab_clk`` both ways as one 
      - ``fab_clk`` late by at most
      - Bound by
    * - SS
-     - 185.8 ps
-     - 23.6 ps
+     - 179.8 ps
+     - 28.9 ps
      - hold, both ways
    * - TT
-     - 113.7 ps
-     - 14.9 ps
+     - 108.3 ps
+     - 20.4 ps
      - hold, both ways
    * - FF
-     - 70.9 ps
-     - 9.4 ps
+     - 65.1 ps
+     - 14.7 ps
      - hold, both ways
 
-An early ``fab_clk`` takes from the hold slack of the paths from the register file into 39 core registers, a late one from that of the paths from the core into 104 fabric registers. The same shift takes from the setup slack of the opposite direction, which leaves 235.1 ps (core to fabric) and 357.6 ps (fabric to core) at SS. Hold therefore binds at every corner, and the window is 70.9 ps early to 9.4 ps late. The divider's own clock-to-output must be balanced on the ``core_clk`` side. These figures keep the sign-off's uncertainty on the 2:1 paths, 10 ps for hold and 60 ps for setup.
+An early ``fab_clk`` takes from the hold slack of the paths from the register file into 39 core registers, a late one from that of the paths from the core into 104 fabric registers. The same shift takes from the setup slack of the opposite direction, which leaves 234.6 ps (core to fabric) and 370.5 ps (fabric to core) at SS. Hold therefore binds at every corner, and the window is 65.1 ps early to 14.7 ps late. The divider's own clock-to-output must be balanced on the ``core_clk`` side. These figures keep the sign-off's uncertainty on the 2:1 paths, 10 ps for hold and 60 ps for setup.
 
 The lane clocks and the lane data
 ---------------------------------
 
-The lane ports' budget counts from the mean clock arrival at the lane registers, all of which sit inside the partitions. For ``lane_clk2`` that mean lies 295.8 ps after the edge at our pin at SS and 173.0 ps at FF, midway between early and late arrival as the budget counts (our flat session with the flat timing script on the layouts of the release run of 8b6ef95). The other lanes lie within 12.4 ps of it. The equalizer's data may therefore change no earlier than the mean arrival at our lane registers, and its launch clock must be matched to our lane insertion. Counted from the edge at our pin instead, hold at the lane pins misses by up to 147.3 ps at SS and 103.9 ps at FF, as the top's own sign-off of the release run of 8b6ef95 reports. The lane-pin record in ``runs/`` works one pin through at the release run of ee4efab.
+The lane ports' budget counts from the mean clock arrival at the lane registers, all of which sit inside the partitions. For ``lane_clk2`` that mean lies 296.7 ps after the edge at our pin at SS and 173.6 ps at FF, midway between early and late arrival as the budget counts (our flat session with the flat timing script on the layouts of the release run of 83848b5). The other lanes lie within 8.1 ps of it. The equalizer's data may therefore change no earlier than the mean arrival at our lane registers, and its launch clock must be matched to our lane insertion. Counted from the edge at our pin instead, hold at the lane pins misses by up to 144.9 ps at SS and 100.0 ps at FF, as the top's own sign-off of the release run of 83848b5 reports. The lane-pin record in ``runs/`` works one pin through at the release run of 8b6ef95.
 
 A lane clock may stop. The block then reports the lane's clock as absent in CLOCK_STATUS, holds the lane in reset and stops delivering rows until the clock is back and the lanes have realigned. The block takes the lane clocks as asynchronous to each other and to the core clock. The deskew assumes that all eight lanes come from one transmitter and carry the same symbol rate on average. A lasting rate difference between lanes ends in repeated deskew errors.
 
 Port budgets
 ============
 
-.. list-table:: Port budgets as met (release run of 8b6ef95; own timing sessions on the top's sign-off data unless named)
+.. list-table:: Port budgets as met (release run of 83848b5; own timing sessions on the top's sign-off data unless named)
    :header-rows: 1
    :widths: 24 12 18 23 23
 
@@ -108,35 +108,35 @@ Port budgets
    * - ``laneI_valid``, ``laneI_data``
      - ``lane_clkI``
      - input 540 / 0 ps
-     - +496.5 ps against the partition's views (estimate)
-     - +59.2 ps (FF), flat, see below
+     - +481.2 ps against the partition's views (estimate)
+     - +61.4 ps (FF), flat, see below
    * - ``decP_valid``, ``decP_data``
      - ``core_clk``
      - output 500 / 0 ps
-     - +154.1 ps
-     - +43.2 ps (FF)
+     - +158.6 ps
+     - +42.3 ps (FF)
    * - AHB inputs and ``fab_rst_n``
      - ``fab_clk``
      - input 1,100 / 0 ps
-     - +114.5 ps
-     - +16.2 ps (FF)
+     - +133.8 ps
+     - +18.7 ps (FF)
    * - AHB outputs
      - ``fab_clk``
      - output 1,100 / 0 ps
-     - +435.9 ps
-     - +107.2 ps (FF)
+     - +304.6 ps
+     - +104.3 ps (FF)
    * - ``core_rst_n``, ``laneI_rst_n``
      - none
      - at most 1,000 ps to the synchronizers
-     - +567.2 ps (``core_rst_n`` to the partitions' pins)
+     - +502.7 ps (``core_rst_n`` to the partitions' pins)
      - not timed
    * - ``scan_in``, ``scan_out``, in shift
      - ``scan_clk``
      - 2,500 / 0 ps
-     - +1,973.0 ps (estimate, partition views)
-     - +14.0 ps (FF)
+     - +1,973.2 ps (estimate, partition views)
+     - +13.3 ps (FF)
 
-Every delay counts from the mean clock arrival at the registers behind the port, the minimum delays being 0. The worst corner for hold is FF on every port. At the top, the lane ports' registers lie inside the partitions, where the top's sign-off cannot see them, so their figures there rest on the partition's views. The lane pins' hold comes from flat timing with the ingress registers in view (worst of the 1,032 pins +128.0 ps at SS and +59.2 ps at FF, in our flat session with the flat timing script on the layouts of the release run), and the top's sign-off lists them as missed (see What is not signed off).
+Every delay counts from the mean clock arrival at the registers behind the port, the minimum delays being 0. The worst corner for hold is FF on every port. At the top, the lane ports' registers lie inside the partitions, where the top's sign-off cannot see them, so their figures there rest on the partition's views. The lane pins' hold comes from flat timing with the ingress registers in view (worst of the 1,032 pins +129.9 ps at SS and +61.4 ps at FF, in our flat session with the flat timing script on the layouts of the release run), and the top's sign-off lists them as missed (see What is not signed off).
 
 Resets and sequencing
 =====================

@@ -437,7 +437,7 @@ Clock trees
      - 2.0 and 2.4 ps
      - matched to the core tree at the fabric-facing core registers
 
-``core_clk`` enters at the middle of the north edge. A balanced tree feeds the top's registers and the eight partition ``core_clk`` pins. The register file clock pins are taken off the tree before clock tree synthesis. Afterwards each file's two pins hang on a BUFx16f tap beside them, fed from the leaf of the nearest register that launches into the file or from up to three levels above it, at the level where the file's inputs meet hold at FF with the 10% macro derate. In the release run of 8b6ef95 every file took the tap three levels up. The files' clock arrives at 348.5 ps at SS and 206.6 ps at FF at the latest (flat timing), and their inputs meet hold by +11.0 ps at FF (own sessions on the sign-off's data, an estimate on the typical-only macro view).
+``core_clk`` enters at the middle of the north edge. A balanced tree feeds the top's registers and the eight partition ``core_clk`` pins. The register file clock pins are taken off the tree before clock tree synthesis. Afterwards each file's two pins hang on a BUFx16f tap beside them, fed from the leaf of the nearest register that launches into the file or from up to three levels above it, at the level where the file's inputs meet hold at FF with the 10% macro derate. In the release run of 83848b5 every file took the tap three levels up. The files' clock arrives at 350.1 ps at SS and 208.0 ps at FF at the latest (flat timing run by us on that run's layouts), and their inputs meet hold by +13.5 ps at FF (own sessions on the sign-off's data, an estimate on the typical-only macro view).
 
 ``lane_clkI`` enters at partition I's south edge. ``fab_clk`` enters on the west edge beside the AHB pins. Its tree is short, so BUFx2 buffers at its root, on the functional side of the fabric mux, hold it back to the core tree's insertion, because the 2:1 paths are timed both ways. In the release run of 83848b5 the flow put in 13 of them, and after the tree the fabric registers were clocked 15.9 ps after the 84 core registers that face them at SS and 4.5 ps before them at FF.
 
@@ -508,9 +508,9 @@ Timing and area budgets
 
 The plan expected the most hold cells at the SRAM inputs, at the lane and AHB inputs, and on chains that cross trees. In the release run of 83848b5 the partition has 6.24% of its cell area in hold cells (2,633 buffers, 211.7 um2) and the top 2.43% (1,124 buffers, 92.9 um2), by the layout-targets check. No delay cell was used. The hold note gives the hold cells by group, with their slack at each corner.
 
-At the top, the nets from the lane ports through their port buffers to the partition pins are kept out of every repair. The partitions' views count their own lane trees into the hold arcs of ``lane_data`` and ``lane_valid`` (on ``lane_valid`` in the views of the release run of 83848b5, 107 to 165 ps at SS and 70 to 98 ps at FF over the slew tables), while the lane ports' budget counts from the mean arrival at the lane registers inside the partitions, which only flat timing sees. Padded against the views, the lane inputs had taken about 5,000 hold buffers, 14% of the top's cell area. Hold on these pins is therefore judged by flat timing across the hierarchy. In the release run of 8b6ef95 it is met there by +128.0 ps at SS and +59.2 ps at FF on the worst pins (our flat session with the flat timing script on the run's layouts).
+At the top, the nets from the lane ports through their port buffers to the partition pins are kept out of every repair. The partitions' views count their own lane trees into the hold arcs of ``lane_data`` and ``lane_valid`` (on ``lane_valid`` in the views of the release run of 83848b5, 107 to 165 ps at SS and 70 to 98 ps at FF over the slew tables), while the lane ports' budget counts from the mean arrival at the lane registers inside the partitions, which only flat timing sees. Padded against the views, the lane inputs had taken about 5,000 hold buffers, 14% of the top's cell area. Hold on these pins is therefore judged by flat timing across the hierarchy. In the release run of 83848b5 it is met there by +129.9 ps at SS and +61.4 ps at FF on the worst pins (our flat session with the flat timing script on the run's layouts).
 
-Along the read path the macro's 218 ps clock to output, 240 ps with the derate, leaves about 700 ps to the SRAM read register (+695.6 ps of setup slack at SS in the release run of 8b6ef95, an estimate on the typical-only view). The crossbar cycle carries an 8:1 select and a wire of up to about 470 um across the band. In the top's sign-off at commit 5077a94, 12 of its paths, from a bank's read register to a decoder port register at the far end of the die, missed setup at SS by up to 31.3 ps. In the release run of 8b6ef95 the crossbar's 1,024 ends meet setup at SS by +146.4 ps on the sign-off's data and by +136.7 ps flat (own sessions).
+Along the read path the macro's 218 ps clock to output, 240 ps with the derate, leaves about 700 ps to the SRAM read register (+697.2 ps of setup slack at SS in the release run of 83848b5, an estimate on the typical-only view). The crossbar cycle carries an 8:1 select and a wire of up to about 470 um across the band. In the top's sign-off at commit 5077a94, 12 of its paths, from a bank's read register to a decoder port register at the far end of the die, missed setup at SS by up to 31.3 ps. In the release run of 83848b5 the crossbar's 1,024 ends meet setup at SS by +29.6 ps on the sign-off's data and by +16.4 ps flat (own sessions), against +146.4 and +136.7 ps in the release run of 8b6ef95. In the flow's own figures, the worst setup slack at SS was +58.2 ps after detailed routing, and the repair on extracted wires, which ran in this run and not in that of 8b6ef95, left +10.2 ps. The ECO stage then resized 64 cells on the 25 ends under its 20 ps aim, 14 crossbar read registers among them, and the flow finished at +16.4 ps on the crossbar.
 
 Verification
 ============
