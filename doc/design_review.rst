@@ -19,32 +19,32 @@ Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb
      - Lock took three marker periods at 32 offsets and six at 8 (HUNT, then two verifying markers), against one and four.
      - medium
      - LOCKED on the first match. Three missed markers in a row return the lane to HUNT.
-     - ``+test=lock`` and ``+test=offsets`` (lock within one marker period at each of the 32 offsets on every lane): pass in the partition's sign-off at the release run of 83848b5 and in the top's sign-off at the release run of 8b6ef95. ``make partition-bench`` at ``OFFSETS_PER_CYCLE`` = 8 (lock within four periods, marker at offsets 27, 8 and 31, and offset 13 with ignored configuration words): 4 of 4 runs pass at commit 83848b5, in a run of ours outside the release run
+     - ``+test=lock`` and ``+test=offsets`` (lock within one marker period at each of the 32 offsets on every lane): pass in the sign-off of both levels at the release run of 83848b5. ``make partition-bench`` at ``OFFSETS_PER_CYCLE`` = 8 (lock within four periods, marker at offsets 27, 8 and 31, and offset 13 with ignored configuration words): 4 of 4 runs pass at commit 83848b5, in a run of ours outside the release run
    * - R2
      - Four codewords per cycle could not be measured. Lanes at 830 MHz give at most 3.32, and the two marker words of each frame take another 4 x 2/(F+2).
      - medium
      - Two figures over whole frames at F = 1,024, one at line rate and one with the lane clocks at the core frequency, each with its own limit.
-     - ``+test=workload`` and ``+test=fullrate``: 3.3153 and 3.9922 codewords per cycle at the release run of 8b6ef95, against 3.30 and 3.96
+     - ``+test=workload`` and ``+test=fullrate``: 3.3153 and 3.9922 codewords per cycle at the release run of 83848b5, against 3.30 and 3.96
    * - R3
      - The first AHB write after HRESETn rose completed with OKAY while a synchronized fabric reset still held the slave, so the register kept its old value.
      - high
      - ``fab_rst_n`` is used directly as the fabric domain's synchronous reset and timed as an input on ``fab_clk``.
-     - ``+test=fabric_reset`` (AHB write and read in the first cycle after the fabric reset ends, mid-traffic) and ``+test=registers``: pass at the release run of 8b6ef95. In the top's layout of the release run of 83848b5, ``fab_rst_n`` meets its AHB budget with the other AHB inputs (hold +18.7 ps at FF, setup +207.4 ps at SS, own sessions on the top's sign-off data)
+     - ``+test=fabric_reset`` (AHB write and read in the first cycle after the fabric reset ends, mid-traffic) and ``+test=registers``: pass at the release run of 83848b5. In the top's layout of that run, ``fab_rst_n`` meets its AHB budget with the other AHB inputs (hold +18.7 ps at FF, setup +207.4 ps at SS, own sessions on the top's sign-off data)
    * - R4
      - A lane reset moved the FIFO write pointer from Gray 0111 to 0000 in one edge. The core side could see 12 phantom entries and write stale words into the bank. A short core reset let the read side reread delivered words.
      - high
      - Either reset resets both FIFO sides, with both pins synchronized into both domains. A side blocks while it sees the other in reset, and reads restart only with both pointers at zero.
-     - ``+test=lane_reset`` and ``+test=core_reset``, each reset alone and mid-traffic, checking that no stale or repeated word reaches a port, with an access in the first cycle after the reset: pass at the release run of 8b6ef95
+     - ``+test=lane_reset`` and ``+test=core_reset``, each reset alone and mid-traffic, checking that no stale or repeated word reaches a port, with an access in the first cycle after the reset: pass at the release run of 83848b5
    * - R5
      - After a core reset mid-frame, the write counters restarted at 0 on frame words 9,000 and 8,970 of two lanes, so the ports delivered codewords mixing frame positions for up to 20 us.
      - medium
      - After a core reset, a lane reset, a lock loss or a deskew error, every lane discards its words until its next ``sof``, and reads wait for a common frame start.
-     - ``+test=core_reset``, checking every codeword after the reset against the model: pass at the release run of 8b6ef95
+     - ``+test=core_reset``, checking every codeword after the reset against the model: pass at the release run of 83848b5
    * - R6
      - With synchronous-reset synchronizers, a lane reset did nothing while that lane's clock was stopped. The lane stayed LOCKED and later wrote misaligned words.
      - medium
      - ``reset_sync`` takes the reset into flops with asynchronous reset (kept out of the scan chains), the lane's lock status in the core domain follows the lane reset pin, and a lane clock monitor marks a stopped lane down.
-     - ``+test=lane_clock`` (stops one lane clock, resets the lane, restarts the clock, checks the status and the realignment): pass at the release run of 8b6ef95
+     - ``+test=lane_clock`` (stops one lane clock, resets the lane, restarts the clock, checks the status and the realignment): pass at the release run of 83848b5
    * - R7
      - The top saw the partition through a timing view made from the functional constraints only, so in shift the chain hops into and out of a partition had no check.
      - medium
@@ -74,22 +74,22 @@ Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb
      - With FRAME_LEN = 0 (130 words a frame), a core reset that ended between lane 0's ``sof`` and those of lanes 1 to 7 made lane 0 start one frame later than the others. Lanes 1 to 7 are read 8 to 56 words further on than lane 0, so their unread counts stayed below the error limit, and every codeword mixed lane 0's next frame with the current frame of the others.
      - high
      - The top starts only when all eight ``sof`` fall within the 48-word window. A started lane whose index reaches 48 before the eighth start drops its start silently and waits for its next ``sof``.
-     - ``+test=skew`` (frame starts spread up to and beyond the window) and ``+test=frame128`` (FRAME_LEN = 0, with the start between the lanes' frame starts): pass at the release run of 8b6ef95
+     - ``+test=skew`` (frame starts spread up to and beyond the window) and ``+test=frame128`` (FRAME_LEN = 0, with the start between the lanes' frame starts): pass at the release run of 83848b5
    * - S2
      - A partition whose core side left reset in the middle of a sweep received its enable word before the marker words. The lane captured the marker's reset value, hunted for the wrong pattern and never locked.
      - high
      - Stable-sweep rule. The effective enable rises only at the end of a sweep in which addresses 0 to 6 arrived in order and changed nothing, with the core side out of reset throughout.
-     - ``+test=core_reset`` (every lane relocks) and ``+test=config`` (changes while the lanes run): pass at the release run of 8b6ef95
+     - ``+test=core_reset`` (every lane relocks) and ``+test=config`` (changes while the lanes run): pass at the release run of 83848b5
    * - S3
      - The reset synchronizer's output asserted at once, so a reset falling between two edges entered the synchronous resets of a running domain unsynchronized. The bits of one FIFO pointer could take the reset on different edges and cross as a value that was no Gray step.
      - high
      - ``reset_sync`` adds two plain flops after the two asynchronous ones, so both edges of the reset reach the logic synchronized. The FIFO pointers are cleared by the synchronized reset.
-     - ``+test=lane_reset`` and ``+test=core_reset`` (resets asserted mid-traffic at random phases): pass at the release run of 8b6ef95. The crossing check of the partition's sign-off at the release run of 83848b5 finds every reset reaching only reset synchronizers (10 crossings of ``core_rst_n``, 2 of the clock monitor's reset). Metastability itself is not shown by RTL simulation
+     - ``+test=lane_reset`` and ``+test=core_reset`` (resets asserted mid-traffic at random phases): pass at the release run of 83848b5. The crossing check of the partition's sign-off in that run finds every reset reaching only reset synchronizers (10 crossings of ``core_rst_n``, 2 of the clock monitor's reset). Metastability itself is not shown by RTL simulation
    * - S4
      - A lane whose clock stopped and came back kept its LOCKED state and offset. The recovered clock returned at another symbol phase, so the lane sent misaligned words marked as locked until three markers were missed.
      - high
      - A lane clock found absent acts as a lane reset, held until the clock returns. The lane restarts in HUNT with both FIFO pointers at zero.
-     - ``+test=lane_clock``, including a return with the stream moved by 20 words and 5 symbols: pass at the release run of 8b6ef95
+     - ``+test=lane_clock``, including a return with the stream moved by 20 words and 5 symbols: pass at the release run of 83848b5
    * - S5
      - The partition's analysis took its M6 supply pins as ideal sources along their whole length, and the top's analysis ended at those pins. The drop along the partition's M6 straps between the top's M7 straps was counted at neither level.
      - medium
