@@ -54,7 +54,7 @@ Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb
      - The crossbar cut at the die centre (1,024 wires and about 220 configuration and status wires) met about 1,600 usable horizontal tracks, because the macros block M1 to M4 over 33.6 um of the band. That filled 77% of the three layers and 113% of M4 and M6.
      - high
      - M6 in the band carries only thin supply rungs and the configuration goes on a narrow write bus of about 40 wires. A trial global route of the top proves the band before RTL freeze, and the macros are turned R90 if it stays above 80%. The first trial route, with the macros upright side by side, filled the busiest line across the band to 108%, so the macros were turned R90 and stacked in pairs, and the same route reached 80% with no part of the die above capacity. The turn was later given up for pin access (A1), and the macros stand upright again, facing each other across a 20 um gap.
-     - the flow's trial global route stage (``make pingo_dil-grt``, band report and congestion map), which the release run does not build, run by us on the placed top of the release run of 83848b5: 75% on the busiest line (x = 145 um) with the macros upright and 0.0% of the die above capacity, against 108% upright side by side, 80% turned R90 and 69% with the port strips on earlier floorplans. The routed top of the release run of 8b6ef95 has no router marker and passes the sign-off's routing check
+     - the flow's trial global route stage (``make pingo_dil-grt``, band report and congestion map), which the release run does not build, run by us on the placed top of the release run of 83848b5: 75% on the busiest line (x = 145 um) with the macros upright and 0.0% of the die above capacity, against 108% upright side by side, 80% turned R90 and 69% with the port strips on earlier floorplans. The routed top of the release run of 83848b5 has no router marker and passes the sign-off's routing check
    * - R9
      - Lane inputs need 13 to 59 ps of hold delay counted from the mean clock arrival. Clock placement cannot give it, so all 1,032 lane inputs and the AHB inputs fail hold without buffers.
      - medium
@@ -99,7 +99,7 @@ Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb
      - Turned R90 and stacked, every register file pin had to be reached from M5. The via's landing on M4 came within the spacing of the file's own M4 supply stripes, which end 24 nm inside the pins, and the router left 5,312 markers at the pin edges of the routed top.
      - high
      - The files stand upright two rows above their partition's north edge, the low half of the word on the west facing east (MY) and the high half on the east facing west (R0), with a 20 um gap of rows between the pin edges for the bank's registers. Each file moves up by less than an M4 pitch so that its pins lie on M4 tracks, and every pin is reached along its own M4 track. The files' M4 stripes now run east to west under M5 straps of their own.
-     - the routed top's final router report and the sign-off's routing check on the layout of the release run of 8b6ef95: no marker, pass
+     - the routed top's final router report and the sign-off's routing check on the layout of the release run of 83848b5: no marker, pass
    * - B1
      - The files' supply reaches the M7 straps only through the M6 rungs every 10.8 um, three of which cross a file. Worked per column, the top rung and the file's own M5 strap drop 15.3 to 17.6 mV against the top's share of 14 mV.
      - high
@@ -119,12 +119,12 @@ Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb
      - Each file's lowest pin lies 48 nm above the partition's edge, so its wire breaks M4's spacing to the partition: one marker a file.
      - medium
      - The files stand two rows above the partitions.
-     - the sign-off's routing check on the layout of the release run of 8b6ef95: no marker, pass. The top's mode of the floorplan and scan check, which CI does not run, still expects the files within an M4 pitch of the partition's edge and misses all 16 on the placed top of that run (run by us), so it has not caught up with this fix
+     - the sign-off's routing check on the layout of the release run of 83848b5: no marker, pass. The top's mode of the floorplan and scan check, which CI does not run, still expects the files within an M4 pitch of the partition's edge and misses all 16 on the placed top of that run (run by us), so it has not caught up with this fix
    * - B5
      - The router derates each layer by a quarter, so 75% of a line's tracks already fills its capacity, and the plan's rule turns the files back only at 80%.
      - low
      - None. The trial route of the upright band leaves 431 tracks of overflow on 429 cell edges, and detailed routing closes it with no marker.
-     - our trial global route on the placed top of the release run of 83848b5: 62 tracks of overflow on 62 cell edges, all with free tracks left. The routed top of the release run of 8b6ef95 has no router marker and passes the sign-off's routing check
+     - our trial global route on the placed top of the release run of 83848b5: 62 tracks of overflow on 62 cell edges, all with free tracks left. The routed top of that run has no router marker and passes the sign-off's routing check
    * - B6
      - The plan's track count, M7 reservation and partition positions still come from the planning die of 536 x 179 um, not the built 521.856 x 174.96 um.
      - low
