@@ -9,7 +9,7 @@ The figures in these notes are those of the release run of 8b6ef95, ``make signo
 Clocks
 ======
 
-.. list-table:: Clock pins and the insertion behind them (release run of 8b6ef95, flat timing across the hierarchy, ``make clock-hierarchy`` and ``make flat-timing``)
+.. list-table:: Clock pins and the insertion behind them (layouts of the release run of 83848b5, flat timing across the hierarchy run by us, ``make clock-hierarchy`` and ``make flat-timing``)
    :header-rows: 1
    :widths: 14 12 22 13 13 13 13
 
@@ -24,37 +24,37 @@ Clocks
      - 1.0 GHz
      - core PLL
      - 6,575
-     - 426.5 ps
-     - 253.7 ps
-     - 57.2 / 35.1 ps
+     - 428.2 ps
+     - 254.9 ps
+     - 59.5 / 35.0 ps
    * - ``core_clk``, register files
      -
      -
      - 16
-     - 348.5 ps
-     - 206.6 ps
-     - 63.7 / 34.2 ps
+     - 350.1 ps
+     - 208.0 ps
+     - 64.5 / 35.0 ps
    * - ``fab_clk``
      - 500 MHz
      - chip clock generator, ``core_clk`` divided by two
      - 269
-     - 438.6 ps
-     - 251.7 ps
-     - 2.0 / 2.4 ps
+     - 436.9 ps
+     - 250.7 ps
+     - 2.1 / 2.4 ps
    * - ``lane_clk0`` to ``lane_clk7``
      - 830.08 MHz +/-100 ppm
      - clock recovery of each lane
      - 2,845 each
-     - 325.4 to 339.0 ps
-     - 191.6 to 197.9 ps
+     - 318.5 to 327.8 ps
+     - 187.9 to 192.8 ps
      - 9.9 / 9.3 ps
    * - ``scan_clk``, in shift
      - 100 MHz
      - tester
      - 29,604
-     - 725.3 ps
-     - 422.3 ps
-     - 144.1 / 83.0 ps
+     - 723.5 ps
+     - 420.8 ps
+     - 144.1 / 81.1 ps
 
 Insertion is the latest arrival at a register's clock pin from the block's pin, through the partitions where their registers lie. The core and lane insertions meet the specification's 600 ps and 350 ps, and their skews its 100 ps and 80 ps. The ``scan_clk`` row comes from the flat timing in shift, which has no limit on the tree.
 

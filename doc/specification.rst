@@ -416,7 +416,7 @@ Partitions route on M1 to M6. The top routes up to M7, and every third M7 track 
 Clock trees
 ===========
 
-.. list-table:: Trees through the hierarchy in functional mode (release run of 8b6ef95, ``make clock-hierarchy``)
+.. list-table:: Trees through the hierarchy in functional mode (layouts of the release run of 83848b5, ``make clock-hierarchy`` run by us)
    :header-rows: 1
    :widths: 18 30 18 34
 
@@ -425,23 +425,23 @@ Clock trees
      - Skew, SS and FF
      - Specification's limit, and the partition's share
    * - ``core_clk``
-     - 426.5 and 253.7 ps
-     - 57.2 and 35.1 ps
+     - 428.2 and 254.9 ps
+     - 59.5 and 35.0 ps
      - insertion under 600 ps, skew 100 ps. The partition's own core tree takes 132.5 ps at SS
    * - ``lane_clkI``
-     - 325.4 to 339.0 and 191.6 to 197.9 ps
+     - 318.5 to 327.8 and 187.9 to 192.8 ps
      - 9.9 and 9.3 ps
      - insertion under 350 ps, skew 80 ps. The partition's own lane tree takes 240.5 ps at SS
    * - ``fab_clk``
-     - 438.6 and 251.7 ps
-     - 2.0 and 2.4 ps
+     - 436.9 and 250.7 ps
+     - 2.1 and 2.4 ps
      - matched to the core tree at the fabric-facing core registers
 
 ``core_clk`` enters at the middle of the north edge. A balanced tree feeds the top's registers and the eight partition ``core_clk`` pins. The register file clock pins are taken off the tree before clock tree synthesis. Afterwards each file's two pins hang on a BUFx16f tap beside them, fed from the leaf of the nearest register that launches into the file or from up to three levels above it, at the level where the file's inputs meet hold at FF with the 10% macro derate. In the release run of 83848b5 every file took the tap three levels up. The files' clock arrives at 350.1 ps at SS and 208.0 ps at FF at the latest (flat timing run by us on that run's layouts), and their inputs meet hold by +13.5 ps at FF (own sessions on the sign-off's data, an estimate on the typical-only macro view).
 
 ``lane_clkI`` enters at partition I's south edge. ``fab_clk`` enters on the west edge beside the AHB pins. Its tree is short, so BUFx2 buffers at its root, on the functional side of the fabric mux, hold it back to the core tree's insertion, because the 2:1 paths are timed both ways. In the release run of 83848b5 the flow put in 13 of them, and after the tree the fabric registers were clocked 15.9 ps after the 84 core registers that face them at SS and 4.5 ps before them at FF.
 
-In shift, a partition's constraints take ``scan_clk`` at its ``scan_clk`` and ``core_clk`` pins at the same time. The ``core_clk`` pin hangs on the top's core tree behind the core mux, while the ``scan_clk`` pin is a leaf of the short ``scan_clk`` tree. Each partition's ``scan_clk`` pin therefore gets a chain of BUFx2 delay buffers until it leads the partition's ``core_clk`` pin by no more than 40 ps at FF, where hold binds. The paths from the core tree into the lane trees, a lane reset's removal among them, need that lead, and the paths back have the margin to give it. In the release run of 83848b5 the chains hold 3 to 8 buffers, 40 in all, and leave leads of 30.3 to 39.4 ps after the tree. After routing, our flat session on that run's layouts finds leads of 11.4 to 37.6 ps at FF, taking the middle of early and late arrival at each pin. The build without these buffers missed hold in flat timing on 1,062 ends inside the partitions, by up to 99 ps at SS.
+In shift, a partition's constraints take ``scan_clk`` at its ``scan_clk`` and ``core_clk`` pins at the same time. The ``core_clk`` pin hangs on the top's core tree behind the core mux, while the ``scan_clk`` pin is a leaf of the short ``scan_clk`` tree. Each partition's ``scan_clk`` pin therefore gets a chain of BUFx2 delay buffers until it leads the partition's ``core_clk`` pin by no more than 40 ps at FF, where hold binds. The paths from the core tree into the lane trees, a lane reset's removal among them, need that lead, and the paths back have the margin to give it. In the release run of 83848b5 the chains hold 3 to 8 buffers, 40 in all, and leave leads of 30.3 to 39.4 ps after the tree. After routing, flat timing on that run's layouts finds leads of 11.4 to 37.6 ps at FF, taking the middle of early and late arrival at each pin. The build without these buffers missed hold in flat timing on 1,062 ends inside the partitions, by up to 99 ps at SS.
 
 Clock gates are ICG cells behind the wrapper ``clock_gate``, on register groups with a clear enable (FIFO entries, bank write registers, port registers). Their test enable is ``scan_en``.
 
