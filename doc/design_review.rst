@@ -4,7 +4,7 @@ Pingo-DIL design review
 
 Before design work started, the plan of Pingo-DIL was reviewed against the requirements by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets of area, pins, timing, clocks and power. Only faults that could be shown with a failing case were kept. R1 to R11 come from the first review, S1 to S5 from a second review of the plan. A1 came from the routed top and led to a change of the architecture, the register files standing upright again; B1 to B6 come from a review of the changed plan. Each fix below is part of the specification.
 
-Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb.sv``). Results are those of the release run of 8b6ef95 unless a row says otherwise: ``make signoff`` from a clean checkout of commit 8b6ef95, which built both layouts, ran the sign-off on each level, then the project's own checks and the hand-off. The sign-off of each level ran all twelve runs of the bench on the final RTL (the partition's with the partitions inside the top) and passed them. Rows that give a figure of an earlier run name it. The release run of ee4efab stopped before the top's sign-off had finished, and the earlier release run signed off the top at commit 5077a94. The hold note and the records in ``runs/`` give the timing figures in full.
+Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb.sv``). Results are those of the release run of 83848b5 unless a row says otherwise: ``make signoff`` from a clean checkout of commit 83848b5, which built both layouts, ran the sign-off on each level, then the project's own checks and the hand-off. The sign-off of each level ran all twelve runs of the bench on the final RTL (the partition's with the partitions inside the top) and passed them. Rows that give a figure of an earlier run name it. The release run of 8b6ef95 built the same partition layout and an earlier top layout, the release run of ee4efab stopped before the top's sign-off had finished, and an earlier release run signed off the top at commit 5077a94. The hold note and the records in ``runs/`` give the timing figures in full.
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +49,7 @@ Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb
      - The top saw the partition through a timing view made from the functional constraints only, so in shift the chain hops into and out of a partition had no check.
      - medium
      - The lockup latches at the partition's scan pins sit inside the partition. Its views are written from one constraint file with ``lane_clk``, ``core_clk`` and ``scan_clk`` and the clock muxes live. Flat timing runs in both modes.
-     - the partition's views carry ``scan_clk`` arcs with the mux live, and ``make flat-timing`` times both levels flat in both modes at SS, TT and FF. On the build before the scan clock delay buffers it found 1,062 hold misses inside the partitions in shift, up to 99 ps at SS. At the release run of 8b6ef95, with each partition's ``scan_clk`` pin leading its ``core_clk`` pin by 12.5 to 37.4 ps at FF after routing, no end inside the partitions misses in either mode at any corner, and partition 7's lane input ``lane7_data[61]``, which missed by 1.1 ps at FF at the release run of ee4efab, meets. Open until the flat timing of a release passes. Its only failing end is a fabric chain's ``scan_out`` port (B2)
+     - the partition's views carry ``scan_clk`` arcs with the mux live, and ``make flat-timing`` times both levels flat in both modes at SS, TT and FF. On the build before the scan clock delay buffers it found 1,062 hold misses inside the partitions in shift, up to 99 ps at SS. At the release run of 83848b5, with each partition's ``scan_clk`` pin leading its ``core_clk`` pin by 11.4 to 37.6 ps at FF after routing, no end misses in either mode at any corner and ``make flat-timing`` passes, its least hold slack being +8.1 ps at FF in shift, on a lane input. Closed by that run. The release run of 8b6ef95 had failed on a fabric chain's ``scan_out`` port alone (B2), and that of ee4efab also on partition 7's lane input ``lane7_data[61]``, by 1.1 ps at FF
    * - R8
      - The crossbar cut at the die centre (1,024 wires and about 220 configuration and status wires) met about 1,600 usable horizontal tracks, because the macros block M1 to M4 over 33.6 um of the band. That filled 77% of the three layers and 113% of M4 and M6.
      - high
@@ -64,7 +64,7 @@ Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb
      - With partition chains of 280 flops, a chip chain with its share of its column's top flops (about 450/C for C chains) exceeded 300 for every C up to 22. Column 0 reached 326.
      - medium
      - Partition chains hold at most 250 flops and a chip chain at most 50 top flops. The other top flops go on chains of their own.
-     - the flow's chain reports and the floorplan and scan check (``make lane_partition-targets``, run by us on the placed partition of the release run of 83848b5): partition chains of at most 200 flops, chip chains of at most 39 top flops and one partition chain (238), pass. ``make scan-shift`` at the release run of 8b6ef95: all 16 partition chains and all 136 chains of the top, through the partitions, shift with no miss on the routed netlists (29,450 flops)
+     - the flow's chain reports and the floorplan and scan check (``make lane_partition-targets``, run by us on the placed partition of the release run of 83848b5): partition chains of at most 200 flops, chip chains of at most 39 top flops and one partition chain (238), pass. ``make scan-shift`` at the release run of 83848b5: all 16 partition chains and all 136 chains of the top, through the partitions, shift with no miss on the routed netlists (29,450 flops)
    * - R11
      - At 0.12 um2 a cell the partition could not hold the correlator, the FIFO and the flops (2,100 um2 alone) at 58% in 50 x 100 um. It would have reached 64 to 72%.
      - medium
@@ -104,12 +104,12 @@ Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb
      - The files' supply reaches the M7 straps only through the M6 rungs every 10.8 um, three of which cross a file. Worked per column, the top rung and the file's own M5 strap drop 15.3 to 17.6 mV against the top's share of 14 mV.
      - high
      - The top's grid was redesigned. M7 wires stand over every file on each three-track group that no strap takes, the file gets M5 straps every 1.35 um and M6 rungs every 5.4 um per net joined to them, and the chip's feed is taken as its M8 straps of each net every 10 um, which the integration notes require.
-     - the top's static IR drop in its sign-off at the release run of 8b6ef95, with 2.5 mW added to each register file and fed at the chip's M8 crossings: 1.38% on VDD (9.68 mV) and 1.63% on VSS (11.4 mV) against 2.0%, pass, both worst points at register file clock taps in the band. At the earlier release run the old grid had dropped 38.3% on VDD and 39.0% on VSS. The drop is an estimate, since the register files' power rests on their Liberty and the 2.5 mW added
+     - the top's static IR drop in its sign-off at the release run of 83848b5, with 2.5 mW added to each register file and fed at the chip's M8 crossings: 1.36% on VDD (9.52 mV) and 1.53% on VSS (10.7 mV) against 2.0%, pass, the VDD point at repair buffers in the gap between a bank's two register files and the VSS point at a register file clock tap in the band. At an earlier release run the old grid had dropped 38.3% on VDD and 39.0% on VSS. The drop is an estimate, since the register files' power rests on their Liberty and the 2.5 mW added
    * - B2
      - Flat, the top's two paths to a partition's ``scan_clk`` and ``core_clk`` pins share only the scan tree's root, so 5% OCV on each gives about 35 ps at SS that the partition's own hold repair never sees, and a partition path closed at +5 ps would miss by about 38 ps.
      - high
      - The chains stay, and flat timing judges the result.
-     - ``make flat-timing`` in shift at the release run of 8b6ef95: no end inside the partitions misses at any corner (see R7). The fabric chains' ``scan_out`` ports miss hold at ``scan_out[129]``, by 6.9 ps at TT and 19.0 ps at FF, and meet it at SS, because flat their budget counts from the mean ``scan_clk`` arrival over every register, most of them inside the partitions. The top's sign-off, whose mean counts only the top's registers, meets every ``scan_out`` port by +154.3 ps at SS and +62.9 ps at FF. The decoder outputs have no hold check in shift, because the tester does not strobe them while the chains shift. Open: ``make flat-timing`` fails at TT and FF
+     - ``make flat-timing`` in shift at the release run of 83848b5: no end misses at any corner, and the check passes (see R7). At the release run of 8b6ef95 the fabric chains' ``scan_out`` ports had missed hold at ``scan_out[129]``, by 6.9 ps at TT and 19.0 ps at FF, because flat their budget counts from the mean ``scan_clk`` arrival over every register, most of them inside the partitions, while the top's sign-off counts only the top's registers. The flow's repairs now hold the top's scan outputs 100 ps past the top's own reference, and at the release run of 83848b5 ``scan_out[129]`` meets hold flat by +274.4 ps at SS, +176.0 ps at TT and +107.4 ps at FF. The least flat margin of any ``scan_out`` port is +79.7 ps at FF, on ``scan_out[99]`` behind partition 6 (our flat sessions on the run's layouts), and the top's sign-off meets every ``scan_out`` port by +320.4 ps at SS and +159.8 ps at FF. The decoder outputs have no hold check in shift, because the tester does not strobe them while the chains shift. Closed by that run
    * - B3
      - The command counts a port's budget from the mean clock arrival at its registers and leaves blocks out of that mean, so at the top it counts the lane ports from the ``lane_clk`` ports, and every lane pin misses hold by about a partition's lane tree.
      - high
@@ -129,6 +129,6 @@ Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb
      - The plan's track count, M7 reservation and partition positions still come from the planning die of 536 x 179 um, not the built 521.856 x 174.96 um.
      - low
      - The specification and the integration notes give the built figures. The floorplan check reads the built positions.
-     - the layout-targets check on the top of the release run of 8b6ef95: outline 521.856 x 174.96 um (2.983), channels 11.52 um, partitions in one row 2.016 um above the south edge, pass. The specification and the integration notes give these built figures, the 8,154 M7 tracks with 2,718 reserved and the partition positions
+     - the layout-targets check on the top of the release run of 83848b5: outline 521.856 x 174.96 um (2.983), channels 11.52 um, partitions in one row 2.016 um above the south edge, pass. The specification and the integration notes give these built figures, the 8,154 M7 tracks with 2,718 reserved and the partition positions
 
 One case was noted without a finding. With the early SRAM clock tap, the hold margin at the macro inputs is almost nil at FF, so the tap is set and measured at FF with the 10% macro derate. At the release run of 83848b5 every file took the tap three levels above the leaf of its nearest launching register, and the inputs meet hold by +13.5 ps at FF (own sessions on the top's sign-off data). Hold repair left a single buffer among the 1,280 inputs, on a read enable (our count on the finished DEF). Both figures are estimates on the typical-only macro view.

@@ -4,12 +4,12 @@ Pingo-DIL integration notes
 
 Pingo-DIL comes to chip integration as one hard block, ``pingo_dil``, of 521.856 x 174.96 um in ASAP7. It stands between the eight lane equalizers on its south side and the four inner decoders on its north side, with its register interface on the west side towards the fabric. The chip carries four copies, each with its own marker pattern. Inside, eight copies of the hardened ``lane_partition`` stand along the south edge, and the top holds the 16 register files, the crossbar and the registers. The decoder ports have no back-pressure and the AHB-Lite slave has no wait states. The ports and the registers are specified in the interface document.
 
-The figures in these notes are those of the release run of 8b6ef95, ``make signoff`` from a clean checkout of commit 8b6ef95, unless a table or sentence names another run. Each table names its source. The block is not signed off (see What is not signed off).
+The figures in these notes are those of the release run of 83848b5, ``make signoff`` from a clean checkout of commit 83848b5, unless a table or sentence names another run. Each table names its source. The partition's layout, views and sign-off in that run are the same as in the release run of 8b6ef95, and the top's layout differs. The block is not signed off (see What is not signed off).
 
 Clocks
 ======
 
-.. list-table:: Clock pins and the insertion behind them (layouts of the release run of 83848b5, flat timing across the hierarchy run by us, ``make clock-hierarchy`` and ``make flat-timing``)
+.. list-table:: Clock pins and the insertion behind them (release run of 83848b5, flat timing across the hierarchy, ``make clock-hierarchy`` and ``make flat-timing``)
    :header-rows: 1
    :widths: 14 12 22 13 13 13 13
 
@@ -215,9 +215,9 @@ Supply
 
 The chip feeds VDD and VSS from above onto the block's M7 supply wires, which run north to south over the whole block and are its supply pins. Every wire is of the least width and stands on the first free track of a three-track group, so that the reserved tracks stay free. The straps are bundles of eight such wires, one on each of eight neighbouring groups, and repeat every 19.968 um: 26 VDD straps, the first wire of the first one centred on x = 10.000 um, and 25 VSS straps half way between them, the first from x = 19.984 um. Over each register file a further wire stands on every group that no strap takes, shared evenly between VDD and VSS with the strap wires that cross the file: 298 VDD and 278 VSS wires in all. Every one of these wires runs the die's full height, so they also cross the partitions and feed their M6 supply pins. The finished DEF of the release run of 83848b5 holds 506 full-height M7 wires of VDD and 478 of VSS, and a few short pieces that the grid adds in the west and east margins.
 
-The block's static drop limits (2.0% at the top, 1.0% in the partitions) count from the points where the chip's M8 straps cross these wires. The analysis takes the chip's M8 straps of each net every 10 um over the block, VDD from y = 10 um and VSS from y = 5 um, each joining every M7 wire of its net that it crosses. The chip must feed the block at least that densely. At the workload a register file draws about 8.05 mW (5.53 to 5.56 mW from its Liberty and the 2.5 mW that the specification adds), about 29 W/mm2 of its outline, and in the top drop study of the run records the same grid, fed by straps of both nets every 20 um, dropped 2.53% on VDD in the sign-off's analysis. ``signoff/pingo_dil.power.toml`` lists the feed points, ``make power-sources`` writes it from the finished layout, and the release run checks it against its own layout.
+The block's static drop limits (2.0% at the top, 1.0% in the partitions) count from the points where the chip's M8 straps cross these wires. The analysis takes the chip's M8 straps of each net every 10 um over the block, VDD from y = 10 um and VSS from y = 5 um, each joining every M7 wire of its net that it crosses. The chip must feed the block at least that densely. At the workload a register file draws about 8.05 mW (5.53 to 5.57 mW from its Liberty and the 2.5 mW that the specification adds), about 29 W/mm2 of its outline, and in the top drop study of the run records the same grid, fed by straps of both nets every 20 um, dropped 2.53% on VDD in the sign-off's analysis. ``signoff/pingo_dil.power.toml`` lists the feed points, ``make power-sources`` writes it from the finished layout, and the release run checks it against its own layout.
 
-.. list-table:: Feed points and currents assumed by the top's drop analysis (release run of 8b6ef95, the top's sign-off)
+.. list-table:: Feed points and currents assumed by the top's drop analysis (release run of 83848b5, the top's sign-off)
    :header-rows: 1
    :widths: 50 50
 
@@ -226,11 +226,11 @@ The block's static drop limits (2.0% at the top, 1.0% in the partitions) count f
    * - feed points
      - 8,631 on VDD and 8,177 on VSS
    * - power of the block
-     - 240.7 mW at 0.7 V on the workload at TT, with 2.5 mW added for each register file and 11.04 mW for each partition from its own sign-off
+     - 242.0 mW at 0.7 V on the workload at TT, with 2.5 mW added for each register file and 11.04 mW for each partition from its own sign-off
    * - current, each net
-     - 344 mA
+     - 346 mA
    * - drop found
-     - 9.68 mV on VDD (1.38%) and 11.4 mV on VSS (1.63%), both at register file clock taps in the band, against 2.0%
+     - 9.52 mV on VDD (1.36%) and 10.7 mV on VSS (1.53%), the VDD point at repair buffers in the gap between a bank's two register files and the VSS point at a register file clock tap in the band, against 2.0%
 
 The partition's own analysis is fed only where these M7 wires cross its M6 supply pins, in the pattern of the column that leaves the longest M6 run to a feed. Its sign-off in the same run found 0.695% on VDD and 0.572% on VSS against its 1.0%. The drops of both levels are estimates, because the register files' power rests on their Liberty and on the 2.5 mW that the specification adds.
 
@@ -265,16 +265,17 @@ Scan
      - 16
      - 3,191 flops, 30 DLLx1 lockup latches, one where a chain enters the lane tree and one at its tail
 
-The top holds 3,922 flops in chains and has no lockup latch, because every change of tree lies inside a partition. A full load takes 238 shifts, 2.38 us at 100 MHz. In the release run of 8b6ef95, ``make scan-shift`` flushed all 16 partition chains and all 136 chains of the top through the partitions, 29,450 flops, on the routed netlists with no miss. The flow's chain report of each level gives the chain map: which ``scan_in`` feeds which ``scan_out``, and each chain's length and flops. It is not among the hand-off views.
+The top holds 3,922 flops in chains and has no lockup latch, because every change of tree lies inside a partition. A full load takes 238 shifts, 2.38 us at 100 MHz. In the release run of 83848b5, ``make scan-shift`` flushed all 16 partition chains and all 136 chains of the top through the partitions, 29,450 flops, on the routed netlists with no miss. The flow's chain report of each level gives the chain map: which ``scan_in`` feeds which ``scan_out``, and each chain's length and flops. It is not among the hand-off views.
 
 What is not signed off
 ======================
 
-In the release run of 8b6ef95 the partition has SIGNOFF PASS. The top's sign-off ends OPEN: every check passes but slack, whose misses are all on the pending list. Of the project's own checks, the scan shift, the layout targets, the clock hierarchy and the four-state simulation pass, and flat timing fails. The block is therefore not signed off. What stands open:
+In the release run of 83848b5 the partition has SIGNOFF PASS. The top's sign-off ends OPEN: every check passes but slack, whose misses are all on the pending list. Of the project's own checks, the scan shift, the layout targets, flat timing, the clock hierarchy and the four-state simulation pass. The block is therefore not signed off. What stands open:
 
-* The top's sign-off reports hold misses on all 1,032 lane pins, -147.3 ps at SS, -115.0 ps at TT and -103.9 ps at FF in func, and up to -35.4 ps at SS on 72 to 104 of them in shift. They are the only hold misses at the top, and they are listed as a limit of the command (the budget counts from the lane clock pins). Flat timing meets them (see The lane clocks and the lane data). Setup is met at every corner, by +63.2 ps at SS at worst. The crossbar paths, which missed setup at SS by up to 31.3 ps in the top's sign-off at commit 5077a94, meet it by +146.4 ps on the sign-off's data and by +136.7 ps flat (own sessions).
-* Flat timing in shift (``make flat-timing``) misses hold at one fabric chain's ``scan_out`` port, ``scan_out[129]``, by 6.9 ps at TT and 19.0 ps at FF. Its budget counts flat from the mean ``scan_clk`` arrival over every register of the block, most of which sit behind the lane trees. The top's own sign-off meets every ``scan_out`` port, by +62.9 ps at FF at worst. No other end misses flat in either mode at any corner.
+* The top's sign-off reports hold misses on all 1,032 lane pins, -144.9 ps at SS, -112.5 ps at TT and -100.0 ps at FF in func, and up to -26.0 ps at SS on 38 to 79 of them in shift. They are the only hold misses at the top, and they are listed as a limit of the command (the budget counts from the lane clock pins). Flat timing meets them (see The lane clocks and the lane data). Setup is met at every corner, by +29.6 ps at SS at worst, on the crossbar. The crossbar paths, which missed setup at SS by up to 31.3 ps in the top's sign-off at commit 5077a94, meet it by +29.6 ps on the sign-off's data and by +16.4 ps flat (own sessions), against +146.4 and +136.7 ps in the release run of 8b6ef95. The specification's timing budgets give the cause.
 * The hand-off LEF obstructs all of M7 and so does not show the reserved tracks (see Routing layers and the M7 reservation).
+
+Flat timing (``make flat-timing``) passes in both modes at every corner. The fabric chain's ``scan_out[129]``, which missed flat shift hold by 19.0 ps at FF and 6.9 ps at TT in the release run of 8b6ef95, meets it by +107.4 ps at FF and +176.0 ps at TT, because the flow now holds the scan outputs 100 ps past the top's own ``scan_clk`` reference. The least flat hold slack in shift is +8.1 ps at FF, on a lane input.
 
 The static drop of both levels passes (see Supply), and so do the top's DRC and LVS on the run's own GDS. DRC ran the kit's deck on 191 of the top's 954 windows and judges no rule that stock blocks break too. LVS traces the metal to the cells' pins, since the kit has no LVS deck, and takes the register files as their LEF pins and the partitions as traced to their pins.
 
@@ -283,7 +284,7 @@ Not run at all: timing of the capture pulse as a mode of its own, and any timing
 Hand-off views
 ==============
 
-``make handoff`` copies or writes the views of both levels into ``build/handoff/lane_partition`` and ``build/handoff/pingo_dil``. It takes them from the same build as the sign-off, so a release run hands off the databases that its sign-off judged. The release run of 8b6ef95 wrote all 22 files below, 11 for each level.
+``make handoff`` copies or writes the views of both levels into ``build/handoff/lane_partition`` and ``build/handoff/pingo_dil``. It takes them from the same build as the sign-off, so a release run hands off the databases that its sign-off judged. The release run of 83848b5 wrote all 22 files below, 11 for each level.
 
 .. list-table::
    :header-rows: 1

@@ -416,7 +416,7 @@ Partitions route on M1 to M6. The top routes up to M7, and every third M7 track 
 Clock trees
 ===========
 
-.. list-table:: Trees through the hierarchy in functional mode (layouts of the release run of 83848b5, ``make clock-hierarchy`` run by us)
+.. list-table:: Trees through the hierarchy in functional mode (release run of 83848b5, ``make clock-hierarchy``)
    :header-rows: 1
    :widths: 18 30 18 34
 
@@ -437,11 +437,11 @@ Clock trees
      - 2.1 and 2.4 ps
      - matched to the core tree at the fabric-facing core registers
 
-``core_clk`` enters at the middle of the north edge. A balanced tree feeds the top's registers and the eight partition ``core_clk`` pins. The register file clock pins are taken off the tree before clock tree synthesis. Afterwards each file's two pins hang on a BUFx16f tap beside them, fed from the leaf of the nearest register that launches into the file or from up to three levels above it, at the level where the file's inputs meet hold at FF with the 10% macro derate. In the release run of 83848b5 every file took the tap three levels up. The files' clock arrives at 350.1 ps at SS and 208.0 ps at FF at the latest (flat timing run by us on that run's layouts), and their inputs meet hold by +13.5 ps at FF (own sessions on the sign-off's data, an estimate on the typical-only macro view).
+``core_clk`` enters at the middle of the north edge. A balanced tree feeds the top's registers and the eight partition ``core_clk`` pins. The register file clock pins are taken off the tree before clock tree synthesis. Afterwards each file's two pins hang on a BUFx16f tap beside them, fed from the leaf of the nearest register that launches into the file or from up to three levels above it, at the level where the file's inputs meet hold at FF with the 10% macro derate. In the release run of 83848b5 every file took the tap three levels up. The files' clock arrives at 350.1 ps at SS and 208.0 ps at FF at the latest (flat timing), and their inputs meet hold by +13.5 ps at FF (own sessions on the sign-off's data, an estimate on the typical-only macro view).
 
 ``lane_clkI`` enters at partition I's south edge. ``fab_clk`` enters on the west edge beside the AHB pins. Its tree is short, so BUFx2 buffers at its root, on the functional side of the fabric mux, hold it back to the core tree's insertion, because the 2:1 paths are timed both ways. In the release run of 83848b5 the flow put in 13 of them, and after the tree the fabric registers were clocked 15.9 ps after the 84 core registers that face them at SS and 4.5 ps before them at FF.
 
-In shift, a partition's constraints take ``scan_clk`` at its ``scan_clk`` and ``core_clk`` pins at the same time. The ``core_clk`` pin hangs on the top's core tree behind the core mux, while the ``scan_clk`` pin is a leaf of the short ``scan_clk`` tree. Each partition's ``scan_clk`` pin therefore gets a chain of BUFx2 delay buffers until it leads the partition's ``core_clk`` pin by no more than 40 ps at FF, where hold binds. The paths from the core tree into the lane trees, a lane reset's removal among them, need that lead, and the paths back have the margin to give it. In the release run of 83848b5 the chains hold 3 to 8 buffers, 40 in all, and leave leads of 30.3 to 39.4 ps after the tree. After routing, flat timing on that run's layouts finds leads of 11.4 to 37.6 ps at FF, taking the middle of early and late arrival at each pin. The build without these buffers missed hold in flat timing on 1,062 ends inside the partitions, by up to 99 ps at SS.
+In shift, a partition's constraints take ``scan_clk`` at its ``scan_clk`` and ``core_clk`` pins at the same time. The ``core_clk`` pin hangs on the top's core tree behind the core mux, while the ``scan_clk`` pin is a leaf of the short ``scan_clk`` tree. Each partition's ``scan_clk`` pin therefore gets a chain of BUFx2 delay buffers until it leads the partition's ``core_clk`` pin by no more than 40 ps at FF, where hold binds. The paths from the core tree into the lane trees, a lane reset's removal among them, need that lead, and the paths back have the margin to give it. In the release run of 83848b5 the chains hold 3 to 8 buffers, 40 in all, and leave leads of 30.3 to 39.4 ps after the tree. After routing, flat timing finds leads of 11.4 to 37.6 ps at FF, taking the middle of early and late arrival at each pin. The build without these buffers missed hold in flat timing on 1,062 ends inside the partitions, by up to 99 ps at SS.
 
 Clock gates are ICG cells behind the wrapper ``clock_gate``, on register groups with a clear enable (FIFO entries, bank write registers, port registers). Their test enable is ``scan_en``.
 
@@ -478,7 +478,7 @@ The chip feeds the block from above. Its M8 straps run east to west and join eve
 
 The partition's analysis places its sources only where the top's M7 wires cross its M6 straps, and keeps the 1.0% limit. The partition pitch of 65.088 um is not a multiple of the straps' 19.968 um, so the wires cross each column at a different offset. The one hardened partition is analysed with the sources of the column that leaves the longest M6 run to a feed: partition 2 for VDD (54 wires, a run of at most 10.192 um along an M6 pin to its nearest feed, 988 feed points) and partition 0 for VSS (50 wires, 10.384 um, 1,000 feed points).
 
-.. list-table:: Static drop of the release run of 8b6ef95 (sign-off's drop analysis)
+.. list-table:: Static drop of the release run of 83848b5 (sign-off's drop analysis)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -490,12 +490,12 @@ The partition's analysis places its sources only where the top's M7 wires cross 
      - 8,631 and 8,177
    * - power at the workload
      - 11.04 mW a partition
-     - 240.7 mW, 344 mA on each net
+     - 242.0 mW, 346 mA on each net
    * - worst drop, VDD and VSS
      - 0.695% (4.86 mV) and 0.572% (4.01 mV), limit 1.0%
-     - 1.38% (9.68 mV) and 1.63% (11.4 mV), limit 2.0%
+     - 1.36% (9.52 mV) and 1.53% (10.7 mV), limit 2.0%
 
-Both worst points of the top lie at register file clock taps in the band. The average drop is 1.55 mV on VDD and 1.34 mV on VSS. Power is that of the workload at TT, with 2.5 mW added to each register file and each partition counted at its own sign-off's 11.04 mW. Because the register files' power rests on their Liberty and on that addition, both levels' drops are estimates.
+The worst VDD point of the top lies at repair buffers in the gap between bank 1's two register files, near their lower ends, and the worst VSS point at a register file clock tap in the band. The average drop is 1.62 mV on VDD and 1.41 mV on VSS. Power is that of the workload at TT, with 2.5 mW added to each register file and each partition counted at its own sign-off's 11.04 mW. Because the register files' power rests on their Liberty and on that addition, both levels' drops are estimates.
 
 Timing and area budgets
 =======================
