@@ -4,12 +4,12 @@ Pingo-DIL integration notes
 
 Pingo-DIL comes to chip integration as one hard block, ``pingo_dil``, of 521.856 x 174.96 um in ASAP7. It stands between the eight lane equalizers on its south side and the four inner decoders on its north side, with its register interface on the west side towards the fabric. The chip carries four copies, each with its own marker pattern. Inside, eight copies of the hardened ``lane_partition`` stand along the south edge, and the top holds the 16 register files, the crossbar and the registers. The decoder ports have no back-pressure and the AHB-Lite slave has no wait states. The ports and the registers are specified in the interface document.
 
-The figures in these notes are those of the release run of 8b6ef95, ``make signoff`` from a clean checkout of commit 8b6ef95, unless a table or sentence names another run. Each table names its source. The block is not signed off (see What is not signed off).
+The figures in these notes are those of the release run of 83848b5, ``make signoff`` from a clean checkout of commit 83848b5, unless a table or sentence names another run. Each table names its source. The partition's layout, views and sign-off in that run are the same as in the release run of 8b6ef95, and the top's layout differs. The block is not signed off (see What is not signed off).
 
 Clocks
 ======
 
-.. list-table:: Clock pins and the insertion behind them (release run of 8b6ef95, flat timing across the hierarchy, ``make clock-hierarchy`` and ``make flat-timing``)
+.. list-table:: Clock pins and the insertion behind them (release run of 83848b5, flat timing across the hierarchy, ``make clock-hierarchy`` and ``make flat-timing``)
    :header-rows: 1
    :widths: 14 12 22 13 13 13 13
 
@@ -24,37 +24,37 @@ Clocks
      - 1.0 GHz
      - core PLL
      - 6,575
-     - 426.5 ps
-     - 253.7 ps
-     - 57.2 / 35.1 ps
+     - 428.2 ps
+     - 254.9 ps
+     - 59.5 / 35.0 ps
    * - ``core_clk``, register files
      -
      -
      - 16
-     - 348.5 ps
-     - 206.6 ps
-     - 63.7 / 34.2 ps
+     - 350.1 ps
+     - 208.0 ps
+     - 64.5 / 35.0 ps
    * - ``fab_clk``
      - 500 MHz
      - chip clock generator, ``core_clk`` divided by two
      - 269
-     - 438.6 ps
-     - 251.7 ps
-     - 2.0 / 2.4 ps
+     - 436.9 ps
+     - 250.7 ps
+     - 2.1 / 2.4 ps
    * - ``lane_clk0`` to ``lane_clk7``
      - 830.08 MHz +/-100 ppm
      - clock recovery of each lane
      - 2,845 each
-     - 325.4 to 339.0 ps
-     - 191.6 to 197.9 ps
+     - 318.5 to 327.8 ps
+     - 187.9 to 192.8 ps
      - 9.9 / 9.3 ps
    * - ``scan_clk``, in shift
      - 100 MHz
      - tester
      - 29,604
-     - 725.3 ps
-     - 422.3 ps
-     - 144.1 / 83.0 ps
+     - 723.5 ps
+     - 420.8 ps
+     - 144.1 / 81.1 ps
 
 Insertion is the latest arrival at a register's clock pin from the block's pin, through the partitions where their registers lie. The core and lane insertions meet the specification's 600 ps and 350 ps, and their skews its 100 ps and 80 ps. The ``scan_clk`` row comes from the flat timing in shift, which has no limit on the tree.
 
@@ -63,7 +63,7 @@ Insertion is the latest arrival at a register's clock pin from the block's pin, 
 
 The block times the paths between ``core_clk`` and ``fab_clk`` both ways as one synchronous pair, with the rising edges of the two aligned at our pins. Inside, 13 delay buffers at the fabric root match the fabric tree to the core tree at the registers that face each other. The chip clock generator must deliver the rising edge of ``fab_clk`` at our pin within this window around the rising edge of ``core_clk``:
 
-.. list-table:: Allowed offset of ``fab_clk`` against ``core_clk`` at the pins (release run of 8b6ef95, own timing sessions on the top's sign-off data)
+.. list-table:: Allowed offset of ``fab_clk`` against ``core_clk`` at the pins (release run of 83848b5, own timing sessions on the top's sign-off data)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -72,31 +72,31 @@ The block times the paths between ``core_clk`` and ``fab_clk`` both ways as one 
      - ``fab_clk`` late by at most
      - Bound by
    * - SS
-     - 185.8 ps
-     - 23.6 ps
+     - 179.8 ps
+     - 28.9 ps
      - hold, both ways
    * - TT
-     - 113.7 ps
-     - 14.9 ps
+     - 108.3 ps
+     - 20.4 ps
      - hold, both ways
    * - FF
-     - 70.9 ps
-     - 9.4 ps
+     - 65.1 ps
+     - 14.7 ps
      - hold, both ways
 
-An early ``fab_clk`` takes from the hold slack of the paths from the register file into 39 core registers, a late one from that of the paths from the core into 104 fabric registers. The same shift takes from the setup slack of the opposite direction, which leaves 235.1 ps (core to fabric) and 357.6 ps (fabric to core) at SS. Hold therefore binds at every corner, and the window is 70.9 ps early to 9.4 ps late. The divider's own clock-to-output must be balanced on the ``core_clk`` side. These figures keep the sign-off's uncertainty on the 2:1 paths, 10 ps for hold and 60 ps for setup.
+An early ``fab_clk`` takes from the hold slack of the paths from the register file into 39 core registers, a late one from that of the paths from the core into 104 fabric registers. The same shift takes from the setup slack of the opposite direction, which leaves 234.6 ps (core to fabric) and 370.5 ps (fabric to core) at SS. Hold therefore binds at every corner, and the window is 65.1 ps early to 14.7 ps late. The divider's own clock-to-output must be balanced on the ``core_clk`` side. These figures keep the sign-off's uncertainty on the 2:1 paths, 10 ps for hold and 60 ps for setup.
 
 The lane clocks and the lane data
 ---------------------------------
 
-The lane ports' budget counts from the mean clock arrival at the lane registers, all of which sit inside the partitions. For ``lane_clk2`` that mean lies 295.8 ps after the edge at our pin at SS and 173.0 ps at FF, midway between early and late arrival as the budget counts (our flat session with the flat timing script on the layouts of the release run of 8b6ef95). The other lanes lie within 12.4 ps of it. The equalizer's data may therefore change no earlier than the mean arrival at our lane registers, and its launch clock must be matched to our lane insertion. Counted from the edge at our pin instead, hold at the lane pins misses by up to 147.3 ps at SS and 103.9 ps at FF, as the top's own sign-off of the release run of 8b6ef95 reports. The lane-pin record in ``runs/`` works one pin through at the release run of ee4efab.
+The lane ports' budget counts from the mean clock arrival at the lane registers, all of which sit inside the partitions. For ``lane_clk2`` that mean lies 296.7 ps after the edge at our pin at SS and 173.6 ps at FF, midway between early and late arrival as the budget counts (our flat session with the flat timing script on the layouts of the release run of 83848b5). The other lanes lie within 8.1 ps of it. The equalizer's data may therefore change no earlier than the mean arrival at our lane registers, and its launch clock must be matched to our lane insertion. Counted from the edge at our pin instead, hold at the lane pins misses by up to 144.9 ps at SS and 100.0 ps at FF, as the top's own sign-off of the release run of 83848b5 reports. The lane-pin record in ``runs/`` works one pin through at the release run of 8b6ef95.
 
 A lane clock may stop. The block then reports the lane's clock as absent in CLOCK_STATUS, holds the lane in reset and stops delivering rows until the clock is back and the lanes have realigned. The block takes the lane clocks as asynchronous to each other and to the core clock. The deskew assumes that all eight lanes come from one transmitter and carry the same symbol rate on average. A lasting rate difference between lanes ends in repeated deskew errors.
 
 Port budgets
 ============
 
-.. list-table:: Port budgets as met (release run of 8b6ef95; own timing sessions on the top's sign-off data unless named)
+.. list-table:: Port budgets as met (release run of 83848b5; own timing sessions on the top's sign-off data unless named)
    :header-rows: 1
    :widths: 24 12 18 23 23
 
@@ -108,35 +108,35 @@ Port budgets
    * - ``laneI_valid``, ``laneI_data``
      - ``lane_clkI``
      - input 540 / 0 ps
-     - +496.5 ps against the partition's views (estimate)
-     - +59.2 ps (FF), flat, see below
+     - +481.2 ps against the partition's views (estimate)
+     - +61.4 ps (FF), flat, see below
    * - ``decP_valid``, ``decP_data``
      - ``core_clk``
      - output 500 / 0 ps
-     - +154.1 ps
-     - +43.2 ps (FF)
+     - +158.6 ps
+     - +42.3 ps (FF)
    * - AHB inputs and ``fab_rst_n``
      - ``fab_clk``
      - input 1,100 / 0 ps
-     - +114.5 ps
-     - +16.2 ps (FF)
+     - +133.8 ps
+     - +18.7 ps (FF)
    * - AHB outputs
      - ``fab_clk``
      - output 1,100 / 0 ps
-     - +435.9 ps
-     - +107.2 ps (FF)
+     - +304.6 ps
+     - +104.3 ps (FF)
    * - ``core_rst_n``, ``laneI_rst_n``
      - none
      - at most 1,000 ps to the synchronizers
-     - +567.2 ps (``core_rst_n`` to the partitions' pins)
+     - +502.7 ps (``core_rst_n`` to the partitions' pins)
      - not timed
    * - ``scan_in``, ``scan_out``, in shift
      - ``scan_clk``
      - 2,500 / 0 ps
-     - +1,973.0 ps (estimate, partition views)
-     - +14.0 ps (FF)
+     - +1,973.2 ps (estimate, partition views)
+     - +13.3 ps (FF)
 
-Every delay counts from the mean clock arrival at the registers behind the port, the minimum delays being 0. The worst corner for hold is FF on every port. At the top, the lane ports' registers lie inside the partitions, where the top's sign-off cannot see them, so their figures there rest on the partition's views. The lane pins' hold comes from flat timing with the ingress registers in view (worst of the 1,032 pins +128.0 ps at SS and +59.2 ps at FF, in our flat session with the flat timing script on the layouts of the release run), and the top's sign-off lists them as missed (see What is not signed off).
+Every delay counts from the mean clock arrival at the registers behind the port, the minimum delays being 0. The worst corner for hold is FF on every port. At the top, the lane ports' registers lie inside the partitions, where the top's sign-off cannot see them, so their figures there rest on the partition's views. The lane pins' hold comes from flat timing with the ingress registers in view (worst of the 1,032 pins +129.9 ps at SS and +61.4 ps at FF, in our flat session with the flat timing script on the layouts of the release run), and the top's sign-off lists them as missed (see What is not signed off).
 
 Resets and sequencing
 =====================
@@ -159,7 +159,7 @@ DESKEW_ERROR and the lock-loss counts in LANE_STATUS show whether and how often 
 Pins
 ====
 
-.. list-table:: Pins by edge (release run of 8b6ef95, the top's finished DEF; x from the block's west edge, y from its south edge)
+.. list-table:: Pins by edge (release run of 83848b5, the top's finished DEF; x from the block's west edge, y from its south edge)
    :header-rows: 1
    :widths: 10 44 34 12
 
@@ -199,25 +199,25 @@ Pins
 Floorplan
 =========
 
-In the finished DEF of the release run of 8b6ef95 the eight partitions, each 53.568 x 108.0 um, stand in a row 2.016 um above the south edge. Partition I spans x = 6.336 + 65.088 I to 59.904 + 65.088 I um, so the channels between them are 11.52 um and the margins at the west and east edges 6.336 um. The band above them, 64.94 um high, holds the top's logic and its 16 register files. The two register files of a bank stand upright two rows above their partition's north edge, the low half of the word on the west with its pins facing east and the high half on the east with its pins facing west. Their pin edges face each other across a 20 um gap that holds the bank's registers.
+In the finished DEF of the release run of 83848b5 the eight partitions, each 53.568 x 108.0 um, stand in a row 2.016 um above the south edge. Partition I spans x = 6.336 + 65.088 I to 59.904 + 65.088 I um, so the channels between them are 11.52 um and the margins at the west and east edges 6.336 um. The band above them, 64.94 um high, holds the top's logic and its 16 register files. The two register files of a bank stand upright two rows above their partition's north edge, the low half of the word on the west with its pins facing east and the high half on the east with its pins facing west. Their pin edges face each other across a 20 um gap that holds the bank's registers.
 
-The layout holds 201,048 placed standard cells without fillers, decaps and taps: 22,029 in each partition and 24,816 at the top. That is 4.3% under the 210,000 of the plan. The partition lies 8.2% under its planned 24,000 and the top 37.9% over its planned 18,000, so the specification now plans them at 22,000 and 25,000.
+The layout holds 204,649 placed standard cells without fillers, decaps and taps: 22,029 in each partition and 28,417 at the top. That is 2.5% under the 210,000 of the plan. The partition lies 8.2% under its planned 24,000 and the top 57.9% over its planned 18,000. The specification has planned them at 22,000 and 25,000 since the release run of 8b6ef95, whose top held 24,816 cells. The top of this run lies 13.7% over its 25,000, because the flow's repair on extracted wires, which three shorts in the route had skipped at 8b6ef95, added 3,235 buffers.
 
 Routing layers and the M7 reservation
 =====================================
 
-The block routes on M1 to M7 and uses no layer above M7, and the partitions use no layer above M6. M7 has 8,154 vertical tracks over the block, 64 nm apart from x = 0.016 um. Every third of them, from x = 0.144 um on at a pitch of 0.192 um, 2,718 tracks in all, is left free for the chip's DSP-to-host buses over the block's whole height. In the finished DEF of the release run of 8b6ef95 each of them carries a routing blockage, and no signal or supply wire of ours touches one.
+The block routes on M1 to M7 and uses no layer above M7, and the partitions use no layer above M6. M7 has 8,154 vertical tracks over the block, 64 nm apart from x = 0.016 um. Every third of them, from x = 0.144 um on at a pitch of 0.192 um, 2,718 tracks in all, is left free for the chip's DSP-to-host buses over the block's whole height. In the finished DEF of the release run of 83848b5 each of them carries a routing blockage, and no signal or supply wire of ours touches one.
 
 The hand-off LEF does not show this reservation. Its abstract obstructs every layer that the block uses over the whole outline, M7 included, so a chip router that reads it will not route across the block on M7 at all. Until the LEF is written with the reserved tracks cut out of its M7 obstruction, the chip must take the free tracks from this section or from the block's DEF.
 
 Supply
 ======
 
-The chip feeds VDD and VSS from above onto the block's M7 supply wires, which run north to south over the whole block and are its supply pins. Every wire is of the least width and stands on the first free track of a three-track group, so that the reserved tracks stay free. The straps are bundles of eight such wires, one on each of eight neighbouring groups, and repeat every 19.968 um: 26 VDD straps, the first wire of the first one centred on x = 10.000 um, and 25 VSS straps half way between them, the first from x = 19.984 um. Over each register file a further wire stands on every group that no strap takes, shared evenly between VDD and VSS with the strap wires that cross the file: 298 VDD and 278 VSS wires in all. Every one of these wires runs the die's full height, so they also cross the partitions and feed their M6 supply pins. The finished DEF of the release run of 8b6ef95 holds 506 full-height M7 wires of VDD and 478 of VSS, and a few short pieces that the grid adds in the west and east margins.
+The chip feeds VDD and VSS from above onto the block's M7 supply wires, which run north to south over the whole block and are its supply pins. Every wire is of the least width and stands on the first free track of a three-track group, so that the reserved tracks stay free. The straps are bundles of eight such wires, one on each of eight neighbouring groups, and repeat every 19.968 um: 26 VDD straps, the first wire of the first one centred on x = 10.000 um, and 25 VSS straps half way between them, the first from x = 19.984 um. Over each register file a further wire stands on every group that no strap takes, shared evenly between VDD and VSS with the strap wires that cross the file: 298 VDD and 278 VSS wires in all. Every one of these wires runs the die's full height, so they also cross the partitions and feed their M6 supply pins. The finished DEF of the release run of 83848b5 holds 506 full-height M7 wires of VDD and 478 of VSS, and a few short pieces that the grid adds in the west and east margins.
 
-The block's static drop limits (2.0% at the top, 1.0% in the partitions) count from the points where the chip's M8 straps cross these wires. The analysis takes the chip's M8 straps of each net every 10 um over the block, VDD from y = 10 um and VSS from y = 5 um, each joining every M7 wire of its net that it crosses. The chip must feed the block at least that densely. At the workload a register file draws about 8.05 mW (5.53 to 5.56 mW from its Liberty and the 2.5 mW that the specification adds), about 29 W/mm2 of its outline, and in the top drop study of the run records the same grid, fed by straps of both nets every 20 um, dropped 2.53% on VDD in the sign-off's analysis. ``signoff/pingo_dil.power.toml`` lists the feed points, ``make power-sources`` writes it from the finished layout, and the release run checks it against its own layout.
+The block's static drop limits (2.0% at the top, 1.0% in the partitions) count from the points where the chip's M8 straps cross these wires. The analysis takes the chip's M8 straps of each net every 10 um over the block, VDD from y = 10 um and VSS from y = 5 um, each joining every M7 wire of its net that it crosses. The chip must feed the block at least that densely. At the workload a register file draws about 8.05 mW (5.53 to 5.57 mW from its Liberty and the 2.5 mW that the specification adds), about 29 W/mm2 of its outline, and in the top drop study of the run records the same grid, fed by straps of both nets every 20 um, dropped 2.53% on VDD in the sign-off's analysis. ``signoff/pingo_dil.power.toml`` lists the feed points, ``make power-sources`` writes it from the finished layout, and the release run checks it against its own layout.
 
-.. list-table:: Feed points and currents assumed by the top's drop analysis (release run of 8b6ef95, the top's sign-off)
+.. list-table:: Feed points and currents assumed by the top's drop analysis (release run of 83848b5, the top's sign-off)
    :header-rows: 1
    :widths: 50 50
 
@@ -226,11 +226,11 @@ The block's static drop limits (2.0% at the top, 1.0% in the partitions) count f
    * - feed points
      - 8,631 on VDD and 8,177 on VSS
    * - power of the block
-     - 240.7 mW at 0.7 V on the workload at TT, with 2.5 mW added for each register file and 11.04 mW for each partition from its own sign-off
+     - 242.0 mW at 0.7 V on the workload at TT, with 2.5 mW added for each register file and 11.04 mW for each partition from its own sign-off
    * - current, each net
-     - 344 mA
+     - 346 mA
    * - drop found
-     - 9.68 mV on VDD (1.38%) and 11.4 mV on VSS (1.63%), both at register file clock taps in the band, against 2.0%
+     - 9.52 mV on VDD (1.36%) and 10.7 mV on VSS (1.53%), the VDD point at repair buffers in the gap between a bank's two register files and the VSS point at a register file clock tap in the band, against 2.0%
 
 The partition's own analysis is fed only where these M7 wires cross its M6 supply pins, in the pattern of the column that leaves the longest M6 run to a feed. Its sign-off in the same run found 0.695% on VDD and 0.572% on VSS against its 1.0%. The drops of both levels are estimates, because the register files' power rests on their Liberty and on the 2.5 mW that the specification adds.
 
@@ -248,7 +248,7 @@ Scan
 * In shift, ``scan_en`` is 1 and ``scan_clk`` runs at up to 100 MHz, while the functional inputs are held. ``scan_en`` also opens every clock gate.
 * A capture is a ``scan_clk`` pulse with ``scan_en`` low. It is timed only through the D-pin checks of the shift mode, at the shift clock's period.
 
-.. list-table:: Scan chains (release run of 8b6ef95, the flow's chain reports)
+.. list-table:: Scan chains (release run of 83848b5, the flow's chain reports)
    :header-rows: 1
    :widths: 30 14 56
 
@@ -265,16 +265,17 @@ Scan
      - 16
      - 3,191 flops, 30 DLLx1 lockup latches, one where a chain enters the lane tree and one at its tail
 
-The top holds 3,922 flops in chains and has no lockup latch, because every change of tree lies inside a partition. A full load takes 238 shifts, 2.38 us at 100 MHz. In the release run of 8b6ef95, ``make scan-shift`` flushed all 16 partition chains and all 136 chains of the top through the partitions, 29,450 flops, on the routed netlists with no miss. The flow's chain report of each level gives the chain map: which ``scan_in`` feeds which ``scan_out``, and each chain's length and flops. It is not among the hand-off views.
+The top holds 3,922 flops in chains and has no lockup latch, because every change of tree lies inside a partition. A full load takes 238 shifts, 2.38 us at 100 MHz. In the release run of 83848b5, ``make scan-shift`` flushed all 16 partition chains and all 136 chains of the top through the partitions, 29,450 flops, on the routed netlists with no miss. The flow's chain report of each level gives the chain map: which ``scan_in`` feeds which ``scan_out``, and each chain's length and flops. It is not among the hand-off views.
 
 What is not signed off
 ======================
 
-In the release run of 8b6ef95 the partition has SIGNOFF PASS. The top's sign-off ends OPEN: every check passes but slack, whose misses are all on the pending list. Of the project's own checks, the scan shift, the layout targets, the clock hierarchy and the four-state simulation pass, and flat timing fails. The block is therefore not signed off. What stands open:
+In the release run of 83848b5 the partition has SIGNOFF PASS. The top's sign-off ends OPEN: every check passes but slack, whose misses are all on the pending list. Of the project's own checks, the scan shift, the layout targets, flat timing, the clock hierarchy and the four-state simulation pass. The block is therefore not signed off. What stands open:
 
-* The top's sign-off reports hold misses on all 1,032 lane pins, -147.3 ps at SS, -115.0 ps at TT and -103.9 ps at FF in func, and up to -35.4 ps at SS on 72 to 104 of them in shift. They are the only hold misses at the top, and they are listed as a limit of the command (the budget counts from the lane clock pins). Flat timing meets them (see The lane clocks and the lane data). Setup is met at every corner, by +63.2 ps at SS at worst. The crossbar paths, which missed setup at SS by up to 31.3 ps in the top's sign-off at commit 5077a94, meet it by +146.4 ps on the sign-off's data and by +136.7 ps flat (own sessions).
-* Flat timing in shift (``make flat-timing``) misses hold at one fabric chain's ``scan_out`` port, ``scan_out[129]``, by 6.9 ps at TT and 19.0 ps at FF. Its budget counts flat from the mean ``scan_clk`` arrival over every register of the block, most of which sit behind the lane trees. The top's own sign-off meets every ``scan_out`` port, by +62.9 ps at FF at worst. No other end misses flat in either mode at any corner.
+* The top's sign-off reports hold misses on all 1,032 lane pins, -144.9 ps at SS, -112.5 ps at TT and -100.0 ps at FF in func, and up to -26.0 ps at SS on 38 to 79 of them in shift. They are the only hold misses at the top, and they are listed as a limit of the command (the budget counts from the lane clock pins). Flat timing meets them (see The lane clocks and the lane data). Setup is met at every corner, by +29.6 ps at SS at worst, on the crossbar. The crossbar paths, which missed setup at SS by up to 31.3 ps in the top's sign-off at commit 5077a94, meet it by +29.6 ps on the sign-off's data and by +16.4 ps flat (own sessions), against +146.4 and +136.7 ps in the release run of 8b6ef95. The specification's timing budgets give the cause.
 * The hand-off LEF obstructs all of M7 and so does not show the reserved tracks (see Routing layers and the M7 reservation).
+
+Flat timing (``make flat-timing``) passes in both modes at every corner. The fabric chain's ``scan_out[129]``, which missed flat shift hold by 19.0 ps at FF and 6.9 ps at TT in the release run of 8b6ef95, meets it by +107.4 ps at FF and +176.0 ps at TT, because the flow now holds the scan outputs 100 ps past the top's own ``scan_clk`` reference. The least flat hold slack in shift is +8.1 ps at FF, on a lane input.
 
 The static drop of both levels passes (see Supply), and so do the top's DRC and LVS on the run's own GDS. DRC ran the kit's deck on 191 of the top's 954 windows and judges no rule that stock blocks break too. LVS traces the metal to the cells' pins, since the kit has no LVS deck, and takes the register files as their LEF pins and the partitions as traced to their pins.
 
@@ -283,7 +284,7 @@ Not run at all: timing of the capture pulse as a mode of its own, and any timing
 Hand-off views
 ==============
 
-``make handoff`` copies or writes the views of both levels into ``build/handoff/lane_partition`` and ``build/handoff/pingo_dil``. It takes them from the same build as the sign-off, so a release run hands off the databases that its sign-off judged. The release run of 8b6ef95 wrote all 22 files below, 11 for each level.
+``make handoff`` copies or writes the views of both levels into ``build/handoff/lane_partition`` and ``build/handoff/pingo_dil``. It takes them from the same build as the sign-off, so a release run hands off the databases that its sign-off judged. The release run of 83848b5 wrote all 22 files below, 11 for each level.
 
 .. list-table::
    :header-rows: 1
