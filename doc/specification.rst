@@ -32,9 +32,9 @@ Levels
 The placed counts are those of the release run of 83848b5 (both finished layouts, counted by the layout-targets check), standard cells without fillers, decaps and taps. The kinds of cell below are told apart by the instance names that synthesis and each layout step give. The block holds 8 x 22,029 + 28,417 = 204,649 placed cells and 16 register files, 2.5% under the 210,000 that we planned.
 
 * With ``OFFSETS_PER_CYCLE`` at its maximum of 32, the partition has 22,029 cells, 8.2% under the planned 24,000, and we plan it at 22,000 from here on. Synthesis gave 17,509 cells. The finished layout holds 17,433 cells of logic, registers and ties, 2,633 hold buffers, 1,434 repair buffers, 338 port buffers, 161 clock buffers and 30 lockup latches.
-* The top has 28,417 own cells, 57.9% over the planned 18,000. After the release run of 8b6ef95, whose top had 24,816, we planned it at 25,000, and it now lies 13.7% over that too. Synthesis gave 13,134 standard cells. The finished layout holds 12,997 cells of logic and registers, 1,036 tie cells, 10,535 repair buffers, 2,379 port buffers, 1,124 hold buffers and 346 clock tree cells. Of the tie cells, 1,024 hold the register files' write masks at one.
+* The top has 28,417 own cells, 57.9% over the planned 18,000, and we plan it at 28,500 from here on. About 3,200 of them come from the repair on extracted wires after detailed routing, which added 3,235 buffers for the slews that its own estimate finds. Synthesis gave 13,134 standard cells. The finished layout holds 12,997 cells of logic and registers, 1,036 tie cells, 10,535 repair buffers, 2,379 port buffers, 1,124 hold buffers and 346 clock tree cells. Of the tie cells, 1,024 hold the register files' write masks at one.
 * The rise since the run of 8b6ef95 lies in the repair buffers. The flow repairs on extracted wires after detailed routing only when the route has no short. At 8b6ef95 the route had three shorts and the repair was skipped. At 83848b5 it had none, and the two rounds of that repair that were kept added 3,235 buffers for slew, long wires and the sharp edges that the partition and register file pins need, and 8 hold buffers.
-* With these plans the block comes to 8 x 22,000 + 25,000 = 201,000 placed cells.
+* With these plans the block comes to 8 x 22,000 + 28,500 = 204,500 placed cells.
 
 The partition has one sizing parameter, ``OFFSETS_PER_CYCLE`` (N, 8 to 32, default 32), the number of marker offsets that the correlator tests per lane cycle. It is 32 and never overridden at an instance, so the hardened partition is exactly its RTL. No other parameter of ``lane_partition`` is overridden either.
 
