@@ -239,3 +239,23 @@ the cause and fix of each run that decided something.
      - \-
      - 0 router markers
      - 3,821
+   * - release 1.0, release run of 83848b5
+     - 83848b5
+     - lane_partition
+     - GDS and views, whole sign-off
+     - +56.3 (core_clk)
+     - 0
+     - +11.7
+     - \-
+     - 0
+     - 3,391
+   * - release 1.0, release run of 83848b5
+     - 83848b5
+     - pingo_dil
+     - GDS, whole sign-off
+     - +29.6 (core_clk)
+     - 0
+     - -100.0 (lane pins); flat +8.1
+     - \-
+     - 0 router markers, DRC pass
+     - 3,821
