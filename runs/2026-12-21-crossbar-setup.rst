@@ -112,9 +112,8 @@ hold cells of cell area                 2.74%       2.36%       2.56%       2.81
 LVT cells at placement                  11.9%       21.8%       27.0%       27.0%       21.8%
 ======================================  ==========  ==========  ==========  ==========  ==========
 
-The sign-off outputs are in ``/var/cache/pingo/wt_xbar/so_1`` to ``so_4``
-(runs A to D), and flat timing in ``build/flat_runA`` to ``flat_runD`` of the
-same build folder. The lane pins' hold misses stand as before in every run
+The sign-off outputs and flat timing of runs A to D were kept in the build
+folder only, and are not part of the repository. The lane pins' hold misses stand as before in every run
 (-149 to -175 ps at SS).
 
 The margin of run B was given back after the clock tree. That stage's repair
