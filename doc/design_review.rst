@@ -114,7 +114,7 @@ Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb
      - The command counts a port's budget from the mean clock arrival at its registers and leaves blocks out of that mean, so at the top it counts the lane ports from the ``lane_clk`` ports, and every lane pin misses hold by about a partition's lane tree.
      - high
      - None in the design: flat timing across the hierarchy judges these pins, and ``signoff/pending`` lists the sign-off items with a ``tool:`` reason.
-     - the top's sign-off at the release run of 83848b5: -144.9 ps at SS, -112.5 ps at TT and -100.0 ps at FF on the 1,032 lane pins in func, and up to -26.0 ps at SS on 38 to 79 of them in shift, the only hold misses at the top, listed with a ``tool:`` reason. Flat, the same pins meet hold by +129.9 ps at SS and +61.4 ps at FF in func, and by +8.1 ps at FF in shift (our flat sessions on the release's layouts). The lane-pin record in ``runs/`` works one pin through the three views at the release run of 8b6ef95 and finds the reason true, provided the chip keeps the budget's reference, which the integration notes state
+     - the top's sign-off at the release run of 83848b5: -144.9 ps at SS, -112.5 ps at TT and -100.0 ps at FF on the 1,032 lane pins in func, and up to -26.0 ps at SS on 38 to 79 of them in shift, the only hold misses at the top, listed with a ``tool:`` reason. Flat, the same pins meet hold by +129.9 ps at SS and +61.4 ps at FF in func, and by +8.1 ps at FF in shift (our flat sessions on the release's layouts). The lane-pin record in ``runs/`` works one pin through the three views at the release run of 83848b5 and finds the reason true, provided the chip keeps the budget's reference, which the integration notes state
    * - B4
      - Each file's lowest pin lies 48 nm above the partition's edge, so its wire breaks M4's spacing to the partition: one marker a file.
      - medium
