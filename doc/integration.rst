@@ -89,7 +89,7 @@ An early ``fab_clk`` takes from the hold slack of the paths from the register fi
 The lane clocks and the lane data
 ---------------------------------
 
-The lane ports' budget counts from the mean clock arrival at the lane registers, all of which sit inside the partitions. For ``lane_clk2`` that mean lies 296.7 ps after the edge at our pin at SS and 173.6 ps at FF, midway between early and late arrival as the budget counts (our flat session with the flat timing script on the layouts of the release run of 83848b5). The other lanes lie within 8.1 ps of it. The equalizer's data may therefore change no earlier than the mean arrival at our lane registers, and its launch clock must be matched to our lane insertion. Counted from the edge at our pin instead, hold at the lane pins misses by up to 144.9 ps at SS and 100.0 ps at FF, as the top's own sign-off of the release run of 83848b5 reports. The lane-pin record in ``runs/`` works one pin through at the release run of 8b6ef95.
+The lane ports' budget counts from the mean clock arrival at the lane registers, all of which sit inside the partitions. For ``lane_clk2`` that mean lies 296.7 ps after the edge at our pin at SS and 173.6 ps at FF, midway between early and late arrival as the budget counts (our flat session with the flat timing script on the layouts of the release run of 83848b5). The other lanes lie within 8.1 ps of it. The equalizer's data may therefore change no earlier than the mean arrival at our lane registers, and its launch clock must be matched to our lane insertion. Counted from the edge at our pin instead, hold at the lane pins misses by up to 144.9 ps at SS and 100.0 ps at FF, as the top's own sign-off of the release run of 83848b5 reports. The lane-pin record in ``runs/`` works one pin through at the release run of 83848b5.
 
 A lane clock may stop. The block then reports the lane's clock as absent in CLOCK_STATUS, holds the lane in reset and stops delivering rows until the clock is back and the lanes have realigned. The block takes the lane clocks as asynchronous to each other and to the core clock. The deskew assumes that all eight lanes come from one transmitter and carry the same symbol rate on average. A lasting rate difference between lanes ends in repeated deskew errors.
 
