@@ -92,26 +92,26 @@ function checks run beside all the other steps, with twice the threads for
 their mutant runs at the end, and the partition's early run beside the top's
 views, synthesis and early run. Each step prints its own length.
 
-The run below is `.ci/run` on a clean clone of commit b84e251 with an empty
-`HOME` and 4 threads, while the release run used 8 more threads on the same
-machine. All 13 steps passed in 15.2 minutes.
+The run below is `.ci/run` on a clean clone of commit 6c2f8fb with an empty
+`HOME` and 4 threads, alone on the machine. All 13 steps passed in 12.8
+minutes.
 
 | step | time |
 |---|---|
-| function (sign-off lock, design, bench, mutants, coverage), beside the others | 911 s |
-| partition_bench | 12 s |
-| four_state | 2 s |
-| four_state_selftest | 2 s |
-| flow (partition through placement, equivalence) | 75 s |
-| early_partition, beside the next three | 194 s |
-| partition_views | 45 s |
-| top_synthesis | 22 s |
-| early_top | 169 s |
-| floorplan_scan_selftest | 6 s |
+| function (sign-off lock, design, bench, mutants, coverage), beside the others | 766 s |
+| partition_bench | 13 s |
+| four_state | 1 s |
+| four_state_selftest | 1 s |
+| flow (partition through placement, equivalence) | 47 s |
+| early_partition, beside the next three | 112 s |
+| partition_views | 21 s |
+| top_synthesis | 10 s |
+| early_top | 110 s |
+| floorplan_scan_selftest | 5 s |
 | floorplan_scan | 3 s |
 | scan_shift_selftest | 3 s |
-| layout_targets_selftest | 8 s |
-| whole run | 15.2 min |
+| layout_targets_selftest | 4 s |
+| whole run | 12.8 min |
 
 The function checks' preparation of the design for the mutant runs is the
 longest part. Before the bench was split into a process per run, the same
