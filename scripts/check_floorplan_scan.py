@@ -365,6 +365,7 @@ def read_blockage(statement, design, path):
 
 def read_settings(path):
     settings = {}
+    assignments = []
     try:
         with open(path) as handle:
             lines = handle.read().splitlines()
@@ -380,11 +381,48 @@ def read_settings(path):
         if match:
             settings[match.group(1)] = match.group(2).strip().strip('"{}')
             continue
+        match = re.match(r"^set\s+([a-z_][a-z0-9_]*)\s+(.*)$", text)
+        if match:
+            assignments.append((match.group(1), match.group(2).strip()))
+            continue
         match = re.search(r"set_routing_layers\s.*-signal\s+(\S+)-(\S+)", text)
         if match:
             settings["MIN_ROUTING_LAYER"] = match.group(1)
             settings["MAX_ROUTING_LAYER"] = match.group(2)
-    return settings
+    return settings, assignments
+
+
+# The macro stage's Tcl sets the register files' height: a count of rows
+# above the partition, then the rise that brings one named pin onto a
+# layer's tracks. Its expressions are read here and worked out on the
+# layout's own rows, pin and tracks, so that any other form of them stops
+# the check rather than being guessed at.
+ROW_TERM = re.compile(r"(\d+)\s*\*\s*\[\[\[lindex \[\$block getRows\] 0\] getSite\] getHeight\]")
+PIN_BOX = re.compile(r"\[\[\$inst findITerm \{([^{}]+)\}\] getBBox\]")
+PIN_ALIGNMENT = re.compile(r"\[expr \{\$y \+ \[track_offset \[expr \{\(\[\$pin yMin\] \+ \[\$pin yMax\]\) / 2\}\] (\w+) y\]\}\]")
+
+
+def macro_height_rule(assignments):
+    def single(name, pattern):
+        found = [value for variable, value in assignments if variable == name]
+        if not found:
+            raise CheckError(f"cannot read the register files' height from the settings, which never set {name}; "
+                             "give the macro stage's script")
+        values = [value for value in found if pattern.search(value)]
+        if len(values) != 1:
+            raise CheckError(f"cannot read the register files' height from 'set {name} {found[-1]}'")
+        return values[0]
+
+    expression = single("low_y", re.compile(r"^\[expr \{.*\}\]$"))
+    terms = [term.strip() for term in expression[len("[expr {"):-len("}]")].split("+")]
+    rows = [ROW_TERM.fullmatch(term) for term in terms]
+    known = sorted(term for term, row in zip(terms, rows) if not row)
+    rows = [int(row.group(1)) for row in rows if row]
+    if known != ["$partition_height", "$south"] or len(rows) != 1:
+        raise CheckError(f"cannot read the register files' height from 'set low_y {expression}'")
+    pin = PIN_BOX.fullmatch(single("pin", PIN_BOX)).group(1)
+    layer = PIN_ALIGNMENT.fullmatch(single("y", PIN_ALIGNMENT)).group(1)
+    return {"rows": rows[0], "pin": pin, "layer": layer}
 
 
 def read_chains(path):
@@ -701,7 +739,7 @@ def row_boxes(design, sites):
     return boxes
 
 
-def check_top_floorplan(design, sites, macros, pitches, results):
+def check_top_floorplan(design, sites, macros, pitches, height_rule, results):
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     aspect = width / height
@@ -744,11 +782,9 @@ def check_top_floorplan(design, sites, macros, pitches, results):
         columns.append({"name": box[4], "x": (low, high), "partition_x": (box[0], box[2]), "top": box[3]})
 
     # SRAMS
-    # A bank's two register files stand upright on their partition's north
-    # edge, centred on it. The west one is mirrored (MY) and the east one is
-    # not (R0), so that both pin edges face the bank's registers in the gap.
-    # A file may stand up to an M4 pitch high, to bring its pins onto the
-    # tracks.
+    # A bank's two register files stand upright above their partition,
+    # centred on it. The west one is mirrored (MY) and the east one is not
+    # (R0), so that both pin edges face the bank's registers in the gap.
     sram_outline = macros.get(SRAM)
     if sram_outline is None:
         raise CheckError(f"no LEF for {SRAM}")
@@ -756,9 +792,40 @@ def check_top_floorplan(design, sites, macros, pitches, results):
     if not pin_x:
         raise CheckError(f"the LEF of {SRAM} has no signal pins")
     pin_side = "west" if sum(pin_x) / len(pin_x) < sram_outline["width"] / 2 else "east"
-    if "M4" not in pitches:
-        raise CheckError("the technology LEF gives no pitch for M4")
-    rise = pitches["M4"]
+
+    # Height above the partition
+    # Worked in database units, as the macro stage works it: the rows of the
+    # first row's site, then the least rise that puts the middle of the
+    # named pin on the lowest track of the layer or a pitch above it.
+    scale = design["units"]
+
+    def units(value):
+        return int(round(value * scale))
+
+    first_site = design["rows"][0][0] if design["rows"] else None
+    if first_site not in sites:
+        raise CheckError(f"no rows, or no LEF for the site of the first row ({first_site})")
+    track_layer = height_rule["layer"]
+    if track_layer not in pitches:
+        raise CheckError(f"the technology LEF gives no pitch for {track_layer}")
+    track_starts = [start for layer, axis, start, _, _ in design["tracks"] if layer == track_layer and axis == "Y"]
+    if not track_starts:
+        raise CheckError(f"the top's DEF has no {track_layer} tracks along y")
+    track_origin = units(min(track_starts))
+    track_pitch = units(pitches[track_layer])
+    reference = sram_outline["pins"].get(height_rule["pin"])
+    if reference is None or not reference["rects"]:
+        raise CheckError(f"the LEF of {SRAM} has no pin {height_rule['pin']}")
+    reference_y = (units(min(rect[2] for rect in reference["rects"])), units(max(rect[4] for rect in reference["rects"])))
+    rows_up = height_rule["rows"] * units(sites[first_site][1])
+
+    def wanted_y(partition_top, orient):
+        low_y = units(partition_top) + rows_up
+        pin_low, pin_high = reference_y
+        if orient in ("S", "FS"):
+            pin_low, pin_high = units(sram_outline["height"]) - pin_high, units(sram_outline["height"]) - pin_low
+        return low_y + (track_origin - (low_y + (pin_low + pin_high) // 2)) % track_pitch
+
     by_column = [[] for _ in columns]
     placed = []
     for name, component in srams:
@@ -791,10 +858,13 @@ def check_top_floorplan(design, sites, macros, pitches, results):
                 wrong.append(f"{name} {side} in column {index} is {component['orient']}, not {orient} ({UPRIGHT_NAMES[orient]})")
             if box[0] < column["partition_x"][0] - 1e-3 or box[2] > column["partition_x"][1] + 1e-3:
                 wrong.append(f"{name} reaches beyond partition {index}")
+            wanted = wanted_y(column["top"], component["orient"])
+            wanted_rise = (wanted - units(column["top"])) / scale
             if box[1] < column["top"] - 1e-3:
                 wrong.append(f"{name} overlaps partition {index}")
-            elif box[1] >= column["top"] + rise - 1e-3:
-                wrong.append(f"{name} stands {box[1] - column['top']:.3f} um above partition {index}, not within an M4 pitch ({rise:.3f} um)")
+            elif units(box[1]) != wanted:
+                wrong.append(f"{name} stands {box[1] - column['top']:.3f} um above partition {index}, not {wanted_rise:.3f} um "
+                             f"({height_rule['rows']} rows, then onto the {track_layer} tracks)")
         if len(group) == 2 and all(item[2]["orient"] not in QUARTER_TURNS for item in group):
             west, east = group[0][0], group[1][0]
             gap = east[0] - west[2]
@@ -804,7 +874,10 @@ def check_top_floorplan(design, sites, macros, pitches, results):
                 wrong.append(f"column {index}: its macros stand {gap:.3f} um apart, not {SRAM_GAP_UM:.0f}")
             elif abs(middle - partition_middle) > 1e-3:
                 wrong.append(f"column {index}: its gap is centred {middle - partition_middle:+.3f} um off the partition's centre")
-    results.judge(not wrong, f"macro orientation: upright on the partitions, MY west and R0 east, pin edges facing across {SRAM_GAP_UM:.0f} um"
+    rises = sorted({(wanted_y(column["top"], "N") - units(column["top"])) / scale for column in columns})
+    height = " or ".join(f"{rise:.3f}" for rise in rises)
+    results.judge(not wrong, f"macro orientation: upright {height} um above the partitions ({height_rule['rows']} rows, then onto the "
+                  f"{track_layer} tracks), MY west and R0 east, pin edges facing across {SRAM_GAP_UM:.0f} um"
                   + (f" ({len(wrong)} faults: {'; '.join(wrong[:3])})" if wrong else ""))
 
     # Rows are cut around each macro by the keep-out, so no cell stands there.
@@ -1040,8 +1113,11 @@ def main():
     try:
         layers, pitches, sites, macros = read_lef(arguments.lef)
         settings = {}
+        assignments = []
         for path in arguments.settings:
-            settings.update(read_settings(path))
+            values, sets = read_settings(path)
+            settings.update(values)
+            assignments.extend(sets)
         design = read_def(arguments.def_file)
         if design["name"] != arguments.level:
             raise CheckError(f"{arguments.def_file} holds {design['name']}, not {arguments.level}")
@@ -1058,7 +1134,7 @@ def main():
         if arguments.level == PARTITION:
             check_partition_floorplan(design, sites, macros, results)
         else:
-            check_top_floorplan(design, sites, macros, pitches, results)
+            check_top_floorplan(design, sites, macros, pitches, macro_height_rule(assignments), results)
             check_track_blockage(design, results, layers)
         check_routing(design, settings, arguments.level, results, layers)
         check_scan(arguments.level, netlist, report, results, partition_report)

@@ -24,8 +24,12 @@ expect() {
 }
 
 partition=(--level lane_partition --settings "$cases/partition_settings.tcl")
-top=(--lef "$lef/fakeregfile_128x64.lef" --lef "$cases/lane_partition.lef" --level pingo_dil
-  --settings "$cases/top_settings.tcl" --chains "$cases/top_chains.rpt" --partition-chains "$cases/partition_chains.rpt")
+
+# The top's cases take the register files' height from the macro stage
+# itself, so they follow it.
+top_inputs=(--lef "$lef/fakeregfile_128x64.lef" --lef "$cases/lane_partition.lef" --level pingo_dil
+  --chains "$cases/top_chains.rpt" --partition-chains "$cases/partition_chains.rpt")
+top=("${top_inputs[@]}" --settings "$cases/top_settings.tcl" --settings flow/pingo_dil/macros.tcl)
 
 # GOOD INPUT
 expect good 0 "^PASS" "${partition[@]}" --def "$cases/partition.def" --chains "$cases/partition_chains.rpt"
@@ -38,11 +42,13 @@ expect first_stage 1 "^MISS  chains traced.*ends on the synchronizer first stage
   "${partition[@]}" --def "$cases/first_stage.def" --chains "$cases/first_stage_chains.rpt"
 expect turned_macros 1 "^MISS  macro orientation.*is turned a quarter, not upright" "${top[@]}" --def "$cases/top_turned.def"
 expect pins_away 1 "^MISS  macro orientation.*west in column 0 has its pins west, not east" "${top[@]}" --def "$cases/top_pins_away.def"
-expect misplaced_macros 1 "^MISS  macro orientation.*above partition 2, not within an M4 pitch.*column 5: its macros stand 22.000 um apart" \
+expect misplaced_macros 1 "^MISS  macro orientation.*stands 0.624 um above partition 2, not 0.576 um.*column 5: its macros stand 22.000 um apart" \
   "${top[@]}" --def "$cases/top_misplaced.def"
+expect row_up 1 "^MISS  macro orientation.*u_low\.u_macro stands 0.846 um above partition 3, not 0.576 um \(2 rows, then onto the M4 tracks\)" \
+  "${top[@]}" --def "$cases/top_row_up.def"
 expect keep_out 1 "^MISS  no row within" "${top[@]}" --def "$cases/top_keep_out.def"
 expect chain_301 2 "^MISS  reported chains.*chain 128 holds 301 flops" \
-  --level pingo_dil --settings "$cases/top_settings.tcl" --def "$cases/top.def" \
+  --level pingo_dil --settings "$cases/top_settings.tcl" --settings flow/pingo_dil/macros.tcl --def "$cases/top.def" \
   --chains "$cases/chain_301.rpt" --partition-chains "$cases/partition_chains.rpt"
 
 # INPUTS THAT CANNOT BE READ
@@ -52,6 +58,10 @@ expect cut_def 2 "^FAIL  the check cannot run: .*no END DESIGN" \
   "${partition[@]}" --def "$cases/cut.def" --chains "$cases/partition_chains.rpt"
 expect missing_settings 2 "^FAIL  the check cannot run: cannot read" \
   --level lane_partition --settings "$cases/absent.tcl" --def "$cases/partition.def" --chains "$cases/partition_chains.rpt"
+expect fixed_height 2 "^FAIL  the check cannot run: cannot read the register files' height from 'set low_y" \
+  "${top_inputs[@]}" --settings "$cases/top_settings.tcl" --settings "$cases/macros_fixed_height.tcl" --def "$cases/top_upright.def"
+expect no_macro_settings 2 "^FAIL  the check cannot run: cannot read the register files' height from the settings" \
+  "${top_inputs[@]}" --settings "$cases/top_settings.tcl" --def "$cases/top_upright.def"
 
 if [ "$failures" -ne 0 ]; then
   echo "selftest: $failures cases did not behave"
