@@ -28,7 +28,19 @@ lane_partition-targets: lane_partition-place
 	  --lef $(TECH_LEF) $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
 	  --settings flow/lane_partition/floorplan.tcl --chains build/lane_partition/reports/scan_chains.rpt
 
-.PHONY: lane_partition-targets
+# The finished top held to its outline, channels, register files, keep-outs,
+# pin sides, layers, M7 reservation and chains through the partitions. The
+# register files' height comes from the macro stage's own script. The
+# layouts are read from TARGET_BUILD and named in no prerequisite, so that
+# make never starts the flow from here; the release run builds them first.
+pingo_dil-targets:
+	python3 scripts/check_floorplan_scan.py --level pingo_dil --def $(TARGET_BUILD)/pingo_dil/final.def \
+	  $(LAYOUT_LEFS) $(TOP_MACRO_LEFS) \
+	  --settings flow/pingo_dil/floorplan.tcl --settings flow/pingo_dil/macros.tcl \
+	  --chains $(TARGET_BUILD)/pingo_dil/reports/scan_chains.rpt \
+	  --partition-chains $(TARGET_BUILD)/lane_partition/reports/scan_chains.rpt
+
+.PHONY: lane_partition-targets pingo_dil-targets
 
 # SUPPLY FEED POINTS
 # The sign-off's drop analysis feeds both levels where the chip's M8
