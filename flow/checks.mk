@@ -164,12 +164,16 @@ $(HANDOFF_DIR)/pingo_dil/pingo_dil_%.lib: $(HANDOFF_DIR)/stamps/pingo_dil_view_%
 	@mkdir -p $(@D) $(HANDOFF_DIR)/logs
 	$(call top_view,$*,$(call upper_corner,$*)) $(PNR) flow/pingo_dil/views.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/pingo_dil_$*.log
 
-$(HANDOFF_DIR)/stamps/pingo_dil_lef: $(FLAT_BUILD)/pingo_dil/finished.odb flow/pingo_dil/views.tcl FORCE
+$(HANDOFF_DIR)/stamps/pingo_dil_lef: $(FLAT_BUILD)/pingo_dil/finished.odb flow/pingo_dil/views.tcl \
+  flow/pingo_dil/abstract.tcl FORCE
 	$(call flat_stamp,)
 
+# The abstract is written with every used layer obstructed whole, and its
+# M7 obstruction is then cut down to the top's own M7 metal.
 $(HANDOFF_DIR)/pingo_dil/pingo_dil.lef: $(HANDOFF_DIR)/stamps/pingo_dil_lef
 	@mkdir -p $(@D) $(HANDOFF_DIR)/logs
 	$(call top_view,lef,SS) $(PNR) flow/pingo_dil/views.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/pingo_dil_lef.log
+	$(call top_view,lef,SS) $(PNR) flow/pingo_dil/abstract.tcl 2>&1 | tee -a $(HANDOFF_DIR)/logs/pingo_dil_lef.log
 
 handoff: $(HANDOFF)
 	@ls -l $(HANDOFF_DIR)/lane_partition $(HANDOFF_DIR)/pingo_dil
