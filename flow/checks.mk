@@ -175,10 +175,36 @@ $(HANDOFF_DIR)/pingo_dil/pingo_dil.lef: $(HANDOFF_DIR)/stamps/pingo_dil_lef
 	$(call top_view,lef,SS) $(PNR) flow/pingo_dil/views.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/pingo_dil_lef.log
 	$(call top_view,lef,SS) $(PNR) flow/pingo_dil/abstract.tcl 2>&1 | tee -a $(HANDOFF_DIR)/logs/pingo_dil_lef.log
 
-handoff: $(HANDOFF)
+# RESERVED TRACKS
+# The floorplan leaves every third M7 track to the chip, from the third
+# track of the DEF's grid on. The check fails when an M7 shape of the
+# top's abstract comes closer to one's centre line than half the least
+# width plus the least spacing.
+RESERVED_TRACKS = python3 scripts/check_reserved_tracks.py --layer M7 --period 3 --first 2
+
+reserved-tracks: $(HANDOFF_DIR)/pingo_dil/pingo_dil.lef
+	@mkdir -p $(HANDOFF_DIR)/logs
+	$(RESERVED_TRACKS) --lef $< --macro pingo_dil --tech-lef $(TECH_LEF) --def $(FLAT_BUILD)/pingo_dil/final.def \
+	  | tee $(HANDOFF_DIR)/logs/reserved_tracks.log
+
+RESERVED_CASES = tests/cases/reserved_tracks
+RESERVED_CASE = $(RESERVED_TRACKS) --macro block --tech-lef $(RESERVED_CASES)/tech.lef --def $(RESERVED_CASES)/block.def
+
+reserved-tracks-selftest:
+	$(call expect,reserved_good,0,^PASS  none of the 8 reserved M7 tracks touched,$(RESERVED_CASE) --lef $(RESERVED_CASES)/good.lef)
+	$(call expect,reserved_whole,1,^MISS  8 of the 8 reserved M7 tracks touched,$(RESERVED_CASE) --lef $(RESERVED_CASES)/whole.lef)
+	$(call expect,reserved_near,1,^MISS  track at 0.144 um: obstruction 0.065,$(RESERVED_CASE) --lef $(RESERVED_CASES)/near.lef)
+	$(call expect,reserved_pin,1,^MISS  track at 0.336 um: pin,$(RESERVED_CASE) --lef $(RESERVED_CASES)/pin.lef)
+	$(call expect,reserved_cut,2,^FAIL  the check cannot run: .*MACRO block has no END,$(RESERVED_CASE) --lef $(RESERVED_CASES)/cut.lef)
+	$(call expect,reserved_garbled,2,^FAIL  the check cannot run: .*cannot read a RECT,$(RESERVED_CASE) --lef $(RESERVED_CASES)/garbled.lef)
+	$(call expect,reserved_no_m7,2,^FAIL  the check cannot run: .*has no shape on M7,$(RESERVED_CASE) --lef $(RESERVED_CASES)/no_m7.lef)
+	$(call expect,reserved_no_macro,2,^FAIL  the check cannot run: .*no MACRO pingo_dil,$(RESERVED_TRACKS) --macro pingo_dil --tech-lef $(RESERVED_CASES)/tech.lef --def $(RESERVED_CASES)/block.def --lef $(RESERVED_CASES)/good.lef)
+	@echo "selftest: every reserved track case behaved"
+
+handoff: $(HANDOFF) reserved-tracks
 	@ls -l $(HANDOFF_DIR)/lane_partition $(HANDOFF_DIR)/pingo_dil
 
-.PHONY: flat-timing clock-hierarchy flat-timing-selftest handoff
+.PHONY: flat-timing clock-hierarchy flat-timing-selftest handoff reserved-tracks reserved-tracks-selftest
 
 # HOLD GROUPS
 # Worst hold slack of each group of paths that hold bites on, in one
