@@ -208,7 +208,7 @@ Routing layers and the M7 reservation
 
 The block routes on M1 to M7 and uses no layer above M7, and the partitions use no layer above M6. M7 has 8,154 vertical tracks over the block, 64 nm apart from x = 0.016 um. Every third of them, from x = 0.144 um on at a pitch of 0.192 um, 2,718 tracks in all, is left free for the chip's DSP-to-host buses over the block's whole height. In the finished DEF of the release run of 83848b5 each of them carries a routing blockage, and no signal or supply wire of ours touches one.
 
-The hand-off LEF does not show this reservation. Its abstract obstructs every layer that the block uses over the whole outline, M7 included, so a chip router that reads it will not route across the block on M7 at all. Until the LEF is written with the reserved tracks cut out of its M7 obstruction, the chip must take the free tracks from this section or from the block's DEF.
+The top's hand-off LEF shows this reservation. Its abstract obstructs M1 to M6 over the whole outline, but on M7 only the top's own metal: the supply wires, the signal wires and the M7 enclosures of their cuts, as found in the finished database. Every reserved track is therefore free in the abstract over the block's whole height. The obstructions are the metal itself and are not grown, because a chip router keeps the least spacing from an obstruction as from a wire, and a least-width wire on a reserved track already lies exactly the least spacing from our wires beside it. ``make handoff`` fails when an M7 obstruction or pin shape of the abstract comes closer to a reserved track's centre line than half the least M7 width plus the least spacing, 0.048 um. Written from the finished database of the release run of 83848b5, the abstract holds 26,352 M7 obstructions, the signal wires of about 9,000 nets among them, and the check finds no reserved track touched.
 
 Supply
 ======
@@ -273,7 +273,6 @@ What is not signed off
 In the release run of 83848b5 the partition has SIGNOFF PASS. The top's sign-off ends OPEN: every check passes but slack, whose misses are all on the pending list. Of the project's own checks, the scan shift, the layout targets, flat timing, the clock hierarchy and the four-state simulation pass. The block is therefore not signed off. What stands open:
 
 * The top's sign-off reports hold misses on all 1,032 lane pins, -144.9 ps at SS, -112.5 ps at TT and -100.0 ps at FF in func, and up to -26.0 ps at SS on 38 to 79 of them in shift. They are the only hold misses at the top, and they are listed as a limit of the command (the budget counts from the lane clock pins). Flat timing meets them (see The lane clocks and the lane data). Setup is met at every corner, by +29.6 ps at SS at worst, on the crossbar. The crossbar paths, which missed setup at SS by up to 31.3 ps in the top's sign-off at commit 5077a94, meet it by +29.6 ps on the sign-off's data and by +16.4 ps flat (own sessions), against +146.4 and +136.7 ps in the release run of 8b6ef95. The specification's timing budgets give the cause.
-* The hand-off LEF obstructs all of M7 and so does not show the reserved tracks (see Routing layers and the M7 reservation).
 
 Flat timing (``make flat-timing``) passes in both modes at every corner. The fabric chain's ``scan_out[129]``, which missed flat shift hold by 19.0 ps at FF and 6.9 ps at TT in the release run of 8b6ef95, meets it by +107.4 ps at FF and +176.0 ps at TT, because the flow now holds the scan outputs 100 ps past the top's own ``scan_clk`` reference. The least flat hold slack in shift is +8.1 ps at FF, on a lane input.
 
@@ -298,7 +297,7 @@ Hand-off views
      - the finished DEF of each level, streamed with the standard cells' layouts by the platform's layer map. The top's has the partition's own GDS merged into its eight instances. The register files have no layout in the platform and stay empty cells, so the chip must merge the memory's layout there.
    * - LEF
      - ``lane_partition.lef``, ``pingo_dil.lef``
-     - the finished database of each level, as an abstract with the signal pins, the supply wires of the top layer as supply pins, and every used layer obstructed over the whole outline (see Routing layers and the M7 reservation)
+     - the finished database of each level, as an abstract with the signal pins, the supply wires of the top layer as supply pins, and every used layer obstructed over the whole outline, except the top's M7, where only the top's own metal is obstructed (see Routing layers and the M7 reservation)
    * - Liberty
      - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
      - the finished database and parasitics of each level, one session a corner. The partition's come from its functional constraints with ``scan_clk`` defined and the lane clock mux live, so they carry the scan arcs too. The top's come from its functional constraints alone, with each partition by its view of the same corner, so they carry functional arcs only.
