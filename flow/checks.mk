@@ -120,13 +120,13 @@ flat-timing-selftest: $(FLAT_VIEWS)/lane_partition_ss.spef
 # Each level's GDS, LEF, netlist, Liberty and parasitics for every corner,
 # and the constraints of both modes. The partition's come from its views;
 # the top's Liberty is written as the partition's is, one session a corner,
-# from the top's parasitics of the flat timing.
+# from the top's parasitics of the flat timing, with a view for each mode.
 HANDOFF_DIR = build/handoff
 HANDOFF_CORNERS = ss tt ff
 HANDOFF_VIEWS_lane_partition = lane_partition.lef lane_partition.v \
   $(foreach corner,$(HANDOFF_CORNERS),lane_partition_$(corner).lib lane_partition_$(corner).spef)
 HANDOFF_VIEWS_pingo_dil = pingo_dil.lef pingo_dil.v \
-  $(foreach corner,$(HANDOFF_CORNERS),pingo_dil_$(corner).lib pingo_dil_$(corner).spef)
+  $(foreach corner,$(HANDOFF_CORNERS),pingo_dil_$(corner).lib pingo_dil_shift_$(corner).lib pingo_dil_$(corner).spef)
 HANDOFF = $(foreach level,lane_partition pingo_dil,$(addprefix $(HANDOFF_DIR)/$(level)/, \
   $(level).gds $(HANDOFF_VIEWS_$(level)) $(level).func.sdc $(level).shift.sdc))
 
@@ -156,13 +156,23 @@ top_view = LEVEL=pingo_dil VIEW=$(1) CORNER=$(2) STAGE_IN=$(FLAT_BUILD)/pingo_di
   SDC=constraints/pingo_dil.func.sdc LIBERTY="$(call liberty,$(2))" VIEW_DIR=$(FLAT_VIEWS) \
   VIEW_SPEF=$(FLAT_DIR)/pingo_dil/pingo_dil.spef VIEW_OUT=$(HANDOFF_DIR)/pingo_dil
 
-$(HANDOFF_DIR)/stamps/pingo_dil_view_%: $(FLAT_BUILD)/pingo_dil/finished.odb $(FLAT_DIR)/pingo_dil/pingo_dil.spef \
-  $(FLAT_VIEWS)/lane_partition_%.lib flow/pingo_dil/views.tcl constraints/pingo_dil.func.sdc FORCE
-	$(call flat_stamp,)
+# Liberty of a mode and corner, named pingo_dil_ss for func and
+# pingo_dil_shift_ss for shift. The shift session keeps the copy of the
+# constraints that it read beside its log.
+define top_liberty_rules
+$(HANDOFF_DIR)/stamps/pingo_dil_view_$(3): $(FLAT_BUILD)/pingo_dil/finished.odb $(FLAT_DIR)/pingo_dil/pingo_dil.spef \
+  $(FLAT_VIEWS)/lane_partition_$(2).lib flow/pingo_dil/views.tcl constraints/pingo_dil.$(1).sdc FORCE
+	$$(call flat_stamp,)
 
-$(HANDOFF_DIR)/pingo_dil/pingo_dil_%.lib: $(HANDOFF_DIR)/stamps/pingo_dil_view_%
-	@mkdir -p $(@D) $(HANDOFF_DIR)/logs
-	$(call top_view,$*,$(call upper_corner,$*)) $(PNR) flow/pingo_dil/views.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/pingo_dil_$*.log
+$(HANDOFF_DIR)/pingo_dil/pingo_dil_$(3).lib: $(HANDOFF_DIR)/stamps/pingo_dil_view_$(3)
+	@mkdir -p $$(@D) $(HANDOFF_DIR)/logs
+	$(call top_view,$(2),$(call upper_corner,$(2))) VIEW_MODE=$(1) SHIFT_SDC=constraints/pingo_dil.shift.sdc \
+	  VIEW_SDC_COPY=$(HANDOFF_DIR)/logs/pingo_dil_$(3).sdc $(PNR) flow/pingo_dil/views.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/pingo_dil_$(3).log
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS), \
+  $(eval $(call top_liberty_rules,func,$(corner),$(corner))) \
+  $(eval $(call top_liberty_rules,shift,$(corner),shift_$(corner))))
 
 $(HANDOFF_DIR)/stamps/pingo_dil_lef: $(FLAT_BUILD)/pingo_dil/finished.odb flow/pingo_dil/views.tcl FORCE
 	$(call flat_stamp,)
