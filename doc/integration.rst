@@ -265,7 +265,7 @@ Scan
      - 16
      - 3,191 flops, 30 DLLx1 lockup latches, one where a chain enters the lane tree and one at its tail
 
-The top holds 3,922 flops in chains and has no lockup latch, because every change of tree lies inside a partition. A full load takes 238 shifts, 2.38 us at 100 MHz. In the release run of 83848b5, ``make scan-shift`` flushed all 16 partition chains and all 136 chains of the top through the partitions, 29,450 flops, on the routed netlists with no miss. The flow's chain report of each level gives the chain map: which ``scan_in`` feeds which ``scan_out``, and each chain's length and flops. It is not among the hand-off views.
+The top holds 3,922 flops in chains and has no lockup latch, because every change of tree lies inside a partition. A full load takes 238 shifts, 2.38 us at 100 MHz. In the release run of 83848b5, ``make scan-shift`` flushed all 16 partition chains and all 136 chains of the top through the partitions, 29,450 flops, on the routed netlists with no miss. The flow's chain report of each level gives the chain map: which ``scan_in`` feeds which ``scan_out``, and each chain's length and flops. It is not among the hand-off views. The top's shift views carry the arcs of the scan pins against ``scan_clk`` (see The top's timing views).
 
 What is not signed off
 ======================
@@ -284,7 +284,7 @@ Not run at all: timing of the capture pulse as a mode of its own, and any timing
 Hand-off views
 ==============
 
-``make handoff`` copies or writes the views of both levels into ``build/handoff/lane_partition`` and ``build/handoff/pingo_dil``. It takes them from the same build as the sign-off, so a release run hands off the databases that its sign-off judged. The release run of 83848b5 wrote all 22 files below, 11 for each level.
+``make handoff`` copies or writes the views of both levels into ``build/handoff/lane_partition`` and ``build/handoff/pingo_dil``. It takes them from the same build as the sign-off, so a release run hands off the databases that its sign-off judged. The release run of 83848b5 wrote 22 files, 11 for each level. From commit ae1a702 on, ``make handoff`` also writes the top's three Liberty views of shift mode, 25 files in all. We ran it at that commit on the build of the release run, which added the three shift views and left every other file of the top as the release had written it, the functional Liberty views and the LEF included, byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -300,8 +300,8 @@ Hand-off views
      - ``lane_partition.lef``, ``pingo_dil.lef``
      - the finished database of each level, as an abstract with the signal pins, the supply wires of the top layer as supply pins, and every used layer obstructed over the whole outline (see Routing layers and the M7 reservation)
    * - Liberty
-     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
-     - the finished database and parasitics of each level, one session a corner. The partition's come from its functional constraints with ``scan_clk`` defined and the lane clock mux live, so they carry the scan arcs too. The top's come from its functional constraints alone, with each partition by its view of the same corner, so they carry functional arcs only.
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``, and for the top also ``pingo_dil_shift_ss.lib``, ``pingo_dil_shift_tt.lib``, ``pingo_dil_shift_ff.lib``
+     - the finished database and parasitics of each level, one session a corner. The partition's come from its functional constraints with ``scan_clk`` defined and the lane clock mux live, so they carry the scan arcs too. The top has a view for each mode, with each partition by its view of the same corner (see The top's timing views).
    * - netlist
      - ``lane_partition.v``, ``pingo_dil.v``
      - the finished database of each level, without taps, fillers and decaps. The top's instantiates the partitions and the register files as cells.
@@ -313,3 +313,142 @@ Hand-off views
      - the committed constraints of each mode, as they are. They source the sign-off command's port budget procedures, which set each port budget at the mean clock arrival of the registers behind it, so the chip's timer needs those procedures or an equivalent.
 
 The register file's views are the platform's and are not copied. Its timing view is typical only, so every timing figure of these views that passes through a register file is an estimate. The chain maps are the flow's reports of each level (``reports/scan_chains.rpt`` in its build) and are not among the hand-off views either.
+
+The top's timing views
+----------------------
+
+The top has two Liberty views at each corner, one for each mode, because a timing model keeps no case analysis. The chip reads ``pingo_dil_CORNER.lib`` when it times mission mode and ``pingo_dil_shift_CORNER.lib`` when it times scan shift, as our sign-off times each mode in a session of its own. Both are written as follows, one session a view:
+
+* the finished database of the top, with the tree as built and clocks propagated
+* the top's parasitics from one extraction of that database (the flat timing's), read for every corner, since the kit has one set of extraction rules
+* the LVT and RVT cells of the corner, the register file's typical view and the partition's Liberty view of the corner
+* for ``pingo_dil_CORNER.lib``, the functional constraints with ``timing_view`` set to 1, which leaves out the driving cell
+* for ``pingo_dil_shift_CORNER.lib``, the shift constraints without their ``set_driving_cell`` line. They have no ``timing_view`` branch, and the top's layout stages read them, so the session reads a copy without that line (kept as ``logs/pingo_dil_shift_CORNER.sdc`` in ``build/handoff``).
+
+The functional view of each corner is the release's own. The shift view carries the scan arcs against ``scan_clk``, with ``scan_mode`` and ``scan_en`` at 1 and the functional clocks idle, as in the shift constraints. The functional inputs and outputs that reach a register also carry arcs against ``scan_clk``, as the shift constraints time them.
+
+.. list-table:: Arcs of the scan pins in the top's views, the same at SS, TT and FF (``make handoff`` at commit ae1a702 on the build of the release run of 83848b5)
+   :header-rows: 1
+   :widths: 22 24 16 24 14
+
+   * - View
+     - Pins
+     - Related pin
+     - Timing type
+     - Pins with the arc
+   * - ``pingo_dil_shift_CORNER``
+     - ``scan_in[135:0]``
+     - ``scan_clk``
+     - setup_rising, hold_rising
+     - 136
+   * - ``pingo_dil_shift_CORNER``
+     - ``scan_out[16I+K]``, K not 3
+     - ``scan_clk``
+     - falling_edge
+     - 120
+   * - ``pingo_dil_shift_CORNER``
+     - ``scan_out[16I+3]``, ``scan_out[135:128]``
+     - ``scan_clk``
+     - rising_edge
+     - 16
+   * - ``pingo_dil_shift_CORNER``
+     - ``scan_clk``
+     - ``scan_clk``
+     - min_pulse_width, minimum_period, and its insertion (max and min clock tree path)
+     - 1
+   * - ``pingo_dil_CORNER``
+     - ``scan_in[127:0]``, ``scan_in[135:128]``
+     - ``core_clk``, ``fab_clk``
+     - setup_rising
+     - 128, 8
+   * - ``pingo_dil_CORNER``
+     - ``scan_out[16I+K]``, K not 3
+     - ``lane_clkI``
+     - falling_edge
+     - 120
+   * - ``pingo_dil_CORNER``
+     - ``scan_out[16I+3]``, ``scan_out[135:128]``
+     - ``core_clk``, ``fab_clk``
+     - rising_edge
+     - 8, 8
+
+``scan_en`` and ``scan_mode`` have no arc in either view, since both modes hold them constant by case analysis. The chip holds them the same way. The 120 chains that end in a partition's lane tree leave through the lockup latch at their tail, so their ``scan_out`` follows the falling edge. The functional view's scan arcs are those of mission mode, in which the last flop of each chain still toggles ``scan_out`` and ``scan_in`` reaches a scan input that ``scan_en`` deselects. Our functional constraints bound both with a 1,000 ps maximum delay.
+
+.. list-table:: Scan arcs of the shift views at zero input slew, outputs at 8 fF, in ps from the edge of ``scan_clk`` at our pin (``make handoff`` at commit ae1a702 on the build of the release run of 83848b5)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Arc
+     - SS
+     - TT
+     - FF
+   * - ``scan_in`` setup
+     - -350.1 to -38.8
+     - -257.9 to -51.1
+     - -204.6 to -51.3
+   * - ``scan_in`` hold
+     - 178.8 to 472.5
+     - 149.2 to 345.9
+     - 131.9 to 274.5
+   * - ``scan_out`` after the falling edge, late / early
+     - 774.0 to 993.8 / 718.1 to 936.8
+     - 560.1 to 699.9 / 519.2 to 658.8
+     - 441.5 to 536.4 / 408.4 to 503.6
+   * - ``scan_out`` after the rising edge, late / early
+     - 898.9 to 1,260.7 / 856.7 to 1,221.9
+     - 649.5 to 876.3 / 620.4 to 849.7
+     - 507.3 to 662.6 / 485.6 to 642.9
+   * - ``scan_clk`` clock tree path, max / min
+     - 712.3 / 410.2
+     - 513.9 / 308.5
+     - 405.6 / 248.9
+
+The arcs count from the clock pin, while the shift constraints count the scan ports' budget from the mean ``scan_clk`` arrival at our registers. The hold arcs are large for that reason. At SS the tester must hold ``scan_in`` up to 472.5 ps past the edge at our pin, which the shift budget's 0 ps minimum delay from the mean arrival covers, since the sign-off meets hold at every scan input.
+
+The setup and hold arcs carry the sign-off's 5% derates. The clock-to-output arcs do not, so the chip applies its own derate to the block's delays, as our top does to the partition's views. The functional views are written the same way.
+
+We checked the shift views against path reports of our own session at each corner, with the view's own inputs and the constraint copy that it read. Three scan inputs (``scan_in[0]``, ``[77]`` and ``[130]``) and four scan outputs (``scan_out[0]``, ``[3]``, ``[77]`` and ``[130]``) were compared, rising and falling, on the worst path from each input and to each output:
+
+.. list-table:: View against path report, rising data (our sessions on the build of the release run of 83848b5, outputs without derates at 11.52 fF)
+   :header-rows: 1
+   :widths: 34 10 18 18 20
+
+   * - Arc
+     - Corner
+     - View
+     - Path report
+     - Largest difference, all compared arcs of the corner
+   * - ``scan_in[0]`` setup / hold
+     - SS
+     - -270.47 / 403.09
+     - -270.47 / 403.09
+     - 0.01 ps
+   * - ``scan_out[0]`` late / early
+     - SS
+     - 814.78 / 756.31
+     - 813.68 / 756.32
+     - 1.49 ps
+   * - ``scan_in[0]`` setup / hold
+     - TT
+     - -213.36 / 309.75
+     - -213.36 / 309.76
+     - 0.01 ps
+   * - ``scan_out[0]`` late / early
+     - TT
+     - 582.36 / 539.93
+     - 581.35 / 539.94
+     - 1.04 ps
+   * - ``scan_in[0]`` setup / hold
+     - FF
+     - -183.48 / 258.74
+     - -183.49 / 258.75
+     - 0.01 ps
+   * - ``scan_out[0]`` late / early
+     - FF
+     - 453.56 / 419.76
+     - 452.85 / 419.76
+     - 0.77 ps
+
+A setup arc equals the report's data delay from the pin less the capture clock's arrival plus the register's setup time, and a hold arc the clock's arrival plus the hold time less the data delay. With the derates left in, the session reads the outputs 5% later and earlier than the view (854.4 and 718.5 ps for ``scan_out[0]`` at SS), which is the derate that the chip adds.
+
+We also wrote an SS view in the partition's way, with ``scan_clk`` defined beside the functional clocks and the clock muxes live, and kept the two views instead. With the muxes live, the functional arcs at SS moved by up to 38.7 ps (an early clock-to-output of ``dec3_data`` at a large load) and the early ``core_clk`` clock tree path by 16.3 ps, 2,148 functional pins gained ``scan_clk`` arcs that mission mode does not have, and ``scan_in`` kept no hold arc, because the functional constraints take hold off the scan inputs. The functional constraints cannot take such a branch either without a new layout of the top, whose every stage reads them.
