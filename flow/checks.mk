@@ -128,7 +128,7 @@ HANDOFF_VIEWS_lane_partition = lane_partition.lef lane_partition.v \
 HANDOFF_VIEWS_pingo_dil = pingo_dil.lef pingo_dil.v \
   $(foreach corner,$(HANDOFF_CORNERS),pingo_dil_$(corner).lib pingo_dil_$(corner).spef)
 HANDOFF = $(foreach level,lane_partition pingo_dil,$(addprefix $(HANDOFF_DIR)/$(level)/, \
-  $(level).gds $(HANDOFF_VIEWS_$(level)) $(level).func.sdc $(level).shift.sdc))
+  $(level).gds $(HANDOFF_VIEWS_$(level))))
 
 $(addprefix $(HANDOFF_DIR)/lane_partition/,$(HANDOFF_VIEWS_lane_partition)): $(HANDOFF_DIR)/lane_partition/%: $(FLAT_VIEWS)/%
 	@mkdir -p $(@D)
@@ -141,8 +141,7 @@ $(1): $(2)
 endef
 
 $(foreach level,lane_partition pingo_dil, \
-  $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level).gds,$(FLAT_BUILD)/$(level)/final.gds)) \
-  $(foreach mode,func shift,$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level).$(mode).sdc,constraints/$(level).$(mode).sdc))))
+  $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level).gds,$(FLAT_BUILD)/$(level)/final.gds)))
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/pingo_dil/pingo_dil.v,$(FLAT_DIR)/pingo_dil/pingo_dil.v))
 
 $(HANDOFF_DIR)/pingo_dil/pingo_dil_%.spef: $(FLAT_DIR)/pingo_dil/pingo_dil.spef $(FLAT_DIR)/pingo_dil/pingo_dil.spef.faults
@@ -175,6 +174,119 @@ handoff: $(HANDOFF)
 	@ls -l $(HANDOFF_DIR)/lane_partition $(HANDOFF_DIR)/pingo_dil
 
 .PHONY: flat-timing clock-hierarchy flat-timing-selftest handoff
+
+# HAND-OFF CONSTRAINTS
+# The committed constraints source the sign-off's procedures, which set each
+# port budget against a register's clock pin at the mean clock arrival. A
+# session on each level's finished layout and parasitics reads them as the
+# sign-off does and writes them out with those reference pins, one file a
+# mode and corner, because the pin nearest the mean differs between corners.
+# A fresh session reads each written file back, without the procedures, and
+# must find the committed file's worst setup and hold slack to 0.1 ps before
+# the file enters the hand-off. The written files carry the committed files'
+# comments on their clocks, budgets, exceptions, case analysis and derates.
+HANDOFF_SDC_DIR ?= build/handoff_sdc
+HANDOFF_SDC_LEVELS ?= lane_partition pingo_dil
+HANDOFF_SDC_MODES ?= func shift
+HANDOFF_SDC_CORNERS ?= SS TT FF
+
+# A sed script applied to every written file before it is read back, for
+# the selftest. It must change the file.
+HANDOFF_SDC_EDIT ?=
+
+handoff_sdc_liberty_lane_partition = $(call liberty,$(1))
+handoff_sdc_liberty_pingo_dil = $(call liberty,$(1)) $(FLAT_VIEWS)/lane_partition_$(call lower_corner,$(1)).lib
+handoff_sdc_spef_lane_partition = $(FLAT_VIEWS)/lane_partition_$(call lower_corner,$(1)).spef
+handoff_sdc_spef_pingo_dil = $(FLAT_DIR)/pingo_dil/pingo_dil.spef
+handoff_sdc_file = $(HANDOFF_SDC_DIR)/$(1)/$(1).$(2).$(call lower_corner,$(3)).sdc
+handoff_sdc_session = HANDOFF_LIBERTY="$(call handoff_sdc_liberty_$(1),$(3))" \
+  HANDOFF_DATABASE=$(FLAT_BUILD)/$(1)/finished.odb HANDOFF_SPEF=$(call handoff_sdc_spef_$(1),$(3)) \
+  HANDOFF_RAW=$(HANDOFF_SDC_DIR)/$(1)/$(2)_$(3).raw.sdc
+
+define handoff_sdc_rules
+$(HANDOFF_SDC_DIR)/stamps/$(1)_$(2)_$(3): $(FLAT_BUILD)/$(1)/finished.odb $(call handoff_sdc_spef_$(1),$(3)) \
+  $(call handoff_sdc_liberty_$(1),$(3)) constraints/$(1).$(2).sdc scripts/handoff_sdc.tcl scripts/handoff_comments.tcl \
+  $(HANDOFF_SDC_EDIT) FORCE
+	$$(call flat_stamp,$(HANDOFF_SDC_EDIT))
+
+$(call handoff_sdc_file,$(1),$(2),$(3)) $(HANDOFF_SDC_DIR)/$(1)/$(2)_$(3).committed &: $(HANDOFF_SDC_DIR)/stamps/$(1)_$(2)_$(3)
+	@mkdir -p $(HANDOFF_SDC_DIR)/$(1)/logs
+	HANDOFF_ROLE=write HANDOFF_SDC=constraints/$(1).$(2).sdc HANDOFF_RESULT=$(HANDOFF_SDC_DIR)/$(1)/$(2)_$(3).committed \
+	  HANDOFF_CALLS=$(HANDOFF_SDC_DIR)/$(1)/$(2)_$(3).calls $(call handoff_sdc_session,$(1),$(2),$(3)) \
+	  $(PNR) scripts/handoff_sdc.tcl > $(HANDOFF_SDC_DIR)/$(1)/logs/$(2)_$(3)_write.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_SDC_DIR)/$(1)/logs/$(2)_$(3)_write.log; exit 1; }
+	tclsh scripts/handoff_comments.tcl constraints/$(1).$(2).sdc $(HANDOFF_SDC_DIR)/$(1)/$(2)_$(3).calls \
+	  $(HANDOFF_SDC_DIR)/$(1)/$(2)_$(3).raw.sdc $(call handoff_sdc_file,$(1),$(2),$(3)) $(1) $(2) $(3)
+	$(if $(HANDOFF_SDC_EDIT),sed -f $(HANDOFF_SDC_EDIT) $(call handoff_sdc_file,$(1),$(2),$(3)) \
+	  > $(call handoff_sdc_file,$(1),$(2),$(3)).edited \
+	  && ! cmp -s $(call handoff_sdc_file,$(1),$(2),$(3)).edited $(call handoff_sdc_file,$(1),$(2),$(3)) \
+	  && mv $(call handoff_sdc_file,$(1),$(2),$(3)).edited $(call handoff_sdc_file,$(1),$(2),$(3)))
+
+$(HANDOFF_SDC_DIR)/$(1)/$(2)_$(3).written: $(call handoff_sdc_file,$(1),$(2),$(3)) $(HANDOFF_SDC_DIR)/stamps/$(1)_$(2)_$(3)
+	HANDOFF_ROLE=read HANDOFF_SDC=$$< HANDOFF_RESULT=$$@ $(call handoff_sdc_session,$(1),$(2),$(3)) \
+	  $(PNR) scripts/handoff_sdc.tcl > $(HANDOFF_SDC_DIR)/$(1)/logs/$(2)_$(3)_read.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_SDC_DIR)/$(1)/logs/$(2)_$(3)_read.log; exit 1; }
+endef
+
+$(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS), \
+  $(eval $(call handoff_sdc_rules,$(level),$(mode),$(corner))))))
+
+HANDOFF_SDC_RESULTS = $(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES), \
+  $(foreach corner,$(HANDOFF_SDC_CORNERS),$(addprefix $(HANDOFF_SDC_DIR)/$(level)/$(mode)_$(corner),.committed .written))))
+
+$(HANDOFF_SDC_DIR)/check.rpt: $(HANDOFF_SDC_RESULTS) scripts/handoff_check.tcl
+	tclsh scripts/handoff_check.tcl $@ $(HANDOFF_SDC_RESULTS)
+
+handoff-sdc: $(HANDOFF_SDC_DIR)/check.rpt
+
+# The hand-off takes the written files only once every one has passed. The
+# copies of the committed files that earlier hand-offs held are removed,
+# since no timer but the sign-off's can read them.
+define handoff_sdc_copy
+$(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc: $(HANDOFF_SDC_DIR)/$(1)/$(1).$(2).$(3).sdc $(HANDOFF_SDC_DIR)/check.rpt
+	@mkdir -p $$(@D)
+	rm -f $(HANDOFF_DIR)/$(1)/$(1).$(2).sdc
+	cp $$< $$@
+endef
+
+HANDOFF_SDC = $(foreach level,lane_partition pingo_dil,$(foreach mode,func shift,$(foreach corner,ss tt ff, \
+  $(HANDOFF_DIR)/$(level)/$(level).$(mode).$(corner).sdc)))
+
+$(foreach level,lane_partition pingo_dil,$(foreach mode,func shift,$(foreach corner,ss tt ff, \
+  $(eval $(call handoff_sdc_copy,$(level),$(mode),$(corner))))))
+
+handoff: $(HANDOFF_SDC)
+
+# SELFTEST
+# The partition in functional mode at the slow corner, first as it is,
+# which must pass, then with one fault a case, each of which must fail with
+# its own message.
+HANDOFF_SDC_TEST_DIR = $(HANDOFF_SDC_DIR)/selftest
+HANDOFF_SDC_CASES = tests/cases/handoff_sdc
+handoff_sdc_test = $(MAKE) --no-print-directory handoff-sdc HANDOFF_SDC_DIR=$(HANDOFF_SDC_TEST_DIR)/$(1) \
+  HANDOFF_SDC_LEVELS=lane_partition HANDOFF_SDC_MODES=func HANDOFF_SDC_CORNERS=SS $(2) > $(HANDOFF_SDC_TEST_DIR)/$(1).log 2>&1
+handoff_sdc_fails = ! $(call handoff_sdc_test,$(1),$(2)) && grep -q "$(3)" $(HANDOFF_SDC_TEST_DIR)/$(1).log \
+  && echo "$(1): failed as it should"
+
+handoff-sdc-selftest:
+	rm -rf $(HANDOFF_SDC_TEST_DIR)
+	mkdir -p $(HANDOFF_SDC_TEST_DIR)
+	$(call handoff_sdc_test,baseline,) || { tail -n 20 $(HANDOFF_SDC_TEST_DIR)/baseline.log; exit 1; }
+	@echo "baseline: passed"
+	$(call handoff_sdc_fails,budget,HANDOFF_SDC_EDIT=$(HANDOFF_SDC_CASES)/budget.sed,FAIL lane_partition func SS: setup slack)
+	grep -q "FAIL lane_partition func SS: the timer's constraints differ" $(HANDOFF_SDC_TEST_DIR)/budget.log
+	$(call handoff_sdc_fails,procedures,HANDOFF_SDC_EDIT=$(HANDOFF_SDC_CASES)/procedures.sed,sources another file)
+	$(call handoff_sdc_fails,broken,HANDOFF_SDC_EDIT=$(HANDOFF_SDC_CASES)/broken.sed,can.t be read to its end)
+	mkdir -p $(HANDOFF_SDC_TEST_DIR)/missing/lane_partition
+	cp $(HANDOFF_SDC_TEST_DIR)/baseline/lane_partition/func_SS.committed $(HANDOFF_SDC_TEST_DIR)/missing/lane_partition
+	grep -v hold $(HANDOFF_SDC_TEST_DIR)/baseline/lane_partition/func_SS.written \
+	  > $(HANDOFF_SDC_TEST_DIR)/missing/lane_partition/func_SS.written
+	! tclsh scripts/handoff_check.tcl $(HANDOFF_SDC_TEST_DIR)/missing/check.rpt \
+	  $(addprefix $(HANDOFF_SDC_TEST_DIR)/missing/lane_partition/func_SS,.committed .written) > $(HANDOFF_SDC_TEST_DIR)/missing.log
+	grep -q "no hold figure with the written constraints" $(HANDOFF_SDC_TEST_DIR)/missing.log
+	@echo "HAND-OFF CONSTRAINTS SELFTEST PASS"
+
+.PHONY: handoff-sdc handoff-sdc-selftest
 
 # HOLD GROUPS
 # Worst hold slack of each group of paths that hold bites on, in one
