@@ -284,7 +284,7 @@ Not run at all: timing of the capture pulse as a mode of its own, and any timing
 Hand-off views
 ==============
 
-``make handoff`` copies or writes the views of both levels into ``build/handoff/lane_partition`` and ``build/handoff/pingo_dil``. It takes them from the same build as the sign-off, so a release run hands off the databases that its sign-off judged. The release run of 83848b5 wrote all 22 files below, 11 for each level.
+``make handoff`` copies or writes the views of both levels into ``build/handoff/lane_partition`` and ``build/handoff/pingo_dil``. It takes them from the same build as the sign-off, so a release run hands off the databases that its sign-off judged. The release run of 83848b5 wrote the GDS, LEF, Liberty, netlist and SPEF below, 9 files for each level. The 12 constraint files come from ``make handoff`` at commit 9c4d919 on that run's build.
 
 .. list-table::
    :header-rows: 1
@@ -309,7 +309,203 @@ Hand-off views
      - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
      - an extraction of each level's finished database by the kit's one set of extraction rules. The partition is extracted once a corner. The top is extracted once, for the flat timing, and the same file is copied under each corner's name. No SPEF of the top is handed off when that extraction found a short or an open.
    * - SDC
-     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - the committed constraints of each mode, as they are. They source the sign-off command's port budget procedures, which set each port budget at the mean clock arrival of the registers behind it, so the chip's timer needs those procedures or an equivalent.
+     - ``LEVEL.MODE.CORNER.sdc``, with MODE ``func`` or ``shift`` and CORNER ``ss``, ``tt`` or ``ff``
+     - the committed constraints of each mode as the timer holds them on the finished database and parasitics of each level at that corner, written out so that they need no procedure and no other file (see Hand-off constraints)
 
 The register file's views are the platform's and are not copied. Its timing view is typical only, so every timing figure of these views that passes through a register file is an estimate. The chain maps are the flow's reports of each level (``reports/scan_chains.rpt`` in its build) and are not among the hand-off views either.
+
+Hand-off constraints
+--------------------
+
+The committed constraints count each port budget from the mean clock arrival of the registers behind the port. They take that point from the sign-off command's port budget procedures, which they source and which find it only on a built tree, so no other timer can read them. The hand-off constraints are written from them instead, one file for each level, mode and corner:
+
+#. A session on the level's finished database and its extracted parasitics reads the committed file after the parasitics, as the sign-off does, with the clocks propagated. The top is timed with the partition's Liberty view of the same corner, as in its sign-off and its own timing views.
+#. ``write_sdc`` writes out what the timer then holds. Each port budget becomes a plain ``set_input_delay`` or ``set_output_delay`` with ``-reference_pin`` on the clock pin of the register nearest the mean arrival at that corner.
+#. A short script puts the committed file's comments back above the statements that each command gave, with the label of its section. Every clock, budget, exception, case analysis and derate of the written file thus carries its reason.
+#. A fresh session on the same database and parasitics reads the written file back, with no procedure defined and no file sourced. It must find the committed file's worst setup and hold slack to 0.1 ps, and, written out once more, exactly the constraints of the first writing. Only then are the files copied into the hand-off.
+
+``make handoff-sdc`` runs these steps alone, and ``make handoff-sdc-selftest`` shows the check failing on a file with one lane budget changed, a file that sources the procedures again, a file that names a register the partition lacks, and a missing figure, from the cases in ``tests/cases/handoff_sdc``.
+
+.. list-table:: Worst slack in ps with the committed and the written constraints (``make handoff`` at commit 9c4d919 on the build of the release run of 83848b5)
+   :header-rows: 1
+   :widths: 18 9 9 13 13 13 13 12
+
+   * - Level
+     - Mode
+     - Corner
+     - Setup, committed
+     - Setup, written
+     - Hold, committed
+     - Hold, written
+     - Read back
+   * - ``lane_partition``
+     - func
+     - SS
+     - 35.664
+     - 35.664
+     - 34.544
+     - 34.544
+     - same
+   * - ``lane_partition``
+     - func
+     - TT
+     - 146.420
+     - 146.420
+     - 20.368
+     - 20.368
+     - same
+   * - ``lane_partition``
+     - func
+     - FF
+     - 207.849
+     - 207.849
+     - 12.066
+     - 12.066
+     - same
+   * - ``lane_partition``
+     - shift
+     - SS
+     - 358.374
+     - 358.374
+     - 34.544
+     - 34.544
+     - same
+   * - ``lane_partition``
+     - shift
+     - TT
+     - 402.386
+     - 402.386
+     - 20.368
+     - 20.368
+     - same
+   * - ``lane_partition``
+     - shift
+     - FF
+     - 427.075
+     - 427.075
+     - 11.180
+     - 11.180
+     - same
+   * - ``pingo_dil``
+     - func
+     - SS
+     - 16.363
+     - 16.363
+     - -142.789
+     - -142.789
+     - same
+   * - ``pingo_dil``
+     - func
+     - TT
+     - 226.152
+     - 226.152
+     - -108.069
+     - -108.069
+     - same
+   * - ``pingo_dil``
+     - func
+     - FF
+     - 290.517
+     - 290.517
+     - -97.833
+     - -97.833
+     - same
+   * - ``pingo_dil``
+     - shift
+     - SS
+     - 450.606
+     - 450.606
+     - -28.999
+     - -28.999
+     - same
+   * - ``pingo_dil``
+     - shift
+     - TT
+     - 634.545
+     - 634.545
+     - -22.986
+     - -22.986
+     - same
+   * - ``pingo_dil``
+     - shift
+     - FF
+     - 738.413
+     - 738.413
+     - -27.103
+     - -27.103
+     - same
+
+These sessions time with the flow's own extraction and the kit's stock Liberty files, so their figures are not the sign-off's. At the top they find 16.4 ps of setup slack at SS, as flat timing does, where the sign-off finds 29.6 ps. The top's hold misses are those of the lane pins (see The lane clocks and the lane data). The top's lane inputs carry no reference pin in any file, because the top holds no lane register of its own, and their budget counts from the lane clock pins, as in the top's sign-off. The chip must time them from the mean arrival at the lane registers, as stated in that section.
+
+The register nearest the mean is not the same at every corner, so the files of one level and mode differ by corner in their reference pins, and in nothing else. The registers differ between all three corners in every level and mode, except the partition's shift files at TT and FF, which name the same one. A file read at another corner moves the worst slack by up to 3.2 ps, in either direction, where the check allows 0.1 ps. We therefore hand off a file for each corner, and the chip must time each corner with its own.
+
+.. list-table:: Worst slack in ps with another corner's file (own sessions on the same database and parasitics)
+   :header-rows: 1
+   :widths: 26 14 14 23 23
+
+   * - Level and mode
+     - File
+     - Timed at
+     - With the corner's own file
+     - With the other file
+   * - ``lane_partition`` func
+     - SS
+     - FF
+     - setup 207.849
+     - setup 207.799
+   * - ``lane_partition`` func
+     - FF
+     - SS
+     - setup 35.664
+     - setup 35.842
+   * - ``lane_partition`` shift
+     - SS
+     - FF
+     - hold 11.180
+     - hold 11.037
+   * - ``pingo_dil`` func
+     - SS
+     - FF
+     - setup 290.517
+     - setup 293.550
+   * - ``pingo_dil`` shift
+     - SS
+     - FF
+     - hold -27.103
+     - hold -25.209
+   * - ``pingo_dil`` shift
+     - FF
+     - SS
+     - hold -28.999
+     - hold -32.226
+
+The sign-off extracts the layout itself, and its mean can fall on another register of the same tree. Its own reading of the committed files stays the reference for the block's figures.
+
+Writing the constraints out changes their form as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - In the written file
+   * - port budgets
+     - one ``set_input_delay`` or ``set_output_delay`` for each port and for each of ``-min`` and ``-max``, with ``-add_delay`` and ``-reference_pin`` where the clock reaches registers of the level
+   * - procedures, ``source`` and the ``timing_view`` switch
+     - gone. The switch is resolved as for timing, so the partition's functional file defines no ``scan_clk`` and no clock groups.
+   * - clocks
+     - kept, with the generated ``fab_clk``. Uncertainty between ``core_clk`` and ``fab_clk`` is written for each pair of edges. ``set_propagated_clock`` is added for every clock, since the reference pins assume a built tree.
+   * - case analysis
+     - kept, one line for each port
+   * - exceptions
+     - kept with ``-ignore_clock_latency``, the cell lists spelled out. Exceptions of one kind to the same end are joined, such as the partition's bounds on its reset and scan inputs.
+   * - derates
+     - the four 5% derates become one early and one late derate, which holds for cells and nets alike. The register file's 10% stays on its library cell.
+   * - port load and drive
+     - ``set_load`` and ``set_driving_cell`` kept, one line for each port, the drive with its default input transition of 0 written out
+   * - slew, capacitance and fanout limits
+     - none, as in the committed files. The Liberty limits apply.
+   * - units
+     - not written by ``write_sdc``. We add ``set_units -time 1ps -capacitance 1fF``, the units of the kit's Liberty files, in which every figure of the file is given.
+   * - comments
+     - all dropped by ``write_sdc`` and put back from the committed file, as described above. A short header names the level, mode, corner and source file.
