@@ -93,20 +93,20 @@ foreach line [lines_of $calls] {
   dict lappend recorded $command [list $objects $comment]
 }
 
-# Objects match where every option that names some names a shared one.
+# Objects match where every option that names some names one in common.
 proc matches {written given} {
   foreach key [lsort -unique [concat [dict keys $written] [dict keys $given]]] {
     if {![dict exists $written $key] || ![dict exists $given $key]} {
       return 0
     }
-    set shared 0
+    set common 0
     foreach name [dict get $written $key] {
       if {$name in [dict get $given $key]} {
-        set shared 1
+        set common 1
         break
       }
     }
-    if {!$shared} {
+    if {!$common} {
       return 0
     }
   }
