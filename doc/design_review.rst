@@ -119,7 +119,7 @@ Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb
      - Each file's lowest pin lies 48 nm above the partition's edge, so its wire breaks M4's spacing to the partition: one marker a file.
      - medium
      - The files stand two rows above the partitions.
-     - the sign-off's routing check on the layout of the release run of 83848b5: no marker, pass. The top's mode of the floorplan and scan check takes the files' height from the macro stage's script, two rows and then up to the M4 tracks. Run by us on the finished top of that run (``make pingo_dil-targets``), it finds all 16 files 0.576 um above their partitions, pass. ``make signoff`` now runs it as a step of its own, which the release run of 83848b5 did not
+     - the sign-off's routing check on the layout of the release run of 83848b5: no marker, pass. The top's mode of the floorplan and scan check takes the files' height from the macro stage's script, two rows and then up to the M4 tracks. Run by us on the finished top of that run (``make pingo_dil-targets``), it finds all 16 files 0.576 um above their partitions, pass. ``make signoff`` runs it as a step of its own, which the release run of 83848b5 did not and the release run of a5ced25 did, with the same result
    * - B5
      - The router derates each layer by a quarter, so 75% of a line's tracks already fills its capacity, and the plan's rule turns the files back only at 80%.
      - low

@@ -4,7 +4,7 @@ Pingo-DIL integration notes
 
 Pingo-DIL comes to chip integration as one hard block, ``pingo_dil``, of 521.856 x 174.96 um in ASAP7. It stands between the eight lane equalizers on its south side and the four inner decoders on its north side, with its register interface on the west side towards the fabric. The chip carries four copies, each with its own marker pattern. Inside, eight copies of the hardened ``lane_partition`` stand along the south edge, and the top holds the 16 register files, the crossbar and the registers. The decoder ports have no back-pressure and the AHB-Lite slave has no wait states. The ports and the registers are specified in the interface document.
 
-The figures in these notes are those of the release run of 83848b5, ``make signoff`` from a clean checkout of commit 83848b5, unless a table or sentence names another run. Each table names its source. The partition's layout, views and sign-off in that run are the same as in the release run of 8b6ef95, and the top's layout differs. The block is not signed off (see What is not signed off).
+The block is handed off as release 1.0.1, commit a5ced25. Its release run, ``make signoff`` from a clean checkout of that commit, built both levels' finished DEFs byte for byte as the release run of 83848b5 (release 1.0) did, and gave the same sign-off and flat timing figures. The figures in these notes are those of either run, unless a table or sentence names another. Each table names its source. The hand-off constraints, the top's shift views and the M7 obstructions of the top's abstract are new in release 1.0.1. The block is not signed off (see What is not signed off).
 
 Clocks
 ======
@@ -208,7 +208,7 @@ Routing layers and the M7 reservation
 
 The block routes on M1 to M7 and uses no layer above M7, and the partitions use no layer above M6. M7 has 8,154 vertical tracks over the block, 64 nm apart from x = 0.016 um. Every third of them, from x = 0.144 um on at a pitch of 0.192 um, 2,718 tracks in all, is left free for the chip's DSP-to-host buses over the block's whole height. In the finished DEF of the release run of 83848b5 each of them carries a routing blockage, and no signal or supply wire of ours touches one.
 
-The top's hand-off LEF shows this reservation. Its abstract obstructs M1 to M6 over the whole outline, but on M7 only the top's own metal: the supply wires, the signal wires and the M7 enclosures of their cuts, as found in the finished database. Every reserved track is therefore free in the abstract over the block's whole height. The obstructions are the metal itself and are not grown, because a chip router keeps the least spacing from an obstruction as from a wire, and a least-width wire on a reserved track already lies exactly the least spacing from our wires beside it. ``make handoff`` fails when an M7 obstruction or pin shape of the abstract comes closer to a reserved track's centre line than half the least M7 width plus the least spacing, 0.048 um. Written from the finished database of the release run of 83848b5, the abstract holds 26,352 M7 obstructions, the signal wires of about 9,000 nets among them, and the check finds no reserved track touched.
+The top's hand-off LEF shows this reservation. Its abstract obstructs M1 to M6 over the whole outline, but on M7 only the top's own metal: the supply wires, the signal wires and the M7 enclosures of their cuts, as found in the finished database. Every reserved track is therefore free in the abstract over the block's whole height. The obstructions are the metal itself and are not grown, because a chip router keeps the least spacing from an obstruction as from a wire, and a least-width wire on a reserved track already lies exactly the least spacing from our wires beside it. ``make handoff`` fails when an M7 obstruction or pin shape of the abstract comes closer to a reserved track's centre line than half the least M7 width plus the least spacing, 0.048 um. In the release run of a5ced25 the abstract holds 26,352 M7 obstructions, the signal wires of about 9,000 nets among them, and the check finds no reserved track touched.
 
 Supply
 ======
@@ -270,7 +270,7 @@ The top holds 3,922 flops in chains and has no lockup latch, because every chang
 What is not signed off
 ======================
 
-In the release run of 83848b5 the partition has SIGNOFF PASS. The top's sign-off ends OPEN: every check passes but slack, whose misses are all on the pending list. Of the project's own checks, the scan shift, the layout targets, flat timing, the clock hierarchy and the four-state simulation pass. The block is therefore not signed off. What stands open:
+In the release run of a5ced25, as in that of 83848b5, the partition has SIGNOFF PASS. The top's sign-off ends OPEN: every check passes but slack, whose misses are all on the pending list. Of the project's own checks, the scan shift, the layout targets, the floorplan and scan check of the top, flat timing, the clock hierarchy, the four-state simulation and the checks of the hand-off pass. The block is therefore not signed off. What stands open:
 
 * The top's sign-off reports hold misses on all 1,032 lane pins, -144.9 ps at SS, -112.5 ps at TT and -100.0 ps at FF in func, and up to -26.0 ps at SS on 38 to 79 of them in shift. They are the only hold misses at the top, and they are listed as a limit of the command (the budget counts from the lane clock pins). Flat timing meets them (see The lane clocks and the lane data). Setup is met at every corner, by +29.6 ps at SS at worst, on the crossbar. The crossbar paths, which missed setup at SS by up to 31.3 ps in the top's sign-off at commit 5077a94, meet it by +29.6 ps on the sign-off's data and by +16.4 ps flat (own sessions), against +146.4 and +136.7 ps in the release run of 8b6ef95. The specification's timing budgets give the cause.
 
@@ -326,7 +326,7 @@ The top has two Liberty views at each corner, one for each mode, because a timin
 
 The functional view of each corner is the release's own. The shift view carries the scan arcs against ``scan_clk``, with ``scan_mode`` and ``scan_en`` at 1 and the functional clocks idle, as in the shift constraints. The functional inputs and outputs that reach a register also carry arcs against ``scan_clk``, as the shift constraints time them.
 
-.. list-table:: Arcs of the scan pins in the top's views, the same at SS, TT and FF (``make handoff`` at commit ae1a702 on the build of the release run of 83848b5)
+.. list-table:: Arcs of the scan pins in the top's views, the same at SS, TT and FF (``make handoff`` in the release run of a5ced25)
    :header-rows: 1
    :widths: 22 24 16 24 14
 
@@ -373,7 +373,7 @@ The functional view of each corner is the release's own. The shift view carries 
 
 ``scan_en`` and ``scan_mode`` have no arc in either view, since both modes hold them constant by case analysis. The chip holds them the same way. The 120 chains that end in a partition's lane tree leave through the lockup latch at their tail, so their ``scan_out`` follows the falling edge. The functional view's scan arcs are those of mission mode, in which the last flop of each chain still toggles ``scan_out`` and ``scan_in`` reaches a scan input that ``scan_en`` deselects. Our functional constraints bound both with a 1,000 ps maximum delay.
 
-.. list-table:: Scan arcs of the shift views at zero input slew, outputs at 8 fF, in ps from the edge of ``scan_clk`` at our pin (``make handoff`` at commit ae1a702 on the build of the release run of 83848b5)
+.. list-table:: Scan arcs of the shift views at zero input slew, outputs at 8 fF, in ps from the edge of ``scan_clk`` at our pin (``make handoff`` in the release run of a5ced25)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -464,7 +464,7 @@ The committed constraints count each port budget from the mean clock arrival of 
 
 ``make handoff-sdc`` runs these steps alone, and ``make handoff-sdc-selftest`` shows the check failing on a file with one lane budget changed, a file that sources the procedures again, a file that names a register the partition lacks, and a missing figure, from the cases in ``tests/cases/handoff_sdc``.
 
-.. list-table:: Worst slack in ps with the committed and the written constraints (``make handoff`` at commit 9c4d919 on the build of the release run of 83848b5)
+.. list-table:: Worst slack in ps with the committed and the written constraints (``make handoff`` in the release run of a5ced25)
    :header-rows: 1
    :widths: 18 9 9 13 13 13 13 12
 

@@ -2,8 +2,7 @@ Release 1.0: release run of 83848b5
 ===================================
 
 ``make signoff`` on a clean clone of commit 83848b5, 8 threads, not
-continued by hand, took 2 h 26 min. Commit 83848b5 is release 1.0, tagged
-``v1.0``. The sign-off command was version 1.6d, and both levels ran with
+continued by hand, took 2 h 26 min. Commit 83848b5 is release 1.0. The sign-off command was version 1.6d, and both levels ran with
 ``--record`` into ``runs/signoff.csv``.
 
 =====================  ========  ======================================

@@ -259,3 +259,23 @@ the cause and fix of each run that decided something.
      - \-
      - 0 router markers, DRC pass
      - 3,821
+   * - release 1.0.1, release run of a5ced25
+     - a5ced25
+     - lane_partition
+     - GDS and views, whole sign-off, hand-off
+     - +56.3 (core_clk)
+     - 0
+     - +11.7
+     - \-
+     - 0
+     - 3,391
+   * - release 1.0.1, release run of a5ced25
+     - a5ced25
+     - pingo_dil
+     - GDS, whole sign-off, hand-off
+     - +29.6 (core_clk)
+     - 0
+     - -100.0 (lane pins); flat +8.1
+     - \-
+     - 0 router markers, DRC pass
+     - 3,821

@@ -8,12 +8,31 @@ hands soft Hamming(128,120) codewords to four 256-bit decoder ports. Eight copie
 of a hardened lane partition stand in a row on the south edge; the top holds the
 memories, the crossbar and the AHB-Lite register file.
 
-![The routed top of release 1.0, commit 83848b5](doc/layout.png)
+![The routed top of release 1.0.1, commit a5ced25](doc/layout.png)
 
-**Release 1.0** is commit 83848b5, tagged `v1.0`. Its release run is
-`make signoff` on a clean clone of that commit, on 8 threads, not continued
-by hand ([run record](runs/2026-12-21-release-1.0.rst)). Every figure below
-comes from that run.
+**Release 1.0.1** is commit a5ced25. Its release run is `make signoff` on a
+clean clone of that commit, on 8 threads, not continued by hand
+([run record](runs/2026-12-21-release-1.0.1.rst)). Every figure below comes
+from that run. Release 1.0 is commit 83848b5. No release is tagged in this
+repository.
+
+Release 1.0.1 changes the hand-off views and one own check, and no RTL,
+layout step or target. Both levels' finished DEFs are those of release 1.0,
+byte for byte, and so are their GDS files but for the dates in them.
+
+- The top's LEF obstructs on M7 only the top's own metal, so every M7 track
+  reserved for the chip's buses shows free. `make handoff` fails when an M7
+  shape of the abstract comes near one.
+- The hand-off constraints are written by the timer on each finished layout,
+  one file for each level, mode and corner, with every port budget as a
+  plain delay against its reference pin. They need no procedure of the
+  sign-off command, and `make handoff` reads them back to the committed
+  constraints' worst setup and hold slack.
+- The top has a Liberty view of shift mode at each corner beside the
+  functional one, with the arcs of `scan_in`, `scan_out` and `scan_clk`.
+- The floorplan and scan check of the top takes the register files' height
+  from the macro stage's own script and runs on the finished top in
+  `make signoff`.
 
 ## Targets and results
 
@@ -39,6 +58,9 @@ comes from that run.
 | lines and branches covered | >= 90% | 99.0% and 98.6% | 99.6% and 99.4% (whole RTL) | sign-off |
 | mutants caught, all and control | >= 85%, >= 70% | 100% and 95% | 100% and 100% | sign-off |
 | power at TT | | 11.04 mW | 242.0 mW | sign-off |
+| floorplan and scan targets of the finished top | every rule met | | pass, 21 rules | `make pingo_dil-targets` |
+| reserved M7 tracks touched in the top's abstract | none | | 0 of 2,718 | `make reserved-tracks` |
+| hand-off constraints read back, worst setup and hold | the committed ones' to 0.1 ps | equal, 6 of 6 | equal, 6 of 6 | `make handoff-sdc` |
 
 Insertion is the latest arrival at a register's clock pin, and skew the
 spread of the middle of early and late arrival over the clock's registers,
@@ -59,16 +81,20 @@ is **not signed off**: its sign-off ends SIGNOFF OPEN.
   from those registers, meets hold at every lane pin (+129.9 ps at SS and +61.4 ps at FF in func, +8.1 ps at FF in shift). The
   evidence is in [the lane-pin record](runs/2026-12-21-lane-pin-hold.rst).
   The block meets hold at these pins only if the chip keeps to that
-  reference, as the integration notes state.
+  reference, as the integration notes state. The release run of a5ced25
+  tried the row again and read the same figures.
 - Every other check of both levels and every own check passes.
 - Estimates: paths and power that touch the register files rest on their
   typical-only view, and the top is timed through the partition's views.
-- Known weaknesses, not judged by any check: the top's hand-off LEF
-  obstructs all of M7, so the M7 tracks left free for the chip's buses do
-  not show in it; the floorplan and scan check's top mode still expects the
-  register files within an M4 pitch of the partitions, from before they
-  moved two rows higher, and is not run on the release layout; the DRC deck
-  ran on 191 of the die's 954 windows.
+- Known weaknesses, not judged by any check: the DRC deck ran on 191 of the
+  die's 954 windows; the partition's views have no hold arc at their
+  `scan_in` pins, so only flat timing checks hold into the partitions'
+  chains; the top's shift views are written from a copy of the shift
+  constraints without their driving cell, since the layout stages read
+  those constraints and any change to them would redo the top's layout;
+  the reserved-track check holds the side spacing to the chip's wires on
+  M7 but not end-of-line or corner spacing; every `make handoff` writes the
+  partition's Liberty and SPEF views again, to the same content.
 
 `signoff/pending` lists the open item with its figure. The records in
 `runs/` give the causes and fixes behind these figures; the
@@ -86,32 +112,33 @@ It runs the sign-off command's lock, design, bench, mutant and coverage
 checks, the partition testbench at 8 offsets per cycle, the four-state reset
 check and its self-test, the partition's flow through placement with its
 equivalence proof, the early sign-off of both levels, the floorplan and scan
-check with its self-test, and the self-tests of the scan shift simulation and
-the layout targets, and ends with a count of passed and failed steps. The
-function checks run beside all the other steps, with twice the threads for
+check with its self-test, and the self-tests of the scan shift simulation,
+the layout targets and the reserved-track check, and ends with a count of
+passed and failed steps. The function checks run beside all the other steps, with twice the threads for
 their mutant runs at the end, and the partition's early run beside the top's
 views, synthesis and early run. Each step prints its own length.
 
-The run below is `.ci/run` on a clean clone of commit 6c2f8fb with an empty
-`HOME` and 4 threads, alone on the machine. All 13 steps passed in 12.8
-minutes.
+The run below is `.ci/run` on a clean clone of commit a5ced25 with an empty
+`HOME` and 4 threads, beside the layouts of a release run on 8 threads. All
+14 steps passed in 13.1 minutes.
 
 | step | time |
 |---|---|
-| function (sign-off lock, design, bench, mutants, coverage), beside the others | 766 s |
-| partition_bench | 13 s |
-| four_state | 1 s |
+| function (sign-off lock, design, bench, mutants, coverage), beside the others | 785 s |
+| partition_bench | 14 s |
+| four_state | 3 s |
 | four_state_selftest | 1 s |
-| flow (partition through placement, equivalence) | 47 s |
-| early_partition, beside the next three | 112 s |
-| partition_views | 21 s |
+| flow (partition through placement, equivalence) | 55 s |
+| early_partition, beside the next three | 106 s |
+| partition_views | 22 s |
 | top_synthesis | 10 s |
-| early_top | 110 s |
-| floorplan_scan_selftest | 5 s |
+| early_top | 103 s |
+| floorplan_scan_selftest | 6 s |
 | floorplan_scan | 3 s |
-| scan_shift_selftest | 3 s |
+| scan_shift_selftest | 2 s |
 | layout_targets_selftest | 4 s |
-| whole run | 12.8 min |
+| reserved_tracks_selftest | 2 s |
+| whole run | 13.1 min |
 
 The function checks' preparation of the design for the mutant runs is the
 longest part. Before the bench was split into a process per run, the same
@@ -124,10 +151,10 @@ The release run, outside CI:
 It builds both levels from the checkout to GDS, checks the supply feed
 points against the layout, runs the sign-off command on the partition and
 then on the top with `--record`, then the scan shift simulation, the layout
-targets, flat timing, the clock trees through the hierarchy and the
-four-state check, and collects the hand-off views. A level counts as passed
-only on SIGNOFF PASS. It took 2 h 26 min on 8 threads, most of it the top's
-sign-off.
+targets, the floorplan and scan check of the finished top, flat timing, the
+clock trees through the hierarchy and the four-state check, and writes and
+checks the hand-off views. A level counts as passed only on SIGNOFF PASS.
+It took 2 h 8 min on 8 threads, most of it the top's sign-off.
 
 Other targets:
 
@@ -138,7 +165,9 @@ Other targets:
 | `make lane_partition-gds`, `make pingo_dil-gds` | a level through clock trees, routing, the ECO stage and fill to its GDS |
 | `make views`, `make top-views` | the partition's views: LEF, Liberty and SPEF for each corner, netlist; or only the LEF and Liberty that the top reads |
 | `make power-sources`, `make power-sources-check` | the sign-off's supply feed points (`signoff/*.power.toml`) from the finished top, or their check against it |
-| `make handoff` | each level's GDS, LEF, Liberty and SPEF for SS, TT and FF, netlist and SDC of both modes, in `build/handoff` |
+| `make handoff` | each level's GDS, LEF, Liberty and SPEF for SS, TT and FF, netlist, and constraints for each mode and corner, in `build/handoff`, with the top's shift views; it runs the two checks below |
+| `make reserved-tracks`, `make handoff-sdc` | the top's abstract held to the M7 tracks left to the chip; the hand-off constraints written and read back to the committed ones' slack |
+| `make lane_partition-targets`, `make pingo_dil-targets` | the floorplan and scan targets of the placed partition or the finished top |
 | `make flat-timing`, `make clock-hierarchy` | flat timing of both levels in both modes at SS, TT and FF; insertion and skew through the hierarchy |
 | `make hold-groups`, `make lane-pins` | worst hold slack by group of paths and the hold cells by the paths they serve, on the sign-off's own data; the worst flat hold path from each lane pin |
 | `make scan-shift`, `make layout-targets` | every chain of both levels flushed in the simulator; hold cells, SLVT, utilization, outlines and channels |
