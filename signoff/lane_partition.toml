@@ -105,3 +105,16 @@ reason = "the lockup latches at the scan inputs feed scan flops that functional 
 # POWER
 # The feed points stand in signoff/lane_partition.power.toml, which make power-sources
 # writes from the finished top.
+
+# RELEASE 1.1 GOALS
+[[goal]]
+figure = "power_mw"                   # release 1.0.1: 11.04 mW at TT on the workload
+max = 10.71
+
+[[goal]]
+figure = "cell_area_um2"              # release 1.0.1: 3,391.2 um2
+max = 3290
+
+[[goal]]
+figure = "setup_slack_ns"             # margin kept at SS, not spent on power
+min = 0.010

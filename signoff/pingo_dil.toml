@@ -89,3 +89,16 @@ reason = "a partition's scan inputs are deselected in functional mode, so a chai
 # POWER
 # The feed points stand in signoff/pingo_dil.power.toml, which make power-sources
 # writes from the finished top.
+
+# RELEASE 1.1 GOALS
+[[goal]]
+figure = "power_mw"                   # release 1.0.1: 242.0 mW at TT on the workload
+max = 229.9
+
+[[goal]]
+figure = "cell_area_um2"              # release 1.0.1: 3,820.6 um2
+max = 3440
+
+[[goal]]
+figure = "setup_slack_ns"             # margin kept at SS, not spent on power
+min = 0.010
