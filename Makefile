@@ -70,9 +70,9 @@ power-sources-check: $(BUILD_ROOT)/pingo_dil/final.gds
 PICTURE_DEF = build/pingo_dil/final.def
 
 picture:
-	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef build/lane_partition/views/lane_partition.lef" \
-	  PICTURE_DEF=$(PICTURE_DEF) PICTURE_RESOLUTION=0.5 PICTURE_OUT=doc/layout.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -no_init -exit flow/common/picture.tcl
+	python3 flow/common/picture.py --def $(PICTURE_DEF) --partition lane_partition --memory fakeregfile_128x64 \
+	  --lef $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef build/lane_partition/views/lane_partition.lef \
+	  --width 960 --out doc/layout.png
 
 .PHONY: picture
 

@@ -1,7 +1,0 @@
-# Small picture of a level for the README, read from its DEF.
-foreach lef $::env(PICTURE_LEFS) {
-  read_lef $lef
-}
-read_def $::env(PICTURE_DEF)
-
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_OUT)
