@@ -10,6 +10,13 @@ memories, the crossbar and the AHB-Lite register file.
 
 ![The routed top of release 1.0.1, commit a5ced25](doc/layout.png)
 
+The picture is drawn by `make picture` from the finished top DEF of the
+release run of a5ced25. The eight lane partitions are blue and the 16 register
+files orange, two above each partition. The top's cell rows are grey where
+they hold only fill, decap and tap cells, and the placed cells are drawn over
+them, buffers in red and the other logic in dark grey. Wires, power straps and
+pins are left out. The channels between the partitions hold no cell rows.
+
 **Release 1.0.1** is commit a5ced25. Its release run is `make signoff` on a
 clean clone of that commit, on 8 threads, not continued by hand
 ([run record](runs/2026-12-21-release-1.0.1.rst)). Every figure below comes
