@@ -397,3 +397,62 @@ lane-pins: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_
 	@head -n 14 $^
 
 .PHONY: lane-pins
+
+# BREAKDOWN
+# Power at TT on the workload and standard-cell area of both levels by
+# role and unit, and the top's repair buffers by the stage that added them
+# and the nets that they repeat, from a sign-off's outputs and the build's
+# stage databases. BREAKDOWN_SIGNOFF and BREAKDOWN_BUILD point at another
+# run; nothing is written there. The databases are read, never named as
+# prerequisites, so that make never starts the flow from here.
+BREAKDOWN_SIGNOFF ?= build/signoff
+BREAKDOWN_BUILD ?= build
+BREAKDOWN_DIR ?= build/breakdown
+BREAKDOWN_STAGES = floorplan macros pins grid swapped global stitched placed cts detailed eco finished
+BREAKDOWN_LOGS = placed cts detailed eco
+BREAKDOWN = python3 scripts/breakdown.py --power-settings signoff/pingo_dil.power.toml --messages tools/repair_messages.tsv
+
+breakdown:
+	@mkdir -p $(BREAKDOWN_DIR)/stages
+	@for stage in $(BREAKDOWN_STAGES); do \
+	  STAGE_DATABASE=$(BREAKDOWN_BUILD)/pingo_dil/$$stage.odb STAGE_CELLS=$(BREAKDOWN_DIR)/stages/$$stage.cells \
+	    $(PNR) scripts/stage_cells.tcl > $(BREAKDOWN_DIR)/stages/$$stage.log 2>&1 \
+	    || { echo "breakdown: the cells of the stage $$stage can't be listed"; tail -n 5 $(BREAKDOWN_DIR)/stages/$$stage.log; exit 1; }; \
+	done
+	$(BREAKDOWN) --signoff $(BREAKDOWN_SIGNOFF) $(LAYOUT_LEFS) --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+	  --lef $(BREAKDOWN_BUILD)/lane_partition/views/lane_partition.lef \
+	  $(foreach stage,$(BREAKDOWN_STAGES),--stage $(stage)=$(BREAKDOWN_DIR)/stages/$(stage).cells) \
+	  $(foreach stage,$(BREAKDOWN_LOGS),--log $(stage)=$(BREAKDOWN_BUILD)/pingo_dil/logs/$(stage).log) \
+	  | tee $(BREAKDOWN_DIR)/breakdown.txt
+
+# The selftest reads a small made-up sign-off folder of both levels, first
+# as it is, then with one fault a case, each of which must fail with its
+# own message.
+BREAKDOWN_CASES = tests/cases/breakdown
+BREAKDOWN_TEST_DIR = $(BREAKDOWN_DIR)/selftest
+BREAKDOWN_CASE = $(BREAKDOWN) --lef $(BREAKDOWN_CASES)/cells.lef \
+  $(foreach stage,synth placed routed,--stage $(stage)=$(BREAKDOWN_CASES)/$(stage).cells) \
+  --log routed=$(BREAKDOWN_CASES)/routed.log --messages $(BREAKDOWN_CASES)/messages.tsv
+
+breakdown-selftest:
+	rm -rf $(BREAKDOWN_TEST_DIR)
+	mkdir -p $(BREAKDOWN_TEST_DIR)
+	cp -r $(BREAKDOWN_CASES)/signoff $(BREAKDOWN_TEST_DIR)/good
+	$(call expect,breakdown_good,0,^  power mW +16\.500 +16\.500 +\+0\.0000,$(BREAKDOWN_CASE) --signoff $(BREAKDOWN_TEST_DIR)/good)
+	grep -Eq '^  crossbar, from the bank read registers +- +1 +1 +1.0 +0.100' $(SELFTEST_DIR)/breakdown_good.log
+	cp -r $(BREAKDOWN_TEST_DIR)/good $(BREAKDOWN_TEST_DIR)/column
+	sed -i '1s/leakage_w/leakage/' $(BREAKDOWN_TEST_DIR)/column/pingo_dil/power/instances.tsv
+	$(call expect,breakdown_column,2,^FAIL  the breakdown cannot be made: .*no column leakage_w,$(BREAKDOWN_CASE) --signoff $(BREAKDOWN_TEST_DIR)/column)
+	cp -r $(BREAKDOWN_TEST_DIR)/good $(BREAKDOWN_TEST_DIR)/line
+	echo "u_cut	BUFx2_ASAP7_75t_R	1e-6" >> $(BREAKDOWN_TEST_DIR)/line/lane_partition/power/instances.tsv
+	$(call expect,breakdown_line,2,^FAIL  the breakdown cannot be made: .*instances.tsv:[0-9]+: cannot read .u_cut,$(BREAKDOWN_CASE) --signoff $(BREAKDOWN_TEST_DIR)/line)
+	cp -r $(BREAKDOWN_TEST_DIR)/good $(BREAKDOWN_TEST_DIR)/missing
+	rm $(BREAKDOWN_TEST_DIR)/missing/lane_partition/report.json
+	$(call expect,breakdown_missing,2,^FAIL  the breakdown cannot be made: cannot read .*report.json,$(BREAKDOWN_CASE) --signoff $(BREAKDOWN_TEST_DIR)/missing)
+	cp -r $(BREAKDOWN_TEST_DIR)/good $(BREAKDOWN_TEST_DIR)/figure
+	sed -i 's/"cell_area_um2"/"area_um2"/' $(BREAKDOWN_TEST_DIR)/figure/pingo_dil/report.json
+	$(call expect,breakdown_figure,2,^FAIL  the breakdown cannot be made: .*no figure cell_area_um2,$(BREAKDOWN_CASE) --signoff $(BREAKDOWN_TEST_DIR)/figure)
+	$(call expect,breakdown_log,2,^FAIL  the breakdown cannot be made: .*synth.cells: no repair figure,$(BREAKDOWN_CASE) --signoff $(BREAKDOWN_TEST_DIR)/good --log placed=$(BREAKDOWN_CASES)/synth.cells)
+	@echo "BREAKDOWN SELFTEST PASS"
+
+.PHONY: breakdown breakdown-selftest
