@@ -6,6 +6,7 @@ import re
 import sys
 import tomllib
 
+sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import check_layout_targets as layout  # noqa: E402
 

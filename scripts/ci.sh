@@ -46,6 +46,7 @@ step floorplan_scan make lane_partition-targets
 step scan_shift_selftest make scan-shift-selftest THREADS="$THREADS"
 step layout_targets_selftest make layout-targets-selftest
 step reserved_tracks_selftest make reserved-tracks-selftest
+step breakdown_selftest make breakdown-selftest
 
 step_wait early_partition
 step_wait function

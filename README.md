@@ -113,7 +113,7 @@ checks, the partition testbench at 8 offsets per cycle, the four-state reset
 check and its self-test, the partition's flow through placement with its
 equivalence proof, the early sign-off of both levels, the floorplan and scan
 check with its self-test, and the self-tests of the scan shift simulation,
-the layout targets and the reserved-track check, and ends with a count of
+the layout targets, the reserved-track check and the breakdown, and ends with a count of
 passed and failed steps. The function checks run beside all the other steps, with twice the threads for
 their mutant runs at the end, and the partition's early run beside the top's
 views, synthesis and early run. Each step prints its own length.
@@ -173,6 +173,7 @@ Other targets:
 | `make scan-shift`, `make layout-targets` | every chain of both levels flushed in the simulator; hold cells, SLVT, utilization, outlines and channels |
 | `make partition-bench`, `make four-state` | the partition bench at 8 offsets, the four-state reset check |
 | `make picture` | `doc/layout.png` from the routed top |
+| `make breakdown` | power at TT on the workload and standard-cell area of both levels by role and unit, and the top's repair buffers by the stage that added them and the nets that they repeat, from a sign-off's outputs and the stage databases (`BREAKDOWN_SIGNOFF`, `BREAKDOWN_BUILD`) |
 
 Each own check has a `-selftest` target that shows it failing on bad inputs
 from `tests/cases/`. Results go to `build/`, which may be a link to a cache
