@@ -397,3 +397,35 @@ lane-pins: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_
 	@head -n 14 $^
 
 .PHONY: lane-pins
+
+# SHIFT EXCEPTIONS
+# Every hold exception of the partition's shift mode that ends at register
+# pins, judged on the finished netlist: each named pin must be one that its
+# cell's Liberty function ignores under the mode's case analysis. The
+# selftest runs on the placed netlist, as it is and with one fault a case,
+# each of which must fail with its own message.
+EXCEPTIONS_DIR = $(BUILD_ROOT)/lane_partition/exceptions
+EXCEPTIONS_LIBERTY = $(call liberty,FF)
+EXCEPTIONS_CASES = tests/cases/shift_exceptions
+exceptions_run = mkdir -p $(EXCEPTIONS_DIR)/$(2) && \
+  EXCEPTIONS_DATABASE=$(1) EXCEPTIONS_LIBERTY="$(EXCEPTIONS_LIBERTY)" EXCEPTIONS_SDC=constraints/lane_partition.shift.sdc \
+  EXCEPTIONS_OVERLAY="$(3)" EXCEPTIONS_OUT=$(EXCEPTIONS_DIR)/$(2)/pins.tsv \
+  $(PNR) scripts/shift_exceptions.tcl > $(EXCEPTIONS_DIR)/$(2)/session.log 2>&1 && \
+  python3 scripts/shift_exceptions.py --pins $(EXCEPTIONS_DIR)/$(2)/pins.tsv --liberty $(EXCEPTIONS_LIBERTY) \
+    --report $(EXCEPTIONS_DIR)/$(2)/report.txt
+exceptions_fail = ! { $(call exceptions_run,$(1),selftest/$(2),$(EXCEPTIONS_CASES)/$(2).sdc); } && \
+  grep -q "$(3)" $(EXCEPTIONS_DIR)/selftest/$(2)/* && echo "$(2): failed as it should"
+
+shift-exceptions: $(BUILD_ROOT)/lane_partition/finished.odb
+	$(call exceptions_run,$<,finished,) || { tail -n 5 $(EXCEPTIONS_DIR)/finished/session.log; exit 1; }
+
+shift-exceptions-selftest: $(BUILD_ROOT)/lane_partition/placed.odb
+	rm -rf $(EXCEPTIONS_DIR)/selftest
+	$(call exceptions_run,$<,selftest/baseline,) || { tail -n 5 $(EXCEPTIONS_DIR)/selftest/baseline/session.log; exit 1; }
+	@echo "baseline: passed"
+	$(call exceptions_fail,$<,scan_en_low,reads D with .*SE=0)
+	$(call exceptions_fail,$<,scan_in_pins,reads SI with .*SE=1)
+	$(call exceptions_fail,$<,clock_end,names no end pins alone)
+	@echo "SHIFT EXCEPTIONS SELFTEST PASS"
+
+.PHONY: shift-exceptions shift-exceptions-selftest
