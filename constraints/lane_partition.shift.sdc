@@ -48,14 +48,14 @@ set_output_delay {*}$outside -min 0 $held_outputs
 
 # CONFIGURATION CAPTURE
 # The lane registers that copy the configuration shadow are scan flops whose
-# SE pins scan_en holds at 1 here, so they take SI and never their D pins,
-# which carry only the shadow. The D-pin hold check of these registers is
-# removed; their SI pins keep theirs. make shift-exceptions shows on the
-# finished netlist that each named pin is one that its cell's function
-# ignores under this mode's case analysis.
+# SE pins scan_en holds at 1 here, so they take SI and never D, the only pin
+# that the shadow reaches. Their SI pins are reached from lane flops and
+# lockup latches only, and keep their hold check. make shift-exceptions shows on the
+# finished netlist that every pin that these paths end at is one that its
+# cell's function ignores under this mode's case analysis.
 set core_held [get_cells {u_config.g_marker*stored* u_config.threshold_shadow* u_config.frame_blocks_shadow*}]
-set lane_capture_data [get_pins {u_config.marker[*/D u_config.threshold[*/D u_config.frame_blocks[*/D}]
-set_false_path -hold -from $core_held -to $lane_capture_data
+set lane_captures [get_cells {u_config.marker[* u_config.threshold[* u_config.frame_blocks[*}]
+set_false_path -hold -from $core_held -to $lane_captures
 
 # RESETS
 # The reset pins stay asynchronous in shift and reach only the reset

@@ -423,9 +423,10 @@ shift-exceptions-selftest: $(BUILD_ROOT)/lane_partition/placed.odb
 	rm -rf $(EXCEPTIONS_DIR)/selftest
 	$(call exceptions_run,$<,selftest/baseline,) || { tail -n 5 $(EXCEPTIONS_DIR)/selftest/baseline/session.log; exit 1; }
 	@echo "baseline: passed"
-	$(call exceptions_fail,$<,scan_en_low,reads D with .*SE=0)
-	$(call exceptions_fail,$<,scan_in_pins,reads SI with .*SE=1)
-	$(call exceptions_fail,$<,clock_end,names no end pins alone)
+	@$(call exceptions_fail,$<,scan_en_low,reads D with .*SE=0)
+	@$(call exceptions_fail,$<,scan_in_pins,reads SI with .*SE=1)
+	@$(call exceptions_fail,$<,whole_cells,reads SI with .*SE=1)
+	@$(call exceptions_fail,$<,clock_end,names no end pins alone)
 	@echo "SHIFT EXCEPTIONS SELFTEST PASS"
 
 .PHONY: shift-exceptions shift-exceptions-selftest

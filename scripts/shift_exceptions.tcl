@@ -33,7 +33,7 @@ proc named {kind args} {
 
 # The objects in an argument, however deep the lists that hold them.
 proc objects {value} {
-  if {[regexp {^@(\w+):(.*)$} $value -> kind name]} {
+  if {[regexp {^@(\w+):(\S+)$} $value -> kind name]} {
     return [list [list $kind $name]]
   }
   set found {}
@@ -60,8 +60,31 @@ interp delete $reader
 
 # END PINS
 # Every exception that removes or moves a hold check is listed. One that
-# starts only at ports is an asynchronous input, outside this check, and
-# is named as such; every other one must name its end pins.
+# starts only at ports is an asynchronous input, outside this check. Every
+# other one must end at pins or cells. The end pins of cells are the inputs
+# that a setup path from the exception's start reaches, setup being timed
+# still, so an exception that reaches no pin names nothing and fails.
+proc resolve {objects} {
+  set found {}
+  foreach object $objects {
+    lassign $object kind name
+    lappend found {*}[get_[dict get {pin pins cell cells port ports clock clocks net nets} $kind] $name]
+  }
+  return $found
+}
+
+proc reached_pins {from cells} {
+  set found {}
+  foreach pin [get_pins -of_objects $cells -filter "direction == input"] {
+    set paths [expr {[llength $from] ? [find_timing_paths -from $from -to $pin -path_delay max] :
+      [find_timing_paths -to $pin -path_delay max]}]
+    if {[llength $paths]} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
 set result [open $out w]
 puts $result "# exception\tend pin\tcell\tlibrary pin\tcase values of the cell's inputs"
 set index 0
@@ -96,14 +119,19 @@ foreach entry $::recorded {
     puts $result "$index\tasynchronous input\t[join [lmap object $from {lindex $object 1}] { }]\t-\t-"
     continue
   }
-  if {$to_kinds ne "pin" || [llength $through]} {
+  set pins {}
+  if {$to_kinds eq "pin" && ![llength $through]} {
+    set pins [resolve $to]
+  } elseif {$to_kinds eq "cell" && ![llength $through]} {
+    set pins [reached_pins [resolve $from] [resolve $to]]
+  }
+  if {![llength $pins]} {
     puts $result "$index\tno end pins\t$command [join $arguments { }]\t-\t-"
     puts "shift exceptions: exception $index names no end pins alone: $command $arguments"
     incr failures
     continue
   }
-  foreach object $to {
-    set pin [get_pins [lindex $object 1]]
+  foreach pin $pins {
     set instance [get_cells -of_objects $pin]
     set cell [get_full_name [get_lib_cells -of_objects $instance]]
     set values {}
