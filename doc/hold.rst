@@ -285,7 +285,7 @@ The top's repairs now hold every ``scan_out`` port 100 ps past the top's own ref
 
 The shift constraints bound the decoder outputs with a maximum delay and no hold check, because the tester does not strobe them while the chains shift. Their window would count from the same mean as the ``scan_out`` ports.
 
-Shift also times the D pins, whose hold checks do not depend on ``scan_en``. Those checks stand for the capture pulse on ``scan_clk``, which no mode of its own times. This is why the crossings below need cells in shift.
+Shift also times the D pins, whose hold checks do not depend on ``scan_en``. Those checks stand for the capture pulse on ``scan_clk``, which no mode of its own times. This is why the crossings below need cells in shift. The D pins of the partition's lane configuration registers are the one group left out (see Configuration capture).
 
 Register file pins
 ==================
@@ -405,7 +405,50 @@ In ``shift`` both trees run from ``scan_clk`` and the same paths are timed as pa
      - +33.1
      - 6
 
-The FIFO's reads need nothing, because their launch comes later than their capture. For the same reason the configuration capture, which runs the other way, takes the partition's largest group of hold cells, 849 buffers and 2.06% of its area. This is the cost of timing capture on both trees from one clock.
+The FIFO's reads need nothing, because their launch comes later than their capture. For the same reason the configuration capture, which runs the other way, took the partition's largest group of hold cells at that run, 849 buffers and 2.06% of its area. The shift constraints no longer time it for hold, as the next section explains.
+
+Configuration capture
+---------------------
+
+The lane registers that copy the configuration (``u_config.marker``, ``threshold`` and ``frame_blocks``, 150 flops) take their D pins from the core-side shadow registers through one inverter, since the shadows have only QN. In shift, ``scan_en`` holds their SE pins at 1, so each of them takes SI, and nothing that the shadow sends to D is captured. The timer checked hold at D all the same, because the scan flop's Liberty view has a hold arc at D without a condition, beside the two that require SE at 0. The lane register is clocked about 84 ps after its shadow at FF, and hold repair padded each of the 150 paths with three to eight buffers.
+
+The shift constraints remove the hold check from the shadows to these registers. Their SI pins are reached from lane flops and lockup latches only, never from a shadow, and keep their check. ``make shift-exceptions`` proves the exception on the finished netlist:
+
+* It reads every hold exception of the mode back from the timer and finds the pins where each ends. For an exception that ends at cells, these are the inputs that a setup path from its start reaches, setup being still timed.
+* It holds each such pin to its cell's Liberty next-state function, with the inputs that the mode's case analysis fixes, and passes only if no value of the other inputs lets the pin change the next state. With SE at 1 the SDFH function reads SI alone.
+* Exceptions that start only at ports, the reset pins, are listed as asynchronous inputs outside the proof. Any other exception that ends at no pin fails.
+
+``make shift-exceptions-selftest`` runs it on the placed netlist with one fault a case, each of which must fail: ``scan_en`` held at 0, the exception on the SI pins, on whole lane registers, and on a clock.
+
+A capture pulse is not timed into these 150 registers either. In a capture they copy the shadow across the two trees, the same crossing that func leaves without a hold check, because in operation the lane copies only once the synchronized enable rises after a stable sweep. A test pattern whose capture pulse writes a shadow word and opens the lane's capture gate at once must therefore take the lane copy as unknown.
+
+.. list-table:: Partition before and after (release run of a5ced25, and the partition's layout and sign-off at commit f4c59a6)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.0.1
+     - f4c59a6
+   * - cells
+     - 22,029
+     - 21,371
+   * - standard-cell area
+     - 3,391.2 um2
+     - 3,325.1 um2
+   * - hold cells
+     - 2,633 (211.7 um2, 6.24%)
+     - 1,975 (151.1 um2, 4.55%)
+   * - setup slack at SS
+     - +56.3 ps
+     - +34.7 ps
+   * - hold slack at SS, TT, FF
+     - +34.0, +19.7, +11.7 ps
+     - +32.8, +16.7, +10.2 ps
+   * - power at TT on the workload
+     - 11.04 mW
+     - 11.04 mW
+
+``make hold-groups`` on that sign-off finds no hold cell on the configuration capture, which is no longer timed, and 809 on the word and status outputs against 640. The other groups moved by 15 cells at most. The clock tree builder, which spends skew on timing in both modes, built the core tree faster once the capture no longer bound it, and the core registers' mean arrival at SS fell from 118.8 ps to 109.1 ps while the lane tree's stayed at 209.9 ps. The word outputs' hold budget in shift counts from the mean ``scan_clk`` arrival over both trees, so their registers now lead it by more and need more padding. The same buffers sit on the word outputs' setup paths in func, whose budget counts from the core registers' earlier mean, and the worst of them, ``word_data[66]``, meets setup by +34.7 ps with six hold buffers on it.
 
 Lane inputs
 ===========
@@ -453,4 +496,4 @@ What this leaves
 * Both levels are inside the budget: 6.24% in the partition and 2.43% at the top. The partition has 127.5 um2 (3.76 points) left, the top 289.2 um2 (7.57 points).
 * The four places named in the specification together take 1,523 of the partition's cells (scan SI and the lockup latch input, configuration and synchronizer crossings, reset removal) and 285 of the top's (register files, 2:1 paths, scan SI). The rest of both budgets went to port budgets: the partition's lane and configuration inputs (470 cells), and in shift the partition's held outputs (640), the top's ``scan_in`` ports (782) and its fabric chains' ``scan_out`` ports (31). The top's other 24 cells pad 13 read data paths from column 0 into the register of decoder port 0 (22 cells) and one write-stage counter of column 6 (2 cells), and 2 more pad ``ahb_haddr[5]`` into the AHB-Lite read data register.
 * Flat timing meets hold at every corner in both modes, and ``make flat-timing`` of the release run of 83848b5 passes. Its worst hold slack is +8.2 ps at FF in func and +8.1 ps at FF in shift, the latter on ``lane6_data[69]``. At the release run of 8b6ef95 it missed at one end, ``scan_out[129]`` (-6.9 ps at TT, -19.0 ps at FF).
-* The capture pulse in scan is timed only through the D-pin checks of the shift mode, at the shift clock's period.
+* The capture pulse in scan is timed only through the D-pin checks of the shift mode, at the shift clock's period, and not at all into the partition's lane configuration registers.
