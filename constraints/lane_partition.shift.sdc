@@ -46,6 +46,17 @@ set held_outputs [get_ports {word_valid word_sof word_data[*] sts_*}]
 set_output_delay {*}$outside -max 2500 $held_outputs
 set_output_delay {*}$outside -min 0 $held_outputs
 
+# CONFIGURATION CAPTURE
+# The lane registers that copy the configuration shadow are scan flops whose
+# SE pins scan_en holds at 1 here, so they take SI and never D, the only pin
+# that the shadow reaches. Their SI pins are reached from lane flops and
+# lockup latches only, and keep their hold check. make shift-exceptions shows on the
+# finished netlist that every pin that these paths end at is one that its
+# cell's function ignores under this mode's case analysis.
+set core_held [get_cells {u_config.g_marker*stored* u_config.threshold_shadow* u_config.frame_blocks_shadow*}]
+set lane_captures [get_cells {u_config.marker[* u_config.threshold[* u_config.frame_blocks[*}]
+set_false_path -hold -from $core_held -to $lane_captures
+
 # RESETS
 # The reset pins stay asynchronous in shift and reach only the reset
 # synchronizers, which stand outside the chains. Bounded as in func.
