@@ -29,6 +29,7 @@ step signoff_top signoff_level pingo_dil
 step scan_shift make scan-shift THREADS="$THREADS"
 step layout_targets make layout-targets
 step floorplan_scan make pingo_dil-targets
+step shift_exceptions make shift-exceptions shift-exceptions-selftest
 step flat_timing make flat-timing THREADS="$THREADS"
 step clock_hierarchy make clock-hierarchy THREADS="$THREADS"
 step four_state make four-state THREADS="$THREADS"
