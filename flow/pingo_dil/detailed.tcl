@@ -34,8 +34,10 @@ detailed_route -output_drc $reports/detailed_drc.rpt
 # The routed clock trees differ from their estimate most in shift, where
 # hold missed by up to 57 ps, and at 815 ends at the fast corner, once
 # extracted. Rounds of repair, routing and extraction, each kept only if it
-# gains. Extraction refuses a route with shorts, so a route with shorts
-# goes on without them, and the next stage fails on its violations.
+# gains. Setup and hold alone are repaired here, and the ECO stage mends
+# the limits that extraction finds broken. Extraction refuses a route with
+# shorts, so a route with shorts goes on without them, and the next stage
+# fails on its violations.
 set file [open $reports/detailed_drc.rpt]
 set shorts [regexp -all -line {^violation type: Short} [read $file]]
 close $file
@@ -43,6 +45,6 @@ if {$shorts} {
   puts "detailed: $shorts shorts, no repair on extracted wires"
 } else {
   set_extraction_rules_file $platform/rcx_patterns.rules
-  repair_after_route 5 10
+  repair_timing_after_route 5 10
 }
 write_db $build/detailed.odb

@@ -9,6 +9,10 @@ source $::env(FLOW_DIR)/common/report.tcl
 # lighter than they are. From here on estimates take the extraction rules.
 set_extraction_rules_file $platform/rcx_patterns.rules
 
+# Nets that neighbours could throw are left as they are, since sign-off
+# times no crosstalk.
+skip_noise_repair
+
 # GLOBAL PLACEMENT
 # From the places the chains were stitched by, now timed.
 global_placement -timing_driven -skip_initial_place -density 0.6
@@ -60,6 +64,62 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set_dont_touch [get_nets $lane_nets]
+
+# WRITE MASK TIES
+# The register files' write masks come from synthesis on one tie cell,
+# which repair would split into a tie for each of the 1,024 pins. Each file
+# gets one tie of its own instead, at the middle of its 64 mask pins, which
+# span 9 um of one edge, and repair leaves it.
+set block [ord::get_db_block]
+set memory_master [[ord::get_db] findMaster fakeregfile_128x64]
+set tie_master [[ord::get_db] findMaster TIEHIx1_ASAP7_75t_L]
+set old_ties {}
+set mask_ties {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $memory_master} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {![string match wmask_in* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match TIEHI* [[[$driver getInst] getMaster] getName]]} {
+      error "placed: [$inst getName]/[[$iterm getMTerm] getName] is not tied high"
+    }
+    dict set old_ties [$driver getInst] 1
+    lappend pins $iterm
+  }
+  set index [llength $mask_ties]
+  set tie [odb::dbInst_create $block $tie_master mask_tie$index]
+  set net [odb::dbNet_create $block mask_tie$index]
+  $net setSigType SIGNAL
+  [$tie findITerm H] connect $net
+  set xs {}
+  set ys {}
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $net
+    lassign [$iterm getAvgXY] -> x y
+    lappend xs $x
+    lappend ys $y
+  }
+  $tie setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$tie_master getWidth] / 2}] \
+    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [$tie_master getHeight] / 2}]
+  $tie setPlacementStatus PLACED
+  lappend mask_ties $tie
+}
+foreach tie [dict keys $old_ties] {
+  set net [[$tie findITerm H] getNet]
+  if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+}
+set_dont_touch [get_cells [lmap tie $mask_ties {$tie getName}]]
+set_dont_touch [get_nets [lmap tie $mask_ties {$tie getName}]]
+puts "placed: [llength $mask_ties] write mask ties"
 repair_design
 
 # DETAILED PLACEMENT
