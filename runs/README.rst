@@ -279,3 +279,13 @@ the cause and fix of each run that decided something.
      - \-
      - 0 router markers, DRC pass
      - 3,821
+   * - top area, one mask tie a file, no crosstalk cures
+     - ef94f2f
+     - pingo_dil
+     - GDS, sign-off of slack, electrical and routing
+     - +69.1 (core_clk)
+     - 0
+     - -108.7 (lane pins); +9.4 besides
+     - \-
+     - 0 router markers
+     - 3,364
