@@ -93,7 +93,7 @@ foreach inst [$block getInsts] {
   }
   set index [llength $mask_ties]
   set tie [odb::dbInst_create $block $tie_master mask_tie$index]
-  set net [odb::dbNet_create $block mask_tie$index]
+  set net [odb::dbNet_create $block mask_high$index]
   $net setSigType SIGNAL
   [$tie findITerm H] connect $net
   set xs {}
@@ -118,7 +118,7 @@ foreach tie [dict keys $old_ties] {
   }
 }
 set_dont_touch [get_cells [lmap tie $mask_ties {$tie getName}]]
-set_dont_touch [get_nets [lmap tie $mask_ties {$tie getName}]]
+set_dont_touch [get_nets [lmap tie $mask_ties {[[$tie findITerm H] getNet] getName}]]
 puts "placed: [llength $mask_ties] write mask ties"
 repair_design
 
