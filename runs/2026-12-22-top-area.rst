@@ -43,19 +43,22 @@ Changes
 Results
 -------
 
-The layouts are those of commit ef94f2f: its detailed stage, run again,
-wrote a database identical to the one that the later stages and the sign-off
-read. The detailed route ended with one short, so no repair on extracted
-wires ran. The ECO stage found two slews over the limit and one hold
-end under its aim, and added one buffer of each kind. Sign-off ran on the
-slack, electrical and routing groups (``build/so_1``).
+The first build (ef94f2f) named each mask tie and its net alike. Its
+layouts passed the slack, electrical and routing groups of the sign-off
+(``build/so_1``), but the power check stopped where its netlist reader met a
+wire and an instance named ``mask_tie0``. The nets are now ``mask_highN``
+(65c51ad), and the layouts of that commit are the same as before but for
+these names. The detailed route ended with one short, so no repair on
+extracted wires ran. The ECO stage found two slews over the limit and one
+hold end under its aim, and added one buffer of each kind. Sign-off ran on
+the slack, electrical, routing and power groups (``build/so_3``).
 
 .. list-table::
    :header-rows: 1
 
    * - Top figure
      - Release 1.0.1 (a5ced25)
-     - Rebuilt (ef94f2f)
+     - Rebuilt (65c51ad)
    * - standard cells, area
      - 28,417, 3,820.6 um2
      - 25,000, 3,363.6 um2
@@ -83,6 +86,9 @@ slack, electrical and routing groups (``build/so_1``).
    * - router violations, shorts, opens
      - 0
      - 0
+   * - power at TT on the workload, of it the top's combinational cells
+     - 242.0 mW, 16.1 mW
+     - 240.8 mW, 14.7 mW
 
 The sign-off's setup reads ``0.069133 ns (at least 0), u_status.row_count[3]
 to u_status.row_count[31]``, and the crossbar is no longer the worst path. The
@@ -124,6 +130,6 @@ Not checked
 - The repair on extracted wires as changed did not run inside the flow,
   because the route had a short. On the ECO stage's routed database it read
   setup +62.0 ps, hold +10.9 ps and no pin over a limit, and added no cell.
-- Power, IR drop, DRC, LVS, antennas, flat timing and the hold groups were
-  not run on the rebuilt top.
+- IR drop, DRC, LVS, antennas, equivalence, gate-level simulation, flat
+  timing and the hold groups were not run on the rebuilt top.
 - The four placement trials were not routed.

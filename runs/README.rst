@@ -280,7 +280,7 @@ the cause and fix of each run that decided something.
      - 0 router markers, DRC pass
      - 3,821
    * - top area, one mask tie a file, no crosstalk cures
-     - ef94f2f
+     - 65c51ad
      - pingo_dil
      - GDS, sign-off of slack, electrical and routing
      - +69.1 (core_clk)
