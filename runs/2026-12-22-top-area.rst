@@ -92,7 +92,9 @@ the slack, electrical, routing and power groups (``build/so_3``).
 
 The sign-off's setup reads ``0.069133 ns (at least 0), u_status.row_count[3]
 to u_status.row_count[31]``, and the crossbar is no longer the worst path. The
-lane pins stay the only hold misses, on the pending row. The layout-targets
+lane pins stay the only hold misses, on the pending row. In shift they are
+the 1, 2 and 5 ends that miss at SS, TT and FF, so every other end meets
+hold. The layout-targets
 check and the floorplan and scan check pass (hold cells 4.00%, longest chain
 238 flops).
 
@@ -132,4 +134,4 @@ Not checked
   setup +62.0 ps, hold +10.9 ps and no pin over a limit, and added no cell.
 - IR drop, DRC, LVS, antennas, equivalence, gate-level simulation, flat
   timing and the hold groups were not run on the rebuilt top.
-- The four placement trials were not routed.
+- The six placement trials were not routed.
