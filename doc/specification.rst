@@ -76,6 +76,32 @@ With N offsets a cycle, the 32 offsets form ceil(32/N) groups of N, group g hold
 
 The correlator sets the partition's size. At N = 32 it compares 32 x 128 = 4,096 hard bits a cycle, and each offset's 128-input mismatch count takes about 120 full adders, about 3,800 in all.
 
+The count runs in two register stages. The first holds four partial counts of 16 symbols for each offset, and the second the match flag of each offset. A window that ends with a valid word at the ingress register therefore gives its match flags two cycles later, and at most two more windows can enter in those two cycles.
+
+In LOCKED the correlator serves only the check at the expected position, so it is stopped between checks. It is enabled in DISABLED and HUNT, and in LOCKED only near the expected position (see Lock control). Its registers are gated as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Registers
+     - Flops at N = 32
+     - Loaded
+   * - window (the two older words)
+     - 128
+     - on a valid word while enabled, through one clock gate
+   * - partial counts
+     - 768
+     - in every cycle while enabled, through one clock gate per offset
+   * - match flags
+     - 32
+     - with their offset's partial counts, through the same gate
+   * - fill count, valid and group stages
+     - 4 to 10
+     - as before, on the lane clock without a gate
+
+The newest word enters the window through an AND with the enable. While the correlator is stopped, the adder trees therefore see the held window and a word of zeros, and stay still. The match flags keep stale values then, which lock control never reads (see Lock control).
+
 Lock control
 ------------
 
@@ -106,6 +132,16 @@ Lock control
      - HUNT
 
 In LOCKED only the expected position is checked. It is m + 32(F+2) after the last marker, at the same offset. On the first and second miss the lane keeps its framing and treats the expected position as the marker anyway.
+
+Lock control counts the windows that reach the match flags after the lock, with a period of F+2 windows. The count starts at 5 when the lane locks and returns to 0 after F+1, so it wraps on the window five before the expected one and reads 4 at the expected one, where the match flag of the locked offset is checked. A wake flag is set by the wrap in LOCKED and cleared by the check at the expected position, and it is clear outside LOCKED. The correlator's enable is high outside LOCKED and while the wake flag is set. Taking E as the expected window, which ends with valid word e:
+
+* When the wrap reports window E-5, the ingress register holds at most word e-3. The enable is therefore high from the next cycle on, before words e-2 and e-1 enter, and the window registers load both of them as before. Window E is then the same as in a correlator that never stops, and so is its match flag.
+* The words that enter in the two cycles up to the check (e+1 and e+2 when the lane delivers a word every cycle) are still taken with the enable high.
+* On a third miss the lane returns to HUNT on the edge of the check, and the enable stays high from there on. The first windows tested in HUNT are therefore the same as before.
+* Otherwise the enable falls on that edge, and the windows still in the pipeline are dropped, because LOCKED reads no match flag before the next expected window.
+* On a lock in HUNT the enable falls on the edge of the lock, for the same reason.
+
+The enable is formed from two registers, the lock state and the wake flag. In shift the gates are open through their test enable. The ports and status registers behave exactly as with a correlator that never stops, cycle by cycle.
 
 Aligner and marker removal
 --------------------------
@@ -443,7 +479,7 @@ Clock trees
 
 In shift, a partition's constraints take ``scan_clk`` at its ``scan_clk`` and ``core_clk`` pins at the same time. The ``core_clk`` pin hangs on the top's core tree behind the core mux, while the ``scan_clk`` pin is a leaf of the short ``scan_clk`` tree. Each partition's ``scan_clk`` pin therefore gets a chain of BUFx2 delay buffers until it leads the partition's ``core_clk`` pin by no more than 40 ps at FF, where hold binds. The paths from the core tree into the lane trees, a lane reset's removal among them, need that lead, and the paths back have the margin to give it. In the release run of 83848b5 the chains hold 3 to 8 buffers, 40 in all, and leave leads of 30.3 to 39.4 ps after the tree. After routing, flat timing finds leads of 11.4 to 37.6 ps at FF, taking the middle of early and late arrival at each pin. The build without these buffers missed hold in flat timing on 1,062 ends inside the partitions, by up to 99 ps at SS.
 
-Clock gates are ICG cells behind the wrapper ``clock_gate``, on register groups with a clear enable (FIFO entries, bank write registers, port registers). Their test enable is ``scan_en``.
+Clock gates are ICG cells behind the wrapper ``clock_gate``, on register groups with a clear enable (FIFO entries, bank write registers, port registers, the correlator's window and count registers). Their test enable is ``scan_en``.
 
 Scan
 ====
