@@ -49,6 +49,7 @@ module lane_partition #(
   logic [GROUP_BITS-1:0]        match_group;
   logic                         locked;
   logic [4:0]                   offset;
+  logic                         correlator_active;
   logic                         arrival_valid;
   logic                         keep;
   logic                         sof;
@@ -132,7 +133,9 @@ module lane_partition #(
     .OFFSETS (OFFSETS_PER_CYCLE)
   ) u_correlator (
     .clk          (lane_clock),
+    .scan_en      (scan_en),
     .run          (lane_run),
+    .active       (correlator_active),
     .word_valid   (ingress_valid),
     .word_hard    (ingress_hard),
     .marker       (marker),
@@ -156,7 +159,8 @@ module lane_partition #(
     .match_group  (match_group),
     .group        (group),
     .locked       (locked),
-    .offset       (offset)
+    .offset       (offset),
+    .active       (correlator_active)
   );
 
   word_aligner u_aligner (

@@ -14,13 +14,17 @@ module lock_control #(
   input  logic [GROUP_BITS-1:0] match_group,
   output logic [GROUP_BITS-1:0] group,
   output logic                  locked,
-  output logic [4:0]            offset
+  output logic [4:0]            offset,
+  output logic                  active
 );
 
   logic [INDEX_BITS-1:0] first_index;
   logic                  found;
   logic [4:0]            found_offset;
   logic [INDEX_BITS-1:0] locked_index;
+  logic [20:0]           window_count;
+  logic                  wake_due;
+  logic                  wake;
   logic                  marker_due;
   logic [1:0]            misses;
 
@@ -39,14 +43,33 @@ module lock_control #(
   assign locked_index = INDEX_BITS'(int'(offset) - int'(group) * OFFSETS);
 
   // EXPECTED MARKER WINDOW
-  frame_counter u_window_count (
+  // The count starts at 5, so it wraps five windows before the expected one and reads 4 there.
+  frame_counter #(
+    .START (21'd5)
+  ) u_window_count (
     .clk          (clk),
     .restart      (!locked),
     .step         (match_valid),
     .frame_blocks (frame_blocks),
-    .count        (),
-    .last         (marker_due)
+    .count        (window_count),
+    .last         (wake_due)
   );
+
+  assign marker_due = (window_count == 21'd4);
+
+  // CORRELATOR ENABLE
+  // The wrap comes at most two windows behind the ingress, so the correlator runs again before the two words ahead of the expected window enter.
+  always_ff @(posedge clk) begin
+    if (!locked) begin
+      wake <= 1'b0;
+    end else if (match_valid && marker_due) begin
+      wake <= 1'b0;
+    end else if (match_valid && wake_due) begin
+      wake <= 1'b1;
+    end
+  end
+
+  assign active = !locked | wake;
 
   // LOCK STATE
   always_ff @(posedge clk) begin

@@ -5,7 +5,9 @@ module marker_correlator #(
   localparam int GROUP_BITS = (GROUPS > 1) ? $clog2(GROUPS) : 1
 ) (
   input  logic                  clk,
+  input  logic                  scan_en,
   input  logic                  run,
+  input  logic                  active,
   input  logic                  word_valid,
   input  logic [63:0]           word_hard,
   input  logic [127:0]          marker,
@@ -20,6 +22,8 @@ module marker_correlator #(
   localparam int REACH = (2 ** GROUP_BITS) * OFFSETS + 63;   // padded window, symbols
   localparam int SLICE = OFFSETS + 63;                          // symbols of one group
 
+  logic [63:0]           newest_hard;
+  logic                  window_clk;
   logic [63:0]           older_hard;
   logic [63:0]           oldest_hard;
   logic [1:0]            fill;
@@ -41,11 +45,19 @@ module marker_correlator #(
   endfunction
 
   // WINDOW OF THREE VALID WORDS
-  always_ff @(posedge clk) begin
-    if (word_valid) begin
-      older_hard <= word_hard;
-      oldest_hard <= older_hard;
-    end
+  // While the correlator is stopped the newest word reads as zeros, so the adder trees stay still.
+  assign newest_hard = word_hard & {64{active}};
+
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (active & word_valid),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    older_hard <= newest_hard;
+    oldest_hard <= older_hard;
   end
 
   always_ff @(posedge clk) begin
@@ -57,7 +69,7 @@ module marker_correlator #(
   end
 
   assign window_valid = word_valid & (fill == 2'd2);
-  assign window = {word_hard, older_hard, oldest_hard};
+  assign window = {newest_hard, older_hard, oldest_hard};
 
   // GROUP SELECT
   // The window is padded with zeros up to every group code, so no select reads past it.
@@ -71,27 +83,32 @@ module marker_correlator #(
     assign slice = window[2 * SLICE - 1:0];
   end
 
-  // PARTIAL COUNTS OF 16 SYMBOLS
-  for (genvar unit = 0; unit < OFFSETS; unit++) begin : g_partial
+  // COUNTS OF EACH OFFSET
+  // Partial counts of 16 symbols, then their sum against the threshold, on one gated clock.
+  for (genvar unit = 0; unit < OFFSETS; unit++) begin : g_offset
+    logic         unit_clk;
     logic [127:0] mismatch;
+    logic [7:0]   total;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (active),
+      .test_enable (scan_en),
+      .gated_clk   (unit_clk)
+    );
 
     assign mismatch = slice[2 * unit +: 128] ^ marker;
 
     for (genvar part = 0; part < 4; part++) begin : g_part
-      always_ff @(posedge clk) begin
+      always_ff @(posedge unit_clk) begin
         partial_count[unit][part] <= ones_count(mismatch[32 * part +: 32]);
       end
     end
-  end
-
-  // SUM AND THRESHOLD
-  for (genvar unit = 0; unit < OFFSETS; unit++) begin : g_match
-    logic [7:0] total;
 
     assign total = 8'(partial_count[unit][0]) + 8'(partial_count[unit][1])
                  + 8'(partial_count[unit][2]) + 8'(partial_count[unit][3]);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       match[unit] <= (total <= threshold) && offset_exists(partial_group, unit);
     end
   end
