@@ -1,9 +1,11 @@
 // Marker lock: hunt over the offset groups, then follow the expected marker.
 module lock_control #(
-  parameter  int OFFSETS    = 32,
-  localparam int GROUPS     = (32 + OFFSETS - 1) / OFFSETS,
-  localparam int GROUP_BITS = (GROUPS > 1) ? $clog2(GROUPS) : 1,
-  localparam int INDEX_BITS = $clog2(OFFSETS)
+  parameter  int OFFSETS     = 32,
+  localparam int GROUPS      = (32 + OFFSETS - 1) / OFFSETS,
+  localparam int GROUP_BITS  = (GROUPS > 1) ? $clog2(GROUPS) : 1,
+  localparam int INDEX_BITS  = $clog2(OFFSETS),
+  localparam int MATCH_DELAY = 2,                // cycles from a window at the ingress to its match flags
+  localparam int WAKE_LEAD   = MATCH_DELAY + 3   // windows from the wrap to the expected window
 ) (
   input  logic                  clk,
   input  logic                  run,
@@ -43,9 +45,11 @@ module lock_control #(
   assign locked_index = INDEX_BITS'(int'(offset) - int'(group) * OFFSETS);
 
   // EXPECTED MARKER WINDOW
-  // The count starts at 5, so it wraps five windows before the expected one and reads 4 there.
+  // The count starts at WAKE_LEAD, so it wraps that many windows before the expected one.
+  // The lead covers the windows still in the correlator's pipeline, the cycle of the wake
+  // register and the two words that the expected window holds before its newest.
   frame_counter #(
-    .START (21'd5)
+    .START (21'(WAKE_LEAD))
   ) u_window_count (
     .clk          (clk),
     .restart      (!locked),
@@ -55,10 +59,9 @@ module lock_control #(
     .last         (wake_due)
   );
 
-  assign marker_due = (window_count == 21'd4);
+  assign marker_due = (window_count == 21'(WAKE_LEAD - 1));
 
   // CORRELATOR ENABLE
-  // The wrap comes at most two windows behind the ingress, so the correlator runs again before the two words ahead of the expected window enter.
   always_ff @(posedge clk) begin
     if (!locked) begin
       wake <= 1'b0;
