@@ -97,8 +97,8 @@ In LOCKED the correlator serves only the check at the expected position, so it i
      - 32
      - with their offset's partial counts, through the same gate
    * - fill count, valid and group stages
-     - 4 to 10
-     - as before, on the lane clock without a gate
+     - 4 to 8
+     - on the lane clock without a gate
 
 The newest word enters the window through an AND with the enable. While the correlator is stopped, the adder trees therefore see the held window and a word of zeros, and stay still. The match flags keep stale values then, which lock control never reads (see Lock control).
 
@@ -133,15 +133,19 @@ Lock control
 
 In LOCKED only the expected position is checked. It is m + 32(F+2) after the last marker, at the same offset. On the first and second miss the lane keeps its framing and treats the expected position as the marker anyway.
 
-Lock control counts the windows that reach the match flags after the lock, with a period of F+2 windows. The count starts at 5 when the lane locks and returns to 0 after F+1, so it wraps on the window five before the expected one and reads 4 at the expected one, where the match flag of the locked offset is checked. A wake flag is set by the wrap in LOCKED and cleared by the check at the expected position, and it is clear outside LOCKED. The correlator's enable is high outside LOCKED and while the wake flag is set. Taking E as the expected window, which ends with valid word e:
+Lock control counts the windows that reach the match flags after the lock, with a period of F+2 windows. The count starts at a lead of 5 when the lane locks and returns to 0 after F+1, so it wraps on the window five before the expected one and reads 4 at the expected one, where the match flag of the locked offset is checked. A wake flag is set by the wrap in LOCKED and cleared by the check at the expected position. The correlator's enable is high outside LOCKED and while the wake flag is set. The flag is also cleared on the first edge outside LOCKED, where the enable is high in any case.
 
-* When the wrap reports window E-5, the ingress register holds at most word e-3. The enable is therefore high from the next cycle on, before words e-2 and e-1 enter, and the window registers load both of them as before. Window E is then the same as in a correlator that never stops, and so is its match flag.
+The lead is the correlator's two pipeline stages, plus one cycle for the wake flag, plus the two words that the expected window holds before its newest. A lead of 4 loses word e-2 whenever three words arrive in consecutive cycles, and the expected marker is then missed. A pipeline stage added to the correlator must raise the lead by one. Taking E as the expected window, which ends with valid word e:
+
+* When the wrap reports window E-5, the ingress register holds at most word e-3. The enable is therefore high from the next cycle on, before words e-2 and e-1 enter, and the window registers load both of them. Window E is then the same as in a correlator that never stops, and so is its match flag.
 * The words that enter in the two cycles up to the check (e+1 and e+2 when the lane delivers a word every cycle) are still taken with the enable high.
-* On a third miss the lane returns to HUNT on the edge of the check, and the enable stays high from there on. The first windows tested in HUNT are therefore the same as before.
+* On a third miss the lane returns to HUNT on the edge of the check, and the enable stays high from there on. The first windows tested in HUNT are therefore the same as in a correlator that never stops.
 * Otherwise the enable falls on that edge, and the windows still in the pipeline are dropped, because LOCKED reads no match flag before the next expected window.
 * On a lock in HUNT the enable falls on the edge of the lock, for the same reason.
 
 The enable is formed from two registers, the lock state and the wake flag. In shift the gates are open through their test enable. The ports and status registers behave exactly as with a correlator that never stops, cycle by cycle.
+
+At F = 1,024 the correlator runs for about 5 of every 1,026 windows while LOCKED. On the workload the partition's power at TT falls from 11.04 mW to 3.88 mW (the sign-off's power check on a partition layout of commit 78b575d, whose netlist commit 4108d44 leaves unchanged, our run), and each partition counts at that figure in the top's power.
 
 Aligner and marker removal
 --------------------------
