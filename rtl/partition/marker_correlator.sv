@@ -31,7 +31,6 @@ module marker_correlator #(
   logic [2*SLICE-1:0]    slice;
   logic                  partial_valid;
   logic [GROUP_BITS-1:0] partial_group;
-  logic [5:0]            partial_count [OFFSETS][4];
 
   function automatic logic [5:0] ones_count(input logic [31:0] bits);
     ones_count = '0;
@@ -85,10 +84,12 @@ module marker_correlator #(
 
   // COUNTS OF EACH OFFSET
   // Partial counts of 16 symbols, then their sum against the threshold, on one gated clock.
+  // The counts are declared inside each offset, because an array across the gated clocks reads as a memory.
   for (genvar unit = 0; unit < OFFSETS; unit++) begin : g_offset
-    logic         unit_clk;
-    logic [127:0] mismatch;
-    logic [7:0]   total;
+    logic            unit_clk;
+    logic [127:0]    mismatch;
+    logic [3:0][5:0] partial_count;
+    logic [7:0]      total;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -101,12 +102,12 @@ module marker_correlator #(
 
     for (genvar part = 0; part < 4; part++) begin : g_part
       always_ff @(posedge unit_clk) begin
-        partial_count[unit][part] <= ones_count(mismatch[32 * part +: 32]);
+        partial_count[part] <= ones_count(mismatch[32 * part +: 32]);
       end
     end
 
-    assign total = 8'(partial_count[unit][0]) + 8'(partial_count[unit][1])
-                 + 8'(partial_count[unit][2]) + 8'(partial_count[unit][3]);
+    assign total = 8'(partial_count[0]) + 8'(partial_count[1])
+                 + 8'(partial_count[2]) + 8'(partial_count[3]);
 
     always_ff @(posedge unit_clk) begin
       match[unit] <= (total <= threshold) && offset_exists(partial_group, unit);
