@@ -1,9 +1,11 @@
 // Marker lock: hunt over the offset groups, then follow the expected marker.
 module lock_control #(
-  parameter  int OFFSETS    = 32,
-  localparam int GROUPS     = (32 + OFFSETS - 1) / OFFSETS,
-  localparam int GROUP_BITS = (GROUPS > 1) ? $clog2(GROUPS) : 1,
-  localparam int INDEX_BITS = $clog2(OFFSETS)
+  parameter  int OFFSETS     = 32,
+  localparam int GROUPS      = (32 + OFFSETS - 1) / OFFSETS,
+  localparam int GROUP_BITS  = (GROUPS > 1) ? $clog2(GROUPS) : 1,
+  localparam int INDEX_BITS  = $clog2(OFFSETS),
+  localparam int MATCH_DELAY = 2,                // cycles from a window at the ingress to its match flags
+  localparam int WAKE_LEAD   = MATCH_DELAY + 3   // windows from the wrap to the expected window
 ) (
   input  logic                  clk,
   input  logic                  run,
@@ -14,13 +16,17 @@ module lock_control #(
   input  logic [GROUP_BITS-1:0] match_group,
   output logic [GROUP_BITS-1:0] group,
   output logic                  locked,
-  output logic [4:0]            offset
+  output logic [4:0]            offset,
+  output logic                  active
 );
 
   logic [INDEX_BITS-1:0] first_index;
   logic                  found;
   logic [4:0]            found_offset;
   logic [INDEX_BITS-1:0] locked_index;
+  logic [20:0]           window_count;
+  logic                  wake_due;
+  logic                  wake;
   logic                  marker_due;
   logic [1:0]            misses;
 
@@ -39,14 +45,34 @@ module lock_control #(
   assign locked_index = INDEX_BITS'(int'(offset) - int'(group) * OFFSETS);
 
   // EXPECTED MARKER WINDOW
-  frame_counter u_window_count (
+  // The count starts at WAKE_LEAD, so it wraps that many windows before the expected one.
+  // The lead covers the windows still in the correlator's pipeline, the cycle of the wake
+  // register and the two words that the expected window holds before its newest.
+  frame_counter #(
+    .START (21'(WAKE_LEAD))
+  ) u_window_count (
     .clk          (clk),
     .restart      (!locked),
     .step         (match_valid),
     .frame_blocks (frame_blocks),
-    .count        (),
-    .last         (marker_due)
+    .count        (window_count),
+    .last         (wake_due)
   );
+
+  assign marker_due = (window_count == 21'(WAKE_LEAD - 1));
+
+  // CORRELATOR ENABLE
+  always_ff @(posedge clk) begin
+    if (!locked) begin
+      wake <= 1'b0;
+    end else if (match_valid && marker_due) begin
+      wake <= 1'b0;
+    end else if (match_valid && wake_due) begin
+      wake <= 1'b1;
+    end
+  end
+
+  assign active = !locked | wake;
 
   // LOCK STATE
   always_ff @(posedge clk) begin
