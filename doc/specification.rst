@@ -38,7 +38,7 @@ The placed counts are those of the release run of 83848b5 (both finished layouts
 
 The partition has one sizing parameter, ``OFFSETS_PER_CYCLE`` (N, 8 to 32, default 32), the number of marker offsets that the correlator tests per lane cycle. It is 32 and never overridden at an instance, so the hardened partition is exactly its RTL. No other parameter of ``lane_partition`` is overridden either.
 
-The memories are the platform's ``fakeregfile_128x64`` macros. Each is a two-port memory (write port on ``wclk``, read port on ``rclk``) of 128 words of 64 bits, 8.36 x 33.6 um, with its pins on the left edge in M4. The platform's Verilog model has the wrong ports, so we keep our own model with exactly the LEF pins. Every macro sits behind the wrapper ``sram_128x64``. A bank is two macros side by side. Macro 0 holds symbols 0 to 15 of a word (bits 63:0) and macro 1 holds symbols 16 to 31 (bits 127:64), so a bank holds 128 words of 128 bits. The write mask is tied to all ones.
+The memories are the platform's ``fakeregfile_128x64`` macros. Each is a two-port memory (write port on ``wclk``, read port on ``rclk``) of 128 words of 64 bits, 8.36 x 33.6 um, with its pins on the left edge in M4. The platform's Verilog model has the wrong ports, so we keep our own model with exactly the LEF pins. Every macro sits behind the wrapper ``sram_128x64``. A bank is two macros side by side. Macro 0 holds symbols 0 to 15 of a word (bits 63:0) and macro 1 holds symbols 16 to 31 (bits 127:64), so a bank holds 128 words of 128 bits. The write mask is tied to all ones. The wrapper also gates the macro's two clocks (see Register file clock gates).
 
 The macro's timing view is typical only (218 ps clock to output, 50 ps setup and 50 ps hold on every input). Every figure below that rests on it is marked as an estimate.
 
@@ -191,6 +191,36 @@ A read passes the bank address register, the macro read (edge 1), the SRAM read 
 The crossbar takes 8 inputs of 128 bits to 8 half-ports of 128 bits. Each half-port has a registered 3-bit select and an 8:1 one-hot AND-OR select per bit. For row R, half h of decoder port p (h = 0 is ``decP_data[127:0]``, h = 1 is ``decP_data[255:128]``) takes the word of bank (2p + h + R) mod 8. Every codeword thus mixes two lanes, and every lane feeds every port in turn.
 
 All four ports carry the same row in the same cycle. ``decP_valid`` is high for exactly one cycle per row on all four ports. There is no back-pressure.
+
+Register file clock gates
+-------------------------
+
+The macro's Liberty charges 1.345 pJ on every edge of ``wclk`` and of ``rclk``, whatever its enables. With both pins on the free-running core clock, the 16 files took 86.2 mW of the top's 242.0 mW at TT on the workload (5.39 mW each, release run of a5ced25), although at line rate a bank is written and read on about 83% of cycles. The wrapper ``sram_128x64`` therefore clocks each pin through a clock gate of its own (wrapper ``clock_gate``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 30 40
+
+   * - Gate
+     - Clocks
+     - Enable
+     - Source of the enable
+   * - ``u_write_gate``
+     - ``wclk``
+     - ``write_enable``, also on ``wen_in``
+     - the write stage, ``stage_valid & (started | stage_sof)``, combinational from write-stage registers
+   * - ``u_read_gate``
+     - ``rclk``
+     - ``read_enable``, also on ``ren_in``
+     - the bank address register (``macro_read_enable``), the scheduler's ``issue`` of the cycle before
+
+Both gates take the net that the macro samples at its enable pin, so a gated edge reaches the macro in exactly the cycles in which the macro would have written or read, and every other edge is one on which the macro, with its enable low, did nothing. The gate's latch is open while the clock is low and holds the enable through the high phase, so the enable is taken from the same cycle as at ``wen_in`` and ``ren_in``. The macro keeps its enable pins, so the files behave cycle by cycle as without the gates. The two macros of a bank have gates of their own, because each pair of gates stands beside its own file's clock pins.
+
+The test enable of every file gate is ``scan_en``, as for the other gates of the top. In shift all gates are open and the files are clocked by ``scan_clk`` on every shift edge, as before. The files hold no scan state, and what they write while the chains shift is never read as data. In ``func`` ``scan_en`` is 0.
+
+The write stage's ``stage_valid`` and the bank's ``macro_read_enable`` have a synchronous reset, so from the first clock edge in a core reset both gates are closed and stay closed until the first write and the first issue. Before that edge the enables are unknown in a four-state simulation. The gate then passes an unknown edge with an unknown enable, on which the macro model neither writes nor reads, as it did with the free-running clock.
+
+At line rate, 17% of the edges of each pin drop out: 16 x 2 pins x 2.69 pJ x 0.17 x 1.0 GHz is about 14.6 mW, against the 12.1 mW that brings the top to 229.9 mW. The 32 gates and their short output nets cost a few tens of microwatts.
 
 Throughput
 ==========
@@ -437,13 +467,13 @@ Clock trees
      - 2.1 and 2.4 ps
      - matched to the core tree at the fabric-facing core registers
 
-``core_clk`` enters at the middle of the north edge. A balanced tree feeds the top's registers and the eight partition ``core_clk`` pins. The register file clock pins are taken off the tree before clock tree synthesis. Afterwards each file's two pins hang on a BUFx16f tap beside them, fed from the leaf of the nearest register that launches into the file or from up to three levels above it, at the level where the file's inputs meet hold at FF with the 10% macro derate. In the release run of 83848b5 every file took the tap three levels up. The files' clock arrives at 350.1 ps at SS and 208.0 ps at FF at the latest (flat timing), and their inputs meet hold by +13.5 ps at FF (own sessions on the sign-off's data, an estimate on the typical-only macro view).
+``core_clk`` enters at the middle of the north edge. A balanced tree feeds the top's registers and the eight partition ``core_clk`` pins. Each register file's two clock pins are driven by its two clock gates (see Register file clock gates), and the gates' clock pins, not the files', are taken off the tree before clock tree synthesis. Each gate is placed beside the clock pin that it drives, made an ICGx4 so that it drives the 25 fF pin with a sharp edge, and kept from later repairs together with its output net. After the tree is built, both gates of a file are joined to the register tree, in place of the BUFx16f tap of earlier builds, at the leaf of the nearest register that launches into the file or up to five levels above it, at the lowest level where the file's inputs meet hold at FF with the 10% macro derate and 25 ps of margin. The gate adds its own delay between the tree and the pin, so the files will take the tree higher up than the three levels of earlier builds. The gate's enable is timed against the gate's clock pin, which this join makes early, so its setup at SS is checked in both modes like that of any other clock gate. It is launched at the leaves, later than the gate is clocked, so its hold has margin. In the release run of 83848b5, with the BUFx16f taps, every file took the tree three levels up. The files' clock arrives at 350.1 ps at SS and 208.0 ps at FF at the latest (flat timing), and their inputs meet hold by +13.5 ps at FF (own sessions on the sign-off's data, an estimate on the typical-only macro view).
 
 ``lane_clkI`` enters at partition I's south edge. ``fab_clk`` enters on the west edge beside the AHB pins. Its tree is short, so BUFx2 buffers at its root, on the functional side of the fabric mux, hold it back to the core tree's insertion, because the 2:1 paths are timed both ways. In the release run of 83848b5 the flow put in 13 of them, and after the tree the fabric registers were clocked 15.9 ps after the 84 core registers that face them at SS and 4.5 ps before them at FF.
 
 In shift, a partition's constraints take ``scan_clk`` at its ``scan_clk`` and ``core_clk`` pins at the same time. The ``core_clk`` pin hangs on the top's core tree behind the core mux, while the ``scan_clk`` pin is a leaf of the short ``scan_clk`` tree. Each partition's ``scan_clk`` pin therefore gets a chain of BUFx2 delay buffers until it leads the partition's ``core_clk`` pin by no more than 40 ps at FF, where hold binds. The paths from the core tree into the lane trees, a lane reset's removal among them, need that lead, and the paths back have the margin to give it. In the release run of 83848b5 the chains hold 3 to 8 buffers, 40 in all, and leave leads of 30.3 to 39.4 ps after the tree. After routing, flat timing finds leads of 11.4 to 37.6 ps at FF, taking the middle of early and late arrival at each pin. The build without these buffers missed hold in flat timing on 1,062 ends inside the partitions, by up to 99 ps at SS.
 
-Clock gates are ICG cells behind the wrapper ``clock_gate``, on register groups with a clear enable (FIFO entries, bank write registers, port registers). Their test enable is ``scan_en``.
+Clock gates are ICG cells behind the wrapper ``clock_gate``, on register groups with a clear enable (FIFO entries, bank write registers, port registers) and on the register files' clock pins. Their test enable is ``scan_en``.
 
 Scan
 ====
