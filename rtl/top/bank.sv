@@ -34,6 +34,7 @@ module bank (
   // MACROS
   sram_128x64 u_low (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (write_data[63:0]),
@@ -44,6 +45,7 @@ module bank (
 
   sram_128x64 u_high (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (write_data[127:64]),
