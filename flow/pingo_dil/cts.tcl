@@ -89,22 +89,43 @@ repair_design
 detailed_placement
 
 # REGISTER FILE CLOCKS
-# The tree builder would put the register files on a tree of their own,
-# clocked well before the registers that feed them. Their clock pins are
+# Each register file's two clock pins are driven by a clock gate of their
+# own. The tree builder would put the gates on a tree of their own, clocked
+# well before the registers that feed the files. The gates' clock pins are
 # taken off the core clock here and joined to the register tree once it is
-# built.
+# built. Each gate is made strong enough for the file's 25 fF pin and stands
+# beside that pin.
 set memory_master [[ord::get_db] findMaster fakeregfile_128x64]
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+if {$gate_master eq "NULL"} {
+  error "cts: no ICGx4_ASAP7_75t_L in the libraries"
+}
 set core_clock_net [[[dict get $clock_muxes core_clk] findITerm Y] getNet]
-set memory_clock_pins {}
-foreach iterm [$core_clock_net getITerms] {
-  if {[[$iterm getInst] getMaster] eq $memory_master} {
-    lappend memory_clock_pins $iterm
+set memory_gates {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $memory_master} {
+    continue
+  }
+  foreach pin {wclk rclk} {
+    set iterm [$inst findITerm $pin]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "cts: [$inst getName]/$pin is not driven by a clock gate"
+    }
+    set gate [$driver getInst]
+    if {[[$gate findITerm CLK] getNet] ne $core_clock_net} {
+      error "cts: clock gate [$gate getName] is not on the core clock"
+    }
+    $gate swapMaster $gate_master
+    place_at $gate {*}[lrange [$iterm getAvgXY] 1 2]
+    dict lappend memory_gates [$inst getName] $gate
   }
 }
-foreach iterm $memory_clock_pins {
-  $iterm disconnect
+foreach gate [concat {*}[dict values $memory_gates]] {
+  [$gate findITerm CLK] disconnect
 }
-puts "cts: [llength $memory_clock_pins] register file clock pins taken off the tree"
+puts "cts: [llength [concat {*}[dict values $memory_gates]]] register file clock gates taken off the tree"
+detailed_placement
 
 # CLOCK TREES
 # Clock wires are estimated on M5, where the trunks run, and the trees are
@@ -122,10 +143,6 @@ foreach cell [get_lib_cells BUFx*_ASAP7_75t_L] {
 clock_tree_synthesis -max_skew 50 -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -sink_clustering_size 32
 set_dont_touch $fixed
 set ::clock_tree_built 1
-
-proc pin_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
 
 # The register that drives a net, through buffers and inverters.
 proc register_behind {net} {
@@ -148,19 +165,15 @@ proc register_behind {net} {
 }
 
 # REGISTER FILE TAPS
-# Each register file's two clock pins, which lie side by side and take
-# 25 fF each, hang on a strong buffer of their own beside them. The buffer
-# is fed from the register tree at the lowest level where the file's input
-# pins meet hold at the fast corner with a margin: leaf by leaf up the tree
-# from the nearest register that launches into the file, up to three
-# levels. Taken from the tree's trunk instead, the files would be clocked
-# ahead of their registers by most of the tree.
+# Both clock gates of a register file are fed from the register tree at the
+# lowest level where the file's input pins meet hold at the fast corner
+# with a margin: leaf by leaf up the tree from the nearest register that
+# launches into the file, up to five levels. Taken from the tree's trunk
+# instead, the files would be clocked ahead of their registers by most of
+# the tree. The gate's own delay comes between the tree and the pin, so
+# the files need a level or two more than a buffer tap did.
 set hold_aim 25.0
-set tap_levels 4
-set memories {}
-foreach iterm $memory_clock_pins {
-  dict lappend memories [[$iterm getInst] getName] $iterm
-}
+set tap_levels 6
 
 proc memory_hold {name} {
   set pins [get_pins -of_objects [get_cells $name] -filter "direction == input && is_clock == 0"]
@@ -199,11 +212,12 @@ proc ladder {pin levels} {
   return $nets
 }
 
-foreach name [lsort [dict keys $memories]] {
-  set pins [dict get $memories $name]
-  lassign [centre $pins] x y
+foreach name [lsort [dict keys $memory_gates]] {
+  set gates [dict get $memory_gates $name]
+  set memory [$block findInst $name]
+  lassign [centre [list [$memory findITerm wclk] [$memory findITerm rclk]]] x y
   set nearest ""
-  foreach register [launching_registers [$block findInst $name]] {
+  foreach register [launching_registers $memory] {
     lassign [[$register findITerm CLK] getAvgXY] -> register_x register_y
     set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
     if {$nearest eq "" || $distance < [lindex $nearest 1]} {
@@ -212,19 +226,14 @@ foreach name [lsort [dict keys $memories]] {
   }
   set ladder [ladder [[lindex $nearest 0] findITerm CLK] $tap_levels]
 
-  foreach iterm $pins {
-    $iterm connect [lindex $ladder 0]
-  }
-  set tap [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins [lmap iterm $pins {pin_name $iterm}] \
-    -location [lmap value [centre $pins] {expr {double($value) / $dbu}}] \
-    -buffer_name memory_clock_tap -net_name memory_clock_tap]
-  set tap [$block findInst [get_full_name $tap]]
-  set input [$tap findITerm A]
+  set inputs [lmap gate $gates {$gate findITerm CLK}]
   set slacks {}
   set level 0
   foreach net $ladder {
-    $input disconnect
-    $input connect $net
+    foreach input $inputs {
+      $input disconnect
+      $input connect $net
+    }
     lappend slacks [memory_hold $name]
     if {[lindex $slacks end] > [lindex $slacks $level]} {
       set level [expr {[llength $slacks] - 1}]
@@ -233,10 +242,14 @@ foreach name [lsort [dict keys $memories]] {
       break
     }
   }
-  $input disconnect
-  $input connect [lindex $ladder $level]
-  lappend fixed [$tap getName] [[[$tap findITerm Y] getNet] getName]
-  puts [format "cts: %s taps the tree %d levels above %s, hold %s ps" \
+  foreach input $inputs {
+    $input disconnect
+    $input connect [lindex $ladder $level]
+  }
+  foreach gate $gates {
+    lappend fixed [$gate getName] [[[$gate findITerm GCLK] getNet] getName]
+  }
+  puts [format "cts: %s gates tap the tree %d levels above %s, hold %s ps" \
     $name $level [[lindex $nearest 0] getName] [lmap slack $slacks {format %.1f $slack}]]
 }
 set_dont_touch $fixed
