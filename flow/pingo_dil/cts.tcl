@@ -101,6 +101,26 @@ if {$gate_master eq "NULL"} {
   error "cts: no ICGx4_ASAP7_75t_L in the libraries"
 }
 set core_clock_net [[[dict get $clock_muxes core_clk] findITerm Y] getNet]
+
+# The pin or port that drives a net, through buffers.
+proc source_of {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [lmap bterm [$net getBTerms] {$bterm getName}]
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# A gate whose enable is not the one that its file samples, or whose test
+# enable is not scan_en, would pass every simulation unseen and cost the
+# files their whole clock power, so the flow stops on it.
 set memory_gates {}
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $memory_master} {
@@ -115,6 +135,14 @@ foreach inst [$block getInsts] {
     set gate [$driver getInst]
     if {[[$gate findITerm CLK] getNet] ne $core_clock_net} {
       error "cts: clock gate [$gate getName] is not on the core clock"
+    }
+    set enable [source_of [[$gate findITerm ENA] getNet]]
+    set sampled [source_of [[$inst findITerm [dict get {wclk wen_in rclk ren_in} $pin]] getNet]]
+    if {$enable eq "" || $enable ne $sampled} {
+      error "cts: clock gate [$gate getName] is enabled from '$enable', its file samples '$sampled'"
+    }
+    if {[source_of [[$gate findITerm SE] getNet]] ne "scan_en"} {
+      error "cts: clock gate [$gate getName] has its test enable from '[source_of [[$gate findITerm SE] getNet]]', not scan_en"
     }
     $gate swapMaster $gate_master
     place_at $gate {*}[lrange [$iterm getAvgXY] 1 2]
