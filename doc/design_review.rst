@@ -2,7 +2,7 @@
 Pingo-DIL design review
 =======================
 
-Before design work started, the plan of Pingo-DIL was reviewed against the requirements by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets of area, pins, timing, clocks and power. Only faults that could be shown with a failing case were kept. R1 to R11 come from the first review, S1 to S5 from a second review of the plan. A1 came from the routed top and led to a change of the architecture, the register files standing upright again; B1 to B6 come from a review of the changed plan. Each fix below is part of the specification.
+Before design work started, the plan of Pingo-DIL was reviewed against the requirements by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets of area, pins, timing, clocks and power. Only faults that could be shown with a failing case were kept. R1 to R11 come from the first review, S1 to S5 from a second review of the plan. A1 came from the routed top and led to a change of the architecture, the register files standing upright again; B1 to B6 come from a review of the changed plan. G1 to G3 come from a review of the plan to gate the register files' clocks. Each fix below is part of the specification.
 
 Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb.sv``). Results are those of the release run of 83848b5 unless a row says otherwise: ``make signoff`` from a clean checkout of commit 83848b5, which built both layouts, ran the sign-off on each level, then the project's own checks and the hand-off. The sign-off of each level ran all twelve runs of the bench on the final RTL (the partition's with the partitions inside the top) and passed them. Rows that give a figure of an earlier run name it. The release run of 8b6ef95 built the same partition layout and an earlier top layout, the release run of ee4efab stopped before the top's sign-off had finished, and an earlier release run signed off the top at commit 5077a94. The hold note and the records in ``runs/`` give the timing figures in full.
 
@@ -130,5 +130,20 @@ Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb
      - low
      - The specification and the integration notes give the built figures. The floorplan check reads the built positions.
      - the layout-targets check on the top of the release run of 83848b5: outline 521.856 x 174.96 um (2.983), channels 11.52 um, partitions in one row 2.016 um above the south edge, pass. The specification and the integration notes give these built figures, the 8,154 M7 tracks with 2,718 reserved and the partition positions
+   * - G1
+     - After a return to ALIGNING, a row issued at the edge at which the restart rises reads bank i at address (R + 8i) mod 128 on the second edge after it, and a lane whose ``sof`` word is registered at the edge between writes address 0 on that same edge. When (R + 8i) mod 128 is 0, a write and a read meet on one address, against the interface's rule, and with the gates the two clock pins no longer share one net.
+     - medium
+     - None in the design. The case comes from the write stage's start rule and is the same without the gates. A fix, such as holding back a start while a read is in flight, changes the start rule and needs a review of its own. The interface document now states the case and its outcome in the macro model (the old word, which is the row's own data). The two gates of a file stand side by side and are joined to one net of the tree.
+     - not covered. No run of the testbench aims at the case, and the macro's views give it no timing arc. In the layout of 868981c the ``wclk`` and ``rclk`` pins of each file are clocked within 0.9 ps of each other at SS and 0.8 ps at FF (middle of early and late arrival, own session on the flow's extraction), against none with the shared tap
+   * - G2
+     - A gate whose enable is tied high, or a join that bypasses the gate, passes every bench run, because the macro keeps its enable pins. No mutant is drawn on a port connection of the wrapper, and CI stops before the clock tree.
+     - low
+     - The clock tree stage stops when a file's clock pin is not driven by a clock gate on the core clock, when a gate's enable does not come, through buffers, from the pin that drives the file's own enable, or when its test enable does not come from ``scan_en``. The join after the tree connects only the gates' clock pins. No assertion was put into the RTL, which carries none.
+     - the layout of 987628f passes the check on all 32 gates. A copy of its placed top with the enable of the high file's write gate in column 3 moved to ``scan_en`` stops the stage with "clock gate ... is enabled from 'scan_en', its file samples '_15837_/Y'". The sign-off's power check (224.3 mW against 229.9 mW) would show a gate that never closes. The mutant check on the layout of 868981c drew one mutant in the wrapper (the write enable at ``wen_in`` inverted) and the bench caught it, and caught all 50 drawn
+   * - G3
+     - The plan gave the saving for steady line rate, while the sign-off judges the workload run, which includes the cycles before alignment. The steady margin over the goal is about 1%.
+     - low
+     - The specification gives both, 14.8 mW in steady operation and the workload's measured figure, and compares the gates with the taps that they replace.
+     - the sign-off's power check on the layout of 868981c: 224.3 mW at TT (242.0 mW in the release run of a5ced25). Each file's internal power fell from 5.39 to 4.25 to 4.27 mW, near the 4.22 mW that the enables' duty on the workload gives. The 32 gates take 0.38 mW against 0.52 mW for the 16 taps
 
 One case was noted without a finding. With the early SRAM clock tap, the hold margin at the macro inputs is almost nil at FF, so the tap is set and measured at FF with the 10% macro derate. At the release run of 83848b5 every file took the tap three levels above the leaf of its nearest launching register, and the inputs meet hold by +13.5 ps at FF (own sessions on the top's sign-off data). Hold repair left a single buffer among the 1,280 inputs, on a read enable (our count on the finished DEF). Both figures are estimates on the typical-only macro view.

@@ -54,6 +54,8 @@ Every hold cell is a BUFx2 or BUFx4 (RVT). No delay cell was used. The flow repa
 
 The clock cells that the structure added for hold are not hold cells and are not counted above: 16 register file taps (BUFx16f, 5.1 um2), 13 fabric root delay buffers and 40 scan clock delay buffers (BUFx2, 3.9 um2) at the top, and 30 lockup latches in each partition (DLLx1, 6.6 um2). Counted in, the top's share would be 2.67% and the partition's 6.43%.
 
+From commit 868981c the register files' clock gates take the place of the taps (see Register file pins). They are clock gates of the design and are not counted as hold cells either.
+
 At the release run of 8b6ef95 the top had 1,087 hold cells (89.4 um2) in 3,489.4 um2, 2.56%. Of this run's 1,124, 31 pad the fabric chains' ``scan_out`` ports, which took none before (see Scan shift). The top's share fell all the same, because the repair on extracted wires added about 320 um2 of other cells.
 
 Where the cells went
@@ -292,7 +294,7 @@ Register file pins
 
 The 16 register files have 1,280 timed inputs (80 each, the write mask being tied). Their view is typical only, with 50 ps of hold on every input and the 10% macro derate, so every figure here is an estimate.
 
-The tree builder would have clocked the files on a short tree of their own, far ahead of the registers that feed them. Instead, each file's two clock pins hang on a BUFx16f tap beside them, fed from the register tree at the level where the file's inputs meet hold at FF with a margin. The flow tries the leaf of the nearest launching register and up to three levels above it. In its measurement after the tree, on placement parasitics, the leaf left -19.2 to -70.9 ps at FF, file by file. Three levels up, the level that every file took, left -6.8 to +43.6 ps, and only the high file of column 4 was still short. After routing, hold repair has one buffer on a register file input (the read enable of the low file of column 0), and at FF no other hold cell has its worst path into a file.
+The tree builder would have clocked the files on a short tree of their own, far ahead of the registers that feed them. Instead, in the release run each file's two clock pins hung on a BUFx16f tap beside them, fed from the register tree at the level where the file's inputs meet hold at FF with a margin. The flow tried the leaf of the nearest launching register and up to three levels above it. In its measurement after the tree, on placement parasitics, the leaf left -19.2 to -70.9 ps at FF, file by file. Three levels up, the level that every file took, left -6.8 to +43.6 ps, and only the high file of column 4 was still short. After routing, hold repair has one buffer on a register file input (the read enable of the low file of column 0), and at FF no other hold cell has its worst path into a file.
 
 .. list-table:: Register file inputs, worst hold slack, ps (release run of 83848b5, ``make hold-groups``; estimates)
    :header-rows: 1
@@ -315,6 +317,27 @@ The tree builder would have clocked the files on a short tree of their own, far 
      - (the same)
 
 The figures are equal in both modes because the files and their registers hang on the same tree below the core mux. The worst path at FF runs from the write stage's data register of column 4 to ``wdata_in`` of the high file of column 4, with the register clocked at 196.9 ps (early) and the file at 194.8 ps (late) in func.
+
+From commit 868981c each clock pin of a file is driven by its own clock gate (ICGx4) beside the pin, and the flow joins both gates of a file to the register tree in place of the tap. The gate adds its delay between the tree and the pin, so the flow now tries the leaf and up to five levels above it, with the same aim of 25 ps at FF. In its measurement after the tree, the leaf left -39.6 to -59.6 ps at FF. Ten files took the tree four levels up and six five levels up, which left +24.7 to +38.9 ps. After routing no hold cell stands on a register file input.
+
+.. list-table:: Register file inputs, worst hold slack, ps (layout of 868981c, the flow's extracted timing after the last stage; estimates)
+   :header-rows: 1
+   :widths: 40 12 12 24
+
+   * - Mode
+     - SS
+     - FF
+     - Hold cells
+   * - func
+     - +89.6
+     - +19.9
+     - 0
+   * - shift
+     - +89.6
+     - +19.9
+     - (the same)
+
+The gates' test enable is ``scan_en``, so in shift they are open and the files are clocked as in func, from the same tree below the core mux. The gate enables themselves meet hold by +139.8 ps at FF, because they are launched at the leaves and the gates are clocked four or five levels higher. The same flow measurement on the release run gave +15.6 ps at FF. The table of the release run above comes from ``make hold-groups`` on the sign-off's data, which was not run on this layout.
 
 2:1 paths between ``core_clk`` and ``fab_clk``
 ==============================================

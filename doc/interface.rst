@@ -534,7 +534,7 @@ Where requests meet
    * - Case
      - Outcome
    * - Bank write and read in one cycle
-     - Always at different addresses. The scheduler issues a row only in a cycle after the last of its words was written, and the unread limit keeps every write short of the address being read. A macro that did see a write and a read of one address in one cycle would return the old word.
+     - At different addresses in RUNNING. The scheduler issues a row only in a cycle after the last of its words was written, and the unread limit keeps every write short of the address being read. They can meet once at a return to ALIGNING. A row R issued at the edge at which the top's restart rises reads bank i at the second edge after it, at address (R + 8i) mod 128. If lane i's ``sof`` word is registered at the edge between, the lane writes that word at address 0 on the same second edge. The two meet when (R + 8i) mod 128 is 0. The macro model then returns the old word, which is the row's own data, and the row is delivered. The macro's views do not define this case, and each of the two clock pins has its own clock gate.
    * - Hardware set of a DESKEW_ERROR bit and an AHB write of 1 to it in the same ``fab_clk`` cycle
      - The bit stays set. A set while ``fab_rst_n`` is low is lost.
    * - AHB write to a configuration register in the cycle that the sweep samples it

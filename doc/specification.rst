@@ -214,13 +214,40 @@ The macro's Liberty charges 1.345 pJ on every edge of ``wclk`` and of ``rclk``, 
      - ``read_enable``, also on ``ren_in``
      - the bank address register (``macro_read_enable``), the scheduler's ``issue`` of the cycle before
 
-Both gates take the net that the macro samples at its enable pin, so a gated edge reaches the macro in exactly the cycles in which the macro would have written or read, and every other edge is one on which the macro, with its enable low, did nothing. The gate's latch is open while the clock is low and holds the enable through the high phase, so the enable is taken from the same cycle as at ``wen_in`` and ``ren_in``. The macro keeps its enable pins, so the files behave cycle by cycle as without the gates. The two macros of a bank have gates of their own, because each pair of gates stands beside its own file's clock pins.
+Both gates take the net that the macro samples at its enable pin, so a gated edge reaches the macro in exactly the cycles in which the macro would have written or read, and every other edge is one on which the macro, with its enable low, did nothing. The gate's latch is open while the clock is low and holds the enable through the high phase, so the enable is taken from the same cycle as at ``wen_in`` and ``ren_in``. The macro keeps its enable pins, so the files behave cycle by cycle as without the gates. For the same reason no simulation sees a gate that never closes. The clock tree stage therefore stops when a gate's enable does not come, through buffers, from the pin that drives its file's enable, or its test enable not from ``scan_en``, and otherwise only the power check would show it. The two macros of a bank have gates of their own, because each pair of gates stands beside its own file's clock pins.
 
 The test enable of every file gate is ``scan_en``, as for the other gates of the top. In shift all gates are open and the files are clocked by ``scan_clk`` on every shift edge, as before. The files hold no scan state, and what they write while the chains shift is never read as data. In ``func`` ``scan_en`` is 0.
 
 The write stage's ``stage_valid`` and the bank's ``macro_read_enable`` have a synchronous reset, so from the first clock edge in a core reset both gates are closed and stay closed until the first write and the first issue. Before that edge the enables are unknown in a four-state simulation. The gate then passes an unknown edge with an unknown enable, on which the macro model neither writes nor reads, as it did with the free-running clock.
 
-At line rate, 17% of the edges of each pin drop out: 16 x 2 pins x 2.69 pJ x 0.17 x 1.0 GHz is about 14.6 mW, against the 12.1 mW that brings the top to 229.9 mW. The 32 gates and their short output nets cost a few tens of microwatts.
+In steady operation at line rate a bank is written and read on 0.83008 x 1,024/1,026 = 82.85% of cycles, so 17.15% of the edges of each pin drop out: 16 x 2 pins x 2.69 pJ x 0.1715 x 1.0 GHz is 14.8 mW, against the 12.1 mW that brings the top to 229.9 mW. The workload that the power check simulates also holds the cycles before the lanes are aligned, in which nothing is written or read, so the check sees more than that. The 32 gates take less power than the 16 BUFx16f taps that they replace.
+
+The sign-off's power check on the workload (layout of 868981c) measured:
+
+.. list-table:: Top power at TT on the workload, mW (sign-off power check)
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Part
+     - release run of a5ced25
+     - layout of 868981c
+   * - register files, internal (16)
+     - 86.21
+     - 68.14
+   * - register file clock taps (16 BUFx16f) or gates (32 ICGx4)
+     - 0.52
+     - 0.38
+   * - macros with the partitions and the 2.5 mW a file
+     - 217.06
+     - 199.05
+   * - clock network
+     - 3.11
+     - 3.06
+   * - top
+     - 242.0
+     - 224.3
+
+A file now takes 4.25 to 4.27 mW of internal power against 5.39 mW, so its clock pins see 79% of the edges over the workload, which includes the cycles before the lanes are aligned. The files' power rests on their Liberty, so these figures are estimates.
 
 Throughput
 ==========
@@ -467,7 +494,7 @@ Clock trees
      - 2.1 and 2.4 ps
      - matched to the core tree at the fabric-facing core registers
 
-``core_clk`` enters at the middle of the north edge. A balanced tree feeds the top's registers and the eight partition ``core_clk`` pins. Each register file's two clock pins are driven by its two clock gates (see Register file clock gates), and the gates' clock pins, not the files', are taken off the tree before clock tree synthesis. Each gate is placed beside the clock pin that it drives, made an ICGx4 so that it drives the 25 fF pin with a sharp edge, and kept from later repairs together with its output net. After the tree is built, both gates of a file are joined to the register tree, in place of the BUFx16f tap of earlier builds, at the leaf of the nearest register that launches into the file or up to five levels above it, at the lowest level where the file's inputs meet hold at FF with the 10% macro derate and 25 ps of margin. The gate adds its own delay between the tree and the pin, so the files will take the tree higher up than the three levels of earlier builds. The gate's enable is timed against the gate's clock pin, which this join makes early, so its setup at SS is checked in both modes like that of any other clock gate. It is launched at the leaves, later than the gate is clocked, so its hold has margin. In the release run of 83848b5, with the BUFx16f taps, every file took the tree three levels up. The files' clock arrives at 350.1 ps at SS and 208.0 ps at FF at the latest (flat timing), and their inputs meet hold by +13.5 ps at FF (own sessions on the sign-off's data, an estimate on the typical-only macro view).
+``core_clk`` enters at the middle of the north edge. A balanced tree feeds the top's registers and the eight partition ``core_clk`` pins. Each register file's two clock pins are driven by its two clock gates (see Register file clock gates), and the gates' clock pins, not the files', are taken off the tree before clock tree synthesis. Each gate is placed beside the clock pin that it drives, made an ICGx4 so that it drives the 25 fF pin with a sharp edge, and kept from later repairs together with its output net. After the tree is built, both gates of a file are joined to the register tree, in place of the BUFx16f tap of earlier builds, at the leaf of the nearest register that launches into the file or up to five levels above it, at the lowest level where the file's inputs meet hold at FF with the 10% macro derate and 25 ps of margin. The gate adds its own delay between the tree and the pin, so the files will take the tree higher up than the three levels of earlier builds. The gate's enable is timed against the gate's clock pin, which this join makes early, so its setup at SS is checked in both modes like that of any other clock gate. It is launched at the leaves, later than the gate is clocked, so its hold has margin. In the release run of 83848b5, with the BUFx16f taps, every file took the tree three levels up, the files' clock arrived at 350.1 ps at SS and 208.0 ps at FF at the latest (flat timing), and their inputs met hold by +13.5 ps at FF (own sessions on the sign-off's data, an estimate on the typical-only macro view). In the layout of 868981c, with the gates, ten files took it four levels up and six five levels up. The file clock pins were then clocked at 292.5 to 329.7 ps at SS and 174.5 to 190.6 ps at FF (the flow's extracted timing), against 259.2 to 324.3 ps and 157.2 to 192.7 ps with the taps in the release run of a5ced25. The gate enables meet setup by +305.3 ps at SS and hold by +139.8 ps at FF in both modes (own session on the flow's extraction).
 
 ``lane_clkI`` enters at partition I's south edge. ``fab_clk`` enters on the west edge beside the AHB pins. Its tree is short, so BUFx2 buffers at its root, on the functional side of the fabric mux, hold it back to the core tree's insertion, because the 2:1 paths are timed both ways. In the release run of 83848b5 the flow put in 13 of them, and after the tree the fabric registers were clocked 15.9 ps after the 84 core registers that face them at SS and 4.5 ps before them at FF.
 
