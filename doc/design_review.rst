@@ -139,7 +139,7 @@ Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb
      - A gate whose enable is tied high, or a join that bypasses the gate, passes every bench run, because the macro keeps its enable pins. No mutant is drawn on a port connection of the wrapper, and CI stops before the clock tree.
      - low
      - The clock tree stage stops when a file's clock pin is not driven by a clock gate on the core clock, when a gate's enable does not come, through buffers, from the pin that drives the file's own enable, or when its test enable does not come from ``scan_en``. The join after the tree connects only the gates' clock pins. No assertion was put into the RTL, which carries none.
-     - the layout of 987628f passes the check on all 32 gates. A copy of its placed top with the enable of the high file's write gate in column 3 moved to ``scan_en`` stops the stage with "clock gate ... is enabled from 'scan_en', its file samples '_15837_/Y'". The sign-off's power check (224.3 mW against 229.9 mW) would show a gate that never closes. The mutant check on the layout of 868981c drew one mutant in the wrapper (the write enable at ``wen_in`` inverted) and the bench caught it, and caught all 50 drawn
+     - the layout of 987628f passes the check on all 32 gates. A copy of its placed top with the enable of the high file's write gate in column 3 moved to ``scan_en`` stops the stage with "clock gate ... is enabled from 'scan_en', its file samples '_15837_/Y'". The sign-off's power check (224.3 mW against 229.9 mW) would show a gate that never closes. The sign-off's mutant check at 868981c drew one mutant in the wrapper (the write enable at ``wen_in`` inverted), and the bench caught it and every other drawn mutant but one equivalent mutant in the lock control
    * - G3
      - The plan gave the saving for steady line rate, while the sign-off judges the workload run, which includes the cycles before alignment. The steady margin over the goal is about 1%.
      - low
