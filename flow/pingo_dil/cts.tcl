@@ -102,16 +102,23 @@ if {$gate_master eq "NULL"} {
 }
 set core_clock_net [[[dict get $clock_muxes core_clk] findITerm Y] getNet]
 
-# The pin or port that drives a net, through buffers.
+# The pin or port that drives a net, through buffers and inverters, with
+# a leading ! where the inverters on the way are odd in number. Repair
+# builds the scan_en tree of inverter pairs as well as buffers.
 proc source_of {net} {
+  set inverted 0
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
     set driver [$net getFirstOutput]
+    set prefix [expr {$inverted ? "!" : ""}]
     if {$driver eq "NULL"} {
-      return [lmap bterm [$net getBTerms] {$bterm getName}]
+      return $prefix[lmap bterm [$net getBTerms] {$bterm getName}]
     }
     set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      return "[$inst getName]/[[$driver getMTerm] getName]"
+    set master [[$inst getMaster] getName]
+    if {[string match INV* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match BUF* $master]} {
+      return "$prefix[$inst getName]/[[$driver getMTerm] getName]"
     }
     set net [[$inst findITerm A] getNet]
   }
