@@ -115,9 +115,9 @@ proc source_of {net} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[string match INV* $master]} {
+    if {[regexp {^(INV|CKINV)} $master]} {
       set inverted [expr {!$inverted}]
-    } elseif {![string match BUF* $master]} {
+    } elseif {![regexp {^(BUF|HB)} $master]} {
       return "$prefix[$inst getName]/[[$driver getMTerm] getName]"
     }
     set net [[$inst findITerm A] getNet]
