@@ -24,18 +24,6 @@ detailed_placement
 global_route -end_incremental
 check_placement
 
-# POWER RECOVERY
-# Each repair so far aims past the wires still to come, and the one above
-# sized up 1,731 cells for 7 failing ends. That left the worst path 62 ps
-# over its need at SS. Recovery gives slack above 20 ps back as smaller and
-# RVT cells, which the routed slack then keeps above the sign-off's floor.
-global_route -start_incremental
-repair_timing -recover_power 100 -setup_margin 20
-repair_hold_missed 10
-detailed_placement
-global_route -end_incremental
-check_placement
-
 estimate_parasitics -global_routing
 report_scenes repaired
 
