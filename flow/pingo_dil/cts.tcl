@@ -350,28 +350,6 @@ foreach inst [$block getInsts] {
   }
   puts [format "cts: %s scan_clk pin behind %d delay buffers, %.1f ps before its core_clk pin at the fast corner" $partition $delays [scan_gap $partition]]
 }
-
-# The setup repair below times func mode, where scan_clk is no clock, and
-# once cloned buffers on its trunk behind the chains: after routing the
-# partitions' scan_clk pins then came up to 60 ps after their core_clk pins
-# at FF, and flat hold missed inside the partitions. The trunk from the
-# port to each chain stays as timed here.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "lane_partition"} {
-    continue
-  }
-  set net [[$inst findITerm scan_clk] getNet]
-  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-    lappend fixed [$net getName]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [set input [[$driver getInst] findITerm A]] eq "NULL"} {
-      break
-    }
-    lappend fixed [[$driver getInst] getName]
-    set net [$input getNet]
-  }
-}
-set fixed [lsort -unique $fixed]
 set_dont_touch $fixed
 detailed_placement
 
