@@ -134,7 +134,7 @@ Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb
      - The table of the correlator's registers gave 4 to 10 flops outside the gates. At 8 to 32 offsets there are 4 to 8 (fill count, valid stages and, below 32 offsets, the group stages).
      - low
      - The table gives 4 to 8.
-     - the partition synthesized from commit 78b575d at 32 offsets, counted by us: 4 correlator flops on the lane clock, 128 behind the window gate and 25 behind each of the 32 offset gates
+     - the partition synthesized from commit 367ac93 at 32 offsets, counted by us: 4 correlator flops on the lane clock, 128 behind the window gate and 25 behind each of the 32 offset gates
    * - C2
      - The wake flag was said to be clear outside LOCKED. It is cleared by the first edge outside LOCKED, so after a lane reset or disable between the wrap and the check it stays set for one cycle in HUNT or DISABLED.
      - low
@@ -144,11 +144,11 @@ Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb
      - The wake lead of five windows is the smallest that works. With four, word e-2 enters while the correlator is still stopped whenever three words arrive in consecutive cycles, the expected window is stale and the lane drops lock after three checks. A stage added to the correlator would do the same unless the lead grows with it.
      - low
      - Lock control writes the lead as the correlator's pipeline delay plus three, and the specification gives the rule beside the count.
-     - the top bench in the simulator with a lead of four (our runs): ``workload``, ``fullrate``, ``lane_reset``, ``lane_clock``, ``skew``, ``registers``, ``frame128`` and ``config`` fail, ``workload`` with rows missing from 3,858 ns. With the lead of five all twelve runs pass in the sign-off's bench check at commit 4108d44, with 3.3153 and 3.9922 codewords per cycle, and ``make partition-bench`` passes 4 of 4
+     - the top bench in the simulator with a lead of four (our runs): ``workload``, ``fullrate``, ``lane_reset``, ``lane_clock``, ``skew``, ``registers``, ``frame128`` and ``config`` fail, ``workload`` with rows missing from 3,858 ns. With the lead of five all twelve runs pass in the sign-off's bench check at commits 4108d44 and 367ac93, with 3.3153 and 3.9922 codewords per cycle, and ``make partition-bench`` passes 4 of 4
    * - C4
      - A mutant that only keeps the correlator awake (the enable, a gate enable or the zeroing of the newest word stuck at 1) changes no port, so no bench can kill it, and the sign-off's proof cannot model this design to set it aside.
      - low
      - None in the design. A draw that fails on such a survivor lists it in ``signoff/pending`` with this reason. The partition's power goal of at most 10.71 mW at TT shows a correlator that stays awake.
-     - the sign-off's mutant check on the partition at commit 4108d44: its own draw catches 30 of 30 and 19 of 20, with no mutant on the new lines. A second draw (seed 2, our run) catches 27 of 30 and 17 of 20 and also passes, and two of its survivors are of this kind (an offset gate's enable stuck at 1, the wake flag stuck at 1). The power goal: 3.88 mW at TT on a layout of commit 78b575d (the sign-off's power check, our run)
+     - the sign-off's mutant check on the partition at commit 4108d44: its own draw catches 30 of 30 and 19 of 20, with no mutant on the new lines. A second draw (seed 2, our run) catches 27 of 30 and 17 of 20 and also passes, and two of its survivors are of this kind (an offset gate's enable stuck at 1, the wake flag stuck at 1). The power goal: 3.94 mW at TT on a layout of commit 367ac93 (the sign-off's power check, our run)
 
 One case was noted without a finding. With the early SRAM clock tap, the hold margin at the macro inputs is almost nil at FF, so the tap is set and measured at FF with the 10% macro derate. At the release run of 83848b5 every file took the tap three levels above the leaf of its nearest launching register, and the inputs meet hold by +13.5 ps at FF (own sessions on the top's sign-off data). Hold repair left a single buffer among the 1,280 inputs, on a read enable (our count on the finished DEF). Both figures are estimates on the typical-only macro view.

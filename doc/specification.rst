@@ -145,7 +145,7 @@ The lead is the correlator's two pipeline stages, plus one cycle for the wake fl
 
 The enable is formed from two registers, the lock state and the wake flag. In shift the gates are open through their test enable. The ports and status registers behave exactly as with a correlator that never stops, cycle by cycle.
 
-At F = 1,024 the correlator runs for about 5 of every 1,026 windows while LOCKED. On the workload the partition's power at TT falls from 11.04 mW to 3.88 mW (the sign-off's power check on a partition layout of commit 78b575d, whose netlist commit 4108d44 leaves unchanged, our run), and each partition counts at that figure in the top's power.
+At F = 1,024 the correlator runs for about 5 of every 1,026 windows while LOCKED. On the workload the partition's power at TT falls from 11.04 mW to 3.94 mW (the sign-off's power check on a partition layout of commit 367ac93, our run), and each partition counts at that figure in the top's power.
 
 Aligner and marker removal
 --------------------------
