@@ -21,20 +21,29 @@ Levels
    * - partition
      - ``lane_partition``
      - 8
-     - 22,029
+     - 20,939
      - ingress register, marker correlator, lock control, word aligner, marker removal, asynchronous FIFO, configuration copy, lane clock monitor, lane clock mux
    * - top
      - ``pingo_dil``
      - 1
-     - 28,417 own cells
+     - 25,052 own cells
      - write stage and deskew, read scheduler, 8 banks of 2 SRAMs, crossbar, decoder port registers, AHB-Lite register file, configuration sweep, core and fabric clock muxes
 
-The placed counts are those of the release run of 83848b5 (both finished layouts, counted by the layout-targets check), standard cells without fillers, decaps and taps. The kinds of cell below are told apart by the instance names that synthesis and each layout step give. The block holds 8 x 22,029 + 28,417 = 204,649 placed cells and 16 register files, 2.5% under the 210,000 that we planned.
+The placed counts are those of the release run of e06fe8a (release 1.1, both finished layouts, counted by the layout-targets check), standard cells without fillers, decaps and taps. The kinds of cell below are told apart by the instance names that synthesis and each layout step give. The block holds 8 x 20,939 + 25,052 = 192,564 placed cells and 16 register files, 8.3% under the 210,000 that we planned.
 
-* With ``OFFSETS_PER_CYCLE`` at its maximum of 32, the partition has 22,029 cells, 8.2% under the planned 24,000, and we plan it at 22,000 from here on. Synthesis gave 17,509 cells. The finished layout holds 17,433 cells of logic, registers and ties, 2,633 hold buffers, 1,434 repair buffers, 338 port buffers, 161 clock buffers and 30 lockup latches.
-* The top has 28,417 own cells, 57.9% over the planned 18,000, and we plan it at 28,500 from here on. About 3,200 of them come from the repair on extracted wires after detailed routing, which added 3,235 buffers for the slews that its own estimate finds. Synthesis gave 13,134 standard cells. The finished layout holds 12,997 cells of logic and registers, 1,036 tie cells, 10,535 repair buffers, 2,379 port buffers, 1,124 hold buffers and 346 clock tree cells. Of the tie cells, 1,024 hold the register files' write masks at one.
-* The rise since the run of 8b6ef95 lies in the repair buffers. The flow repairs on extracted wires after detailed routing only when the route has no short. At 8b6ef95 the route had three shorts and the repair was skipped. At 83848b5 it had none, and the two rounds of that repair that were kept added 3,235 buffers for slew, long wires and the sharp edges that the partition and register file pins need, and 8 hold buffers.
-* With these plans the block comes to 8 x 22,000 + 28,500 = 204,500 placed cells.
+* With ``OFFSETS_PER_CYCLE`` at its maximum of 32, the partition has 20,939 cells, 12.8% under the planned 24,000, and we plan it at 21,000 from here on. Synthesis gave 17,509 cells. The finished layout holds 17,450 cells of logic, registers, clock gates and ties, 1,508 hold buffers, 1,484 repair buffers, 338 port buffers, 129 clock buffers and 30 lockup latches.
+* The top has 25,052 own cells, 39.2% over the planned 18,000, and we plan it at 25,100 from here on. Synthesis gave 13,118 standard cells. The finished layout holds 12,921 cells of logic, registers and clock gates, 28 tie cells, 7,623 repair buffers, 2,388 port buffers, 1,739 hold buffers and 353 clock tree cells. Of the tie cells, 16 hold the register files' write masks at one, one for each file.
+
+.. FIGURE-CHECK
+
+Against release 1.0.1 (release run of a5ced25, 22,029 and 28,417 cells), the counts moved as follows:
+
+* The partition lost 1,125 hold buffers, most of them the 849 of the configuration capture, whose hold check in shift is gone (see the hold note). The correlator's 33 clock gates stand among its logic.
+* The top lost 2,912 repair buffers, because the repair on extracted wires after detailed routing now mends setup and hold alone and the router cures no crosstalk, and 1,008 tie cells, because each register file takes one tie for its 64 mask pins instead of one a pin.
+* The top gained 615 hold buffers and 57 scan clock delay buffers (97 against 40, see Clock trees). Its 32 register file clock gates (ICGx4) replace the 16 BUFx16f taps.
+* With these plans the block comes to 8 x 21,000 + 25,100 = 193,100 placed cells.
+
+.. FIGURE-CHECK
 
 The partition has one sizing parameter, ``OFFSETS_PER_CYCLE`` (N, 8 to 32, default 32), the number of marker offsets that the correlator tests per lane cycle. It is 32 and never overridden at an instance, so the hardened partition is exactly its RTL. No other parameter of ``lane_partition`` is overridden either.
 
@@ -145,7 +154,9 @@ The lead is the correlator's two pipeline stages, plus one cycle for the wake fl
 
 The enable is formed from two registers, the lock state and the wake flag. In shift the gates are open through their test enable. The ports and status registers behave exactly as with a correlator that never stops, cycle by cycle.
 
-At F = 1,024 the correlator runs for about 5 of every 1,026 windows while LOCKED. On the workload the partition's power at TT falls from 11.04 mW to 3.94 mW (the sign-off's power check on a partition layout of commit 367ac93, our run), and each partition counts at that figure in the top's power.
+At F = 1,024 the correlator runs for about 5 of every 1,026 windows while LOCKED. On the workload the partition's power at TT falls from 11.04 mW in the release run of a5ced25 to 3.966 mW in the release run of e06fe8a (the sign-off's power check), and each partition counts at that figure in the top's power.
+
+.. FIGURE-CHECK
 
 Aligner and marker removal
 --------------------------
@@ -262,32 +273,54 @@ The write stage's ``stage_valid`` and the bank's ``macro_read_enable`` have a sy
 
 In steady operation at line rate a bank is written and read on 0.83008 x 1,024/1,026 = 82.85% of cycles, so 17.15% of the edges of each pin drop out: 16 x 2 pins x 2.69 pJ x 0.1715 x 1.0 GHz is 14.8 mW, against the 12.1 mW that brings the top to 229.9 mW. The workload that the power check simulates also holds the cycles before the lanes are aligned, in which nothing is written or read, so the check sees more than that. The 32 gates take less power than the 16 BUFx16f taps that they replace.
 
-The sign-off's power check on the workload (layout of 868981c) measured:
+The sign-off's power check on the workload measured the gates alone on a layout of 868981c, whose partitions still counted at 11.04 mW, and then release 1.1 with the correlator also stopped in LOCKED:
 
 .. list-table:: Top power at TT on the workload, mW (sign-off power check)
    :header-rows: 1
-   :widths: 40 20 20
+   :widths: 40 20 20 20
 
    * - Part
      - release run of a5ced25
      - layout of 868981c
+     - release run of e06fe8a
    * - register files, internal (16)
      - 86.21
      - 68.14
-   * - register file clock taps (16 BUFx16f) or gates (32 ICGx4)
-     - 0.52
-     - 0.38
+     - 68.14
+   * - register files, Liberty in all (16)
+     - 88.73
+     -
+     - 70.67
+   * - partitions (8)
+     - 88.33
+     - 88.33
+     - 31.73
    * - macros with the partitions and the 2.5 mW a file
      - 217.06
      - 199.05
+     - 142.40
+   * - register file clock taps (16 BUFx16f) or gates (32 ICGx4)
+     - 0.52
+     - 0.38
+     - 0.40
    * - clock network
      - 3.11
      - 3.06
+     - 2.83
+   * - top's own standard cells
+     - 24.95
+     - 25.25
+     - 23.68
    * - top
      - 242.0
      - 224.3
+     - 166.1
 
-A file now takes 4.25 to 4.27 mW of internal power against 5.39 mW, so its clock pins see 79% of the edges over the workload, which includes the cycles before the lanes are aligned. The files' power rests on their Liberty, so these figures are estimates.
+.. FIGURE-CHECK
+
+The top's 166.1 mW meets release 1.1's goal of 229.9 mW. Of the 75.9 mW saved against release 1.0.1, the gates take 18.1 mW off the files, the correlator 56.6 mW off the partitions and the top's own cells 1.3 mW. A dash marks a figure not recorded for that layout.
+
+A file now takes 4.25 to 4.27 mW of internal power against 5.39 mW in both layouts with the gates, so its clock pins see 79% of the edges over the workload, which includes the cycles before the lanes are aligned. The files' power rests on their Liberty, so these figures are estimates.
 
 Throughput
 ==========
@@ -401,12 +434,16 @@ The first access after each reset must work:
 Floorplan
 =========
 
-The figures below are those of the release run of 83848b5, read from its finished DEF files. ``make layout-targets`` holds each layout to them.
+The outline, the partition row and the channels below are those of the release run of e06fe8a, read from its finished DEF files, and are the same as in release 1.0 (release run of 83848b5). ``make layout-targets`` holds each layout to them.
+
+.. FIGURE-CHECK
 
 Partition
 ---------
 
-The partition's outline comes from its first synthesis, 17,446 cells in 2,755 um2. The floorplan counts each flop at the area of the scan flop that replaces it and plans in the 6% that port buffers and placement repair add. At the specification's 58% and twice as tall as wide, that gives 53.568 x 108.0 um, a height over width of 2.016. The release layout has 3,391.2 um2 of cells, 57.8% of the core at placement and 62.3% when finished, after the clock trees and hold repair.
+The partition's outline comes from its first synthesis, 17,446 cells in 2,755 um2. The floorplan counts each flop at the area of the scan flop that replaces it and plans in the 6% that port buffers and placement repair add. At the specification's 58% and twice as tall as wide, that gives 53.568 x 108.0 um, a height over width of 2.016. In the release run of e06fe8a the layout has 3,301.9 um2 of cells, 57.9% of the core at placement and 60.7% when finished, after the clock trees and hold repair (3,391.2 um2 and 62.3% in release 1.0.1).
+
+.. FIGURE-CHECK
 
 The partition's pins are on two edges. The south edge carries the lane clock, reset, valid and 128 data pins (131 pins, one per 0.41 um). The north edge carries the core clock and reset, the word output (130), the configuration bus (37), the status (8) and scan (35), 212 pins at one per 0.25 um. Both fit easily on the 0.048 um M5 track pitch.
 
@@ -442,7 +479,9 @@ Bank I's two macros stand upright two rows above partition I's north edge, at y 
 
 Earlier floorplans had the macros turned R90 and stacked (see Crossbar cut and the M6/M7 plan), and we gave the turn up for pin access. Turned, every pin had to be reached from M5, and the via's landing on M4 came within the spacing of the macro's own M4 supply stripes, which end 24 nm inside the pins. The router left 5,312 markers with the macros turned and 16 with them upright on the partitions' edge, each at a macro's lowest pin. Two rows higher it leaves none.
 
-The top's own cells need little area. Its 28,417 cells take 3,820.6 um2 in a band of 33,891 um2, of which the 16 macros take 4,494.3 um2. The band is limited by wiring, not by area.
+The top's own cells need little area. In the release run of e06fe8a its 25,052 cells take 3,446.3 um2 in a band of 33,891 um2, of which the 16 macros take 4,494.3 um2. The band is limited by wiring, not by area. Release 1.1's goal of 3,440 um2 is missed by 6.3 um2, as the pending list of the sign-off records.
+
+.. FIGURE-CHECK
 
 Crossbar cut and the M6/M7 plan
 -------------------------------
@@ -513,7 +552,7 @@ Partitions route on M1 to M6. The top routes up to M7, and every third M7 track 
 Clock trees
 ===========
 
-.. list-table:: Trees through the hierarchy in functional mode (release run of 83848b5, ``make clock-hierarchy``)
+.. list-table:: Trees through the hierarchy in functional mode (release run of e06fe8a, ``make flat-timing``)
    :header-rows: 1
    :widths: 18 30 18 34
 
@@ -522,38 +561,52 @@ Clock trees
      - Skew, SS and FF
      - Specification's limit, and the partition's share
    * - ``core_clk``
-     - 428.2 and 254.9 ps
-     - 59.5 and 35.0 ps
-     - insertion under 600 ps, skew 100 ps. The partition's own core tree takes 132.5 ps at SS
+     - 466.4 and 304.8 ps
+     - 62.7 and 65.5 ps
+     - insertion under 600 ps, skew 100 ps. The partition's own core tree takes 125.1 ps at SS
    * - ``lane_clkI``
-     - 318.5 to 327.8 and 187.9 to 192.8 ps
-     - 9.9 and 9.3 ps
-     - insertion under 350 ps, skew 80 ps. The partition's own lane tree takes 240.5 ps at SS
+     - 336.2 to 348.0 and 198.1 to 204.4 ps
+     - 15.2 and 9.2 ps
+     - insertion under 350 ps, skew 80 ps. The partition's own lane tree takes 260.8 ps at SS
    * - ``fab_clk``
-     - 436.9 and 250.7 ps
-     - 2.1 and 2.4 ps
+     - 450.1 and 258.7 ps
+     - 2.2 and 2.1 ps
      - matched to the core tree at the fabric-facing core registers
 
-``core_clk`` enters at the middle of the north edge. A balanced tree feeds the top's registers and the eight partition ``core_clk`` pins. Each register file's two clock pins are driven by its two clock gates (see Register file clock gates), and the gates' clock pins, not the files', are taken off the tree before clock tree synthesis. Each gate is placed beside the clock pin that it drives, made an ICGx4 so that it drives the 25 fF pin with a sharp edge, and kept from later repairs together with its output net. After the tree is built, both gates of a file are joined to the register tree, in place of the BUFx16f tap of earlier builds, at the leaf of the nearest register that launches into the file or up to five levels above it, at the lowest level where the file's inputs meet hold at FF with the 10% macro derate and 25 ps of margin. The gate adds its own delay between the tree and the pin, so the files will take the tree higher up than the three levels of earlier builds. The gate's enable is timed against the gate's clock pin, which this join makes early, so its setup at SS is checked in both modes like that of any other clock gate. It is launched at the leaves, later than the gate is clocked, so its hold has margin. In the release run of 83848b5, with the BUFx16f taps, every file took the tree three levels up, the files' clock arrived at 350.1 ps at SS and 208.0 ps at FF at the latest (flat timing), and their inputs met hold by +13.5 ps at FF (own sessions on the sign-off's data, an estimate on the typical-only macro view). In the layout of 868981c, with the gates, ten files took it four levels up and six five levels up. The file clock pins were then clocked at 292.5 to 329.7 ps at SS and 174.5 to 190.6 ps at FF (the flow's extracted timing), against 259.2 to 324.3 ps and 157.2 to 192.7 ps with the taps in the release run of a5ced25. The gate enables meet setup by +305.3 ps at SS and hold by +139.8 ps at FF in both modes (own session on the flow's extraction).
+.. FIGURE-CHECK
 
-``lane_clkI`` enters at partition I's south edge. ``fab_clk`` enters on the west edge beside the AHB pins. Its tree is short, so BUFx2 buffers at its root, on the functional side of the fabric mux, hold it back to the core tree's insertion, because the 2:1 paths are timed both ways. In the release run of 83848b5 the flow put in 13 of them, and after the tree the fabric registers were clocked 15.9 ps after the 84 core registers that face them at SS and 4.5 ps before them at FF.
+Against release 1.0.1 (428.2, 318.5 to 327.8 and 436.9 ps at SS) every tree is later. The partition's lane tree gained 20.3 ps at SS, and the lane insertion through the hierarchy now meets the specification's 350 ps by only 2.0 ps at SS. Any later change that lengthens the lane tree must be checked against that limit.
 
-In shift, a partition's constraints take ``scan_clk`` at its ``scan_clk`` and ``core_clk`` pins at the same time. The ``core_clk`` pin hangs on the top's core tree behind the core mux, while the ``scan_clk`` pin is a leaf of the short ``scan_clk`` tree. Each partition's ``scan_clk`` pin therefore gets a chain of BUFx2 delay buffers until it leads the partition's ``core_clk`` pin by no more than 40 ps at FF, where hold binds. The paths from the core tree into the lane trees, a lane reset's removal among them, need that lead, and the paths back have the margin to give it. In the release run of 83848b5 the chains hold 3 to 8 buffers, 40 in all, and leave leads of 30.3 to 39.4 ps after the tree. After routing, flat timing finds leads of 11.4 to 37.6 ps at FF, taking the middle of early and late arrival at each pin. The build without these buffers missed hold in flat timing on 1,062 ends inside the partitions, by up to 99 ps at SS.
+``core_clk`` enters at the middle of the north edge. A balanced tree feeds the top's registers and the eight partition ``core_clk`` pins. Each register file's two clock pins are driven by its two clock gates (see Register file clock gates), and the gates' clock pins, not the files', are taken off the tree before clock tree synthesis. Each gate is placed beside the clock pin that it drives, made an ICGx4 so that it drives the 25 fF pin with a sharp edge, and kept from later repairs together with its output net. After the tree is built, both gates of a file are joined to the register tree, in place of the BUFx16f tap of earlier builds, at the leaf of the nearest register that launches into the file or up to five levels above it, at the lowest level where the file's inputs meet hold at FF with the 10% macro derate and 25 ps of margin. The gate adds its own delay between the tree and the pin, so the files will take the tree higher up than the three levels of earlier builds. The gate's enable is timed against the gate's clock pin, which this join makes early, so its setup at SS is checked in both modes like that of any other clock gate. It is launched at the leaves, later than the gate is clocked, so its hold has margin. In the release run of 83848b5, with the BUFx16f taps, every file took the tree three levels up, the files' clock arrived at 350.1 ps at SS and 208.0 ps at FF at the latest (flat timing), and their inputs met hold by +13.5 ps at FF (own sessions on the sign-off's data, an estimate on the typical-only macro view). In the layout of 868981c, with the gates, ten files took it four levels up and six five levels up. The file clock pins were then clocked at 292.5 to 329.7 ps at SS and 174.5 to 190.6 ps at FF (the flow's extracted timing), against 259.2 to 324.3 ps and 157.2 to 192.7 ps with the taps in the release run of a5ced25. The gate enables meet setup by +305.3 ps at SS and hold by +139.8 ps at FF in both modes (own session on the flow's extraction). In the release run of e06fe8a three files took the tree three levels up, ten four levels and three five levels, where the flow's measurement after the tree left +26.3 to +79.9 ps of hold at FF on their inputs, against -42.0 to -71.7 ps at the leaf. The file clock pins are clocked at 382.5 ps at SS and 249.2 ps at FF at the latest (flat timing), 107.9 ps and 82.4 ps apart from file to file. The gate enables were not timed apart in that run.
+
+.. FIGURE-CHECK
+
+``lane_clkI`` enters at partition I's south edge. ``fab_clk`` enters on the west edge beside the AHB pins. Its tree is short, so BUFx2 buffers at its root, on the functional side of the fabric mux, hold it back to the core tree's insertion, because the 2:1 paths are timed both ways. In the release run of e06fe8a the flow put in 14 of them, and after the tree the fabric registers were clocked 16.5 ps after the 84 core registers that face them at SS and 4.1 ps before them at FF (13 buffers, 15.9 ps and 4.5 ps in release 1.0.1).
+
+.. FIGURE-CHECK
+
+In shift, a partition's constraints take ``scan_clk`` at its ``scan_clk`` and ``core_clk`` pins at the same time. The ``core_clk`` pin hangs on the top's core tree behind the core mux, while the ``scan_clk`` pin is a leaf of the short ``scan_clk`` tree. Each partition's ``scan_clk`` pin therefore gets a chain of BUFx2 delay buffers until it leads the partition's ``core_clk`` pin by no more than 40 ps at FF, where hold binds. The paths from the core tree into the lane trees, a lane reset's removal among them, need that lead, and the paths back have the margin to give it. The build without these buffers missed hold in flat timing on 1,062 ends inside the partitions, by up to 99 ps at SS. In release 1.0.1 (release run of a5ced25) the chains held 3 to 8 buffers, 40 in all, and after routing flat timing found leads of 11.4 to 37.6 ps at FF, taking the middle of early and late arrival at each pin.
+
+In the release run of e06fe8a the chains hold 7 to 16 buffers, 97 in all, and leave leads of 30.6 to 39.8 ps after the tree. After routing, flat timing finds leads of 5.9 ps (``u_lane7``) and 8.1 ps (``u_lane6``) up to 40.4 ps (``u_lane4``) at FF. The leads fell after routing by up to 30.6 ps, and flat hold in shift misses on both sides: from the core tree into the lane trees of partitions 6 and 7 (a lane reset's removal, the enable and read-ready synchronizers, by up to 31.7 ps at SS), and from the lane trees of partitions 4 and 5 into their core sides (FIFO reads and the write-ready synchronizer, by up to 2.5 ps at FF). The hold note lists these ends.
+
+.. FIGURE-CHECK
 
 Clock gates are ICG cells behind the wrapper ``clock_gate``, on register groups with a clear enable (FIFO entries, bank write registers, port registers, the correlator's window and count registers) and on the register files' clock pins. Their test enable is ``scan_en``.
 
 Scan
 ====
 
-Flops are swapped to SDFH scan flops after the floorplan and stitched by location after global placement. The chain lengths below are those of the release run of 83848b5, from the flow's chain reports.
+Flops are swapped to SDFH scan flops after the floorplan and stitched by location after global placement. The chain lengths below are those of the release run of e06fe8a, from the flow's chain reports.
 
-* A partition has 16 chains of at most 250 flops. Its 3,191 scan flops give 199 or 200 a chain.
-* A chip chain runs through at most 50 top flops of one column and then one partition chain, so it holds at most 300 flops, the specification's limit. The built chains carry 25 to 39 top flops, 238 flops at most.
+* A partition has 16 chains of at most 250 flops. Its 3,192 scan flops give 199 or 200 a chain.
+* A chip chain runs through at most 50 top flops of one column and then one partition chain, so it holds at most 300 flops, the specification's limit. The built chains carry 25 to 38 top flops, 238 flops at most.
 * The 128 chains through the partitions (8 columns of 16) carry the top's 3,653 core-tree flops, among them the write, SRAM read and port registers. The 269 flops of the register file, on the fabric tree, get 8 chains of their own of 33 or 34 flops.
 * The block has 136 chains. A full load takes 238 shifts, 2.38 us at 100 MHz.
 * A DLLx1 lockup latch stands wherever a chain passes from one clock tree to another. The only such passes lie inside the partitions, where the trees are known: each of the 15 chains that enter the lane tree has a latch on the core tree where it enters and one on the lane tree at its tail, 30 in a partition. The top has none.
 * No chain ends on a synchronizer's first stage. The asynchronous flops of ``reset_sync`` are not in any chain.
 * ``scan_en`` has its own buffer tree.
+
+.. FIGURE-CHECK
 
 The partition's timing views are written from one constraint file that defines ``lane_clk``, ``core_clk`` and ``scan_clk`` with the clock muxes live, so the top sees the scan pins' arcs in shift as well. Flat timing across the hierarchy is run in both modes.
 
@@ -575,24 +628,28 @@ The chip feeds the block from above. Its M8 straps run east to west and join eve
 
 The partition's analysis places its sources only where the top's M7 wires cross its M6 straps, and keeps the 1.0% limit. The partition pitch of 65.088 um is not a multiple of the straps' 19.968 um, so the wires cross each column at a different offset. The one hardened partition is analysed with the sources of the column that leaves the longest M6 run to a feed: partition 2 for VDD (54 wires, a run of at most 10.192 um along an M6 pin to its nearest feed, 988 feed points) and partition 0 for VSS (50 wires, 10.384 um, 1,000 feed points).
 
-.. list-table:: Static drop of the release run of 83848b5 (sign-off's drop analysis)
+.. list-table:: Static drop (sign-off's drop analysis)
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 30 30
 
    * - Item
-     - Partition
-     - Top
+     - Partition, release run of e06fe8a
+     - Top, release run of 83848b5
    * - feed points, VDD and VSS
      - 988 and 1,000
      - 8,631 and 8,177
    * - power at the workload
-     - 11.04 mW a partition
+     - 3.966 mW a partition
      - 242.0 mW, 346 mA on each net
    * - worst drop, VDD and VSS
-     - 0.695% (4.86 mV) and 0.572% (4.01 mV), limit 1.0%
+     - 0.886% (6.20 mV) and 0.521% (3.65 mV), limit 1.0%
      - 1.36% (9.52 mV) and 1.53% (10.7 mV), limit 2.0%
 
-The worst VDD point of the top lies at repair buffers in the gap between bank 1's two register files, near their lower ends, and the worst VSS point at a register file clock tap in the band. The average drop is 1.62 mV on VDD and 1.41 mV on VSS. Power is that of the workload at TT, with 2.5 mW added to each register file and each partition counted at its own sign-off's 11.04 mW. Because the register files' power rests on their Liberty and on that addition, both levels' drops are estimates.
+.. FIGURE-CHECK
+
+The partition's worst VDD point lies at a FIFO entry near its north edge, and its worst VSS point at a leaf buffer of the clock tree beside it. Its VDD drop rose from 0.695% (4.86 mV) in release 1.0.1 although its power fell to a third. We have not traced the cause. It is the drop closest to its limit, with 0.114 points left.
+
+The top's drop was analysed last on release 1.0.1's layout, at 242.0 mW. The release run of e06fe8a runs the analysis on release 1.1's layout at 166.1 mW, and no other run of release 1.1 has. On release 1.0.1, the worst VDD point of the top lay at repair buffers in the gap between bank 1's two register files, near their lower ends, and the worst VSS point at a register file clock tap in the band, with an average drop of 1.62 mV on VDD and 1.41 mV on VSS. Power is that of the workload at TT, with 2.5 mW added to each register file and each partition counted at its own sign-off's figure. Because the register files' power rests on their Liberty and on that addition, both levels' drops are estimates.
 
 Timing and area budgets
 =======================
@@ -603,11 +660,21 @@ Timing and area budgets
 * SLVT is at most 35% of cells at each level. Synthesis uses LVT and RVT, and repair may add SLVT within that share.
 * Hold-fix buffers and delay cells stay under 10% of standard-cell area at each level.
 
-The plan expected the most hold cells at the SRAM inputs, at the lane and AHB inputs, and on chains that cross trees. In the release run of 83848b5 the partition has 6.24% of its cell area in hold cells (2,633 buffers, 211.7 um2) and the top 2.43% (1,124 buffers, 92.9 um2), by the layout-targets check. No delay cell was used. The hold note gives the hold cells by group, with their slack at each corner.
+The plan expected the most hold cells at the SRAM inputs, at the lane and AHB inputs, and on chains that cross trees. In the release run of e06fe8a the partition has 3.55% of its cell area in hold cells (1,508 buffers, 117.3 um2) and the top 4.33% (1,739 buffers, 149.3 um2), by the layout-targets check, against 6.24% and 2.43% in release 1.0.1. No delay cell was used.
 
-At the top, the nets from the lane ports through their port buffers to the partition pins are kept out of every repair. The partitions' views count their own lane trees into the hold arcs of ``lane_data`` and ``lane_valid`` (on ``lane_valid`` in the views of the release run of 83848b5, 107 to 165 ps at SS and 70 to 98 ps at FF over the slew tables), while the lane ports' budget counts from the mean arrival at the lane registers inside the partitions, which only flat timing sees. Padded against the views, the lane inputs had taken about 5,000 hold buffers, 14% of the top's cell area. Hold on these pins is therefore judged by flat timing across the hierarchy. In the release run of 83848b5 it is met there by +129.9 ps at SS and +61.4 ps at FF on the worst pins (our flat session with the flat timing script on the run's layouts).
+.. FIGURE-CHECK
+
+ The hold note gives the hold cells by group, with their slack at each corner.
+
+At the top, the nets from the lane ports through their port buffers to the partition pins are kept out of every repair. The partitions' views count their own lane trees into the hold arcs of ``lane_data`` and ``lane_valid`` (on ``lane_valid`` in the views of the release run of 83848b5, 107 to 165 ps at SS and 70 to 98 ps at FF over the slew tables), while the lane ports' budget counts from the mean arrival at the lane registers inside the partitions, which only flat timing sees. Padded against the views, the lane inputs had taken about 5,000 hold buffers, 14% of the top's cell area. Hold on these pins is therefore judged by flat timing across the hierarchy. In the release run of 83848b5 it is met there by +129.9 ps at SS and +61.4 ps at FF on the worst pins (our flat session with the flat timing script on the run's layouts). In the release run of e06fe8a, ``make flat-timing`` meets hold in func on every end of the lane trees, the lane pins among them, by at least +42.1 ps at SS and +11.1 ps at FF, but in shift ``lane7_valid`` and ``lane7_data[55]`` miss by 2.4 and 2.3 ps at FF. ``make lane-pins`` was not run on that layout.
+
+.. FIGURE-CHECK
 
 Along the read path the macro's 218 ps clock to output, 240 ps with the derate, leaves about 700 ps to the SRAM read register (+697.2 ps of setup slack at SS in the release run of 83848b5, an estimate on the typical-only view). The crossbar cycle carries an 8:1 select and a wire of up to about 470 um across the band. In the top's sign-off at commit 5077a94, 12 of its paths, from a bank's read register to a decoder port register at the far end of the die, missed setup at SS by up to 31.3 ps. In the release run of 83848b5 the crossbar's 1,024 ends meet setup at SS by +29.6 ps on the sign-off's data and by +16.4 ps flat (own sessions), against +146.4 and +136.7 ps in the release run of 8b6ef95. In the flow's own figures, the worst setup slack at SS was +58.2 ps after detailed routing, and the repair on extracted wires, which ran in this run and not in that of 8b6ef95, left +10.2 ps. The ECO stage then resized 64 cells on the 25 ends under its 20 ps aim, 14 crossbar read registers among them, and the flow finished at +16.4 ps on the crossbar.
+
+In the release run of e06fe8a the top's sign-off meets setup at SS by +71.5 ps, on the row counter of the status registers (``u_status.row_count``), and the crossbar by +101.4 ps (``column[6].u_bank.read_word[16]`` to ``decoder[0].u_port.low_data[16]``). The partition's sign-off meets it by +41.4 ps, in the correlator's adder tree, and flat timing at SS by +36.0 ps in the top's core tree and +21.8 ps in the lane trees, also in the adder trees. The crossbar's ends were not timed apart in flat timing.
+
+.. FIGURE-CHECK
 
 Verification
 ============
