@@ -4,12 +4,62 @@ Pingo-DIL integration notes
 
 Pingo-DIL comes to chip integration as one hard block, ``pingo_dil``, of 521.856 x 174.96 um in ASAP7. It stands between the eight lane equalizers on its south side and the four inner decoders on its north side, with its register interface on the west side towards the fabric. The chip carries four copies, each with its own marker pattern. Inside, eight copies of the hardened ``lane_partition`` stand along the south edge, and the top holds the 16 register files, the crossbar and the registers. The decoder ports have no back-pressure and the AHB-Lite slave has no wait states. The ports and the registers are specified in the interface document.
 
-The block is handed off as release 1.0.1, commit a5ced25. Its release run, ``make signoff`` from a clean checkout of that commit, built both levels' finished DEFs byte for byte as the release run of 83848b5 (release 1.0) did, and gave the same sign-off and flat timing figures. The figures in these notes are those of either run, unless a table or sentence names another. Each table names its source. The hand-off constraints, the top's shift views and the M7 obstructions of the top's abstract are new in release 1.0.1. The block is not signed off (see What is not signed off).
+The block is handed off as release 1.1, commit e06fe8a. Its release run is ``make signoff`` from a clean checkout of that commit. Figures named as the release run of e06fe8a come from that run. Figures of release 1.0.1 (commit a5ced25, whose release run built the same layouts as the release run of 83848b5) are named as such and stand where release 1.1 has not measured them again. Each table names its source. The block is not signed off (see What is not signed off).
+
+Release 1.1
+===========
+
+Release 1.1 recovers power and area. The ports, registers and their timing in cycles are those of release 1.0.1, and the outline, pins, floorplan, supply wires and M7 reservation are unchanged. For integration the following changed:
+
+* Each register file's ``wclk`` and ``rclk`` are clocked through a clock gate of their own (ICGx4 beside the pin) on the enable that the file samples, so the files are clocked only in the cycles in which they write or read. The gates' test enable is ``scan_en``, so in shift every file is clocked as before. The files' clock now arrives later, at 382.5 ps at SS at the latest (see Clocks).
+* The partition's marker correlator is stopped in LOCKED between expected markers. Lock, alignment and every port behave cycle by cycle as before.
+* The partition's shift constraints no longer time hold into its 150 lane configuration registers, which take only SI in shift. A capture pulse is not timed into them either, so a test pattern whose capture writes a configuration shadow word and opens the lane's capture gate at once must take the lane copy as unknown (see Scan).
+* At the top, the router cures no crosstalk and the repair on extracted wires after routing mends setup and hold alone, and each register file takes one tie for its 64 write mask pins.
+* The partition's layout is new, and so are its views, which the top's layout and every hand-off view of the top read.
+
+.. list-table:: Release 1.1 against release 1.0.1 (sign-off and layout-targets check; release runs of e06fe8a and a5ced25)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.0.1
+     - Release 1.1
+     - Release 1.1 goal
+   * - block power at TT on the workload
+     - 242.0 mW
+     - 166.1 mW
+     - at most 229.9 mW
+   * - partition power at TT on the workload
+     - 11.04 mW
+     - 3.966 mW
+     - at most 10.71 mW
+   * - top standard-cell area
+     - 3,820.6 um2
+     - 3,446.3 um2
+     - at most 3,440 um2, missed
+   * - partition standard-cell area
+     - 3,391.2 um2
+     - 3,301.9 um2
+     - at most 3,290 um2, missed
+   * - top repair buffers
+     - 10,535
+     - 7,623
+     - at most 5,268, not reached
+   * - setup slack at SS, top and partition sign-off
+     - +29.6 and +56.3 ps
+     - +71.5 and +41.4 ps
+     - at least +10 ps
+   * - hold cells, top and partition
+     - 2.43% and 6.24%
+     - 4.33% and 3.55%
+     - under 10%
+
+.. FIGURE-CHECK
 
 Clocks
 ======
 
-.. list-table:: Clock pins and the insertion behind them (release run of 83848b5, flat timing across the hierarchy, ``make clock-hierarchy`` and ``make flat-timing``)
+.. list-table:: Clock pins and the insertion behind them (release run of e06fe8a, flat timing across the hierarchy, ``make flat-timing``)
    :header-rows: 1
    :widths: 14 12 22 13 13 13 13
 
@@ -24,44 +74,46 @@ Clocks
      - 1.0 GHz
      - core PLL
      - 6,575
-     - 428.2 ps
-     - 254.9 ps
-     - 59.5 / 35.0 ps
+     - 466.4 ps
+     - 304.8 ps
+     - 62.7 / 65.5 ps
    * - ``core_clk``, register files
      -
      -
      - 16
-     - 350.1 ps
-     - 208.0 ps
-     - 64.5 / 35.0 ps
+     - 382.5 ps
+     - 249.2 ps
+     - 107.9 / 82.4 ps
    * - ``fab_clk``
      - 500 MHz
      - chip clock generator, ``core_clk`` divided by two
      - 269
-     - 436.9 ps
-     - 250.7 ps
-     - 2.1 / 2.4 ps
+     - 450.1 ps
+     - 258.7 ps
+     - 2.2 / 2.1 ps
    * - ``lane_clk0`` to ``lane_clk7``
      - 830.08 MHz +/-100 ppm
      - clock recovery of each lane
-     - 2,845 each
-     - 318.5 to 327.8 ps
-     - 187.9 to 192.8 ps
-     - 9.9 / 9.3 ps
+     - 2,846 each
+     - 336.2 to 348.0 ps
+     - 198.1 to 204.4 ps
+     - 15.2 / 9.2 ps
    * - ``scan_clk``, in shift
      - 100 MHz
      - tester
-     - 29,604
-     - 723.5 ps
-     - 420.8 ps
-     - 144.1 / 81.1 ps
+     - 29,612
+     - 876.8 ps
+     - 499.7 ps
+     - 265.2 / 144.2 ps
 
-Insertion is the latest arrival at a register's clock pin from the block's pin, through the partitions where their registers lie. The core and lane insertions meet the specification's 600 ps and 350 ps, and their skews its 100 ps and 80 ps. The ``scan_clk`` row comes from the flat timing in shift, which has no limit on the tree.
+.. FIGURE-CHECK
+
+Insertion is the latest arrival at a register's clock pin from the block's pin, through the partitions where their registers lie. The core and lane insertions meet the specification's 600 ps and 350 ps, and their skews its 100 ps and 80 ps. The ``scan_clk`` row comes from the flat timing in shift, which has no limit on the tree. Against release 1.0.1 (428.2 ps on ``core_clk`` and up to 327.8 ps on the lanes at SS) every tree is later, and the lane insertion meets its 350 ps by only 2.0 ps at SS. The register files' clock, now behind their gates, arrives 32.4 ps later than in release 1.0.1 at SS and is spread over 107.9 ps. The ``scan_clk`` tree in shift grew by 153.3 ps at SS with the 97 delay buffers in front of the partitions' ``scan_clk`` pins, 40 in release 1.0.1.
 
 ``fab_clk`` and ``core_clk``
 ----------------------------
 
-The block times the paths between ``core_clk`` and ``fab_clk`` both ways as one synchronous pair, with the rising edges of the two aligned at our pins. Inside, 13 delay buffers at the fabric root match the fabric tree to the core tree at the registers that face each other. The chip clock generator must deliver the rising edge of ``fab_clk`` at our pin within this window around the rising edge of ``core_clk``:
+The block times the paths between ``core_clk`` and ``fab_clk`` both ways as one synchronous pair, with the rising edges of the two aligned at our pins. Inside, 14 delay buffers at the fabric root (13 in release 1.0.1) match the fabric tree to the core tree at the registers that face each other. The chip clock generator must deliver the rising edge of ``fab_clk`` at our pin within this window around the rising edge of ``core_clk``:
 
 .. list-table:: Allowed offset of ``fab_clk`` against ``core_clk`` at the pins (release run of 83848b5, own timing sessions on the top's sign-off data)
    :header-rows: 1
@@ -89,7 +141,11 @@ An early ``fab_clk`` takes from the hold slack of the paths from the register fi
 The lane clocks and the lane data
 ---------------------------------
 
-The lane ports' budget counts from the mean clock arrival at the lane registers, all of which sit inside the partitions. For ``lane_clk2`` that mean lies 296.7 ps after the edge at our pin at SS and 173.6 ps at FF, midway between early and late arrival as the budget counts (our flat session with the flat timing script on the layouts of the release run of 83848b5). The other lanes lie within 8.1 ps of it. The equalizer's data may therefore change no earlier than the mean arrival at our lane registers, and its launch clock must be matched to our lane insertion. Counted from the edge at our pin instead, hold at the lane pins misses by up to 144.9 ps at SS and 100.0 ps at FF, as the top's own sign-off of the release run of 83848b5 reports. The lane-pin record in ``runs/`` works one pin through at the release run of 83848b5.
+The lane ports' budget counts from the mean clock arrival at the lane registers, all of which sit inside the partitions. For ``lane_clk2`` that mean lies 296.7 ps after the edge at our pin at SS and 173.6 ps at FF, midway between early and late arrival as the budget counts (our flat session with the flat timing script on the layouts of the release run of 83848b5). The other lanes lie within 8.1 ps of it. The equalizer's data may therefore change no earlier than the mean arrival at our lane registers, and its launch clock must be matched to our lane insertion. Counted from the edge at our pin instead, hold at the lane pins misses by up to 144.9 ps at SS and 100.0 ps at FF, as the top's own sign-off of the release run of 83848b5 reports. The lane-pin record in ``runs/`` works one pin through at the release run of 83848b5. The mean arrivals were not measured again for release 1.1, whose lane trees are 8.4 to 28.9 ps later at SS.
+
+In the release run of e06fe8a the top's sign-off reads the lane pins as missing hold by up to 145.4 ps at SS, 114.0 ps at TT and 102.8 ps at FF in func, and by up to 115.0 ps at SS on 537 ends in shift, against 26.0 ps on at most 79 in release 1.0.1. Flat timing meets hold at every lane pin in func, by at least +42.1 ps at SS and +11.1 ps at FF, the worst ends of the lane trees. In shift it misses at ``lane7_valid`` and ``lane7_data[55]`` by 2.4 and 2.3 ps at FF, because partition 7's ``scan_clk`` pin now leads its ``core_clk`` pin by only 5.9 ps (see What is not signed off).
+
+.. FIGURE-CHECK
 
 A lane clock may stop. The block then reports the lane's clock as absent in CLOCK_STATUS, holds the lane in reset and stops delivering rows until the clock is back and the lanes have realigned. The block takes the lane clocks as asynchronous to each other and to the core clock. The deskew assumes that all eight lanes come from one transmitter and carry the same symbol rate on average. A lasting rate difference between lanes ends in repeated deskew errors.
 
@@ -137,6 +193,35 @@ Port budgets
      - +13.3 ps (FF)
 
 Every delay counts from the mean clock arrival at the registers behind the port, the minimum delays being 0. The worst corner for hold is FF on every port. At the top, the lane ports' registers lie inside the partitions, where the top's sign-off cannot see them, so their figures there rest on the partition's views. The lane pins' hold comes from flat timing with the ingress registers in view (worst of the 1,032 pins +129.9 ps at SS and +61.4 ps at FF, in our flat session with the flat timing script on the layouts of the release run), and the top's sign-off lists them as missed (see What is not signed off).
+
+The port figures above were not measured again for release 1.1. Its release run gives the following from the top's sign-off and from flat timing:
+
+.. list-table:: Port figures of the release run of e06fe8a (top's sign-off unless named)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports
+     - Setup slack, SS
+     - Hold slack, FF
+     - Against release 1.0.1
+   * - ``decP_valid``, ``decP_data``
+     - +146.6 ps
+     - +46.4 ps
+     - +158.6 and +42.3 ps
+   * - ``laneI_valid``, ``laneI_data``, func
+     - not timed apart
+     - +11.1 ps or more, flat
+     - +61.4 ps, flat
+   * - ``laneI_valid``, ``laneI_data``, shift
+     - not timed apart
+     - -2.4 ps, flat (``lane7_valid``)
+     - +8.1 ps, flat
+   * - ``scan_out``, in shift
+     - not timed apart
+     - +164.6 ps
+     - not recorded
+
+.. FIGURE-CHECK
 
 Resets and sequencing
 =====================
@@ -201,7 +286,9 @@ Floorplan
 
 In the finished DEF of the release run of 83848b5 the eight partitions, each 53.568 x 108.0 um, stand in a row 2.016 um above the south edge. Partition I spans x = 6.336 + 65.088 I to 59.904 + 65.088 I um, so the channels between them are 11.52 um and the margins at the west and east edges 6.336 um. The band above them, 64.94 um high, holds the top's logic and its 16 register files. The two register files of a bank stand upright two rows above their partition's north edge, the low half of the word on the west with its pins facing east and the high half on the east with its pins facing west. Their pin edges face each other across a 20 um gap that holds the bank's registers.
 
-The layout holds 204,649 placed standard cells without fillers, decaps and taps: 22,029 in each partition and 28,417 at the top. That is 2.5% under the 210,000 of the plan. The partition lies 8.2% under its planned 24,000 and the top 57.9% over its planned 18,000. The specification now plans them at 22,000 and 28,500. About 3,200 of the top's cells are buffers that the flow's repair on extracted wires added after detailed routing.
+In the release run of e06fe8a the layout holds 192,564 placed standard cells without fillers, decaps and taps: 20,939 in each partition and 25,052 at the top. That is 8.3% under the 210,000 of the plan. The partition lies 12.8% under its planned 24,000 and the top 39.2% over its planned 18,000. The specification now plans them at 21,000 and 25,100. Release 1.0.1 held 204,649 (22,029 and 28,417).
+
+.. FIGURE-CHECK
 
 Routing layers and the M7 reservation
 =====================================
@@ -215,9 +302,13 @@ Supply
 
 The chip feeds VDD and VSS from above onto the block's M7 supply wires, which run north to south over the whole block and are its supply pins. Every wire is of the least width and stands on the first free track of a three-track group, so that the reserved tracks stay free. The straps are bundles of eight such wires, one on each of eight neighbouring groups, and repeat every 19.968 um: 26 VDD straps, the first wire of the first one centred on x = 10.000 um, and 25 VSS straps half way between them, the first from x = 19.984 um. Over each register file a further wire stands on every group that no strap takes, shared evenly between VDD and VSS with the strap wires that cross the file: 298 VDD and 278 VSS wires in all. Every one of these wires runs the die's full height, so they also cross the partitions and feed their M6 supply pins. The finished DEF of the release run of 83848b5 holds 506 full-height M7 wires of VDD and 478 of VSS, and a few short pieces that the grid adds in the west and east margins.
 
-The block's static drop limits (2.0% at the top, 1.0% in the partitions) count from the points where the chip's M8 straps cross these wires. The analysis takes the chip's M8 straps of each net every 10 um over the block, VDD from y = 10 um and VSS from y = 5 um, each joining every M7 wire of its net that it crosses. The chip must feed the block at least that densely. At the workload a register file draws about 8.05 mW (5.53 to 5.57 mW from its Liberty and the 2.5 mW that the specification adds), about 29 W/mm2 of its outline, and in the top drop study of the run records the same grid, fed by straps of both nets every 20 um, dropped 2.53% on VDD in the sign-off's analysis. ``signoff/pingo_dil.power.toml`` lists the feed points, ``make power-sources`` writes it from the finished layout, and the release run checks it against its own layout.
+The block's static drop limits (2.0% at the top, 1.0% in the partitions) count from the points where the chip's M8 straps cross these wires. The analysis takes the chip's M8 straps of each net every 10 um over the block, VDD from y = 10 um and VSS from y = 5 um, each joining every M7 wire of its net that it crosses. The chip must feed the block at least that densely. At the workload of release 1.0.1 a register file drew about 8.05 mW (5.53 to 5.57 mW from its Liberty and the 2.5 mW that the specification adds), about 29 W/mm2 of its outline. Behind its clock gates it draws 6.90 to 6.94 mW in the release run of e06fe8a (4.40 to 4.44 mW from its Liberty).
 
-.. list-table:: Feed points and currents assumed by the top's drop analysis (release run of 83848b5, the top's sign-off)
+.. FIGURE-CHECK
+
+The grid was sized for the higher figure, and in the top drop study of the run records the same grid, fed by straps of both nets every 20 um, dropped 2.53% on VDD in the sign-off's analysis. ``signoff/pingo_dil.power.toml`` lists the feed points, ``make power-sources`` writes it from the finished layout, and the release run checks it against its own layout.
+
+.. list-table:: Feed points and currents assumed by the top's drop analysis (release run of 83848b5, the top's sign-off, release 1.0.1's layout)
    :header-rows: 1
    :widths: 50 50
 
@@ -232,7 +323,13 @@ The block's static drop limits (2.0% at the top, 1.0% in the partitions) count f
    * - drop found
      - 9.52 mV on VDD (1.36%) and 10.7 mV on VSS (1.53%), the VDD point at repair buffers in the gap between a bank's two register files and the VSS point at a register file clock tap in the band, against 2.0%
 
-The partition's own analysis is fed only where these M7 wires cross its M6 supply pins, in the pattern of the column that leaves the longest M6 run to a feed. Its sign-off in the same run found 0.695% on VDD and 0.572% on VSS against its 1.0%. The drops of both levels are estimates, because the register files' power rests on their Liberty and on the 2.5 mW that the specification adds.
+No run of release 1.1 before its release run analysed the top's drop. The release run of e06fe8a analyses it on release 1.1's layout at 166.1 mW, with each partition at 3.966 mW.
+
+The partition's own analysis is fed only where these M7 wires cross its M6 supply pins, in the pattern of the column that leaves the longest M6 run to a feed. Its sign-off in the release run of e06fe8a found 0.886% (6.20 mV) on VDD and 0.521% (3.65 mV) on VSS against its 1.0%, at 3.966 mW, against 0.695% and 0.572% at 11.04 mW in release 1.0.1.
+
+.. FIGURE-CHECK
+
+ The drops of both levels are estimates, because the register files' power rests on their Liberty and on the 2.5 mW that the specification adds.
 
 The block has a single supply domain, with no power switches or level shifters.
 
@@ -247,8 +344,9 @@ Scan
 * The tester sets ``scan_mode`` to 1 for the whole test and 0 for mission mode. ``scan_mode`` drives plain clock muxes at every clock root, so it may change only while ``scan_clk`` and the functional clocks are stopped.
 * In shift, ``scan_en`` is 1 and ``scan_clk`` runs at up to 100 MHz, while the functional inputs are held. ``scan_en`` also opens every clock gate.
 * A capture is a ``scan_clk`` pulse with ``scan_en`` low. It is timed only through the D-pin checks of the shift mode, at the shift clock's period.
+* From release 1.1 a capture is not timed into the 150 lane configuration registers of each partition (``u_config.marker``, ``threshold`` and ``frame_blocks``), which copy the configuration shadow across the partition's two trees. A pattern whose capture pulse writes a shadow word and opens the lane's capture gate at once must take the lane copy as unknown.
 
-.. list-table:: Scan chains (release run of 83848b5, the flow's chain reports)
+.. list-table:: Scan chains (release run of e06fe8a, the flow's chain reports)
    :header-rows: 1
    :widths: 30 14 56
 
@@ -257,31 +355,79 @@ Scan
      - Content
    * - ``scan_in[16I+K]`` to ``scan_out[16I+K]``
      - 128
-     - 25 to 39 top flops on the core tree, then chain K of partition I (199 or 200 flops), 238 flops at most
+     - 25 to 38 top flops on the core tree, then chain K of partition I (199 or 200 flops), 238 flops at most
    * - ``scan_in[135:128]`` to ``scan_out[135:128]``
      - 8
      - 33 or 34 top flops on the fabric tree
    * - inside each partition
      - 16
-     - 3,191 flops, 30 DLLx1 lockup latches, one where a chain enters the lane tree and one at its tail
+     - 3,192 flops, 30 DLLx1 lockup latches, one where a chain enters the lane tree and one at its tail
 
-The top holds 3,922 flops in chains and has no lockup latch, because every change of tree lies inside a partition. A full load takes 238 shifts, 2.38 us at 100 MHz. In the release run of 83848b5, ``make scan-shift`` flushed all 16 partition chains and all 136 chains of the top through the partitions, 29,450 flops, on the routed netlists with no miss. The flow's chain report of each level gives the chain map: which ``scan_in`` feeds which ``scan_out``, and each chain's length and flops. It is not among the hand-off views. The top's shift views carry the arcs of the scan pins against ``scan_clk`` (see The top's timing views).
+.. FIGURE-CHECK
+
+The top holds 3,922 flops in chains and has no lockup latch, because every change of tree lies inside a partition. A full load takes 238 shifts, 2.38 us at 100 MHz. In the release run of 83848b5, ``make scan-shift`` flushed all 16 partition chains and all 136 chains of the top through the partitions, 29,450 flops, on the routed netlists with no miss. Release 1.1's chains are flushed by its release run alone. The flow's chain report of each level gives the chain map: which ``scan_in`` feeds which ``scan_out``, and each chain's length and flops. It is not among the hand-off views. The top's shift views carry the arcs of the scan pins against ``scan_clk`` (see The top's timing views).
 
 What is not signed off
 ======================
 
-In the release run of a5ced25, as in that of 83848b5, the partition has SIGNOFF PASS. The top's sign-off ends OPEN: every check passes but slack, whose misses are all on the pending list. Of the project's own checks, the scan shift, the layout targets, the floorplan and scan check of the top, flat timing, the clock hierarchy, the four-state simulation and the checks of the hand-off pass. The block is therefore not signed off. What stands open:
+The figures below are those of the release run of e06fe8a. Its verdicts are those of that run's own ``make signoff``.
 
-* The top's sign-off reports hold misses on all 1,032 lane pins, -144.9 ps at SS, -112.5 ps at TT and -100.0 ps at FF in func, and up to -26.0 ps at SS on 38 to 79 of them in shift. They are the only hold misses at the top, and they are listed as a limit of the command (the budget counts from the lane clock pins). Flat timing meets them (see The lane clocks and the lane data). Setup is met at every corner, by +29.6 ps at SS at worst, on the crossbar. The crossbar paths, which missed setup at SS by up to 31.3 ps in the top's sign-off at commit 5077a94, meet it by +29.6 ps on the sign-off's data and by +16.4 ps flat (own sessions), against +146.4 and +136.7 ps in the release run of 8b6ef95. The specification's timing budgets give the cause.
+* The partition's sign-off passes every check except two. Its goals check misses release 1.1's area goal, 3,301.9 um2 against 3,290 um2, which ``signoff/pending`` lists. Its record check compares the run with the figures recorded for release 1.0.1 and fails on those that release 1.1 moved on purpose: cell area (3,301.9 against 3,391.2 um2), power (3.966 against 11.04 mW), wire length (150,470 against 145,380 um) and the shift exceptions (26 against 25, on 858 ends against 708).
+* The top's sign-off reports hold misses at the lane pins in both modes: in func on 1,030 or 1,031 ends at every corner, by up to 145.4 ps at SS, 114.0 ps at TT and 102.8 ps at FF, and in shift on 537, 399 and 314 ends, by up to 115.0, 72.1 and 49.4 ps. They are listed as a limit of the command (the budget counts from the lane clock pins). Setup is met at every corner, by +71.5 ps at SS at worst, on the row counter, and the crossbar by +101.4 ps. The top misses release 1.1's area goal by 6.3 um2 (3,446.3 um2 against 3,440 um2), which ``signoff/pending`` also lists.
+* Flat timing (``make flat-timing``) fails. Setup is met in both modes at every corner, and hold in func at SS and TT. Hold misses at 3 ends in func at FF and at 7, 8 and 17 ends in shift at SS, TT and FF, all of them inside the partitions. The lane pins' hold in shift and these ends are the block's open timing.
 
-Flat timing (``make flat-timing``) passes in both modes at every corner. The fabric chain's ``scan_out[129]``, which missed flat shift hold by 19.0 ps at FF and 6.9 ps at TT in the release run of 8b6ef95, meets it by +107.4 ps at FF and +176.0 ps at TT, because the flow now holds the scan outputs 100 ps past the top's own ``scan_clk`` reference. The least flat hold slack in shift is +8.1 ps at FF, on a lane input.
+.. FIGURE-CHECK
 
-The static drop of both levels passes (see Supply), and so do the top's DRC and LVS on the run's own GDS. DRC ran the kit's deck on 191 of the top's 954 windows and judges no rule that stock blocks break too. LVS traces the metal to the cells' pins, since the kit has no LVS deck, and takes the register files as their LEF pins and the partitions as traced to their pins.
+.. list-table:: Flat hold misses of the release run of e06fe8a (``make flat-timing``)
+   :header-rows: 1
+   :widths: 40 30 10 10 10
 
-Not run at all: timing of the capture pulse as a mode of its own, and any timing of the register files beyond their typical-only view, whose figures are estimates.
+   * - End
+     - Start
+     - SS
+     - TT
+     - FF
+   * - lockup latches at the head of chains 7 to 9 of ``u_lane2``
+     - the top's last flop of the chip chain (write stage, sweep)
+     - met
+     - met
+     - -17.5 ps, func and shift
+   * - ``u_lane_reset`` removal in ``u_lane6`` and ``u_lane7``
+     - the lane clock monitor, core tree
+     - -31.7 ps
+     - -22.4 ps
+     - -11.0 ps
+   * - enable synchronizer, ``u_lane6`` and ``u_lane7``
+     - the configuration copy's ``enabled``, core tree
+     - -19.2 ps
+     - -15.9 ps
+     - -11.0 ps
+   * - FIFO read-ready synchronizer, ``u_lane6`` and ``u_lane7``
+     - the FIFO's ``read_ready``, core tree
+     - -4.7 ps
+     - -7.8 ps
+     - -5.5 ps
+   * - FIFO output and write-ready synchronizer, ``u_lane4`` and ``u_lane5``
+     - FIFO entries and ``write_ready``, lane tree
+     - met
+     - met
+     - -2.5 ps
+   * - ingress register of ``u_lane7``
+     - ``lane7_valid``, ``lane7_data[55]``
+     - met
+     - met
+     - -2.4 ps
+
+The second to fifth rows are shift paths between a partition's core and lane trees, and follow from the leads of its ``scan_clk`` pin over its ``core_clk`` pin after routing: 5.9 ps in ``u_lane7`` and 8.1 ps in ``u_lane6``, where the core tree launches late into the lane tree, and 40.4 ps and 39.2 ps in ``u_lane4`` and ``u_lane5``, where the lane tree launches early into the core tree. The flow set the leads to 30.6 to 39.8 ps after the tree (see the specification's Clock trees). The last row is the lane inputs' budget in shift at partition 7, whose lane tree is the latest. The first row is the hop from the top's core tree into a partition chain's lockup latch, which the top's sign-off does not see because the partition's view has no hold arc at its ``scan_in`` pins. In release 1.0.1 flat timing passed in both modes at every corner, with +8.1 ps at FF in shift at worst.
+
+The top's DRC, LVS and drop analysis on release 1.1's layout come from the release run of e06fe8a alone. In release 1.0.1 the static drop of both levels passed (see Supply), and so did the top's DRC and LVS on the run's own GDS. DRC ran the kit's deck on 191 of the top's 954 windows and judges no rule that stock blocks break too. LVS traces the metal to the cells' pins, since the kit has no LVS deck, and takes the register files as their LEF pins and the partitions as traced to their pins.
+
+Not run at all: timing of the capture pulse as a mode of its own, and any timing of the register files beyond their typical-only view, whose figures are estimates. The capture pulse is not timed into the partition's 150 lane configuration registers in shift either.
 
 Hand-off views
 ==============
+
+The tables of this section and the next two come from release 1.0.1's hand-off (``make handoff`` in the release run of a5ced25, and our sessions on the build of the release run of 83848b5). Release 1.1's views are written by the release run of e06fe8a from its own layouts, and their figures were not examined for these notes. The list of views and the way each is written are unchanged.
 
 ``make handoff`` copies or writes the views of both levels into ``build/handoff/lane_partition`` and ``build/handoff/pingo_dil``. It takes them from the same build as the sign-off, so a release run hands off the databases that its sign-off judged. Each level has its GDS, LEF, netlist, and Liberty and SPEF at SS, TT and FF, 9 files. The top adds its three Liberty views of shift mode, and each level has constraints for each mode and corner, 33 files in all.
 
