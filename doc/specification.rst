@@ -40,7 +40,7 @@ Against release 1.0.1 (release run of a5ced25, 22,029 and 28,417 cells), the cou
 
 * The partition lost 1,125 hold buffers, most of them the 849 of the configuration capture, whose hold check in shift is gone (see the hold note). The correlator's 33 clock gates stand among its logic.
 * The top lost 2,912 repair buffers, because the repair on extracted wires after detailed routing now mends setup and hold alone and the router cures no crosstalk, and 1,008 tie cells, because each register file takes one tie for its 64 mask pins instead of one a pin.
-* The top gained 615 hold buffers and 57 scan clock delay buffers (97 against 40, see Clock trees). Its 32 register file clock gates (ICGx4) replace the 16 BUFx16f taps.
+* The top gained 615 hold buffers and 57 scan clock delay buffers (97 against 40, see Clock trees). The hold buffers went to the read data from the register files into the SRAM read registers (212), the decoder outputs (176), the 2:1 paths (130 more) and the ``scan_in`` ports (80 more), as the hold note shows. Its 32 register file clock gates (ICGx4) replace the 16 BUFx16f taps.
 * With these plans the block comes to 8 x 21,000 + 25,100 = 193,100 placed cells.
 
 .. FIGURE-CHECK
