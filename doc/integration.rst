@@ -115,7 +115,7 @@ Insertion is the latest arrival at a register's clock pin from the block's pin, 
 
 The block times the paths between ``core_clk`` and ``fab_clk`` both ways as one synchronous pair, with the rising edges of the two aligned at our pins. Inside, 14 delay buffers at the fabric root (13 in release 1.0.1) match the fabric tree to the core tree at the registers that face each other. The chip clock generator must deliver the rising edge of ``fab_clk`` at our pin within this window around the rising edge of ``core_clk``:
 
-.. list-table:: Allowed offset of ``fab_clk`` against ``core_clk`` at the pins (release run of 83848b5, own timing sessions on the top's sign-off data)
+.. list-table:: Allowed offset of ``fab_clk`` against ``core_clk`` at the pins (release run of e06fe8a, ``make hold-groups`` on the top's sign-off data)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -124,19 +124,21 @@ The block times the paths between ``core_clk`` and ``fab_clk`` both ways as one 
      - ``fab_clk`` late by at most
      - Bound by
    * - SS
-     - 179.8 ps
-     - 28.9 ps
+     - 234.0 ps
+     - 41.7 ps
      - hold, both ways
    * - TT
-     - 108.3 ps
-     - 20.4 ps
+     - 145.9 ps
+     - 25.9 ps
      - hold, both ways
    * - FF
-     - 65.1 ps
-     - 14.7 ps
+     - 82.0 ps
+     - 18.3 ps
      - hold, both ways
 
-An early ``fab_clk`` takes from the hold slack of the paths from the register file into 39 core registers, a late one from that of the paths from the core into 104 fabric registers. The same shift takes from the setup slack of the opposite direction, which leaves 234.6 ps (core to fabric) and 370.5 ps (fabric to core) at SS. Hold therefore binds at every corner, and the window is 65.1 ps early to 14.7 ps late. The divider's own clock-to-output must be balanced on the ``core_clk`` side. These figures keep the sign-off's uncertainty on the 2:1 paths, 10 ps for hold and 60 ps for setup.
+.. FIGURE-CHECK
+
+An early ``fab_clk`` takes from the hold slack of the paths from the register file into 39 core registers, a late one from that of the paths from the core into 104 fabric registers. The same shift takes from the setup slack of the opposite direction, which leaves 302.6 ps (core to fabric) and 310.7 ps (fabric to core) at SS. Hold therefore binds at every corner, and the window is 82.0 ps early to 18.3 ps late, against 65.1 ps early to 14.7 ps late in release 1.0.1. The divider's own clock-to-output must be balanced on the ``core_clk`` side. These figures keep the sign-off's uncertainty on the 2:1 paths, 10 ps for hold and 60 ps for setup. The setup figures are the worst setup slack among the ends of each direction in the same sessions.
 
 The lane clocks and the lane data
 ---------------------------------
