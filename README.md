@@ -8,38 +8,40 @@ hands soft Hamming(128,120) codewords to four 256-bit decoder ports. Eight copie
 of a hardened lane partition stand in a row on the south edge; the top holds the
 memories, the crossbar and the AHB-Lite register file.
 
-![The routed top of release 1.0.1, commit a5ced25](doc/layout.png)
+![The routed top of release 1.1, commit e06fe8a](doc/layout.png)
 
 The picture is drawn by `make picture` from the finished top DEF of the
-release run of a5ced25. The eight lane partitions are blue and the 16 register
+release run of e06fe8a. The eight lane partitions are blue and the 16 register
 files orange, two above each partition. The top's cell rows are grey where
 they hold only fill, decap and tap cells, and the placed cells are drawn over
 them, buffers in red and the other logic in dark grey. Wires, power straps and
 pins are left out. The channels between the partitions hold no cell rows.
 
-**Release 1.0.1** is commit a5ced25. Its release run is `make signoff` on a
+**Release 1.1** is commit e06fe8a. Its release run is `make signoff` on a
 clean clone of that commit, on 8 threads, not continued by hand
-([run record](runs/2026-12-21-release-1.0.1.rst)). Every figure below comes
-from that run. Release 1.0 is commit 83848b5. No release is tagged in this
-repository.
+([run record](runs/2026-12-22-release-1.1.rst)). Every figure below comes
+from that run unless it names another. Release 1.0.1 is commit a5ced25 and
+release 1.0 commit 83848b5. No release is tagged in this repository.
 
-Release 1.0.1 changes the hand-off views and one own check, and no RTL,
-layout step or target. Both levels' finished DEFs are those of release 1.0,
-byte for byte, and so are their GDS files but for the dates in them.
+Release 1.1 recovers power and area at both levels. Each change answers a
+line of the [breakdown of release 1.0.1](runs/2026-12-21-breakdown-1.0.1.rst):
 
-- The top's LEF obstructs on M7 only the top's own metal, so every M7 track
-  reserved for the chip's buses shows free. `make handoff` fails when an M7
-  shape of the abstract comes near one.
-- The hand-off constraints are written by the timer on each finished layout,
-  one file for each level, mode and corner, with every port budget as a
-  plain delay against its reference pin. They need no procedure of the
-  sign-off command, and `make handoff` reads them back to the committed
-  constraints' worst setup and hold slack.
-- The top has a Liberty view of shift mode at each corner beside the
-  functional one, with the arcs of `scan_in`, `scan_out` and `scan_clk`.
-- The floorplan and scan check of the top takes the register files' height
-  from the macro stage's own script and runs on the finished top in
-  `make signoff`.
+- Each register file's `wclk` and `rclk` pass a clock gate on the enable that
+  the file samples at the same edge (RTL). The files' Liberty charges every
+  clock edge, and on the free-running core clock the 16 files took 86.2 mW of
+  the top's 242.0 mW.
+- The marker correlator stops in LOCKED between expected markers, and wakes
+  five windows ahead of each (RTL). It took 6.94 mW of the partition's
+  11.04 mW, on a search that serves nothing while the lane is locked.
+- The partition's shift mode drops the hold check from the configuration
+  shadows to the lane copy registers, whose scan enable holds them on their
+  scan input there, and `make shift-exceptions` proves it on the finished
+  netlist. That check had taken 849 hold buffers.
+- The top's repairs no longer cure crosstalk, which no limit asks for, and
+  the repair on extracted wires mends setup and hold alone. That repair had
+  added 3,565 buffers.
+- Each register file's 64 write-mask pins share one tie cell, in place of
+  1,024 ties.
 
 ## Targets and results
 
