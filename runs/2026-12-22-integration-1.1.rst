@@ -90,24 +90,25 @@ Flat timing
      - 17
      - as at SS
 
-In shift the partitions' ``scan_clk`` pins now come after their ``core_clk``
-pins: at ``u_lane7``, 51 ps after at FF and 152 ps after at SS, where the
-clock tree stage sized its chain of 16 delay buffers for a lead of 36.4 ps at
-FF. The chains grew from 3 to 6 buffers a partition to 7 to 16, because the
-core tree now reaches the partitions' ``core_clk`` pins later. A long chain of
-BUFx2 cells slows far more at SS than the core tree does, and its routed delay
-at FF also exceeds the clock tree stage's estimate. Two attempts did not mend
-it:
+In shift, the partitions' ``scan_clk`` pins are meant to lead their
+``core_clk`` pins by 15 to 40 ps at FF, so that the paths from the core tree
+into the lane trees meet hold. After routing, ``u_lane7`` and ``u_lane6`` lead
+by only 5.9 and 8.1 ps (middle of early and late arrival), where the clock tree
+stage had sized their chains of 16 and 15 delay buffers for 36.4 and 35.7 ps.
+The chains grew from 3 to 6 buffers a partition to 7 to 16, because the core
+tree now reaches the partitions' ``core_clk`` pins later, and the longer a
+chain, the more of its lead routing takes. Two attempts did not mend it:
 
 - Holding the ``scan_clk`` trunk dont_touch from the clock tree on gave a
   layout equal byte for byte, so no later repair had touched it (ff7e370, taken
   out in a9d281a).
-- Trimming the chains on global routes, while a pin leads by less than 15 ps,
-  found every pin 16.7 to 26.5 ps ahead at FF and took off 7 buffers in all,
-  so global routes do not show the miss either (9197b9b, taken out in a8b9bda).
+- Trimming the chains on global routes while a pin leads by less than 15 ps
+  found every pin 16.7 to 26.5 ps ahead at FF (``u_lane7`` at 21.2 ps, 5.9 ps
+  routed) and took off 7 buffers in all, too few, and the stage then stopped on
+  an instance that the trim had removed.
 
-The cause is therefore in the chain's length against the estimates, not in a
-repair. A chain sized on extracted wires after routing, or a partition
-whose core and lane trees are balanced so that the top needs no chain, is the
-next step. The release keeps the chains as the clock tree stage sizes them,
+Routing takes about 15 ps more of the lead than global routes show. A chain
+trimmed on global routes to a lead of 30 ps, sized on extracted wires after
+routing, or a partition whose trees need no chain at the top, is the next
+step. The release keeps the chains as the clock tree stage sizes them,
 and the README lists flat timing as missed.
