@@ -127,27 +127,28 @@ passed and failed steps. The function checks run beside all the other steps, wit
 their mutant runs at the end, and the partition's early run beside the top's
 views, synthesis and early run. Each step prints its own length.
 
-The run below is `.ci/run` on a clean clone of commit a5ced25 with an empty
-`HOME` and 4 threads, beside the layouts of a release run on 8 threads. All
-14 steps passed in 13.1 minutes.
+The run below is `.ci/run` on a clean clone of commit e06fe8a with an empty
+`HOME` and 4 threads, beside the layouts of the release run on 8 threads and
+a layout experiment on 6. All 15 steps passed in 17.6 minutes.
 
 | step | time |
 |---|---|
-| function (sign-off lock, design, bench, mutants, coverage), beside the others | 785 s |
-| partition_bench | 14 s |
-| four_state | 3 s |
-| four_state_selftest | 1 s |
-| flow (partition through placement, equivalence) | 55 s |
-| early_partition, beside the next three | 106 s |
-| partition_views | 22 s |
-| top_synthesis | 10 s |
-| early_top | 103 s |
-| floorplan_scan_selftest | 6 s |
-| floorplan_scan | 3 s |
-| scan_shift_selftest | 2 s |
-| layout_targets_selftest | 4 s |
-| reserved_tracks_selftest | 2 s |
-| whole run | 13.1 min |
+| function (sign-off lock, design, bench, mutants, coverage), beside the others | 1,055 s |
+| partition_bench | 23 s |
+| four_state | 5 s |
+| four_state_selftest | 4 s |
+| flow (partition through placement, equivalence) | 103 s |
+| early_partition, beside the next three | 201 s |
+| partition_views | 59 s |
+| top_synthesis | 22 s |
+| early_top | 178 s |
+| floorplan_scan_selftest | 12 s |
+| floorplan_scan | 4 s |
+| scan_shift_selftest | 6 s |
+| layout_targets_selftest | 8 s |
+| reserved_tracks_selftest | 4 s |
+| breakdown_selftest | 7 s |
+| whole run | 17.6 min |
 
 The function checks' preparation of the design for the mutant runs is the
 longest part. Before the bench was split into a process per run, the same
