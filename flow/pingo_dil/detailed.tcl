@@ -24,54 +24,6 @@ detailed_placement
 global_route -end_incremental
 check_placement
 
-# SCAN CLOCK AT THE PARTITIONS
-# The clock tree stage sizes each partition's scan_clk delay chain on
-# placement estimates. With 7 to 16 buffers a chain, routed, two pins led
-# their core_clk pins by only 5.9 and 8.1 ps at the fast corner, and flat
-# hold missed inside those partitions in shift. Routing takes another 15 ps
-# or so off the lead that global routes show, so on global routes each
-# chain gives back buffers from its pin end while its pin leads by less
-# than 30 ps.
-proc scan_gap {partition} {
-  set_mode shift
-  set core [tcl::mathop::+ {*}[clock_arrival shift_fast [get_clocks scan_clk] [get_pins $partition/core_clk]]]
-  set scan [tcl::mathop::+ {*}[clock_arrival shift_fast [get_clocks scan_clk] [get_pins $partition/scan_clk]]]
-  set_mode func
-  return [expr {($core - $scan) / 2}]
-}
-
-set block [ord::get_db_block]
-set partitions {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "lane_partition"} {
-    lappend partitions [$inst getName]
-  }
-}
-global_route -start_incremental
-estimate_parasitics -global_routing
-foreach partition $partitions {
-  set inst [$block findInst $partition]
-  set removed 0
-  while {[scan_gap $partition] < 30.0} {
-    set driver [[[$inst findITerm scan_clk] getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match scan_clock_delay* [[$driver getInst] getName]]} {
-      break
-    }
-    set delay [get_cells [[$driver getInst] getName]]
-    unset_dont_touch $delay
-    unset_dont_touch [get_nets -of_objects [get_pins -of_objects $delay]]
-    remove_buffers [list [get_full_name $delay]]
-    set_dont_touch [get_nets -of_objects [get_pins $partition/scan_clk]]
-    estimate_parasitics -global_routing
-    incr removed
-  }
-  puts [format "detailed: %s scan_clk chain gave back %d buffers, pin %.1f ps before its core_clk pin at the fast corner" \
-    $partition $removed [scan_gap $partition]]
-}
-detailed_placement
-global_route -end_incremental
-check_placement
-
 estimate_parasitics -global_routing
 report_scenes repaired
 
