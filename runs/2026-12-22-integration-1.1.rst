@@ -97,7 +97,7 @@ by only 5.9 and 8.1 ps (middle of early and late arrival), where the clock tree
 stage had sized their chains of 16 and 15 delay buffers for 36.4 and 35.7 ps.
 The chains grew from 3 to 6 buffers a partition to 7 to 16, because the core
 tree now reaches the partitions' ``core_clk`` pins later, and the longer a
-chain, the more of its lead routing takes. Two attempts did not mend it:
+chain, the more of its lead routing takes. Three attempts did not mend it:
 
 - Holding the ``scan_clk`` trunk dont_touch from the clock tree on gave a
   layout equal byte for byte, so no later repair had touched it (ff7e370, taken
@@ -106,9 +106,19 @@ chain, the more of its lead routing takes. Two attempts did not mend it:
   found every pin 16.7 to 26.5 ps ahead at FF (``u_lane7`` at 21.2 ps, 5.9 ps
   routed) and took off 7 buffers in all, too few, and the stage then stopped on
   an instance that the trim had removed.
+- The same trim to a lead of 30 ps (ab9a568, taken out in b6745ac) took off 18
+  buffers and left leads of 30.9 to 39.3 ps on global routes. Flat hold in
+  shift then met at SS and TT, but at FF 22 ends missed by up to 14.8 ps in
+  shift and 3 in func, among them the chain hop from the top's write stage
+  into ``u_lane2``'s first lockup latch, and ``lane_clk4``'s insertion rose to
+  362.6 ps at SS, over the specification's 350 ps. Top area was 3,451.1 um2.
+
+The chain hop into ``u_lane2`` misses by 17.5 ps at FF in both modes on the
+release layout too. The partition's views have no hold arc at ``scan_in``, so
+the top's repairs never see that path, and only flat timing does.
 
 Routing takes about 15 ps more of the lead than global routes show. A chain
-trimmed on global routes to a lead of 30 ps, sized on extracted wires after
-routing, or a partition whose trees need no chain at the top, is the next
-step. The release keeps the chains as the clock tree stage sizes them,
+sized on extracted wires after routing, with hold arcs at the partitions'
+``scan_in`` pins so that the top pads the chain hops, or a partition whose
+trees need no chain at the top, is the next step. The release keeps the chains as the clock tree stage sizes them,
 and the README lists flat timing as missed.
