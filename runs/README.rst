@@ -289,3 +289,79 @@ the cause and fix of each run that decided something.
      - \-
      - 0 router markers
      - 3,364
+   * - register file clock gates, partition of release 1.0.1
+     - 987628f
+     - pingo_dil
+     - GDS, sign-off of slack, clocks, electrical, power and more
+     - +35.5 (core_clk)
+     - 0
+     - -115.4 (lane pins); met besides
+     - \-
+     - 0 router markers
+     - 3,900
+
+   * - configuration capture's shift hold check dropped
+     - f4c59a6
+     - lane_partition
+     - GDS and views, whole sign-off
+     - +34.7 (core_clk)
+     - 0
+     - +10.2
+     - \-
+     - 0
+     - 3,325
+
+   * - correlator stopped in LOCKED
+     - 367ac93
+     - lane_partition
+     - GDS and views, whole sign-off
+     - +50.7 (lane_clk)
+     - 0
+     - +10.2
+     - \-
+     - 0
+     - 3,392
+
+   * - integration of release 1.1
+     - e06fe8a
+     - lane_partition
+     - GDS and views, whole sign-off
+     - +41.4 (lane_clk)
+     - 0
+     - +10.1
+     - \-
+     - 0
+     - 3,302
+
+   * - integration of release 1.1
+     - e06fe8a
+     - pingo_dil
+     - GDS, sign-off of slack, electrical, power, clocks, routing; flat timing fails
+     - +71.5 (core_clk)
+     - 0
+     - -102.8 (lane pins); flat -31.7 (shift, SS)
+     - \-
+     - 0 router markers
+     - 3,446
+
+   * - power recovery after the repair on global routes
+     - 6c36ac7
+     - pingo_dil
+     - detailed route stopped at 250 violations
+     - \-
+     - \-
+     - \-
+     - 271 edges
+     - 250 router markers
+     - \-
+
+   * - scan_clk chains trimmed to a 30 ps lead
+     - ab9a568
+     - pingo_dil
+     - GDS, flat timing
+     - \-
+     - \-
+     - flat -14.8 (FF)
+     - \-
+     - \-
+     - 3,451
