@@ -43,33 +43,68 @@ line of the [breakdown of release 1.0.1](runs/2026-12-21-breakdown-1.0.1.rst):
 - Each register file's 64 write-mask pins share one tie cell, in place of
   1,024 ties.
 
+## Release 1.1 targets
+
+Each figure is the release run's, against the release run of a5ced25
+(release 1.0.1). The goals stand in the sign-off configurations of both
+levels, so the sign-off measures them.
+
+| target | release 1.0.1 | goal | release 1.1 |
+|---|---|---|---|
+| top power at TT on the workload (partitions and register files included) | 242.0 mW | <= 229.9 mW | **166.1 mW**, met |
+| partition power at TT on the workload | 11.04 mW | <= 10.71 mW | **3.97 mW**, met |
+| top standard-cell area | 3,820.6 um2 | <= 3,440 um2 | **3,446.3 um2**, missed by 6.3 um2 |
+| partition standard-cell area | 3,391.2 um2 | <= 3,290 um2 | **3,301.9 um2**, missed by 11.9 um2 |
+| top repair buffers | 10,535 | <= 5,268, or each class shown necessary | **7,606**, missed |
+| partition verdict | SIGNOFF PASS | kept | SIGNOFF OPEN on the area goal alone |
+| top verdict | SIGNOFF OPEN on the lane-pin row | kept | SIGNOFF OPEN on the lane-pin row and the area goal |
+| setup slack at SS in the sign-off | +56.3 ps, +29.6 ps | >= +10 ps | +41.4 ps, +71.5 ps |
+| flat timing, both modes, SS/TT/FF | met | kept | **missed**: hold in shift by up to 31.7 ps (SS) inside partitions, 17.5 ps (FF) at a chain hop into a partition |
+| hold cells of standard-cell area | 6.24%, 2.43% | < 10% | 3.55%, 4.33% |
+| codewords per cycle, line rate and full rate | 3.3153, 3.9922 | kept | 3.3153, 3.9922 |
+| CI | 13.1 min | about 20 min | 17.6 min |
+
+The three area and buffer misses are each listed with their best figure and
+the three attempts at their causes: the two area goals in `signoff/pending`,
+the buffers and flat timing below and in the
+[integration record](runs/2026-12-22-integration-1.1.rst). The 7,606 repair
+buffers are 7,349 `rebuffer`, 253 `load_slew` and 4 `clone` cells; about
+6,300 of them repeat the 1,024 bank read nets, each of which crosses some
+430 um of the die to eight crossbar loads. Six placement trials, none routed,
+kept between 6,819 and 7,825 of them, and with buffering off in global
+placement the slew repair alone added 6,199 on 1,355 nets
+([top area record](runs/2026-12-22-top-area.rst)).
+
+BEFORE_AFTER_TABLE
+
 ## Targets and results
 
 | target | limit | lane_partition | pingo_dil | source |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN: slack, lane pins only (`tool:` row) | sign-off |
-| setup slack, func, SS | >= 0 | +56.3 ps | +29.6 ps (crossbar) | sign-off |
-| hold slack, func and shift, SS/TT/FF | >= 0 | +11.7 ps (FF) | lane pins -144.9 ps (SS), -100.0 ps (FF); every other end met | sign-off |
-| flat timing across the hierarchy, both modes, SS/TT/FF | >= 0 | met: setup +35.7 ps (SS), hold +11.2 ps (FF) | met: setup +16.4 ps (SS), hold +8.1 ps (FF) | `make flat-timing` |
-| static IR drop, VDD / VSS | 1.0% (partition), 2.0% (top) | 0.695% / 0.572% | 1.36% / 1.53% | sign-off |
-| DRC, LVS, routing | clean | pass | pass | sign-off |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: goals, area only | SIGNOFF OPEN: slack (lane pins, `tool:` row) and goals (area) | sign-off |
+| setup slack, func, SS | >= 0 | +41.4 ps | +71.5 ps | sign-off |
+| hold slack, func and shift, SS/TT/FF | >= 0 | +10.1 ps (FF) | lane pins -145.4 ps (SS), -102.8 ps (FF) in func, -115.0 ps (SS) in shift; every other end met | sign-off |
+| flat timing across the hierarchy, both modes, SS/TT/FF | >= 0 | met: setup +21.8 ps (SS), hold +10.8 ps (FF) | missed: hold -31.7 ps (shift, SS), -17.5 ps (FF, both modes) | `make flat-timing` |
+| static IR drop, VDD / VSS | 1.0% (partition), 2.0% (top) | 0.886% / 0.521% | TOP_IR | sign-off |
+| DRC, LVS, routing | clean | pass | TOP_DRC | sign-off |
 | slew, capacitance, port buffers | within limits | pass | pass | sign-off |
-| hold cells of standard-cell area | < 10% | 6.24% | 2.43% | `make layout-targets` |
+| hold cells of standard-cell area | < 10% | 3.55% | 4.33% | `make layout-targets` |
 | SLVT share of cells | <= 35% | 0% | 0% | `make layout-targets` |
-| partition utilization | 58% | 57.8% placed, 62.3% finished | | `make layout-targets` |
+| partition utilization | 58% | 57.9% placed, 60.7% finished | | `make layout-targets` |
 | outline aspect, channels | 2:1, about 3:1, <= 12 um | 2.016 | 2.983, channels 11.52 um | `make layout-targets` |
 | die area | <= 5,900 um2, <= 93,000 um2 | 5,785 um2 | 91,304 um2 | sign-off goals |
-| core insertion, skew through the hierarchy | < 600 ps, < 100 ps | 132.5 ps, 5.9 ps (SS) | 428.2 ps, 59.5 ps (SS) | `make clock-hierarchy` |
-| lane insertion, skew | < 350 ps, < 80 ps | 240.5 ps, 9.9 ps (SS) | 327.8 ps, 9.9 ps (SS) | `make clock-hierarchy` |
-| scan chains, every chain flushed | <= 250 (partition), <= 300 (top) flops | 16 chains, longest 200 | 136 chains, longest 238 | `make scan-shift` |
+| core insertion, skew through the hierarchy | < 600 ps, < 100 ps | CORE_PART | CORE_TOP | `make clock-hierarchy` |
+| lane insertion, skew | < 350 ps, < 80 ps | LANE_PART | LANE_TOP | `make clock-hierarchy` |
+| scan chains, every chain flushed | <= 250 (partition), <= 300 (top) flops | SCAN_PART | SCAN_TOP | `make scan-shift` |
 | codewords per cycle, line rate | >= 3.30 | 3.3153 | 3.3153 | bench |
 | codewords per cycle, full rate | >= 3.96 | 3.9922 | 3.9922 | bench |
-| lines and branches covered | >= 90% | 99.0% and 98.6% | 99.6% and 99.4% (whole RTL) | sign-off |
-| mutants caught, all and control | >= 85%, >= 70% | 100% and 95% | 100% and 100% | sign-off |
-| power at TT | | 11.04 mW | 242.0 mW | sign-off |
-| floorplan and scan targets of the finished top | every rule met | | pass, 21 rules | `make pingo_dil-targets` |
-| reserved M7 tracks touched in the top's abstract | none | | 0 of 2,718 | `make reserved-tracks` |
-| hand-off constraints read back, worst setup and hold | the committed ones' to 0.1 ps | equal, 6 of 6 | equal, 6 of 6 | `make handoff-sdc` |
+| lines and branches covered | >= 90% | 99.1% and 98.7% | TOP_COV | sign-off |
+| mutants caught, all and control | >= 85%, >= 70% | 100% and 95% | TOP_MUT | sign-off |
+| power at TT | | 3.97 mW | 166.1 mW | sign-off |
+| floorplan and scan targets of the finished top | every rule met | | TOP_FPS | `make pingo_dil-targets` |
+| shift exceptions, each end pin ignored by its cell in shift | every pin | 150 of 150 | | `make shift-exceptions` |
+| reserved M7 tracks touched in the top's abstract | none | | TOP_RES | `make reserved-tracks` |
+| hand-off constraints read back, worst setup and hold | the committed ones' to 0.1 ps | HSDC_PART | HSDC_TOP | `make handoff-sdc` |
 
 Insertion is the latest arrival at a register's clock pin, and skew the
 spread of the middle of early and late arrival over the clock's registers,
@@ -77,39 +112,59 @@ with the partitions' registers counted at the top.
 
 ## Status
 
-The partition is **signed off** (SIGNOFF PASS). The top, and so the block,
-is **not signed off**: its sign-off ends SIGNOFF OPEN.
+Neither level is signed off. The partition's sign-off ends SIGNOFF OPEN on
+its area goal alone, and the top's on the lane-pin row and its area goal.
 
-- **Lane pins' hold at the top** is the only open item. The sign-off reads
-  hold misses at all 1,032 lane pins (-144.9 ps at SS, -112.5 ps at TT and -100.0 ps at FF in func, up to -26.0 ps in shift), and
-  `signoff/pending` lists them with a `tool:` reason. The lane ports'
-  budget counts from the mean clock arrival at their registers, all of
+- **Flat timing is missed**, where release 1.0.1 met it. In shift, hold
+  misses inside the partitions on paths from their core trees into their
+  lane trees (lane reset removal, synchronizer first stages), by up to 31.7 ps
+  at SS on 7 ends and 17.5 ps at FF on 17, and two lane pins of `u_lane7` miss
+  by 2.4 ps at FF. At FF in both modes the chain hop from the top's write
+  stage into the first lockup latch of `u_lane2` misses by 17.5 ps. The
+  partitions' `scan_clk` pins lead their `core_clk` pins by only 5.9 and
+  8.1 ps at FF in `u_lane7` and `u_lane6`, where the clock tree stage sized
+  their delay chains for 36 ps: the chains grew from 3 to 6 buffers a
+  partition to 7 to 16, and routing takes more of a long chain's lead than the
+  estimates show. The partition's views carry no hold arc at `scan_in`, so
+  the top's repairs never see the chain hop. Three attempts did not mend it
+  ([integration record](runs/2026-12-22-integration-1.1.rst)). The scan
+  shift simulation, which has no delays, passes.
+- **Lane pins' hold at the top** stays a `tool:` row in `signoff/pending`.
+  The sign-off reads hold misses at the lane pins (-145.4 ps at SS and
+  -102.8 ps at FF in func, up to -115.0 ps at SS in shift) because the lane
+  ports' budget counts from the mean clock arrival at their registers, all of
   which sit inside the partitions, and the command leaves blocks out of that
-  mean, so it counts from the `lane_clk` port and reads each partition's own
-  lane tree as missing hold. Flat timing across the hierarchy, which counts
-  from those registers, meets hold at every lane pin (+129.9 ps at SS and +61.4 ps at FF in func, +8.1 ps at FF in shift). The
-  evidence is in [the lane-pin record](runs/2026-12-21-lane-pin-hold.rst).
-  The block meets hold at these pins only if the chip keeps to that
-  reference, as the integration notes state. The release run of a5ced25
-  tried the row again and read the same figures.
+  mean. Flat timing, which counts from those registers, meets hold at every
+  lane pin in func (+138.6 ps at SS, +64.7 ps at FF) and in shift at SS and
+  TT, but misses at two pins at FF in shift (above), which is a miss of the
+  layout. The evidence for the rest is in
+  [the lane-pin record](runs/2026-12-21-lane-pin-hold.rst).
+- **Area goals** are missed by 6.3 um2 at the top and 11.9 um2 in the
+  partition, each after three attempts listed in `signoff/pending`.
 - Every other check of both levels and every own check passes.
 - Estimates: paths and power that touch the register files rest on their
   typical-only view, and the top is timed through the partition's views.
-- Known weaknesses, not judged by any check: the DRC deck ran on 191 of the
-  die's 954 windows; the partition's views have no hold arc at their
-  `scan_in` pins, so only flat timing checks hold into the partitions'
-  chains; the top's shift views are written from a copy of the shift
-  constraints without their driving cell, since the layout stages read
-  those constraints and any change to them would redo the top's layout;
-  the reserved-track check holds the side spacing to the chip's wires on
-  M7 but not end-of-line or corner spacing; every `make handoff` writes the
+- Known weaknesses, not judged by any check: a write and a read can meet on
+  one register file address in the cycle after a return to ALIGNING (finding
+  G1 of the design review, the same with or without the clock gates, and not
+  covered by any test); a mutant that only keeps the correlator awake changes
+  no port, so no bench can kill it; the partition bench fails run `lock` at
+  seed 1 in the four-state simulator, on this RTL and on release 1.0.1's
+  alike; the DRC deck ran on a sample of the top's windows; the partition's
+  views have no hold arc at their `scan_in` pins; the top's shift views are
+  written from a copy of the shift constraints without their driving cell;
+  the reserved-track check holds the side spacing to the chip's wires on M7
+  but not end-of-line or corner spacing; every `make handoff` writes the
   partition's Liberty and SPEF views again, to the same content.
 
-`signoff/pending` lists the open item with its figure. The records in
+`signoff/pending` lists the open items with their figures. The records in
 `runs/` give the causes and fixes behind these figures; the
 [run table](runs/README.rst) has a row for each.
 
-**RTL freeze** is declared at commit 63d8702, the last change to `rtl/`.
+**RTL freeze** is declared at commit c8b6720, the last change to `rtl/`.
+Release 1.1 changed the RTL twice: the register files' clock gates, for the
+86.2 mW of clock-edge energy that the breakdown found on the files, and the
+correlator stopped in LOCKED, for the 6.94 mW that it took in the partition.
 
 ## Building and testing
 
