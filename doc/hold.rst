@@ -2,9 +2,9 @@
 Hold closure
 ============
 
-Pingo-DIL meets hold in two modes, ``func`` and ``shift``, at SS, TT and FF, with 5% OCV on cells and nets, 10% on the register files and 10 ps of hold uncertainty on every clock. Hold is hardest where short paths run between clock trees that are balanced apart, or into a macro clocked from its own tap. There are four such places: the scan chains, the register file inputs, the 2:1 paths between ``core_clk`` and ``fab_clk``, and the crossings between each partition's lane and core trees. This note gives, for each of them, the slack at each corner, the hold cells that repair added, and what the clock structure did so that it did not need more.
+Pingo-DIL is timed for hold in two modes, ``func`` and ``shift``, at SS, TT and FF, with 5% OCV on cells and nets, 10% on the register files and 10 ps of hold uncertainty on every clock. Hold is hardest where short paths run between clock trees that are balanced apart, or into a macro clocked from its own tap. There are four such places: the scan chains, the register file inputs, the 2:1 paths between ``core_clk`` and ``fab_clk``, and the crossings between each partition's lane and core trees. This note gives, for each of them, the slack at each corner, the hold cells that repair added, and what the clock structure did so that it did not need more.
 
-Every figure comes from the release run of e06fe8a (release 1.1): ``make signoff`` from a clean checkout of commit e06fe8a, which built both layouts from that commit and ran the sign-off on each level and the project's own checks. The flow's own measurements come from that run's layout logs. ``make hold-groups`` was run afterwards on that run's sign-off outputs, layouts and views, without rebuilding any layout. Figures that rest on the register file's typical-only view or on the partition's timing views are marked as estimates. Figures of release 1.0.1 (release run of a5ced25, whose layouts and figures are those of the release run of 83848b5) and of earlier runs appear only where they are named so.
+Every figure comes from the release run of e06fe8a (release 1.1): ``make signoff`` from a clean checkout of commit e06fe8a, which built both layouts from that commit and ran the sign-off on each level and the project's own checks. The flow's own measurements come from that run's layout logs. ``make hold-groups`` and ``make lane-pins`` were run on the integration build of the same content, whose finished DEFs are equal byte for byte to the release run's and whose sign-off figures equal it, without rebuilding any layout. In release 1.1 flat timing misses hold at a few ends in shift and at one chain hop, which the sections below give. Figures that rest on the register file's typical-only view or on the partition's timing views are marked as estimates. Figures of release 1.0.1 (release run of a5ced25, whose layouts and figures are those of the release run of 83848b5) and of earlier runs appear only where they are named so.
 
 Against release 1.0.1 both layouts changed:
 
@@ -12,7 +12,6 @@ Against release 1.0.1 both layouts changed:
 * At the top, each register file's clock pins are driven by two clock gates in place of the BUFx16f tap (see Register file pins), the router cures no crosstalk, and the repair on extracted wires after routing mends setup and hold alone.
 * The partition's new views move the top's trees, and the scan clock delay chains in front of the partitions' ``scan_clk`` pins hold 97 buffers against 40 (see Scan shift).
 
-.. FIGURE-CHECK
 
 How the figures were obtained
 =============================
@@ -52,7 +51,6 @@ Budget
      - 1,087.7 um2
      - 3.64%
 
-.. FIGURE-CHECK
 
 In release 1.0.1 the shares were 6.24% (2,633 cells) in the partition, 2.43% (1,124 cells) at the top and 5.77% in the block.
 
@@ -128,7 +126,6 @@ Where the cells went
      - \-
      - \-
 
-.. FIGURE-CHECK
 
 ``make hold-groups`` classes only the hold cells at the partition's top level. The ten inside ``u_lane_reset`` (7), ``u_core_reset``, ``u_core_reset_at_lane`` and ``u_lane_pin_reset`` (one each) are counted by the layout-targets check but not classed. The configuration capture, which took 849 cells in release 1.0.1, takes none. The word and status outputs took 711 against 640, and the lane inputs 278 against 422.
 
@@ -197,7 +194,6 @@ Where the cells went
      - both
      - +69.8
 
-.. FIGURE-CHECK
 
 ``make hold-groups`` puts the register file read data and the decoder outputs under "other", since neither is a group of its own. In release 1.0.1 neither took a cell, except 22 on read data paths of column 0 into decoder port 0. The files now take the tree three to five levels above their launching registers behind their gates, where release 1.0.1's taps took it three levels up. We have not traced which change of the clock arrivals made the read data and the decoder outputs short. The other groups grew too: the ``scan_in`` ports by 80 cells, the 2:1 paths by 130, the scan SI paths by 21 and the fabric chains' ``scan_out`` ports by 14. The AHB-Lite inputs, which took 2 cells, take none.
 
@@ -208,7 +204,6 @@ Scan shift
 
 In shift every clock root (the top's core and fabric muxes and each partition's lane mux) passes ``scan_clk``, so every register is clocked by it, but through different trees: the top's core tree, the fabric tree, each partition's core tree behind its ``core_clk`` pin, and each partition's lane tree behind its ``scan_clk`` pin. Flat, the block's 29,612 registers see ``scan_clk`` with 265.2 ps of skew at SS and 144.2 ps at FF, and a partition's 3,211 alone with 124.4 ps and 74.0 ps (144.1 ps and 81.1 ps over the block in release 1.0.1).
 
-.. FIGURE-CHECK
 
 The chains follow the trees:
 
@@ -285,7 +280,6 @@ The chains follow the trees:
      - not timed
      - 
 
-.. FIGURE-CHECK
 
 ``make lane-pins``, which gave the flat figures of the ``scan_out`` ports in release 1.0.1, was not run on release 1.1's layouts.
 
@@ -363,7 +357,6 @@ In the release run of e06fe8a the pins sit behind 7 to 16 buffers each, 97 in al
      - 5.9
      - core to lane, lane inputs
 
-.. FIGURE-CHECK
 
 The flow sets each lead on placement parasitics after the tree, and flat timing after routing finds them 30.6 ps lower to 7.7 ps higher. Where a lead fell under about 10 ps, the paths from the core tree into the lane tree miss hold: a lane reset's removal from the clock monitor, the enable synchronizer and the FIFO's read-ready synchronizer, in ``u_lane6`` and ``u_lane7`` at every corner, by up to 31.7 ps at SS. Where it rose to 40 ps, the FIFO's reads and the write-ready synchronizer miss at FF by up to 2.5 ps. In ``u_lane2`` the hop from the top's last chain flop into three lockup latches misses at FF by up to 17.5 ps, in func as well as in shift. ``make flat-timing`` of this run therefore fails, with 7, 8 and 17 ends missing in shift at SS, TT and FF and 3 in func at FF, all inside the partitions. The repairs at the top do not see these ends, because the partition's views carry no hold arc at their inner paths nor at the ``scan_in`` pins.
 
@@ -373,7 +366,6 @@ The top's repairs now hold every ``scan_out`` port 100 ps past the top's own ref
 
 In the release run of e06fe8a ``scan_out[129]``, now from ``u_register_file.marker[31]``, is again the fabric chains' worst port at the sign-off, by +440.9, +285.2 and +195.7 ps at SS, TT and FF, and the eight ports took 45 hold cells (4.4 um2). The partition chains' ports meet it by +342.8, +233.9 and +164.6 ps on the partition's view (estimate), and five hold cells stand on them. Their flat figures were not measured, but no ``scan_out`` port is among the ends that flat timing finds missing.
 
-.. FIGURE-CHECK
 
 The shift constraints bound the decoder outputs with a maximum delay and no hold check, because the tester does not strobe them while the chains shift. Their window would count from the same mean as the ``scan_out`` ports.
 
@@ -431,7 +423,6 @@ The gates' test enable is ``scan_en``, so in shift they are open and the files a
 
 In the release run of e06fe8a the flow's measurement after the tree left -42.0 to -71.7 ps at FF at the leaf. Three files took the tree three levels up, ten four levels and three five levels, which left +26.3 to +79.9 ps. After routing four hold cells have their worst path into a register file (see below).
 
-.. FIGURE-CHECK
 
 .. list-table:: Register file inputs, worst hold slack, ps (release run of e06fe8a, ``make hold-groups``; estimates)
    :header-rows: 1
@@ -453,7 +444,6 @@ In the release run of e06fe8a the flow's measurement after the tree left -42.0 t
      - +24.0
      - (the same)
 
-.. FIGURE-CHECK
 
 The worst path at FF runs from the write stage's data register of column 6 to ``wdata_in`` of the high file of column 6, with the register clocked at 231.5 ps and the file at 234.5 ps in func. Four hold cells have their worst path into a file, on the read address of the high file of column 5.
 
@@ -494,13 +484,11 @@ The fabric tree, which clocks 269 registers, is short beside the core tree. Four
      - +40.0
      - 215, bound here
 
-.. FIGURE-CHECK
 
 On the worst paths at FF in func, the core register launches at 206.2 ps and the fabric register captures at 256.6 ps (core to fabric), and the fabric register launches at 222.4 ps against a capture at 288.8 ps (fabric to core). In shift the fabric side launches at 298.1 ps and the core side captures at 422.4 ps.
 
 Setup on the same paths is +302.6 ps (core to fabric) and +310.7 ps (fabric to core) at SS. The chip clock generator therefore has a window that hold sets at FF: at our pins, the rising edge of ``fab_clk`` may come up to 82.0 ps before that of ``core_clk`` and up to 18.3 ps after it. In release 1.0.1 the window was 65.1 ps before and 14.7 ps after. The integration notes carry this requirement to the chip.
 
-.. FIGURE-CHECK
 
 Crossings between the lane and core trees
 =========================================
@@ -550,7 +538,6 @@ In ``shift`` both trees run from ``scan_clk`` and the same paths are timed as pa
      - +31.5
      - not classed (7 in ``u_lane_reset``)
 
-.. FIGURE-CHECK
 
 These are the partition's own sign-off figures, whose clocks start at the partition's pins. Flat, with the top's trees in front of the pins, the core-to-lane rows miss in ``u_lane6`` and ``u_lane7`` and the lane-to-core rows in ``u_lane4`` and ``u_lane5`` (see Scan shift).
 
@@ -604,7 +591,6 @@ A capture pulse is not timed into these 150 registers either. In a capture they 
      - 11.04 mW
      - 3.966 mW
 
-.. FIGURE-CHECK
 
 Release 1.1 also stops the correlator in LOCKED, which is where its power falls. Its sign-off's worst setup path at SS runs from the lane copy of the marker into the correlator's count registers (``u_config.marker[99]`` to ``u_correlator.g_offset[6].partial_count[22]``).
 
@@ -648,7 +634,6 @@ Inside the partition, the 129 lane inputs meet their budget (input delay counted
      - met
      - -2.4 (``lane7_valid``)
 
-.. FIGURE-CHECK
 
 ``make lane-pins`` was not run on release 1.1's layouts, so the flat rows give the worst end of each lane tree in func, which bounds the lane pins from below, and the failing ends in shift. In release 1.0.1 the flat figures were +129.9, +92.2 and +61.4 ps in func and +31.1, +20.8 and +8.1 ps in shift, and the top's sign-off missed by up to 26.0 ps in shift.
 
@@ -662,4 +647,3 @@ What this leaves
 * Flat timing misses hold inside the partitions, and ``make flat-timing`` of the release run of e06fe8a fails: by up to 31.7 ps at SS, 22.4 ps at TT and 17.5 ps at FF in shift, and 17.5 ps at FF in func, on the lane trees of partitions 6 and 7, the core sides of partitions 4 and 5, the lane inputs of partition 7 and three lockup latches of partition 2 (see Scan shift). In release 1.0.1 it passed, with +8.2 ps at FF in func and +8.1 ps at FF in shift at worst. These misses must be closed before the block can be signed off. Neither the top's sign-off nor the partition's sees them.
 * The capture pulse in scan is timed only through the D-pin checks of the shift mode, at the shift clock's period, and not at all into the partition's lane configuration registers.
 
-.. FIGURE-CHECK

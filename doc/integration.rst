@@ -4,7 +4,7 @@ Pingo-DIL integration notes
 
 Pingo-DIL comes to chip integration as one hard block, ``pingo_dil``, of 521.856 x 174.96 um in ASAP7. It stands between the eight lane equalizers on its south side and the four inner decoders on its north side, with its register interface on the west side towards the fabric. The chip carries four copies, each with its own marker pattern. Inside, eight copies of the hardened ``lane_partition`` stand along the south edge, and the top holds the 16 register files, the crossbar and the registers. The decoder ports have no back-pressure and the AHB-Lite slave has no wait states. The ports and the registers are specified in the interface document.
 
-The block is handed off as release 1.1, commit e06fe8a. Its release run is ``make signoff`` from a clean checkout of that commit. Figures named as the release run of e06fe8a come from that run. Figures of release 1.0.1 (commit a5ced25, whose release run built the same layouts as the release run of 83848b5) are named as such and stand where release 1.1 has not measured them again. Each table names its source. The block is not signed off (see What is not signed off).
+The block is handed off as release 1.1, commit e06fe8a. Its release run is ``make signoff`` from a clean checkout of that commit. Figures named as the release run of e06fe8a come from that run, except those of ``make hold-groups`` and ``make lane-pins``, which ran on the integration build of the same content, whose finished DEFs are equal byte for byte to the release run's. Figures of release 1.0.1 (commit a5ced25, whose release run built the same layouts as the release run of 83848b5) are named as such and stand where release 1.1 has not measured them again. Each table names its source. The block is not signed off (see What is not signed off).
 
 Release 1.1
 ===========
@@ -54,7 +54,6 @@ Release 1.1 recovers power and area. The ports, registers and their timing in cy
      - 4.33% and 3.55%
      - under 10%
 
-.. FIGURE-CHECK
 
 Clocks
 ======
@@ -106,7 +105,6 @@ Clocks
      - 499.7 ps
      - 265.2 / 144.2 ps
 
-.. FIGURE-CHECK
 
 Insertion is the latest arrival at a register's clock pin from the block's pin, through the partitions where their registers lie. The core and lane insertions meet the specification's 600 ps and 350 ps, and their skews its 100 ps and 80 ps. The ``scan_clk`` row comes from the flat timing in shift, which has no limit on the tree. Against release 1.0.1 (428.2 ps on ``core_clk`` and up to 327.8 ps on the lanes at SS) every tree is later, and the lane insertion meets its 350 ps by only 2.0 ps at SS. The register files' clock, now behind their gates, arrives 32.4 ps later than in release 1.0.1 at SS and is spread over 107.9 ps. The ``scan_clk`` tree in shift grew by 153.3 ps at SS with the 97 delay buffers in front of the partitions' ``scan_clk`` pins, 40 in release 1.0.1.
 
@@ -136,7 +134,6 @@ The block times the paths between ``core_clk`` and ``fab_clk`` both ways as one 
      - 18.3 ps
      - hold, both ways
 
-.. FIGURE-CHECK
 
 An early ``fab_clk`` takes from the hold slack of the paths from the register file into 39 core registers, a late one from that of the paths from the core into 104 fabric registers. The same shift takes from the setup slack of the opposite direction, which leaves 302.6 ps (core to fabric) and 310.7 ps (fabric to core) at SS. Hold therefore binds at every corner, and the window is 82.0 ps early to 18.3 ps late, against 65.1 ps early to 14.7 ps late in release 1.0.1. The divider's own clock-to-output must be balanced on the ``core_clk`` side. These figures keep the sign-off's uncertainty on the 2:1 paths, 10 ps for hold and 60 ps for setup. The setup figures are the worst setup slack among the ends of each direction in the same sessions.
 
@@ -147,7 +144,6 @@ The lane ports' budget counts from the mean clock arrival at the lane registers,
 
 In the release run of e06fe8a the top's sign-off reads the lane pins as missing hold by up to 145.4 ps at SS, 114.0 ps at TT and 102.8 ps at FF in func, and by up to 115.0 ps at SS on 537 ends in shift, against 26.0 ps on at most 79 in release 1.0.1. Flat timing meets hold at every lane pin in func, by at least +42.1 ps at SS and +11.1 ps at FF, the worst ends of the lane trees. In shift it misses at ``lane7_valid`` and ``lane7_data[55]`` by 2.4 and 2.3 ps at FF, because partition 7's ``scan_clk`` pin now leads its ``core_clk`` pin by only 5.9 ps (see What is not signed off).
 
-.. FIGURE-CHECK
 
 A lane clock may stop. The block then reports the lane's clock as absent in CLOCK_STATUS, holds the lane in reset and stops delivering rows until the clock is back and the lanes have realigned. The block takes the lane clocks as asynchronous to each other and to the core clock. The deskew assumes that all eight lanes come from one transmitter and carry the same symbol rate on average. A lasting rate difference between lanes ends in repeated deskew errors.
 
@@ -223,7 +219,6 @@ The port figures above were not measured again for release 1.1. Its release run 
      - +164.6 ps
      - not recorded
 
-.. FIGURE-CHECK
 
 Resets and sequencing
 =====================
@@ -290,7 +285,6 @@ In the finished DEF of the release run of 83848b5 the eight partitions, each 53.
 
 In the release run of e06fe8a the layout holds 192,564 placed standard cells without fillers, decaps and taps: 20,939 in each partition and 25,052 at the top. That is 8.3% under the 210,000 of the plan. The partition lies 12.8% under its planned 24,000 and the top 39.2% over its planned 18,000. The specification now plans them at 21,000 and 25,100. Release 1.0.1 held 204,649 (22,029 and 28,417).
 
-.. FIGURE-CHECK
 
 Routing layers and the M7 reservation
 =====================================
@@ -306,7 +300,6 @@ The chip feeds VDD and VSS from above onto the block's M7 supply wires, which ru
 
 The block's static drop limits (2.0% at the top, 1.0% in the partitions) count from the points where the chip's M8 straps cross these wires. The analysis takes the chip's M8 straps of each net every 10 um over the block, VDD from y = 10 um and VSS from y = 5 um, each joining every M7 wire of its net that it crosses. The chip must feed the block at least that densely. At the workload of release 1.0.1 a register file drew about 8.05 mW (5.53 to 5.57 mW from its Liberty and the 2.5 mW that the specification adds), about 29 W/mm2 of its outline. Behind its clock gates it draws 6.90 to 6.94 mW in the release run of e06fe8a (4.40 to 4.44 mW from its Liberty).
 
-.. FIGURE-CHECK
 
 The grid was sized for the higher figure, and in the top drop study of the run records the same grid, fed by straps of both nets every 20 um, dropped 2.53% on VDD in the sign-off's analysis. ``signoff/pingo_dil.power.toml`` lists the feed points, ``make power-sources`` writes it from the finished layout, and the release run checks it against its own layout.
 
@@ -329,7 +322,6 @@ No run of release 1.1 before its release run analysed the top's drop. The releas
 
 The partition's own analysis is fed only where these M7 wires cross its M6 supply pins, in the pattern of the column that leaves the longest M6 run to a feed. Its sign-off in the release run of e06fe8a found 0.886% (6.20 mV) on VDD and 0.521% (3.65 mV) on VSS against its 1.0%, at 3.966 mW, against 0.695% and 0.572% at 11.04 mW in release 1.0.1.
 
-.. FIGURE-CHECK
 
  The drops of both levels are estimates, because the register files' power rests on their Liberty and on the 2.5 mW that the specification adds.
 
@@ -365,7 +357,6 @@ Scan
      - 16
      - 3,192 flops, 30 DLLx1 lockup latches, one where a chain enters the lane tree and one at its tail
 
-.. FIGURE-CHECK
 
 The top holds 3,922 flops in chains and has no lockup latch, because every change of tree lies inside a partition. A full load takes 238 shifts, 2.38 us at 100 MHz. In the release run of 83848b5, ``make scan-shift`` flushed all 16 partition chains and all 136 chains of the top through the partitions, 29,450 flops, on the routed netlists with no miss. Release 1.1's chains are flushed by its release run alone. The flow's chain report of each level gives the chain map: which ``scan_in`` feeds which ``scan_out``, and each chain's length and flops. It is not among the hand-off views. The top's shift views carry the arcs of the scan pins against ``scan_clk`` (see The top's timing views).
 
@@ -378,7 +369,6 @@ The figures below are those of the release run of e06fe8a. Its verdicts are thos
 * The top's sign-off reports hold misses at the lane pins in both modes: in func on 1,030 or 1,031 ends at every corner, by up to 145.4 ps at SS, 114.0 ps at TT and 102.8 ps at FF, and in shift on 537, 399 and 314 ends, by up to 115.0, 72.1 and 49.4 ps. They are listed as a limit of the command (the budget counts from the lane clock pins). Setup is met at every corner, by +71.5 ps at SS at worst, on the row counter, and the crossbar by +101.4 ps. The top misses release 1.1's area goal by 6.3 um2 (3,446.3 um2 against 3,440 um2), which ``signoff/pending`` also lists.
 * Flat timing (``make flat-timing``) fails. Setup is met in both modes at every corner, and hold in func at SS and TT. Hold misses at 3 ends in func at FF and at 7, 8 and 17 ends in shift at SS, TT and FF, all of them inside the partitions. The lane pins' hold in shift and these ends are the block's open timing.
 
-.. FIGURE-CHECK
 
 .. list-table:: Flat hold misses of the release run of e06fe8a (``make flat-timing``)
    :header-rows: 1

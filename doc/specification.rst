@@ -34,7 +34,6 @@ The placed counts are those of the release run of e06fe8a (release 1.1, both fin
 * With ``OFFSETS_PER_CYCLE`` at its maximum of 32, the partition has 20,939 cells, 12.8% under the planned 24,000, and we plan it at 21,000 from here on. Synthesis gave 17,509 cells. The finished layout holds 17,450 cells of logic, registers, clock gates and ties, 1,508 hold buffers, 1,484 repair buffers, 338 port buffers, 129 clock buffers and 30 lockup latches.
 * The top has 25,052 own cells, 39.2% over the planned 18,000, and we plan it at 25,100 from here on. Synthesis gave 13,118 standard cells. The finished layout holds 12,921 cells of logic, registers and clock gates, 28 tie cells, 7,623 repair buffers, 2,388 port buffers, 1,739 hold buffers and 353 clock tree cells. Of the tie cells, 16 hold the register files' write masks at one, one for each file.
 
-.. FIGURE-CHECK
 
 Against release 1.0.1 (release run of a5ced25, 22,029 and 28,417 cells), the counts moved as follows:
 
@@ -43,7 +42,6 @@ Against release 1.0.1 (release run of a5ced25, 22,029 and 28,417 cells), the cou
 * The top gained 615 hold buffers and 57 scan clock delay buffers (97 against 40, see Clock trees). The hold buffers went to the read data from the register files into the SRAM read registers (212), the decoder outputs (176), the 2:1 paths (130 more) and the ``scan_in`` ports (80 more), as the hold note shows. Its 32 register file clock gates (ICGx4) replace the 16 BUFx16f taps.
 * With these plans the block comes to 8 x 21,000 + 25,100 = 193,100 placed cells.
 
-.. FIGURE-CHECK
 
 The partition has one sizing parameter, ``OFFSETS_PER_CYCLE`` (N, 8 to 32, default 32), the number of marker offsets that the correlator tests per lane cycle. It is 32 and never overridden at an instance, so the hardened partition is exactly its RTL. No other parameter of ``lane_partition`` is overridden either.
 
@@ -156,7 +154,6 @@ The enable is formed from two registers, the lock state and the wake flag. In sh
 
 At F = 1,024 the correlator runs for about 5 of every 1,026 windows while LOCKED. On the workload the partition's power at TT falls from 11.04 mW in the release run of a5ced25 to 3.966 mW in the release run of e06fe8a (the sign-off's power check), and each partition counts at that figure in the top's power.
 
-.. FIGURE-CHECK
 
 Aligner and marker removal
 --------------------------
@@ -316,7 +313,6 @@ The sign-off's power check on the workload measured the gates alone on a layout 
      - 224.3
      - 166.1
 
-.. FIGURE-CHECK
 
 The top's 166.1 mW meets release 1.1's goal of 229.9 mW. Of the 75.9 mW saved against release 1.0.1, the gates take 18.1 mW off the files, the correlator 56.6 mW off the partitions and the top's own cells 1.3 mW. A dash marks a figure not recorded for that layout.
 
@@ -436,14 +432,12 @@ Floorplan
 
 The outline, the partition row and the channels below are those of the release run of e06fe8a, read from its finished DEF files, and are the same as in release 1.0 (release run of 83848b5). ``make layout-targets`` holds each layout to them.
 
-.. FIGURE-CHECK
 
 Partition
 ---------
 
 The partition's outline comes from its first synthesis, 17,446 cells in 2,755 um2. The floorplan counts each flop at the area of the scan flop that replaces it and plans in the 6% that port buffers and placement repair add. At the specification's 58% and twice as tall as wide, that gives 53.568 x 108.0 um, a height over width of 2.016. In the release run of e06fe8a the layout has 3,301.9 um2 of cells, 57.9% of the core at placement and 60.7% when finished, after the clock trees and hold repair (3,391.2 um2 and 62.3% in release 1.0.1).
 
-.. FIGURE-CHECK
 
 The partition's pins are on two edges. The south edge carries the lane clock, reset, valid and 128 data pins (131 pins, one per 0.41 um). The north edge carries the core clock and reset, the word output (130), the configuration bus (37), the status (8) and scan (35), 212 pins at one per 0.25 um. Both fit easily on the 0.048 um M5 track pitch.
 
@@ -481,7 +475,6 @@ Earlier floorplans had the macros turned R90 and stacked (see Crossbar cut and t
 
 The top's own cells need little area. In the release run of e06fe8a its 25,052 cells take 3,446.3 um2 in a band of 33,891 um2, of which the 16 macros take 4,494.3 um2. The band is limited by wiring, not by area. Release 1.1's goal of 3,440 um2 is missed by 6.3 um2, as the pending list of the sign-off records.
 
-.. FIGURE-CHECK
 
 Crossbar cut and the M6/M7 plan
 -------------------------------
@@ -573,23 +566,19 @@ Clock trees
      - 2.2 and 2.1 ps
      - matched to the core tree at the fabric-facing core registers
 
-.. FIGURE-CHECK
 
 Against release 1.0.1 (428.2, 318.5 to 327.8 and 436.9 ps at SS) every tree is later. The partition's lane tree gained 20.3 ps at SS, and the lane insertion through the hierarchy now meets the specification's 350 ps by only 2.0 ps at SS. Any later change that lengthens the lane tree must be checked against that limit.
 
 ``core_clk`` enters at the middle of the north edge. A balanced tree feeds the top's registers and the eight partition ``core_clk`` pins. Each register file's two clock pins are driven by its two clock gates (see Register file clock gates), and the gates' clock pins, not the files', are taken off the tree before clock tree synthesis. Each gate is placed beside the clock pin that it drives, made an ICGx4 so that it drives the 25 fF pin with a sharp edge, and kept from later repairs together with its output net. After the tree is built, both gates of a file are joined to the register tree, in place of the BUFx16f tap of earlier builds, at the leaf of the nearest register that launches into the file or up to five levels above it, at the lowest level where the file's inputs meet hold at FF with the 10% macro derate and 25 ps of margin. The gate adds its own delay between the tree and the pin, so the files will take the tree higher up than the three levels of earlier builds. The gate's enable is timed against the gate's clock pin, which this join makes early, so its setup at SS is checked in both modes like that of any other clock gate. It is launched at the leaves, later than the gate is clocked, so its hold has margin. In the release run of 83848b5, with the BUFx16f taps, every file took the tree three levels up, the files' clock arrived at 350.1 ps at SS and 208.0 ps at FF at the latest (flat timing), and their inputs met hold by +13.5 ps at FF (own sessions on the sign-off's data, an estimate on the typical-only macro view). In the layout of 868981c, with the gates, ten files took it four levels up and six five levels up. The file clock pins were then clocked at 292.5 to 329.7 ps at SS and 174.5 to 190.6 ps at FF (the flow's extracted timing), against 259.2 to 324.3 ps and 157.2 to 192.7 ps with the taps in the release run of a5ced25. The gate enables meet setup by +305.3 ps at SS and hold by +139.8 ps at FF in both modes (own session on the flow's extraction). In the release run of e06fe8a three files took the tree three levels up, ten four levels and three five levels, where the flow's measurement after the tree left +26.3 to +79.9 ps of hold at FF on their inputs, against -42.0 to -71.7 ps at the leaf. The file clock pins are clocked at 382.5 ps at SS and 249.2 ps at FF at the latest (flat timing), 107.9 ps and 82.4 ps apart from file to file. The gate enables were not timed apart in that run.
 
-.. FIGURE-CHECK
 
 ``lane_clkI`` enters at partition I's south edge. ``fab_clk`` enters on the west edge beside the AHB pins. Its tree is short, so BUFx2 buffers at its root, on the functional side of the fabric mux, hold it back to the core tree's insertion, because the 2:1 paths are timed both ways. In the release run of e06fe8a the flow put in 14 of them, and after the tree the fabric registers were clocked 16.5 ps after the 84 core registers that face them at SS and 4.1 ps before them at FF (13 buffers, 15.9 ps and 4.5 ps in release 1.0.1).
 
-.. FIGURE-CHECK
 
 In shift, a partition's constraints take ``scan_clk`` at its ``scan_clk`` and ``core_clk`` pins at the same time. The ``core_clk`` pin hangs on the top's core tree behind the core mux, while the ``scan_clk`` pin is a leaf of the short ``scan_clk`` tree. Each partition's ``scan_clk`` pin therefore gets a chain of BUFx2 delay buffers until it leads the partition's ``core_clk`` pin by no more than 40 ps at FF, where hold binds. The paths from the core tree into the lane trees, a lane reset's removal among them, need that lead, and the paths back have the margin to give it. The build without these buffers missed hold in flat timing on 1,062 ends inside the partitions, by up to 99 ps at SS. In release 1.0.1 (release run of a5ced25) the chains held 3 to 8 buffers, 40 in all, and after routing flat timing found leads of 11.4 to 37.6 ps at FF, taking the middle of early and late arrival at each pin.
 
 In the release run of e06fe8a the chains hold 7 to 16 buffers, 97 in all, and leave leads of 30.6 to 39.8 ps after the tree. After routing, flat timing finds leads of 5.9 ps (``u_lane7``) and 8.1 ps (``u_lane6``) up to 40.4 ps (``u_lane4``) at FF. The leads fell after routing by up to 30.6 ps, and flat hold in shift misses on both sides: from the core tree into the lane trees of partitions 6 and 7 (a lane reset's removal, the enable and read-ready synchronizers, by up to 31.7 ps at SS), and from the lane trees of partitions 4 and 5 into their core sides (FIFO reads and the write-ready synchronizer, by up to 2.5 ps at FF). The hold note lists these ends.
 
-.. FIGURE-CHECK
 
 Clock gates are ICG cells behind the wrapper ``clock_gate``, on register groups with a clear enable (FIFO entries, bank write registers, port registers, the correlator's window and count registers) and on the register files' clock pins. Their test enable is ``scan_en``.
 
@@ -606,7 +595,6 @@ Flops are swapped to SDFH scan flops after the floorplan and stitched by locatio
 * No chain ends on a synchronizer's first stage. The asynchronous flops of ``reset_sync`` are not in any chain.
 * ``scan_en`` has its own buffer tree.
 
-.. FIGURE-CHECK
 
 The partition's timing views are written from one constraint file that defines ``lane_clk``, ``core_clk`` and ``scan_clk`` with the clock muxes live, so the top sees the scan pins' arcs in shift as well. Flat timing across the hierarchy is run in both modes.
 
@@ -645,7 +633,6 @@ The partition's analysis places its sources only where the top's M7 wires cross 
      - 0.886% (6.20 mV) and 0.521% (3.65 mV), limit 1.0%
      - 1.36% (9.52 mV) and 1.53% (10.7 mV), limit 2.0%
 
-.. FIGURE-CHECK
 
 The partition's worst VDD point lies at a FIFO entry near its north edge, and its worst VSS point at a leaf buffer of the clock tree beside it. Its VDD drop rose from 0.695% (4.86 mV) in release 1.0.1 although its power fell to a third. We have not traced the cause. It is the drop closest to its limit, with 0.114 points left.
 
@@ -662,19 +649,16 @@ Timing and area budgets
 
 The plan expected the most hold cells at the SRAM inputs, at the lane and AHB inputs, and on chains that cross trees. In the release run of e06fe8a the partition has 3.55% of its cell area in hold cells (1,508 buffers, 117.3 um2) and the top 4.33% (1,739 buffers, 149.3 um2), by the layout-targets check, against 6.24% and 2.43% in release 1.0.1. No delay cell was used.
 
-.. FIGURE-CHECK
 
  The hold note gives the hold cells by group, with their slack at each corner.
 
 At the top, the nets from the lane ports through their port buffers to the partition pins are kept out of every repair. The partitions' views count their own lane trees into the hold arcs of ``lane_data`` and ``lane_valid`` (on ``lane_valid`` in the views of the release run of 83848b5, 107 to 165 ps at SS and 70 to 98 ps at FF over the slew tables), while the lane ports' budget counts from the mean arrival at the lane registers inside the partitions, which only flat timing sees. Padded against the views, the lane inputs had taken about 5,000 hold buffers, 14% of the top's cell area. Hold on these pins is therefore judged by flat timing across the hierarchy. In the release run of 83848b5 it is met there by +129.9 ps at SS and +61.4 ps at FF on the worst pins (our flat session with the flat timing script on the run's layouts). In the release run of e06fe8a, ``make flat-timing`` meets hold in func on every end of the lane trees, the lane pins among them, by at least +42.1 ps at SS and +11.1 ps at FF, but in shift ``lane7_valid`` and ``lane7_data[55]`` miss by 2.4 and 2.3 ps at FF. ``make lane-pins`` was not run on that layout.
 
-.. FIGURE-CHECK
 
 Along the read path the macro's 218 ps clock to output, 240 ps with the derate, leaves about 700 ps to the SRAM read register (+697.2 ps of setup slack at SS in the release run of 83848b5, an estimate on the typical-only view). The crossbar cycle carries an 8:1 select and a wire of up to about 470 um across the band. In the top's sign-off at commit 5077a94, 12 of its paths, from a bank's read register to a decoder port register at the far end of the die, missed setup at SS by up to 31.3 ps. In the release run of 83848b5 the crossbar's 1,024 ends meet setup at SS by +29.6 ps on the sign-off's data and by +16.4 ps flat (own sessions), against +146.4 and +136.7 ps in the release run of 8b6ef95. In the flow's own figures, the worst setup slack at SS was +58.2 ps after detailed routing, and the repair on extracted wires, which ran in this run and not in that of 8b6ef95, left +10.2 ps. The ECO stage then resized 64 cells on the 25 ends under its 20 ps aim, 14 crossbar read registers among them, and the flow finished at +16.4 ps on the crossbar.
 
 In the release run of e06fe8a the top's sign-off meets setup at SS by +71.5 ps, on the row counter of the status registers (``u_status.row_count``), and the crossbar by +101.4 ps (``column[6].u_bank.read_word[16]`` to ``decoder[0].u_port.low_data[16]``). The partition's sign-off meets it by +41.4 ps, in the correlator's adder tree, and flat timing at SS by +36.0 ps in the top's core tree and +21.8 ps in the lane trees, also in the adder trees. The crossbar's ends were not timed apart in flat timing.
 
-.. FIGURE-CHECK
 
 Verification
 ============

@@ -2,32 +2,32 @@ name,figure,value
 lane_partition,bench_codewords_per_cycle,3.3153
 lane_partition,bench_cycles,3968
 lane_partition,bench_peak_codewords_per_cycle,3.9922
-lane_partition,cell_area_um2,3391.18
+lane_partition,cell_area_um2,3301.86
 lane_partition,core_area_um2,5441.02
 lane_partition,die_area_um2,5785.34
-lane_partition,excepted_endpoints,708
-lane_partition,exceptions,25
-lane_partition,hold_slack_ns,0.01173
+lane_partition,excepted_endpoints,858
+lane_partition,exceptions,26
+lane_partition,hold_slack_ns,0.010109
 lane_partition,max_delays_ns,1.5
 lane_partition,period_ns,1
-lane_partition,power_mw,11.0413
-lane_partition,setup_slack_ns,0.056296
+lane_partition,power_mw,3.9662
+lane_partition,setup_slack_ns,0.041419
 lane_partition,synth_cells,17509
-lane_partition,timed_endpoints,13212
-lane_partition,wire_length_um,145378
+lane_partition,timed_endpoints,13282
+lane_partition,wire_length_um,150474
 pingo_dil,bench_codewords_per_cycle,3.3153
 pingo_dil,bench_cycles,3968
 pingo_dil,bench_peak_codewords_per_cycle,3.9922
-pingo_dil,cell_area_um2,3820.6
+pingo_dil,cell_area_um2,3446.26
 pingo_dil,core_area_um2,33183.8
 pingo_dil,die_area_um2,91303.9
 pingo_dil,excepted_endpoints,1796
 pingo_dil,exceptions,16
-pingo_dil,hold_slack_ns,-0.144904
+pingo_dil,hold_slack_ns,-0.145419
 pingo_dil,max_delays_ns,1
 pingo_dil,period_ns,1
-pingo_dil,power_mw,242.01
-pingo_dil,setup_slack_ns,0.029563
-pingo_dil,synth_cells,13134
-pingo_dil,timed_endpoints,23622
-pingo_dil,wire_length_um,1.10948e+06
+pingo_dil,power_mw,166.075
+pingo_dil,setup_slack_ns,0.071472
+pingo_dil,synth_cells,13094
+pingo_dil,timed_endpoints,23686
+pingo_dil,wire_length_um,1.07782e+06

@@ -55,7 +55,7 @@ levels, so the sign-off measures them.
 | partition power at TT on the workload | 11.04 mW | <= 10.71 mW | **3.97 mW**, met |
 | top standard-cell area | 3,820.6 um2 | <= 3,440 um2 | **3,446.3 um2**, missed by 6.3 um2 |
 | partition standard-cell area | 3,391.2 um2 | <= 3,290 um2 | **3,301.9 um2**, missed by 11.9 um2 |
-| top repair buffers | 10,535 | <= 5,268, or each class shown necessary | **7,606**, missed |
+| top repair buffers | 10,535 | <= 5,268, or each class shown necessary | **7,623**, missed |
 | partition verdict | SIGNOFF PASS | kept | SIGNOFF OPEN on the area goal alone |
 | top verdict | SIGNOFF OPEN on the lane-pin row | kept | SIGNOFF OPEN on the lane-pin row and the area goal |
 | setup slack at SS in the sign-off | +56.3 ps, +29.6 ps | >= +10 ps | +41.4 ps, +71.5 ps |
@@ -67,15 +67,64 @@ levels, so the sign-off measures them.
 The three area and buffer misses are each listed with their best figure and
 the three attempts at their causes: the two area goals in `signoff/pending`,
 the buffers and flat timing below and in the
-[integration record](runs/2026-12-22-integration-1.1.rst). The 7,606 repair
-buffers are 7,349 `rebuffer`, 253 `load_slew` and 4 `clone` cells; about
-6,300 of them repeat the 1,024 bank read nets, each of which crosses some
+[integration record](runs/2026-12-22-integration-1.1.rst). Of the 7,623 repair
+buffers, about 6,300 repeat the 1,024 bank read nets, each of which crosses some
 430 um of the die to eight crossbar loads. Six placement trials, none routed,
 kept between 6,819 and 7,825 of them, and with buffering off in global
 placement the slew repair alone added 6,199 on 1,355 nets
 ([top area record](runs/2026-12-22-top-area.rst)).
 
-BEFORE_AFTER_TABLE
+### Before and after
+
+Release 1.0.1's figures come from `make breakdown` on the release run of
+a5ced25, release 1.1's from `make breakdown` on the release run of e06fe8a,
+each on that run's sign-off outputs. Power is at TT on the workload.
+
+| power (mW) | release 1.0.1 | release 1.1 |
+|---|---|---|
+| top, the sign-off's `power_mw` | 242.0 | 166.1 |
+| register files at their Liberty (16) | 88.7 | 70.7 |
+| register files, 2.5 mW added to each | 40.0 | 40.0 |
+| partitions, 8 at their own sign-off's figure | 88.3 | 31.7 |
+| top's own cells | 25.0 | 23.7 |
+| of them repair buffers | 11.4 | 9.9 |
+| partition, the sign-off's `power_mw` | 11.04 | 3.97 |
+| partition's correlator | 6.94 | 0.28 |
+| partition's registers, logic, clock trees | 3.52, 4.87, 1.09 | 1.94, 0.57, 0.89 |
+| partition's repair and hold buffers | 1.10, 0.32 | 0.09, 0.28 |
+
+| standard-cell area (um2) | partition 1.0.1 | partition 1.1 | top 1.0.1 | top 1.1 |
+|---|---|---|---|---|
+| registers | 1,178.8 | 1,178.1 | 1,439.2 | 1,445.3 |
+| logic | 1,804.4 | 1,799.0 | 908.8 | 899.5 |
+| clock network | 40.2 | 60.4 | 76.9 | 77.9 |
+| repair buffers | 127.1 | 121.2 | 1,050.0 | 664.8 |
+| port buffers | 28.7 | 25.6 | 207.4 | 208.2 |
+| hold buffers | 211.7 | 117.3 | 92.9 | 149.3 |
+| tie cells | 0.3 | 0.3 | 45.3 | 1.2 |
+| total | 3,391.2 | 3,301.9 | 3,820.6 | 3,446.3 |
+
+| cells | partition 1.0.1 | partition 1.1 | top 1.0.1 | top 1.1 |
+|---|---|---|---|---|
+| repair buffers | 1,434 | 1,484 | 10,535 | 7,623 |
+| hold buffers | 2,633 | 1,508 | 1,124 | 1,739 |
+| port buffers | 337 | 337 | 2,371 | 2,380 |
+| tie cells | 8 | 8 | 1,036 | 28 |
+| clock network | 178 | 179 | 380 | 419 |
+| all standard cells | 22,029 | 20,939 | 28,417 | 25,052 |
+
+| slack (ps) | partition 1.0.1 | partition 1.1 | top 1.0.1 | top 1.1 |
+|---|---|---|---|---|
+| setup, func, SS | +56.3 | +41.4 | +29.6 | +71.5 |
+| hold, FF, sign-off | +11.7 | +10.1 | lane pins -100.0 | lane pins -102.8 |
+| hold, SS, sign-off | +34.0 | +29.0 | lane pins -144.9 | lane pins -145.4 |
+| hold, flat timing, worst of both modes | +11.2 | +10.8 | +8.1 | -31.7 |
+
+The top's repair buffers now come from placement alone (4,566 in timing-driven
+global placement, 3,050 in the repairs after the port buffers, 7 later). The
+partition's clock network grew by the correlator's 33 clock gates. The top's
+hold buffers grew at the clock tree stage, with the new trees and the longer
+scan clock delay chains; the [hold note](doc/hold.rst) gives them by group.
 
 ## Targets and results
 
@@ -85,26 +134,26 @@ BEFORE_AFTER_TABLE
 | setup slack, func, SS | >= 0 | +41.4 ps | +71.5 ps | sign-off |
 | hold slack, func and shift, SS/TT/FF | >= 0 | +10.1 ps (FF) | lane pins -145.4 ps (SS), -102.8 ps (FF) in func, -115.0 ps (SS) in shift; every other end met | sign-off |
 | flat timing across the hierarchy, both modes, SS/TT/FF | >= 0 | met: setup +21.8 ps (SS), hold +10.8 ps (FF) | missed: hold -31.7 ps (shift, SS), -17.5 ps (FF, both modes) | `make flat-timing` |
-| static IR drop, VDD / VSS | 1.0% (partition), 2.0% (top) | 0.886% / 0.521% | TOP_IR | sign-off |
-| DRC, LVS, routing | clean | pass | TOP_DRC | sign-off |
+| static IR drop, VDD / VSS | 1.0% (partition), 2.0% (top) | 0.886% / 0.521% | 1.28% / 1.36% | sign-off |
+| DRC, LVS, routing | clean | pass | pass | sign-off |
 | slew, capacitance, port buffers | within limits | pass | pass | sign-off |
 | hold cells of standard-cell area | < 10% | 3.55% | 4.33% | `make layout-targets` |
 | SLVT share of cells | <= 35% | 0% | 0% | `make layout-targets` |
 | partition utilization | 58% | 57.9% placed, 60.7% finished | | `make layout-targets` |
 | outline aspect, channels | 2:1, about 3:1, <= 12 um | 2.016 | 2.983, channels 11.52 um | `make layout-targets` |
 | die area | <= 5,900 um2, <= 93,000 um2 | 5,785 um2 | 91,304 um2 | sign-off goals |
-| core insertion, skew through the hierarchy | < 600 ps, < 100 ps | CORE_PART | CORE_TOP | `make clock-hierarchy` |
-| lane insertion, skew | < 350 ps, < 80 ps | LANE_PART | LANE_TOP | `make clock-hierarchy` |
-| scan chains, every chain flushed | <= 250 (partition), <= 300 (top) flops | SCAN_PART | SCAN_TOP | `make scan-shift` |
+| core insertion, skew through the hierarchy | < 600 ps, < 100 ps | 125.1 ps, 5.1 ps (SS) | 466.4 ps, 62.7 ps (SS) | `make clock-hierarchy` |
+| lane insertion, skew | < 350 ps, < 80 ps | 260.8 ps, 15.2 ps (SS) | 348.0 ps, 15.2 ps (SS) | `make clock-hierarchy` |
+| scan chains, every chain flushed | <= 250 (partition), <= 300 (top) flops | 16 chains, longest 200 | 136 chains, longest 238 | `make scan-shift` |
 | codewords per cycle, line rate | >= 3.30 | 3.3153 | 3.3153 | bench |
 | codewords per cycle, full rate | >= 3.96 | 3.9922 | 3.9922 | bench |
-| lines and branches covered | >= 90% | 99.1% and 98.7% | TOP_COV | sign-off |
-| mutants caught, all and control | >= 85%, >= 70% | 100% and 95% | TOP_MUT | sign-off |
+| lines and branches covered | >= 90% | 99.1% and 98.7% | 99.6% and 99.4% (whole RTL) | sign-off |
+| mutants caught, all and control | >= 85%, >= 70% | 100% and 95% | 100% and 100% | sign-off |
 | power at TT | | 3.97 mW | 166.1 mW | sign-off |
-| floorplan and scan targets of the finished top | every rule met | | TOP_FPS | `make pingo_dil-targets` |
+| floorplan and scan targets of the finished top | every rule met | | pass, 21 rules | `make pingo_dil-targets` |
 | shift exceptions, each end pin ignored by its cell in shift | every pin | 150 of 150 | | `make shift-exceptions` |
-| reserved M7 tracks touched in the top's abstract | none | | TOP_RES | `make reserved-tracks` |
-| hand-off constraints read back, worst setup and hold | the committed ones' to 0.1 ps | HSDC_PART | HSDC_TOP | `make handoff-sdc` |
+| reserved M7 tracks touched in the top's abstract | none | | 0 of 2,718 | `make reserved-tracks` |
+| hand-off constraints read back, worst setup and hold | the committed ones' to 0.1 ps | equal, 6 of 6 | equal, 6 of 6 | `make handoff-sdc` |
 
 Insertion is the latest arrival at a register's clock pin, and skew the
 spread of the middle of early and late arrival over the clock's registers,
