@@ -365,3 +365,25 @@ the cause and fix of each run that decided something.
      - \-
      - \-
      - 3,451
+
+   * - release 1.1, release run of e06fe8a
+     - e06fe8a
+     - lane_partition
+     - GDS and views, whole sign-off, hand-off
+     - +41.4 (lane_clk)
+     - 0
+     - +10.1
+     - \-
+     - 0
+     - 3,302
+
+   * - release 1.1, release run of e06fe8a
+     - e06fe8a
+     - pingo_dil
+     - GDS, whole sign-off, hand-off; flat timing fails
+     - +71.5 (core_clk)
+     - 0
+     - -102.8 (lane pins); flat -31.7 (shift, SS)
+     - \-
+     - 0 router markers, DRC pass
+     - 3,446
