@@ -186,7 +186,8 @@ its area goal alone, and the top's on the lane-pin row and its area goal.
   mean. Flat timing, which counts from those registers, meets hold at every
   lane pin in func (+138.6 ps at SS, +64.7 ps at FF) and in shift at SS and
   TT, but misses at two pins at FF in shift (above), which is a miss of the
-  layout. The evidence for the rest is in
+  layout. These lane-pin figures come from `make lane-pins` on the
+  integration build, whose finished DEFs equal the release run's. The evidence for the rest is in
   [the lane-pin record](runs/2026-12-21-lane-pin-hold.rst).
 - **Area goals** are missed by 6.3 um2 at the top and 11.9 um2 in the
   partition, each after three attempts listed in `signoff/pending`.
