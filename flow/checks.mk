@@ -150,7 +150,6 @@ $(HANDOFF_DIR)/pingo_dil/pingo_dil_%.spef: $(FLAT_DIR)/pingo_dil/pingo_dil.spef 
 	cp $< $@
 
 # Views of the top, written from the finished database.
-upper_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 top_view = LEVEL=pingo_dil VIEW=$(1) CORNER=$(2) STAGE_IN=$(FLAT_BUILD)/pingo_dil/finished.odb \
   SDC=constraints/pingo_dil.func.sdc LIBERTY="$(call liberty,$(2))" VIEW_DIR=$(FLAT_VIEWS) \
   VIEW_SPEF=$(FLAT_DIR)/pingo_dil/pingo_dil.spef VIEW_OUT=$(HANDOFF_DIR)/pingo_dil

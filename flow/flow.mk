@@ -130,12 +130,22 @@ pingo_dil-grt: pingo_dil-routed
 
 # PARTITION VIEWS
 # One session a corner, so that no view takes another corner's delays.
-$(BUILD_ROOT)/lane_partition/stamps/view_%: $(VIEW_SOURCE) flow/lane_partition/views.tcl $(COMMON_TCL) constraints/lane_partition.func.sdc FORCE
-	$(stamp)
+upper_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+
+# Each stamp is named as a target. A stamp that only a pattern rule makes is
+# an intermediate file, which make judges by its prerequisites, FORCE among
+# them, so the views behind it would be redone on every call.
+define view_stamp_rules
+$(BUILD_ROOT)/lane_partition/stamps/view_$(1): $(VIEW_SOURCE) flow/lane_partition/views.tcl $(COMMON_TCL) \
+  constraints/lane_partition.func.sdc FORCE
+	$$(stamp)
+endef
+
+$(foreach view,ss tt ff lef,$(eval $(call view_stamp_rules,$(view))))
 
 $(VIEW_DIR)/lane_partition_%.lib $(VIEW_DIR)/lane_partition_%.spef: $(BUILD_ROOT)/lane_partition/stamps/view_%
 	@mkdir -p $(VIEW_DIR) $(BUILD_ROOT)/lane_partition/logs
-	$(call session,lane_partition,views,$(VIEW_SOURCE),$(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$*)))) VIEW=$* \
+	$(call session,lane_partition,views,$(VIEW_SOURCE),$(call upper_corner,$*)) VIEW=$* \
 	  $(PNR) flow/lane_partition/views.tcl 2>&1 | tee $(BUILD_ROOT)/lane_partition/logs/view_$*.log
 
 $(VIEW_DIR)/lane_partition.lef $(VIEW_DIR)/lane_partition.v &: $(BUILD_ROOT)/lane_partition/stamps/view_lef
