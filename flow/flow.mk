@@ -129,15 +129,17 @@ pingo_dil-place: pingo_dil-placed
 pingo_dil-grt: pingo_dil-routed
 
 # PARTITION VIEWS
-# One session a corner, so that no view takes another corner's delays.
+# One session a corner, so that no view takes another corner's delays. The
+# LEF and netlist are written with the slow corner's libraries.
 upper_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+view_corner = $(if $(filter lef,$(1)),SS,$(call upper_corner,$(1)))
 
 # Each stamp is named as a target. A stamp that only a pattern rule makes is
 # an intermediate file, which make judges by its prerequisites, FORCE among
 # them, so the views behind it would be redone on every call.
 define view_stamp_rules
 $(BUILD_ROOT)/lane_partition/stamps/view_$(1): $(VIEW_SOURCE) flow/lane_partition/views.tcl $(COMMON_TCL) \
-  constraints/lane_partition.func.sdc FORCE
+  constraints/lane_partition.func.sdc $(call liberty,$(call view_corner,$(1))) FORCE
 	$$(stamp)
 endef
 
