@@ -190,10 +190,14 @@ $(HANDOFF_DIR)/pingo_dil/pingo_dil.lef: $(HANDOFF_DIR)/stamps/pingo_dil_lef
 # width plus the least spacing.
 RESERVED_TRACKS = python3 scripts/check_reserved_tracks.py --layer M7 --period 3 --first 2
 
-reserved-tracks: $(HANDOFF_DIR)/pingo_dil/pingo_dil.lef
+$(HANDOFF_DIR)/logs/reserved_tracks.passed: $(HANDOFF_DIR)/pingo_dil/pingo_dil.lef $(FLAT_BUILD)/pingo_dil/final.def \
+  scripts/check_reserved_tracks.py
 	@mkdir -p $(HANDOFF_DIR)/logs
 	$(RESERVED_TRACKS) --lef $< --macro pingo_dil --tech-lef $(TECH_LEF) --def $(FLAT_BUILD)/pingo_dil/final.def \
 	  | tee $(HANDOFF_DIR)/logs/reserved_tracks.log
+	touch $@
+
+reserved-tracks: $(HANDOFF_DIR)/logs/reserved_tracks.passed
 
 RESERVED_CASES = tests/cases/reserved_tracks
 RESERVED_CASE = $(RESERVED_TRACKS) --macro block --tech-lef $(RESERVED_CASES)/tech.lef --def $(RESERVED_CASES)/block.def
