@@ -7,6 +7,10 @@ out=build/release
 mkdir -p "$out"
 source scripts/steps.sh
 
+# Every check reads this run's layouts, sign-off outputs and flat timing,
+# whatever the environment names for another build.
+export FLAT_BUILD=build FLAT_DIR=build/flat HOLD_BUILD=build HOLD_SIGNOFF=build/signoff
+
 # A level passes only on SIGNOFF PASS. OPEN, with every miss on the pending
 # list, is still a miss here.
 signoff_level() {
@@ -32,6 +36,8 @@ step floorplan_scan make pingo_dil-targets
 step shift_exceptions make shift-exceptions shift-exceptions-selftest
 step flat_timing make flat-timing THREADS="$THREADS"
 step clock_hierarchy make clock-hierarchy THREADS="$THREADS"
+step hold_groups make hold-groups
+step lane_pins make lane-pins THREADS="$THREADS"
 step four_state make four-state THREADS="$THREADS"
 
 # HAND-OFF

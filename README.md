@@ -267,8 +267,10 @@ It builds both levels from the checkout to GDS, checks the supply feed
 points against the layout, runs the sign-off command on the partition and
 then on the top with `--record`, then the scan shift simulation, the layout
 targets, the floorplan and scan check of the finished top, flat timing, the
-clock trees through the hierarchy and the four-state check, and writes and
-checks the hand-off views. A level counts as passed only on SIGNOFF PASS.
+clock trees through the hierarchy, the hold groups on the run's own sign-off
+outputs, the lane pins on its own flat timing and the four-state check, and
+writes and checks the hand-off views. A level counts as passed only on
+SIGNOFF PASS.
 It took 2 h 8 min on 8 threads, most of it the top's sign-off.
 
 Other targets:
