@@ -145,6 +145,10 @@ module pingo_dil (
   );
 
   // LANE PARTITIONS
+  // A partition's scan_clk pin takes the muxed core clock, as its core_clk
+  // pin does: in shift that is scan_clk, and both pins then share one path
+  // up to the partition. In func the partition's lane clock mux selects
+  // lane_clk, so the pin clocks nothing there.
   // Partition I takes chip chains 16I to 16I+15. Its scan outputs and the top's
   // last eight scan inputs are joined when the chains are stitched.
   // verilator lint_off PINCONNECTEMPTY
@@ -165,7 +169,7 @@ module pingo_dil (
     .sts_offset        (sts_offset[0]),
     .sts_clock_present (sts_clock_present[0]),
     .sts_enabled       (sts_enabled[0]),
-    .scan_clk          (scan_clk),
+    .scan_clk          (core_clock),
     .scan_mode         (scan_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[15:0]),
@@ -189,7 +193,7 @@ module pingo_dil (
     .sts_offset        (sts_offset[1]),
     .sts_clock_present (sts_clock_present[1]),
     .sts_enabled       (sts_enabled[1]),
-    .scan_clk          (scan_clk),
+    .scan_clk          (core_clock),
     .scan_mode         (scan_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[31:16]),
@@ -213,7 +217,7 @@ module pingo_dil (
     .sts_offset        (sts_offset[2]),
     .sts_clock_present (sts_clock_present[2]),
     .sts_enabled       (sts_enabled[2]),
-    .scan_clk          (scan_clk),
+    .scan_clk          (core_clock),
     .scan_mode         (scan_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[47:32]),
@@ -237,7 +241,7 @@ module pingo_dil (
     .sts_offset        (sts_offset[3]),
     .sts_clock_present (sts_clock_present[3]),
     .sts_enabled       (sts_enabled[3]),
-    .scan_clk          (scan_clk),
+    .scan_clk          (core_clock),
     .scan_mode         (scan_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[63:48]),
@@ -261,7 +265,7 @@ module pingo_dil (
     .sts_offset        (sts_offset[4]),
     .sts_clock_present (sts_clock_present[4]),
     .sts_enabled       (sts_enabled[4]),
-    .scan_clk          (scan_clk),
+    .scan_clk          (core_clock),
     .scan_mode         (scan_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[79:64]),
@@ -285,7 +289,7 @@ module pingo_dil (
     .sts_offset        (sts_offset[5]),
     .sts_clock_present (sts_clock_present[5]),
     .sts_enabled       (sts_enabled[5]),
-    .scan_clk          (scan_clk),
+    .scan_clk          (core_clock),
     .scan_mode         (scan_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[95:80]),
@@ -309,7 +313,7 @@ module pingo_dil (
     .sts_offset        (sts_offset[6]),
     .sts_clock_present (sts_clock_present[6]),
     .sts_enabled       (sts_enabled[6]),
-    .scan_clk          (scan_clk),
+    .scan_clk          (core_clock),
     .scan_mode         (scan_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[111:96]),
@@ -333,7 +337,7 @@ module pingo_dil (
     .sts_offset        (sts_offset[7]),
     .sts_clock_present (sts_clock_present[7]),
     .sts_enabled       (sts_enabled[7]),
-    .scan_clk          (scan_clk),
+    .scan_clk          (core_clock),
     .scan_mode         (scan_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[127:112]),
