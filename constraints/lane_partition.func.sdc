@@ -86,10 +86,21 @@ set_max_delay -ignore_clock_latency 500 -from [get_ports {core_rst_n lane_rst_n}
 set_false_path -hold -from [get_ports {core_rst_n lane_rst_n}]
 
 # SCAN PORTS
-# scan_in reaches only the SI pins that scan_en = 0 deselects, and scan_out
-# changes only in shift. Both are bounded like asynchronous pins.
-set_max_delay -ignore_clock_latency 500 -from [get_ports scan_in*]
-set_false_path -hold -from [get_ports scan_in*]
+# scan_in reaches only the SI pins that scan_en = 0 deselects and the D pins
+# of the lockup latches, whose outputs reach SI pins alone; scan_out changes
+# only in shift. In this mode both are bounded like asynchronous pins.
+#
+# The timing views keep the setup and hold checks at scan_in against the
+# clock pins whose registers and latches take it, so that the top's
+# repairs and sign-off time each hop of a chain into the partition in both
+# modes. Without them the hops were timed only flat. The views also carry
+# setup arcs against lane_clk and scan_clk, for the paths through an open
+# head latch on to the lane tree; the top's constraints say why they do
+# not apply there.
+if {!$::timing_view} {
+    set_max_delay -ignore_clock_latency 500 -from [get_ports scan_in*]
+    set_false_path -hold -from [get_ports scan_in*]
+}
 set_max_delay -ignore_clock_latency 500 -to [get_ports scan_out*]
 
 # The lockup latches at the head of the lane tree's chains sit on the core

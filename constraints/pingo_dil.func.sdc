@@ -35,6 +35,19 @@ set_case_analysis 0 [get_ports scan_en]
 # The tester's clock is idle in functional mode.
 set_case_analysis 0 [get_ports scan_clk]
 
+# Each partition's scan_clk pin hangs on the core tree with its core_clk
+# pin, so that in shift both take scan_clk over one path. In this mode the
+# pin carries core_clk, but with scan_mode at 0 the partition's lane clock
+# mux passes lane_clk, and no register of the partition is clocked through
+# the pin. The pin is disabled here, as a pin of the partition's timing
+# views, which are written with the mux live, and as a pin of the flat
+# netlist, where the mux's cell passes the clock from one of its two
+# scan_clk inputs whatever scan_mode is. Left in, core_clk would time every
+# lane register as well as lane_clkN. This comes before any budget that
+# counts from a mean clock arrival, so that the mean takes only the
+# registers that the clock reaches in this mode.
+set_disable_timing [get_pins u_lane*/scan_clk]
+
 # PORT DRIVE AND LOAD
 if {!$::timing_view} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -91,11 +104,14 @@ set_max_delay -ignore_clock_latency 1000 -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
 set_max_delay -ignore_clock_latency 1000 -to [get_ports scan_out*]
 
-# A partition's scan inputs are deselected in functional mode too, so the
-# hop of a chain into a partition is bounded here and timed in shift. Hold
-# does not apply: make equivalence proves the placed partition equal to its
-# RTL with its scan inputs left free and scan_en at 0, so these pins change
-# no register or output of it in this mode.
-set partition_scan_inputs [get_pins u_lane*/scan_in*]
-set_max_delay -ignore_clock_latency 1000 -to $partition_scan_inputs
-set_false_path -hold -to $partition_scan_inputs
+# A chain's hop into a partition ends at the D pin of a lockup latch on the
+# partition's core tree, or at an SI pin that scan_en = 0 deselects. The
+# partition's timing views carry setup and hold checks at its scan inputs
+# against its core_clk pin, so each hop is timed here as in shift: a
+# latch's D pin is live in this mode too. The views also carry setup arcs
+# at these pins against the lane_clk pin, for the path through an open
+# head latch on to the first flop of the lane tree. That path goes on
+# inside the partition, whose own constraints bound it from the latch as a
+# crossing; from here it would be timed between core_clk and the
+# asynchronous lane_clkN, so it is false at the pin.
+set_false_path -through [get_pins u_lane*/scan_in*] -to [get_clocks lane_clk*]
