@@ -670,11 +670,11 @@ def check_partition_floorplan(design, sites, macros, results):
         if pin["x"] is None:
             wrong.append(f"{name} unplaced")
             continue
-        wanted = "south" if re.match(r"^lane_", name) else "north"
+        wanted = "south" if re.match(r"^lane_", name) and name != "lane_clk" else "north"
         side = side_of(pin["x"], pin["y"], die)
         if side != wanted:
             wrong.append(f"{name} on {side}")
-    results.judge(not wrong, "pin sides: lane pins south, all others north" + (f" ({len(wrong)} wrong: {', '.join(wrong[:4])})" if wrong else ""))
+    results.judge(not wrong, "pin sides: lane pins south but the lane clock, all others north" + (f" ({len(wrong)} wrong: {', '.join(wrong[:4])})" if wrong else ""))
 
 
 def top_pin_rule(name, columns, die):

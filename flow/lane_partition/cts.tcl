@@ -6,8 +6,9 @@ set block [ord::get_db_block]
 # LANE CLOCK MUX
 # The lane tree starts at the mux output. The mux stands at the centre of
 # the registers and gates that it clocks, where the tree's root belongs:
-# lane_clk then runs half the partition's height from the south edge, and
-# scan_clk as far from the north edge. Against a mux at the lane_clk pin
+# lane_clk and scan_clk, whose pins both stand in the middle of the north
+# edge, then each run half the partition's height. Against a mux at the
+# lane_clk pin, when that pin stood on the south edge,
 # this took 50 ps off the gap between the two trees in shift, which the
 # scan paths between them cover in hold, at no cost to the lane tree.
 # The mux takes the LVT cell of its kind, as the tree's buffers do.
@@ -34,9 +35,10 @@ $mux swapMaster [[ord::get_db] findMaster [string map {_75t_R _75t_L} [[$mux get
 set dbu [$block getDbUnitsPerMicron]
 set pin_box [[lindex [$lane_pin getBPins] 0] getBBox]
 set port_net [[$lane_pin getNet] getName]
+set core_box [$block getCoreArea]
+set pin_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core_box yMin]), [$core_box yMax])}]
 set port_buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $port_net \
-  -location [list [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}] \
-    [expr {double([[$block getCoreArea] yMin]) / $dbu}]] \
+  -location [list [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}] [expr {double($pin_y) / $dbu}]] \
   -buffer_name lane_clk_port -net_name lane_clk_port]
 set port_buffer [$block findInst [get_full_name $port_buffer]]
 detailed_placement

@@ -30,9 +30,11 @@ proc place_at {inst x y} {
 # Like every other port that switches, each clock port gets a buffer at its
 # pin, just inside the core. It is the only cell between the pin and the
 # clock mux or the partition, and the tree builder and the repairs leave
-# both cells and both nets as they are. A lane clock's buffer is put under
-# its partition's pin and goes to the nearest free row; the partition's own
-# tree starts at its mux.
+# both cells and both nets as they are. A lane clock's port stands on the
+# south edge under its partition's lane_clk pin, which is on the partition's
+# north edge; the top has no rows under the partitions, so the buffer goes
+# to the first row above the partition, beside that pin. The partition's
+# own tree starts at its mux.
 proc port_buffer {name} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -104,10 +106,12 @@ set core_clock_net [[[dict get $clock_muxes core_clk] findITerm Y] getNet]
 
 # The pin or port that drives a net, through buffers and inverters, with
 # a leading ! where the inverters on the way are odd in number. Repair
-# builds the scan_en tree of inverter pairs as well as buffers.
+# builds the scan_en tree of inverter pairs as well as buffers, and in the
+# layout of the shared partition clock leaf one gate's test enable came
+# through 16 of them, so the search goes up to 32 cells.
 proc source_of {net} {
   set inverted 0
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     set driver [$net getFirstOutput]
     set prefix [expr {$inverted ? "!" : ""}]
     if {$driver eq "NULL"} {
@@ -160,6 +164,31 @@ foreach gate [concat {*}[dict values $memory_gates]] {
   [$gate findITerm CLK] disconnect
 }
 puts "cts: [llength [concat {*}[dict values $memory_gates]]] register file clock gates taken off the tree"
+
+# PARTITION SCAN CLOCK PINS
+# A partition's scan_clk and core_clk pins both take the muxed core clock,
+# which carries scan_clk in shift, and the partition signs off in shift with
+# scan_clk at both pins at one time. Both pins stand in the middle third of
+# the partition's north edge, so one leaf drives the two. The scan_clk pins
+# are taken off the core clock here, so that the builder neither balances
+# them as sinks of their own (the views put up to 130 ps more tree behind
+# them than behind core_clk) nor builds a branch for them, and each is
+# joined to its core_clk pin's leaf once the tree is built. The two pins
+# then share every cell and wire but their last few microns, at every
+# corner and after routing.
+set partition_scan_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "lane_partition"} {
+    continue
+  }
+  set pin [$inst findITerm scan_clk]
+  if {[$pin getNet] ne $core_clock_net} {
+    error "cts: [$inst getName]/scan_clk is not on the core clock"
+  }
+  $pin disconnect
+  lappend partition_scan_pins [$inst getName] $pin
+}
+puts "cts: [expr {[llength $partition_scan_pins] / 2}] partition scan_clk pins taken off the tree"
 detailed_placement
 
 # CLOCK TREES
@@ -176,8 +205,23 @@ foreach cell [get_lib_cells BUFx*_ASAP7_75t_L] {
   }
 }
 clock_tree_synthesis -max_skew 50 -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -sink_clustering_size 32
-set_dont_touch $fixed
 set ::clock_tree_built 1
+
+# PARTITION CLOCK PINS
+# Each partition's scan_clk pin, taken off the core clock before the tree
+# was built, is joined to the leaf that drives its core_clk pin.
+foreach {name pin} $partition_scan_pins {
+  set inst [$block findInst $name]
+  set leaf [[$inst findITerm core_clk] getNet]
+  $pin connect $leaf
+  if {[$pin getNet] ne [[$inst findITerm core_clk] getNet]} {
+    error "cts: $name/scan_clk is not on the net of $name/core_clk"
+  }
+  lappend fixed [$leaf getName]
+  puts [format "cts: %s core_clk and scan_clk pins on leaf %s of %s, %d sinks on the leaf" $name \
+    [$leaf getName] [[[$leaf getFirstOutput] getInst] getName] [llength [load_pins $leaf]]]
+}
+set_dont_touch $fixed
 
 # The register that drives a net, through buffers and inverters.
 proc register_behind {net} {
@@ -316,41 +360,75 @@ puts [format "cts: %d delay buffers at the fabric root, %d fabric-facing core re
   $fabric_delays [llength $facing] [fabric_gap func_slow $facing] [fabric_gap func_fast $facing]]
 detailed_placement
 
-# SCAN CLOCK AT THE PARTITIONS
-# In shift, a partition's constraints take scan_clk at its scan_clk and
-# core_clk pins at the same time. Its core_clk pin hangs on our core tree
-# behind the core mux, while its scan_clk pin is a leaf of the short
-# scan_clk tree. Each partition's scan_clk pin gets a chain of buffers
-# beside it while the pin leads its core_clk pin by more than 40 ps at the
-# fast corner, where hold binds. Routing then adds 2 to 15 ps on the scan
-# side, which leaves a lead of 15 to 25 ps: the paths from the core tree
-# into the partition's lane trees, a lane reset's removal among them, need
-# that lead, and those back to the core tree have the margin to give it.
-proc scan_gap {partition} {
-  set_mode shift
-  set core [tcl::mathop::+ {*}[clock_arrival shift_fast [get_clocks scan_clk] [get_pins $partition/core_clk]]]
-  set scan [tcl::mathop::+ {*}[clock_arrival shift_fast [get_clocks scan_clk] [get_pins $partition/scan_clk]]]
-  set_mode func
-  return [expr {($core - $scan) / 2}]
+# FABRIC CLOCK IN SHIFT
+# In shift scan_clk reaches both muxes straight from its port, and the core
+# tree behind its mux is far longer than the fabric tree. Buffers on the
+# scan side of the fabric mux hold the fabric registers back to the core
+# registers that face them, as the buffers on the functional side do in
+# func, with the gap split evenly between the two corners in the same way.
+# The core mux's scan input keeps its own way from the port.
+set_mode func
+set fabric_registers [all_registers -clock [get_clocks fab_clk] -edge_triggered -clock_pins]
+proc mean_middle {scene pins} {
+  set middles {}
+  foreach pin $pins {
+    set times [clock_arrival $scene [get_clocks scan_clk] $pin]
+    if {[llength $times]} {
+      lappend middles [expr {[tcl::mathop::+ {*}$times] / 2}]
+    }
+  }
+  if {![llength $middles]} {
+    error "cts: scan_clk reaches none of [llength $pins] pins in $scene"
+  }
+  return [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
 }
-
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "lane_partition"} {
-    continue
+proc shift_fabric_gap {scene facing fabric} {
+  set_mode shift
+  set gap [expr {[mean_middle $scene $facing] - [mean_middle $scene $fabric]}]
+  set_mode func
+  return $gap
+}
+set fabric_mux [dict get $clock_muxes fab_clk]
+# The mux's cell takes scan_clk at two inputs, which the tree builder may
+# feed from two leaves; both are joined to the first one's net, so that one
+# chain of buffers delays the two alike.
+set fabric_scan_pins {}
+set fabric_scan_net ""
+foreach iterm [$fabric_mux getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [source_of [$iterm getNet]] eq "scan_clk"} {
+    if {$fabric_scan_net eq ""} {
+      set fabric_scan_net [$iterm getNet]
+    } elseif {[$iterm getNet] ne $fabric_scan_net} {
+      set other [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $fabric_scan_net
+      # A leaf buffer left driving nothing goes, with its net.
+      if {![llength [load_pins $other]] && [$other getFirstOutput] ne "NULL"} {
+        set leaf_buffer [[$other getFirstOutput] getInst]
+        puts "cts: [$leaf_buffer getName] drives nothing once the fabric mux's scan inputs are joined, and goes"
+        odb::dbInst_destroy $leaf_buffer
+        odb::dbNet_destroy $other
+      }
+    }
+    lappend fabric_scan_pins [$fabric_mux getName]/[[$iterm getMTerm] getName]
   }
-  set partition [$inst getName]
-  set location [lmap value [lrange [[$inst findITerm scan_clk] getAvgXY] 1 2] {expr {double($value) / $dbu}}]
-  set delays 0
-  while {[scan_gap $partition] > 40.0 && $delays < 40} {
-    set delay [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $partition/scan_clk] \
-      -location $location -buffer_name scan_clock_delay -net_name scan_clock_delay]
-    set delay [$block findInst [get_full_name $delay]]
-    lappend fixed [$delay getName] [[[$delay findITerm Y] getNet] getName]
-    incr delays
-  }
-  puts [format "cts: %s scan_clk pin behind %d delay buffers, %.1f ps before its core_clk pin at the fast corner" $partition $delays [scan_gap $partition]]
+}
+if {![llength $fabric_scan_pins]} {
+  error "cts: the fabric mux [$fabric_mux getName] takes no input from the scan_clk port"
+}
+set shift_delays 0
+while {[shift_fabric_gap shift_slow $facing $fabric_registers] + [shift_fabric_gap shift_fast $facing $fabric_registers] > 0 \
+  && $shift_delays < 40} {
+  set delay [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $fabric_scan_pins \
+    -location [lmap value [lrange [$fabric_mux getLocation] 0 1] {expr {double($value) / $dbu}}] \
+    -buffer_name fabric_scan_delay -net_name fabric_scan_delay]
+  set delay [$block findInst [get_full_name $delay]]
+  lappend fixed [$delay getName] [[[$delay findITerm Y] getNet] getName]
+  incr shift_delays
 }
 set_dont_touch $fixed
+puts [format "cts: %d delay buffers at the fabric mux's scan input, gap in shift %.1f ps slow, %.1f ps fast" \
+  $shift_delays [shift_fabric_gap shift_slow $facing $fabric_registers] [shift_fabric_gap shift_fast $facing $fabric_registers]]
 detailed_placement
 
 # Port budgets count from the mean arrival at the registers, which the

@@ -48,7 +48,7 @@ PINS 36 ;
     - lane_clk + NET lane_clk + DIRECTION INPUT + USE CLOCK
       + PORT
         + LAYER M5 ( -12 -72 ) ( 12 72 )
-        + PLACED ( 108 0 ) N ;
+        + PLACED ( 108 4590 ) S ;
     - lane_valid + NET lane_valid + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -72 ) ( 12 72 )
