@@ -80,7 +80,10 @@ FLAT_NOTES = $(if $(filter pingo_dil,$(FLAT_LEVELS)),$(FLAT_DIR)/pingo_dil/pingo
 flat-timing: $(FLAT_RESULTS) $(FLAT_NOTES)
 	tclsh scripts/flat_summary.tcl $(FLAT_DIR)/summary.rpt $^
 
-clock-hierarchy: $(filter $(FLAT_DIR)/%/func_SS.result $(FLAT_DIR)/%/func_TT.result $(FLAT_DIR)/%/func_FF.result,$(FLAT_RESULTS))
+# The clock trees in func at each level, and the top's partition clock pins
+# in shift, where each copy takes scan_clk at both.
+clock-hierarchy: $(filter $(FLAT_DIR)/%/func_SS.result $(FLAT_DIR)/%/func_TT.result $(FLAT_DIR)/%/func_FF.result \
+  $(FLAT_DIR)/pingo_dil/shift_SS.result $(FLAT_DIR)/pingo_dil/shift_TT.result $(FLAT_DIR)/pingo_dil/shift_FF.result,$(FLAT_RESULTS))
 	tclsh scripts/flat_summary.tcl -clocks $(FLAT_DIR)/clock_hierarchy.rpt $^
 
 # SELFTEST

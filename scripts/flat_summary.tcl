@@ -8,6 +8,9 @@ set inputs [lrange $argv 1 end]
 set failures {}
 set slack_rows {}
 set clock_rows {}
+set pin_rows {}
+set pin_copies {}
+set shift_results {}
 
 proc number {value} {
   expr {[string is double -strict $value] ? [format %.1f $value] : $value}
@@ -34,6 +37,9 @@ foreach path $inputs {
 
   set level [file tail [file dirname $path]]
   lassign [split [file rootname [file tail $path]] _] mode corner
+  if {$mode eq "shift" && $level eq "pingo_dil"} {
+    lappend shift_results $corner
+  }
   if {![llength $lines]} {
     lappend failures "$path is empty"
   }
@@ -48,6 +54,11 @@ foreach path $inputs {
           lappend failures "$level $mode $corner $clock: $check WNS [number $wns] ps, $failing failing ends"
         }
       }
+    } elseif {$kind eq "pins" && $mode eq "shift"} {
+      lassign $line -> instance clock core_middle scan_middle difference
+      lappend pin_rows [format "%-15s %-6s %-10s %-10s %10s %10s %11s" $level $corner $instance $clock \
+        [number $core_middle] [number $scan_middle] [number $difference]]
+      dict set pin_copies $corner $instance 1
     } elseif {$kind eq "clock" && $mode eq "func"} {
       lassign $line -> clock type pins insertion skew insertion_limit skew_limit
       set verdict ""
@@ -68,6 +79,13 @@ foreach path $inputs {
   }
 }
 
+# Each copy at the top has its two clock pins' arrivals in each shift result.
+foreach corner $shift_results {
+  if {![dict exists $pin_copies $corner]} {
+    lappend failures "pingo_dil shift $corner: no partition clock pin arrivals"
+  }
+}
+
 # SUMMARY
 set text {}
 if {!$clocks_only} {
@@ -82,6 +100,13 @@ lappend text "and late over the clock's registers. The register files stand apar
 lappend text [format "%-15s %-6s %-12s %-10s %6s %10s %10s %16s %11s" level corner clock kind pins insertion skew \
   "insertion limit" "skew limit"]
 lappend text {*}$clock_rows ""
+if {[llength $pin_rows]} {
+  lappend text "PARTITION CLOCK PINS IN SHIFT (ps)"
+  lappend text "Arrival of scan_clk at each copy's core_clk and scan_clk pins, each the middle of early and late,"
+  lappend text "and the difference, scan_clk pin less core_clk pin."
+  lappend text [format "%-15s %-6s %-10s %-10s %10s %10s %11s" level corner instance clock core_clk scan_clk difference]
+  lappend text {*}$pin_rows ""
+}
 set name [expr {$clocks_only ? "CLOCK HIERARCHY" : "FLAT TIMING"}]
 if {[llength $failures]} {
   lappend text {*}[lmap failure $failures {string cat "FAIL " $failure}] "$name FAIL"

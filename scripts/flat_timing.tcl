@@ -354,6 +354,28 @@ foreach partition $partitions {
   }
 }
 
+# Where one clock reaches both a copy's core_clk and scan_clk pins, the
+# difference of their arrivals, each the middle of early and late, scan_clk
+# pin less core_clk pin. A copy whose two pins share no clock in shift
+# stops the session, since the copy signs off with scan_clk at both.
+foreach partition $partitions {
+  set instance [get_full_name $partition]
+  set core [flat::arrivals [get_pins $instance/core_clk]]
+  set scan [flat::arrivals [get_pins $instance/scan_clk]]
+  set common [lmap clock [dict keys $core] {expr {[dict exists $scan $clock] ? $clock : [continue]}}]
+  if {![llength $common]} {
+    if {$mode eq "shift"} {
+      error "flat timing: no clock reaches both clock pins of $instance"
+    }
+    continue
+  }
+  foreach clock $common {
+    set core_middle [expr {([lindex [dict get $core $clock] 0] + [lindex [dict get $core $clock] 1]) / 2}]
+    set scan_middle [expr {([lindex [dict get $scan $clock] 0] + [lindex [dict get $scan $clock] 1]) / 2}]
+    lappend results [list pins $instance $clock $core_middle $scan_middle [expr {$scan_middle - $core_middle}]]
+  }
+}
+
 # REPORT
 set file [open $report w]
 puts $file "$level, $mode mode, $corner corner, flat"
