@@ -146,9 +146,22 @@ module pingo_dil (
 
   // LANE PARTITIONS
   // A partition's scan_clk pin takes the muxed core clock, as its core_clk
-  // pin does: in shift that is scan_clk, and both pins then share one path
-  // up to the partition. In func the partition's lane clock mux selects
-  // lane_clk, so the pin clocks nothing there.
+  // pin does, through a clock gate of its own that opens in scan mode: in
+  // shift the core clock is scan_clk, and both pins then share one path up
+  // to the partition but for the gate. In func the gate holds the pin low,
+  // as the partition's own constraints and power take it, and the
+  // partition's lane clock mux passes lane_clk.
+  logic [7:0] partition_scan_clock;
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_partition_scan_clock
+    clock_gate u_gate (
+      .clk         (core_clock),
+      .enable      (scan_mode),
+      .test_enable (scan_en),
+      .gated_clk   (partition_scan_clock[lane])
+    );
+  end
+
   // Partition I takes chip chains 16I to 16I+15. Its scan outputs and the top's
   // last eight scan inputs are joined when the chains are stitched.
   // verilator lint_off PINCONNECTEMPTY
@@ -169,7 +182,7 @@ module pingo_dil (
     .sts_offset        (sts_offset[0]),
     .sts_clock_present (sts_clock_present[0]),
     .sts_enabled       (sts_enabled[0]),
-    .scan_clk          (core_clock),
+    .scan_clk          (partition_scan_clock[0]),
     .scan_mode         (scan_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[15:0]),
@@ -193,7 +206,7 @@ module pingo_dil (
     .sts_offset        (sts_offset[1]),
     .sts_clock_present (sts_clock_present[1]),
     .sts_enabled       (sts_enabled[1]),
-    .scan_clk          (core_clock),
+    .scan_clk          (partition_scan_clock[1]),
     .scan_mode         (scan_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[31:16]),
@@ -217,7 +230,7 @@ module pingo_dil (
     .sts_offset        (sts_offset[2]),
     .sts_clock_present (sts_clock_present[2]),
     .sts_enabled       (sts_enabled[2]),
-    .scan_clk          (core_clock),
+    .scan_clk          (partition_scan_clock[2]),
     .scan_mode         (scan_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[47:32]),
@@ -241,7 +254,7 @@ module pingo_dil (
     .sts_offset        (sts_offset[3]),
     .sts_clock_present (sts_clock_present[3]),
     .sts_enabled       (sts_enabled[3]),
-    .scan_clk          (core_clock),
+    .scan_clk          (partition_scan_clock[3]),
     .scan_mode         (scan_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[63:48]),
@@ -265,7 +278,7 @@ module pingo_dil (
     .sts_offset        (sts_offset[4]),
     .sts_clock_present (sts_clock_present[4]),
     .sts_enabled       (sts_enabled[4]),
-    .scan_clk          (core_clock),
+    .scan_clk          (partition_scan_clock[4]),
     .scan_mode         (scan_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[79:64]),
@@ -289,7 +302,7 @@ module pingo_dil (
     .sts_offset        (sts_offset[5]),
     .sts_clock_present (sts_clock_present[5]),
     .sts_enabled       (sts_enabled[5]),
-    .scan_clk          (core_clock),
+    .scan_clk          (partition_scan_clock[5]),
     .scan_mode         (scan_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[95:80]),
@@ -313,7 +326,7 @@ module pingo_dil (
     .sts_offset        (sts_offset[6]),
     .sts_clock_present (sts_clock_present[6]),
     .sts_enabled       (sts_enabled[6]),
-    .scan_clk          (core_clock),
+    .scan_clk          (partition_scan_clock[6]),
     .scan_mode         (scan_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[111:96]),
@@ -337,7 +350,7 @@ module pingo_dil (
     .sts_offset        (sts_offset[7]),
     .sts_clock_present (sts_clock_present[7]),
     .sts_enabled       (sts_enabled[7]),
-    .scan_clk          (core_clock),
+    .scan_clk          (partition_scan_clock[7]),
     .scan_mode         (scan_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[127:112]),
