@@ -42,6 +42,15 @@ set held_inputs [get_ports {lane_valid lane_data[*] cfg_valid cfg_addr[*] cfg_da
 set_input_delay {*}$outside -max 2500 $held_inputs
 set_input_delay {*}$outside -min 0 $held_inputs
 
+# The lane inputs reach only the ingress registers, at their D pins, and
+# these are scan flops that take SI while the chains shift: scan_en = 1
+# deselects every pin that the lane inputs reach. They keep the budget
+# above for setup, but no hold applies to them in this mode. make
+# shift-exceptions shows on the finished netlist that every pin that these
+# paths end at is one that its cell's function ignores under this mode's
+# case analysis.
+set_false_path -hold -from [get_ports {lane_valid lane_data[*]}] -to [get_pins {u_ingress.word_valid*/D u_ingress.word_data*/D}]
+
 set held_outputs [get_ports {word_valid word_sof word_data[*] sts_*}]
 set_output_delay {*}$outside -max 2500 $held_outputs
 set_output_delay {*}$outside -min 0 $held_outputs

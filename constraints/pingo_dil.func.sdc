@@ -35,15 +35,15 @@ set_case_analysis 0 [get_ports scan_en]
 # The tester's clock is idle in functional mode.
 set_case_analysis 0 [get_ports scan_clk]
 
-# Each partition's scan_clk pin hangs on the core tree with its core_clk
-# pin, so that in shift both take scan_clk over one path. In this mode the
-# pin carries core_clk, but with scan_mode at 0 the partition's lane clock
-# mux passes lane_clk, and no register of the partition is clocked through
-# the pin. The pin is disabled here, as a pin of the partition's timing
-# views, which are written with the mux live, and as a pin of the flat
-# netlist, where the mux's cell passes the clock from one of its two
-# scan_clk inputs whatever scan_mode is. Left in, core_clk would time every
-# lane register as well as lane_clkN. This comes before any budget that
+# Each partition's scan_clk pin takes the core clock through a clock gate
+# that scan_mode closes, so in this mode the pin is held low and the
+# partition's lane clock mux passes lane_clk. The timer does not carry the
+# case analysis through the gate's latch and would time core_clk through
+# the gate to the pin: into the partition's timing views, which are written
+# with the mux live, and in the flat netlist into the mux's cell, which
+# passes the clock from one of its two scan_clk inputs whatever scan_mode
+# is. Left in, core_clk would time every lane register as well as
+# lane_clkN. The pins are therefore disabled here, before any budget that
 # counts from a mean clock arrival, so that the mean takes only the
 # registers that the clock reaches in this mode.
 set_disable_timing [get_pins u_lane*/scan_clk]

@@ -44,6 +44,13 @@ set held_inputs [get_ports {lane*_valid lane*_data[*] fab_rst_n ahb_hsel ahb_had
 set_input_delay {*}$outside -max 2500 $held_inputs
 set_input_delay {*}$outside -min 0 $held_inputs
 
+# The lane inputs reach only the partitions' ingress registers, at D pins
+# that scan_en = 1 deselects while the chains shift, so no hold applies to
+# them in this mode; they keep the budget above for setup. The partition's
+# constraints say the same at its pins, and make shift-exceptions proves it
+# on the finished partition. The tester holds them through the load.
+set_false_path -hold -from [get_ports {lane*_valid lane*_data[*]}]
+
 set held_outputs [get_ports {dec*_valid dec*_data[*] ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
 # The tester does not strobe these outputs while the chains shift, so they
 # have no window to meet and no hold check. They are bounded like the
