@@ -10,23 +10,25 @@ set clearance 2.0
 # reset and valid in the middle. The top's lane ports and their buffers
 # line up under them, in a strip that bunched pins would crowd.
 #
-# The lane clock enters at the middle of the north edge instead. The top
+# The lane clock enters on the north edge instead, near its middle. The top
 # has no rows under the partitions, so its buffer for the lane_clk port
 # stands in the first row above the partition: from the south edge, the
 # clock ran up to that buffer over the partition and back down to the pin,
 # two 110 um wires on M7 that lay side by side on some lanes and coupled.
-# From the north edge the second wire is under a micron long.
+# From the north edge the second wire is under a micron long. Its old slot
+# between lane_valid and lane_rst_n stays empty, so that every other pin
+# keeps the place that it had.
 set lane_order {}
 for {set bit 0} {$bit < 64} {incr bit} {
   lappend lane_order "lane_data\[$bit\]"
 }
-lappend lane_order lane_valid lane_rst_n
+lappend lane_order lane_valid lane_clk lane_rst_n
 for {set bit 64} {$bit < 128} {incr bit} {
   lappend lane_order "lane_data\[$bit\]"
 }
 set lane_pins 0
 foreach bterm [$block getBTerms] {
-  if {[string match lane_* [$bterm getName]] && [$bterm getName] ne "lane_clk"} {
+  if {[string match lane_* [$bterm getName]]} {
     incr lane_pins
   }
 }
@@ -36,15 +38,18 @@ if {$lane_pins != [llength $lane_order]} {
 set step [expr {($die_width - 2 * $clearance) / $lane_pins}]
 set x [expr {$clearance + $step / 2}]
 foreach name $lane_order {
-  place_pin -pin_name $name -layer M5 -location [list $x 0] -force_to_die_boundary
+  if {$name ne "lane_clk"} {
+    place_pin -pin_name $name -layer M5 -location [list $x 0] -force_to_die_boundary
+  }
   set x [expr {$x + $step}]
 }
 
-# The lane clock stands at the middle of the north edge, over the gap
-# between lane_valid and lane_rst_n, where the top's lane_clk port and its
+# The lane clock stands on the north edge 0.25 um east of the middle, on
+# an M5 track that the pins placed below leave free, over the gap between
+# lane_clk's old slot and lane_rst_n, where the top's lane_clk port and its
 # buffer line up with it.
 set die_height [expr {double([[$block getDieArea] dy]) / $dbu}]
-place_pin -pin_name lane_clk -layer M5 -location [list [expr {$die_width / 2}] $die_height] -force_to_die_boundary
+place_pin -pin_name lane_clk -layer M5 -location [list 27.036 $die_height] -force_to_die_boundary
 
 # NORTH EDGE
 # All that faces the top's logic leaves north, between the two register

@@ -165,30 +165,42 @@ foreach gate [concat {*}[dict values $memory_gates]] {
 }
 puts "cts: [llength [concat {*}[dict values $memory_gates]]] register file clock gates taken off the tree"
 
-# PARTITION SCAN CLOCK PINS
-# A partition's scan_clk and core_clk pins both take the muxed core clock,
-# which carries scan_clk in shift, and the partition signs off in shift with
-# scan_clk at both pins at one time. Both pins stand in the middle third of
-# the partition's north edge, so one leaf drives the two. The scan_clk pins
-# are taken off the core clock here, so that the builder neither balances
-# them as sinks of their own (the views put up to 130 ps more tree behind
-# them than behind core_clk) nor builds a branch for them, and each is
-# joined to its core_clk pin's leaf once the tree is built. The two pins
-# then share every cell and wire but their last few microns, at every
-# corner and after routing.
-set partition_scan_pins {}
+# PARTITION SCAN CLOCK GATES
+# A partition's scan_clk pin takes the muxed core clock, which carries
+# scan_clk in shift, through a clock gate that opens in scan mode, and the
+# partition signs off in shift with scan_clk at its scan_clk and core_clk
+# pins at one time. Both pins stand in the middle third of the partition's
+# north edge, so one leaf drives the partition's core_clk pin and its scan
+# gate. The gates are taken off the core clock here, as the register file
+# gates are, so that the builder builds no branch for them, and each is
+# made an ICGx4, put beside its partition's scan_clk pin and joined to the
+# tree by the core_clk pin's leaf once the tree is built. The two pins then
+# share every cell and wire but the last cell or two and their last few
+# microns, at every corner and after routing.
+set partition_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "lane_partition"} {
     continue
   }
   set pin [$inst findITerm scan_clk]
-  if {[$pin getNet] ne $core_clock_net} {
-    error "cts: [$inst getName]/scan_clk is not on the core clock"
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    error "cts: [$inst getName]/scan_clk is not driven by a clock gate"
   }
-  $pin disconnect
-  lappend partition_scan_pins [$inst getName] $pin
+  set gate [$driver getInst]
+  if {[[$gate findITerm CLK] getNet] ne $core_clock_net} {
+    error "cts: the scan clock gate [$gate getName] of [$inst getName] is not on the core clock"
+  }
+  if {[source_of [[$gate findITerm ENA] getNet]] ne "scan_mode" || [source_of [[$gate findITerm SE] getNet]] ne "scan_en"} {
+    error "cts: the scan clock gate [$gate getName] of [$inst getName] does not open on scan_mode and scan_en"
+  }
+  $gate swapMaster $gate_master
+  place_at $gate {*}[lrange [$pin getAvgXY] 1 2]
+  [$gate findITerm CLK] disconnect
+  lappend partition_gates [$inst getName] $gate
+  lappend fixed [$gate getName] [[$pin getNet] getName]
 }
-puts "cts: [expr {[llength $partition_scan_pins] / 2}] partition scan_clk pins taken off the tree"
+puts "cts: [expr {[llength $partition_gates] / 2}] partition scan clock gates taken off the tree"
 detailed_placement
 
 # CLOCK TREES
@@ -208,18 +220,34 @@ clock_tree_synthesis -max_skew 50 -buf_list $clock_buffers -root_buf BUFx24_ASAP
 set ::clock_tree_built 1
 
 # PARTITION CLOCK PINS
-# Each partition's scan_clk pin, taken off the core clock before the tree
-# was built, is joined to the leaf that drives its core_clk pin.
-foreach {name pin} $partition_scan_pins {
-  set inst [$block findInst $name]
-  set leaf [[$inst findITerm core_clk] getNet]
-  $pin connect $leaf
-  if {[$pin getNet] ne [[$inst findITerm core_clk] getNet]} {
-    error "cts: $name/scan_clk is not on the net of $name/core_clk"
+# Each partition's scan clock gate joins the leaf that drives its core_clk
+# pin. The partition's scan_clk pin then lags its core_clk pin by the
+# gate's own delay alone, one cell that tracks the corners, and the lane
+# tree behind it takes its shift clock that much after the core tree. Fed
+# from the net above the leaf instead, the gate led the pin by 3 to 21 ps,
+# as far as its leaf buffer's delay differed from the gate's.
+proc pin_gap {scene name} {
+  set_mode shift
+  set clock [get_clocks scan_clk]
+  set core [clock_arrival $scene $clock [get_pins $name/core_clk]]
+  set scan [clock_arrival $scene $clock [get_pins $name/scan_clk]]
+  set_mode func
+  if {![llength $core] || ![llength $scan]} {
+    error "cts: scan_clk does not reach both clock pins of $name in $scene"
   }
+  return [expr {([tcl::mathop::+ {*}$scan] - [tcl::mathop::+ {*}$core]) / 2}]
+}
+
+foreach {name gate} $partition_gates {
+  set leaf [[[$block findInst $name] findITerm core_clk] getNet]
+  [$gate findITerm CLK] connect $leaf
   lappend fixed [$leaf getName]
-  puts [format "cts: %s core_clk and scan_clk pins on leaf %s of %s, %d sinks on the leaf" $name \
-    [$leaf getName] [[[$leaf getFirstOutput] getInst] getName] [llength [load_pins $leaf]]]
+}
+estimate_parasitics -placement
+foreach {name gate} $partition_gates {
+  set leaf [[[$block findInst $name] findITerm core_clk] getNet]
+  puts [format "cts: %s core_clk pin and scan clock gate on leaf %s of %s: scan_clk pin %+.1f ps (SS), %+.1f ps (FF) from the core_clk pin" \
+    $name [$leaf getName] [[[$leaf getFirstOutput] getInst] getName] [pin_gap shift_slow $name] [pin_gap shift_fast $name]]
 }
 set_dont_touch $fixed
 
@@ -251,7 +279,13 @@ proc register_behind {net} {
 # instead, the files would be clocked ahead of their registers by most of
 # the tree. The gate's own delay comes between the tree and the pin, so
 # the files need a level or two more than a buffer tap did.
-set hold_aim 25.0
+#
+# The margin is the 10 ps to which the repairs hold every other end. Each
+# level up clocks the file earlier, which its inputs gain in hold and its
+# read data lose: with a margin of 25 ps, seven of the 16 files took the
+# tree five levels up in one layout, and the read data into the SRAM read
+# registers then took 858 hold buffers, against 212 in release 1.1.
+set hold_aim 10.0
 set tap_levels 6
 
 proc memory_hold {name} {
