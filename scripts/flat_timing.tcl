@@ -135,6 +135,27 @@ proc flat::cells {instance args} {
   return $found
 }
 
+proc flat::pins {instance args} {
+  set quiet [expr {"-quiet" in $args}]
+  set found {}
+  foreach argument $args {
+    if {$argument eq "-quiet"} {
+      continue
+    }
+    if {[string match -* $argument]} {
+      error "partition exceptions: get_pins $argument is not followed here"
+    }
+    foreach pattern $argument {
+      set matched [get_pins -quiet $instance/$pattern]
+      if {![llength $matched] && !$quiet} {
+        error "partition exceptions: $instance/$pattern matches no pin"
+      }
+      lappend found {*}$matched
+    }
+  }
+  return $found
+}
+
 proc flat::clocks {names args} {
   set found {}
   foreach name [concat {*}$args] {
@@ -166,6 +187,7 @@ proc flat::partition_exceptions {sdc instance names} {
     interp alias $child $command {} flat::port
   }
   interp alias $child get_cells {} flat::cells $instance
+  interp alias $child get_pins {} flat::pins $instance
   interp alias $child get_clocks {} flat::clocks $names
   foreach command {set_max_delay set_min_delay set_false_path set_multicycle_path} {
     interp alias $child $command {} flat::exception $command
