@@ -38,18 +38,18 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # FUNCTIONAL PORTS
 # The top holds them while it shifts. They keep the scan ports' budget, so
 # that no register input is left without one.
-set held_inputs [get_ports {lane_valid lane_data[*] cfg_valid cfg_addr[*] cfg_data[*]}]
+set held_inputs [get_ports {cfg_valid cfg_addr[*] cfg_data[*]}]
 set_input_delay {*}$outside -max 2500 $held_inputs
 set_input_delay {*}$outside -min 0 $held_inputs
 
 # The lane inputs reach only the ingress registers, at their D pins, and
 # these are scan flops that take SI while the chains shift: scan_en = 1
-# deselects every pin that the lane inputs reach. They keep the budget
-# above for setup, but no hold applies to them in this mode. make
-# shift-exceptions shows on the finished netlist that every pin that these
-# paths end at is one that its cell's function ignores under this mode's
-# case analysis.
-set_false_path -hold -from [get_ports {lane_valid lane_data[*]}] -to [get_pins {u_ingress.word_valid*/D u_ingress.word_data*/D}]
+# deselects every pin that the lane inputs reach, and the tester holds them
+# through the load. They have no window to meet and no hold check, and are
+# bounded like the asynchronous pins instead.
+set lane_inputs [get_ports {lane_valid lane_data[*]}]
+set_max_delay -ignore_clock_latency 500 -from $lane_inputs
+set_false_path -hold -from $lane_inputs
 
 set held_outputs [get_ports {word_valid word_sof word_data[*] sts_*}]
 set_output_delay {*}$outside -max 2500 $held_outputs

@@ -112,6 +112,10 @@ set_max_delay -ignore_clock_latency 1000 -to [get_ports scan_out*]
 # at these pins against the lane_clk pin, for the path through an open
 # head latch on to the first flop of the lane tree. That path goes on
 # inside the partition, whose own constraints bound it from the latch as a
-# crossing; from here it would be timed between core_clk and the
-# asynchronous lane_clkN, so it is false at the pin.
-set_false_path -through [get_pins u_lane*/scan_in*] -to [get_clocks lane_clk*]
+# crossing. From here it would be timed between core_clk and the
+# asynchronous lane_clkN, so it is bounded like the partition's other
+# crossings, to one core cycle without clock latency, and hold does not
+# apply to it.
+set partition_scan_inputs [get_pins u_lane*/scan_in*]
+set_max_delay -ignore_clock_latency 1000 -through $partition_scan_inputs -to [get_clocks lane_clk*]
+set_false_path -hold -through $partition_scan_inputs -to [get_clocks lane_clk*]

@@ -40,16 +40,18 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # FUNCTIONAL PORTS
 # The tester holds the inputs while it shifts. They keep the scan ports'
 # budget, so that no register input is left without one.
-set held_inputs [get_ports {lane*_valid lane*_data[*] fab_rst_n ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
+set held_inputs [get_ports {fab_rst_n ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
 set_input_delay {*}$outside -max 2500 $held_inputs
 set_input_delay {*}$outside -min 0 $held_inputs
 
 # The lane inputs reach only the partitions' ingress registers, at D pins
-# that scan_en = 1 deselects while the chains shift, so no hold applies to
-# them in this mode; they keep the budget above for setup. The partition's
-# constraints say the same at its pins, and make shift-exceptions proves it
-# on the finished partition. The tester holds them through the load.
-set_false_path -hold -from [get_ports {lane*_valid lane*_data[*]}]
+# that scan_en = 1 deselects while the chains shift, and the tester holds
+# them through the load. They have no window to meet and no hold check, and
+# are bounded like the asynchronous pins instead, as in the partition's
+# constraints.
+set lane_inputs [get_ports {lane*_valid lane*_data[*]}]
+set_max_delay -ignore_clock_latency 1000 -from $lane_inputs
+set_false_path -hold -from $lane_inputs
 
 set held_outputs [get_ports {dec*_valid dec*_data[*] ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
 # The tester does not strobe these outputs while the chains shift, so they
