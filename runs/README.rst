@@ -387,3 +387,58 @@ the cause and fix of each run that decided something.
      - \-
      - 0 router markers, DRC pass
      - 3,446
+
+   * - 1.1.1 layout 1: scan_clk pins on the core_clk pins' leaves
+     - uncommitted, before 2025a0b
+     - pingo_dil
+     - GDS, flat timing
+     - flat -245.9 (decoder ports, SS)
+     - \-
+     - flat +5.7 (FF)
+     - \-
+     - \-
+     - 3,394
+
+   * - 1.1.1 layout 2: lane_clk pin on the partition's north edge
+     - 0d360fc, from its working tree
+     - both
+     - GDS, flat timing; partition power check fails
+     - flat +9.8 (partition core_clk)
+     - 0
+     - flat +4.4 (FF)
+     - \-
+     - \-
+     - 3,329 / 3,399
+
+   * - 1.1.1 layout 3: a clock gate on each partition's scan_clk pin
+     - uncommitted, before 811e4f2
+     - both
+     - GDS, flat timing
+     - flat +9.8 (partition core_clk)
+     - 0
+     - flat -1.0 (lane7_data[75], shift, FF)
+     - \-
+     - \-
+     - 3,329 / 3,325
+
+   * - 1.1.1 layout 4: lane input hold left out in shift
+     - uncommitted, before 07aa32b
+     - both
+     - GDS; flat timing stopped on get_pins
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 3,328 / 3,486
+
+   * - 1.1.1 layout 5: release layout, constraints check fails on a crossing
+     - uncommitted, before 682b2a0
+     - both
+     - GDS, flat timing, constraints check
+     - flat +9.9 (partition core_clk)
+     - 0
+     - flat +10.6 (FF)
+     - \-
+     - \-
+     - 3,305 / 3,416
