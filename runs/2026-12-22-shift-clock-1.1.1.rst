@@ -35,6 +35,10 @@ gate's test enable came through 16. The search now goes up to 32.
   from the ``scan_clk`` pin whatever ``scan_mode`` is, so the mean took in
   the lane registers, and once the pin was disabled the reference register
   was no longer reached at all. The line now stands before any budget.
+* The top's own flow timed the views' setup arcs at ``scan_in`` against
+  ``lane_clk`` as paths from ``core_clk`` to the asynchronous ``lane_clkI``,
+  missing by up to 408.0 ps at SS on 14 pins a partition; the top now bounds
+  them as crossings (layout 5).
 * Lane insertion through the hierarchy was 343.0 to 363.1 ps at SS, over
   the 350 ps limit on lanes 1, 4 and 7. The ``lane_clkI`` port buffer stands
   in the first row above the partition, since the top has no rows under the

@@ -442,3 +442,25 @@ the cause and fix of each run that decided something.
      - \-
      - \-
      - 3,305 / 3,416
+
+   * - release 1.1.1, release run of 682b2a0
+     - 682b2a0
+     - lane_partition
+     - GDS and views, whole sign-off, hand-off
+     - +27.5 (core_clk)
+     - 0
+     - +10.1
+     - \-
+     - 0
+     - 3,305
+
+   * - release 1.1.1, release run of 682b2a0
+     - 682b2a0
+     - pingo_dil
+     - GDS, whole sign-off, hand-off; flat timing passes
+     - +85.4 (core_clk)
+     - 0
+     - -126.1 (lane pins, func, SS); flat +10.6 (FF)
+     - \-
+     - 0 router markers, DRC pass
+     - 3,416
