@@ -376,7 +376,7 @@ Clocks and modes
      - tester
      - shift only
 
-There are two modes. In ``func``, ``scan_mode`` and ``scan_en`` are 0. In ``shift``, both are 1 and only ``scan_clk`` is defined. Every clock root has a clock mux (wrapper ``clock_mux``) that selects ``scan_clk`` when ``scan_mode`` is 1. The top has one for ``core_clk`` and one for ``fab_clk``, and each partition has one for its lane clock. The partition's ``core_clk`` pin is fed from the top's muxed core clock. In shift, ten roots (core, fabric and eight lanes) run from ``scan_clk``.
+There are two modes. In ``func``, ``scan_mode`` and ``scan_en`` are 0. In ``shift``, both are 1 and only ``scan_clk`` is defined. Every clock root has a clock mux (wrapper ``clock_mux``) that selects ``scan_clk`` when ``scan_mode`` is 1. The top has one for ``core_clk`` and one for ``fab_clk``, and each partition has one for its lane clock. The partition's ``core_clk`` pin is fed from the top's muxed core clock. Since release 1.1.1 its ``scan_clk`` pin is fed from the same clock, through a clock gate of its own at the top (``g_partition_scan_clock[I].u_gate``, enabled by ``scan_mode`` with ``scan_en`` as its test enable): in shift both pins take ``scan_clk`` over one path up to the partition, but for that gate, and in func the gate holds the pin low, as the partition's own constraints and power take it. In shift, ten roots (core, fabric and eight lanes) run from ``scan_clk``.
 
 ``fab_clk`` and ``core_clk`` are timed both ways as synchronous clocks. Every lane to core crossing goes through one of these:
 
@@ -439,7 +439,7 @@ Partition
 The partition's outline comes from its first synthesis, 17,446 cells in 2,755 um2. The floorplan counts each flop at the area of the scan flop that replaces it and plans in the 6% that port buffers and placement repair add. At the specification's 58% and twice as tall as wide, that gives 53.568 x 108.0 um, a height over width of 2.016. In the release run of e06fe8a the layout has 3,301.9 um2 of cells, 57.9% of the core at placement and 60.7% when finished, after the clock trees and hold repair (3,391.2 um2 and 62.3% in release 1.0.1).
 
 
-The partition's pins are on two edges. The south edge carries the lane clock, reset, valid and 128 data pins (131 pins, one per 0.41 um). The north edge carries the core clock and reset, the word output (130), the configuration bus (37), the status (8) and scan (35), 212 pins at one per 0.25 um. Both fit easily on the 0.048 um M5 track pitch.
+The partition's pins are on two edges. The south edge carries the lane reset, valid and 128 data pins (130 pins, one per 0.38 um). The north edge carries the lane clock at its middle, the core clock and reset, the word output (130), the configuration bus (37), the status (8) and scan (35), 213 pins at one per 0.25 um. Both fit easily on the 0.048 um M5 track pitch. Up to release 1.1 the lane clock stood on the south edge with the other lane pins. The top has no rows under the partitions, so the buffer of the ``lane_clkI`` port stands in the first row above the partition, and the clock ran from the port up over the partition to that buffer and back down to the pin: two wires of about 110 um on M7, which on some lanes lay on neighbouring tracks and coupled. Release 1.1.1 moves the pin to the north edge, beside the buffer (see Clock trees).
 
 Die
 ---
@@ -545,7 +545,7 @@ Partitions route on M1 to M6. The top routes up to M7, and every third M7 track 
 Clock trees
 ===========
 
-.. list-table:: Trees through the hierarchy in functional mode (release run of e06fe8a, ``make flat-timing``)
+.. list-table:: Trees through the hierarchy in functional mode (release run of 682b2a0, ``make flat-timing``)
    :header-rows: 1
    :widths: 18 30 18 34
 
@@ -554,33 +554,56 @@ Clock trees
      - Skew, SS and FF
      - Specification's limit, and the partition's share
    * - ``core_clk``
-     - 466.4 and 304.8 ps
-     - 62.7 and 65.5 ps
-     - insertion under 600 ps, skew 100 ps. The partition's own core tree takes 125.1 ps at SS
+     - 461.2 and 295.2 ps
+     - 43.0 and 36.9 ps
+     - insertion under 600 ps, skew 100 ps. The partition's own core tree takes 121.5 ps at SS
    * - ``lane_clkI``
-     - 336.2 to 348.0 and 198.1 to 204.4 ps
-     - 15.2 and 9.2 ps
-     - insertion under 350 ps, skew 80 ps. The partition's own lane tree takes 260.8 ps at SS
+     - 296.2 to 322.1 and 171.9 to 184.7 ps
+     - 12.3 and 9.2 ps
+     - insertion under 350 ps, skew 80 ps. The partition's own lane tree takes 242.4 ps at SS
    * - ``fab_clk``
-     - 450.1 and 258.7 ps
-     - 2.2 and 2.1 ps
+     - 498.9 and 288.6 ps
+     - 12.4 and 8.4 ps
      - matched to the core tree at the fabric-facing core registers
 
 
-Against release 1.0.1 (428.2, 318.5 to 327.8 and 436.9 ps at SS) every tree is later. The partition's lane tree gained 20.3 ps at SS, and the lane insertion through the hierarchy now meets the specification's 350 ps by only 2.0 ps at SS. Any later change that lengthens the lane tree must be checked against that limit.
+In release 1.1 (release run of e06fe8a) the trees took 466.4, 336.2 to 348.0 and 450.1 ps at SS, with the lane insertion 2.0 ps under the specification's 350 ps. Release 1.1.1 takes the second crossing of the partition off the lane clock (see below) and leaves 27.9 ps: the margin that any later change to the lane path, the partition's lane tree among it, may spend.
 
-``core_clk`` enters at the middle of the north edge. A balanced tree feeds the top's registers and the eight partition ``core_clk`` pins. Each register file's two clock pins are driven by its two clock gates (see Register file clock gates), and the gates' clock pins, not the files', are taken off the tree before clock tree synthesis. Each gate is placed beside the clock pin that it drives, made an ICGx4 so that it drives the 25 fF pin with a sharp edge, and kept from later repairs together with its output net. After the tree is built, both gates of a file are joined to the register tree, in place of the BUFx16f tap of earlier builds, at the leaf of the nearest register that launches into the file or up to five levels above it, at the lowest level where the file's inputs meet hold at FF with the 10% macro derate and 25 ps of margin. The gate adds its own delay between the tree and the pin, so the files will take the tree higher up than the three levels of earlier builds. The gate's enable is timed against the gate's clock pin, which this join makes early, so its setup at SS is checked in both modes like that of any other clock gate. It is launched at the leaves, later than the gate is clocked, so its hold has margin. In the release run of 83848b5, with the BUFx16f taps, every file took the tree three levels up, the files' clock arrived at 350.1 ps at SS and 208.0 ps at FF at the latest (flat timing), and their inputs met hold by +13.5 ps at FF (own sessions on the sign-off's data, an estimate on the typical-only macro view). In the layout of 868981c, with the gates, ten files took it four levels up and six five levels up. The file clock pins were then clocked at 292.5 to 329.7 ps at SS and 174.5 to 190.6 ps at FF (the flow's extracted timing), against 259.2 to 324.3 ps and 157.2 to 192.7 ps with the taps in the release run of a5ced25. The gate enables meet setup by +305.3 ps at SS and hold by +139.8 ps at FF in both modes (own session on the flow's extraction). In the release run of e06fe8a three files took the tree three levels up, ten four levels and three five levels, where the flow's measurement after the tree left +26.3 to +79.9 ps of hold at FF on their inputs, against -42.0 to -71.7 ps at the leaf. The file clock pins are clocked at 382.5 ps at SS and 249.2 ps at FF at the latest (flat timing), 107.9 ps and 82.4 ps apart from file to file. The gate enables were not timed apart in that run.
-
-
-``lane_clkI`` enters at partition I's south edge. ``fab_clk`` enters on the west edge beside the AHB pins. Its tree is short, so BUFx2 buffers at its root, on the functional side of the fabric mux, hold it back to the core tree's insertion, because the 2:1 paths are timed both ways. In the release run of e06fe8a the flow put in 14 of them, and after the tree the fabric registers were clocked 16.5 ps after the 84 core registers that face them at SS and 4.1 ps before them at FF (13 buffers, 15.9 ps and 4.5 ps in release 1.0.1).
+``core_clk`` enters at the middle of the north edge. A balanced tree feeds the top's registers and the eight partition ``core_clk`` pins. Each register file's two clock pins are driven by its two clock gates (see Register file clock gates), and the gates' clock pins, not the files', are taken off the tree before clock tree synthesis. Each gate is placed beside the clock pin that it drives, made an ICGx4 so that it drives the 25 fF pin with a sharp edge, and kept from later repairs together with its output net. After the tree is built, both gates of a file are joined to the register tree, in place of the BUFx16f tap of earlier builds, at the leaf of the nearest register that launches into the file or up to five levels above it, at the lowest level where the file's inputs meet hold at FF with the 10% macro derate and a margin, 25 ps up to release 1.1 and, since release 1.1.1, the 10 ps to which the repairs hold every other end. The gate adds its own delay between the tree and the pin, so the files will take the tree higher up than the three levels of earlier builds. The gate's enable is timed against the gate's clock pin, which this join makes early, so its setup at SS is checked in both modes like that of any other clock gate. It is launched at the leaves, later than the gate is clocked, so its hold has margin. In the release run of 83848b5, with the BUFx16f taps, every file took the tree three levels up, the files' clock arrived at 350.1 ps at SS and 208.0 ps at FF at the latest (flat timing), and their inputs met hold by +13.5 ps at FF (own sessions on the sign-off's data, an estimate on the typical-only macro view). In the layout of 868981c, with the gates, ten files took it four levels up and six five levels up. The file clock pins were then clocked at 292.5 to 329.7 ps at SS and 174.5 to 190.6 ps at FF (the flow's extracted timing), against 259.2 to 324.3 ps and 157.2 to 192.7 ps with the taps in the release run of a5ced25. The gate enables meet setup by +305.3 ps at SS and hold by +139.8 ps at FF in both modes (own session on the flow's extraction). In the release run of e06fe8a three files took the tree three levels up, ten four levels and three five levels, where the flow's measurement after the tree left +26.3 to +79.9 ps of hold at FF on their inputs, against -42.0 to -71.7 ps at the leaf. The file clock pins are clocked at 382.5 ps at SS and 249.2 ps at FF at the latest (flat timing), 107.9 ps and 82.4 ps apart from file to file. The gate enables were not timed apart in that run. With 25 ps of margin, a layout of release 1.1.1 had seven files take the tree five levels up, and the read data into the SRAM read registers took 858 hold buffers; with 10 ps, in the release run of 682b2a0, six files take the tree three levels up and ten four levels, and the file clock pins are clocked at 395.7 ps at SS and 246.8 ps at FF at the latest, 72.9 ps and 49.2 ps apart from file to file.
 
 
-In shift, a partition's constraints take ``scan_clk`` at its ``scan_clk`` and ``core_clk`` pins at the same time. The ``core_clk`` pin hangs on the top's core tree behind the core mux, while the ``scan_clk`` pin is a leaf of the short ``scan_clk`` tree. Each partition's ``scan_clk`` pin therefore gets a chain of BUFx2 delay buffers until it leads the partition's ``core_clk`` pin by no more than 40 ps at FF, where hold binds. The paths from the core tree into the lane trees, a lane reset's removal among them, need that lead, and the paths back have the margin to give it. The build without these buffers missed hold in flat timing on 1,062 ends inside the partitions, by up to 99 ps at SS. In release 1.0.1 (release run of a5ced25) the chains held 3 to 8 buffers, 40 in all, and after routing flat timing found leads of 11.4 to 37.6 ps at FF, taking the middle of early and late arrival at each pin.
-
-In the release run of e06fe8a the chains hold 7 to 16 buffers, 97 in all, and leave leads of 30.6 to 39.8 ps after the tree. After routing, flat timing finds leads of 5.9 ps (``u_lane7``) and 8.1 ps (``u_lane6``) up to 40.4 ps (``u_lane4``) at FF. The leads fell after routing by up to 30.6 ps, and flat hold in shift misses on both sides: from the core tree into the lane trees of partitions 6 and 7 (a lane reset's removal, the enable and read-ready synchronizers, by up to 31.7 ps at SS), and from the lane trees of partitions 4 and 5 into their core sides (FIFO reads and the write-ready synchronizer, by up to 2.5 ps at FF). The hold note lists these ends.
+``lane_clkI`` enters at the south edge under the middle of partition I. Its port buffer stands in the first row above the partition, beside the partition's ``lane_clk`` pin on the north edge, so the clock crosses the partition once on M7. The lane insertion through the hierarchy is 296.2 to 322.1 ps at SS (release run of 682b2a0, ``make clock-hierarchy``), 27.9 ps under the specification's 350 ps; the partition's own lane tree takes 242.4 ps of it. With the pin on the south edge, the first layout of release 1.1.1 came to 343.0 to 363.1 ps (see the run record of release 1.1.1). ``fab_clk`` enters on the west edge beside the AHB pins. Its tree is short, so BUFx2 buffers at its root, on the functional side of the fabric mux, hold it back to the core tree's insertion, because the 2:1 paths are timed both ways. In the release run of 682b2a0 the flow put in 15 of them, and after the tree the fabric registers were clocked 29.9 ps after the 87 core registers that face them at SS and 2.9 ps before them at FF (14 buffers, 16.5 ps after and 4.1 ps before in release 1.1).
 
 
-Clock gates are ICG cells behind the wrapper ``clock_gate``, on register groups with a clear enable (FIFO entries, bank write registers, port registers, the correlator's window and count registers) and on the register files' clock pins. Their test enable is ``scan_en``.
+Scan clock at the partitions
+----------------------------
+
+In shift, a partition's constraints take ``scan_clk`` at its ``scan_clk`` and ``core_clk`` pins at the same time. Up to release 1.1 the ``core_clk`` pin hung on the top's core tree behind the core mux, while the ``scan_clk`` pin was a leaf of a short ``scan_clk`` tree of its own, behind a chain of BUFx2 delay buffers that the clock tree stage tuned until the pin led the ``core_clk`` pin by no more than 40 ps at FF. The two paths shared nothing after the port, so the 5% derates applied in full to both, some 30 ps between the partition's two trees, and a chain of small buffers tracked a wire-heavy tree neither across corners nor through routing: in the release run of e06fe8a the chains held 97 buffers and left leads of 30.6 to 39.8 ps after the tree and 5.9 to 40.4 ps after routing at FF, and flat timing missed hold in shift inside partitions 6 and 7 (core tree into lane tree, by up to 31.7 ps at SS) and 4 and 5 (lane tree into core side, 2.5 ps at FF).
+
+Since release 1.1.1 both pins take the top's muxed core clock, which carries ``scan_clk`` in shift, and the delay chains are gone. The ``scan_clk`` pin takes it through the partition's scan clock gate, an ICGx4 that the clock tree stage takes off the tree before the tree is built, puts beside the pin and then joins to the very leaf that drives the partition's ``core_clk`` pin. Both pins stand in the middle third of the partition's north edge, so the two share every cell and wire up to that leaf, and the ``scan_clk`` pin lags by the gate's own delay: one cell, which tracks the corners, in place of a path of its own. The stage stops when a partition's ``scan_clk`` pin is not driven by a gate on the core clock that opens on ``scan_mode`` and ``scan_en``. Fed from the net above the leaf instead, the gates led their pins by 3 to 21 ps at the tree, as far as each leaf buffer's delay differed from the gate's, and that layout was not routed. The gate's lag puts the lane tree behind the core tree in shift, which the partition's paths from its core tree into its lane trees take from their hold margin; flat timing below shows what is left.
+
+``make clock-hierarchy`` lists, for each partition, the arrival of ``scan_clk`` at both pins after routing and their difference, at SS, TT and FF:
+
+.. list-table:: The ``scan_clk`` pin less the ``core_clk`` pin in shift, each the middle of early and late arrival (layout of release 1.1.1, ``make clock-hierarchy``)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Partitions
+     - SS
+     - TT
+     - FF
+   * - ``u_lane0`` to ``u_lane7``
+     - +29.7 to +30.7 ps
+     - +20.5 to +21.4 ps
+     - +15.1 to +15.9 ps
+
+With both pins on one leaf, the partition's shift paths between its trees time flat as the partition signs them off, within the gate's lag. In shift, flat timing meets hold at every end: by +29.8 ps at SS, +18.6 ps at TT and +10.6 ps at FF over the whole block, the worst end a scan hop between two write stage registers of the top; inside the partitions the worst is +11.0 ps, a scan hop that the partition's own sign-off finds the same. The partitions' paths from the core tree into the lane trees, which now take the gate's lag, meet hold at FF by at least +16.8 ps (the read-ready synchronizer's first stage) and +17.5 ps (the enable synchronizer's), against -17.5 ps in release 1.1; the paths back, which gain it, by +19.0 ps and more (own session with the flat timing script on the layouts of the release run).
+
+In func the gate holds the ``scan_clk`` pin low. The timer does not carry ``scan_mode`` through the gate's latch, so the top's func constraints disable the partitions' ``scan_clk`` pins, in the views and in the flat netlist, where the lane clock mux's cell (an OA222x2) passes the clock from one of its two ``scan_clk`` inputs whatever ``scan_mode`` is. Left in, ``core_clk`` would reach every lane register as well as ``lane_clkI``. The line stands before any budget that counts from a mean clock arrival: on the first layout of release 1.1.1 it stood after them, the mean of ``core_clk`` took in the lane registers, and flat timing read the decoder ports as missing setup by 245.9 ps at SS against a reference register that ``core_clk`` no longer reached.
+
+The fabric mux takes ``scan_clk`` straight from its port, and the core tree behind the core mux is far longer than the fabric tree. Until release 1.1 the ``scan_clk`` tree, which also fed the partitions' ``scan_clk`` pins, held the fabric mux's scan input back. Now BUFx2 buffers at the fabric mux's scan input hold the fabric registers to the fabric-facing core registers in shift, split evenly between SS and FF as the buffers on the functional side do in func. In the release run of 682b2a0 the stage put six of them there, and after the tree the fabric registers were clocked 29.1 ps after the fabric-facing core registers at SS and 4.3 ps before them at FF in shift (the stage's own estimate); the 2:1 paths meet hold flat in shift with the rest of the block.
+
+Clock gates are ICG cells behind the wrapper ``clock_gate``, on register groups with a clear enable (FIFO entries, bank write registers, port registers, the correlator's window and count registers), on the register files' clock pins and on the partitions' ``scan_clk`` pins. Their test enable is ``scan_en``.
 
 Scan
 ====
@@ -596,7 +619,9 @@ Flops are swapped to SDFH scan flops after the floorplan and stitched by locatio
 * ``scan_en`` has its own buffer tree.
 
 
-The partition's timing views are written from one constraint file that defines ``lane_clk``, ``core_clk`` and ``scan_clk`` with the clock muxes live, so the top sees the scan pins' arcs in shift as well. Flat timing across the hierarchy is run in both modes.
+The partition's timing views are written from one constraint file that defines ``lane_clk``, ``core_clk`` and ``scan_clk`` with the clock muxes live, so the top sees the scan pins' arcs in shift as well, each corner in a session of its own. Since release 1.1.1 the views keep the setup and hold checks at ``scan_in``, which the partition's own func constraints bound as an asynchronous pin, so the top's repairs and sign-off time every hop of a chain into a partition, in both modes. Every partition chain starts on the partition's core tree, 14 of the 16 at a DLLx1 lockup latch and two at a core-tree flop, so the checks that apply relate to the ``core_clk`` pin: a latch's D pin is live in func too, and a hop into it is checked for hold at the rising edge, when the latch closes. The views also carry setup arcs at ``scan_in`` against ``lane_clk`` and ``scan_clk``, for the path through an open head latch on to the first flop of the lane tree; that path goes on inside the partition, which bounds it from the latch, and the top's func constraints bound it at the pin as a crossing, to one core cycle without clock latency and without a hold check, rather than time it between ``core_clk`` and the asynchronous ``lane_clkI``. A false path there left the crossing without a bound, which the sign-off's constraints check refuses. In release 1.1 the views carried no hold check at ``scan_in``, and only flat timing found the hop into ``u_lane2``'s first lockup latch missing hold by 17.5 ps at FF in both modes. In the release run of 682b2a0 every hop from the top into a partition meets hold flat at FF by at least +13.8 ps in both modes (own session with the flat timing script on the run's layouts). Flat timing across the hierarchy is run in both modes.
+
+In shift the lane inputs reach only the ingress registers, at D pins that ``scan_en`` = 1 deselects while the chains shift, and the tester holds them through the load. Since release 1.1.1 both levels' shift constraints bound them like the asynchronous pins (500 ps in the partition, 1,000 ps at the top, without clock latency) with no hold check, as the top already bounds its held outputs in shift. Up to release 1.1 they kept the scan ports' budget, 2,500 ps and 0 ps from the mean ``scan_clk`` arrival over every register, which the lane trees follow: flat timing missed that hold by 2.4 ps at FF at ``lane7_valid`` in release 1.1, and by 1.0 ps at ``lane7_data[75]`` in a layout of release 1.1.1 whose lane trees lag the core tree by the scan clock gate. A hold cut with the setup budget kept would leave a clocked port without a hold check, which the sign-off's constraints check refuses.
 
 Power grid and IR drop
 ======================
@@ -621,22 +646,22 @@ The partition's analysis places its sources only where the top's M7 wires cross 
    :widths: 40 30 30
 
    * - Item
-     - Partition, release run of e06fe8a
+     - Partition, release run of 682b2a0
      - Top, release run of 83848b5
    * - feed points, VDD and VSS
      - 988 and 1,000
      - 8,631 and 8,177
    * - power at the workload
-     - 3.966 mW a partition
+     - 3.907 mW a partition
      - 242.0 mW, 346 mA on each net
    * - worst drop, VDD and VSS
-     - 0.886% (6.20 mV) and 0.521% (3.65 mV), limit 1.0%
+     - 0.747% (5.23 mV) and 0.687% (4.81 mV), limit 1.0%
      - 1.36% (9.52 mV) and 1.53% (10.7 mV), limit 2.0%
 
 
-The partition's worst VDD point lies at a FIFO entry near its north edge, and its worst VSS point at a leaf buffer of the clock tree beside it. Its VDD drop rose from 0.695% (4.86 mV) in release 1.0.1 although its power fell to a third. We have not traced the cause. It is the drop closest to its limit, with 0.114 points left.
+In release 1.1 the partition's worst VDD point lay at a FIFO entry in its north-west corner, and its VDD drop rose from 0.695% (4.86 mV) in release 1.0.1 to 0.886% although its power fell to a third. The run record of the partition's static drop traces it: the corner is where the VDD grid is fed from one side (the M5 pattern starts with VSS, and the last VDD M6 strap stands 5.67 um below the north edge), and the busy hard bits of the word output, with their hold chains and a leaf buffer, had moved there with the order of the pins. The 0.8 mV left to the 1.0% share was not a safe margin, since nothing in the flow holds that corner's current down. In the release run of 682b2a0 the partition's layout changed with its lane clock pin, and its worst drop is 0.747% (5.23 mV) on VDD, at a hold buffer by the middle of the north edge, and 0.687% (4.81 mV) on VSS, at a leaf buffer of the lane tree, with 0.25 points left on VDD. The weak corner and the pin order are as before, so the next change to the partition's pins or placement must be checked against the share again.
 
-The top's drop was analysed last on release 1.0.1's layout, at 242.0 mW. The release run of e06fe8a runs the analysis on release 1.1's layout at 166.1 mW, and no other run of release 1.1 has. On release 1.0.1, the worst VDD point of the top lay at repair buffers in the gap between bank 1's two register files, near their lower ends, and the worst VSS point at a register file clock tap in the band, with an average drop of 1.62 mV on VDD and 1.41 mV on VSS. Power is that of the workload at TT, with 2.5 mW added to each register file and each partition counted at its own sign-off's figure. Because the register files' power rests on their Liberty and on that addition, both levels' drops are estimates.
+In the release run of 682b2a0 the top's drop is 1.42% (9.91 mV) on VDD, at a port buffer in the first row above partition 1, and 1.39% (9.76 mV) on VSS, at 165.6 mW, within its 2.0% share. The top's drop was analysed last on release 1.0.1's layout, at 242.0 mW. The release run of e06fe8a runs the analysis on release 1.1's layout at 166.1 mW, and no other run of release 1.1 has. On release 1.0.1, the worst VDD point of the top lay at repair buffers in the gap between bank 1's two register files, near their lower ends, and the worst VSS point at a register file clock tap in the band, with an average drop of 1.62 mV on VDD and 1.41 mV on VSS. Power is that of the workload at TT, with 2.5 mW added to each register file and each partition counted at its own sign-off's figure. Because the register files' power rests on their Liberty and on that addition, both levels' drops are estimates.
 
 Timing and area budgets
 =======================
@@ -647,12 +672,12 @@ Timing and area budgets
 * SLVT is at most 35% of cells at each level. Synthesis uses LVT and RVT, and repair may add SLVT within that share.
 * Hold-fix buffers and delay cells stay under 10% of standard-cell area at each level.
 
-The plan expected the most hold cells at the SRAM inputs, at the lane and AHB inputs, and on chains that cross trees. In the release run of e06fe8a the partition has 3.55% of its cell area in hold cells (1,508 buffers, 117.3 um2) and the top 4.33% (1,739 buffers, 149.3 um2), by the layout-targets check, against 6.24% and 2.43% in release 1.0.1. No delay cell was used.
+The plan expected the most hold cells at the SRAM inputs, at the lane and AHB inputs, and on chains that cross trees. In the release run of e06fe8a the partition has 3.55% of its cell area in hold cells (1,508 buffers, 117.3 um2) and the top 4.33% (1,739 buffers, 149.3 um2), by the layout-targets check, against 6.24% and 2.43% in release 1.0.1. No delay cell was used. In the release run of 682b2a0 (release 1.1.1) the partition has 4.06% (1,722 buffers, 134.1 um2) and the top 3.17% (1,262 buffers, 108.3 um2); the top's chain hops into the partitions' ``scan_in`` pins, which the partition's views now time, took 22 of them, and the register file taps at the repairs' 10 ps margin left the SRAM read data without a group of its own.
 
 
  The hold note gives the hold cells by group, with their slack at each corner.
 
-At the top, the nets from the lane ports through their port buffers to the partition pins are kept out of every repair. The partitions' views count their own lane trees into the hold arcs of ``lane_data`` and ``lane_valid`` (on ``lane_valid`` in the views of the release run of 83848b5, 107 to 165 ps at SS and 70 to 98 ps at FF over the slew tables), while the lane ports' budget counts from the mean arrival at the lane registers inside the partitions, which only flat timing sees. Padded against the views, the lane inputs had taken about 5,000 hold buffers, 14% of the top's cell area. Hold on these pins is therefore judged by flat timing across the hierarchy. In the release run of 83848b5 it is met there by +129.9 ps at SS and +61.4 ps at FF on the worst pins (our flat session with the flat timing script on the run's layouts). In the release run of e06fe8a, ``make flat-timing`` meets hold in func on every end of the lane trees, the lane pins among them, by at least +42.1 ps at SS and +11.1 ps at FF, but in shift ``lane7_valid`` and ``lane7_data[55]`` miss by 2.4 and 2.3 ps at FF. ``make lane-pins`` was not run on that layout.
+At the top, the nets from the lane ports through their port buffers to the partition pins are kept out of every repair. The partitions' views count their own lane trees into the hold arcs of ``lane_data`` and ``lane_valid`` (on ``lane_valid`` in the views of the release run of 83848b5, 107 to 165 ps at SS and 70 to 98 ps at FF over the slew tables), while the lane ports' budget counts from the mean arrival at the lane registers inside the partitions, which only flat timing sees. Padded against the views, the lane inputs had taken about 5,000 hold buffers, 14% of the top's cell area. Hold on these pins is therefore judged by flat timing across the hierarchy. In the release run of 83848b5 it is met there by +129.9 ps at SS and +61.4 ps at FF on the worst pins (our flat session with the flat timing script on the run's layouts). In the release run of e06fe8a, ``make flat-timing`` meets hold in func on every end of the lane trees, the lane pins among them, by at least +42.1 ps at SS and +11.1 ps at FF, but in shift ``lane7_valid`` and ``lane7_data[55]`` miss by 2.4 and 2.3 ps at FF. ``make lane-pins`` was not run on that layout. In the release run of 682b2a0, ``make lane-pins`` finds every lane pin meeting hold in func by at least +127.7 ps at SS and +58.8 ps at FF (``lane3_data[124]``); in shift the lane pins have no hold check, as the Scan section says, and the 136 scan outputs meet it by at least +60.7 ps at FF.
 
 
 Along the read path the macro's 218 ps clock to output, 240 ps with the derate, leaves about 700 ps to the SRAM read register (+697.2 ps of setup slack at SS in the release run of 83848b5, an estimate on the typical-only view). The crossbar cycle carries an 8:1 select and a wire of up to about 470 um across the band. In the top's sign-off at commit 5077a94, 12 of its paths, from a bank's read register to a decoder port register at the far end of the die, missed setup at SS by up to 31.3 ps. In the release run of 83848b5 the crossbar's 1,024 ends meet setup at SS by +29.6 ps on the sign-off's data and by +16.4 ps flat (own sessions), against +146.4 and +136.7 ps in the release run of 8b6ef95. In the flow's own figures, the worst setup slack at SS was +58.2 ps after detailed routing, and the repair on extracted wires, which ran in this run and not in that of 8b6ef95, left +10.2 ps. The ECO stage then resized 64 cells on the 25 ends under its 20 ps aim, 14 crossbar read registers among them, and the flow finished at +16.4 ps on the crossbar.
