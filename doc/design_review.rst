@@ -2,7 +2,7 @@
 Pingo-DIL design review
 =======================
 
-Before design work started, the plan of Pingo-DIL was reviewed against the requirements by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets of area, pins, timing, clocks and power. Only faults that could be shown with a failing case were kept. R1 to R11 come from the first review, S1 to S5 from a second review of the plan. A1 came from the routed top and led to a change of the architecture, the register files standing upright again; B1 to B6 come from a review of the changed plan. C1 to C4 come from a review of the plan that stops the marker correlator in LOCKED between expected markers, which found no functional fault, and G1 to G3 from a review of the plan to gate the register files' clocks. Each fix below is part of the specification.
+Before design work started, the plan of Pingo-DIL was reviewed against the requirements by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets of area, pins, timing, clocks and power. Only faults that could be shown with a failing case were kept. R1 to R11 come from the first review, S1 to S5 from a second review of the plan. A1 came from the routed top and led to a change of the architecture, the register files standing upright again; B1 to B6 come from a review of the changed plan. C1 to C4 come from a review of the plan that stops the marker correlator in LOCKED between expected markers, which found no functional fault, G1 to G3 from a review of the plan to gate the register files' clocks, and K1 to K10 from a review of the plan of release 1.1.1 for the partitions' shift clocks. Each fix below is part of the specification.
 
 Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb.sv``). Results are those of the release run of 83848b5 unless a row says otherwise: ``make signoff`` from a clean checkout of commit 83848b5, which built both layouts, ran the sign-off on each level, then the project's own checks and the hand-off. The sign-off of each level ran all twelve runs of the bench on the final RTL (the partition's with the partitions inside the top) and passed them. Rows that give a figure of an earlier run name it. The release run of 8b6ef95 built the same partition layout and an earlier top layout, the release run of ee4efab stopped before the top's sign-off had finished, and an earlier release run signed off the top at commit 5077a94. The hold note and the records in ``runs/`` give the timing figures in full.
 
@@ -167,3 +167,65 @@ Tests named ``+test=...`` are runs of the top-level testbench (``tb/pingo_dil_tb
      - the sign-off's power check on the layout of 868981c: 224.3 mW at TT (242.0 mW in the release run of a5ced25). Each file's internal power fell from 5.39 to 4.25 to 4.27 mW, near the 4.22 mW that the enables' duty on the workload gives. The 32 gates take 0.38 mW against 0.52 mW for the 16 taps
 
 One case was noted without a finding. With the early SRAM clock tap, the hold margin at the macro inputs is almost nil at FF, so the tap is set and measured at FF with the 10% macro derate. At the release run of 83848b5 every file took the tap three levels above the leaf of its nearest launching register, and the inputs meet hold by +13.5 ps at FF (own sessions on the top's sign-off data). Hold repair left a single buffer among the 1,280 inputs, on a read enable (our count on the finished DEF). Both figures are estimates on the typical-only macro view.
+
+K1 to K10 come from a review of the plan of release 1.1.1, which hangs each partition's ``scan_clk`` pin on the top's core tree beside its ``core_clk`` pin. The cases were worked in both modes at SS, TT and FF from the plan, the constraints, the clock tree script, the partition's timing views and the flow's reports of a build of release 1.1. The Fix column gives what the release does; K1, K2, K5, K6 and K9 changed the plan, and K7 and K10 were found by the runs that the plan named. The release run of 682b2a0 is ``make signoff`` from a clean checkout of that commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - Flat timing in func, every corner. Each partition's lane clock mux is synthesized as an OA222x2, Y = (A1 + A2)(B1 + B2)(C1 + C2), with ``!scan_mode`` on A1, ``scan_mode`` on B1, the partition's ``scan_clk`` (behind its root buffer) on A2 and C1, and ``lane_clk`` on B2 and C2. With ``scan_mode`` at 0 the timer disables the arc from A2 only, and C1 to Y stays live. In release 1.1 the pin was held at 0 by the top's case analysis on ``scan_clk``. It now carries ``core_clk``, so flat, ``core_clk`` clocks all of a copy's lane registers as well as ``lane_clkI``. A timing session on the cell alone, wired as in the partition's netlist, shows both clocks at the register behind it with ``scan_mode`` held at 0. The lane trees' paths are then timed at 1,000 ps. They meet setup flat by +21.8 ps at SS at 1,204.5 ps, so they would miss by about 178 ps. The exceptions that name ``lane_clk`` (the lockup latches, the clock monitor) do not cover the new ``core_clk`` paths. In ``make clock-hierarchy``, ``core_clk`` takes in the lane registers, at about 580 to 650 ps at SS against the 600 ps limit (``core_clk`` pin up to 352.2 ps plus 227.6 to 294.1 ps behind the ``scan_clk`` pin in the view), and with a spread of well over the 100 ps skew limit.
+     - high
+     - The top's func constraints disable the partitions' ``scan_clk`` pins as pins of the views and of the flat netlist alike, before any budget that counts from a mean clock arrival. In the final design the pin sits behind a clock gate that ``scan_mode`` closes, through whose latch the timer carries no case analysis, so the line stays.
+     - ``make flat-timing`` and ``make clock-hierarchy`` in the release run of 682b2a0: ``core_clk`` reaches 6,575 registers at the top, 365 a partition, as in release 1.1, and every ``lane_clkI`` 2,846; flat timing passes. The first layout of release 1.1.1, with the line after the budgets, read the decoder ports as missing setup by 245.9 ps (run record of release 1.1.1)
+   * - K2
+     - Chain hops into the partitions in func. The plan removes the top's bound on the partitions' ``scan_in`` pins and disables only the ``scan_clk`` pins. In the release 1.1 views, each of the 14 ``scan_in`` pins of a copy whose chain starts at a lockup latch has setup arcs related to ``lane_clk`` (-43.8 to -99.5 ps at SS) and to ``scan_clk``, as well as to ``core_clk``. The flow's scene report after the finished stage of a build of release 1.1's top already times these pins as ``core_clk`` to ``lane_clkI`` paths, 14 ends a copy, from -460.8 ps (``u_lane0``) to -627.9 ps (``u_lane2/scan_in[0]`` from ``u_status.lane_offset[16]``) at SS. At its earlier stages the top's bound still held them (``lane_clk2`` +491.4 to +522.9 ps). Without the bound, any such arc left in the new views is timed between asynchronous clocks at their closest edges by the top's repairs and sign-off, and cannot be met. The disable itself removes the right arcs and nothing that func needs: setup and hold at ``lane_valid`` and ``lane_data`` against ``scan_clk``, the setup arcs of ``scan_in``, ``scan_en``, ``scan_mode`` and the reset pins against ``scan_clk``, the falling-edge arcs to the 15 ``scan_out`` pins behind lane-tree tail latches, and the pin's own pulse width. The lane ports' budgets stay on their ``lane_clk`` arcs, and the ``scan_out`` ports on the top's bound.
+     - high
+     - The top's func constraints bound the paths through the partitions' ``scan_in`` pins to ``lane_clk*`` as crossings, to one core cycle without clock latency and with no hold check, with the reason that the head latch sits on the core tree and the partition bounds the rest from the latch; a false path there left the crossing unbounded, which the sign-off's constraints check refused. A false path to those clocks in the views' own constraints changed nothing: the view writer leaves out exceptions with ``-to``, and the views keep their ``lane_clk`` and ``scan_clk`` setup arcs at ``scan_in``.
+     - the views of the release run of 682b2a0 (``scan_in[9]``: hold and setup against ``core_clk``, setup against ``lane_clk`` and ``scan_clk``); the top's flow after the line: no ``lane_clkI`` end at ``u_lane*/scan_in``, against -408.0 ps at SS before it (run record of release 1.1.1); the top's sign-off in func
+   * - K3
+     - Which clock pin the new checks at ``scan_in`` relate to, and what they ask. All 16 chains of a partition start on its core tree: 14 at a DLLx1 lockup latch and 2 (chains 2 and 10) at a core-tree flop, so the checks relate to the ``core_clk`` pin. A one-latch model written by the open timer puts the latch's setup at ``scan_in`` on the falling edge, where the transparent-low latch opens, and its hold on the rising edge, where it closes. At the top in func, each of the 112 latch-first hops is therefore held to half a core cycle (500 ps less 30 ps), with no borrowing, where the 16 flop-first hops get a full cycle. In shift they get 5 ns and 10 ns. Hold on both kinds is taken at the rising edge at the ``core_clk`` pin, which the change does not move. So the three ``u_lane2`` latch hops that missed flat by 17.5 ps at FF in both modes keep that miss until the top's repair pads them. The repair sees them now, through the SS and FF views. The view's hold arc carries the partition's inner clock latency without common-path credit, which costs about 5% of that latency (about 4 ps at FF) more padding than flat needs.
+     - medium
+     - None; the hops into latches are checked at their setup against the core clock, and their hold at the rising edge, in both modes, as the specification's scan section says.
+     - flat timing of the release run of 682b2a0 at FF: every hop from the top into a partition meets hold by at least +13.8 ps in both modes (own session with the flat timing script), against -17.5 ps at ``u_lane2`` in release 1.1; the top's sign-off in both modes
+   * - K4
+     - Shift, FF, partition 7: from the core tree into the lane tree (the clock monitor to the lane reset synchronizer's removal, and the enable synchronizer's first stage), and back (FIFO reads, write-ready synchronizer). The partition's own sign-off takes ``scan_clk`` at both pins at one time with nothing before them, and OCV in full inside. It meets these paths by +31.5 and +30.9 ps at FF and by +108.0 and +119.4 ps at SS. In release 1.1 the two pins shared only the port, and flat took the ``core_clk`` pin early at 307.0 ps and the ``scan_clk`` pin late at 352.1 ps. The lane side was late by 45 ps that the partition never saw, so the paths missed by up to 17.5 ps at FF and 31.7 ps at SS. Now the pins, 0.96 um apart on M5 at the north edge, share the leaf net. Common-path pessimism removal takes back everything down to the leaf buffer's output, and only the two stubs, well under 1 ps, stay derated. Flat should then equal the partition's own figures within about 1 ps at each corner. The paths back lose the lead's cost and gain up to 40 ps. The two assumptions left are that pessimism removal is on in the flat sessions and the sign-off, and that the leaf's edge, which now drives two root buffers (5.8 and 6.2 fF), moves both of the partition's trees alike, where the partition's sign-off takes a BUFx4 driving cell.
+     - medium
+     - None in the plan. The final design puts a clock gate between the leaf and the ``scan_clk`` pin (K10), which makes the pin lag by the gate's delay; the core-to-lane paths take that from their margin.
+     - ``make clock-hierarchy`` in the release run of 682b2a0: each ``scan_clk`` pin lags its ``core_clk`` pin by 29.7 to 30.7 ps at SS and 15.1 to 15.9 ps at FF, the gate's delay. ``make flat-timing`` in shift: the core-to-lane paths meet hold at FF by at least +16.8 ps, the lane-to-core paths by at least +19.0 ps (own session), against -17.5 and -2.5 ps in release 1.1
+   * - K5
+     - Shift, the fabric tree. The plan lists it as unchanged, but in release 1.1 the builder built ``scan_clk``'s own tree in front of both top muxes and the partitions' ``scan_clk`` pins. It had 280 sinks, 40 buffers and depths 7 to 17 (clock tree log). In the finished DEF the core mux's scan input sits 7 buffers from the port and the fabric mux's 14 buffers, so the fabric registers were held back to balance pins that have 228 to 294 ps of lane tree behind them at SS. With those pins moved to the core tree, nothing calls for the 7 extra levels. In shift the fabric registers may then come about that much earlier than the core registers (roughly 100 ps at FF). In release 1.1 at FF in shift, the fabric side launched at 298.1 ps against a core capture at 422.4 ps, and the fabric-to-core paths took 215 hold cells for +40.0 ps. Each of them would need the difference again, which could mean several hundred more cells. The fabric chains' ``scan_out`` ports (+195.7 ps at FF at sign-off, lower flat) lose the same amount. No chain hop joins fabric and core segments: the 269 fabric flops fill 8 chains of their own, and the top has no lockup latch. Paths from the core to the fabric registers gain hold margin, and setup has 10 ns.
+     - medium
+     - The clock tree stage measures the gap between the fabric registers and the fabric-facing core registers in shift as it does in func, and puts BUFx2 buffers at the fabric mux's scan input until the gap is split evenly between SS and FF.
+     - the clock tree log of the release run of 682b2a0: six buffers at the fabric mux's scan input, fabric registers 29.1 ps after the fabric-facing core registers at SS and 4.3 ps before them at FF in shift; ``make flat-timing`` in shift passes; ``make hold-groups`` of that run
+   * - K6
+     - The tree builder while the ``scan_clk`` pins are still sinks of the core tree. The view gives each ``scan_clk`` pin 172 to 294 ps behind it at SS, against 80 to 164 ps behind ``core_clk``. The builder therefore aims to clock each ``scan_clk`` pin 90 to 130 ps before its ``core_clk`` pin, on a branch or leaf sized for that, and counts the pins in its skew. The move then changes the tree after it is balanced. A leaf that keeps other sinks drives them faster than balanced. Unloaded buffers are removed only while a net has no input pin at all, so a buffer left with a dummy load stays, and so does its toggling. The ``core_clk`` leaf takes a second 6.2 fF pin without resizing, and its other sinks come later by the same amount. None of these is large in release 1.1's tree (no dummy loads, 202 buffers), but none is measured by the flow.
+     - medium
+     - The clock tree stage takes each partition's scan clock gate off the core clock before the tree is built, as the register file gates are, and joins it to the leaf of the partition's ``core_clk`` pin afterwards. It stops when a partition's ``scan_clk`` pin is not driven by a gate on the core clock that opens on ``scan_mode`` and ``scan_en``.
+     - the clock tree log of the release run of 682b2a0, one line per partition; ``make clock-hierarchy``: ``core_clk`` skew 43.0 ps at SS and 36.9 ps at FF, against 62.7 and 65.5 ps in release 1.1
+   * - K7
+     - Insertion limits in func. The change does not touch the lane path (port buffer, ``lane_clk`` pin, mux, lane tree), but the lane insertion of release 1.1 is 348.0 ps at SS against 350 ps. The partition's func constraints change, in their view branch only, so a rebuild of the partition that moves its lane tree (260.8 ps at SS) by more than 2 ps breaks the limit. The core tree gains 8 sinks (K6), against 466.4 ps at SS (600 ps) and a skew of 62.7 and 65.5 ps (100 ps). K1 would break both core limits in flat timing if left.
+     - low
+     - The partition's ``lane_clk`` pin moves to its north edge, beside the top's port buffer: the first layout with the south pin came to 343.0 to 363.1 ps at SS, over the limit on three lanes, from the clock's two 110 um wires over the partition and their coupling.
+     - ``make clock-hierarchy`` in the release run of 682b2a0: ``lane_clkI`` 296.2 to 322.1 ps at SS, ``core_clk`` 461.2 ps with 43.0 ps of skew, all within their limits
+   * - K8
+     - Shift, the partitions' ``scan_out`` pins. Each chip chain ends with its partition chain, and the pin drives the top's ``scan_out`` port directly. 15 of a copy's 16 chains end on a lane-tree DLLx1 that changes on the falling edge at the ``scan_clk`` pin. Chain 2 ends on a core flop at the rising edge. The tails move later by the lead that is taken away (5.9 to 40.4 ps at FF), which adds hold margin, and setup has 10 ns. Flat, the ports' reference is the mean arrival over every register. About three quarters of the registers sit on lane trees, and the leads averaged 24.4 ps, so the reference moves about 19 ps later, which takes that much off every ``scan_out`` port's flat hold and adds it to every ``scan_in`` port's. The partition chains' ports meet hold by +164.6 ps at FF at the top's sign-off, but their flat figure was last measured in release 1.0.1 (+79.7 ps at FF). In func the ``scan_clk`` arcs to ``scan_out`` go with the disable, and the ``lane_clk`` arcs stay under the top's bound on the ports.
+     - low
+     - None.
+     - ``make lane-pins`` in shift at SS, TT and FF in the release run of 682b2a0 (the ``scan_out`` rows); ``make flat-timing`` in shift passes
+   * - K9
+     - Shift, FF, the held lane inputs (``lane7_valid`` and ``lane7_data[55]``, -2.4 and -2.3 ps flat in release 1.1). Their minimum input delay of 0 counts from the mean ``scan_clk`` arrival, which is a different point at each level. In the partition's sign-off it is the mean of its own two trees, clocked from the pins at one time, and the pins meet hold there by +14.6 ps at FF. The top's sign-off takes the mean of its own registers and leaves these pins out of its repairs. Flat takes every register in the block. The repair works to the first, and flat judges the third, against the latest lane tree. After the change, the latest trees are those of partitions 2, 3, 6 and 7 (``core_clk`` pins at 337.0 to 340.0 ps at FF, middle of early and late, against 331.4 ps for partition 7's ``scan_clk`` pin in release 1.1). The flat mean moves about 19 ps later (K8), which estimates the worst pin at about +8 ps at FF. That margin depends on the average of eight leads, not on the registers that take the pins.
+     - medium
+     - In shift the lane inputs reach only D pins of the ingress scan flops, which ``scan_en`` = 1 deselects, and the tester holds them through the load, so both levels' shift constraints bound them like asynchronous pins, with no hold check, as the top bounds its held outputs. Counting from the ingress registers' own mean would have needed a reference pin inside the partition, which the top's constraints cannot name through the views.
+     - ``make flat-timing`` and ``make lane-pins`` in shift in the release run of 682b2a0; the sign-off's constraints check of both levels, which refused a hold cut on these ports while their setup budget stood. The third layout of release 1.1.1, before the change, missed by 1.0 ps at FF at ``lane7_data[75]`` (run record of release 1.1.1)
+   * - K10
+     - Func, power. Each partition's ``scan_clk`` root buffer (BUFx24) and the mux's A2 and C1 inputs now switch at 1.0 GHz in func, where they were held at 0. The partition's own power check simulates its pin at 0 and does not see it, so the 3.966 mW per partition that the top counts leaves it out.
+     - low
+     - Each partition's ``scan_clk`` pin takes the core clock through a clock gate of its own at the top, which ``scan_mode`` closes, so the pin is held low in func as the partition's constraints and power take it. Without it the partition's power check failed: the workload ran the pin at the core clock's 1 ns.
+     - the partition's power check on the third layout of release 1.1.1 (4.029 mW) and in the release run of 682b2a0; the first layout with the pin on the core clock failed that check (run record of release 1.1.1)
