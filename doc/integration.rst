@@ -4,7 +4,59 @@ Pingo-DIL integration notes
 
 Pingo-DIL comes to chip integration as one hard block, ``pingo_dil``, of 521.856 x 174.96 um in ASAP7. It stands between the eight lane equalizers on its south side and the four inner decoders on its north side, with its register interface on the west side towards the fabric. The chip carries four copies, each with its own marker pattern. Inside, eight copies of the hardened ``lane_partition`` stand along the south edge, and the top holds the 16 register files, the crossbar and the registers. The decoder ports have no back-pressure and the AHB-Lite slave has no wait states. The ports and the registers are specified in the interface document.
 
-The block is handed off as release 1.1, commit e06fe8a. Its release run is ``make signoff`` from a clean checkout of that commit. Figures named as the release run of e06fe8a come from that run, except those of ``make hold-groups`` and ``make lane-pins``, which ran on the integration build of the same content, whose finished DEFs are equal byte for byte to the release run's. Figures of release 1.0.1 (commit a5ced25, whose release run built the same layouts as the release run of 83848b5) are named as such and stand where release 1.1 has not measured them again. Each table names its source. The block is not signed off (see What is not signed off).
+The block is handed off as release 1.1.1, commit 682b2a0. Its release run is ``make signoff`` from a clean checkout of that commit, with ``make hold-groups``, ``make lane-pins`` and the hand-off in it. Figures named as the release run of 682b2a0 come from that run. Figures of release 1.1 (commit e06fe8a) are named as the release run of e06fe8a, except those of ``make hold-groups`` and ``make lane-pins`` of that release, which ran on an integration build of the same content, whose finished DEFs are equal byte for byte to the release run's; they stand where release 1.1.1 has not measured them again. Figures of release 1.0.1 (commit a5ced25, whose release run built the same layouts as the release run of 83848b5) are named as such and stand where release 1.1 has not measured them again. Each table names its source. The block is not signed off (see What is not signed off).
+
+Release 1.1.1
+=============
+
+Release 1.1.1 restores hold across the hierarchy, which flat timing of release 1.1 missed in shift inside four partitions, at a chain hop into a partition in both modes and at two lane pins in shift. Nothing changed at the ports: their names, sides, places on the edges, budgets and timing in cycles are those of release 1.1, as are the outline, the floorplan, the supply wires and the M7 reservation. For integration the following changed:
+
+* Each partition's ``scan_clk`` pin takes the top's muxed core clock, through a clock gate of its own that opens in scan mode, instead of the ``scan_clk`` port through a chain of delay buffers. In shift the partition's two clock pins share the core tree up to one leaf; in func the pin is held low. The ``scan_clk`` port now feeds the two clock muxes of the top alone. The chip's tester sees ``scan_clk`` as before.
+* The partition's ``lane_clk`` pin moved from its south edge to its north edge, beside the top's port buffer. The ``lane_clkI`` ports stay where they were. The lane clock now crosses the partition once, and the lane insertion through the hierarchy fell from 336.2 to 348.0 ps at SS to 298.1 to 324.1 ps (173.4 to 186.2 ps at FF), so the lane registers inside the block are clocked up to 38 ps earlier at SS than in release 1.1. The lane ports' budget still counts from their mean arrival (see The lane clocks and the lane data), so an equalizer matched to release 1.1's lane insertion must be matched again.
+* The partition's timing views keep the hold and setup checks at ``scan_in``, so the top's sign-off times every chain hop into a partition.
+* In shift, the lane inputs are bounded like asynchronous pins at both levels, with no hold check: they reach only D pins that ``scan_en`` = 1 deselects. A capture pulse is therefore not timed from the lane inputs, which the tester holds steady through every pattern, the capture included.
+* The partition's layout is new, and so are its views and abstract, which every hand-off view of the top reads.
+
+.. list-table:: Release 1.1.1 against release 1.1 (sign-off, flat timing and layout-targets check; release runs of 682b2a0 and e06fe8a)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1
+     - Release 1.1.1
+   * - flat timing across the hierarchy, both modes, SS, TT and FF
+     - hold missed: -31.7 ps (shift, SS), -17.5 ps (FF, both modes)
+     - met: hold +10.6 ps (FF), setup +9.9 ps (SS, in the partition)
+   * - block power at TT on the workload
+     - 166.1 mW
+     - 165.6 mW
+   * - partition power at TT on the workload
+     - 3.966 mW
+     - 3.907 mW
+   * - top and partition standard-cell area
+     - 3,446.3 and 3,301.9 um2
+     - 3,415.8 and 3,305.2 um2
+   * - setup slack at SS, top and partition sign-off
+     - +71.5 and +41.4 ps
+     - +85.4 and +27.5 ps
+   * - hold cells, top and partition
+     - 4.33% and 3.55%
+     - 3.17% and 4.06%
+   * - core insertion and skew through the hierarchy, SS
+     - 466.4 and 62.7 ps
+     - 461.2 and 43.0 ps
+   * - lane insertion through the hierarchy, SS and FF
+     - 336.2 to 348.0 and 198.1 to 204.4 ps
+     - 296.2 to 322.1 and 171.9 to 184.7 ps
+   * - a partition's ``scan_clk`` pin less its ``core_clk`` pin in shift, FF
+     - -40.4 to -5.9 ps
+     - +15.1 to +15.9 ps
+   * - static drop on VDD, top and partition
+     - 1.28% and 0.886%
+     - 1.42% and 0.747%
+   * - top's sign-off at the lane pins
+     - hold read as missed in func and shift (``tool:`` row)
+     - hold read as missed in func alone (``tool:`` row)
 
 Release 1.1
 ===========
