@@ -8,44 +8,86 @@ hands soft Hamming(128,120) codewords to four 256-bit decoder ports. Eight copie
 of a hardened lane partition stand in a row on the south edge; the top holds the
 memories, the crossbar and the AHB-Lite register file.
 
-![The routed top of release 1.1, commit e06fe8a](doc/layout.png)
+![The routed top of release 1.1.1, commit 682b2a0](doc/layout.png)
 
 The picture is drawn by `make picture` from the finished top DEF of the
-release run of e06fe8a. The eight lane partitions are blue and the 16 register
+release run of 682b2a0. The eight lane partitions are blue and the 16 register
 files orange, two above each partition. The top's cell rows are grey where
 they hold only fill, decap and tap cells, and the placed cells are drawn over
 them, buffers in red and the other logic in dark grey. Wires, power straps and
 pins are left out. The channels between the partitions hold no cell rows.
 
-**Release 1.1** is commit e06fe8a. Its release run is `make signoff` on a
-clean clone of that commit, on 8 threads, not continued by hand
-([run record](runs/2026-12-22-release-1.1.rst)). Every figure below comes
-from that run unless it names another. Release 1.0.1 is commit a5ced25 and
-release 1.0 commit 83848b5. No release is tagged in this repository.
+**Release 1.1.1** is commit 682b2a0. Its release run is `make signoff` on a
+clean clone of that commit, on 8 threads, not continued by hand, with
+`make hold-groups`, `make lane-pins` and `make handoff` in it
+([run record](runs/2026-12-22-release-1.1.1.rst)). Every figure below comes
+from that run unless it names another. Release 1.1 is commit e06fe8a,
+release 1.0.1 commit a5ced25 and release 1.0 commit 83848b5. No release is
+tagged in this repository.
 
-Release 1.1 recovers power and area at both levels. Each change answers a
-line of the [breakdown of release 1.0.1](runs/2026-12-21-breakdown-1.0.1.rst):
+Release 1.1.1 restores hold across the hierarchy, which flat timing of
+release 1.1 missed, each miss at its cause
+([record of its layouts](runs/2026-12-22-shift-clock-1.1.1.rst)):
 
-- Each register file's `wclk` and `rclk` pass a clock gate on the enable that
-  the file samples at the same edge (RTL). The files' Liberty charges every
-  clock edge, and on the free-running core clock the 16 files took 86.2 mW of
-  the top's 242.0 mW.
-- The marker correlator stops in LOCKED between expected markers, and wakes
-  five windows ahead of each (RTL). It took 6.94 mW of the partition's
-  11.04 mW, on a search that serves nothing while the lane is locked.
-- The partition's shift mode drops the hold check from the configuration
-  shadows to the lane copy registers, whose scan enable holds them on their
-  scan input there, and `make shift-exceptions` proves it on the finished
-  netlist. That check had taken 849 hold buffers.
-- The top's repairs no longer cure crosstalk, which no limit asks for, and
-  the repair on extracted wires mends setup and hold alone. That repair had
-  added 3,565 buffers.
-- Each register file's 64 write-mask pins share one tie cell, in place of
-  1,024 ties.
+- Each partition's `scan_clk` pin takes the top's muxed core clock through a
+  clock gate of its own that opens in scan mode (RTL), joined to the leaf that
+  drives the partition's `core_clk` pin, in place of its own short tree and a
+  chain of delay buffers. The two pins, which the partition signs off as
+  driven at one time in shift, shared nothing after the port; now they share
+  the tree up to one leaf, and the `scan_clk` pin lags by the gate's delay,
+  one cell, 30 ps at SS and 15 ps at FF. In func the gate holds the pin low.
+- The partition's views keep the hold and setup checks at `scan_in`, so the
+  top's repairs and sign-off time every chain hop into a partition; the top
+  bounds the views' arcs from `scan_in` to the lane trees as crossings.
+- In shift the lane inputs, which reach only D pins that `scan_en`
+  deselects, are bounded like asynchronous pins, with no hold check.
+- The partition's `lane_clk` pin moves to its north edge, beside the top's
+  port buffer: the lane clock crossed the partition twice on M7, and with the
+  chains gone three lanes went over the 350 ps insertion limit.
+- The register file clock taps aim at the repairs' 10 ps hold margin instead
+  of 25 ps, which had clocked files early and padded their read data.
+
+## Release 1.1.1 against release 1.1
+
+Release 1.1's flat figures come from `make flat-timing` run with commit
+e06fe8a's scripts and constraints on a build of its layouts whose DEFs equal
+its release run's; every other figure of release 1.1 is from its release
+run. Hold and setup are the worst of each level's ends in flat timing, the
+top's including the partitions inside it.
+
+| figure | release 1.1 | release 1.1.1 |
+|---|---|---|
+| flat hold, top, func SS / TT / FF | +21.0 / +9.3 / **-17.5** ps | +27.5 / +17.3 / +10.6 ps |
+| flat hold, top, shift SS / TT / FF | **-31.7 / -22.4 / -17.5** ps | +29.8 / +18.6 / +10.6 ps |
+| flat setup, top, func SS / TT / FF | +21.8 / +185.0 / +264.3 ps | +29.0 / +220.8 / +288.3 ps |
+| flat setup, top, shift SS / TT / FF | +433.5 / +612.5 / +714.4 ps | +451.8 / +646.2 / +748.3 ps |
+| flat hold, partition, func SS / TT / FF | +30.4 / +17.3 / +10.8 ps | +35.9 / +19.1 / +10.1 ps |
+| flat hold, partition, shift SS / TT / FF | +30.4 / +17.9 / +11.1 ps | +35.9 / +20.3 / +11.0 ps |
+| flat setup, partition, func SS / TT / FF | +21.8 / +153.6 / +209.1 ps | +9.9 / +132.8 / +199.0 ps |
+| flat setup, partition, shift SS / TT / FF | +119.1 / +242.7 / +313.9 ps | +291.0 / +361.7 / +398.8 ps |
+| `scan_clk` pin less `core_clk` pin in shift, SS | -30.1 to +60.2 ps | +29.7 to +30.7 ps |
+| the same at TT | -27.5 to +20.8 ps | +20.5 to +21.4 ps |
+| the same at FF | -40.4 to -5.9 ps | +15.1 to +15.9 ps |
+| setup at SS in the sign-off, partition and top | +41.4 and +71.5 ps | +27.5 and +85.4 ps |
+| hold cells of standard-cell area, partition and top | 3.55% and 4.33% | 4.06% and 3.17% |
+| standard-cell area, partition and top | 3,301.9 and 3,446.3 um2 | **3,305.2** and 3,415.8 um2 |
+| power at TT on the workload, partition and top | 3.97 and 166.1 mW | 3.91 and 165.6 mW |
+| core insertion and skew through the hierarchy, SS | 466.4 and 62.7 ps | 461.2 and 43.0 ps |
+| lane insertion and skew through the hierarchy, SS | 336.2 to 348.0 and 15.2 ps | 296.2 to 322.1 and 12.3 ps |
+| static drop on VDD, partition and top | 0.886% and 1.28% (release 1.0.1's layout for the top) | 0.747% and 1.42% |
+| delay buffers of the partitions' scan clock | 97 | none (8 clock gates) |
+
+The partition's standard-cell area is 3.3 um2 over release 1.1's. Its layout
+changed with its `lane_clk` pin, and the one-buffer hold pads on the scan
+hops between FIFO entries changed with it (see Status). Its flat setup at SS
+counts the word outputs' budget; the sign-off's slack check reads +27.5 ps.
 
 ## Release 1.1 targets
 
-Each figure is the release run's, against the release run of a5ced25
+Release 1.1 recovered power and area at both levels: the register files'
+clock gates, the correlator stopped in LOCKED, the configuration capture's
+shift exception, no crosstalk cures and one tie per register file's write
+mask ([run record](runs/2026-12-22-release-1.1.rst)). Release 1.1's figures, from the release run of e06fe8a, against the release run of a5ced25
 (release 1.0.1). The goals stand in the sign-off configurations of both
 levels, so the sign-off measures them.
 
@@ -130,30 +172,32 @@ scan clock delay chains; the [hold note](doc/hold.rst) gives them by group.
 
 | target | limit | lane_partition | pingo_dil | source |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: goals, area only | SIGNOFF OPEN: slack (lane pins, `tool:` row) and goals (area) | sign-off |
-| setup slack, func, SS | >= 0 | +41.4 ps | +71.5 ps | sign-off |
-| hold slack, func and shift, SS/TT/FF | >= 0 | +10.1 ps (FF) | lane pins -145.4 ps (SS), -102.8 ps (FF) in func, -115.0 ps (SS) in shift; every other end met | sign-off |
-| flat timing across the hierarchy, both modes, SS/TT/FF | >= 0 | met: setup +21.8 ps (SS), hold +10.8 ps (FF) | missed: hold -31.7 ps (shift, SS), -17.5 ps (FF, both modes) | `make flat-timing` |
-| static IR drop, VDD / VSS | 1.0% (partition), 2.0% (top) | 0.886% / 0.521% | 1.28% / 1.36% | sign-off |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: goals, area only | SIGNOFF OPEN: slack (lane pins in func, `tool:` row) and levels (the partition's open area goal) | sign-off |
+| setup slack, func, SS | >= 0 (>= +10 ps kept) | +27.5 ps | +85.4 ps | sign-off |
+| hold slack, func and shift, SS/TT/FF | >= 0 | +10.1 ps (FF) | lane pins in func -126.1 ps (SS), -96.5 ps (TT), -86.6 ps (FF); every other end met, shift +6.6 ps (SS) at worst | sign-off |
+| flat timing across the hierarchy, both modes, SS/TT/FF | >= 0 | met: setup +9.9 ps (SS), hold +10.1 ps (FF) | met: setup +29.0 ps (SS), hold +10.6 ps (FF) | `make flat-timing` |
+| static IR drop, VDD / VSS | 1.0% (partition), 2.0% (top) | 0.747% / 0.687% | 1.42% / 1.39% | sign-off |
 | DRC, LVS, routing | clean | pass | pass | sign-off |
 | slew, capacitance, port buffers | within limits | pass | pass | sign-off |
-| hold cells of standard-cell area | < 10% | 3.55% | 4.33% | `make layout-targets` |
+| hold cells of standard-cell area | < 10% | 4.06% | 3.17% | `make layout-targets` |
 | SLVT share of cells | <= 35% | 0% | 0% | `make layout-targets` |
-| partition utilization | 58% | 57.9% placed, 60.7% finished | | `make layout-targets` |
+| partition utilization | 58% | 57.9% placed, 60.8% finished | | `make layout-targets` |
 | outline aspect, channels | 2:1, about 3:1, <= 12 um | 2.016 | 2.983, channels 11.52 um | `make layout-targets` |
 | die area | <= 5,900 um2, <= 93,000 um2 | 5,785 um2 | 91,304 um2 | sign-off goals |
-| core insertion, skew through the hierarchy | < 600 ps, < 100 ps | 125.1 ps, 5.1 ps (SS) | 466.4 ps, 62.7 ps (SS) | `make clock-hierarchy` |
-| lane insertion, skew | < 350 ps, < 80 ps | 260.8 ps, 15.2 ps (SS) | 348.0 ps, 15.2 ps (SS) | `make clock-hierarchy` |
-| scan chains, every chain flushed | <= 250 (partition), <= 300 (top) flops | 16 chains, longest 200 | 136 chains, longest 238 | `make scan-shift` |
+| standard-cell area | release 1.1's goals 3,290 and 3,440 um2 | 3,305.2 um2, missed | 3,415.8 um2, met | sign-off goals |
+| power at TT on the workload | <= 10.71 mW, <= 229.9 mW | 3.91 mW | 165.6 mW | sign-off |
+| core insertion, skew through the hierarchy | < 600 ps, < 100 ps | 121.5 ps, 4.9 ps (SS) | 461.2 ps, 43.0 ps (SS) | `make clock-hierarchy` |
+| lane insertion, skew | < 350 ps, < 80 ps | 242.4 ps, 12.3 ps (SS) | 322.1 ps, 12.3 ps (SS) | `make clock-hierarchy` |
+| partition's two clock pins in shift, `scan_clk` less `core_clk` | reported | | +29.7 to +30.7 ps (SS), +15.1 to +15.9 ps (FF) | `make clock-hierarchy` |
+| scan chains, every chain flushed | <= 250 (partition), <= 300 (top) flops | pass | 136 chains, longest 238, 0 misses | `make scan-shift` |
 | codewords per cycle, line rate | >= 3.30 | 3.3153 | 3.3153 | bench |
 | codewords per cycle, full rate | >= 3.96 | 3.9922 | 3.9922 | bench |
-| lines and branches covered | >= 90% | 99.1% and 98.7% | 99.6% and 99.4% (whole RTL) | sign-off |
-| mutants caught, all and control | >= 85%, >= 70% | 100% and 95% | 100% and 100% | sign-off |
-| power at TT | | 3.97 mW | 166.1 mW | sign-off |
-| floorplan and scan targets of the finished top | every rule met | | pass, 21 rules | `make pingo_dil-targets` |
-| shift exceptions, each end pin ignored by its cell in shift | every pin | 150 of 150 | | `make shift-exceptions` |
-| reserved M7 tracks touched in the top's abstract | none | | 0 of 2,718 | `make reserved-tracks` |
-| hand-off constraints read back, worst setup and hold | the committed ones' to 0.1 ps | equal, 6 of 6 | equal, 6 of 6 | `make handoff-sdc` |
+| mutants caught, coverage | as the sign-off sets | pass | pass | sign-off |
+| floorplan and scan targets of the finished top | every rule met | | pass | `make pingo_dil-targets` |
+| shift exceptions, each end pin ignored by its cell in shift | every pin | pass | | `make shift-exceptions` |
+| hold cells by group, agreeing with the sign-off's worst hold | agree | 1,718 cells | 1,262 cells | `make hold-groups` |
+| lane pins' hold, flat | >= 0 | | +127.7 ps (SS), +58.8 ps (FF) in func; no hold check in shift | `make lane-pins` |
+| hand-off, second `make handoff` with nothing changed | rebuilds nothing | 7.8 s, no tool ran | | `make handoff` |
 
 Insertion is the latest arrival at a register's clock pin, and skew the
 spread of the middle of early and late arrival over the clock's registers,
@@ -162,59 +206,65 @@ with the partitions' registers counted at the top.
 ## Status
 
 Neither level is signed off. The partition's sign-off ends SIGNOFF OPEN on
-its area goal alone, and the top's on the lane-pin row and its area goal.
+its area goal alone, and the top's on the lane-pin `tool:` row and on its
+levels check, which repeats the partition's open goal. Flat timing across
+the hierarchy is met at both levels, in both modes, at SS, TT and FF.
 
-- **Flat timing is missed**, where release 1.0.1 met it. In shift, hold
-  misses inside the partitions on paths from their core trees into their
-  lane trees (lane reset removal, synchronizer first stages), by up to 31.7 ps
-  at SS on 7 ends and 17.5 ps at FF on 17, and two lane pins of `u_lane7` miss
-  by 2.4 ps at FF. At FF in both modes the chain hop from the top's write
-  stage into the first lockup latch of `u_lane2` misses by 17.5 ps. The
-  partitions' `scan_clk` pins lead their `core_clk` pins by only 5.9 and
-  8.1 ps at FF in `u_lane7` and `u_lane6`, where the clock tree stage sized
-  their delay chains for 36 ps: the chains grew from 3 to 6 buffers a
-  partition to 7 to 16, and routing takes more of a long chain's lead than the
-  estimates show. The partition's views carry no hold arc at `scan_in`, so
-  the top's repairs never see the chain hop. Three attempts did not mend it
-  ([integration record](runs/2026-12-22-integration-1.1.rst)). The scan
-  shift simulation, which has no delays, passes.
-- **Lane pins' hold at the top** stays a `tool:` row in `signoff/pending`.
-  The sign-off reads hold misses at the lane pins (-145.4 ps at SS and
-  -102.8 ps at FF in func, up to -115.0 ps at SS in shift) because the lane
-  ports' budget counts from the mean clock arrival at their registers, all of
-  which sit inside the partitions, and the command leaves blocks out of that
-  mean. Flat timing, which counts from those registers, meets hold at every
-  lane pin in func (+138.6 ps at SS, +64.7 ps at FF) and in shift at SS and
-  TT, but misses at two pins at FF in shift (above), which is a miss of the
-  layout. These lane-pin figures come from `make lane-pins` on the
-  integration build, whose finished DEFs equal the release run's. The evidence for the rest is in
-  [the lane-pin record](runs/2026-12-21-lane-pin-hold.rst).
-- **Area goals** are missed by 6.3 um2 at the top and 11.9 um2 in the
-  partition, each after three attempts listed in `signoff/pending`.
+- **Lane pins' hold at the top** stays a `tool:` row in `signoff/pending`,
+  tried again on this release. The sign-off reads hold misses at the lane
+  pins in func (-126.1 ps at SS, -86.6 ps at FF) because the lane ports'
+  budget counts from the mean clock arrival at their registers, all of which
+  sit inside the partitions, and the command leaves blocks out of that mean.
+  Flat timing, which counts from those registers, meets hold at every lane
+  pin (`make lane-pins`: +127.7 ps at SS, +58.8 ps at FF). In shift the lane
+  inputs are now bounded like asynchronous pins and no longer miss. The
+  evidence for the rest is in [the lane-pin record](runs/2026-12-21-lane-pin-hold.rst).
+- **The partition's area** is 3,305.2 um2, missed against release 1.1's goal
+  of 3,290 um2 by 15.2 um2 and over release 1.1's 3,301.9 um2 by 3.3 um2,
+  the one figure of release 1.1 that this release does not keep. The lane
+  clock pin's move re-placed the partition (3,328.9 um2 with the other pins
+  moved along; 3,305.2 um2 with every other pin in its place), and the scan
+  hops between FIFO entries took more one-buffer hold pads. The pending row
+  lists the three attempts of release 1.1.
+- The partition's flat setup at SS is +9.9 ps, on its word outputs' budget,
+  against +21.8 ps in release 1.1; its sign-off reads +27.5 ps.
 - Every other check of both levels and every own check passes.
 - Estimates: paths and power that touch the register files rest on their
   typical-only view, and the top is timed through the partition's views.
 - Known weaknesses, not judged by any check: a write and a read can meet on
   one register file address in the cycle after a return to ALIGNING (finding
-  G1 of the design review, the same with or without the clock gates, and not
-  covered by any test); a mutant that only keeps the correlator awake changes
-  no port, so no bench can kill it; the partition bench fails run `lock` at
-  seed 1 in the four-state simulator, on this RTL and on release 1.0.1's
-  alike; the DRC deck ran on a sample of the top's windows; the partition's
-  views have no hold arc at their `scan_in` pins; the top's shift views are
-  written from a copy of the shift constraints without their driving cell;
-  the reserved-track check holds the side spacing to the chip's wires on M7
-  but not end-of-line or corner spacing; every `make handoff` writes the
-  partition's Liberty and SPEF views again, to the same content.
+  G1 of the design review, not covered by any test); a mutant that only keeps
+  the correlator awake changes no port, so no bench can kill it; the
+  partition bench's `lock` run fails at seed 1 in the four-state simulator,
+  and at some seeds in two states, on the bench's own timing, which is locked
+  (its row in `signoff/pending` gives the cause to the line); the partition's
+  VDD drop sits at a corner that its grid feeds from one side, and the pin
+  order that decides its current there is left to pin placement
+  ([drop record](runs/2026-12-22-partition-static-drop.rst)); the scan clock
+  gate puts each partition's lane tree 30 ps (SS) and 15 ps (FF) behind its
+  core tree in shift, which the partition's own sign-off, with both pins at
+  one time, does not see and flat timing does; a capture pulse is not timed
+  from the lane inputs; the DRC deck ran on a sample of the top's windows;
+  the top's shift views are written from a copy of the shift constraints
+  without their driving cell; the reserved-track check holds the side
+  spacing to the chip's wires on M7 but not end-of-line or corner spacing;
+  no stage's stamp counts the router's repair procedures, so a change there
+  alone does not redo a layout.
 
 `signoff/pending` lists the open items with their figures. The records in
 `runs/` give the causes and fixes behind these figures; the
 [run table](runs/README.rst) has a row for each.
 
-**RTL freeze** is declared at commit c8b6720, the last change to `rtl/`.
-Release 1.1 changed the RTL twice: the register files' clock gates, for the
-86.2 mW of clock-edge energy that the breakdown found on the files, and the
-correlator stopped in LOCKED, for the 6.94 mW that it took in the partition.
+**RTL freeze** is declared at commit c8b6720. Release 1.1 changed the RTL
+twice: the register files' clock gates, for the 86.2 mW of clock-edge energy
+that the breakdown found on the files, and the correlator stopped in LOCKED,
+for the 6.94 mW that it took in the partition. Release 1.1.1 changes it once
+more, at the top alone: each partition's `scan_clk` pin takes the muxed core
+clock through a clock gate of its own, for the flat timing report of release
+1.1, whose hold misses in shift between the partitions' core and lane trees
+came from the two clock pins' separate paths. The locked testbench passes
+unchanged, the sign-off's equivalence proof passes on both levels, and the
+scan shift and four-state checks pass.
 
 ## Building and testing
 
@@ -232,28 +282,29 @@ passed and failed steps. The function checks run beside all the other steps, wit
 their mutant runs at the end, and the partition's early run beside the top's
 views, synthesis and early run. Each step prints its own length.
 
-The run below is `.ci/run` on a clean clone of commit e06fe8a with an empty
-`HOME` and 4 threads, beside the layouts of the release run on 8 threads and
-a layout experiment on 6. All 15 steps passed in 17.6 minutes.
+The run below is `.ci/run` on a clean checkout of commit 682b2a0 with an
+empty `HOME` and 3 threads, beside the layouts and the partition's sign-off
+of the release run on 8 threads. All 15 steps passed in about 10 minutes,
+from the first step's start to the last write of its log.
 
 | step | time |
 |---|---|
-| function (sign-off lock, design, bench, mutants, coverage), beside the others | 1,055 s |
-| partition_bench | 23 s |
-| four_state | 5 s |
-| four_state_selftest | 4 s |
-| flow (partition through placement, equivalence) | 103 s |
-| early_partition, beside the next three | 201 s |
-| partition_views | 59 s |
-| top_synthesis | 22 s |
-| early_top | 178 s |
-| floorplan_scan_selftest | 12 s |
-| floorplan_scan | 4 s |
-| scan_shift_selftest | 6 s |
-| layout_targets_selftest | 8 s |
-| reserved_tracks_selftest | 4 s |
-| breakdown_selftest | 7 s |
-| whole run | 17.6 min |
+| function (sign-off lock, design, bench, mutants, coverage), beside the others | 588 s |
+| partition_bench | 6 s |
+| four_state | 1 s |
+| four_state_selftest | 1 s |
+| flow (partition through placement, equivalence) | 26 s |
+| early_partition, beside the next three | 80 s |
+| partition_views | 9 s |
+| top_synthesis | 5 s |
+| early_top | 96 s |
+| floorplan_scan_selftest | 3 s |
+| floorplan_scan | 2 s |
+| scan_shift_selftest | 1 s |
+| layout_targets_selftest | 3 s |
+| reserved_tracks_selftest | 1 s |
+| breakdown_selftest | 2 s |
+| whole run | about 10 min |
 
 The function checks' preparation of the design for the mutant runs is the
 longest part. Before the bench was split into a process per run, the same
