@@ -12,7 +12,7 @@ Release 1.1.1
 Release 1.1.1 restores hold across the hierarchy, which flat timing of release 1.1 missed in shift inside four partitions, at a chain hop into a partition in both modes and at two lane pins in shift. Nothing changed at the ports: their names, sides, places on the edges, budgets and timing in cycles are those of release 1.1, as are the outline, the floorplan, the supply wires and the M7 reservation. For integration the following changed:
 
 * Each partition's ``scan_clk`` pin takes the top's muxed core clock, through a clock gate of its own that opens in scan mode, instead of the ``scan_clk`` port through a chain of delay buffers. In shift the partition's two clock pins share the core tree up to one leaf; in func the pin is held low. The ``scan_clk`` port now feeds the two clock muxes of the top alone. The chip's tester sees ``scan_clk`` as before.
-* The partition's ``lane_clk`` pin moved from its south edge to its north edge, beside the top's port buffer. The ``lane_clkI`` ports stay where they were. The lane clock now crosses the partition once, and the lane insertion through the hierarchy fell from 336.2 to 348.0 ps at SS to 298.1 to 324.1 ps (173.4 to 186.2 ps at FF), so the lane registers inside the block are clocked 25 to 51 ps earlier at SS than in release 1.1, lane by lane at the latest register (flat timing with each release's own scripts). The lane ports' budget still counts from their mean arrival (see The lane clocks and the lane data), so an equalizer matched to release 1.1's lane insertion must be matched again.
+* The partition's ``lane_clk`` pin moved from its south edge to its north edge, beside the top's port buffer. The ``lane_clkI`` ports stay where they were. The lane clock now crosses the partition once, and the lane insertion through the hierarchy fell from 336.2 to 348.0 ps at SS to 296.2 to 322.1 ps (171.9 to 184.7 ps at FF), so the lane registers inside the block are clocked 25 to 51 ps earlier at SS than in release 1.1, lane by lane at the latest register (flat timing with each release's own scripts). The lane ports' budget still counts from their mean arrival (see The lane clocks and the lane data), so an equalizer matched to release 1.1's lane insertion must be matched again.
 * The partition's timing views keep the hold and setup checks at ``scan_in``, so the top's sign-off times every chain hop into a partition.
 * In shift, the lane inputs are bounded like asynchronous pins at both levels, with no hold check: they reach only D pins that ``scan_en`` = 1 deselects. A capture pulse is therefore not timed from the lane inputs, which the tester holds steady through every pattern, the capture included.
 * The partition's layout is new, and so are its views and abstract, which every hand-off view of the top reads.
