@@ -48,7 +48,9 @@ module lane_fifo (
 
   // WRITE SIDE
   // A side opens only after it saw the other side's ready flag low since its own reset
-  // began, so transfers restart with both pointers at zero.
+  // began, so transfers restart with both pointers at zero. Its own flag stays low after
+  // its reset until it has seen that low, so a reset shorter than the other side's clock
+  // period still reaches the other side.
   assign write_open = write_reset_n & read_ready_seen & read_low_seen;
   assign write = write_valid & write_open;
   assign write_binary = binary_of(write_gray);
@@ -63,7 +65,7 @@ module lane_fifo (
   end
 
   always_ff @(posedge write_clk) begin
-    write_ready <= write_reset_n;
+    write_ready <= write_reset_n & read_low_seen;
   end
 
   // The ready synchronizers have no reset, so a low seen during this side's reset still counts.
@@ -119,7 +121,7 @@ module lane_fifo (
   );
 
   always_ff @(posedge read_clk) begin
-    read_ready <= read_reset_n;
+    read_ready <= read_reset_n & write_low_seen;
   end
 
   always_ff @(posedge read_clk) begin
