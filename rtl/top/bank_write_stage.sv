@@ -15,6 +15,7 @@ module bank_write_stage #(
   // COMMON FRAME START
   input  logic         running,
   input  logic         restart,
+  input  logic         issue_next,
   input  logic         issue,
   output logic         start_held,        // started or starting, window not run out
   output logic         lane_fault,        // lane down or its lock fell
@@ -144,9 +145,9 @@ module bank_write_stage #(
 
   // UNREAD COUNT AND READINESS
   // The issue comes from a register at the band's centre and only selects
-  // between two prepared outcomes. It follows the ready flags that allowed
-  // it by a cycle, so a lane that showed ready counts that issue as under
-  // way and shows ready again only with a word to spare.
+  // between two prepared outcomes. The flag is prepared for the issue that
+  // follows, which the centre sends as the AND of all eight flags, so a lane
+  // whose flag stood alone keeps its word for the next row.
   assign lead_plus = lead + 8'd1;
   assign lead_minus = lead - 8'd1;
   assign lead_positive = ~lead[7] & (|lead[6:0]);
@@ -163,14 +164,14 @@ module bank_write_stage #(
     else if (write_enable) begin
       lead_without_issue = lead_plus;
       lead_with_issue = lead;
-      ready_without_issue = lane_ready ? lead_positive : ~lead[7];
-      ready_with_issue = lane_ready ? lead_above_1 : lead_positive;
+      ready_without_issue = issue_next ? lead_positive : ~lead[7];
+      ready_with_issue = issue_next ? lead_above_1 : lead_positive;
     end
     else begin
       lead_without_issue = lead;
       lead_with_issue = lead_minus;
-      ready_without_issue = lane_ready ? lead_above_1 : lead_positive;
-      ready_with_issue = lane_ready ? lead_above_2 : lead_above_1;
+      ready_without_issue = issue_next ? lead_above_1 : lead_positive;
+      ready_with_issue = issue_next ? lead_above_2 : lead_above_1;
     end
   end
 

@@ -101,6 +101,7 @@ module pingo_dil (
   logic [7:0]        over_limit;
   logic [7:0]        lane_ready;
   logic [7:0]        deskew_error;
+  logic              issue_next;
   logic              issue;
   logic [6:0]        row;
   logic              macro_valid;
@@ -377,6 +378,7 @@ module pingo_dil (
       .sts_clock_present (sts_clock_present[lane]),
       .running           (running),
       .restart           (restart),
+      .issue_next        (issue_next),
       .issue             (issue),
       .start_held        (start_held[lane]),
       .lane_fault        (lane_fault[lane]),
@@ -420,6 +422,7 @@ module pingo_dil (
     .running     (running),
     .restart     (restart),
     .lane_ready  (lane_ready),
+    .issue_next  (issue_next),
     .issue       (issue),
     .row         (row),
     .macro_valid (macro_valid),

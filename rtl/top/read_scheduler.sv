@@ -5,6 +5,7 @@ module read_scheduler (
   input  logic       running,
   input  logic       restart,
   input  logic [7:0] lane_ready,
+  output logic       issue_next,          // row issued next cycle
   output logic       issue,               // row issued this cycle
   output logic [6:0] row,                 // next row to issue
   output logic       macro_valid,         // a row is being read from the macros
@@ -18,12 +19,14 @@ module read_scheduler (
   // ROW ISSUE
   // A register, so that the ready flags and the banks are each one trip
   // across the band away from it.
+  assign issue_next = running & ~restart & (&lane_ready);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue <= 1'b0;
     end
     else begin
-      issue <= running & ~restart & (&lane_ready);
+      issue <= issue_next;
     end
   end
 
