@@ -46,19 +46,28 @@ module config_copy (
   end
 
   // SHADOW
+  // The registers' reset values. Each gate also opens in reset, so that
+  // a core reset reaches every stored value.
+  localparam logic [7:0]  THRESHOLD_AT_RESET = 8'd8;
+  localparam logic [13:0] FRAME_BLOCKS_AT_RESET = 14'd128;   // FRAME_LEN 127
+
   for (genvar word = 0; word < 4; word++) begin : g_marker
     logic        word_clk;
     logic [31:0] stored;
 
     clock_gate u_gate (
       .clk         (core_clk),
-      .enable      (request_valid && request_address == 4'(word)),
+      .enable      (!core_reset_n || (request_valid && request_address == 4'(word))),
       .test_enable (scan_en),
       .gated_clk   (word_clk)
     );
 
     always_ff @(posedge word_clk) begin
-      stored <= request_data;
+      if (!core_reset_n) begin
+        stored <= '0;
+      end else begin
+        stored <= request_data;
+      end
     end
 
     assign marker_shadow[32 * word +: 32] = stored;
@@ -66,18 +75,22 @@ module config_copy (
 
   clock_gate u_threshold_gate (
     .clk         (core_clk),
-    .enable      (request_valid && request_address == 4'd4),
+    .enable      (!core_reset_n || (request_valid && request_address == 4'd4)),
     .test_enable (scan_en),
     .gated_clk   (threshold_clk)
   );
 
   always_ff @(posedge threshold_clk) begin
-    threshold_shadow <= request_data[7:0];
+    if (!core_reset_n) begin
+      threshold_shadow <= THRESHOLD_AT_RESET;
+    end else begin
+      threshold_shadow <= request_data[7:0];
+    end
   end
 
   clock_gate u_frame_len_gate (
     .clk         (core_clk),
-    .enable      (request_valid && request_address == 4'd5),
+    .enable      (!core_reset_n || (request_valid && request_address == 4'd5)),
     .test_enable (scan_en),
     .gated_clk   (frame_len_clk)
   );
@@ -85,11 +98,17 @@ module config_copy (
   assign frame_blocks_request = 14'(request_data[12:0]) + 14'd1;
 
   always_ff @(posedge frame_len_clk) begin
-    frame_blocks_shadow <= frame_blocks_request;
+    if (!core_reset_n) begin
+      frame_blocks_shadow <= FRAME_BLOCKS_AT_RESET;
+    end else begin
+      frame_blocks_shadow <= frame_blocks_request;
+    end
   end
 
   always_ff @(posedge core_clk) begin
-    if (request_valid && request_address == 4'd6) begin
+    if (!core_reset_n) begin
+      enable_shadow <= 1'b0;
+    end else if (request_valid && request_address == 4'd6) begin
       enable_shadow <= request_data[0];
     end
   end
