@@ -396,7 +396,7 @@ The slave has zero wait states. ``ahb_hreadyout`` is always 1 and ``ahb_hresp`` 
 * No transfer is taken while ``fab_rst_n`` is low. A transfer whose address phase is the first ``fab_clk`` cycle after ``fab_rst_n`` rises is taken.
 * ``ahb_hsize``, ``ahb_hburst`` and ``ahb_hprot`` are ignored. Every access is a 32-bit word at ``ahb_haddr[11:2]``. A narrower write writes the whole register from ``ahb_hwdata``. A burst is taken as a sequence of single transfers.
 * A write takes ``ahb_hwdata`` of its data phase and updates the register at the edge that ends the data phase.
-* A read returns ``ahb_hrdata`` in its data phase. A read whose address phase is the data phase of a write to the same register returns the written value.
+* A read returns ``ahb_hrdata`` in its data phase. A read whose address phase is the data phase of a write to the same register returns the register's value after that write (for DESKEW_ERROR, with the written ones cleared and a set of that cycle kept).
 * Unmapped addresses read 0, and writes to them are ignored. Writes to read-only registers and fields are ignored.
 
 Registers
@@ -522,7 +522,7 @@ A lock loss is any fall of ``sts_locked``, so a lane disable, a lane reset, a st
 
 Bits outside the listed fields read 0. A status read samples the core-domain registers directly as a 2:1 synchronous crossing, so a multi-bit field is never torn. It returns the value at a ``core_clk`` edge between the start of the address phase and the end of the data phase.
 
-The value of CLOCK_STATUS in the first 16 core cycles after a core reset is not specified. After that, a bit is 0 exactly while the lane clock monitor finds that lane's clock absent (see Lane clock monitor in the specification).
+The value of CLOCK_STATUS in the first 16 core cycles after a core reset is not specified. In those cycles the ``sts_locked`` of a lane whose clock is stopped is not specified either, and its fall counts as a lock loss. After that, a bit is 0 exactly while the lane clock monitor finds that lane's clock absent (see Lane clock monitor in the specification).
 
 Where requests meet
 ===================

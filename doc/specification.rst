@@ -77,9 +77,9 @@ Ingress
 Marker correlator
 -----------------
 
-The correlator holds a window of three valid words (96 symbols). For each tested offset o it counts the hard-bit mismatches between window symbols o to o+63 and the marker (0 to 128) in a pipelined adder tree, and flags a match when the count is at most THRESHOLD.
+The correlator holds a window of three valid words (96 symbols). The window starts empty whenever the lane is enabled or leaves reset. For each tested offset o it counts the hard-bit mismatches between window symbols o to o+63 and the marker (0 to 128) in a pipelined adder tree, and flags a match when the count is at most THRESHOLD.
 
-With N offsets a cycle, the 32 offsets form ceil(32/N) groups of N, group g holding offsets gN to gN+N-1. In HUNT the tested group advances by one every F+2 valid words. Each group therefore watches one whole marker period, and every symbol position of the stream is tested once as a marker start. Lock takes at most ceil(32/N) marker periods, which is one at N = 32 and four at N = 8.
+With N offsets a cycle, the 32 offsets form ceil(32/N) groups of N, group g holding offsets gN to gN+N-1. In HUNT the tested group advances by one every F+2 valid words. HUNT starts at group 0 after an enable or a reset, and after a third miss at the group of the offset that was locked. Each group therefore watches one whole marker period, and every symbol position of the stream is tested once as a marker start. Lock takes at most ceil(32/N) marker periods, which is one at N = 32 and four at N = 8.
 
 The correlator sets the partition's size. At N = 32 it compares 32 x 128 = 4,096 hard bits a cycle, and each offset's 128-input mismatch count takes about 120 full adders, about 3,800 in all.
 
@@ -158,7 +158,7 @@ At F = 1,024 the correlator runs for about 5 of every 1,026 windows while LOCKED
 Aligner and marker removal
 --------------------------
 
-The aligner rotates the two-word window to the locked offset in two stages of symbol multiplexers. Marker removal then drops the two marker words and tags data word 0 of the frame as start of frame (``sof``). Only words produced while LOCKED go to the FIFO. The first is the ``sof`` word of the frame whose marker caused the lock.
+The aligner rotates the two-word window to the locked offset in two stages of symbol multiplexers. A word leaves with the valid word after the one that holds its first symbol, so at offset 0 the last word before a gap in ``lane_valid`` waits for the next valid word. Marker removal then drops the two marker words and tags data word 0 of the frame as start of frame (``sof``). Only words produced while LOCKED go to the FIFO. The first is the ``sof`` word of the frame whose marker caused the lock.
 
 Asynchronous FIFO
 -----------------
@@ -175,7 +175,7 @@ Each partition keeps its own copy of the configuration, written by the top's con
 Lane clock monitor
 ------------------
 
-A toggle register in the lane domain is synchronized into the core clock. When it has not changed for 16 core cycles, the lane clock is absent. The partition then reports ``sts_clock_present`` low and holds the lane domain in reset (see Resets) until the toggle moves again. The toggle is reset only by the ``lane_rst_n`` pin's synchronizer, never by the monitor, so it keeps running while the monitor holds the rest of the lane in reset.
+A toggle register in the lane domain is synchronized into the core clock. When it has not changed for 16 core cycles, the lane clock is absent. Core cycles in which the core domain sees the lane reset do not count, so a lane reset alone never reports the clock absent. The partition then reports ``sts_clock_present`` low and holds the lane domain in reset (see Resets) until the toggle moves again. The toggle is reset only by the ``lane_rst_n`` pin's synchronizer, never by the monitor, so it keeps running while the monitor holds the rest of the lane in reset.
 
 Top
 ===
@@ -189,7 +189,7 @@ The top is either ALIGNING or RUNNING. It enters ALIGNING after a core reset, wh
 
 * Every lane discards its words until its next ``sof``.
 * A lane with a ``sof`` becomes started, with frame word index 0 at that word, and counts its valid words from there.
-* If a started lane's index reaches 48 (its 49th word) while not all eight lanes are started, that lane drops its start silently, with no error, and waits for its next ``sof``.
+* If a started lane's index reaches 48 (its 49th word) while not all eight lanes are started, that lane drops its start silently, with no error, and waits for its next ``sof``. An eighth start in that same cycle counts, so starts exactly 48 words apart align.
 * When the eighth lane starts, the top enters RUNNING. All eight frame starts then lie within 48 words of the earliest.
 
 The 48-word window is 1,536 symbols, 57.8 ns at 830.08 MHz. The silent drop keeps every lane on the same frame even at the shortest frame length, where two frame starts of one lane are only 130 words apart.
