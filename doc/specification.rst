@@ -170,7 +170,7 @@ The FIFO never back-pressures the lane. It cannot overflow as long as the lane's
 Configuration copy
 ------------------
 
-Each partition keeps its own copy of the configuration, written by the top's configuration sweep (see Configuration sweep). The lane domain captures the marker, threshold and frame length when the synchronized effective enable rises, and holds them while the lane is enabled.
+Each partition keeps its own copy of the configuration, written by the top's configuration sweep (see Configuration sweep). A core reset returns the stored values to the registers' reset values in the interface document. The lane domain captures the marker, threshold and frame length when the synchronized effective enable rises, and holds them while the lane is enabled.
 
 Lane clock monitor
 ------------------
@@ -199,7 +199,7 @@ A lane's write address is its frame word index modulo 128. The index runs on acr
 Deinterleave and read scheduling
 --------------------------------
 
-The transmitter delays lane i by i x J words, with J = 8. Row R is therefore lane i's word R + 8i for every i. In RUNNING the read scheduler counts rows from R = 0 and issues row R once every lane i has written its word with index R + 8i, in a cycle after that write. Issuing row R reads bank i at address (R + 8i) mod 128, all eight banks in the same cycle. At most one row is issued per core cycle, so each bank is read at most once a cycle and reads never conflict.
+The transmitter delays lane i by i x J words, with J = 8. Row R is therefore lane i's word R + 8i for every i. In RUNNING the read scheduler counts rows from R = 0 and issues row R once every lane i has written its word with index R + 8i, in a cycle after that write. Each lane's write stage keeps a registered ready flag for the next issue, and the scheduler registers the AND of the eight flags as that issue. The AND also goes back to every write stage, which prepares its flag for the issue that actually follows, whatever the other lanes show. Issuing row R reads bank i at address (R + 8i) mod 128, all eight banks in the same cycle. At most one row is issued per core cycle, so each bank is read at most once a cycle and reads never conflict.
 
 A lane's words with index below 8i belong to rows before the start and are never read.
 
@@ -402,7 +402,7 @@ What a reset of one domain alone does:
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - The top's core logic returns to ALIGNING with ``decP_valid`` low, the row counter and ROW_COUNT at 0, and the sweep restarting at address 0. Every partition's core side, every FIFO on both sides and every partition's configuration copy are reset. The copies lose their stable flag, so every lane's enable drops and every lane hunts again after its first stable sweep. The fabric registers keep their values.
+     - The top's core logic returns to ALIGNING with ``decP_valid`` low, the row counter and ROW_COUNT at 0, and the sweep restarting at address 0. Every partition's core side, every FIFO on both sides and every partition's configuration copy are reset. The copies take the registers' reset values and lose their stable flag, so every lane's enable drops and every lane hunts again after its first stable sweep. The fabric registers keep their values.
    * - ``laneI_rst_n``
      - Lane I's lane domain returns to HUNT (DISABLED when not enabled), and lane I's FIFO is reset on both sides. The core domain forces lane I's ``sts_locked`` to 0 as soon as it sees the reset, so the top returns to ALIGNING. The other lanes keep their lock.
    * - ``fab_rst_n``
@@ -410,7 +410,7 @@ What a reset of one domain alone does:
    * - lane I clock absent
      - Acts as a reset of lane I's lane domain and of lane I's FIFO on both sides, held until the clock is present again. The lane then restarts in HUNT with both FIFO pointers at zero.
 
-Both FIFO sides are reset by either reset (lane, core or clock absent). A side in reset neither writes nor reads. After reset a side transfers only when it is out of reset, sees the other side's ready flag (synchronized) high, and has seen it low since its own reset began. Reads therefore restart only with both pointers at zero, and a Gray pointer never jumps.
+Both FIFO sides are reset by either reset (lane, core or clock absent). A side in reset neither writes nor reads. After reset a side transfers only when it is out of reset, sees the other side's ready flag (synchronized) high, and has seen it low since its own reset began. Each side also keeps its own flag low after its reset until it has seen the other side's flag low, so a reset of either side reaches the other however short it is. A clock monitor reset can last a single core cycle, less than a lane cycle. Reads therefore restart only with both pointers at zero, and a Gray pointer never jumps.
 
 No port accepts a transfer while the logic behind it is in reset:
 
@@ -419,7 +419,7 @@ No port accepts a transfer while the logic behind it is in reset:
 * the partition's word output and the decoder ports, which stay invalid while the core domain is in reset
 * the AHB slave, which takes no transfer while ``fab_rst_n`` is low
 
-A reset pulse must last at least 8 cycles of the slowest running clock among the domains that it resets. That is 9.64 ns for ``core_rst_n`` and ``laneI_rst_n`` with the lanes at line rate, and 16 ns for ``fab_rst_n``. The FIFO's handshake needs this time to see the other side's ready flag low.
+A reset pulse must last at least 8 cycles of the slowest running clock among the domains that it resets. That is 9.64 ns for ``core_rst_n`` and ``laneI_rst_n`` with the lanes at line rate, and 16 ns for ``fab_rst_n``. Shorter pulses at the pins are not verified.
 
 The first access after each reset must work:
 
