@@ -725,7 +725,9 @@ In the scan-mode case the lane clock pins are stopped and ``scan_mode`` is 1, so
 
 In the case of MARKER0 changed during a core reset, the bench sets MARKER0 to another value, resets the core, writes the right value back during the reset and reads LANE_STATUS in every fabric cycle after the release, first of lane 0 and in a second pass of lane 4. The first sweep changes the stored word, so the enable may rise only after the second sweep. The core logic leaves reset four edges after the pin rises and the sweep reaches the partitions two cycles later, so the 16th word comes at edge 22 at the earliest, and no read that ends by edge 22 may see the enable. On the RTL it is first read at edge 27.
 
-The partition bench runs ``lane_partition`` alone at 8 offsets per cycle, where lock may take four marker periods, and checks the lock time and every aligned word against the symbol stream. It has four runs: offset 27; offset 8 with F = 256, input gaps and 8 marker errors; offset 31 with input gaps; and offset 13 with a word at one of the ignored addresses 9 to 15 in every sweep.
+The partition bench runs ``lane_partition`` alone at 8 offsets per cycle, where lock may take four marker periods, and checks the lock time and every aligned word against the symbol stream. It has five runs: offset 27; offset 8 with F = 256, input gaps and 8 marker errors; offset 31 with input gaps; offset 13 with a word at one of the ignored addresses 9 to 15 in every sweep; and offset 5 with a core reset in traffic.
+
+In the core reset run, the lane is locked and its words are checked, and then ``core_rst_n`` falls for 12 ns with the registers unchanged. The bench sweeps as the top does after a core reset, with the first word (address 0) at the seventh core edge after the release. The copy is back at the registers' reset values, so the first sweep changes it and the second is the first that can be stable. ``sts_enabled`` must stay low until edge 22, which takes the second sweep's address-7 word, and must be high by edge 32, two edges after the third sweep ends. The lane must then lock again and deliver three whole frames. On the RTL the enable rises at edge 24.
 
 Besides the benches, a four-state simulation of the top checks that no control output is unknown once every reset has acted.
 

@@ -343,6 +343,74 @@ module lane_partition_tb;
     for (int frame = lock_frame; frame < word_frame; frame++) check_marker_in_stream(frame);
   endfunction
 
+  // CORE RESET IN TRAFFIC
+  // After a core reset the top's sweep is silent until its address-0 word
+  // reaches the partition at the seventh core edge after the release, so
+  // the bench holds cfg_valid low until then. The copy is then back at the
+  // registers' reset values and the first sweep changes it.
+  localparam real CORE_RESET_NS = 12.0;
+  localparam int  SWEEP_START_EDGE = 7;
+  localparam int  SECOND_SWEEP_END_EDGE = SWEEP_START_EDGE + 15;
+  localparam int  THIRD_SWEEP_END_EDGE = SWEEP_START_EDGE + 23;
+  localparam int  ENABLE_STAGES = 2;   // stable flag, then sts_enabled
+
+  bit core_reset_case = 1'b0;
+  bit sweep_silent = 1'b0;
+
+  // Runs after the sweep's own process at the same edge
+  always @(negedge core_clk) begin
+    if (sweep_silent) begin
+      #(0.1);
+      cfg_valid = 1'b0;
+    end
+  end
+
+  task automatic core_reset_in_traffic();
+    int enabled_edge;
+    checking = 1'b0;
+    #(0.001 * $urandom_range(100000, 20000));
+    @(posedge core_clk);
+    #(0.001 * $urandom_range(800, 200));
+    core_rst_n = 1'b0;
+    sweep_silent = 1'b1;
+    #(CORE_RESET_NS);
+    core_rst_n = 1'b1;
+    $display("core reset released at %0.3f ns", $realtime);
+    if (sts_enabled !== 1'b0) fail($sformatf("sts_enabled %b at the end of a core reset", sts_enabled));
+
+    enabled_edge = -1;
+    for (int edge_number = 1; edge_number <= THIRD_SWEEP_END_EDGE + ENABLE_STAGES && enabled_edge < 0; edge_number++) begin
+      @(posedge core_clk);
+      if (edge_number == SWEEP_START_EDGE - 1) begin
+        sweep_address = '0;
+        sweep_silent = 1'b0;
+      end
+      @(negedge core_clk);
+      if (sts_enabled === 1'b1) enabled_edge = edge_number;
+      else if (sts_enabled !== 1'b0) fail($sformatf("sts_enabled %b after core edge %0d from the release", sts_enabled, edge_number));
+    end
+
+    if (enabled_edge < 0) begin
+      fail($sformatf("core reset: sts_enabled still low after core edge %0d from the release", THIRD_SWEEP_END_EDGE + ENABLE_STAGES));
+      return;
+    end
+    $display("core reset: sts_enabled high after core edge %0d from the release", enabled_edge);
+    if (enabled_edge < SECOND_SWEEP_END_EDGE) begin
+      fail($sformatf("core reset: sts_enabled high after core edge %0d, before the second sweep ends at edge %0d", enabled_edge,
+                     SECOND_SWEEP_END_EDGE));
+    end
+
+    // The lane hunts again, and the checks start over from this rise
+    enabled_time = $realtime;
+    locked_time = -1.0;
+    started = 1'b0;
+    lock_frame = -1;
+    word_frame = 0;
+    word_index = 0;
+    frames_done = 0;
+    checking = 1'b1;
+  endtask
+
   // RUN
   initial begin
     offset = 27;
@@ -358,6 +426,7 @@ module lane_partition_tb;
     void'($value$plusargs("threshold=%d", threshold));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("ignored=%d", ignored_words));
+    void'($value$plusargs("core_reset=%d", core_reset_case));
     void'($urandom(seed));
     frame_words = (frame_len + 1) * 128;
     marker = {$urandom(), $urandom(), $urandom(), $urandom()};
@@ -396,6 +465,11 @@ module lane_partition_tb;
 
     while (frames_done < FRAMES_CHECKED) @(negedge core_clk);
     check_lock();
+    if (core_reset_case) begin
+      core_reset_in_traffic();
+      while (frames_done < FRAMES_CHECKED) @(negedge core_clk);
+      check_lock();
+    end
     $display("%0d aligned words checked, %0d whole frames", words_seen, frames_done);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL after %0d errors", errors);
