@@ -1047,6 +1047,7 @@ module pingo_dil_tb;
 
     // All 32 offsets over four rounds; lane 6 meets offset 27 in the last
     for (int round = 0; round < 4; round++) begin
+      steady = 1'b0;
       if (round > 0) begin
         set_enable(8'h00, disabled_at);
         #(20.0);
@@ -1054,7 +1055,6 @@ module pingo_dil_tb;
         #(5.0);
       end
       restart_allowed = 1;
-      steady = 1'b0;
       set_enable(8'hFF, enabled_at);
       watch_start();
       watch_until_after(8'hFF, enabled_at + ENABLE_MARGIN_NS, 2.0 * period);

@@ -235,11 +235,8 @@ the hierarchy is met at both levels, in both modes, at SS, TT and FF.
   one register file address in the cycle after a return to ALIGNING (finding
   G1 of the design review, not covered by any test); a mutant that only keeps
   the correlator awake changes no port, so no bench can kill it; the
-  partition bench's `lock` run fails at seed 1 in the four-state simulator,
-  and at some seeds in two states, on the bench's own timing, which is locked
-  (its row in `signoff/pending` gives the cause to the line); the partition's
-  VDD drop sits at a corner that its grid feeds from one side, and the pin
-  order that decides its current there is left to pin placement
+  partition's VDD drop sits at a corner that its grid feeds from one side,
+  and the pin order that decides its current there is left to pin placement
   ([drop record](runs/2026-12-22-partition-static-drop.rst)); the scan clock
   gate puts each partition's lane tree 30 ps (SS) and 15 ps (FF) behind its
   core tree in shift, which the partition's own sign-off, with both pins at
