@@ -84,7 +84,7 @@ PARTITION_BENCH_DIR = build/partition_bench
 PARTITION_BENCH_RTL = $(filter-out rtl/common/sram_128x64.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/partition/*.sv)
 PARTITION_BENCH_TB = tb/pingo_dil_model_pkg.sv tb/lane_source.sv tb/lane_partition_tb.sv
 PARTITION_BENCH_RUNS = "+offset=27 +seed=1" "+offset=8 +frame_len=1 +gap=5 +marker_errors=8 +seed=2" "+offset=31 +gap=3 +seed=3" \
-  "+offset=13 +ignored=1 +seed=4"
+  "+offset=13 +ignored=1 +seed=4" "+offset=22 +clock_stops=1 +seed=5"
 STDCELL_SEQUENTIAL = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 partition-bench:

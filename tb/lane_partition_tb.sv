@@ -219,6 +219,114 @@ module lane_partition_tb;
     end
   end
 
+  // LANE CLOCK STOPS
+  // With +clock_stops=1 the lane clock is held low once the lane has locked,
+  // for lengths that sweep the range in which the clock monitor finds it
+  // absent for one core cycle or not at all. Each stop starts at a lane edge
+  // of a chosen phase against the core clock. Two long stops follow.
+  localparam real STOP_SHORTEST_NS = 15.8;
+  localparam real STOP_LONGEST_NS = 17.0;
+  localparam int  STOP_LENGTHS = 25;
+  localparam int  STOP_PHASES = 4;
+  localparam real PHASE_TOLERANCE_NS = 0.05;
+  localparam int  STOP_WORDS = 64;          // words checked after each stop
+  localparam real STOP_WATCHDOG_NS = 120000.0;
+
+  // The monitor counts 16 quiet core cycles behind a two-stage synchronizer,
+  // so sts_clock_present falls no sooner than 18 core cycles after the last
+  // lane edge, and only after a gap of at least 16. The edge register, the
+  // flag register and a late capture make it fall within 21 cycles, and the
+  // first edge back raises it within five.
+  localparam real MONITOR_NS = 16.0 * CORE_PERIOD_NS;
+  localparam real QUIET_LOW_NS = 18.0 * CORE_PERIOD_NS;
+  localparam real QUIET_HIGH_NS = 21.0 * CORE_PERIOD_NS;
+  localparam real RETURN_NS = 5.0 * CORE_PERIOD_NS;
+
+  // From the first lane edge after an absence until the lane hunts
+  localparam real RESTART_MARGIN_NS = 30.0;
+
+  int  clock_stops = 0;
+  int  stop_number = 0;
+  int  absences = 0;
+  int  single_cycle_absences = 0;
+  real return_time = -1.0;
+  bit  stop_absent = 1'b0;
+  int  absent_samples = 0;
+  real absent_time = -1.0;
+  bit  lock_dropped = 1'b0;
+  bit  restart_pending = 1'b0;
+  int  restart_frame = -1;
+  real lane_rises [$];
+
+  always @(posedge lane_clk) begin
+    lane_rises.push_back($realtime);
+    if (lane_rises.size() > 40) void'(lane_rises.pop_front());
+  end
+
+  // The source runs one long period while the clock is held, so that the
+  // low time is exact to the picosecond and not a whole number of lane
+  // periods.
+  task automatic hold_lane_clock(real length, real phase, output real low, output real since_core);
+    real rise;
+    real fall;
+    do begin
+      @(posedge lane_clk);
+      rise = $realtime - 0.5 * CORE_PERIOD_NS;
+      since_core = rise - CORE_PERIOD_NS * $floor(rise / CORE_PERIOD_NS);
+    end while (since_core < phase - PHASE_TOLERANCE_NS || since_core > phase + PHASE_TOLERANCE_NS);
+    @(negedge lane_clk);
+    fall = $realtime;
+    #(0.25 * LANE_PERIOD_NS);
+    lane_period[0] = length - 0.5 * LANE_PERIOD_NS;
+    lane_stop[0] = 1'b1;
+    #(length - 0.5 * LANE_PERIOD_NS);
+    lane_stop[0] = 1'b0;
+    lane_period[0] = LANE_PERIOD_NS;
+    @(posedge lane_clk);
+    return_time = $realtime;
+    low = return_time - fall;
+  endtask
+
+  // Bounds on sts_clock_present from the lane edges alone, and the forced
+  // fall of sts_locked once the absence is seen
+  function automatic void check_clock_monitor();
+    real quiet;
+    real earlier_edge;
+    real later_edge;
+    bit  may_be_low;
+    if (lane_rises.size() == 0) return;
+    quiet = $realtime - lane_rises[$];
+    earlier_edge = -1.0;
+    later_edge = -1.0;
+    for (int k = lane_rises.size() - 1; k >= 0; k--) begin
+      if (lane_rises[k] <= $realtime - QUIET_LOW_NS) begin
+        earlier_edge = lane_rises[k];
+        if (k + 1 < lane_rises.size()) later_edge = lane_rises[k+1];
+        break;
+      end
+    end
+    may_be_low = earlier_edge >= 0.0
+                 && (later_edge < 0.0 || (later_edge - earlier_edge >= MONITOR_NS && $realtime - later_edge < RETURN_NS));
+    if (sts_clock_present === 1'b0) begin
+      if (!may_be_low) begin
+        fail($sformatf("sts_clock_present low, but lane edges came at %0.3f and %0.3f ns", earlier_edge, later_edge));
+      end
+      if (!stop_absent) begin
+        stop_absent = 1'b1;
+        absent_time = $realtime;
+        restart_pending = 1'b1;
+      end
+      absent_samples++;
+    end else if (quiet >= QUIET_HIGH_NS) begin
+      fail($sformatf("sts_clock_present high %0.3f ns after the last lane edge", quiet));
+    end
+    if (stop_absent && sts_locked === 1'b0) lock_dropped = 1'b1;
+    if (stop_absent && !lock_dropped && $realtime > absent_time + 1.5 * CORE_PERIOD_NS) begin
+      fail("sts_locked still high a core cycle after sts_clock_present fell");
+      lock_dropped = 1'b1;
+    end
+  endfunction
+
   // OUTPUT CHECKS
   bit  checking;
   real enabled_time;
@@ -253,6 +361,13 @@ module lane_partition_tb;
   function automatic void check_word();
     logic [127:0] expected;
     if (started && lock_frame < 0) return;
+    if (restart_pending) begin
+      restart_pending = 1'b0;
+      if (!restart_word_good()) begin
+        lock_frame = -1;
+        return;
+      end
+    end
     if (!started) begin
       if (word_sof !== 1'b1) begin
         fail($sformatf("first aligned word came without sof (0x%032h)", word_data));
@@ -298,13 +413,16 @@ module lane_partition_tb;
 
       if (sts_enabled === 1'b1 && enabled_time < 0.0) enabled_time = $realtime;
       if (enabled_time >= 0.0 && sts_enabled !== 1'b1) fail("sts_enabled fell with the sweep unchanged");
-      if (enabled_time >= 0.0 && sts_clock_present !== 1'b1) fail("sts_clock_present is low with the lane clock running");
+      if (enabled_time >= 0.0 && clock_stops == 0 && sts_clock_present !== 1'b1) begin
+        fail("sts_clock_present is low with the lane clock running");
+      end
+      if (enabled_time >= 0.0 && clock_stops != 0) check_clock_monitor();
 
       if (sts_locked === 1'b1 && locked_time < 0.0) begin
         locked_time = $realtime;
         $display("sts_locked rose at %0.3f ns with sts_offset %0d", locked_time, sts_offset);
       end
-      if (locked_time >= 0.0 && sts_locked !== 1'b1) fail("lock lost on a clean stream");
+      if (locked_time >= 0.0 && sts_locked !== 1'b1 && !stop_absent) fail("lock lost on a clean stream");
       if (sts_locked === 1'b1 && sts_offset !== 5'(offset)) begin
         fail($sformatf("sts_offset %0d while locked, marker at offset %0d", sts_offset, offset));
       end
@@ -343,6 +461,106 @@ module lane_partition_tb;
     for (int frame = lock_frame; frame < word_frame; frame++) check_marker_in_stream(frame);
   endfunction
 
+  // CLOCK STOP CHECKS
+  // The first frame whose marker starts at or after the time. A frame not
+  // yet begun counts as starting later.
+  function automatic int first_marker_from(real time_ns);
+    int frame;
+    frame = 0;
+    while (symbols_sent(marker_start(frame), 1) && symbol_time(marker_start(frame)) < time_ns) frame++;
+    return frame;
+  endfunction
+
+  // The first word after a restart must be word 0 of a frame whose marker
+  // came after the clock returned, within the lock time of the new hunt.
+  function automatic bit restart_word_good();
+    int frame;
+    int earliest;
+    int latest;
+    if (word_sof !== 1'b1) begin
+      fail($sformatf("stop %0d: first word after the restart came without sof (0x%032h)", stop_number, word_data));
+      return 1'b0;
+    end
+    frame = find_frame(word_data);
+    if (frame < 0) begin
+      fail($sformatf("stop %0d: first word after the restart, 0x%032h, is word 0 of no frame sent", stop_number,
+                     word_data));
+      return 1'b0;
+    end
+    earliest = first_marker_from(return_time);
+    latest = first_marker_from(return_time + RESTART_MARGIN_NS) + GROUPS - 1;
+    if (frame < earliest || frame > latest) begin
+      fail($sformatf("stop %0d: words restart at frame %0d, expected frame %0d to %0d", stop_number, frame, earliest,
+                     latest));
+    end
+    restart_frame = frame;
+    word_frame = frame;
+    word_index = 0;
+    return 1'b1;
+  endfunction
+
+  // After each stop the lane must be locked and STOP_WORDS words must have
+  // left in order, either going on from before the stop or, after an
+  // absence, from a new frame.
+  task automatic clock_stop(real length, real phase);
+    real low;
+    real since_core;
+    int  words_before;
+    real bound;
+    real deadline;
+    stop_number++;
+    stop_absent = 1'b0;
+    absent_samples = 0;
+    lock_dropped = 1'b0;
+    restart_frame = -1;
+    hold_lane_clock(length, phase, low, since_core);
+    words_before = words_seen;
+    if (low < length - 0.002 || low > length + 0.002) begin
+      fail($sformatf("stop %0d: lane clock low %0.3f ns, planned %0.3f ns", stop_number, low, length));
+    end
+    #(RETURN_NS);
+    if (stop_absent) begin
+      bound = RESTART_MARGIN_NS + real'((GROUPS + 1) * (frame_words + 2) + STOP_WORDS) * LANE_PERIOD_NS;
+    end else begin
+      bound = real'(STOP_WORDS + 16) * LANE_PERIOD_NS;
+    end
+    deadline = return_time + bound;
+    while ($realtime < deadline && (words_seen < words_before + STOP_WORDS || sts_locked !== 1'b1)) @(negedge core_clk);
+    if (words_seen < words_before + STOP_WORDS || sts_locked !== 1'b1) begin
+      fail($sformatf("stop %0d, lane clock low %0.3f ns: %0d of %0d words within %0.0f ns of its return, %s %b, %s %b",
+                     stop_number, low, words_seen - words_before, STOP_WORDS, bound, "sts_locked", sts_locked,
+                     "sts_clock_present", sts_clock_present));
+    end
+    if (!stop_absent) begin
+      $display("stop %0d: lane clock low %0.3f ns from %0.3f ns after a core edge, present throughout", stop_number, low,
+               since_core);
+    end else begin
+      absences++;
+      if (absent_samples == 1) single_cycle_absences++;
+      $display("stop %0d: lane clock low %0.3f ns from %0.3f ns after a core edge, absent for %0d core cycles, %s",
+               stop_number, low, since_core, absent_samples,
+               (restart_frame < 0) ? "no restart" : $sformatf("words restart at frame %0d", restart_frame));
+    end
+  endtask
+
+  task automatic run_clock_stops();
+    real length;
+    for (int p = 0; p < STOP_PHASES; p++) begin
+      for (int k = 0; k < STOP_LENGTHS; k++) begin
+        length = STOP_SHORTEST_NS + (STOP_LONGEST_NS - STOP_SHORTEST_NS) * real'(k) / real'(STOP_LENGTHS - 1);
+        clock_stop(length, (real'(p) + 0.5) * CORE_PERIOD_NS / real'(STOP_PHASES));
+      end
+    end
+    if (single_cycle_absences == 0 || absences == stop_number) begin
+      fail($sformatf("the sweep gave %0d absences, %0d of one core cycle, in %0d stops", absences, single_cycle_absences,
+                     stop_number));
+    end
+    clock_stop(30.0, 0.5 * CORE_PERIOD_NS);
+    clock_stop(100.0, 0.5 * CORE_PERIOD_NS);
+    $display("%0d lane clock stops, %0d found absent, %0d of them for one core cycle", stop_number, absences,
+             single_cycle_absences);
+  endtask
+
   // RUN
   initial begin
     offset = 27;
@@ -358,6 +576,7 @@ module lane_partition_tb;
     void'($value$plusargs("threshold=%d", threshold));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("ignored=%d", ignored_words));
+    void'($value$plusargs("clock_stops=%d", clock_stops));
     void'($urandom(seed));
     frame_words = (frame_len + 1) * 128;
     marker = {$urandom(), $urandom(), $urandom(), $urandom()};
@@ -396,6 +615,7 @@ module lane_partition_tb;
 
     while (frames_done < FRAMES_CHECKED) @(negedge core_clk);
     check_lock();
+    if (clock_stops != 0) run_clock_stops();
     $display("%0d aligned words checked, %0d whole frames", words_seen, frames_done);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL after %0d errors", errors);
@@ -404,9 +624,14 @@ module lane_partition_tb;
 
   // WATCHDOG
   initial begin
-    #(WATCHDOG_NS);
+    int  stops;
+    real limit;
+    stops = 0;
+    void'($value$plusargs("clock_stops=%d", stops));
+    limit = WATCHDOG_NS + ((stops != 0) ? STOP_WATCHDOG_NS : 0.0);
+    #(limit);
     fail($sformatf("watchdog: %0d whole frames after %0.0f ns, sts_enabled at %0.3f ns, sts_locked at %0.3f ns",
-                   frames_done, WATCHDOG_NS, enabled_time, locked_time));
+                   frames_done, limit, enabled_time, locked_time));
     $display("BENCH FAIL after %0d errors", errors);
     $finish;
   end
