@@ -1010,6 +1010,87 @@ module pingo_dil_tb;
     steady = 1'b1;
     wait_rows(100, 1000.0, "lane 0 clock return with a single edge first");
     check_running("after lane 0 clock return with a single edge first");
+
+    short_clock_stops();
+  endtask
+
+  // SHORT LANE CLOCK STOPS
+  // Lane 0's clock is held low for 15.8 to 17.0 ns, around the monitor's
+  // threshold, each stop starting at a lane edge half a core period after a
+  // core edge, so that the edge that ends it meets the core clock at phases
+  // a tenth of a period apart. A stop that the monitor finds absent, even
+  // for a single core cycle, must end in a new alignment with one lock loss,
+  // and any other stop must leave the rows running.
+  localparam real SHORT_STOP_SHORTEST_NS = 15.8;
+  localparam real SHORT_STOP_STEP_NS = 0.1;
+  localparam int  SHORT_STOPS = 13;
+  localparam real SHORT_STOP_PHASE_TOLERANCE_NS = 0.02;
+
+  // The source runs one long period while the clock is held, so that the
+  // low time is exact to the picosecond and not a whole number of lane
+  // periods.
+  task automatic hold_lane_clock(int lane, real length, real phase, output real low);
+    real period;
+    real rise;
+    real since_core;
+    real fall;
+    period = lane_period[lane];
+    do begin
+      @(posedge lane_clk[lane]);
+      rise = $realtime - 0.5 * core_period;
+      since_core = rise - core_period * $floor(rise / core_period);
+    end while (since_core < phase - SHORT_STOP_PHASE_TOLERANCE_NS
+               || since_core > phase + SHORT_STOP_PHASE_TOLERANCE_NS);
+    @(negedge lane_clk[lane]);
+    fall = $realtime;
+    #(0.25 * period);
+    lane_period[lane] = length - 0.5 * period;
+    lane_stop[lane] = 1'b1;
+    #(length - 0.5 * period);
+    lane_stop[lane] = 1'b0;
+    lane_period[lane] = period;
+    @(posedge lane_clk[lane]);
+    low = $realtime - fall;
+  endtask
+
+  task automatic short_clock_stops();
+    real    length;
+    real    low;
+    real    restarted_at;
+    int     previous;
+    longint rows_before;
+    int     missed;
+    string  what;
+    lane_keep_time[0] = 1'b0;
+    for (int n = 0; n < SHORT_STOPS; n++) begin
+      length = SHORT_STOP_SHORTEST_NS + SHORT_STOP_STEP_NS * real'(n);
+      what = $sformatf("lane 0 clock low %0.3f ns", length);
+      steady = 1'b0;
+      restart_allowed = 1;
+      previous = starts;
+      loss_high[0]++;
+      hold_lane_clock(0, length, 0.5 * core_period, low);
+      restarted_at = $realtime;
+      if (low < length - 0.002 || low > length + 0.002) fail($sformatf("%s: held low for %0.3f ns", what, low));
+
+      // The other lanes pause for the words that lane 0 missed, which gives back the skew
+      missed = int'((low - 0.5 * lane_period[0]) / lane_period[0]);
+      #(10.0);
+      for (int i = 1; i < LANES; i++) lane_pause[i] = missed;
+      rows_before = rows_total;
+      wait_rows(100, 1000.0, what);
+      if (starts != previous) begin
+        loss_low[0]++;
+        check_start(restarted_at, 8'h01, CLOCK_MARGIN_NS, what);
+        $display("NOTE %s: new alignment at frame %0d", what, start_frame);
+      end else if (rows_total >= rows_before + 100) begin
+        loss_high[0]--;
+        $display("NOTE %s: rows went on", what);
+      end
+      restart_allowed = 0;
+      steady = (rows_total >= rows_before + 100);
+      check_running($sformatf("after %s", what));
+    end
   endtask
 
   // Traffic stops being steady once some lane's marker of this frame has
