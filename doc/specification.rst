@@ -707,7 +707,7 @@ The top-level testbench is written from this specification and the interface doc
    * - ``lane_reset``
      - four lanes reset one at a time in mid-traffic, then all lanes released so that a marker starts in the fourth word after the release, which is lost, or in the fifth, the first accepted
    * - ``lane_clock``
-     - a short stop, a stop with a lane reset, a return with the stream moved by 20 words and 5 symbols, lane edges 15 and 17 core cycles apart around the monitor's threshold, and a single edge before the clock returns
+     - a short stop, a stop with a lane reset, a return with the stream moved by 20 words and 5 symbols, lane edges 15 and 17 core cycles apart around the monitor's threshold, a single edge before the clock returns, and lane 0 held low for 15.8 to 17.0 ns in steps of 0.1 ns, each stop ending either in a new alignment with one lock loss or with the rows running on
    * - ``lock``
      - every offset over four rounds, THRESHOLD 10 against 10 and 11 errors, two missed markers that keep lock and a third that drops it, and the lowest of several matching offsets
    * - ``offsets``
@@ -725,7 +725,9 @@ In the scan-mode case the lane clock pins are stopped and ``scan_mode`` is 1, so
 
 In the case of MARKER0 changed during a core reset, the bench sets MARKER0 to another value, resets the core, writes the right value back during the reset and reads LANE_STATUS in every fabric cycle after the release, first of lane 0 and in a second pass of lane 4. The first sweep changes the stored word, so the enable may rise only after the second sweep. The core logic leaves reset four edges after the pin rises and the sweep reaches the partitions two cycles later, so the 16th word comes at edge 22 at the earliest, and no read that ends by edge 22 may see the enable. On the RTL it is first read at edge 27.
 
-The partition bench runs ``lane_partition`` alone at 8 offsets per cycle, where lock may take four marker periods, and checks the lock time and every aligned word against the symbol stream. It has four runs: offset 27; offset 8 with F = 256, input gaps and 8 marker errors; offset 31 with input gaps; and offset 13 with a word at one of the ignored addresses 9 to 15 in every sweep.
+The partition bench runs ``lane_partition`` alone at 8 offsets per cycle, where lock may take four marker periods, and checks the lock time and every aligned word against the symbol stream. It has five runs: offset 27; offset 8 with F = 256, input gaps and 8 marker errors; offset 31 with input gaps; offset 13 with a word at one of the ignored addresses 9 to 15 in every sweep; and offset 22 with lane clock stops.
+
+The fifth run holds the lane clock low for 15.8 to 17.0 ns in steps of 0.05 ns, from four phases against the core clock, and then for 30 and 100 ns. Some of these stops make the monitor find the clock absent for a single core cycle, which resets the FIFO's read side for less than a lane cycle. After each stop the lane must be locked again and 64 words must follow in order. Whenever ``sts_clock_present`` fell, they must start at word 0 of a frame whose marker came after the clock returned. ``sts_clock_present`` may fall only 18 core cycles after a lane edge that was followed by a gap of at least 16, must be low once 21 core cycles have passed without a lane edge, and must be high again 5 core cycles after the edge that ends the gap. The run fails if no stop gives a single-cycle absence.
 
 Besides the benches, a four-state simulation of the top checks that no control output is unknown once every reset has acted.
 
