@@ -1048,6 +1048,7 @@ module pingo_dil_tb;
     // All 32 offsets over four rounds; lane 6 meets offset 27 in the last
     for (int round = 0; round < 4; round++) begin
       if (round > 0) begin
+        steady = 1'b0;
         set_enable(8'h00, disabled_at);
         #(20.0);
         for (int i = 0; i < LANES; i++) lane_insert[i] = 1;
@@ -1396,6 +1397,7 @@ module pingo_dil_tb;
     steady = 1'b1;
     wait_rows(300, 1000.0, "skew 47 words");
     check_running("skew 47 words");
+    pause_trials("pauses with lanes 47 words apart");
 
     // Beyond the window no frame starts
     steady = 1'b0;
@@ -1439,6 +1441,270 @@ module pingo_dil_tb;
     steady = 1'b1;
     wait_rows(200, 1000.0, "recovery after lane 0 pause");
     check_running("recovery after lane 0 pause");
+  endtask
+
+  // ROW TIMING
+  // Each lane's data words are traced at the pins through a two-word
+  // window at the stream offset of the lane's last marker, as the aligner
+  // takes them. A word thus counts as delivered with the pin word after the
+  // one that it starts in, also at offset 0. A row is complete once lane i
+  // has delivered its word R + 8i. In steady traffic the row must then reach
+  // the ports within the bound below, and never before its words could.
+  localparam int ARRIVAL_SLOTS = 256;
+
+  // A pin word reaches its FIFO entry at the fourth lane edge after the
+  // ingress register takes it (two cycles to the lock decision, coarse
+  // rotation, fine rotation into the entry). Ten core edges follow, the
+  // first within a core cycle of the entry: the pointer synchronizer (2),
+  // the FIFO output register, the write stage register, the bank write, the
+  // issue register, the bank address register, the macro read, the SRAM
+  // read register and the port register. The ports are sampled on the
+  // falling edge.
+  localparam int ROW_LANE_EDGES = 4;
+  localparam int ROW_CORE_EDGES = 10;
+
+  // Lane edges stand on a real-time grid rounded to the picosecond
+  localparam real ROW_TOLERANCE_NS = 0.005;
+
+  real          arrival_time [LANES][ARRIVAL_SLOTS];
+  longint       arrival_word [LANES][ARRIVAL_SLOTS];
+  longint       newest_word [LANES];
+  logic [127:0] previous_pin_word [LANES];
+
+  bit           row_seen = 1'b0;
+  longint       row_last = -1;
+  real          row_last_time = -1.0;
+  bit           row_late_reported = 1'b0;
+  longint       rows_timed = 0;
+  real          row_latency_low = 0.0;
+  real          row_latency_high = 0.0;
+
+  initial begin
+    for (int i = 0; i < LANES; i++) begin
+      newest_word[i] = -1;
+      previous_pin_word[i] = '0;
+      for (int k = 0; k < ARRIVAL_SLOTS; k++) arrival_word[i][k] = -1;
+    end
+  end
+
+  function automatic real max_real(real a, real b);
+    return (a > b) ? a : b;
+  endfunction
+
+  function automatic void note_pin_word(int lane, logic [127:0] word);
+    logic [255:0] pair;
+    logic [127:0] aligned;
+    int           stream_offset;
+    int           lane_seen;
+    longint       number;
+    int           frame;
+    pair = {word, previous_pin_word[lane]};
+    previous_pin_word[lane] = word;
+    if (last_marker_frame[lane] < 0) return;
+    stream_offset = marker_offset[lane][last_marker_frame[lane]];
+    aligned = pair[4 * stream_offset +: 128];
+    if (!decode_word(aligned, lane_seen, number, frame) || lane_seen != lane) return;
+    arrival_time[lane][number % ARRIVAL_SLOTS] = $realtime;
+    arrival_word[lane][number % ARRIVAL_SLOTS] = number;
+    newest_word[lane] = number;
+    pause_at_word(lane, number);
+  endfunction
+
+  for (genvar i = 0; i < LANES; i++) begin : g_arrival
+    always @(posedge lane_clk[i]) begin
+      if (lane_valid[i] === 1'b1 && !feed_on) note_pin_word(i, lane_data[i]);
+    end
+  end
+
+  // Time at which the word was sampled at the pins, or -1
+  function automatic real arrival_of(int lane, longint number);
+    if (number < 0 || arrival_word[lane][number % ARRIVAL_SLOTS] != number) return -1.0;
+    return arrival_time[lane][number % ARRIVAL_SLOTS];
+  endfunction
+
+  // Time at which the row's last word reached its FIFO entry, or -1
+  function automatic real row_entry_time(longint row, output int last_lane);
+    real entry;
+    real latest;
+    latest = -1.0;
+    last_lane = 0;
+    for (int i = 0; i < LANES; i++) begin
+      entry = arrival_of(i, row + longint'(INTERLEAVE * i));
+      if (entry < 0.0) return -1.0;
+      entry += real'(ROW_LANE_EDGES) * lane_period[i];
+      if (entry > latest) begin
+        latest = entry;
+        last_lane = i;
+      end
+    end
+    return latest;
+  endfunction
+
+  // Rows are issued one a cycle, so a row may also wait for the one before
+  function automatic real row_deadline(longint row, output int last_lane);
+    real entry;
+    entry = row_entry_time(row, last_lane);
+    if (entry < 0.0) return -1.0;
+    return max_real(entry + (real'(ROW_CORE_EDGES) + 0.5) * core_period, row_last_time + core_period) + ROW_TOLERANCE_NS;
+  endfunction
+
+  function automatic void check_row_late();
+    longint row;
+    real    deadline;
+    int     last_lane;
+    real    pin_time;
+    row = row_last + 1;
+    deadline = row_deadline(row, last_lane);
+    if (deadline < 0.0 || $realtime <= deadline) return;
+    pin_time = arrival_of(last_lane, row + longint'(INTERLEAVE * last_lane));
+    fail($sformatf("row at codeword time %0d not at the decoder ports by %0.3f ns, its last word (lane %0d word %0d) at the pins at %0.3f ns",
+                   row, deadline, last_lane, row + longint'(INTERLEAVE * last_lane), pin_time));
+    row_late_reported = 1'b1;
+  endfunction
+
+  function automatic void check_row_early(longint row);
+    real    pin_time;
+    real    floor_time;
+    longint number;
+    for (int i = 0; i < LANES; i++) begin
+      number = row + longint'(INTERLEAVE * i);
+      pin_time = arrival_of(i, number);
+      floor_time = pin_time + real'(ROW_LANE_EDGES) * lane_period[i] + real'(ROW_CORE_EDGES - 1) * core_period;
+      if (pin_time < 0.0 && newest_word[i] >= 0 && number > newest_word[i]) begin
+        fail($sformatf("row at codeword time %0d at the decoder ports before lane %0d word %0d was at the pins", row, i,
+                       number));
+      end else if (pin_time >= 0.0 && $realtime < floor_time - ROW_TOLERANCE_NS) begin
+        fail($sformatf("row at codeword time %0d at the decoder ports %0.3f ns after lane %0d word %0d, at least %0.3f ns expected",
+                       row, $realtime - pin_time, i, number, floor_time - pin_time));
+      end
+    end
+  endfunction
+
+  function automatic void note_row(longint row);
+    real entry;
+    real latency;
+    int  last_lane;
+    if (steady) begin
+      check_row_early(row);
+      if (row_seen && row == row_last + 1 && !row_late_reported) check_row_late();
+      entry = row_entry_time(row, last_lane);
+      if (entry >= 0.0 && row_seen && row == row_last + 1) begin
+        latency = $realtime - arrival_of(last_lane, row + longint'(INTERLEAVE * last_lane));
+        if (rows_timed == 0 || latency < row_latency_low) row_latency_low = latency;
+        if (rows_timed == 0 || latency > row_latency_high) row_latency_high = latency;
+        rows_timed++;
+      end
+    end
+    if (row == pause_row) pause_row_time = $realtime;
+    row_seen = 1'b1;
+    row_last = row;
+    row_last_time = $realtime;
+    row_late_reported = 1'b0;
+  endfunction
+
+  always @(negedge core_clk) begin
+    int     lane;
+    longint number;
+    int     frame;
+    if (dec_valid === 4'b1111 && decode_word(dec_data[127:0], lane, number, frame)) begin
+      note_row(number - longint'(INTERLEAVE * lane));
+    end else if (steady && row_seen && !row_late_reported) begin
+      check_row_late();
+    end
+  end
+
+  // ROWS AFTER A PAUSE
+  // Every lane pauses for the same number of words, which keeps the skew.
+  // Two lanes stop right after their word of row R and the others one to
+  // three words later. Once row R is next, the two lanes each hold exactly
+  // one unread word and the others more, and nothing is written until the
+  // pause ends. The second lane also pauses a few words before its last
+  // word, a different number in each trial, which moves its last write
+  // against the first lane's.
+  localparam int PAUSE_TRIALS = 8;
+  localparam int PAUSE_HOLD_WORDS = 24;
+
+  longint pause_stop [LANES];
+  int     pause_before [LANES];
+  bit     pause_armed [LANES] = '{default: 1'b0};
+  int     pause_words = 0;
+  longint pause_row = -1;
+  real    pause_row_time = -1.0;
+
+  function automatic void pause_at_word(int lane, longint number);
+    if (!pause_armed[lane]) return;
+    if (number == pause_stop[lane] - 1 && pause_before[lane] > 0) begin
+      lane_pause[lane] = pause_before[lane];
+    end else if (number == pause_stop[lane]) begin
+      lane_pause[lane] = pause_words - pause_before[lane];
+      pause_armed[lane] = 1'b0;
+    end else if (number > pause_stop[lane]) begin
+      fail($sformatf("pause: lane %0d sent word %0d past its last word %0d", lane, number, pause_stop[lane]));
+      pause_armed[lane] = 1'b0;
+    end
+  endfunction
+
+  task automatic pause_trials(string what);
+    int     pairs [PAUSE_TRIALS][2];
+    int     low;
+    int     high;
+    int     last_lane;
+    real    deadline;
+    real    entry;
+    bit     armed;
+    pairs = '{'{4, 5}, '{5, 4}, '{6, 7}, '{7, 6}, '{3, 5}, '{2, 6}, '{5, 7}, '{4, 6}};
+    low = skew[0];
+    high = skew[0];
+    for (int i = 1; i < LANES; i++) begin
+      if (INTERLEAVE * i + skew[i] < low) low = INTERLEAVE * i + skew[i];
+      high = max_int(high, INTERLEAVE * i + skew[i]);
+    end
+    pause_words = high - low + 8 + PAUSE_HOLD_WORDS;
+    max_row_gap = int'(2.0 * real'(pause_words) * LANE_PERIOD_NS / core_period);
+    for (int trial = 0; trial < PAUSE_TRIALS; trial++) begin
+      pause_row = 0;
+      for (int i = 0; i < LANES; i++) begin
+        if (newest_word[i] - longint'(INTERLEAVE * i) + 4 > pause_row) begin
+          pause_row = newest_word[i] - longint'(INTERLEAVE * i) + 4;
+        end
+      end
+      pause_row_time = -1.0;
+      for (int i = 0; i < LANES; i++) begin
+        pause_stop[i] = pause_row + longint'(INTERLEAVE * i);
+        if (i != pairs[trial][0] && i != pairs[trial][1]) pause_stop[i] += longint'($urandom_range(3, 1));
+        pause_before[i] = (i == pairs[trial][1]) ? trial % 4 : 0;
+        pause_armed[i] = 1'b1;
+      end
+      deadline = $realtime + real'(high - low + 20) * LANE_PERIOD_NS;
+      do begin
+        @(negedge core_clk);
+        armed = 1'b0;
+        for (int i = 0; i < LANES; i++) if (pause_armed[i]) armed = 1'b1;
+      end while (armed && $realtime < deadline);
+      if (armed) begin
+        fail($sformatf("%s, trial %0d: lanes did not reach their last words by %0.1f ns", what, trial, deadline));
+        for (int i = 0; i < LANES; i++) pause_armed[i] = 1'b0;
+        break;
+      end
+
+      // Until every lane runs again and its words have come through
+      #(real'(pause_words + 16) * LANE_PERIOD_NS);
+      entry = row_entry_time(pause_row, last_lane);
+      if (entry < 0.0) begin
+        fail($sformatf("%s, trial %0d: words of row %0d were not all seen at the pins", what, trial, pause_row));
+      end else if (pause_row_time < 0.0) begin
+        fail($sformatf("%s, trial %0d: row %0d, where lanes %0d and %0d end, never reached the ports", what, trial,
+                       pause_row, pairs[trial][0], pairs[trial][1]));
+      end else begin
+        $display("NOTE %s, trial %0d: row %0d, where lanes %0d and %0d end, at the ports %0.3f ns after its last word (lane %0d)",
+                 what, trial, pause_row, pairs[trial][0], pairs[trial][1],
+                 pause_row_time - arrival_of(last_lane, pause_row + longint'(INTERLEAVE * last_lane)), last_lane);
+      end
+    end
+    pause_row = -1;
+    wait_rows(100, 1000.0, what);
+    max_row_gap = 12;
+    check_running(what);
   endtask
 
   // REGISTERS
@@ -1987,6 +2253,9 @@ module pingo_dil_tb;
   task automatic finish_run();
     if (u_checker.rows_checked == 0) fail("no decoder row was checked");
     $display("NOTE %0d rows checked, %0d alignments", u_checker.rows_checked, starts);
+    if (rows_timed == 0) fail("no decoder row was timed from the lane pins");
+    $display("NOTE %0d rows timed from the lane pins, %0.3f to %0.3f ns after their last word", rows_timed,
+             row_latency_low, row_latency_high);
     $display("FIGURE cycles %0d", longint'($realtime / core_period));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL with %0d errors", errors);
