@@ -688,7 +688,7 @@ In the release run of e06fe8a the top's sign-off meets setup at SS by +71.5 ps, 
 Verification
 ============
 
-The top-level testbench is written from this specification and the interface document. It drives eight lane sources, which build their frames from one transmitter schedule, an AHB-Lite master and a row checker on the decoder ports. Every data word carries its lane, word number and frame, so the checker traces each row on its own: the codeword time of every half, the crossbar's order, and rows without a gap or a repeat within an alignment. Each run is selected by ``+test``, ends in ``BENCH PASS`` or ``BENCH FAIL`` and reports the rows that it checked. A run that checks no row fails.
+The top-level testbench is written from this specification and the interface document. It drives eight lane sources, which build their frames from one transmitter schedule, an AHB-Lite master and a row checker on the decoder ports. Every data word carries its lane, word number and frame, so the checker traces each row on its own: the codeword time of every half, the crossbar's order, and rows without a gap or a repeat within an alignment. In steady traffic the bench also times every row from the lane pins, taking each lane's words through a two-word window at the lane's offset as the aligner does. A row must reach the ports no later than the cycle that the write of its last word and the pipeline give, or the cycle after the row before, and never earlier. Each run is selected by ``+test``, ends in ``BENCH PASS`` or ``BENCH FAIL`` and reports the rows that it checked. A run that checks no row fails.
 
 .. list-table::
    :header-rows: 1
@@ -713,7 +713,7 @@ The top-level testbench is written from this specification and the interface doc
    * - ``offsets``
      - every offset clean at THRESHOLD 0, half of them with exactly THRESHOLD errors, and a round at THRESHOLD 23 whose errors cover all 128 marker bits at every offset
    * - ``skew``
-     - 47 words of skew aligned, 60 words refused, and deskew errors with the restart that follows them
+     - 47 words of skew aligned, eight pauses of every lane after which two lanes hold exactly one unread word of the next row, 60 words refused, and deskew errors with the restart that follows them
    * - ``registers``
      - the scan-mode case below, reset values, read-write fields, transfers that are not taken, writes to read-only and unmapped addresses, a read after a write, random transfers and W1C writes against hardware sets
    * - ``frame128``
