@@ -17,8 +17,8 @@ module read_scheduler (
   logic [2:0] address_row;
 
   // ROW ISSUE
-  // A register, so that the ready flags and the banks are each one trip
-  // across the band away from it.
+  // A register, one trip across the band from the flags and the banks. The
+  // AND goes back to the write stages too, a second trip in the same cycle.
   assign issue_next = running & ~restart & (&lane_ready);
 
   always_ff @(posedge clk) begin
