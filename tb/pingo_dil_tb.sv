@@ -2207,6 +2207,99 @@ module pingo_dil_tb;
     check_running(what);
   endtask
 
+  // The sweep register samples address A at edges 5 + A + 8n after a core
+  // reset released between two edges, and the partitions take the word two
+  // edges later. A changed THRESHOLD (address 4) clears the stable flag, and
+  // only the address-7 word of the next whole sweep may set it again. That
+  // word reaches the partitions 13 edges after the sample, so no read that
+  // ends by then may see the enable. It must be read high again within one
+  // more sweep.
+  localparam int THRESHOLD_SAMPLE_EDGE = 9;
+  localparam int NEXT_SWEEP_END_EDGES = 13;
+  localparam int SWEEP_EDGES = 8;
+  localparam int CHANGE_READS = 20;
+
+  task automatic change_while_running();
+    string what;
+    real   released_at;
+    real   written_at;
+    int    write_edge;
+    int    sample_edge;
+    int    edges;
+    int    low_edges;
+    int    high_edges;
+    what = "THRESHOLD changed while the lanes run";
+
+    // Core reset released between two edges, which fixes the sweep phase
+    steady = 1'b0;
+    restart_allowed = 1;
+    core_rst_n = 1'b0;
+    #(random_real(12.0, 20.0));
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    released_at = $realtime;
+    for (int i = 0; i < LANES; i++) loss_high[i]++;
+    wait_start(starts, 700.0, "core reset before the timed change");
+    check_start(released_at, 8'hFF, ENABLE_MARGIN_NS, "core reset before the timed change");
+    steady = 1'b1;
+    wait_rows(100, 1000.0, "core reset before the timed change");
+    check_running("core reset before the timed change");
+
+    // The write lands half a sweep before the sample of THRESHOLD, so the
+    // sweep that carries it is known
+    do begin
+      u_ahb.drive_point();
+      write_edge = int'(($realtime - released_at) / core_period) + 4;
+    end while ((write_edge - THRESHOLD_SAMPLE_EDGE) % SWEEP_EDGES < 4
+               || (write_edge - THRESHOLD_SAMPLE_EDGE) % SWEEP_EDGES > 5);
+    steady = 1'b0;
+    restart_allowed = 1;
+    threshold_value = 10;
+    for (int i = 0; i < LANES; i++) begin
+      loss_low[i]++;
+      loss_high[i]++;
+    end
+    u_ahb.clear();
+    u_ahb.add_write(REG_THRESHOLD, 32'(threshold_value));
+    for (int k = 0; k < CHANGE_READS; k++) u_ahb.add_read(REG_LANE_STATUS0);
+    u_ahb.run(1'b1);
+    written_at = u_ahb.command_end[0];
+    write_edge = int'((written_at - released_at) / core_period) + 1;
+    sample_edge = THRESHOLD_SAMPLE_EDGE
+                  + SWEEP_EDGES * ((write_edge - THRESHOLD_SAMPLE_EDGE + SWEEP_EDGES - 1) / SWEEP_EDGES);
+
+    // Edges counted from the sweep register's sample of the new value
+    low_edges = -1;
+    high_edges = -1;
+    for (int k = 1; k <= CHANGE_READS; k++) begin
+      edges = int'((u_ahb.command_end[k] - released_at) / core_period) - sample_edge;
+      if (u_ahb.result[k][10] === 1'b0) begin
+        if (low_edges < 0) low_edges = edges;
+      end else if (u_ahb.result[k][10] !== 1'b1) begin
+        fail($sformatf("%s: LANE_STATUS0 0x%08h", what, u_ahb.result[k]));
+      end else if (low_edges >= 0 && high_edges < 0) begin
+        high_edges = edges;
+      end
+    end
+    $display("NOTE %s: write at edge %0d, sampled at edge %0d, sts_enabled read low %0d and high again %0d edges later",
+             what, write_edge, sample_edge, low_edges, high_edges);
+    if (low_edges < 0 || low_edges > NEXT_SWEEP_END_EDGES) begin
+      fail($sformatf("%s: sts_enabled not read low by %0d edges after the sample", what, NEXT_SWEEP_END_EDGES));
+    end else if (high_edges >= 0 && high_edges <= NEXT_SWEEP_END_EDGES) begin
+      fail($sformatf("%s: sts_enabled read high again in a read that ended %0d edges after the sample", what, high_edges));
+    end else if (high_edges < 0 || high_edges > NEXT_SWEEP_END_EDGES + SWEEP_EDGES) begin
+      fail($sformatf("%s: sts_enabled not read high again by %0d edges after the sample", what,
+                     NEXT_SWEEP_END_EDGES + SWEEP_EDGES));
+    end
+    u_ahb.clear();
+
+    wait_start(starts, 700.0, what);
+    check_start(written_at, 8'hFF, ENABLE_MARGIN_NS, what);
+    steady = 1'b1;
+    wait_rows(100, 1000.0, what);
+    check_running(what);
+  endtask
+
   task automatic test_config();
     real          written_at;
     real          released_at;
@@ -2255,6 +2348,9 @@ module pingo_dil_tb;
     // after the reset then changes in every copy, so no lane may show its
     // enable before the second sweep has ended
     for (int half = 0; half < 2; half++) changed_in_core_reset(half);
+
+    // A change while the lanes run holds the enable low for a whole sweep
+    change_while_running();
 
     // Another lane's enable bit leaves the others locked
     steady = 1'b0;
