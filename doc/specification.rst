@@ -719,11 +719,13 @@ The top-level testbench is written from this specification and the interface doc
    * - ``frame128``
      - FRAME_LEN 0 with lane 0 restarting around the others' frame starts, and lanes 48 words apart
    * - ``config``
-     - a threshold change in mid-traffic, the sweeps after core resets, MARKER0 changed during a core reset (below), one lane's enable bit, and a new marker and frame length together with the transmitter
+     - a threshold change in mid-traffic, the sweeps after core resets, MARKER0 changed during a core reset (below), a THRESHOLD change timed against the sweep (below), one lane's enable bit, and a new marker and frame length together with the transmitter
 
 In the scan-mode case the lane clock pins are stopped and ``scan_mode`` is 1, so every clock root runs from ``scan_clk`` and, with ``scan_en`` low, the block works as one synchronous design. The bench configures it over AHB on the scan clock and gives every lane the same words. Each word stands from 1 ns after a falling edge of ``scan_clk`` to 1 ns after the next rising edge, and random words fill the rest of the cycle. LOCK_STATUS is read in every cycle until past the lock. Every lane must lock, because its registers take the rising edge, and identical lanes on one clock lock on one edge, so each read must give 0x00 or 0xFF. A lane clock mux that inverted ``scan_clk`` would leave its lane unlocked. The chains exist only in the netlists and are flushed by the scan shift simulation.
 
 In the case of MARKER0 changed during a core reset, the bench sets MARKER0 to another value, resets the core, writes the right value back during the reset and reads LANE_STATUS in every fabric cycle after the release, first of lane 0 and in a second pass of lane 4. The first sweep changes the stored word, so the enable may rise only after the second sweep. The core logic leaves reset four edges after the pin rises and the sweep reaches the partitions two cycles later, so the 16th word comes at edge 22 at the earliest, and no read that ends by edge 22 may see the enable. On the RTL it is first read at edge 27.
+
+In the case of the timed THRESHOLD change, the bench resets the core, releasing it between two edges so that the sweep's phase is known, and waits for the rows. The sweep register then samples THRESHOLD at edges 9 + 8n after the release. The bench writes a new value half a sweep before such an edge and reads LANE_STATUS0 in every fabric cycle. The partitions take the changed word two edges after the sample and the address-7 word of the next whole sweep 11 edges after that, so no read that ends by 13 edges after the sample may see the enable again, and one that ends by 21 edges after it must. The enable must also be read low in between. On the RTL it is read low 7 edges and high again 19 edges after the sample.
 
 The partition bench runs ``lane_partition`` alone at 8 offsets per cycle, where lock may take four marker periods, and checks the lock time and every aligned word against the symbol stream. It has six runs: offset 27; offset 8 with F = 256, input gaps and 8 marker errors; offset 31 with input gaps; offset 13 with a word at one of the ignored addresses 9 to 15 in every sweep; offset 5 with a core reset in traffic; and offset 22 with lane clock stops.
 
@@ -734,3 +736,5 @@ The lane clock stop run holds the lane clock low for 15.8 to 17.0 ns in steps of
 Besides the benches, a four-state simulation of the top checks that no control output is unknown once every reset has acted.
 
 The sign-off command draws mutants against the bench. The partition's draw runs the top's bench with the mutants in ``u_lane0``. The top ties every partition's ``cfg_addr[3]`` to 0, so there the qualifier ``!request_address[3]`` of ``config_copy`` is 1 in every cycle, and a mutant that holds it at 1 changes nothing at the top's ports. It stays a survivor of that draw. The fourth partition bench run covers it: with the qualifier held at 1 the ignored words break every sweep, the lane is never enabled and the run fails.
+
+In the top's draw, a mutant that holds ``cfg_valid`` of the west half at 1 stays a survivor, because it changes nothing at the ports after a core reset of the specified length. The bus stages then hold address 0 with MARKER0, so the west partitions take only that word two more times, which can alter the stable flag in the first sweep alone. That sweep never enables a lane, since an enabled lane's enable bit leaves its reset value 0 at address 6 and a disabled lane does not show the flag.
