@@ -380,7 +380,8 @@ hold-groups: $(foreach level,$(HOLD_LEVELS),$(HOLD_DIR)/$(level)/cells.rpt \
 
 # LANE PINS
 # The flat sessions of flat-timing for the top, with the worst hold path
-# from each lane port and the full path from each port in LANE_PIN.
+# from each lane port, the full path from each port in LANE_PIN and, in
+# func, each lane clock's mean arrival at its registers.
 LANE_PIN ?= lane2_valid
 
 define lane_pin_rules
@@ -401,6 +402,7 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call lane
 
 lane-pins: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/pingo_dil/lane_pins_$(mode)_$(corner).rpt))
 	@head -n 14 $^
+	@grep -H -A 8 "^mean clock arrival" $(filter %_func_SS.rpt %_func_TT.rpt %_func_FF.rpt,$^)
 
 .PHONY: lane-pins
 

@@ -47,6 +47,21 @@ if {$mode eq "shift"} {
     puts $file [format "%-18s %8.1f  %s" {*}$entry]
   }
 }
+
+# LANE CLOCK ARRIVAL
+# The mean arrival of each lane clock at its registers, all of which sit
+# inside the partitions, midway between early and late as the port budgets
+# count it. The chip matches the equalizers' launch clock to it.
+if {$mode eq "func"} {
+  puts $file "\nmean clock arrival at the lane registers (ps after the edge at the pin)"
+  foreach lane {0 1 2 3 4 5 6 7} {
+    set registers [llength [all_registers -clock lane_clk$lane]]
+    if {$registers == 0} {
+      error "lane pins: no register on lane_clk$lane"
+    }
+    puts $file [format "lane_clk%d %8.1f  over %d registers" $lane [mean_clock_arrival lane_clk$lane] $registers]
+  }
+}
 puts $file ""
 close $file
 
