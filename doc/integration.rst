@@ -4,7 +4,58 @@ Pingo-DIL integration notes
 
 Pingo-DIL comes to chip integration as one hard block, ``pingo_dil``, of 521.856 x 174.96 um in ASAP7. It stands between the eight lane equalizers on its south side and the four inner decoders on its north side, with its register interface on the west side towards the fabric. The chip carries four copies, each with its own marker pattern. Inside, eight copies of the hardened ``lane_partition`` stand along the south edge, and the top holds the 16 register files, the crossbar and the registers. The decoder ports have no back-pressure and the AHB-Lite slave has no wait states. The ports and the registers are specified in the interface document.
 
-The block is handed off as release 1.1.1, commit 682b2a0. Its release run is ``make signoff`` from a clean checkout of that commit, with ``make hold-groups``, ``make lane-pins`` and the hand-off in it. Figures named as the release run of 682b2a0 come from that run. Figures of release 1.1 (commit e06fe8a) are named as the release run of e06fe8a, except those of ``make hold-groups`` and ``make lane-pins`` of that release, which ran on an integration build of the same content, whose finished DEFs are equal byte for byte to the release run's; they stand where release 1.1.1 has not measured them again. Figures of release 1.0.1 (commit a5ced25, whose release run built the same layouts as the release run of 83848b5) are named as such and stand where release 1.1 has not measured them again. Each table names its source. The block is not signed off (see What is not signed off).
+The block is handed off as release 1.1.2, commit b4a690d. Its release run is ``make signoff`` from a clean checkout of that commit, with ``make hold-groups``, ``make lane-pins`` and the hand-off in it. Figures named as the release run of b4a690d come from that run, and figures of earlier releases are named by their release runs (release 1.1.1: 682b2a0; release 1.1: e06fe8a; release 1.0.1: a5ced25, whose release run built the same layouts as the release run of 83848b5). Each table names its source. The block is not signed off (see What is not signed off).
+
+Release 1.1.2
+=============
+
+Release 1.1.2 mends three faults of release 1.1.1's RTL. Nothing changed at the ports: their names, sides, places on the edges, budgets and timing in cycles are those of release 1.1.1, as are the outline, the floorplan, the supply wires and the M7 reservation. For integration the following changed:
+
+* A lane clock absence of any length now restarts the lane's FIFO, and the block realigns once the clock is back. In release 1.1.1 a stop of about 16 ns, which the clock monitor finds absent for a single core cycle, could leave the FIFO closed for good, with the block in ALIGNING and every lane locked and present.
+* A row is issued in the cycle after the write of its last word, whatever the other lanes show. In release 1.1.1 two lanes that each held exactly one unread word while every lane paused could keep a complete row, and every row after it, inside until one of them wrote again.
+* A core reset returns every partition's configuration copy to the registers' reset values. After a core reset with the registers away from their reset values, a lane is enabled at the end of the second sweep at the earliest, as the specification's Configuration sweep gives; in release 1.1.1 it could be enabled a sweep earlier.
+* Both layouts are new, and so are every view and abstract.
+
+.. list-table:: Release 1.1.2 against release 1.1.1 (sign-off, flat timing and layout-targets check; release runs of b4a690d and 682b2a0)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1.1
+     - Release 1.1.2
+   * - flat timing across the hierarchy, both modes, SS, TT and FF
+     - met: hold +10.6 ps (FF), setup +9.9 ps (SS, in the partition)
+     - met: hold +10.2 ps (FF), setup +21.8 ps (SS, in the partition)
+   * - block power at TT on the workload
+     - 165.6 mW
+     - 166.1 mW
+   * - partition power at TT on the workload
+     - 3.907 mW
+     - 3.949 mW
+   * - top and partition standard-cell area
+     - 3,415.8 and 3,305.2 um2
+     - 3,445.7 and 3,321.8 um2
+   * - setup slack at SS, top and partition sign-off
+     - +85.4 and +27.5 ps
+     - +120.2 and +38.9 ps
+   * - hold cells, top and partition
+     - 3.17% and 4.06%
+     - 3.61% and 3.82%
+   * - core insertion and skew through the hierarchy, SS
+     - 461.2 and 43.0 ps
+     - 449.6 and 67.0 ps
+   * - lane insertion through the hierarchy, SS and FF
+     - 296.2 to 322.1 and 171.9 to 184.7 ps
+     - 311.9 to 318.7 and 178.5 to 181.8 ps
+   * - a partition's ``scan_clk`` pin less its ``core_clk`` pin in shift, FF
+     - +15.1 to +15.9 ps
+     - +13.3 to +14.0 ps
+   * - static drop on VDD, top and partition
+     - 1.42% and 0.747%
+     - 1.59% and 0.654%
+   * - top's sign-off at the lane pins
+     - hold read as missed in func alone (``tool:`` row)
+     - the same
 
 Release 1.1.1
 =============

@@ -8,79 +8,76 @@ hands soft Hamming(128,120) codewords to four 256-bit decoder ports. Eight copie
 of a hardened lane partition stand in a row on the south edge; the top holds the
 memories, the crossbar and the AHB-Lite register file.
 
-![The routed top of release 1.1.1, commit 682b2a0](doc/layout.png)
+![The routed top of release 1.1.2, commit b4a690d](doc/layout.png)
 
 The picture is drawn by `make picture` from the finished top DEF of the
-release run of 682b2a0. The eight lane partitions are blue and the 16 register
+release run of b4a690d. The eight lane partitions are blue and the 16 register
 files orange, two above each partition. The top's cell rows are grey where
 they hold only fill, decap and tap cells, and the placed cells are drawn over
 them, buffers in red and the other logic in dark grey. Wires, power straps and
 pins are left out. The channels between the partitions hold no cell rows.
 
-**Release 1.1.1** is commit 682b2a0. Its release run is `make signoff` on a
+**Release 1.1.2** is commit b4a690d. Its release run is `make signoff` on a
 clean clone of that commit, on 8 threads, not continued by hand, with
 `make hold-groups`, `make lane-pins` and `make handoff` in it
-([run record](runs/2026-12-22-release-1.1.1.rst)). Every figure below comes
-from that run unless it names another. Release 1.1 is commit e06fe8a,
-release 1.0.1 commit a5ced25 and release 1.0 commit 83848b5. No release is
-tagged in this repository.
+([run record](runs/2026-12-23-release-1.1.2.rst)). Every figure below comes
+from that run unless it names another. Release 1.1.1 is commit 682b2a0,
+release 1.1 commit e06fe8a, release 1.0.1 commit a5ced25 and release 1.0
+commit 83848b5. No release is tagged in this repository.
 
-Release 1.1.1 restores hold across the hierarchy, which flat timing of
-release 1.1 missed, each miss at its cause
-([record of its layouts](runs/2026-12-22-shift-clock-1.1.1.rst)):
+Release 1.1.2 mends three faults of release 1.1.1's RTL at their causes, each
+with a test that fails on release 1.1.1's RTL and passes now
+([record of the faults and tests](runs/2026-12-23-rtl-mends-1.1.2.rst)):
 
-- Each partition's `scan_clk` pin takes the top's muxed core clock through a
-  clock gate of its own that opens in scan mode (RTL), joined to the leaf that
-  drives the partition's `core_clk` pin, in place of its own short tree and a
-  chain of delay buffers. The two pins, which the partition signs off as
-  driven at one time in shift, shared nothing after the port; now they share
-  the tree up to one leaf, and the `scan_clk` pin lags by the gate's delay,
-  one cell, 30 ps at SS and 15 ps at FF. In func the gate holds the pin low.
-- The partition's views keep the hold and setup checks at `scan_in`, so the
-  top's repairs and sign-off time every chain hop into a partition; the top
-  bounds the views' arcs from `scan_in` to the lane trees as crossings.
-- In shift the lane inputs, which reach only D pins that `scan_en`
-  deselects, are bounded like asynchronous pins, with no hold check.
-- The partition's `lane_clk` pin moves to its north edge, beside the top's
-  port buffer: the lane clock crossed the partition twice on M7, and with the
-  chains gone three lanes went over the 350 ps insertion limit.
-- The register file clock taps aim at the repairs' 10 ps hold margin instead
-  of 25 ps, which had clocked files early and padded their read data.
+- A lane clock absence that the clock monitor reports for a single core
+  cycle could leave the lane's FIFO closed for good. Each FIFO side now keeps
+  its ready flag low after its reset until it has seen the other side's flag
+  low. Tests: the partition bench's lane clock stop run and the stops at the
+  end of the top bench's `lane_clock` run.
+- Two lanes with exactly one unread word each could hold a complete row
+  while the lanes paused, because each write stage took its own ready flag
+  for the issue that follows. The scheduler now sends the AND of the eight
+  flags back to every write stage. Test: the top bench times every row from
+  the lane pins, and its `skew` run pauses the lanes where two of them hold
+  one word each.
+- A core reset left the configuration copies' stored values as they were.
+  They now take the registers' reset values. Tests: the partition bench's
+  core reset run, and a THRESHOLD change while the lanes run in the top
+  bench's `config` run for the mutant that the mend let survive.
 
-## Release 1.1.1 against release 1.1
+The top bench's `lock` run now clears its steady-traffic flag before it
+disables the lanes, and its pending row is gone. The top's pending row for
+the lane pins covers hold in func alone, so every shift hold item of the top
+is judged.
 
-Release 1.1's flat figures come from `make flat-timing` run with commit
-e06fe8a's scripts and constraints on a build of its layouts whose DEFs equal
-its release run's; every other figure of release 1.1 is from its release
-run. Hold and setup are the worst of each level's ends in flat timing, the
-top's including the partitions inside it.
+## Release 1.1.2 against release 1.1.1
 
-| figure | release 1.1 | release 1.1.1 |
+Release 1.1.1's figures are from its release run of 682b2a0. Hold and setup
+in flat timing are the worst of each level's ends, the top's including the
+partitions inside it.
+
+| figure | release 1.1.1 | release 1.1.2 |
 |---|---|---|
-| flat hold, top, func SS / TT / FF | +21.0 / +9.3 / **-17.5** ps | +27.5 / +17.3 / +10.6 ps |
-| flat hold, top, shift SS / TT / FF | **-31.7 / -22.4 / -17.5** ps | +29.8 / +18.6 / +10.6 ps |
-| flat setup, top, func SS / TT / FF | +21.8 / +185.0 / +264.3 ps | +29.0 / +220.8 / +288.3 ps |
-| flat setup, top, shift SS / TT / FF | +433.5 / +612.5 / +714.4 ps | +451.8 / +646.2 / +748.3 ps |
-| flat hold, partition, func SS / TT / FF | +30.4 / +17.3 / +10.8 ps | +35.9 / +19.1 / +10.1 ps |
-| flat hold, partition, shift SS / TT / FF | +30.4 / +17.9 / +11.1 ps | +35.9 / +20.3 / +11.0 ps |
-| flat setup, partition, func SS / TT / FF | +21.8 / +153.6 / +209.1 ps | +9.9 / +132.8 / +199.0 ps |
-| flat setup, partition, shift SS / TT / FF | +119.1 / +242.7 / +313.9 ps | +291.0 / +361.7 / +398.8 ps |
-| `scan_clk` pin less `core_clk` pin in shift, SS | -30.1 to +60.2 ps | +29.7 to +30.7 ps |
-| the same at TT | -27.5 to +20.8 ps | +20.5 to +21.4 ps |
-| the same at FF | -40.4 to -5.9 ps | +15.1 to +15.9 ps |
-| setup at SS in the sign-off, partition and top | +41.4 and +71.5 ps | +27.5 and +85.4 ps |
-| hold cells of standard-cell area, partition and top | 3.55% and 4.33% | 4.06% and 3.17% |
-| standard-cell area, partition and top | 3,301.9 and 3,446.3 um2 | **3,305.2** and 3,415.8 um2 |
-| power at TT on the workload, partition and top | 3.97 and 166.1 mW | 3.91 and 165.6 mW |
-| core insertion and skew through the hierarchy, SS | 466.4 and 62.7 ps | 461.2 and 43.0 ps |
-| lane insertion and skew through the hierarchy, SS | 336.2 to 348.0 and 15.2 ps | 296.2 to 322.1 and 12.3 ps |
-| static drop on VDD, partition and top | 0.886% and 1.28% (release 1.0.1's layout for the top) | 0.747% and 1.42% |
-| delay buffers of the partitions' scan clock | 97 | none (8 clock gates) |
+| flat hold, top, func SS / TT / FF | +27.5 / +17.3 / +10.6 ps | +28.6 / +18.2 / +10.2 ps |
+| flat hold, top, shift SS / TT / FF | +29.8 / +18.6 / +10.6 ps | +28.5 / +18.2 / +10.2 ps |
+| flat setup, top, func SS / TT / FF | +29.0 / +220.8 / +288.3 ps | +37.0 / +211.1 / +280.5 ps |
+| flat hold, partition, func SS / TT / FF | +35.9 / +19.1 / +10.1 ps | +33.4 / +18.2 / +10.6 ps |
+| flat setup, partition, func SS / TT / FF | +9.9 / +132.8 / +199.0 ps | +21.8 / +140.0 / +203.5 ps |
+| setup at SS in the sign-off, partition and top | +27.5 and +85.4 ps | +38.9 and +120.2 ps |
+| hold in shift at the top in the sign-off, SS / TT / FF | +6.6 / +11.6 / +10.4 ps (waived by the lane-pin row) | +31.7 / +21.4 / +9.1 ps (judged) |
+| hold cells of standard-cell area, partition and top | 4.06% and 3.17% | 3.82% and 3.61% |
+| standard-cell area, partition and top | 3,305.2 and 3,415.8 um2 | **3,321.8** and **3,445.7** um2 |
+| synthesized partition, cells | 17,509 | 17,726 |
+| power at TT on the workload, partition and top | 3.91 and 165.6 mW | 3.95 and 166.1 mW |
+| core insertion and skew through the hierarchy, SS | 461.2 and 43.0 ps | 449.6 and 67.0 ps |
+| lane insertion and skew through the hierarchy, SS | 296.2 to 322.1 and 12.3 ps | 311.9 to 318.7 and 16.5 ps |
+| static drop on VDD, partition and top | 0.747% and 1.42% | 0.654% and 1.59% |
+| codewords per cycle, line rate and full rate | 3.3153 and 3.9922 | 3.3153 and 3.9922 |
 
-The partition's standard-cell area is 3.3 um2 over release 1.1's. Its layout
-changed with its `lane_clk` pin, and the one-buffer hold pads on the scan
-hops between FIFO entries changed with it (see Status). Its flat setup at SS
-counts the word outputs' budget; the sign-off's slack check reads +27.5 ps.
+Both standard-cell areas are over release 1.1.1's (see Status). The
+partition's mends add 217 cells to its synthesis, and the top gains 179 hold
+buffers and is placed and repaired anew around the new path from the
+scheduler back to the write stages.
 
 ## Release 1.1 targets
 
@@ -172,31 +169,32 @@ scan clock delay chains; the [hold note](doc/hold.rst) gives them by group.
 
 | target | limit | lane_partition | pingo_dil | source |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: goals, area only | SIGNOFF OPEN: slack (lane pins in func, `tool:` row) and levels (the partition's open area goal) | sign-off |
-| setup slack, func, SS | >= 0 (>= +10 ps kept) | +27.5 ps | +85.4 ps | sign-off |
-| hold slack, func and shift, SS/TT/FF | >= 0 | +10.1 ps (FF) | lane pins in func -126.1 ps (SS), -96.5 ps (TT), -86.6 ps (FF); every other end met, shift +6.6 ps (SS) at worst | sign-off |
-| flat timing across the hierarchy, both modes, SS/TT/FF | >= 0 | met: setup +9.9 ps (SS), hold +10.1 ps (FF) | met: setup +29.0 ps (SS), hold +10.6 ps (FF) | `make flat-timing` |
-| static IR drop, VDD / VSS | 1.0% (partition), 2.0% (top) | 0.747% / 0.687% | 1.42% / 1.39% | sign-off |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: goals, area only | SIGNOFF OPEN: slack (lane pins in func, `tool:` row), goals (area) and levels (the partition's open area goal) | sign-off |
+| setup slack, func, SS | >= 0 (>= +10 ps kept) | +38.9 ps | +120.2 ps | sign-off |
+| hold slack, func and shift, SS/TT/FF | >= 0 | +10.3 ps (FF) | lane pins in func -134.2 ps (SS), -97.9 ps (TT), -83.0 ps (FF); every other end met, shift +9.1 ps (FF) at worst | sign-off |
+| flat timing across the hierarchy, both modes, SS/TT/FF | >= 0 | met: setup +21.8 ps (SS), hold +10.6 ps (FF) | met: setup +37.0 ps (SS), hold +10.2 ps (FF) | `make flat-timing` |
+| static IR drop, VDD / VSS | 1.0% (partition), 2.0% (top) | 0.654% / 0.577% | 1.59% / 1.45% | sign-off |
 | DRC, LVS, routing | clean | pass | pass | sign-off |
 | slew, capacitance, port buffers | within limits | pass | pass | sign-off |
-| hold cells of standard-cell area | < 10% | 4.06% | 3.17% | `make layout-targets` |
+| hold cells of standard-cell area | < 10% | 3.82% | 3.61% | `make layout-targets` |
 | SLVT share of cells | <= 35% | 0% | 0% | `make layout-targets` |
-| partition utilization | 58% | 57.9% placed, 60.8% finished | | `make layout-targets` |
+| partition utilization | 58% | 58.1% placed, 61.1% finished | | `make layout-targets` |
 | outline aspect, channels | 2:1, about 3:1, <= 12 um | 2.016 | 2.983, channels 11.52 um | `make layout-targets` |
 | die area | <= 5,900 um2, <= 93,000 um2 | 5,785 um2 | 91,304 um2 | sign-off goals |
-| standard-cell area | release 1.1's goals 3,290 and 3,440 um2 | 3,305.2 um2, missed | 3,415.8 um2, met | sign-off goals |
-| power at TT on the workload | <= 10.71 mW, <= 229.9 mW | 3.91 mW | 165.6 mW | sign-off |
-| core insertion, skew through the hierarchy | < 600 ps, < 100 ps | 121.5 ps, 4.9 ps (SS) | 461.2 ps, 43.0 ps (SS) | `make clock-hierarchy` |
-| lane insertion, skew | < 350 ps, < 80 ps | 242.4 ps, 12.3 ps (SS) | 322.1 ps, 12.3 ps (SS) | `make clock-hierarchy` |
-| partition's two clock pins in shift, `scan_clk` less `core_clk` | reported | | +29.7 to +30.7 ps (SS), +15.1 to +15.9 ps (FF) | `make clock-hierarchy` |
-| scan chains, every chain flushed | <= 250 (partition), <= 300 (top) flops | pass | 136 chains, longest 238, 0 misses | `make scan-shift` |
+| standard-cell area | release 1.1's goals 3,290 and 3,440 um2 | 3,321.8 um2, missed | 3,445.7 um2, missed | sign-off goals |
+| power at TT on the workload | <= 10.71 mW, <= 229.9 mW | 3.95 mW | 166.1 mW | sign-off |
+| core insertion, skew through the hierarchy | < 600 ps, < 100 ps | 121.8 ps, 6.2 ps (SS) | 449.6 ps, 67.0 ps (SS) | `make clock-hierarchy` |
+| lane insertion, skew | < 350 ps, < 80 ps | 258.3 ps, 16.5 ps (SS) | 318.7 ps, 16.5 ps (SS) | `make clock-hierarchy` |
+| partition's two clock pins in shift, `scan_clk` less `core_clk` | reported | | +28.4 to +29.6 ps (SS), +13.3 to +14.0 ps (FF) | `make clock-hierarchy` |
+| scan chains, every chain flushed | <= 250 (partition), <= 300 (top) flops | pass | 136 chains, longest 237, 0 misses | `make scan-shift` |
 | codewords per cycle, line rate | >= 3.30 | 3.3153 | 3.3153 | bench |
 | codewords per cycle, full rate | >= 3.96 | 3.9922 | 3.9922 | bench |
 | mutants caught, coverage | as the sign-off sets | pass | pass | sign-off |
 | floorplan and scan targets of the finished top | every rule met | | pass | `make pingo_dil-targets` |
 | shift exceptions, each end pin ignored by its cell in shift | every pin | pass | | `make shift-exceptions` |
 | hold cells by group, agreeing with the sign-off's worst hold | agree | 1,718 cells | 1,262 cells | `make hold-groups` |
-| lane pins' hold, flat | >= 0 | | +127.7 ps (SS), +58.8 ps (FF) in func; no hold check in shift | `make lane-pins` |
+| lane pins' hold, flat | >= 0 | | +120.1 ps (SS), +62.9 ps (FF) in func; no hold check in shift | `make lane-pins` |
+| lane clocks' mean arrival at their registers, func | reported | | 280.2 to 286.7 ps (SS), 158.1 to 161.2 ps (FF) | `make lane-pins` |
 | hand-off, second `make handoff` with nothing changed | rebuilds nothing | 7.8 s, no tool ran | | `make handoff` |
 
 Insertion is the latest arrival at a register's clock pin, and skew the
@@ -206,47 +204,61 @@ with the partitions' registers counted at the top.
 ## Status
 
 Neither level is signed off. The partition's sign-off ends SIGNOFF OPEN on
-its area goal alone, and the top's on the lane-pin `tool:` row and on its
-levels check, which repeats the partition's open goal. Flat timing across
-the hierarchy is met at both levels, in both modes, at SS, TT and FF.
+its area goal alone, and the top's on the lane-pin `tool:` row, on its area
+goal and on its levels check, which repeats the partition's open goal. Flat
+timing across the hierarchy is met at both levels, in both modes, at SS, TT
+and FF.
 
 - **Lane pins' hold at the top** stays a `tool:` row in `signoff/pending`,
   tried again on this release. The sign-off reads hold misses at the lane
-  pins in func (-126.1 ps at SS, -86.6 ps at FF) because the lane ports'
+  pins in func (-134.2 ps at SS, -83.0 ps at FF) because the lane ports'
   budget counts from the mean clock arrival at their registers, all of which
   sit inside the partitions, and the command leaves blocks out of that mean.
   Flat timing, which counts from those registers, meets hold at every lane
-  pin (`make lane-pins`: +127.7 ps at SS, +58.8 ps at FF). In shift the lane
-  inputs are now bounded like asynchronous pins and no longer miss. The
-  evidence for the rest is in [the lane-pin record](runs/2026-12-21-lane-pin-hold.rst).
-- **The partition's area** is 3,305.2 um2, missed against release 1.1's goal
-  of 3,290 um2 by 15.2 um2 and over release 1.1's 3,301.9 um2 by 3.3 um2,
-  the one figure of release 1.1 that this release does not keep. The lane
-  clock pin's move re-placed the partition (3,328.9 um2 with the other pins
-  moved along; 3,305.2 um2 with every other pin in its place), and the scan
-  hops between FIFO entries took more one-buffer hold pads. The pending row
-  lists the three attempts of release 1.1.
-- The partition's flat setup at SS is +9.9 ps, on its word outputs' budget,
-  against +21.8 ps in release 1.1; its sign-off reads +27.5 ps.
+  pin (`make lane-pins`: +120.1 ps at SS, +62.9 ps at FF). The row's key
+  covers hold in func alone; the top's shift hold items are judged and pass.
+  The evidence for the rest is in [the lane-pin record](runs/2026-12-21-lane-pin-hold.rst).
+- **The partition's area** is 3,321.8 um2, missed against release 1.1's goal
+  of 3,290 um2 by 31.8 um2 and over release 1.1.1's 3,305.2 um2 by 16.6 um2.
+  The mends of the configuration copy and the FIFO add 217 cells to the
+  synthesized partition (2,757.9 to 2,771.2 um2 of synthesis). The pending
+  row lists the three attempts of release 1.1 and the layouts of release
+  1.1.1.
+- **The top's area** is 3,445.7 um2, missed against release 1.1's goal of
+  3,440 um2 by 5.7 um2 and over release 1.1.1's 3,415.8 um2 by 29.9 um2, of
+  which 16.2 um2 are 179 more hold buffers. The top was placed and repaired
+  anew around the new path from the scheduler back to the write stages. No
+  attempt at this miss was made in this release; its row stands in
+  `signoff/pending`.
 - Every other check of both levels and every own check passes.
 - Estimates: paths and power that touch the register files rest on their
   typical-only view, and the top is timed through the partition's views.
 - Known weaknesses, not judged by any check: a write and a read can meet on
   one register file address in the cycle after a return to ALIGNING (finding
   G1 of the design review, not covered by any test); a mutant that only keeps
-  the correlator awake changes no port, so no bench can kill it; the
-  partition's VDD drop sits at a corner that its grid feeds from one side,
-  and the pin order that decides its current there is left to pin placement
+  the correlator awake changes no port, so no bench can kill it; the top's
+  mutant that holds the west half's `cfg_valid` at 1 survives and is
+  equivalent for every core reset that the reset pulse rule allows (see
+  Verification in the specification); the four-state check does not
+  separate release 1.1.1's configuration copy from the mended one, since the
+  simulator takes the else branch of an unknown condition, so no four-state
+  test covers that fault; the top's lane clock stops reach the FIFO fault's
+  window with one or two of their 13 stops, where the partition bench's run
+  has far more margin; the second stall case reported before the
+  scheduler's mend (after three core resets with lane clocks stopped) has
+  no test of its own; the partition's VDD drop sits at a corner that its
+  grid feeds from one side, and the pin order that decides its current
+  there is left to pin placement
   ([drop record](runs/2026-12-22-partition-static-drop.rst)); the scan clock
-  gate puts each partition's lane tree 30 ps (SS) and 15 ps (FF) behind its
-  core tree in shift, which the partition's own sign-off, with both pins at
-  one time, does not see and flat timing does; a capture pulse is not timed
-  from the lane inputs; the DRC deck ran on a sample of the top's windows;
-  the top's shift views are written from a copy of the shift constraints
-  without their driving cell; the reserved-track check holds the side
-  spacing to the chip's wires on M7 but not end-of-line or corner spacing;
-  no stage's stamp counts the router's repair procedures, so a change there
-  alone does not redo a layout.
+  gate puts each partition's lane tree 28 to 30 ps (SS) and 13 to 14 ps (FF)
+  behind its core tree in shift, which the partition's own sign-off, with
+  both pins at one time, does not see and flat timing does; a capture pulse
+  is not timed from the lane inputs; the DRC deck ran on a sample of the
+  top's windows; the top's shift views are written from a copy of the shift
+  constraints without their driving cell; the reserved-track check holds the
+  side spacing to the chip's wires on M7 but not end-of-line or corner
+  spacing; no stage's stamp counts the router's repair procedures, so a
+  change there alone does not redo a layout.
 
 `signoff/pending` lists the open items with their figures. The records in
 `runs/` give the causes and fixes behind these figures; the
@@ -259,9 +271,11 @@ for the 6.94 mW that it took in the partition. Release 1.1.1 changes it once
 more, at the top alone: each partition's `scan_clk` pin takes the muxed core
 clock through a clock gate of its own, for the flat timing report of release
 1.1, whose hold misses in shift between the partitions' core and lane trees
-came from the two clock pins' separate paths. The locked testbench passes
-unchanged, the sign-off's equivalence proof passes on both levels, and the
-scan shift and four-state checks pass.
+came from the two clock pins' separate paths. Release 1.1.2 changes it at
+both levels to mend three faults: the FIFO sides' ready flags, the issue
+sent back to the write stages, and the configuration copy's reset. The
+sign-off's equivalence proof passes on both levels, and the bench, the
+partition bench, the scan shift and four-state checks pass.
 
 ## Building and testing
 
