@@ -293,29 +293,31 @@ passed and failed steps. The function checks run beside all the other steps, wit
 their mutant runs at the end, and the partition's early run beside the top's
 views, synthesis and early run. Each step prints its own length.
 
-The run below is `.ci/run` on a clean checkout of commit 682b2a0 with an
+The run below is `.ci/run` on a clean checkout of commit b4a690d with an
 empty `HOME` and 3 threads, beside the layouts and the partition's sign-off
-of the release run on 8 threads. All 15 steps passed in about 10 minutes,
-from the first step's start to the last write of its log.
+of the release run on 8 threads and the hold groups of another build. All 15
+steps passed in 1,130 s (18.8 min), from the first step's start to its exit.
+The same checks on commit 682b2a0, beside the release run alone, took about
+10 minutes.
 
 | step | time |
 |---|---|
-| function (sign-off lock, design, bench, mutants, coverage), beside the others | 588 s |
-| partition_bench | 6 s |
+| function (sign-off lock, design, bench, mutants, coverage), beside the others | 1,129 s |
+| partition_bench | 17 s |
 | four_state | 1 s |
 | four_state_selftest | 1 s |
-| flow (partition through placement, equivalence) | 26 s |
-| early_partition, beside the next three | 80 s |
-| partition_views | 9 s |
-| top_synthesis | 5 s |
-| early_top | 96 s |
-| floorplan_scan_selftest | 3 s |
+| flow (partition through placement, equivalence) | 43 s |
+| early_partition, beside the next three | 152 s |
+| partition_views | 20 s |
+| top_synthesis | 10 s |
+| early_top | 183 s |
+| floorplan_scan_selftest | 4 s |
 | floorplan_scan | 2 s |
-| scan_shift_selftest | 1 s |
-| layout_targets_selftest | 3 s |
-| reserved_tracks_selftest | 1 s |
-| breakdown_selftest | 2 s |
-| whole run | about 10 min |
+| scan_shift_selftest | 3 s |
+| layout_targets_selftest | 4 s |
+| reserved_tracks_selftest | 2 s |
+| breakdown_selftest | 3 s |
+| whole run | 18.8 min |
 
 The function checks' preparation of the design for the mutant runs is the
 longest part. Before the bench was split into a process per run, the same
