@@ -464,3 +464,36 @@ the cause and fix of each run that decided something.
      - \-
      - 0 router markers, DRC pass
      - 3,416
+
+   * - 1.1.2 integration build of 4219122: the three RTL mends, release 1.1.1's benches
+     - 4219122
+     - lane_partition / pingo_dil
+     - GDS, whole sign-off of both levels, own checks; DEFs equal to the release run's
+     - +38.9 / +120.2 (core_clk)
+     - 0
+     - +10.3 / -134.2 (lane pins, func, SS); flat +10.2 (FF)
+     - \-
+     - 0
+     - 3,322 / 3,446
+
+   * - release 1.1.2, release run of b4a690d
+     - b4a690d
+     - lane_partition
+     - GDS and views, whole sign-off, hand-off
+     - +38.9 (core_clk)
+     - 0
+     - +10.3
+     - \-
+     - 0
+     - 3,322
+
+   * - release 1.1.2, release run of b4a690d
+     - b4a690d
+     - pingo_dil
+     - GDS, whole sign-off, hand-off; flat timing passes
+     - +120.2 (core_clk)
+     - 0
+     - -134.2 (lane pins, func, SS); flat +10.2 (FF)
+     - \-
+     - 0 router markers, DRC pass
+     - 3,446

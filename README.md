@@ -192,10 +192,10 @@ scan clock delay chains; the [hold note](doc/hold.rst) gives them by group.
 | mutants caught, coverage | as the sign-off sets | pass | pass | sign-off |
 | floorplan and scan targets of the finished top | every rule met | | pass | `make pingo_dil-targets` |
 | shift exceptions, each end pin ignored by its cell in shift | every pin | pass | | `make shift-exceptions` |
-| hold cells by group, agreeing with the sign-off's worst hold | agree | 1,718 cells | 1,262 cells | `make hold-groups` |
+| hold cells by group, agreeing with the sign-off's worst hold | agree | 1,593 cells | 1,441 cells | `make hold-groups` |
 | lane pins' hold, flat | >= 0 | | +120.1 ps (SS), +62.9 ps (FF) in func; no hold check in shift | `make lane-pins` |
 | lane clocks' mean arrival at their registers, func | reported | | 280.2 to 286.7 ps (SS), 158.1 to 161.2 ps (FF) | `make lane-pins` |
-| hand-off, second `make handoff` with nothing changed | rebuilds nothing | 7.8 s, no tool ran | | `make handoff` |
+| hand-off, second `make handoff` with nothing changed | rebuilds nothing | 11.3 s, no tool ran | | `make handoff` |
 
 Insertion is the latest arrival at a register's clock pin, and skew the
 spread of the middle of early and late arrival over the clock's registers,
@@ -230,6 +230,7 @@ and FF.
   anew around the new path from the scheduler back to the write stages. No
   attempt at this miss was made in this release; its row stands in
   `signoff/pending`.
+- The window for `fab_clk`'s rising edge against `core_clk`'s at the pins, which the 2:1 paths' hold sets, is 26.8 ps early to 11.2 ps late at FF (`make hold-groups`), against release 1.1's 82.0 and 18.3 ps; the integration notes give it at every corner.
 - Every other check of both levels and every own check passes.
 - Estimates: paths and power that touch the register files rest on their
   typical-only view, and the top is timed through the partition's views.
@@ -335,7 +336,7 @@ clock trees through the hierarchy, the hold groups on the run's own sign-off
 outputs, the lane pins on its own flat timing and the four-state check, and
 writes and checks the hand-off views. A level counts as passed only on
 SIGNOFF PASS.
-It took 2 h 8 min on 8 threads, most of it the top's sign-off.
+It took 2 h 37 min on 8 threads, most of it the top's sign-off (its drop analysis alone 99 min).
 
 Other targets:
 
