@@ -21,21 +21,21 @@ Levels
    * - partition
      - ``lane_partition``
      - 8
-     - 20,939
+     - 21,110
      - ingress register, marker correlator, lock control, word aligner, marker removal, asynchronous FIFO, configuration copy, lane clock monitor, lane clock mux
    * - top
      - ``pingo_dil``
      - 1
-     - 25,052 own cells
+     - 24,532 own cells
      - write stage and deskew, read scheduler, 8 banks of 2 SRAMs, crossbar, decoder port registers, AHB-Lite register file, configuration sweep, core and fabric clock muxes
 
-The placed counts are those of the release run of e06fe8a (release 1.1, both finished layouts, counted by the layout-targets check), standard cells without fillers, decaps and taps. The kinds of cell below are told apart by the instance names that synthesis and each layout step give. The block holds 8 x 20,939 + 25,052 = 192,564 placed cells and 16 register files, 8.3% under the 210,000 that we planned.
+The placed counts are those of the release run of b4a690d (release 1.1.2, both finished layouts, counted by the layout-targets check), standard cells without fillers, decaps and taps. The kinds of cell below are told apart by the instance names that synthesis and each layout step give, and clock port buffers count as port buffers. The block holds 8 x 21,110 + 24,532 = 193,412 placed cells and 16 register files, 7.9% under the 210,000 that we planned.
 
-* With ``OFFSETS_PER_CYCLE`` at its maximum of 32, the partition has 20,939 cells, 12.8% under the planned 24,000, and we plan it at 21,000 from here on. Synthesis gave 17,509 cells. The finished layout holds 17,450 cells of logic, registers, clock gates and ties, 1,508 hold buffers, 1,484 repair buffers, 338 port buffers, 129 clock buffers and 30 lockup latches.
-* The top has 25,052 own cells, 39.2% over the planned 18,000, and we plan it at 25,100 from here on. Synthesis gave 13,118 standard cells. The finished layout holds 12,921 cells of logic, registers and clock gates, 28 tie cells, 7,623 repair buffers, 2,388 port buffers, 1,739 hold buffers and 353 clock tree cells. Of the tie cells, 16 hold the register files' write masks at one, one for each file.
+* With ``OFFSETS_PER_CYCLE`` at its maximum of 32, the partition has 21,110 cells, 12.0% under the planned 24,000 and 0.5% over our plan of 21,000. Synthesis gave 17,726 cells. The finished layout holds 17,629 cells of logic, registers, clock gates and ties, 1,594 hold buffers, 1,356 repair buffers, 338 port buffers, 163 clock buffers and 30 lockup latches.
+* The top has 24,532 own cells, 36.3% over the planned 18,000 and within our plan of 25,100. Synthesis gave 13,124 standard cells. The finished layout holds 12,931 cells of logic, registers and clock gates, 28 tie cells, 7,487 repair buffers, 2,383 port buffers, 1,441 hold buffers and 262 clock tree cells. Of the tie cells, 16 hold the register files' write masks at one, one for each file.
 
 
-Against release 1.0.1 (release run of a5ced25, 22,029 and 28,417 cells), the counts moved as follows:
+In release 1.1 (release run of e06fe8a, 20,939 and 25,052 cells), against release 1.0.1 (release run of a5ced25, 22,029 and 28,417 cells), the counts moved as follows:
 
 * The partition lost 1,125 hold buffers, most of them the 849 of the configuration capture, whose hold check in shift is gone (see the hold note). The correlator's 33 clock gates stand among its logic.
 * The top lost 2,912 repair buffers, because the repair on extracted wires after detailed routing now mends setup and hold alone and the router cures no crosstalk, and 1,008 tie cells, because each register file takes one tie for its 64 mask pins instead of one a pin.
@@ -152,7 +152,7 @@ The lead is the correlator's two pipeline stages, plus one cycle for the wake fl
 
 The enable is formed from two registers, the lock state and the wake flag. In shift the gates are open through their test enable. The ports and status registers behave exactly as with a correlator that never stops, cycle by cycle.
 
-At F = 1,024 the correlator runs for about 5 of every 1,026 windows while LOCKED. On the workload the partition's power at TT falls from 11.04 mW in the release run of a5ced25 to 3.966 mW in the release run of e06fe8a (the sign-off's power check), and each partition counts at that figure in the top's power.
+At F = 1,024 the correlator runs for about 5 of every 1,026 windows while LOCKED. On the workload the partition's power at TT falls from 11.04 mW in the release run of a5ced25 to 3.966 mW in the release run of e06fe8a (the sign-off's power check). In the release run of b4a690d it is 3.949 mW, and each partition counts at that figure in the top's power.
 
 
 Aligner and marker removal
@@ -430,13 +430,13 @@ The first access after each reset must work:
 Floorplan
 =========
 
-The outline, the partition row and the channels below are those of the release run of e06fe8a, read from its finished DEF files, and are the same as in release 1.0 (release run of 83848b5). ``make layout-targets`` holds each layout to them.
+The outline, the partition row and the channels below are those of the release run of b4a690d, read from its finished DEF files, and are the same as in release 1.0 (release run of 83848b5). ``make layout-targets`` holds each layout to them.
 
 
 Partition
 ---------
 
-The partition's outline comes from its first synthesis, 17,446 cells in 2,755 um2. The floorplan counts each flop at the area of the scan flop that replaces it and plans in the 6% that port buffers and placement repair add. At the specification's 58% and twice as tall as wide, that gives 53.568 x 108.0 um, a height over width of 2.016. In the release run of e06fe8a the layout has 3,301.9 um2 of cells, 57.9% of the core at placement and 60.7% when finished, after the clock trees and hold repair (3,391.2 um2 and 62.3% in release 1.0.1).
+The partition's outline comes from its first synthesis, 17,446 cells in 2,755 um2. The floorplan counts each flop at the area of the scan flop that replaces it and plans in the 6% that port buffers and placement repair add. At the specification's 58% and twice as tall as wide, that gives 53.568 x 108.0 um, a height over width of 2.016. In the release run of b4a690d the layout has 3,321.8 um2 of cells, 58.1% of the core at placement and 61.1% when finished, after the clock trees and hold repair (3,391.2 um2 and 62.3% in release 1.0.1).
 
 
 The partition's pins are on two edges. The south edge carries the lane reset, valid and 128 data pins (130 pins, one per 0.38 um). The north edge carries the lane clock at its middle, the core clock and reset, the word output (130), the configuration bus (37), the status (8) and scan (35), 213 pins at one per 0.25 um. Both fit easily on the 0.048 um M5 track pitch. Up to release 1.1 the lane clock stood on the south edge with the other lane pins. The top has no rows under the partitions, so the buffer of the ``lane_clkI`` port stands in the first row above the partition, and the clock ran from the port up over the partition to that buffer and back down to the pin: two wires of about 110 um on M7, which on some lanes lay on neighbouring tracks and coupled. Release 1.1.1 moves the pin to the north edge, beside the buffer (see Clock trees).
@@ -473,7 +473,7 @@ Bank I's two macros stand upright two rows above partition I's north edge, at y 
 
 Earlier floorplans had the macros turned R90 and stacked (see Crossbar cut and the M6/M7 plan), and we gave the turn up for pin access. Turned, every pin had to be reached from M5, and the via's landing on M4 came within the spacing of the macro's own M4 supply stripes, which end 24 nm inside the pins. The router left 5,312 markers with the macros turned and 16 with them upright on the partitions' edge, each at a macro's lowest pin. Two rows higher it leaves none.
 
-The top's own cells need little area. In the release run of e06fe8a its 25,052 cells take 3,446.3 um2 in a band of 33,891 um2, of which the 16 macros take 4,494.3 um2. The band is limited by wiring, not by area. Release 1.1's goal of 3,440 um2 is missed by 6.3 um2, as the pending list of the sign-off records.
+The top's own cells need little area. In the release run of b4a690d its 24,532 cells take 3,445.7 um2 in a band of 33,891 um2, of which the 16 macros take 4,494.3 um2. The band is limited by wiring, not by area. Release 1.1's goal of 3,440 um2 is missed by 5.7 um2, as the pending list of the sign-off records.
 
 
 Crossbar cut and the M6/M7 plan
@@ -545,7 +545,7 @@ Partitions route on M1 to M6. The top routes up to M7, and every third M7 track 
 Clock trees
 ===========
 
-.. list-table:: Trees through the hierarchy in functional mode (release run of 682b2a0, ``make flat-timing``)
+.. list-table:: Trees through the hierarchy in functional mode (release run of b4a690d, ``make clock-hierarchy``)
    :header-rows: 1
    :widths: 18 30 18 34
 
@@ -554,25 +554,25 @@ Clock trees
      - Skew, SS and FF
      - Specification's limit, and the partition's share
    * - ``core_clk``
-     - 461.2 and 295.2 ps
-     - 43.0 and 36.9 ps
-     - insertion under 600 ps, skew 100 ps. The partition's own core tree takes 121.5 ps at SS
+     - 449.6 and 276.2 ps
+     - 67.0 and 49.1 ps
+     - insertion under 600 ps, skew 100 ps. The partition's own core tree takes 121.8 ps at SS
    * - ``lane_clkI``
-     - 296.2 to 322.1 and 171.9 to 184.7 ps
-     - 12.3 and 9.2 ps
-     - insertion under 350 ps, skew 80 ps. The partition's own lane tree takes 242.4 ps at SS
+     - 311.9 to 318.7 and 178.5 to 181.8 ps
+     - 16.5 and 13.4 ps
+     - insertion under 350 ps, skew 80 ps. The partition's own lane tree takes 258.3 ps at SS
    * - ``fab_clk``
-     - 498.9 and 288.6 ps
-     - 12.4 and 8.4 ps
+     - 412.7 and 240.2 ps
+     - 2.9 and 2.8 ps
      - matched to the core tree at the fabric-facing core registers
 
 
-In release 1.1 (release run of e06fe8a) the trees took 466.4, 336.2 to 348.0 and 450.1 ps at SS, with the lane insertion 2.0 ps under the specification's 350 ps. Release 1.1.1 takes the second crossing of the partition off the lane clock (see below) and leaves 27.9 ps: the margin that any later change to the lane path, the partition's lane tree among it, may spend.
+In release 1.1 (release run of e06fe8a) the trees took 466.4, 336.2 to 348.0 and 450.1 ps at SS, with the lane insertion 2.0 ps under the specification's 350 ps. Release 1.1.1 takes the second crossing of the partition off the lane clock (see below). In the release run of b4a690d the lane insertion is 31.3 ps under the limit, the margin that any later change to the lane path, the partition's lane tree among it, may spend.
 
-``core_clk`` enters at the middle of the north edge. A balanced tree feeds the top's registers and the eight partition ``core_clk`` pins. Each register file's two clock pins are driven by its two clock gates (see Register file clock gates), and the gates' clock pins, not the files', are taken off the tree before clock tree synthesis. Each gate is placed beside the clock pin that it drives, made an ICGx4 so that it drives the 25 fF pin with a sharp edge, and kept from later repairs together with its output net. After the tree is built, both gates of a file are joined to the register tree, in place of the BUFx16f tap of earlier builds, at the leaf of the nearest register that launches into the file or up to five levels above it, at the lowest level where the file's inputs meet hold at FF with the 10% macro derate and a margin, 25 ps up to release 1.1 and, since release 1.1.1, the 10 ps to which the repairs hold every other end. The gate adds its own delay between the tree and the pin, so the files will take the tree higher up than the three levels of earlier builds. The gate's enable is timed against the gate's clock pin, which this join makes early, so its setup at SS is checked in both modes like that of any other clock gate. It is launched at the leaves, later than the gate is clocked, so its hold has margin. In the release run of 83848b5, with the BUFx16f taps, every file took the tree three levels up, the files' clock arrived at 350.1 ps at SS and 208.0 ps at FF at the latest (flat timing), and their inputs met hold by +13.5 ps at FF (own sessions on the sign-off's data, an estimate on the typical-only macro view). In the layout of 868981c, with the gates, ten files took it four levels up and six five levels up. The file clock pins were then clocked at 292.5 to 329.7 ps at SS and 174.5 to 190.6 ps at FF (the flow's extracted timing), against 259.2 to 324.3 ps and 157.2 to 192.7 ps with the taps in the release run of a5ced25. The gate enables meet setup by +305.3 ps at SS and hold by +139.8 ps at FF in both modes (own session on the flow's extraction). In the release run of e06fe8a three files took the tree three levels up, ten four levels and three five levels, where the flow's measurement after the tree left +26.3 to +79.9 ps of hold at FF on their inputs, against -42.0 to -71.7 ps at the leaf. The file clock pins are clocked at 382.5 ps at SS and 249.2 ps at FF at the latest (flat timing), 107.9 ps and 82.4 ps apart from file to file. The gate enables were not timed apart in that run. With 25 ps of margin, a layout of release 1.1.1 had seven files take the tree five levels up, and the read data into the SRAM read registers took 858 hold buffers; with 10 ps, in the release run of 682b2a0, six files take the tree three levels up and ten four levels, and the file clock pins are clocked at 395.7 ps at SS and 246.8 ps at FF at the latest, 72.9 ps and 49.2 ps apart from file to file.
+``core_clk`` enters at the middle of the north edge. A balanced tree feeds the top's registers and the eight partition ``core_clk`` pins. Each register file's two clock pins are driven by its two clock gates (see Register file clock gates), and the gates' clock pins, not the files', are taken off the tree before clock tree synthesis. Each gate is placed beside the clock pin that it drives, made an ICGx4 so that it drives the 25 fF pin with a sharp edge, and kept from later repairs together with its output net. After the tree is built, both gates of a file are joined to the register tree, in place of the BUFx16f tap of earlier builds, at the leaf of the nearest register that launches into the file or up to five levels above it, at the lowest level where the file's inputs meet hold at FF with the 10% macro derate and a margin, 25 ps up to release 1.1 and, since release 1.1.1, the 10 ps to which the repairs hold every other end. The gate adds its own delay between the tree and the pin, so the files will take the tree higher up than the three levels of earlier builds. The gate's enable is timed against the gate's clock pin, which this join makes early, so its setup at SS is checked in both modes like that of any other clock gate. It is launched at the leaves, later than the gate is clocked, so its hold has margin. In the release run of 83848b5, with the BUFx16f taps, every file took the tree three levels up, the files' clock arrived at 350.1 ps at SS and 208.0 ps at FF at the latest (flat timing), and their inputs met hold by +13.5 ps at FF (own sessions on the sign-off's data, an estimate on the typical-only macro view). In the layout of 868981c, with the gates, ten files took it four levels up and six five levels up. The file clock pins were then clocked at 292.5 to 329.7 ps at SS and 174.5 to 190.6 ps at FF (the flow's extracted timing), against 259.2 to 324.3 ps and 157.2 to 192.7 ps with the taps in the release run of a5ced25. The gate enables meet setup by +305.3 ps at SS and hold by +139.8 ps at FF in both modes (own session on the flow's extraction). In the release run of e06fe8a three files took the tree three levels up, ten four levels and three five levels, where the flow's measurement after the tree left +26.3 to +79.9 ps of hold at FF on their inputs, against -42.0 to -71.7 ps at the leaf. The file clock pins are clocked at 382.5 ps at SS and 249.2 ps at FF at the latest (flat timing), 107.9 ps and 82.4 ps apart from file to file. The gate enables were not timed apart in that run. With 25 ps of margin, a layout of release 1.1.1 had seven files take the tree five levels up, and the read data into the SRAM read registers took 858 hold buffers; with 10 ps, in the release run of b4a690d, two files take the tree two levels up, nine three levels, three four levels and two five levels, and the file clock pins are clocked at 382.4 ps at SS and 230.5 ps at FF at the latest, 110.3 ps and 71.0 ps apart from file to file.
 
 
-``lane_clkI`` enters at the south edge under the middle of partition I. Its port buffer stands in the first row above the partition, beside the partition's ``lane_clk`` pin on the north edge, so the clock crosses the partition once on M7. The lane insertion through the hierarchy is 296.2 to 322.1 ps at SS (release run of 682b2a0, ``make clock-hierarchy``), 27.9 ps under the specification's 350 ps; the partition's own lane tree takes 242.4 ps of it. With the pin on the south edge, the first layout of release 1.1.1 came to 343.0 to 363.1 ps (see the run record of release 1.1.1). ``fab_clk`` enters on the west edge beside the AHB pins. Its tree is short, so BUFx2 buffers at its root, on the functional side of the fabric mux, hold it back to the core tree's insertion, because the 2:1 paths are timed both ways. In the release run of 682b2a0 the flow put in 15 of them, and after the tree the fabric registers were clocked 29.9 ps after the 87 core registers that face them at SS and 2.9 ps before them at FF (14 buffers, 16.5 ps after and 4.1 ps before in release 1.1).
+``lane_clkI`` enters at the south edge under the middle of partition I. Its port buffer stands in the first row above the partition, beside the partition's ``lane_clk`` pin on the north edge, so the clock crosses the partition once on M7. The lane insertion through the hierarchy is 311.9 to 318.7 ps at SS (release run of b4a690d, ``make clock-hierarchy``), 31.3 ps under the specification's 350 ps, and the partition's own lane tree takes 258.3 ps of it. With the pin on the south edge, the first layout of release 1.1.1 came to 343.0 to 363.1 ps (see the run record of release 1.1.1). ``fab_clk`` enters on the west edge beside the AHB pins. Its tree is short, so BUFx2 buffers at its root, on the functional side of the fabric mux, hold it back to the core tree's insertion, because the 2:1 paths are timed both ways. In the release run of b4a690d the flow put in 11 of them, and after the tree the fabric registers were clocked 13.3 ps after the 87 core registers that face them at SS and 3.3 ps after them at FF (14 buffers, 16.5 ps after and 4.1 ps before in release 1.1).
 
 
 Scan clock at the partitions
@@ -584,7 +584,7 @@ Since release 1.1.1 both pins take the top's muxed core clock, which carries ``s
 
 ``make clock-hierarchy`` lists, for each partition, the arrival of ``scan_clk`` at both pins after routing and their difference, at SS, TT and FF:
 
-.. list-table:: The ``scan_clk`` pin less the ``core_clk`` pin in shift, each the middle of early and late arrival (layout of release 1.1.1, ``make clock-hierarchy``)
+.. list-table:: The ``scan_clk`` pin less the ``core_clk`` pin in shift, each the middle of early and late arrival (release run of b4a690d, ``make clock-hierarchy``)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -593,33 +593,33 @@ Since release 1.1.1 both pins take the top's muxed core clock, which carries ``s
      - TT
      - FF
    * - ``u_lane0`` to ``u_lane7``
-     - +29.7 to +30.7 ps
-     - +20.5 to +21.4 ps
-     - +15.1 to +15.9 ps
+     - +28.4 to +29.6 ps
+     - +18.9 to +19.7 ps
+     - +13.3 to +14.0 ps
 
-With both pins on one leaf, the partition's shift paths between its trees time flat as the partition signs them off, within the gate's lag. In shift, flat timing meets hold at every end: by +29.8 ps at SS, +18.6 ps at TT and +10.6 ps at FF over the whole block, the worst end a scan hop between two write stage registers of the top; inside the partitions the worst is +11.0 ps, a scan hop that the partition's own sign-off finds the same. The partitions' paths from the core tree into the lane trees, which now take the gate's lag, meet hold at FF by at least +16.8 ps (the read-ready synchronizer's first stage) and +17.5 ps (the enable synchronizer's), against -17.5 ps in release 1.1; the paths back, which gain it, by +19.0 ps and more (own session with the flat timing script on the layouts of the release run).
+With both pins on one leaf, the partition's shift paths between its trees time flat as the partition signs them off, within the gate's lag. In shift, flat timing meets hold at every end: by +28.5 ps at SS, +18.2 ps at TT and +10.2 ps at FF over the whole block (release run of b4a690d), the worst end at FF a scan hop from a write stage register into an SRAM read register of the top. Inside the partitions the worst is +10.8 ps, a scan hop between two FIFO output registers, as the partition's own sign-off finds it. The partitions' paths from the core tree into the lane trees, which now take the gate's lag, meet hold at FF by at least +25.8 ps (the read-ready synchronizer's first stage) and +21.5 ps (the enable synchronizer's), against -17.5 ps in release 1.1. The paths back, which gain it, meet it by +96.4 ps and more (own session with the flat timing script on the layouts of the release run of b4a690d).
 
 In func the gate holds the ``scan_clk`` pin low. The timer does not carry ``scan_mode`` through the gate's latch, so the top's func constraints disable the partitions' ``scan_clk`` pins, in the views and in the flat netlist, where the lane clock mux's cell (an OA222x2) passes the clock from one of its two ``scan_clk`` inputs whatever ``scan_mode`` is. Left in, ``core_clk`` would reach every lane register as well as ``lane_clkI``. The line stands before any budget that counts from a mean clock arrival: on the first layout of release 1.1.1 it stood after them, the mean of ``core_clk`` took in the lane registers, and flat timing read the decoder ports as missing setup by 245.9 ps at SS against a reference register that ``core_clk`` no longer reached.
 
-The fabric mux takes ``scan_clk`` straight from its port, and the core tree behind the core mux is far longer than the fabric tree. Until release 1.1 the ``scan_clk`` tree, which also fed the partitions' ``scan_clk`` pins, held the fabric mux's scan input back. Now BUFx2 buffers at the fabric mux's scan input hold the fabric registers to the fabric-facing core registers in shift, split evenly between SS and FF as the buffers on the functional side do in func. In the release run of 682b2a0 the stage put six of them there, and after the tree the fabric registers were clocked 29.1 ps after the fabric-facing core registers at SS and 4.3 ps before them at FF in shift (the stage's own estimate); the 2:1 paths meet hold flat in shift with the rest of the block.
+The fabric mux takes ``scan_clk`` straight from its port, and the core tree behind the core mux is far longer than the fabric tree. Until release 1.1 the ``scan_clk`` tree, which also fed the partitions' ``scan_clk`` pins, held the fabric mux's scan input back. Now BUFx2 buffers at the fabric mux's scan input hold the fabric registers to the fabric-facing core registers in shift, split evenly between SS and FF as the buffers on the functional side do in func. In the release run of b4a690d the stage put three of them there, and after the tree the fabric registers were clocked 9.6 ps after the fabric-facing core registers at SS and 0.7 ps after them at FF in shift (the stage's own estimate). The 2:1 paths meet hold flat in shift with the rest of the block.
 
 Clock gates are ICG cells behind the wrapper ``clock_gate``, on register groups with a clear enable (FIFO entries, bank write registers, port registers, the correlator's window and count registers), on the register files' clock pins and on the partitions' ``scan_clk`` pins. Their test enable is ``scan_en``.
 
 Scan
 ====
 
-Flops are swapped to SDFH scan flops after the floorplan and stitched by location after global placement. The chain lengths below are those of the release run of e06fe8a, from the flow's chain reports.
+Flops are swapped to SDFH scan flops after the floorplan and stitched by location after global placement. The chain lengths below are those of the release run of b4a690d, from the flow's chain reports.
 
 * A partition has 16 chains of at most 250 flops. Its 3,192 scan flops give 199 or 200 a chain.
-* A chip chain runs through at most 50 top flops of one column and then one partition chain, so it holds at most 300 flops, the specification's limit. The built chains carry 25 to 38 top flops, 238 flops at most.
+* A chip chain runs through at most 50 top flops of one column and then one partition chain, so it holds at most 300 flops, the specification's limit. The built chains carry 25 to 38 top flops, 237 flops at most.
 * The 128 chains through the partitions (8 columns of 16) carry the top's 3,653 core-tree flops, among them the write, SRAM read and port registers. The 269 flops of the register file, on the fabric tree, get 8 chains of their own of 33 or 34 flops.
-* The block has 136 chains. A full load takes 238 shifts, 2.38 us at 100 MHz.
+* The block has 136 chains. A full load takes 237 shifts, 2.37 us at 100 MHz.
 * A DLLx1 lockup latch stands wherever a chain passes from one clock tree to another. The only such passes lie inside the partitions, where the trees are known: each of the 15 chains that enter the lane tree has a latch on the core tree where it enters and one on the lane tree at its tail, 30 in a partition. The top has none.
 * No chain ends on a synchronizer's first stage. The asynchronous flops of ``reset_sync`` are not in any chain.
 * ``scan_en`` has its own buffer tree.
 
 
-The partition's timing views are written from one constraint file that defines ``lane_clk``, ``core_clk`` and ``scan_clk`` with the clock muxes live, so the top sees the scan pins' arcs in shift as well, each corner in a session of its own. Since release 1.1.1 the views keep the setup and hold checks at ``scan_in``, which the partition's own func constraints bound as an asynchronous pin, so the top's repairs and sign-off time every hop of a chain into a partition, in both modes. Every partition chain starts on the partition's core tree, 14 of the 16 at a DLLx1 lockup latch and two at a core-tree flop, so the checks that apply relate to the ``core_clk`` pin: a latch's D pin is live in func too, and a hop into it is checked for hold at the rising edge, when the latch closes. The views also carry setup arcs at ``scan_in`` against ``lane_clk`` and ``scan_clk``, for the path through an open head latch on to the first flop of the lane tree; that path goes on inside the partition, which bounds it from the latch, and the top's func constraints bound it at the pin as a crossing, to one core cycle without clock latency and without a hold check, rather than time it between ``core_clk`` and the asynchronous ``lane_clkI``. A false path there left the crossing without a bound, which the sign-off's constraints check refuses. In release 1.1 the views carried no hold check at ``scan_in``, and only flat timing found the hop into ``u_lane2``'s first lockup latch missing hold by 17.5 ps at FF in both modes. In the release run of 682b2a0 every hop from the top into a partition meets hold flat at FF by at least +13.8 ps in both modes (own session with the flat timing script on the run's layouts). Flat timing across the hierarchy is run in both modes.
+The partition's timing views are written from one constraint file that defines ``lane_clk``, ``core_clk`` and ``scan_clk`` with the clock muxes live, so the top sees the scan pins' arcs in shift as well, each corner in a session of its own. Since release 1.1.1 the views keep the setup and hold checks at ``scan_in``, which the partition's own func constraints bound as an asynchronous pin, so the top's repairs and sign-off time every hop of a chain into a partition, in both modes. Every partition chain starts on the partition's core tree, 14 of the 16 at a DLLx1 lockup latch and two at a core-tree flop, so the checks that apply relate to the ``core_clk`` pin: a latch's D pin is live in func too, and a hop into it is checked for hold at the rising edge, when the latch closes. The views also carry setup arcs at ``scan_in`` against ``lane_clk`` and ``scan_clk``, for the path through an open head latch on to the first flop of the lane tree; that path goes on inside the partition, which bounds it from the latch, and the top's func constraints bound it at the pin as a crossing, to one core cycle without clock latency and without a hold check, rather than time it between ``core_clk`` and the asynchronous ``lane_clkI``. A false path there left the crossing without a bound, which the sign-off's constraints check refuses. In release 1.1 the views carried no hold check at ``scan_in``, and only flat timing found the hop into ``u_lane2``'s first lockup latch missing hold by 17.5 ps at FF in both modes. Every hop from the top into a partition meets hold flat at FF by at least +15.4 ps in both modes (own session with the flat timing script on the layouts of the release run of b4a690d). Flat timing across the hierarchy is run in both modes.
 
 In shift the lane inputs reach only the ingress registers, at D pins that ``scan_en`` = 1 deselects while the chains shift, and the tester holds them through the load. Since release 1.1.1 both levels' shift constraints bound them like the asynchronous pins (500 ps in the partition, 1,000 ps at the top, without clock latency) with no hold check, as the top already bounds its held outputs in shift. Up to release 1.1 they kept the scan ports' budget, 2,500 ps and 0 ps from the mean ``scan_clk`` arrival over every register, which the lane trees follow: flat timing missed that hold by 2.4 ps at FF at ``lane7_valid`` in release 1.1, and by 1.0 ps at ``lane7_data[75]`` in a layout of release 1.1.1 whose lane trees lag the core tree by the scan clock gate. A hold cut with the setup budget kept would leave a clocked port without a hold check, which the sign-off's constraints check refuses.
 
@@ -646,22 +646,22 @@ The partition's analysis places its sources only where the top's M7 wires cross 
    :widths: 40 30 30
 
    * - Item
-     - Partition, release run of 682b2a0
-     - Top, release run of 83848b5
+     - Partition, release run of b4a690d
+     - Top, release run of b4a690d
    * - feed points, VDD and VSS
      - 988 and 1,000
      - 8,631 and 8,177
    * - power at the workload
-     - 3.907 mW a partition
-     - 242.0 mW, 346 mA on each net
+     - 3.949 mW a partition
+     - 166.1 mW, 237 mA on each net
    * - worst drop, VDD and VSS
-     - 0.747% (5.23 mV) and 0.687% (4.81 mV), limit 1.0%
-     - 1.36% (9.52 mV) and 1.53% (10.7 mV), limit 2.0%
+     - 0.654% (4.57 mV) and 0.577% (4.04 mV), limit 1.0%
+     - 1.59% (11.1 mV) and 1.45% (10.2 mV), limit 2.0%
 
 
-In release 1.1 the partition's worst VDD point lay at a FIFO entry in its north-west corner, and its VDD drop rose from 0.695% (4.86 mV) in release 1.0.1 to 0.886% although its power fell to a third. The run record of the partition's static drop traces it: the corner is where the VDD grid is fed from one side (the M5 pattern starts with VSS, and the last VDD M6 strap stands 5.67 um below the north edge), and the busy hard bits of the word output, with their hold chains and a leaf buffer, had moved there with the order of the pins. The 0.8 mV left to the 1.0% share was not a safe margin, since nothing in the flow holds that corner's current down. In the release run of 682b2a0 the partition's layout changed with its lane clock pin, and its worst drop is 0.747% (5.23 mV) on VDD, at a hold buffer by the middle of the north edge, and 0.687% (4.81 mV) on VSS, at a leaf buffer of the lane tree, with 0.25 points left on VDD. The weak corner and the pin order are as before, so the next change to the partition's pins or placement must be checked against the share again.
+In release 1.1 the partition's worst VDD point lay at a FIFO entry in its north-west corner, and its VDD drop rose from 0.695% (4.86 mV) in release 1.0.1 to 0.886% although its power fell to a third. The run record of the partition's static drop traces it: the corner is where the VDD grid is fed from one side (the M5 pattern starts with VSS, and the last VDD M6 strap stands 5.67 um below the north edge), and the busy hard bits of the word output, with their hold chains and a leaf buffer, had moved there with the order of the pins. The 0.8 mV left to the 1.0% share was not a safe margin, since nothing in the flow holds that corner's current down. In the release run of b4a690d the partition's worst drop is 0.654% (4.57 mV) on VDD, at a logic gate in that north-west corner, and 0.577% (4.04 mV) on VSS, at the root buffer of the core tree, with 0.35 points left on VDD. The weak corner and the pin order are as before, so the next change to the partition's pins or placement must be checked against the share again.
 
-In the release run of 682b2a0 the top's drop is 1.42% (9.91 mV) on VDD, at a port buffer in the first row above partition 1, and 1.39% (9.76 mV) on VSS, at 165.6 mW, within its 2.0% share. The top's drop was analysed last on release 1.0.1's layout, at 242.0 mW. The release run of e06fe8a runs the analysis on release 1.1's layout at 166.1 mW, and no other run of release 1.1 has. On release 1.0.1, the worst VDD point of the top lay at repair buffers in the gap between bank 1's two register files, near their lower ends, and the worst VSS point at a register file clock tap in the band, with an average drop of 1.62 mV on VDD and 1.41 mV on VSS. Power is that of the workload at TT, with 2.5 mW added to each register file and each partition counted at its own sign-off's figure. Because the register files' power rests on their Liberty and on that addition, both levels' drops are estimates.
+In the release run of b4a690d the top's drop is 1.59% (11.1 mV) on VDD, at a write stage register in the gap between bank 1's two register files, near their lower ends, and 1.45% (10.2 mV) on VSS, at a repair buffer in the gap of bank 4, near its upper end, at 166.1 mW, within its 2.0% share. On release 1.0.1, the worst VDD point of the top lay at repair buffers in the gap between bank 1's two register files, near their lower ends, and the worst VSS point at a register file clock tap in the band, with an average drop of 1.62 mV on VDD and 1.41 mV on VSS. Power is that of the workload at TT, with 2.5 mW added to each register file and each partition counted at its own sign-off's figure. Because the register files' power rests on their Liberty and on that addition, both levels' drops are estimates.
 
 Timing and area budgets
 =======================
@@ -672,17 +672,17 @@ Timing and area budgets
 * SLVT is at most 35% of cells at each level. Synthesis uses LVT and RVT, and repair may add SLVT within that share.
 * Hold-fix buffers and delay cells stay under 10% of standard-cell area at each level.
 
-The plan expected the most hold cells at the SRAM inputs, at the lane and AHB inputs, and on chains that cross trees. In the release run of e06fe8a the partition has 3.55% of its cell area in hold cells (1,508 buffers, 117.3 um2) and the top 4.33% (1,739 buffers, 149.3 um2), by the layout-targets check, against 6.24% and 2.43% in release 1.0.1. No delay cell was used. In the release run of 682b2a0 (release 1.1.1) the partition has 4.06% (1,722 buffers, 134.1 um2) and the top 3.17% (1,262 buffers, 108.3 um2); the top's chain hops into the partitions' ``scan_in`` pins, which the partition's views now time, took 22 of them, and the register file taps at the repairs' 10 ps margin left the SRAM read data without a group of its own.
+The plan expected the most hold cells at the SRAM inputs, at the lane and AHB inputs, and on chains that cross trees. In the release run of b4a690d the partition has 3.82% of its cell area in hold cells (1,594 buffers, 127.1 um2) and the top 3.61% (1,441 buffers, 124.5 um2), by the layout-targets check, against 3.55% and 4.33% in release 1.1 and 6.24% and 2.43% in release 1.0.1. No delay cell was used. The top's chain hops into the partitions' ``scan_in`` pins, which the partition's views time, took 4 of them, the register file inputs 153 and the read data from the register files 64.
 
 
  The hold note gives the hold cells by group, with their slack at each corner.
 
-At the top, the nets from the lane ports through their port buffers to the partition pins are kept out of every repair. The partitions' views count their own lane trees into the hold arcs of ``lane_data`` and ``lane_valid`` (on ``lane_valid`` in the views of the release run of 83848b5, 107 to 165 ps at SS and 70 to 98 ps at FF over the slew tables), while the lane ports' budget counts from the mean arrival at the lane registers inside the partitions, which only flat timing sees. Padded against the views, the lane inputs had taken about 5,000 hold buffers, 14% of the top's cell area. Hold on these pins is therefore judged by flat timing across the hierarchy. In the release run of 83848b5 it is met there by +129.9 ps at SS and +61.4 ps at FF on the worst pins (our flat session with the flat timing script on the run's layouts). In the release run of e06fe8a, ``make flat-timing`` meets hold in func on every end of the lane trees, the lane pins among them, by at least +42.1 ps at SS and +11.1 ps at FF, but in shift ``lane7_valid`` and ``lane7_data[55]`` miss by 2.4 and 2.3 ps at FF. ``make lane-pins`` was not run on that layout. In the release run of 682b2a0, ``make lane-pins`` finds every lane pin meeting hold in func by at least +127.7 ps at SS and +58.8 ps at FF (``lane3_data[124]``); in shift the lane pins have no hold check, as the Scan section says, and the 136 scan outputs meet it by at least +60.7 ps at FF.
+At the top, the nets from the lane ports through their port buffers to the partition pins are kept out of every repair. The partitions' views count their own lane trees into the hold arcs of ``lane_data`` and ``lane_valid`` (on ``lane_valid`` in the views of the release run of 83848b5, 107 to 165 ps at SS and 70 to 98 ps at FF over the slew tables), while the lane ports' budget counts from the mean arrival at the lane registers inside the partitions, which only flat timing sees. Padded against the views, the lane inputs had taken about 5,000 hold buffers, 14% of the top's cell area. Hold on these pins is therefore judged by flat timing across the hierarchy. In the release run of 83848b5 it is met there by +129.9 ps at SS and +61.4 ps at FF on the worst pins (our flat session with the flat timing script on the run's layouts). In the release run of e06fe8a, ``make flat-timing`` meets hold in func on every end of the lane trees, the lane pins among them, by at least +42.1 ps at SS and +11.1 ps at FF, but in shift ``lane7_valid`` and ``lane7_data[55]`` miss by 2.4 and 2.3 ps at FF. ``make lane-pins`` was not run on that layout. In the release run of b4a690d, ``make lane-pins`` finds every lane pin meeting hold in func by at least +120.1 ps at SS (``lane5_data[84]``) and +62.9 ps at FF (``lane7_data[63]``). In shift the lane pins have no hold check, as the Scan section says, and the 136 scan outputs meet it by at least +65.9 ps at FF.
 
 
 Along the read path the macro's 218 ps clock to output, 240 ps with the derate, leaves about 700 ps to the SRAM read register (+697.2 ps of setup slack at SS in the release run of 83848b5, an estimate on the typical-only view). The crossbar cycle carries an 8:1 select and a wire of up to about 470 um across the band. In the top's sign-off at commit 5077a94, 12 of its paths, from a bank's read register to a decoder port register at the far end of the die, missed setup at SS by up to 31.3 ps. In the release run of 83848b5 the crossbar's 1,024 ends meet setup at SS by +29.6 ps on the sign-off's data and by +16.4 ps flat (own sessions), against +146.4 and +136.7 ps in the release run of 8b6ef95. In the flow's own figures, the worst setup slack at SS was +58.2 ps after detailed routing, and the repair on extracted wires, which ran in this run and not in that of 8b6ef95, left +10.2 ps. The ECO stage then resized 64 cells on the 25 ends under its 20 ps aim, 14 crossbar read registers among them, and the flow finished at +16.4 ps on the crossbar.
 
-In the release run of e06fe8a the top's sign-off meets setup at SS by +71.5 ps, on the row counter of the status registers (``u_status.row_count``), and the crossbar by +101.4 ps (``column[6].u_bank.read_word[16]`` to ``decoder[0].u_port.low_data[16]``). The partition's sign-off meets it by +41.4 ps, in the correlator's adder tree, and flat timing at SS by +36.0 ps in the top's core tree and +21.8 ps in the lane trees, also in the adder trees. The crossbar's ends were not timed apart in flat timing.
+In the release run of b4a690d the top's sign-off meets setup at SS by +120.2 ps, on the crossbar (``column[7].u_bank.read_word[48]`` to ``decoder[1].u_port.low_data[48]``). The partition's sign-off meets it by +38.9 ps at the word outputs' budget and by +54.5 ps in the correlator's adder tree. Flat timing at SS meets it by +88.7 ps in the top's core tree, from the read scheduler into a partition's ``scan_in`` pin, and by +37.0 ps in the lane trees, in the adder trees. The partition timed flat on its own meets it by +21.8 ps at the word outputs' budget.
 
 
 Verification
