@@ -161,7 +161,7 @@ Release 1.1 recovers power and area. The ports, registers and their timing in cy
 Clocks
 ======
 
-.. list-table:: Clock pins and the insertion behind them (release run of e06fe8a, flat timing across the hierarchy, ``make flat-timing``)
+.. list-table:: Clock pins and the insertion behind them (release run of b4a690d, flat timing across the hierarchy, ``make flat-timing``)
    :header-rows: 1
    :widths: 14 12 22 13 13 13 13
 
@@ -176,47 +176,47 @@ Clocks
      - 1.0 GHz
      - core PLL
      - 6,575
-     - 466.4 ps
-     - 304.8 ps
-     - 62.7 / 65.5 ps
+     - 449.6 ps
+     - 276.2 ps
+     - 67.0 / 49.1 ps
    * - ``core_clk``, register files
      -
      -
      - 16
-     - 382.5 ps
-     - 249.2 ps
-     - 107.9 / 82.4 ps
+     - 382.4 ps
+     - 230.5 ps
+     - 110.3 / 71.0 ps
    * - ``fab_clk``
      - 500 MHz
      - chip clock generator, ``core_clk`` divided by two
      - 269
-     - 450.1 ps
-     - 258.7 ps
-     - 2.2 / 2.1 ps
+     - 412.7 ps
+     - 240.2 ps
+     - 2.9 / 2.8 ps
    * - ``lane_clk0`` to ``lane_clk7``
      - 830.08 MHz +/-100 ppm
      - clock recovery of each lane
      - 2,846 each
-     - 336.2 to 348.0 ps
-     - 198.1 to 204.4 ps
-     - 15.2 / 9.2 ps
+     - 311.9 to 318.7 ps
+     - 178.5 to 181.8 ps
+     - 16.5 / 13.4 ps
    * - ``scan_clk``, in shift
      - 100 MHz
      - tester
      - 29,612
-     - 876.8 ps
-     - 499.7 ps
-     - 265.2 / 144.2 ps
+     - 672.0 ps
+     - 401.6 ps
+     - 226.2 / 141.9 ps
 
 
-Insertion is the latest arrival at a register's clock pin from the block's pin, through the partitions where their registers lie. The core and lane insertions meet the specification's 600 ps and 350 ps, and their skews its 100 ps and 80 ps. The ``scan_clk`` row comes from the flat timing in shift, which has no limit on the tree. Against release 1.0.1 (428.2 ps on ``core_clk`` and up to 327.8 ps on the lanes at SS) every tree is later, and the lane insertion meets its 350 ps by only 2.0 ps at SS. The register files' clock, now behind their gates, arrives 32.4 ps later than in release 1.0.1 at SS and is spread over 107.9 ps. The ``scan_clk`` tree in shift grew by 153.3 ps at SS with the 97 delay buffers in front of the partitions' ``scan_clk`` pins, 40 in release 1.0.1.
+Insertion is the latest arrival at a register's clock pin from the block's pin, through the partitions where their registers lie. The core and lane insertions meet the specification's 600 ps and 350 ps, and their skews its 100 ps and 80 ps. The ``scan_clk`` row comes from the flat timing in shift, which has no limit on the tree. The lane insertion meets its 350 ps by 31.3 ps at SS. The register files' clock comes behind their gates and is spread over 110.3 ps at SS.
 
 ``fab_clk`` and ``core_clk``
 ----------------------------
 
-The block times the paths between ``core_clk`` and ``fab_clk`` both ways as one synchronous pair, with the rising edges of the two aligned at our pins. Inside, 14 delay buffers at the fabric root (13 in release 1.0.1) match the fabric tree to the core tree at the registers that face each other. The chip clock generator must deliver the rising edge of ``fab_clk`` at our pin within this window around the rising edge of ``core_clk``:
+The block times the paths between ``core_clk`` and ``fab_clk`` both ways as one synchronous pair, with the rising edges of the two aligned at our pins. Inside, 11 delay buffers at the fabric root (13 in release 1.0.1) match the fabric tree to the core tree at the registers that face each other. The chip clock generator must deliver the rising edge of ``fab_clk`` at our pin within this window around the rising edge of ``core_clk``:
 
-.. list-table:: Allowed offset of ``fab_clk`` against ``core_clk`` at the pins (release run of e06fe8a, ``make hold-groups`` on the top's sign-off data)
+.. list-table:: Allowed offset of ``fab_clk`` against ``core_clk`` at the pins (release run of b4a690d, ``make hold-groups`` on the top's sign-off data)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -225,27 +225,25 @@ The block times the paths between ``core_clk`` and ``fab_clk`` both ways as one 
      - ``fab_clk`` late by at most
      - Bound by
    * - SS
-     - 234.0 ps
-     - 41.7 ps
+     - 77.3 ps
+     - 48.0 ps
      - hold, both ways
    * - TT
-     - 145.9 ps
-     - 25.9 ps
+     - 47.1 ps
+     - 23.0 ps
      - hold, both ways
    * - FF
-     - 82.0 ps
-     - 18.3 ps
+     - 26.8 ps
+     - 11.2 ps
      - hold, both ways
 
 
-An early ``fab_clk`` takes from the hold slack of the paths from the register file into 39 core registers, a late one from that of the paths from the core into 104 fabric registers. The same shift takes from the setup slack of the opposite direction, which leaves 302.6 ps (core to fabric) and 310.7 ps (fabric to core) at SS. Hold therefore binds at every corner, and the window is 82.0 ps early to 18.3 ps late, against 65.1 ps early to 14.7 ps late in release 1.0.1. The divider's own clock-to-output must be balanced on the ``core_clk`` side. These figures keep the sign-off's uncertainty on the 2:1 paths, 10 ps for hold and 60 ps for setup. The setup figures are the worst setup slack among the ends of each direction in the same sessions.
+An early ``fab_clk`` takes from the hold slack of the paths from the register file into 39 core registers, a late one from that of the paths from the core into 104 fabric registers. The same shift takes from the setup slack of the opposite direction, which leaves 379.1 ps (core to fabric) and 521.8 ps (fabric to core) at SS. Hold therefore binds at every corner, and the window is 26.8 ps early to 11.2 ps late, against 65.1 ps early to 14.7 ps late in release 1.0.1. The top's repair put 43 hold cells on the paths from the core into the fabric registers and none on the paths back. The divider's own clock-to-output must be balanced on the ``core_clk`` side. These figures keep the sign-off's uncertainty on the 2:1 paths, 10 ps for hold and 60 ps for setup. The setup figures are the worst setup slack among the ends of each direction in the same sessions.
 
 The lane clocks and the lane data
 ---------------------------------
 
-The lane ports' budget counts from the mean clock arrival at the lane registers, all of which sit inside the partitions. For ``lane_clk2`` that mean lies 296.7 ps after the edge at our pin at SS and 173.6 ps at FF, midway between early and late arrival as the budget counts (our flat session with the flat timing script on the layouts of the release run of 83848b5). The other lanes lie within 8.1 ps of it. The equalizer's data may therefore change no earlier than the mean arrival at our lane registers, and its launch clock must be matched to our lane insertion. Counted from the edge at our pin instead, hold at the lane pins misses by up to 144.9 ps at SS and 100.0 ps at FF, as the top's own sign-off of the release run of 83848b5 reports. The lane-pin record in ``runs/`` works one pin through at the release run of 83848b5. The mean arrivals were not measured again for release 1.1, whose lane trees are 8.4 to 28.9 ps later at SS.
-
-In the release run of e06fe8a the top's sign-off reads the lane pins as missing hold by up to 145.4 ps at SS, 114.0 ps at TT and 102.8 ps at FF in func, and by up to 115.0 ps at SS on 537 ends in shift, against 26.0 ps on at most 79 in release 1.0.1. Flat timing meets hold at every lane pin in func, by at least +42.1 ps at SS and +11.1 ps at FF, the worst ends of the lane trees. In shift it misses at ``lane7_valid`` and ``lane7_data[55]`` by 2.4 and 2.3 ps at FF, because partition 7's ``scan_clk`` pin now leads its ``core_clk`` pin by only 5.9 ps (see What is not signed off).
+The lane ports' budget counts from the mean clock arrival at the lane registers, all of which sit inside the partitions. For ``lane_clk2`` that mean lies 280.2 ps after the edge at our pin at SS and 158.1 ps at FF, midway between early and late arrival as the budget counts (``make lane-pins`` in func, release run of b4a690d). The other lanes lie up to 6.5 ps later at SS and 3.1 ps later at FF. The equalizer's data may therefore change no earlier than the mean arrival at our lane registers, and its launch clock must be matched to our lane insertion. Counted from the edge at our pin instead, hold at the lane pins misses in func by up to 134.2 ps at SS, 97.9 ps at TT and 83.0 ps at FF, as the top's own sign-off of the release run of b4a690d reports. Flat timing, which counts from the lane registers, meets hold at every lane pin in func by at least +120.1 ps at SS and +62.9 ps at FF (``make lane-pins``). In shift the lane inputs have no hold check, since they reach only D pins that ``scan_en`` deselects. The lane-pin record in ``runs/`` works one pin through at the release run of 83848b5.
 
 
 A lane clock may stop. The block then reports the lane's clock as absent in CLOCK_STATUS, holds the lane in reset and stops delivering rows until the clock is back and the lanes have realigned. The block takes the lane clocks as asynchronous to each other and to the core clock. The deskew assumes that all eight lanes come from one transmitter and carry the same symbol rate on average. A lasting rate difference between lanes ends in repeated deskew errors.
@@ -253,7 +251,7 @@ A lane clock may stop. The block then reports the lane's clock as absent in CLOC
 Port budgets
 ============
 
-.. list-table:: Port budgets as met (release run of 83848b5; own timing sessions on the top's sign-off data unless named)
+.. list-table:: Port budgets as met (own timing sessions on the top's sign-off data of the release run of b4a690d unless named)
    :header-rows: 1
    :widths: 24 12 18 23 23
 
@@ -265,37 +263,37 @@ Port budgets
    * - ``laneI_valid``, ``laneI_data``
      - ``lane_clkI``
      - input 540 / 0 ps
-     - +481.2 ps against the partition's views (estimate)
-     - +61.4 ps (FF), flat, see below
+     - +445.5 ps against the partition's views (estimate)
+     - +62.9 ps (FF), flat, see below
    * - ``decP_valid``, ``decP_data``
      - ``core_clk``
      - output 500 / 0 ps
-     - +158.6 ps
-     - +42.3 ps (FF)
+     - +158.2 ps
+     - +48.9 ps (FF)
    * - AHB inputs and ``fab_rst_n``
      - ``fab_clk``
      - input 1,100 / 0 ps
-     - +133.8 ps
-     - +18.7 ps (FF)
+     - +153.9 ps
+     - +20.8 ps (FF)
    * - AHB outputs
      - ``fab_clk``
      - output 1,100 / 0 ps
-     - +304.6 ps
-     - +104.3 ps (FF)
+     - +475.4 ps
+     - +93.2 ps (FF)
    * - ``core_rst_n``, ``laneI_rst_n``
      - none
      - at most 1,000 ps to the synchronizers
-     - +502.7 ps (``core_rst_n`` to the partitions' pins)
+     - +706.0 ps (``core_rst_n`` to the partitions' pins)
      - not timed
    * - ``scan_in``, ``scan_out``, in shift
      - ``scan_clk``
      - 2,500 / 0 ps
-     - +1,973.2 ps (estimate, partition views)
-     - +13.3 ps (FF)
+     - +1,936.3 ps (estimate, partition views)
+     - +13.2 ps (FF)
 
-Every delay counts from the mean clock arrival at the registers behind the port, the minimum delays being 0. The worst corner for hold is FF on every port. At the top, the lane ports' registers lie inside the partitions, where the top's sign-off cannot see them, so their figures there rest on the partition's views. The lane pins' hold comes from flat timing with the ingress registers in view (worst of the 1,032 pins +129.9 ps at SS and +61.4 ps at FF, in our flat session with the flat timing script on the layouts of the release run), and the top's sign-off lists them as missed (see What is not signed off).
+Every delay counts from the mean clock arrival at the registers behind the port, the minimum delays being 0. The worst corner for hold is FF on every port. At the top, the lane ports' registers lie inside the partitions, where the top's sign-off cannot see them, so their figures there rest on the partition's views. The lane pins' hold comes from flat timing with the ingress registers in view (worst of the 1,032 pins +120.1 ps at SS and +62.9 ps at FF, ``make lane-pins`` in the release run of b4a690d), and the top's sign-off lists them as missed (see What is not signed off).
 
-The port figures above were not measured again for release 1.1. Its release run gives the following from the top's sign-off and from flat timing:
+Release 1.1's release run gave the following from the top's sign-off and from flat timing:
 
 .. list-table:: Port figures of the release run of e06fe8a (top's sign-off unless named)
    :header-rows: 1
@@ -344,7 +342,7 @@ DESKEW_ERROR and the lock-loss counts in LANE_STATUS show whether and how often 
 Pins
 ====
 
-.. list-table:: Pins by edge (release run of 83848b5, the top's finished DEF; x from the block's west edge, y from its south edge)
+.. list-table:: Pins by edge (release run of b4a690d, the top's finished DEF; x from the block's west edge, y from its south edge)
    :header-rows: 1
    :widths: 10 44 34 12
 
@@ -384,29 +382,29 @@ Pins
 Floorplan
 =========
 
-In the finished DEF of the release run of 83848b5 the eight partitions, each 53.568 x 108.0 um, stand in a row 2.016 um above the south edge. Partition I spans x = 6.336 + 65.088 I to 59.904 + 65.088 I um, so the channels between them are 11.52 um and the margins at the west and east edges 6.336 um. The band above them, 64.94 um high, holds the top's logic and its 16 register files. The two register files of a bank stand upright two rows above their partition's north edge, the low half of the word on the west with its pins facing east and the high half on the east with its pins facing west. Their pin edges face each other across a 20 um gap that holds the bank's registers.
+In the finished DEF of the release run of b4a690d the eight partitions, each 53.568 x 108.0 um, stand in a row 2.016 um above the south edge. Partition I spans x = 6.336 + 65.088 I to 59.904 + 65.088 I um, so the channels between them are 11.52 um and the margins at the west and east edges 6.336 um. The band above them, 64.94 um high, holds the top's logic and its 16 register files. The two register files of a bank stand upright two rows above their partition's north edge, the low half of the word on the west with its pins facing east and the high half on the east with its pins facing west. Their pin edges face each other across a 20 um gap that holds the bank's registers.
 
-In the release run of e06fe8a the layout holds 192,564 placed standard cells without fillers, decaps and taps: 20,939 in each partition and 25,052 at the top. That is 8.3% under the 210,000 of the plan. The partition lies 12.8% under its planned 24,000 and the top 39.2% over its planned 18,000. The specification now plans them at 21,000 and 25,100. Release 1.0.1 held 204,649 (22,029 and 28,417).
+In the release run of b4a690d the layout holds 193,412 placed standard cells without fillers, decaps and taps: 21,110 in each partition and 24,532 at the top. That is 7.9% under the 210,000 of the plan. The partition lies 12.0% under its planned 24,000 and the top 36.3% over its planned 18,000. The specification now plans them at 21,000 and 25,100. Release 1.0.1 held 204,649 (22,029 and 28,417).
 
 
 Routing layers and the M7 reservation
 =====================================
 
-The block routes on M1 to M7 and uses no layer above M7, and the partitions use no layer above M6. M7 has 8,154 vertical tracks over the block, 64 nm apart from x = 0.016 um. Every third of them, from x = 0.144 um on at a pitch of 0.192 um, 2,718 tracks in all, is left free for the chip's DSP-to-host buses over the block's whole height. In the finished DEF of the release run of 83848b5 each of them carries a routing blockage, and no signal or supply wire of ours touches one.
+The block routes on M1 to M7 and uses no layer above M7, and the partitions use no layer above M6. M7 has 8,154 vertical tracks over the block, 64 nm apart from x = 0.016 um. Every third of them, from x = 0.144 um on at a pitch of 0.192 um, 2,718 tracks in all, is left free for the chip's DSP-to-host buses over the block's whole height. In the finished DEF of the release run of b4a690d each of them carries a routing blockage, and no signal or supply wire of ours touches one.
 
 The top's hand-off LEF shows this reservation. Its abstract obstructs M1 to M6 over the whole outline, but on M7 only the top's own metal: the supply wires, the signal wires and the M7 enclosures of their cuts, as found in the finished database. Every reserved track is therefore free in the abstract over the block's whole height. The obstructions are the metal itself and are not grown, because a chip router keeps the least spacing from an obstruction as from a wire, and a least-width wire on a reserved track already lies exactly the least spacing from our wires beside it. ``make handoff`` fails when an M7 obstruction or pin shape of the abstract comes closer to a reserved track's centre line than half the least M7 width plus the least spacing, 0.048 um. In the release run of a5ced25 the abstract holds 26,352 M7 obstructions, the signal wires of about 9,000 nets among them, and the check finds no reserved track touched.
 
 Supply
 ======
 
-The chip feeds VDD and VSS from above onto the block's M7 supply wires, which run north to south over the whole block and are its supply pins. Every wire is of the least width and stands on the first free track of a three-track group, so that the reserved tracks stay free. The straps are bundles of eight such wires, one on each of eight neighbouring groups, and repeat every 19.968 um: 26 VDD straps, the first wire of the first one centred on x = 10.000 um, and 25 VSS straps half way between them, the first from x = 19.984 um. Over each register file a further wire stands on every group that no strap takes, shared evenly between VDD and VSS with the strap wires that cross the file: 298 VDD and 278 VSS wires in all. Every one of these wires runs the die's full height, so they also cross the partitions and feed their M6 supply pins. The finished DEF of the release run of 83848b5 holds 506 full-height M7 wires of VDD and 478 of VSS, and a few short pieces that the grid adds in the west and east margins.
+The chip feeds VDD and VSS from above onto the block's M7 supply wires, which run north to south over the whole block and are its supply pins. Every wire is of the least width and stands on the first free track of a three-track group, so that the reserved tracks stay free. The straps are bundles of eight such wires, one on each of eight neighbouring groups, and repeat every 19.968 um: 26 VDD straps, the first wire of the first one centred on x = 10.000 um, and 25 VSS straps half way between them, the first from x = 19.984 um. Over each register file a further wire stands on every group that no strap takes, shared evenly between VDD and VSS with the strap wires that cross the file: 298 VDD and 278 VSS wires in all. Every one of these wires runs the die's full height, so they also cross the partitions and feed their M6 supply pins. The finished DEF of the release run of b4a690d holds 506 full-height M7 wires of VDD and 478 of VSS, and a few short pieces that the grid adds in the west and east margins.
 
-The block's static drop limits (2.0% at the top, 1.0% in the partitions) count from the points where the chip's M8 straps cross these wires. The analysis takes the chip's M8 straps of each net every 10 um over the block, VDD from y = 10 um and VSS from y = 5 um, each joining every M7 wire of its net that it crosses. The chip must feed the block at least that densely. At the workload of release 1.0.1 a register file drew about 8.05 mW (5.53 to 5.57 mW from its Liberty and the 2.5 mW that the specification adds), about 29 W/mm2 of its outline. Behind its clock gates it draws 6.90 to 6.94 mW in the release run of e06fe8a (4.40 to 4.44 mW from its Liberty).
+The block's static drop limits (2.0% at the top, 1.0% in the partitions) count from the points where the chip's M8 straps cross these wires. The analysis takes the chip's M8 straps of each net every 10 um over the block, VDD from y = 10 um and VSS from y = 5 um, each joining every M7 wire of its net that it crosses. The chip must feed the block at least that densely. At the workload of release 1.0.1 a register file drew about 8.05 mW (5.53 to 5.57 mW from its Liberty and the 2.5 mW that the specification adds), about 29 W/mm2 of its outline. Behind its clock gates it draws 6.90 to 6.95 mW in the release run of b4a690d (4.40 to 4.45 mW from its Liberty).
 
 
 The grid was sized for the higher figure, and in the top drop study of the run records the same grid, fed by straps of both nets every 20 um, dropped 2.53% on VDD in the sign-off's analysis. ``signoff/pingo_dil.power.toml`` lists the feed points, ``make power-sources`` writes it from the finished layout, and the release run checks it against its own layout.
 
-.. list-table:: Feed points and currents assumed by the top's drop analysis (release run of 83848b5, the top's sign-off, release 1.0.1's layout)
+.. list-table:: Feed points and currents assumed by the top's drop analysis (release run of b4a690d, the top's sign-off)
    :header-rows: 1
    :widths: 50 50
 
@@ -415,15 +413,13 @@ The grid was sized for the higher figure, and in the top drop study of the run r
    * - feed points
      - 8,631 on VDD and 8,177 on VSS
    * - power of the block
-     - 242.0 mW at 0.7 V on the workload at TT, with 2.5 mW added for each register file and 11.04 mW for each partition from its own sign-off
+     - 166.1 mW at 0.7 V on the workload at TT, with 2.5 mW added for each register file and 3.949 mW for each partition from its own sign-off
    * - current, each net
-     - 346 mA
+     - 237 mA
    * - drop found
-     - 9.52 mV on VDD (1.36%) and 10.7 mV on VSS (1.53%), the VDD point at repair buffers in the gap between a bank's two register files and the VSS point at a register file clock tap in the band, against 2.0%
+     - 11.1 mV on VDD (1.59%) and 10.2 mV on VSS (1.45%), the VDD point at a write stage register and the VSS point at a repair buffer, each in the gap between a bank's two register files, against 2.0%
 
-No run of release 1.1 before its release run analysed the top's drop. The release run of e06fe8a analyses it on release 1.1's layout at 166.1 mW, with each partition at 3.966 mW.
-
-The partition's own analysis is fed only where these M7 wires cross its M6 supply pins, in the pattern of the column that leaves the longest M6 run to a feed. Its sign-off in the release run of e06fe8a found 0.886% (6.20 mV) on VDD and 0.521% (3.65 mV) on VSS against its 1.0%, at 3.966 mW, against 0.695% and 0.572% at 11.04 mW in release 1.0.1.
+The partition's own analysis is fed only where these M7 wires cross its M6 supply pins, in the pattern of the column that leaves the longest M6 run to a feed. Its sign-off in the release run of b4a690d found 0.654% (4.57 mV) on VDD and 0.577% (4.04 mV) on VSS against its 1.0%, at 3.949 mW, against 0.695% and 0.572% at 11.04 mW in release 1.0.1.
 
 
  The drops of both levels are estimates, because the register files' power rests on their Liberty and on the 2.5 mW that the specification adds.
@@ -433,7 +429,7 @@ The block has a single supply domain, with no power switches or level shifters.
 The lane partition
 ==================
 
-``lane_partition`` is hardened once and placed eight times. Its parameter is fixed in its RTL and never overridden at an instance, so its netlist and layout are the same for every lane. It routes on M1 to M6, takes its supply on its M6 straps where the top's M7 supply wires cross them, and has its own scan chains, lockup latches and lane clock tree. The chip sees it only inside ``pingo_dil``. Its views are delivered with the block because the block's netlist instantiates it as a macro. It has 131 pins on its south edge (the lane) and 212 on its north edge (core clock and reset, words, configuration bus, status and scan).
+``lane_partition`` is hardened once and placed eight times. Its parameter is fixed in its RTL and never overridden at an instance, so its netlist and layout are the same for every lane. It routes on M1 to M6, takes its supply on its M6 straps where the top's M7 supply wires cross them, and has its own scan chains, lockup latches and lane clock tree. The chip sees it only inside ``pingo_dil``. Its views are delivered with the block because the block's netlist instantiates it as a macro. It has 130 pins on its south edge (the lane's reset, valid and data) and 213 on its north edge (lane clock, core clock and reset, words, configuration bus, status and scan).
 
 Scan
 ====
@@ -443,7 +439,7 @@ Scan
 * A capture is a ``scan_clk`` pulse with ``scan_en`` low. It is timed only through the D-pin checks of the shift mode, at the shift clock's period.
 * From release 1.1 a capture is not timed into the 150 lane configuration registers of each partition (``u_config.marker``, ``threshold`` and ``frame_blocks``), which copy the configuration shadow across the partition's two trees. A pattern whose capture pulse writes a shadow word and opens the lane's capture gate at once must take the lane copy as unknown.
 
-.. list-table:: Scan chains (release run of e06fe8a, the flow's chain reports)
+.. list-table:: Scan chains (release run of b4a690d, the flow's chain reports)
    :header-rows: 1
    :widths: 30 14 56
 
@@ -452,7 +448,7 @@ Scan
      - Content
    * - ``scan_in[16I+K]`` to ``scan_out[16I+K]``
      - 128
-     - 25 to 38 top flops on the core tree, then chain K of partition I (199 or 200 flops), 238 flops at most
+     - 25 to 38 top flops on the core tree, then chain K of partition I (199 or 200 flops), 237 flops at most
    * - ``scan_in[135:128]`` to ``scan_out[135:128]``
      - 8
      - 33 or 34 top flops on the fabric tree
@@ -461,63 +457,21 @@ Scan
      - 3,192 flops, 30 DLLx1 lockup latches, one where a chain enters the lane tree and one at its tail
 
 
-The top holds 3,922 flops in chains and has no lockup latch, because every change of tree lies inside a partition. A full load takes 238 shifts, 2.38 us at 100 MHz. In the release run of 83848b5, ``make scan-shift`` flushed all 16 partition chains and all 136 chains of the top through the partitions, 29,450 flops, on the routed netlists with no miss. Release 1.1's chains are flushed by its release run alone. The flow's chain report of each level gives the chain map: which ``scan_in`` feeds which ``scan_out``, and each chain's length and flops. It is not among the hand-off views. The top's shift views carry the arcs of the scan pins against ``scan_clk`` (see The top's timing views).
+The top holds 3,922 flops in chains and has no lockup latch, because every change of tree lies inside a partition. A full load takes 237 shifts, 2.37 us at 100 MHz. In the release run of b4a690d, ``make scan-shift`` flushed all 16 partition chains and all 136 chains of the top through the partitions, 29,458 flops, on the routed netlists with no miss. The flow's chain report of each level gives the chain map: which ``scan_in`` feeds which ``scan_out``, and each chain's length and flops. It is not among the hand-off views. The top's shift views carry the arcs of the scan pins against ``scan_clk`` (see The top's timing views).
 
 What is not signed off
 ======================
 
-The figures below are those of the release run of e06fe8a. Its verdicts are those of that run's own ``make signoff``.
+The figures below are those of the release run of b4a690d. Its verdicts are those of that run's own ``make signoff``. Neither level is signed off.
 
-* The partition's sign-off passes every check except two. Its goals check misses release 1.1's area goal, 3,301.9 um2 against 3,290 um2, which ``signoff/pending`` lists. Its record check compares the run with the figures recorded for release 1.0.1 and fails on those that release 1.1 moved on purpose: cell area (3,301.9 against 3,391.2 um2), power (3.966 against 11.04 mW), wire length (150,470 against 145,380 um) and the shift exceptions (26 against 25, on 858 ends against 708).
-* The top's sign-off reports hold misses at the lane pins in both modes: in func on 1,030 or 1,031 ends at every corner, by up to 145.4 ps at SS, 114.0 ps at TT and 102.8 ps at FF, and in shift on 537, 399 and 314 ends, by up to 115.0, 72.1 and 49.4 ps. They are listed as a limit of the command (the budget counts from the lane clock pins). Setup is met at every corner, by +71.5 ps at SS at worst, on the row counter, and the crossbar by +101.4 ps. The top misses release 1.1's area goal by 6.3 um2 (3,446.3 um2 against 3,440 um2), which ``signoff/pending`` also lists.
-* Flat timing (``make flat-timing``) fails. Setup is met in both modes at every corner, and hold in func at SS and TT. Hold misses at 3 ends in func at FF and at 7, 8 and 17 ends in shift at SS, TT and FF, all of them inside the partitions. The lane pins' hold in shift and these ends are the block's open timing.
+* The partition's sign-off ends SIGNOFF OPEN on its goals check alone, which misses release 1.1's area goal by 31.8 um2 (3,321.8 um2 against 3,290 um2), listed in ``signoff/pending``.
+* The top's sign-off ends SIGNOFF OPEN on three items. It reads the lane pins as missing hold in func on up to 1,021 ends, by up to 134.2 ps at SS, 97.9 ps at TT and 83.0 ps at FF, which ``signoff/pending`` lists as a limit of the command (the budget counts from the lane clock pins, see The lane clocks and the lane data). It misses release 1.1's area goal by 5.7 um2 (3,445.7 um2 against 3,440 um2), which ``signoff/pending`` also lists. Its levels check repeats the partition's open goal.
+* Every other check of both levels, and every own check, passes. Setup is met at every corner, by +120.2 ps at SS at worst at the top and +38.9 ps in the partition. In shift every hold end of the top is judged and met, by +9.1 ps at FF at worst.
+* Flat timing (``make flat-timing``) is met at both levels, in both modes, at SS, TT and FF, and ``make lane-pins`` meets hold at every lane pin in func.
 
+The top's DRC ran the kit's deck on 191 of the top's 954 windows and judges no rule that stock blocks break too. LVS traces the metal to the cells' pins, since the kit has no LVS deck, and takes the register files as their LEF pins and the partitions as traced to their pins.
 
-.. list-table:: Flat hold misses of the release run of e06fe8a (``make flat-timing``)
-   :header-rows: 1
-   :widths: 40 30 10 10 10
-
-   * - End
-     - Start
-     - SS
-     - TT
-     - FF
-   * - lockup latches at the head of chains 7 to 9 of ``u_lane2``
-     - the top's last flop of the chip chain (write stage, sweep)
-     - met
-     - met
-     - -17.5 ps, func and shift
-   * - ``u_lane_reset`` removal in ``u_lane6`` and ``u_lane7``
-     - the lane clock monitor, core tree
-     - -31.7 ps
-     - -22.4 ps
-     - -11.0 ps
-   * - enable synchronizer, ``u_lane6`` and ``u_lane7``
-     - the configuration copy's ``enabled``, core tree
-     - -19.2 ps
-     - -15.9 ps
-     - -11.0 ps
-   * - FIFO read-ready synchronizer, ``u_lane6`` and ``u_lane7``
-     - the FIFO's ``read_ready``, core tree
-     - -4.7 ps
-     - -7.8 ps
-     - -5.5 ps
-   * - FIFO output and write-ready synchronizer, ``u_lane4`` and ``u_lane5``
-     - FIFO entries and ``write_ready``, lane tree
-     - met
-     - met
-     - -2.5 ps
-   * - ingress register of ``u_lane7``
-     - ``lane7_valid``, ``lane7_data[55]``
-     - met
-     - met
-     - -2.4 ps
-
-The second to fifth rows are shift paths between a partition's core and lane trees, and follow from the leads of its ``scan_clk`` pin over its ``core_clk`` pin after routing: 5.9 ps in ``u_lane7`` and 8.1 ps in ``u_lane6``, where the core tree launches late into the lane tree, and 40.4 ps and 39.2 ps in ``u_lane4`` and ``u_lane5``, where the lane tree launches early into the core tree. The flow set the leads to 30.6 to 39.8 ps after the tree (see the specification's Clock trees). The last row is the lane inputs' budget in shift at partition 7, whose lane tree is the latest. The first row is the hop from the top's core tree into a partition chain's lockup latch, which the top's sign-off does not see because the partition's view has no hold arc at its ``scan_in`` pins. In release 1.0.1 flat timing passed in both modes at every corner, with +8.1 ps at FF in shift at worst.
-
-The top's DRC, LVS and drop analysis on release 1.1's layout come from the release run of e06fe8a alone. In release 1.0.1 the static drop of both levels passed (see Supply), and so did the top's DRC and LVS on the run's own GDS. DRC ran the kit's deck on 191 of the top's 954 windows and judges no rule that stock blocks break too. LVS traces the metal to the cells' pins, since the kit has no LVS deck, and takes the register files as their LEF pins and the partitions as traced to their pins.
-
-Not run at all: timing of the capture pulse as a mode of its own, and any timing of the register files beyond their typical-only view, whose figures are estimates. The capture pulse is not timed into the partition's 150 lane configuration registers in shift either.
+Not run at all: timing of the capture pulse as a mode of its own, and any timing of the register files beyond their typical-only view, whose figures are estimates, as are the top's figures that rest on the partition's views. The capture pulse is not timed into the partition's 150 lane configuration registers in shift, nor from the lane inputs. The reserved-track check holds the side spacing to the chip's wires on M7, but not end-of-line or corner spacing.
 
 Hand-off views
 ==============
