@@ -597,7 +597,7 @@ Since release 1.1.1 both pins take the top's muxed core clock, which carries ``s
      - +18.9 to +19.7 ps
      - +13.3 to +14.0 ps
 
-With both pins on one leaf, the partition's shift paths between its trees time flat as the partition signs them off, within the gate's lag. In shift, flat timing meets hold at every end: by +28.5 ps at SS, +18.2 ps at TT and +10.2 ps at FF over the whole block (release run of b4a690d), the worst end at FF a scan hop from a write stage register into an SRAM read register of the top. Inside the partitions the worst is +10.8 ps, a scan hop between two FIFO output registers, as the partition's own sign-off finds it. The partitions' paths from the core tree into the lane trees, which now take the gate's lag, meet hold at FF by at least +25.8 ps (the read-ready synchronizer's first stage) and +21.5 ps (the enable synchronizer's), against -17.5 ps in release 1.1. The paths back, which gain it, meet it by +96.4 ps and more (own session with the flat timing script on the layouts of the release run of b4a690d).
+With both pins on one leaf, the partition's shift paths between its trees time flat as the partition signs them off, within the gate's lag. In shift, flat timing meets hold at every end: by +28.5 ps at SS, +18.2 ps at TT and +10.2 ps at FF over the whole block (release run of b4a690d). The worst end at FF is a scan hop from a write stage register into an SRAM read register of the top. Inside the partitions the worst is +10.8 ps, a scan hop between two FIFO output registers, the same figure as in the partition's own sign-off. The partitions' paths from the core tree into the lane trees, which now take the gate's lag, meet hold at FF by at least +25.8 ps (the read-ready synchronizer's first stage) and +21.5 ps (the enable synchronizer's), against -17.5 ps in release 1.1. The paths back, which gain it, meet it by +96.4 ps and more (own session with the flat timing script on the layouts of the release run of b4a690d).
 
 In func the gate holds the ``scan_clk`` pin low. The timer does not carry ``scan_mode`` through the gate's latch, so the top's func constraints disable the partitions' ``scan_clk`` pins, in the views and in the flat netlist, where the lane clock mux's cell (an OA222x2) passes the clock from one of its two ``scan_clk`` inputs whatever ``scan_mode`` is. Left in, ``core_clk`` would reach every lane register as well as ``lane_clkI``. The line stands before any budget that counts from a mean clock arrival: on the first layout of release 1.1.1 it stood after them, the mean of ``core_clk`` took in the lane registers, and flat timing read the decoder ports as missing setup by 245.9 ps at SS against a reference register that ``core_clk`` no longer reached.
 
