@@ -392,7 +392,7 @@ Routing layers and the M7 reservation
 
 The block routes on M1 to M7 and uses no layer above M7, and the partitions use no layer above M6. M7 has 8,154 vertical tracks over the block, 64 nm apart from x = 0.016 um. Every third of them, from x = 0.144 um on at a pitch of 0.192 um, 2,718 tracks in all, is left free for the chip's DSP-to-host buses over the block's whole height. In the finished DEF of the release run of b4a690d each of them carries a routing blockage, and no signal or supply wire of ours touches one.
 
-The top's hand-off LEF shows this reservation. Its abstract obstructs M1 to M6 over the whole outline, but on M7 only the top's own metal: the supply wires, the signal wires and the M7 enclosures of their cuts, as found in the finished database. Every reserved track is therefore free in the abstract over the block's whole height. The obstructions are the metal itself and are not grown, because a chip router keeps the least spacing from an obstruction as from a wire, and a least-width wire on a reserved track already lies exactly the least spacing from our wires beside it. ``make handoff`` fails when an M7 obstruction or pin shape of the abstract comes closer to a reserved track's centre line than half the least M7 width plus the least spacing, 0.048 um. In the release run of a5ced25 the abstract holds 26,352 M7 obstructions, the signal wires of about 9,000 nets among them, and the check finds no reserved track touched.
+The top's hand-off LEF shows this reservation. Its abstract obstructs M1 to M6 over the whole outline, but on M7 only the top's own metal: the supply wires, the signal wires and the M7 enclosures of their cuts, as found in the finished database. Every reserved track is therefore free in the abstract over the block's whole height. The obstructions are the metal itself and are not grown, because a chip router keeps the least spacing from an obstruction as from a wire, and a least-width wire on a reserved track already lies exactly the least spacing from our wires beside it. ``make handoff`` fails when an M7 obstruction or pin shape of the abstract comes closer to a reserved track's centre line than half the least M7 width plus the least spacing, 0.048 um. In the release run of b4a690d the abstract holds 18,663 M7 obstructions and 1,009 M7 pin shapes, and the check finds none of the 2,718 reserved tracks touched.
 
 Supply
 ======
@@ -476,7 +476,7 @@ Not run at all: timing of the capture pulse as a mode of its own, and any timing
 Hand-off views
 ==============
 
-The tables of this section and the next two come from release 1.0.1's hand-off (``make handoff`` in the release run of a5ced25, and our sessions on the build of the release run of 83848b5). Release 1.1's views are written by the release run of e06fe8a from its own layouts, and their figures were not examined for these notes. The list of views and the way each is written are unchanged.
+The views are those of ``make handoff`` in the release run of b4a690d. Each table of this section and the next two names its source. The comparison of the shift views with path reports was made on release 1.0.1's hand-off (release run of a5ced25, sessions on the build of the release run of 83848b5) and was not repeated, since the views are written the same way.
 
 ``make handoff`` copies or writes the views of both levels into ``build/handoff/lane_partition`` and ``build/handoff/pingo_dil``. It takes them from the same build as the sign-off, so a release run hands off the databases that its sign-off judged. Each level has its GDS, LEF, netlist, and Liberty and SPEF at SS, TT and FF, 9 files. The top adds its three Liberty views of shift mode, and each level has constraints for each mode and corner, 33 files in all.
 
@@ -521,7 +521,7 @@ The top has two Liberty views at each corner, one for each mode, because a timin
 
 The functional view of each corner is the release's own. The shift view carries the scan arcs against ``scan_clk``, with ``scan_mode`` and ``scan_en`` at 1 and the functional clocks idle, as in the shift constraints. The functional inputs and outputs that reach a register also carry arcs against ``scan_clk``, as the shift constraints time them.
 
-.. list-table:: Arcs of the scan pins in the top's views, the same at SS, TT and FF (``make handoff`` in the release run of a5ced25)
+.. list-table:: Arcs of the scan pins in the top's views, the same at SS, TT and FF (``make handoff`` in the release run of b4a690d)
    :header-rows: 1
    :widths: 22 24 16 24 14
 
@@ -568,7 +568,7 @@ The functional view of each corner is the release's own. The shift view carries 
 
 ``scan_en`` and ``scan_mode`` have no arc in either view, since both modes hold them constant by case analysis. The chip holds them the same way. The 120 chains that end in a partition's lane tree leave through the lockup latch at their tail, so their ``scan_out`` follows the falling edge. The functional view's scan arcs are those of mission mode, in which the last flop of each chain still toggles ``scan_out`` and ``scan_in`` reaches a scan input that ``scan_en`` deselects. Our functional constraints bound both with a 1,000 ps maximum delay.
 
-.. list-table:: Scan arcs of the shift views at zero input slew, outputs at 8 fF, in ps from the edge of ``scan_clk`` at our pin (``make handoff`` in the release run of a5ced25)
+.. list-table:: Scan arcs of the shift views at zero input slew, outputs at 8 fF, in ps from the edge of ``scan_clk`` at our pin (``make handoff`` in the release run of b4a690d)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -577,31 +577,31 @@ The functional view of each corner is the release's own. The shift view carries 
      - TT
      - FF
    * - ``scan_in`` setup
-     - -350.1 to -38.8
-     - -257.9 to -51.1
-     - -204.6 to -51.3
+     - -214.4 to +126.7
+     - -167.8 to +61.8
+     - -139.3 to +32.1
    * - ``scan_in`` hold
-     - 178.8 to 472.5
-     - 149.2 to 345.9
-     - 131.9 to 274.5
+     - 3.8 to 312.8
+     - 30.3 to 238.8
+     - 42.4 to 197.9
    * - ``scan_out`` after the falling edge, late / early
-     - 774.0 to 993.8 / 718.1 to 936.8
-     - 560.1 to 699.9 / 519.2 to 658.8
-     - 441.5 to 536.4 / 408.4 to 503.6
+     - 761.0 to 872.1 / 661.7 to 780.5
+     - 546.4 to 636.8 / 474.3 to 562.5
+     - 426.0 to 502.1 / 370.0 to 441.9
    * - ``scan_out`` after the rising edge, late / early
-     - 898.9 to 1,260.7 / 856.7 to 1,221.9
-     - 649.5 to 876.3 / 620.4 to 849.7
-     - 507.3 to 662.6 / 485.6 to 642.9
+     - 792.5 to 1,058.7 / 737.5 to 981.3
+     - 562.8 to 752.7 / 529.5 to 727.4
+     - 433.4 to 592.4 / 409.4 to 561.8
    * - ``scan_clk`` clock tree path, max / min
-     - 712.3 / 410.2
-     - 513.9 / 308.5
-     - 405.6 / 248.9
+     - 621.2 / 227.7
+     - 466.7 / 171.0
+     - 381.5 / 139.3
 
-The arcs count from the clock pin, while the shift constraints count the scan ports' budget from the mean ``scan_clk`` arrival at our registers. The hold arcs are large for that reason. At SS the tester must hold ``scan_in`` up to 472.5 ps past the edge at our pin, which the shift budget's 0 ps minimum delay from the mean arrival covers, since the sign-off meets hold at every scan input.
+The arcs count from the clock pin, while the shift constraints count the scan ports' budget from the mean ``scan_clk`` arrival at our registers. The hold arcs are large for that reason. At SS the tester must hold ``scan_in`` up to 312.8 ps past the edge at our pin, which the shift budget's 0 ps minimum delay from the mean arrival covers, since the sign-off meets hold at every scan input.
 
 The setup and hold arcs carry the sign-off's 5% derates. The clock-to-output arcs do not, so the chip applies its own derate to the block's delays, as our top does to the partition's views. The functional views are written the same way.
 
-We checked the shift views against path reports of our own session at each corner, with the view's own inputs and the constraint copy that it read. Three scan inputs (``scan_in[0]``, ``[77]`` and ``[130]``) and four scan outputs (``scan_out[0]``, ``[3]``, ``[77]`` and ``[130]``) were compared, rising and falling, on the worst path from each input and to each output:
+On release 1.0.1's views we checked the shift views against path reports of our own session at each corner, with the view's own inputs and the constraint copy that it read. Three scan inputs (``scan_in[0]``, ``[77]`` and ``[130]``) and four scan outputs (``scan_out[0]``, ``[3]``, ``[77]`` and ``[130]``) were compared, rising and falling, on the worst path from each input and to each output:
 
 .. list-table:: View against path report, rising data (our sessions on the build of the release run of 83848b5, outputs without derates at 11.52 fF)
    :header-rows: 1
@@ -659,7 +659,7 @@ The committed constraints count each port budget from the mean clock arrival of 
 
 ``make handoff-sdc`` runs these steps alone, and ``make handoff-sdc-selftest`` shows the check failing on a file with one lane budget changed, a file that sources the procedures again, a file that names a register the partition lacks, and a missing figure, from the cases in ``tests/cases/handoff_sdc``.
 
-.. list-table:: Worst slack in ps with the committed and the written constraints (``make handoff`` in the release run of a5ced25)
+.. list-table:: Worst slack in ps with the committed and the written constraints (``make handoff`` in the release run of b4a690d)
    :header-rows: 1
    :widths: 18 9 9 13 13 13 13 12
 
@@ -674,105 +674,105 @@ The committed constraints count each port budget from the mean clock arrival of 
    * - ``lane_partition``
      - func
      - SS
-     - 35.664
-     - 35.664
-     - 34.544
-     - 34.544
+     - 21.837
+     - 21.837
+     - 33.366
+     - 33.366
      - same
    * - ``lane_partition``
      - func
      - TT
-     - 146.420
-     - 146.420
-     - 20.368
-     - 20.368
+     - 140.005
+     - 140.005
+     - 18.217
+     - 18.217
      - same
    * - ``lane_partition``
      - func
      - FF
-     - 207.849
-     - 207.849
-     - 12.066
-     - 12.066
+     - 203.524
+     - 203.524
+     - 10.597
+     - 10.597
      - same
    * - ``lane_partition``
      - shift
      - SS
-     - 358.374
-     - 358.374
-     - 34.544
-     - 34.544
+     - 291.414
+     - 291.414
+     - 33.366
+     - 33.366
      - same
    * - ``lane_partition``
      - shift
      - TT
-     - 402.386
-     - 402.386
-     - 20.368
-     - 20.368
+     - 361.251
+     - 361.251
+     - 18.217
+     - 18.217
      - same
    * - ``lane_partition``
      - shift
      - FF
-     - 427.075
-     - 427.075
-     - 11.180
-     - 11.180
+     - 398.284
+     - 398.284
+     - 10.799
+     - 10.799
      - same
    * - ``pingo_dil``
      - func
      - SS
-     - 16.363
-     - 16.363
-     - -142.789
-     - -142.789
+     - 124.236
+     - 124.236
+     - -136.254
+     - -136.254
      - same
    * - ``pingo_dil``
      - func
      - TT
-     - 226.152
-     - 226.152
-     - -108.069
-     - -108.069
+     - 236.189
+     - 236.189
+     - -100.532
+     - -100.532
      - same
    * - ``pingo_dil``
      - func
      - FF
-     - 290.517
-     - 290.517
-     - -97.833
-     - -97.833
+     - 285.811
+     - 285.811
+     - -85.124
+     - -85.124
      - same
    * - ``pingo_dil``
      - shift
      - SS
-     - 450.606
-     - 450.606
-     - -28.999
-     - -28.999
+     - 617.313
+     - 617.313
+     - 28.550
+     - 28.550
      - same
    * - ``pingo_dil``
      - shift
      - TT
-     - 634.545
-     - 634.545
-     - -22.986
-     - -22.986
+     - 749.506
+     - 749.506
+     - 20.219
+     - 20.219
      - same
    * - ``pingo_dil``
      - shift
      - FF
-     - 738.413
-     - 738.413
-     - -27.103
-     - -27.103
+     - 824.230
+     - 824.230
+     - 10.160
+     - 10.160
      - same
 
-These sessions time with the flow's own extraction and the kit's stock Liberty files, so their figures are not the sign-off's. At the top they find 16.4 ps of setup slack at SS, as flat timing does, where the sign-off finds 29.6 ps. The top's hold misses are those of the lane pins (see The lane clocks and the lane data). The top's lane inputs carry no reference pin in any file, because the top holds no lane register of its own, and their budget counts from the lane clock pins, as in the top's sign-off. The chip must time them from the mean arrival at the lane registers, as stated in that section.
+These sessions time with the flow's own extraction and the kit's stock Liberty files, so their figures are not the sign-off's. At the top they find 124.2 ps of setup slack at SS, where the sign-off finds 120.2 ps. The top's hold misses in func are those of the lane pins (see The lane clocks and the lane data). The top's lane inputs carry no reference pin in any file, because the top holds no lane register of its own, and their budget counts from the lane clock pins, as in the top's sign-off. The chip must time them from the mean arrival at the lane registers, as stated in that section.
 
-The register nearest the mean is not the same at every corner, so the files of one level and mode differ by corner in their reference pins, and in nothing else. The registers differ between all three corners in every level and mode, except the partition's shift files at TT and FF, which name the same one. A file read at another corner moves the worst slack by up to 3.2 ps, in either direction, where the check allows 0.1 ps. We therefore hand off a file for each corner, and the chip must time each corner with its own.
+The register nearest the mean is not the same at every corner, so the files of one level and mode differ by corner in their reference pins, and in nothing else. The registers differ between all three corners in every level and mode, except the partition's shift files, which name the same one at every corner. A file read at another corner moves the worst slack by up to 5.1 ps, in either direction, where the check allows 0.1 ps. The top's shift files move no worst figure, because its worst shift ends are not at ports. We therefore hand off a file for each corner, and the chip must time each corner with its own.
 
-.. list-table:: Worst slack in ps with another corner's file (own sessions on the same database and parasitics)
+.. list-table:: Worst slack in ps with another corner's file (own sessions on the database and parasitics of the release run of b4a690d)
    :header-rows: 1
    :widths: 26 14 14 23 23
 
@@ -784,33 +784,33 @@ The register nearest the mean is not the same at every corner, so the files of o
    * - ``lane_partition`` func
      - SS
      - FF
-     - setup 207.849
-     - setup 207.799
+     - setup 203.524, hold 10.597
+     - setup 204.089, hold 10.799
    * - ``lane_partition`` func
      - FF
      - SS
-     - setup 35.664
-     - setup 35.842
+     - setup 21.837
+     - setup 23.008
    * - ``lane_partition`` shift
      - SS
      - FF
-     - hold 11.180
-     - hold 11.037
+     - hold 10.799
+     - hold 10.799
    * - ``pingo_dil`` func
      - SS
      - FF
-     - setup 290.517
-     - setup 293.550
+     - setup 285.811
+     - setup 290.928
    * - ``pingo_dil`` shift
      - SS
      - FF
-     - hold -27.103
-     - hold -25.209
+     - hold 10.160
+     - hold 10.160
    * - ``pingo_dil`` shift
      - FF
      - SS
-     - hold -28.999
-     - hold -32.226
+     - hold 28.550
+     - hold 28.550
 
 The sign-off extracts the layout itself, and its mean can fall on another register of the same tree. Its own reading of the committed files stays the reference for the block's figures.
 
