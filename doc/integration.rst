@@ -14,6 +14,7 @@ Release 1.1.2 mends three faults of release 1.1.1's RTL. Nothing changed at the 
 * A lane clock absence of any length now restarts the lane's FIFO, and the block realigns once the clock is back. In release 1.1.1 a stop of about 16 ns, which the clock monitor finds absent for a single core cycle, could leave the FIFO closed for good, with the block in ALIGNING and every lane locked and present.
 * A row is issued in the cycle after the write of its last word, whatever the other lanes show. In release 1.1.1 two lanes that each held exactly one unread word while every lane paused could keep a complete row, and every row after it, inside until one of them wrote again.
 * A core reset returns every partition's configuration copy to the registers' reset values. After a core reset with the registers away from their reset values, a lane is enabled at the end of the second sweep at the earliest, as the specification's Configuration sweep gives; in release 1.1.1 it could be enabled a sweep earlier.
+* The window for ``fab_clk``'s rising edge at our pin is 26.8 ps early to 11.2 ps late at FF, against release 1.1's 82.0 and 18.3 ps (see ``fab_clk`` and ``core_clk``). Release 1.1.1 rebuilt the core tree and the fabric root delay and gave no figure of its own.
 * Both layouts are new, and so are every view and abstract.
 
 .. list-table:: Release 1.1.2 against release 1.1.1 (sign-off, flat timing and layout-targets check; release runs of b4a690d and 682b2a0)
